@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked only from the requirements and the plan. Each finding below holds
+the failing case they showed, its severity, the fix that went into the plan
+and the specification, and the test or run that covers it. A second review of
+the plan added the cases R2-1 to R2-3. Cases found while writing the
+specification are listed as S-1 onwards.
+
+The "status" column says what has been run. "open" means the covering test or
+run exists in the plan but has not yet passed on the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-1
+     - One track packet per burst cannot leave on ``trk_``: a slot's phases come
+       out in pieces over about 770 cycles while the other slots add 576 more,
+       and no unit budgets the storage, so tracks are cut or dropped at full
+       load.
+     - serious
+     - One packet per 64-symbol window, started only when the FIFO has room for
+       all of it, read from the packed words in the survivor memory.
+     - bench runs ``workload`` (no packet dropped with ``trk_tready`` high) and
+       ``backpressure`` (packets dropped whole, never cut, and counted)
+     - open
+   * - DR-2
+     - A transfer in the first ``hclk`` cycle after ``hresetn`` is lost when the
+       reset is released through a synchronizer, because the address-phase
+       flops are still in reset while ``ahb_hreadyout`` reads high.
+     - serious
+     - ``hresetn`` drives the ``hclk`` flops directly and is timed as a
+       synchronous input with the AHB budget.
+     - bench run ``fabric_reset``: write and read in the first cycle after
+       release, in mid-traffic
+     - open
+   * - DR-3
+     - A throughput figure of trellis steps over busy cycles is 1.0 by
+       construction and cannot show a slow loader.
+     - serious
+     - The figure is samples accepted over the cycles from the first accepted
+       sample to the last, with samples offered in every cycle; the run fails on
+       any drop, mismatch or late output.
+     - bench run ``workload``, ``FIGURE symbols_per_cycle`` against 0.999
+     - open
+   * - DR-4
+     - The V&V majority vote needs a residual offset below 1/(2MN) of the symbol
+       rate (800 Hz at M = 2, N = 3), while low-orbit Doppler reaches about
+       3.7 kHz.
+     - serious
+     - A coarse frequency estimate from the training sequence comes first; the
+       specification supports ±4.0 kHz.
+     - bench run ``freq_ends`` at +4.0 and -4.0 kHz, bit-exact
+     - open
+   * - DR-5
+     - SRAM input hold (about 1.0 ns at the slow corner) fails against a flop's
+       0.3 ns clock-to-output with a balanced macro clock.
+     - serious
+     - Each macro is clocked about 0.7 ns ahead of the registers that drive it.
+     - routed timing: hold at both corners at the macro pins with no delay-cell
+       chains
+     - open
+   * - DR-6
+     - CRC-syndrome retries cannot undo a channel-bit error next to a stuffed
+       bit, because the flip shifts the rest of the frame.
+     - serious
+     - Each slot keeps the burst's levels, and the retry decoder re-runs NRZI,
+       de-stuffing and the CRC for each of the eight masks.
+     - bench run ``flips``: weak wrong levels next to stuffed bits and inside
+       the end flag, bit-exact
+     - open
+   * - DR-7
+     - The lanes overtake the loader when the source pauses inside a burst.
+     - serious
+     - A slot starts a burst only once its last sample is written.
+     - bench run ``pauses``
+     - open
+   * - DR-8
+     - One seed register per slot serves two bursts, so the next burst's noise
+       estimate overwrites the running one's.
+     - serious
+     - Seed sets are held per buffer half and move into the lanes and the gain
+       unit at the burst's start.
+     - bench run ``noise_mix``
+     - open
+   * - DR-9
+     - A toggle handshake loses the configuration after a reset of one domain
+       and an even number of writes.
+     - serious
+     - A level request that the core re-raises after each of its resets,
+       ``smp_ready`` low until the first set has landed, and a status bit.
+     - bench run ``core_reset`` after two and after three writes
+     - open
+   * - DR-10
+     - A configuration written during traffic reaches a running slot two or
+       three cycles later depending on the clocks' phase, so results are not
+       reproducible.
+     - serious
+     - Each slot latches the set when its burst starts; disabling a slot only
+       refuses new bursts.
+     - bench run ``config_mid``
+     - open
+   * - DR-11
+     - The one-slot power ratio had no margin (about 34% against 35%) with only
+       the lanes gated per stage.
+     - serious
+     - The gain unit is gated per slot and stage; the frame unit's per-slot state
+       and banks and the FIFO entries are gated per write.
+     - power script on the routed netlist: idle, one-slot and four-slot ratios
+       and the gated-flop share
+     - open
+   * - DR-12
+     - The floorplan and macro list hold only at four states; eight states need
+       two 64-bit macros per slot.
+     - moderate
+     - The sizing rule stands; eight states would redo the floorplan and return
+       to review.
+     - first synthesis: cells per unit and the choice of ``NUM_STATES``,
+       recorded in the runs table
+     - open
+   * - DR-13
+     - The flop and area estimate was low (5,500 flops before the track FIFO
+       against 4,100 planned).
+     - moderate
+     - About 6,300 flops and 720,000 um2 of cells; the outline is derived from
+       the synthesized area at RTL freeze.
+     - first synthesis: flops and area per unit against the plan
+     - open
+   * - R2-1
+     - A shared serial retry decoder takes about 1,330 cycles for seven passes
+       and the slot's next burst overwrites the only frame store meanwhile.
+     - serious
+     - All eight masks are decoded side by side in one pass of at most 232
+       cycles; a separate output decoder writes the frame; each slot keeps two
+       banks, so a bank is rewritten only two bursts later.
+     - bench runs ``flips`` and ``workload`` (every frame bit-exact, latency
+       bound held)
+     - open
+   * - R2-2
+     - Channel bits and reliabilities never leave the block, so the canceller
+       cannot rebuild a burst whose CRC fails, and a wrong reliability is
+       invisible at the ports.
+     - serious
+     - Each track word carries two symbols with level, reliability and phase; a
+       packet is 33 words and the track FIFO holds 64.
+     - every bench run compares track packets, levels and reliabilities
+       included, bit for bit
+     - open
+   * - R2-3
+     - A half-turn left in the seed inverts the whole track, and the canceller's
+       replica then doubles the interferer; the model shares the fault, so a
+       bit-exact comparison cannot see it.
+     - serious
+     - The seed resolves the last half-turn against the known training
+       waveform, and the specification defines the track's phase reference.
+     - bench check in every run that each packet's phases agree with the input
+       samples; model test with the resolution switched off fails
+     - open
+   * - S-1
+     - The coarse frequency summed 23 phase steps of the training pattern, an
+       odd count, so the ±192 steps did not cancel: a bias of about 15 units
+       per symbol (140 Hz), and the V&V phase was more than a quarter turn off
+       in 26 of 60 model bursts at 40 dB.
+     - serious
+     - The sum runs over k = 12 to 31, five whole periods; the model then shows
+       no quarter-turn error at 15 dB and above.
+     - model test of the seed estimator; bench runs ``freq_ends`` and
+       ``workload``, bit-exact
+     - open
+   * - S-2
+     - Retries that flip single levels never repair the detector's own errors.
+       Those come as pairs of adjacent levels, whose low reliability shows two
+       symbols later, so none of 57 failed model frames at 6 dB was recovered.
+     - serious
+     - A flagged position stands for the pair of levels that its compare
+       decided; masks flip pairs. The model then recovers 36 of 57 at 6 dB.
+     - bench run ``flips`` with detector pair errors next to stuffed bits and
+       in the end flag; model test
+     - open
