@@ -1,0 +1,60 @@
+# TOOLS
+SYNTH = gatesyn
+PNR = laypnr
+SIM = poppy
+EQ = eqcheck
+OPENROAD = openroad
+THREADS ?= 4
+
+# DESIGN
+TOP ?= monazite_dem
+BUILD_DIR ?= build
+RTL_LIST ?= rtl/files.f
+RTL_FILES = $(shell sed -e 's/\#.*//' -e '/^[[:space:]]*$$/d' $(RTL_LIST) 2>/dev/null)
+FUNC_SDC ?= constraints/func.sdc
+
+# A stage is redone when the hash of its inputs changes, not their dates, because every checkout gives the sources new dates.
+# The stamp rule runs each time but rewrites its file only when the hash differs.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: stamp_check
+stamp_check:
+
+# SYNTHESIS
+SYNTH_DIR ?= $(BUILD_DIR)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) tools/tools.mk stamp_check
+	$(call write_stamp,$(SYNTH) --version; echo $(PDK_ROOT) $(FLOW_HOME) $(RTL_FILES); \
+		cat $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) tools/tools.mk /opt/signoff/sdc.tcl)
+
+# Writes the netlist, its log, reports, the register record and the stage files and hints that the equivalence check reads.
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/hints $@
+	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(RTL_LIST) $(FUNC_SDC) $(THREADS) \
+		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '\[(FLOW-040|SEQ-011|PROOF-001)\]' $(SYNTH_DIR)/synth.log
+
+# EQUIVALENCE
+# Proves EQ_NETLIST equal to the RTL. The default is the last netlist of the flow through global placement.
+EQ_NETLIST ?= $(BUILD_DIR)/place/$(TOP)_place.v
+EQ_DIR = $(BUILD_DIR)/eqcheck/$(basename $(notdir $(EQ_NETLIST)))
+EQ_WALL_S ?= 3600
+
+.PHONY: eqcheck
+eqcheck: $(EQ_DIR)/passed
+
+$(EQ_DIR)/inputs.sha: $(EQ_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_job.sh stamp_check
+	$(call write_stamp,$(EQ) --version; echo $(EQ_WALL_S); cat $(SYNTH_DIR)/inputs.sha $(EQ_NETLIST) tools/eqcheck_job.sh)
+
+$(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha
+	rm -f $@
+	tools/eqcheck_job.sh $(EQ_NETLIST) $(RTL_LIST) $(SYNTH_DIR) $(EQ_DIR) $(THREADS) $(EQ_WALL_S)
+	touch $@
