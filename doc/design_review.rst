@@ -74,8 +74,8 @@ run exists in the plan but has not yet passed on the current design.
      - serious
      - Each slot keeps the burst's levels, and the retry decoder re-runs NRZI,
        de-stuffing and the CRC for each of the eight masks.
-     - bench run ``flips``: weak wrong levels next to stuffed bits and inside
-       the end flag, bit-exact
+     - bench run ``flips``: detector pair errors next to stuffed bits and
+       inside the end flag, bit-exact
      - open
    * - DR-7
      - The lanes overtake the loader when the source pauses inside a burst.
@@ -184,4 +184,14 @@ run exists in the plan but has not yet passed on the current design.
        decided; masks flip pairs. The model then recovers 36 of 57 at 6 dB.
      - bench run ``flips`` with detector pair errors next to stuffed bits and
        in the end flag; model test
+     - open
+   * - S-3
+     - A pair error that turns a stuffed 0 into a sixth 1 makes the live decoder
+       stop at a false flag two symbols before the pair's flagged position, so
+       no mask can name it (burst 14 of the ``flips`` run; 1 of 41 model
+       failures at 6 dB).
+     - minor
+     - None yet. Tracking L + 1 symbols past the stopping flag would catch it;
+       kept as a known limit of the retry.
+     - bench run ``flips`` expects no frame for burst 14
      - open

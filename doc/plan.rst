@@ -236,7 +236,12 @@ of V&V Algorithm*, section 3 (steps 1 to 5):
   :math:`\delta \ge 768`, and for :math:`\hat\theta_b + 512` otherwise. The
   candidate with two or three votes is :math:`\theta_b`.
 
-The V&V phase is :math:`\theta_v = \theta_5`, the carrier phase at symbol 8.
+The V&V phase is :math:`\theta_v = \theta_5`, an estimate of the carrier
+phase at symbol 8. The quarter-turn derotation assumes steps of ±256, while the
+training steps are ±192, so the estimate sits about 66 units off, with the sign
+of the training's polarity. The tracker removes that offset within the ramp-up
+symbols, and it costs the half-turn vote below about 66 of its 256 units of
+margin.
 
 Absolute phase reference
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,6 +269,9 @@ Noise and amplitude
 ~~~~~~~~~~~~~~~~~~~
 
 * noise :math:`\nu = sat((6 \cdot 508 - \sum_b MAG(BC_b, BS_b)) >> 3, 0, 255)`
+
+  The same derotation residue gives the noise estimate a floor of about 34 at
+  high SNR. It rises clearly only below about 15 dB (61 at 10 dB, 107 at 6 dB).
 * amplitude :math:`A = (\sum_{k=16}^{31} MAG(i_k, q_k)) >> 4`, and the
   amplitude class :math:`c_A = \min(15, A >> 4)`
 

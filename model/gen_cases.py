@@ -1,0 +1,342 @@
+import argparse
+import sys
+import tempfile
+import time
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+from model import gmsk
+from model.casefiles import HEADER, write_hex
+from model.detector import BURST_LENGTH, FLAG, Config, count_frames, decode_burst
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+DEFAULT = Config()
+ONE_SLOT = Config(ctrl=0x00000011)
+
+# Sets of different KALMAN and NOISE values for the reset and configuration runs.
+PROGRAMMED = [
+    Config(ctrl=0x000000F1, kalman_q=0x00000220, kalman_p=0x00804000, noise=0x00000004),
+    Config(ctrl=0x000000F1, kalman_q=0x00000108, kalman_p=0x02001000, noise=0x00000010),
+    Config(ctrl=0x000000F1, kalman_q=0x00000330, kalman_p=0x00400800, noise=0x00000002),
+    Config(ctrl=0x000000F1, kalman_q=0x0000010C, kalman_p=0x01006000, noise=0x00000020),
+]
+
+
+@dataclass
+class Burst:
+    samples: list
+    config_index: int
+    source: gmsk.Burst
+    kind: str = ""
+    recoverable: bool = True
+
+
+@dataclass
+class Run:
+    name: str
+    configs: list
+    bursts: list = field(default_factory=list)
+
+
+# BURST SOURCES
+def received(rng, snr_db, offset_hz, amplitude=100.0, burst=None):
+    if burst is None:
+        burst = gmsk.random_burst(rng)
+    signal, _ = gmsk.channel(burst.levels, burst.previous_level, rng, snr_db, offset_hz, amplitude)
+    return burst, signal
+
+
+def to_words(signal):
+    i_samples, q_samples = gmsk.quantize(signal)
+    return gmsk.pack_samples(i_samples, q_samples)
+
+
+def mixed_bursts(rng, count, snr=(12.0, 25.0), offset=3000.0, amplitude=(70.0, 100.0), config_index=0):
+    bursts = []
+    for _ in range(count):
+        burst, signal = received(rng, float(rng.uniform(*snr)), float(rng.uniform(-offset, offset)),
+                                 float(rng.uniform(*amplitude)))
+        bursts.append(Burst(to_words(signal), config_index, burst))
+    return bursts
+
+
+# FLIPS
+def early_flag(levels, last):
+    bits = [0] + [1 if levels[k] == levels[k - 1] else 0 for k in range(1, BURST_LENGTH)]
+    return any(tuple(bits[k - 7:k + 1]) == FLAG for k in range(gmsk.FRAME_START, last))
+
+
+def pair_position(rng, burst, place):
+    if place == "flag":
+        return burst.end_flag + int(rng.integers(0, 6))
+    return burst.stuffed[int(rng.integers(len(burst.stuffed)))] + int(rng.integers(-1, 2))
+
+
+def pair_errors(rng, places, shared=False, decoy=False, false_flag=False):
+    """Pull the samples at each position towards the waveform with levels p and p + 1 inverted.
+
+    A shared pair inverts levels p and p + 2 instead, two pairs with level p + 1 in common.
+    """
+    while True:
+        burst = stuffed_burst(rng)
+        positions = sorted(pair_position(rng, burst, place) for place in places)
+        if any(later - earlier < 6 for earlier, later in zip(positions, positions[1:])):
+            continue
+        wrong = list(burst.levels)
+        for p in positions:
+            wrong[p] ^= 1
+            wrong[p + 2 if shared else p + 1] ^= 1
+
+        # The live decoder stops at a flag, and a pair's reliability shows at p + 3.
+        if early_flag(wrong, positions[-1] + 3) == false_flag:
+            break
+
+    carrier = float(rng.uniform())
+    offset = float(rng.uniform(-2000, 2000))
+    weight = float(rng.uniform(0.52, 0.58) if shared else rng.uniform(0.58, 0.68))
+    signal, _ = gmsk.channel(burst.levels, burst.previous_level, rng, 25.0, offset, carrier=carrier)
+    target, _ = gmsk.channel(wrong, burst.previous_level, rng, 200.0, offset, carrier=carrier)
+    span = 4 if shared else 3
+    for p in positions:
+        signal[p:p + span] = (1 - weight) * signal[p:p + span] + weight * target[p:p + span]
+
+    kind = f"{'shared pairs' if shared else 'pairs'} {' '.join(places)} {positions}"
+    if decoy:
+        while True:
+            faded = int(rng.integers(gmsk.FRAME_START + 8, burst.end_flag - 8))
+            if all(abs(faded - p) > 8 for p in positions):
+                break
+        signal[faded] *= 0.1
+        kind += f" faded {faded}"
+    if false_flag:
+        kind += " false flag"
+    return Burst(to_words(signal), 0, burst, kind, not false_flag and len(places) <= 3)
+
+
+def stuffed_burst(rng):
+    while True:
+        burst = gmsk.random_burst(rng)
+        if burst.stuffed:
+            return burst
+
+
+def flips_bursts(rng):
+    bursts = [pair_errors(rng, [place]) for place in ("stuffed", "flag") * 3]
+    bursts += [pair_errors(rng, [place], decoy=True) for place in ("stuffed", "flag")]
+    bursts += [pair_errors(rng, ["stuffed", "flag"]) for _ in range(2)]
+    bursts.append(pair_errors(rng, ["stuffed", "flag"], decoy=True))
+    bursts += [pair_errors(rng, [place], shared=True) for place in ("stuffed", "flag")]
+    bursts.append(pair_errors(rng, ["stuffed", "stuffed", "flag"]))
+    bursts.append(pair_errors(rng, ["stuffed"], false_flag=True))
+    bursts.append(pair_errors(rng, ["stuffed", "stuffed", "stuffed", "flag"]))
+    return bursts
+
+
+# RUNS
+def build_runs():
+    runs = []
+
+    rng = np.random.default_rng(101)
+    run = Run("workload", [DEFAULT])
+    run.bursts = mixed_bursts(rng, 48)
+    runs.append(run)
+
+    rng = np.random.default_rng(102)
+    run = Run("one_slot", [ONE_SLOT])
+    run.bursts = mixed_bursts(rng, 10, snr=(15.0, 25.0))
+    runs.append(run)
+
+    runs.append(Run("idle", [DEFAULT]))
+
+    rng = np.random.default_rng(104)
+    run = Run("backpressure", [DEFAULT])
+    run.bursts = mixed_bursts(rng, 24)
+    runs.append(run)
+
+    rng = np.random.default_rng(105)
+    run = Run("core_reset", [PROGRAMMED[0], PROGRAMMED[1], PROGRAMMED[2]])
+    for index, count in enumerate((6, 5, 5)):
+        run.bursts += mixed_bursts(rng, count, config_index=index)
+    runs.append(run)
+
+    rng = np.random.default_rng(106)
+    run = Run("fabric_reset", [PROGRAMMED[3], DEFAULT])
+    for index in range(2):
+        run.bursts += mixed_bursts(rng, 8, config_index=index)
+    runs.append(run)
+
+    rng = np.random.default_rng(107)
+    run = Run("freq_ends", [DEFAULT])
+    for n in range(12):
+        offset = 4000.0 if n % 2 == 0 else -4000.0
+        burst, signal = received(rng, float(rng.uniform(12.0, 25.0)), offset)
+        run.bursts.append(Burst(to_words(signal), 0, burst, f"{offset:+.0f} Hz"))
+    runs.append(run)
+
+    rng = np.random.default_rng(108)
+    run = Run("flips", [DEFAULT])
+    run.bursts = flips_bursts(rng)
+    runs.append(run)
+
+    rng = np.random.default_rng(109)
+    run = Run("pauses", [DEFAULT])
+    run.bursts = mixed_bursts(rng, 16)
+    runs.append(run)
+
+    rng = np.random.default_rng(110)
+    run = Run("noise_mix", [ONE_SLOT])
+    levels = ((30.0, 100.0), (6.0, 60.0), (28.0, 30.0), (8.0, 110.0), (26.0, 45.0), (10.0, 80.0),
+              (24.0, 120.0), (7.0, 90.0), (30.0, 20.0), (12.0, 100.0), (5.0, 100.0), (25.0, 70.0))
+    for snr, amplitude in levels:
+        burst, signal = received(rng, snr, float(rng.uniform(-3000, 3000)), amplitude)
+        run.bursts.append(Burst(to_words(signal), 0, burst, f"{snr:.0f} dB"))
+    runs.append(run)
+
+    rng = np.random.default_rng(111)
+    run = Run("config_mid", [DEFAULT] + PROGRAMMED)
+    for index in range(5):
+        run.bursts += mixed_bursts(rng, 5, config_index=index)
+    runs.append(run)
+    return runs
+
+
+# EXPECTED OUTPUTS
+def enabled_slots(config):
+    return [slot for slot in range(4) if (config.ctrl >> (4 + slot)) & 1]
+
+
+def write_run(run, folder, number):
+    folder.mkdir(parents=True, exist_ok=True)
+    meta = [len(run.bursts)]
+    samples = []
+    frames = []
+    tracks = []
+    results = []
+
+    # Slots follow the loader rule for bursts offered without gaps: the enabled slots in turn.
+    for n, burst in enumerate(run.bursts):
+        tag = (number << 8) | n
+        slots = enabled_slots(run.configs[burst.config_index])
+        slot = slots[n % len(slots)]
+        result = decode_burst(*split_words(burst.samples), run.configs[burst.config_index], tag, slot)
+        results.append(result)
+
+        meta.append((burst.config_index << 24) | tag)
+        samples += burst.samples
+        frames.append(len(result.frame.words))
+        frames += result.frame.words
+        for packet in result.packets:
+            tracks += packet
+
+    ok, fixed, failed = count_frames(results)
+    configs = [len(run.configs)]
+    for config in run.configs:
+        configs += config.words()
+
+    write_hex(folder / "meta.hex", meta, 8)
+    write_hex(folder / "samples.hex", samples, 4)
+    write_hex(folder / "configs.hex", configs, 8)
+    write_hex(folder / "frames.hex", frames, 8)
+    write_hex(folder / "tracks.hex", tracks, 8)
+    write_hex(folder / "counts.hex", [ok, fixed, failed, len(run.bursts)], 8)
+    return results
+
+
+def split_words(words):
+    i_samples = [((w >> 8) & 0xFF) - (256 if w & 0x8000 else 0) for w in words]
+    q_samples = [(w & 0xFF) - (256 if w & 0x80 else 0) for w in words]
+    return i_samples, q_samples
+
+
+def summary(run, results):
+    ok = fixed = failed = wrong = 0
+    for burst, result in zip(run.bursts, results):
+        frame = result.frame
+        if frame.mask_index < 0:
+            failed += 1
+        elif frame.data != burst.source.data:
+            wrong += 1
+        elif frame.mask_index == 0:
+            ok += 1
+        else:
+            fixed += 1
+    return ok, fixed, failed, wrong
+
+
+# CHECK
+def generated(path):
+    if not path.is_file():
+        return False
+    with open(path) as text:
+        return text.readline() == HEADER
+
+
+def compare(fresh, committed, runs):
+    """Differences between two case trees, ignoring entries that no run wrote."""
+    problems = []
+    for run in runs:
+        folder = committed / run.name
+        if not folder.is_dir():
+            problems.append(f"{folder} is missing")
+            continue
+        wanted = sorted(path.name for path in (fresh / run.name).iterdir())
+        present = sorted(path.name for path in folder.iterdir())
+        for name in wanted:
+            if name not in present:
+                problems.append(f"{folder / name} is missing")
+            elif (fresh / run.name / name).read_bytes() != (folder / name).read_bytes():
+                problems.append(f"{folder / name} differs")
+        problems += [f"{folder / name} is not written by any run" for name in present if name not in wanted]
+
+    # A folder of generated files that is no longer a run is stale
+    names = {run.name for run in runs}
+    for folder in sorted(committed.iterdir()):
+        if folder.is_dir() and folder.name not in names and any(generated(path) for path in folder.iterdir()):
+            problems.append(f"{folder} holds generated files but is not a run")
+    return problems
+
+
+def generate(runs, folder, verbose=False):
+    print(f"{'run':14s} {'bursts':>6s} {'ok':>4s} {'fixed':>5s} {'failed':>6s} {'wrong':>5s}")
+    for number, run in enumerate(runs, start=1):
+        results = write_run(run, folder / run.name, number)
+        ok, fixed, failed, wrong = summary(run, results)
+        print(f"{run.name:14s} {len(run.bursts):6d} {ok:4d} {fixed:5d} {failed:6d} {wrong:5d}")
+        if verbose:
+            for n, (burst, result) in enumerate(zip(run.bursts, results)):
+                print(f"    {n:2d} mask {result.frame.mask_index:2d} {burst.kind}")
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="python3 -m model.gen_cases")
+    parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and fail if --out differs")
+    parser.add_argument("--verbose", action="store_true", help="print the outcome of every burst")
+    args = parser.parse_args()
+
+    start = time.time()
+    runs = build_runs()
+    if not args.check:
+        generate(runs, args.out, args.verbose)
+        print(f"written to {args.out} in {time.time() - start:.1f} s")
+        return 0
+
+    with tempfile.TemporaryDirectory() as folder:
+        generate(runs, Path(folder), args.verbose)
+        problems = compare(Path(folder), args.out, runs) if args.out.is_dir() else [f"{args.out} is missing"]
+    for problem in problems:
+        print(f"FAIL {problem}", file=sys.stderr)
+    if problems:
+        print("FAIL case files are stale, run python3 -m model.gen_cases", file=sys.stderr)
+        return 1
+    print(f"PASS {len(runs)} run folders in {args.out} match the model ({time.time() - start:.1f} s)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,312 @@
+import shutil
+import sys
+import tempfile
+from pathlib import Path
+
+import numpy as np
+
+from model import detector, gen_cases, gmsk, tables
+from model.casefiles import HEADER, Case
+
+ROOT = Path(__file__).resolve().parent.parent
+
+
+# HELPERS
+def channel_bursts(count, snr_db, max_offset_hz, seed):
+    rng = np.random.default_rng(seed)
+    bursts = []
+    for _ in range(count):
+        burst = gmsk.random_burst(rng)
+        signal, _ = gmsk.channel(burst.levels, burst.previous_level, rng, snr_db,
+                                 float(rng.uniform(-max_offset_hz, max_offset_hz)))
+        bursts.append((burst, *gmsk.quantize(signal)))
+    return bursts
+
+
+def decode_all(bursts, num_states=4):
+    return [detector.decode_burst(i, q, detector.Config(), 0x1000 + n, 0, num_states)
+            for n, (_, i, q) in enumerate(bursts)]
+
+
+def good_frames(bursts, results):
+    return sum(1 for (burst, _, _), result in zip(bursts, results)
+               if result.frame.mask_index >= 0 and result.frame.data == burst.data)
+
+
+def packets_in_phase(bursts, results):
+    """Every 64-symbol packet must correlate positively with the samples it was decoded from."""
+    for (_, i, q), result in zip(bursts, results):
+        received = np.array(i) + 1j * np.array(q)
+        theta = np.array([symbol[2] for symbol in result.decoded])
+        correlation = (received * np.exp(-2j * np.pi * theta / 1024)).real
+        for first in range(0, 256, 64):
+            if correlation[first:first + 64].sum() <= 0:
+                return False
+    return True
+
+
+# TABLES AND ROMS
+def test_tables():
+    tables.check_tables()
+    assert [detector.angle(x, y) for x, y in ((5, 0), (0, 5), (-5, 0), (0, -5), (5, 5), (-5, -5))] == \
+        [0, 256, 512, 768, 128, 640]
+    assert (tables.COS[256], tables.SIN[256], tables.COS[192], tables.SIN[128]) == (0, 127, 49, 90)
+    assert tables.check(ROOT / "rtl") == [], "ROM modules are stale, run python3 -m model.tables"
+
+    with tempfile.TemporaryDirectory() as folder:
+        tables.write(Path(folder))
+        rom = Path(folder) / "monazite_atan_rom.sv"
+        rom.write_text(rom.read_text().replace("7'd64: value = 8'd128;", "7'd64: value = 8'd127;"))
+        assert tables.check(Path(folder)) == ["monazite_atan_rom.sv"], "a corrupted ROM was not found"
+
+
+# TRANSMITTER
+def test_transmitter():
+    rms, worst = gmsk.model_fit(gmsk.SAMPLE_OFFSET)
+    assert rms < 5.0 and worst < 8.0, (rms, worst)
+    assert gmsk.best_offset() == gmsk.SAMPLE_OFFSET
+
+    rng = np.random.default_rng(3)
+    for _ in range(20):
+        burst = gmsk.random_burst(rng)
+        kept, end = detector.destuff(burst.levels, 39)
+        assert kept[:-16] == burst.data and end < 255
+        assert detector.crc16(kept) == detector.CRC_GOOD
+
+
+# SEED ESTIMATOR
+def seed_errors(snr_db, count=40, rng_seed=6):
+    rng = np.random.default_rng(rng_seed)
+    phase = []
+    frequency = []
+    for _ in range(count):
+        burst = gmsk.random_burst(rng)
+        offset = float(rng.uniform(-4000, 4000))
+        signal, turns = gmsk.channel(burst.levels, burst.previous_level, rng, snr_db, offset)
+        seed = detector.estimate_seed(*gmsk.quantize(signal))
+        phase.append((seed.theta_v - 1024 * turns[8] + 512) % 1024 - 512)
+        frequency.append(seed.omega - 1024 * offset / gmsk.SYMBOL_RATE)
+    return np.abs(phase).max(), np.sqrt(np.mean(np.square(frequency)))
+
+
+def test_seed_estimator():
+    for snr_db in (40.0, 20.0):
+        phase, frequency = seed_errors(snr_db)
+        assert phase < 256 and frequency < 4, f"{snr_db} dB: phase {phase:.0f}, frequency {frequency:.1f} units"
+
+    # Odd count of phase steps
+    saved = detector.COARSE_STEPS
+    detector.COARSE_STEPS = range(9, 32)
+    try:
+        phase, frequency = seed_errors(40.0)
+        assert phase >= 256 and frequency >= 4, "a coarse sum over 23 steps passed"
+    finally:
+        detector.COARSE_STEPS = saved
+
+
+# DECODING
+def test_pass_rate():
+    bursts = channel_bursts(40, 20.0, 4000.0, seed=5)
+    results = decode_all(bursts)
+    good = good_frames(bursts, results)
+    assert good >= 38, f"{good} of 40 frames at 20 dB"
+    assert packets_in_phase(bursts, results), "a track packet is half a turn off"
+
+    # Broken CRC polynomial
+    saved = detector.CRC_POLY
+    detector.CRC_POLY = 0x1021
+    try:
+        broken = good_frames(bursts, decode_all(bursts))
+    finally:
+        detector.CRC_POLY = saved
+    assert broken < 4, f"a wrong CRC polynomial still passes {broken} frames"
+
+    # Track emitted half a turn off
+    saved = detector.traceback
+
+    def inverted(symbols, num_states=4):
+        return [(level, reliability, (theta + 512) % 1024)
+                for level, reliability, theta in saved(symbols, num_states)]
+
+    detector.traceback = inverted
+    try:
+        assert not packets_in_phase(bursts, decode_all(bursts)), "the phase check missed an inverted track"
+    finally:
+        detector.traceback = saved
+
+
+def test_frequency_ends():
+    for offset in (4000.0, -4000.0):
+        rng = np.random.default_rng(int(offset) & 0xFFFF)
+        bursts = []
+        for _ in range(10):
+            burst = gmsk.random_burst(rng)
+            signal, _ = gmsk.channel(burst.levels, burst.previous_level, rng, 18.0, offset)
+            bursts.append((burst, *gmsk.quantize(signal)))
+        results = decode_all(bursts)
+        assert good_frames(bursts, results) >= 9, offset
+        assert packets_in_phase(bursts, results)
+
+
+def test_state_counts():
+    bursts = channel_bursts(10, 20.0, 3000.0, seed=8)
+    for num_states in (2, 8):
+        results = decode_all(bursts, num_states)
+        assert good_frames(bursts, results) >= 9, num_states
+        assert packets_in_phase(bursts, results), num_states
+
+
+def pair_error_levels(num_states, rng_seed=4):
+    rng = np.random.default_rng(rng_seed)
+    order = detector.state_bits(num_states)
+    burst = gen_cases.stuffed_burst(rng)
+    p = burst.stuffed[0] + 1
+    levels = list(burst.levels)
+    levels[p] ^= 1
+    levels[p + 2] ^= 1
+    reliabilities = [31] * 256
+    reliabilities[p + order + 1] = 2
+    reliabilities[p + order + 2] = 3
+    reliabilities[39 + order + 1] = 0
+    return burst, levels, reliabilities
+
+
+def test_pair_flips():
+    # Levels p and p + 2 wrong: pairs (p, p + 1) and (p + 1, p + 2) share level p + 1
+    for num_states in (2, 4, 8):
+        order = detector.state_bits(num_states)
+        burst, levels, reliabilities = pair_error_levels(num_states)
+        frame = detector.frame_unit(levels, reliabilities, 1, 0, num_states)
+        assert frame.live.start == 39, num_states
+        assert min(position for _, position in frame.live.weakest) == 39 + order + 2, num_states
+        assert detector.FLIP_MASKS[frame.mask_index] == 0b011, (num_states, frame.mask_index)
+        assert frame.data == burst.data, num_states
+
+    # Shared level flipped once
+    saved = detector.flip_pairs
+
+    def flip_once(levels, weakest, mask, num_states=4):
+        order = detector.state_bits(num_states)
+        named = {position - order + d for n, (_, position) in enumerate(weakest) if (mask >> n) & 1 for d in (-1, 0)}
+        return [level ^ (k in named) for k, level in enumerate(levels)]
+
+    detector.flip_pairs = flip_once
+    try:
+        burst, levels, reliabilities = pair_error_levels(4)
+        frame = detector.frame_unit(levels, reliabilities, 1, 0)
+        assert frame.data != burst.data, "flipping a shared level once still recovered the frame"
+    finally:
+        detector.flip_pairs = saved
+
+
+def flips_outcomes(bursts):
+    outcomes = []
+    for burst in bursts:
+        frame = detector.decode_burst(*gen_cases.split_words(burst.samples), detector.Config(), 1).frame
+        if frame.mask_index >= 0 and frame.data != burst.source.data:
+            outcomes.append("wrong")
+        else:
+            outcomes.append(frame.mask_index)
+    return outcomes
+
+
+def recovered(bursts, outcomes):
+    return sum(1 for burst, index in zip(bursts, outcomes) if burst.recoverable and index != "wrong" and index > 0)
+
+
+def test_flips():
+    bursts = next(run for run in gen_cases.build_runs() if run.name == "flips").bursts
+    outcomes = flips_outcomes(bursts)
+    recoverable = sum(1 for burst in bursts if burst.recoverable)
+    assert "wrong" not in outcomes, outcomes
+    assert recoverable >= 12 and recovered(bursts, outcomes) >= recoverable - 2, outcomes
+    assert sum(1 for index in outcomes if index != "wrong" and index > 0
+               and bin(detector.FLIP_MASKS[index]).count("1") >= 2) >= 2, outcomes
+    failed = [n for n, burst in enumerate(bursts) if not burst.recoverable]
+    assert 1 <= len(failed) <= 2 and all(outcomes[n] == -1 for n in failed), outcomes
+
+    case = Case(ROOT / "tests" / "cases" / "flips")
+    assert all(case.frames[n] == [] for n in failed) and case.counts[2] == len(failed), case.counts
+
+    # Retry decoders that flip nothing
+    saved = detector.FLIP_MASKS
+    detector.FLIP_MASKS = (0,) * 8
+    try:
+        assert recovered(bursts, flips_outcomes(bursts)) == 0, "retries without flips fixed a frame"
+    finally:
+        detector.FLIP_MASKS = saved
+
+    # Flips of single levels
+    saved = detector.flip_pairs
+
+    def flip_levels(levels, weakest, mask, num_states=4):
+        flipped = list(levels)
+        for n, (_, position) in enumerate(weakest):
+            if (mask >> n) & 1:
+                flipped[position] ^= 1
+        return flipped
+
+    detector.flip_pairs = flip_levels
+    try:
+        count = recovered(bursts, flips_outcomes(bursts))
+        assert count < recoverable - 2, f"single-level flips still recover {count} frames"
+    finally:
+        detector.flip_pairs = saved
+
+
+# CASE FILES
+def test_case_files():
+    committed = ROOT / "tests" / "cases"
+    runs = gen_cases.build_runs()
+    with tempfile.TemporaryDirectory() as folder:
+        fresh = Path(folder) / "fresh"
+        for number, run in enumerate(runs, start=1):
+            gen_cases.write_run(run, fresh / run.name, number)
+        problems = gen_cases.compare(fresh, committed, runs)
+        assert not problems, problems
+
+        # Copy with one changed file, a foreign file and folder, and a stale run
+        copy = Path(folder) / "copy"
+        shutil.copytree(fresh, copy)
+        counts = copy / "flips" / "counts.hex"
+        counts.write_text(counts.read_text() + "00000000\n")
+        (copy / "floorplan.def").write_text("VERSION 5.8 ;\n")
+        (copy / "notes").mkdir()
+        (copy / "notes" / "readme.txt").write_text("none\n")
+        shutil.copytree(fresh / "idle", copy / "retired")
+        problems = gen_cases.compare(fresh, copy, runs)
+        assert problems == [f"{counts} differs", f"{copy / 'retired'} holds generated files but is not a run"], \
+            problems
+
+    paths = [path for run in runs for path in (committed / run.name).iterdir()]
+    assert sum(path.stat().st_size for path in paths) < 2_000_000
+    for path in paths:
+        assert path.read_text().startswith(HEADER), path
+
+    for run in runs:
+        case = Case(committed / run.name)
+        assert len(case.frames) == len(case.meta) == len(case.tracks)
+        ok = sum(1 for frame in case.frames if frame and (frame[0] >> 11) & 7 == 0)
+        fixed = sum(1 for frame in case.frames if frame and (frame[0] >> 11) & 7 != 0)
+        assert case.counts == [ok, fixed, len(case.meta) - ok - fixed, len(case.meta)], run.name
+        tags = [case.tag(n) for n in range(len(case.meta))]
+        assert len(set(tags)) == len(tags), run.name
+
+
+def main():
+    tests = [test_tables, test_transmitter, test_seed_estimator, test_pass_rate, test_frequency_ends,
+             test_state_counts, test_pair_flips, test_flips, test_case_files]
+    failed = 0
+    for test in tests:
+        try:
+            test()
+            print(f"PASS {test.__name__}")
+        except Exception as error:
+            failed += 1
+            print(f"FAIL {test.__name__}: {error}")
+    print(f"{len(tests) - failed} of {len(tests)} passed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
