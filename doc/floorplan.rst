@@ -1,0 +1,171 @@
+Floorplan
+=========
+
+monazite-dem is one flat block with eight SRAMs. The four survivor memories sit in the
+corners with their pins towards the centre, the four burst buffers stand in a column on the
+west edge, and the logic fills the cross between them, with the lanes and the gain unit at
+the centre. Samples enter on the west edge, frames and phase tracks leave on the east edge,
+AHB-Lite comes from the north and scan and the core clock from the south. The layout
+scripts find every object by query (macros by master name, ports by pattern), so the
+numbers below follow from the netlist and hold for any synthesis of it.
+
+Outline
+-------
+
+The core area is the standard-cell area after scan insertion plus the macro area, at 52%
+utilization. The scan flops replace the plain flops only after the outline is drawn, so the
+floorplan counts every flop at the size of its scan twin. The die is 3:2, wider than tall,
+with three rows (11.34 um, and 11.52 um across) between die and core for the ports' wires.
+
+With the plan's estimate of 720,000 um2 of cells and 570,676 um2 of macros this gives:
+
+=====================  ========================
+Item                   Value
+=====================  ========================
+Core area target       2,482,700 um2
+Core                   1,932.96 x 1,281.42 um
+Die                    1,956.00 x 1,304.10 um
+Utilization            52.1%
+=====================  ========================
+
+The height is rounded to whole rows (3.78 um) and the width to whole sites (0.48 um), which
+keeps the aspect within 0.1% of 3:2. The outline is fixed at RTL freeze, from the netlist of
+that day.
+
+Macros
+------
+
+=============  ===============================  ===========  =================================
+Instances      Master                           Orientation  Place
+=============  ===============================  ===========  =================================
+u_smem0, 1     RM_IHPSG13_1P_256x64_c2_bm_bist  R0           north-west, north-east corners
+u_smem2, 3     RM_IHPSG13_1P_256x64_c2_bm_bist  MX           south-west, south-east corners
+u_bbuf0, 2     RM_IHPSG13_1P_256x32_c2_bm_bist  MX           west edge, lower macro of a pair
+u_bbuf1, 3     RM_IHPSG13_1P_256x32_c2_bm_bist  R0           west edge, upper macro of a pair
+=============  ===============================  ===========  =================================
+
+All SRAM pins lie on the bottom edge of the macro. The north survivor memories are
+unflipped and the south pair is mirrored, so every pin edge faces the centre, and each
+survivor memory is flush with the core edges of its corner. Instances are taken in name
+order, so slot 0 is north-west.
+
+The burst buffers form two facing pairs, so that each pair shares one pin channel. Going up
+from the south survivor memory the column holds:
+
+- the survivor memory's pin channel (80 um),
+- u_bbuf0 (MX), the shared channel (80 um), u_bbuf1 (R0),
+- the gap between the pairs, where the loader and the seed estimator are placed,
+- u_bbuf2 (MX), the shared channel (80 um), u_bbuf3 (R0),
+- the north survivor memory's pin channel (80 um).
+
+The gap between the pairs is what remains of the core height, 248.7 um at the planned
+outline. Each macro's y is snapped to the row grid so that the rows between macros are
+whole. The floorplan fails if the gap is smaller than two halos.
+
+Channels and halos
+------------------
+
+We keep 80 um in front of every pin edge. Stacked SRAMs with 40 um pin channels have failed
+global routing on this kit, and 80 um leaves room for the traceback engines and the capture
+registers.
+
+- Halo: two rows (7.56 um) on every side of every macro. Rows are cut there, so no cell
+  stands where the macro's Metal1 to Metal4 obstruction ends and every pin keeps a clear
+  Metal2 landing.
+- Pin escape: a soft placement blockage of 20 um beyond the halo, across the macro's width.
+  The pins stand about 2 um apart, and the band lets each leave on Metal2 and turn onto
+  Metal3 before the cells start. The global placer keeps out of it, while buffers and tie
+  cells may still be legalized there.
+- Capture registers: the rest of the channel. Read data goes straight into a register, and
+  a data output pin drives at most 0.06 pF, so the register must stand within about 300 um
+  of wire.
+
+The halo and escape band are to be resized from the first global route of the real netlist.
+
+Pins
+----
+
+============================  =====  ===============================================
+Ports                         Edge   Interval
+============================  =====  ===============================================
+``smp_*``                     west   level with the gap between the burst-buffer pairs
+``frm_*``, ``trk_*``          east   middle quarter of the core height
+``ahb_*``, ``hclk``,          north  between the survivor memories, inside their halos
+``hresetn``
+``scan_*``, ``clk``,          south  between the survivor memories, inside their halos
+``rst_n``
+============================  =====  ===============================================
+
+Vertical edges take their pins on Metal3 and horizontal edges on Metal2. At the planned
+outline the north and south gaps are 364 um wide, which holds the 88 north ports at the
+minimum pin pitch many times over. A port that matches no pattern stops the floorplan, so a
+new port cannot land on an arbitrary edge.
+
+Tracks follow the cells' own grid on Metal1 to Metal5: 0.48 um across and 0.42 um up, in
+place of the kit's default pitches. On this kit that took routing time down to a third.
+
+Power grid
+----------
+
+The grid uses Metal5 (horizontal) and TopMetal1 (vertical). The block's supply pins are the
+TopMetal1 straps, and TopMetal2 is left to the chip.
+
+============  =========  ======================  ======================================
+Layer         Width      Pitch                   Use
+============  =========  ======================  ======================================
+Metal1        0.44 um    one row                 cell rails
+Metal5        2.0 um     105.84 um (28 rows)     ties the TopMetal1 straps across rows
+TopMetal1     5.0 um     100.8 um                straps and block supply pins
+Metal5        3.0 um     19.8 um, over SRAMs     crosses the SRAMs' Metal4 supply bars
+============  =========  ======================  ======================================
+
+The rails join TopMetal1 through via stacks at every crossing. Both nets' Metal5 straps run
+between two rails, never over one, because a rail under an opposite strap has no room on
+Metal5 for its stack. So the Metal5 pitch is an even number of rows and its offset ends half
+a row off a rail.
+
+The SRAMs bring VDD!, VDDARRAY! and VSS! as upright Metal4 bars over their full height
+(VDD! and VDDARRAY! both join VDD). Six Metal5 stripes of each net cross every bar of each
+macro and meet the TopMetal1 straps above.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+We size for 100 mW, 83 mA at 1.2 V: about 50 mW of cells, the survivor memories at
+4 x 8.9 mW (72.6 uW/MHz at 140 MHz, 224 of 256 cycles) and the burst buffers at 4 x 3.3 mW
+(37.7 uW/MHz, 5 of 8 cycles). The limit is 3% per rail, 36 mV.
+
+- TopMetal1 (21 mohm/sq): if the chip fed each strap only at its two ends, the drop at the
+  middle of a strap would be J x pitch x Rsq / width x H^2 / 8, with J = 33 nA/um2 and
+  H = 1.30 mm. That is 0.15 mV for every unit of pitch over width, 2.9 mV for 5 um straps
+  at 100.8 um.
+- Metal1 rails (0.31 ohm/um): a rail carries 0.17 uA/um between stacks 100.8 um apart,
+  which drops 0.07 mV.
+- Via stacks from Metal1 to TopMetal1: about 8 ohm each at 17 uA, 0.13 mV.
+
+The grid therefore holds about 3 mV against the 36 mV that is allowed, even with the
+chip's feed only at the block's edges. The sign-off figure, fed over the whole straps, will
+be lower. The estimate assumes the SRAMs' datasheet power (typical corner) and our own
+estimate of cell power, and is checked by the sign-off IR analysis once the block is
+routed.
+
+Clock entry and SRAM clocks
+---------------------------
+
+``clk`` enters in the middle of the south edge and ``hclk`` in the middle of the north edge.
+The tree is built for the registers alone. Each SRAM is then joined to a net of its own
+branch that arrives about 0.7 ns before the branch's registers, the nearest one within
+0.1 ns of that target, and the flow warns when the pin ends more than 0.2 ns off it. This
+early clock meets the SRAM input hold (up to 1.0 ns at the slow corner) without delay cells
+and gives the read path the same time.
+
+Checks
+------
+
+The flow stops with an error on a constraint that matches nothing, an unconstrained
+endpoint, a macro outside the core, off the manufacturing grid or overlapping another, a
+burst-buffer column that does not fit, and a supply pin that is unconnected or not reached
+by the grid. A separate check holds the placed layout and the flow settings to the targets:
+utilization at the floorplan, aspect within 1%, every port on its edge, macro orientation,
+corners and halos, the soft blockages in front of the pins, 8 balanced scan chains that end
+on no synchronizer's first stage, and no signal above Metal5.
