@@ -1,0 +1,165 @@
+Design for test
+===============
+
+monazite-dem has full scan in 8 chains. Every flop of the synthesized netlist is
+replaced by its mux-D scan twin (``sg13g2_sdfrbpq_1`` or ``_2``) after the floorplan, and
+the chains are stitched by location after the first global placement. Each chain runs
+serpentine through the core, the clock domains follow each other, largest first, and a
+lockup latch (``sg13g2_dllrq_1`` with ``RESET_B`` tied high) sits at every change of
+domain. ``scan_en`` drives the SCE pin of every scan flop and of every clock gate through
+a buffer tree of its own, so all clock gates are open while it is high. ``scan_mode``
+takes the release synchronizer out of ``rst_n``.
+
+Chains
+------
+
+The stitching step logs one line for each chain (``chain N: M flops``) and the number of
+lockup latches. The placement of the current RTL gives:
+
+=====  =====  =================  ==============
+Chain  Flops  Clock domains      Lockup latches
+=====  =====  =================  ==============
+0      1405   ``clk``            0
+1      1406   ``clk``            0
+2      1405   ``clk``            0
+3      1406   ``clk``            0
+4      1406   ``clk``            0
+5      1405   ``clk``            0
+6      1406   ``clk``            0
+7      1406   ``clk``, ``hclk``  1
+=====  =====  =================  ==============
+
+That is 11,245 scan flops, of which 267 are clocked by ``hclk``. The chains are not
+changed after placement, so the placement log holds the lengths for the clock tree and
+routing stages too.
+
+Shift mode
+----------
+
+=============  ============================================================
+Port           Value in shift
+=============  ============================================================
+``scan_mode``  1
+``scan_en``    1
+``rst_n``      1, reaching the flops directly
+``hresetn``    1
+``clk``        25 MHz (40 ns)
+``hclk``       the same waveform as ``clk``, from one source
+``scan_in``    chain inputs, changed a quarter period after the rising edge
+``scan_out``   chain outputs, valid at the falling edge
+=============  ============================================================
+
+A chain of N flops returns the bit shifted in at rising edge e on ``scan_out`` after
+edge e + N. The lockup latch adds no cycle, because it is open while the sending clock is
+low.
+
+Scan shift check
+----------------
+
+``make scan-shift`` checks the stitched netlist of a stage (``SCAN_STAGE``, ``place`` by
+default) in two steps, and fails if either fails or the simulation does not end within
+``SCAN_TIMEOUT_S`` (900 s).
+
+- A script traces every chain in the netlist from ``scan_in[k]`` to ``scan_out[k]``
+  through SCD pins, lockup latches, buffers and inverters. It fails if a chain forks or
+  ends early, if a length differs from the stitching log, if the latch count differs, if
+  a scan flop lies on no chain, or if the SCE pin of a scan flop or clock gate does not
+  follow ``scan_en``.
+- The four-state simulation of the netlist, with the kit's cell and SRAM models, starts
+  from X and shifts 768 bits into each chain, in three parts of 256: ``0011`` repeated, a
+  one walking across the 8 chains, and random bits. It then shifts for the longest chain
+  length again, so the last bit leaves every chain. Every bit on ``scan_out`` is compared
+  with the bit shifted in exactly one chain length earlier, taken from the stitching
+  log. A wrong bit, an unknown or floating bit once the chain is flushed, or a first
+  known bit at another shift than the chain length fails the run.
+
+``make scan-shift-fails`` runs the same check on ``tests/cases/scan_chain_faults``, a copy
+of the placed netlist in which chain 0 has the scan input of its middle flop left open and
+chain 6 bypasses its middle flop. The target passes only if the run fails and names both
+chains. ``make dft-cases`` writes the case again from the current placement.
+
+Four-state reset check
+----------------------
+
+``make xprop`` simulates the RTL (``xprop-rtl``) and the placed netlist
+(``xprop-netlist``) in four states. Every register and every SRAM word starts unknown.
+The testbench:
+
+- starts with ``rst_n`` and ``hresetn`` low and every input at a defined value,
+- releases ``rst_n`` after 16 ``clk`` cycles, 2.9 ns after a rising edge,
+- releases ``hresetn`` a quarter ``hclk`` period after a rising edge, and reads ``ID`` in
+  the first cycle after release,
+- writes ``CTRL`` with ``run`` and all slots enabled, and then reads ``STATUS`` and the six
+  counters for the rest of the run,
+- offers the first burst of ``tests/cases/one_slot`` as soon as ``smp_ready`` rises, and
+- runs 2,000 ``clk`` cycles (``XPROP_CYCLES``), with both stream outputs always ready.
+
+From the fifth ``clk`` cycle on, ``smp_ready``, ``frm_tvalid``, ``frm_tlast``,
+``trk_tvalid``, ``trk_tlast``, ``ahb_hreadyout`` and ``ahb_hresp`` must be 0 or 1 at every
+falling edge of their clock. ``frm_tdata`` and ``trk_tdata`` are checked while their valid
+is high, and ``ahb_hrdata`` in the data phase of every read. While ``rst_n`` is low,
+``smp_ready``, ``frm_tvalid`` and ``trk_tvalid`` must be 0. The run also fails if
+``STATUS.core_ready`` never reads 1 or the burst is not taken whole, because then the
+check has not covered the running core.
+
+``make xprop-fails`` runs the RTL with ``tests/cases/xprop_fifo_no_reset``, a copy of the
+output FIFO whose valid flag has no reset, and passes only if the run fails on
+``frm_tvalid``.
+
+Running
+-------
+
+=====================  ======================================================
+Target                 Result
+=====================  ======================================================
+``scan-shift``         ``build/dft/scan/STAGE/``: ``chains.log``, ``sim.log``
+``scan-shift-fails``   ``build/dft/scan-shift-fails.log``
+``xprop``              ``build/dft/xprop/rtl/`` and ``xprop/netlist/``
+``xprop-fails``        ``build/dft/xprop-fails.log``
+``dft-cases``          both failure cases in ``tests/cases``
+=====================  ======================================================
+
+``SCAN_NETLIST``, ``SCAN_REPORT``, ``XPROP_NETLIST`` and ``RTL_LIST`` take other inputs,
+and ``SCAN_SEED`` and ``XPROP_SEED`` set the random bits. The simulator command line is
+in ``tools/``.
+
+Results
+-------
+
+Times are wall times on the shared build machine with 4 threads. The clock tree and routed
+netlists were built from the same synthesis netlist in a build folder of their own
+(``BUILD_DIR=build/dft/flow``).
+
+==============================================  ==========================================  =====
+Run                                             Result                                      Time
+==============================================  ==========================================  =====
+``make scan-shift``                             pass, 8 chains, 2,174 shifts                6 s
+``make scan-shift SCAN_STAGE=cts``              pass                                        7 s
+``make scan-shift SCAN_STAGE=route``            pass (200,022 cells with fill)              10 s
+``make scan-shift-fails``                       run fails as required                       6 s
+``make xprop-rtl``                              pass, 2,000 cycles                          1 s
+``make xprop-netlist``                          pass, 2,000 cycles                          3 s
+``make xprop-netlist``, cts and route netlists   pass                                        3 s
+``make xprop-fails``                            run fails as required                       1 s
+==============================================  ==========================================  =====
+
+The failure case gives::
+
+   SCAN FAIL chain 0: no known bit after 2174 shifts, the chain holds 1405 flops
+   SCAN FAIL chain 6: first known bit after 1405 shifts, the chain holds 1406 flops
+
+with 322 wrong bits on chain 6. The FIFO without a reset leaves ``frm_tvalid`` and
+``trk_tvalid`` unknown from the fifth cycle on, and ``frm_tlast`` and ``trk_tlast`` from
+cycle 19, once the core is out of reset.
+
+In both passing runs of the reset check, ``smp_ready`` rises at cycle 55,
+``STATUS.core_ready`` reads 1 at cycle 64, the first track word leaves at cycle 1,037
+and the frame (7 words) at cycle 1,800, so the qualified data checks are exercised on
+both streams.
+
+An earlier synthesis inferred six clock gates for 33 loader registers (``ld_tag``,
+``in_i_q``, ``in_q_q``, ``in_first_q``) and left their SCE pins tied low, which the scan
+step did not connect. The shift check failed on that placed netlist: the trace reported
+the six gates, and chains 3, 4 and 5 gave no known bit. The same netlist with those SCE
+pins joined to ``scan_en`` passed, also after the clock tree. Synthesis now infers no
+clock gates, and the trace keeps the SCE rule in force.

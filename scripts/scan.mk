@@ -1,0 +1,65 @@
+# SCAN SHIFT AND FOUR-STATE RESET CHECKS
+PYTHON ?= python3
+BUILD_DIR ?= build
+TOP ?= monazite_dem
+THREADS ?= 4
+RTL_LIST ?= rtl/files.f
+DFT_DIR ?= $(BUILD_DIR)/dft
+
+# The chains are stitched during placement, so the placement log holds their lengths
+# for every later stage too.
+SCAN_STAGE ?= place
+SCAN_NETLIST ?= $(BUILD_DIR)/$(SCAN_STAGE)/$(TOP)_$(SCAN_STAGE).v
+SCAN_REPORT ?= $(BUILD_DIR)/place/place.log
+SCAN_SEED ?= 1
+SCAN_TIMEOUT_S ?= 900
+# Bad inputs are made from the current netlist and RTL, so they never go stale.
+SCAN_CASE := $(DFT_DIR)/cases/scan_chain_faults
+
+XPROP_NETLIST ?= $(BUILD_DIR)/place/$(TOP)_place.v
+XPROP_SAMPLES ?= tests/cases/one_slot/samples.hex
+XPROP_CYCLES ?= 2000
+XPROP_SEED ?= 1
+XPROP_TIMEOUT_S ?= 600
+XPROP_CASE := $(DFT_DIR)/cases/xprop_fifo_no_reset
+
+DFT_ENV = PYTHON=$(PYTHON) THREADS=$(THREADS)
+XPROP_RUN = $(DFT_ENV) tests/xprop/run_xprop.sh $(if $(XPROP_SAMPLES),--samples $(XPROP_SAMPLES)) \
+  --cycles $(XPROP_CYCLES) --seed $(XPROP_SEED) --timeout $(XPROP_TIMEOUT_S)
+
+.PHONY: scan-shift scan-shift-fails xprop xprop-rtl xprop-netlist xprop-fails
+
+# SCAN SHIFT
+scan-shift:
+	$(DFT_ENV) tests/scan/run_scan.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(DFT_DIR)/scan/$(SCAN_STAGE) \
+	  $(SCAN_SEED) $(SCAN_TIMEOUT_S)
+
+# The run must reject the case netlist: chain 0 is open halfway and chain 6 skips a flop.
+scan-shift-fails:
+	@mkdir -p $(DFT_DIR) $(SCAN_CASE)
+	$(PYTHON) tests/scan/break_chains.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --out $(SCAN_CASE)
+	@if $(DFT_ENV) tests/scan/run_scan.sh $(SCAN_CASE)/netlist.v.gz $(SCAN_CASE)/chains.rpt \
+	    $(DFT_DIR)/scan/faults $(SCAN_SEED) $(SCAN_TIMEOUT_S) > $(DFT_DIR)/scan-shift-fails.log 2>&1; then \
+	  echo "the scan shift run passed a netlist with broken chains"; exit 1; \
+	fi
+	@grep "^SCAN FAIL chain 0: no known bit" $(DFT_DIR)/scan-shift-fails.log
+	@grep -E "^SCAN FAIL chain 6: first known bit after [0-9]+ shifts" $(DFT_DIR)/scan-shift-fails.log
+
+# FOUR-STATE RESET
+xprop: xprop-rtl xprop-netlist
+
+xprop-rtl:
+	$(XPROP_RUN) --out $(DFT_DIR)/xprop/rtl --rtl $(RTL_LIST)
+
+xprop-netlist:
+	$(XPROP_RUN) --out $(DFT_DIR)/xprop/netlist --netlist $(XPROP_NETLIST)
+
+# The run must reject the RTL with the output FIFO's valid flag left without a reset.
+xprop-fails:
+	@mkdir -p $(DFT_DIR) $(XPROP_CASE)
+	$(PYTHON) tests/xprop/drop_reset.py rtl/monazite_axis_fifo.sv out_valid_q $(XPROP_CASE)/monazite_axis_fifo.sv
+	@if $(XPROP_RUN) --out $(DFT_DIR)/xprop/no_reset --rtl $(RTL_LIST) \
+	    --replace $(XPROP_CASE)/monazite_axis_fifo.sv > $(DFT_DIR)/xprop-fails.log 2>&1; then \
+	  echo "the four-state run passed an output FIFO without a reset"; exit 1; \
+	fi
+	@grep -E "^XPROP FAIL cycle [0-9]+: frm_tvalid is x" $(DFT_DIR)/xprop-fails.log
