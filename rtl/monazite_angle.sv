@@ -106,7 +106,7 @@ module monazite_angle #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_q <= '0;
-        end else begin
+        end else if (in_valid || (valid_q != '0)) begin
             valid_q <= {valid_q[5:0], in_valid};
         end
     end

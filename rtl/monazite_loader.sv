@@ -192,7 +192,7 @@ module monazite_loader (
     always_ff @(posedge clk_free or negedge rst_n) begin
         if (!rst_n) begin
             ld_valid <= 1'b0;
-        end else begin
+        end else if (take | ld_valid) begin
             ld_valid <= take;
         end
     end
