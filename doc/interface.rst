@@ -158,6 +158,11 @@ and ``smp_tag`` is read only with it. Samples between bursts (without
 ``smp_first`` after a complete burst) are accepted and discarded. The source
 may pause anywhere.
 
+A burst whose sample 0 is accepted in the cycle in which a new configuration
+set takes away the last free slot is accepted and discarded whole, and
+``BURSTS`` does not count it. Software that narrows ``slot_en`` during traffic
+must expect one such loss.
+
 ``smp_ready`` is low while the core is in reset or has no configuration set,
 and low at a burst boundary while ``CTRL.run`` is 0 or no enabled slot has a
 free buffer half. Once sample 0 of a burst has been accepted, ``smp_ready``

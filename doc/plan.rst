@@ -153,8 +153,8 @@ Sample loader
 
 The loader accepts a sample when ``smp_valid`` and ``smp_ready`` are both high
 at a rising edge of ``clk``. It packs two samples into one 32-bit burst buffer
-word (sample 2w in bits 15:0 as Q, I in bits 15:8, 7:0, sample 2w+1 in bits
-31:16) and writes it to the next half of the chosen slot's buffer.
+word (sample 2w in bits 15:0 with Q in bits 15:8 and I in bits 7:0, sample
+2w+1 in bits 31:16 alike) and writes it to the next half of the chosen slot's buffer.
 
 When a sample with ``smp_first`` arrives, the loader assigns the burst to a
 slot: among the enabled slots whose next half is free, the one whose running
