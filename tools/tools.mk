@@ -12,6 +12,8 @@ BUILD_DIR ?= build
 RTL_LIST ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's/\#.*//' -e '/^[[:space:]]*$$/d' $(RTL_LIST) 2>/dev/null)
 FUNC_SDC ?= constraints/func.sdc
+# The constraints source each other, so every file of their folder counts as an input.
+SDC_FILES = $(wildcard $(dir $(FUNC_SDC))*.sdc)
 
 # A stage is redone when the hash of its inputs changes, not their dates, because every checkout gives the sources new dates.
 # The stamp rule runs each time but rewrites its file only when the hash differs.
@@ -31,16 +33,43 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/inputs.sha: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) tools/tools.mk stamp_check
+SYNTH_SCRIPTS = tools/synth_setup.tcl tools/synth.tcl
+
+$(SYNTH_DIR)/inputs.sha: $(RTL_LIST) $(RTL_FILES) $(SYNTH_SCRIPTS) $(SDC_FILES) tools/tools.mk stamp_check
 	$(call write_stamp,$(SYNTH) --version; echo $(PDK_ROOT) $(FLOW_HOME) $(RTL_FILES); \
-		cat $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) tools/tools.mk /opt/signoff/sdc.tcl)
+		cat $(RTL_LIST) $(RTL_FILES) $(SYNTH_SCRIPTS) $(SDC_FILES) tools/tools.mk /opt/signoff/sdc.tcl)
 
 # Writes the netlist, its log, reports, the register record and the stage files and hints that the equivalence check reads.
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/hints $@
 	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(RTL_LIST) $(FUNC_SDC) $(THREADS) \
 		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E '\[(FLOW-040|SEQ-011|PROOF-001)\]' $(SYNTH_DIR)/synth.log
+	@grep -E '\[(FLOW-040|PROOF-001)\]' $(SYNTH_DIR)/synth.log
+
+# CELLS PER UNIT
+# Synthesizes once for each NUM_STATES of UNIT_STATES with the units kept apart and writes their cells and flops.
+# The figures serve the choice of NUM_STATES, and the netlists go nowhere else.
+UNIT_STATES ?= 2 4 8
+UNITS_DIR ?= $(BUILD_DIR)/units
+UNITS_SCRIPTS = tools/synth_setup.tcl tools/synth_units.tcl tools/unit_cells.py
+
+.PHONY: units
+.PRECIOUS: $(UNITS_DIR)/states_%/inputs.sha
+units: $(foreach states,$(UNIT_STATES),$(UNITS_DIR)/states_$(states)/units.tsv)
+	@for states in $(UNIT_STATES); do \
+		echo "NUM_STATES=$$states: $$(grep -E '^Note: \[FLOW-040\]' $(UNITS_DIR)/states_$$states/synth.log)"; \
+	done
+
+$(UNITS_DIR)/states_%/inputs.sha: $(RTL_LIST) $(RTL_FILES) $(UNITS_SCRIPTS) $(SDC_FILES) tools/tools.mk stamp_check
+	$(call write_stamp,$(SYNTH) --version; echo $(PDK_ROOT) $(FLOW_HOME) $(RTL_FILES) $*; \
+		cat $(RTL_LIST) $(RTL_FILES) $(UNITS_SCRIPTS) $(SDC_FILES) tools/tools.mk /opt/signoff/sdc.tcl)
+
+$(UNITS_DIR)/states_%/units.tsv: $(UNITS_DIR)/states_%/inputs.sha
+	rm -f $@
+	$(SYNTH) --run-record $(@D)/run.json tools/synth_units.tcl $(@D) $(RTL_LIST) $(FUNC_SDC) $(THREADS) $* \
+		> $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	python3 tools/unit_cells.py $(@D)/$(TOP).v $(TOP) --expect $$(awk '$$1 == "cells" {print $$2}' $(@D)/results.rpt) > $@.new
+	mv $@.new $@
 
 # EQUIVALENCE
 # Proves EQ_NETLIST equal to the RTL. The default is the last netlist of the flow through global placement.
