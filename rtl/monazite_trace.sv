@@ -152,7 +152,6 @@ module monazite_trace #(
     logic [15:0]           decided;
     logic                  emit;
     logic [STATE_BITS-1:0] next_state;
-    logic [1:0]            pack_slot;
 
     assign pass_start = pend_valid_q & ~tr_active_q;
     assign tr_want    = tr_active_q & ~tr_issue_q[7];
@@ -162,7 +161,6 @@ module monazite_trace #(
     assign decided    = {tr_state_q[0], entry[14:0]};
     assign emit       = (tr_pass_q == 2'd3) | tr_done_q[6];
     assign next_state = STATE_BITS'({entry[15], tr_state_q} >> 1);
-    assign pack_slot  = data_sym[1:0] - 2'd1;
     assign tr_finish  = tr_active_q & tr_done_q[7] & ~pack_pending_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -216,9 +214,13 @@ module monazite_trace #(
     // Symbol 4m + n goes to bits 16n + 15 to 16n. Symbols arrive newest
     // first, so the word is complete with n = 0 and is written at address 4m,
     // which has just been read.
+    // Each slot is written through a constant select, because the mutation
+    // test's netlist simulation places a variable part-select at bit 0.
     always_ff @(posedge clk) begin
-        if (tr_data & emit & (data_sym[1:0] != 2'd0)) begin
-            pack_q[16*pack_slot +: 16] <= decided;
+        for (int n = 1; n < 4; n++) begin
+            if (tr_data & emit & (data_sym[1:0] == 2'(n))) begin
+                pack_q[16*n-16 +: 16] <= decided;
+            end
         end
     end
 
