@@ -181,17 +181,32 @@ run exists in the plan but has not yet passed on the current design.
        symbols later, so none of 57 failed model frames at 6 dB was recovered.
      - serious
      - A flagged position stands for the pair of levels that its compare
-       decided; masks flip pairs. The model then recovers 36 of 57 at 6 dB.
+       decided; masks flip pairs. At four states the model then recovers 36 of
+       57 at 6 dB (at two states, see S-4).
      - bench run ``flips`` with detector pair errors next to stuffed bits and
        in the end flag; model test
      - open
    * - S-3
      - A pair error that turns a stuffed 0 into a sixth 1 makes the live decoder
-       stop at a false flag two symbols before the pair's flagged position, so
-       no mask can name it (burst 14 of the ``flips`` run; 1 of 41 model
-       failures at 6 dB).
+       stop at a false flag before the pair's flagged position, so no mask can
+       name it (burst 14 of the ``flips`` run; 3 of 113 model failures at 6 dB
+       at two states).
      - minor
      - None yet. Tracking L + 1 symbols past the stopping flag would catch it;
        kept as a known limit of the retry.
      - bench run ``flips`` expects no frame for burst 14
+     - open
+   * - S-4
+     - The sizing rule chose two states (52,434 cells against 59,659 at four).
+       At two states a pair error (p, p + 1) shows its lowest reliability at
+       p + 2 in only 64 of 175 model cases at 6 dB, so the retry fixes 21
+       frames where four states fix 61, and 87 of 200 frames pass at 6 dB
+       against 159.
+     - moderate
+     - None in this design: the sizing rule stands and the loss is stated in
+       the specification. Naming the pair (m - 1, m) doubled the fixes in a
+       model trial; it is left to the architects together with the state
+       count.
+     - model measurement of pass rates at 6 to 20 dB at two and four states;
+       bench run ``flips`` shows the retry mechanics at two states
      - open

@@ -12,8 +12,8 @@ counters sit behind an AHB-Lite slave on the 70 MHz fabric clock.
 
 It is one flat block in IHP SG13G2 with eight SRAM macros, closed at 140 MHz
 at the slow corner. The ports and registers are specified in the interface
-notes (doc/interface.rst), the floorplan in doc/floorplan.rst, and the review
-findings in doc/design_review.rst.
+notes (monazite-dem interface), the floorplan in the floorplan notes, and the
+review findings in Design review.
 
 The bit-exact reference model in model/ implements every rule of this
 document. Where the two disagree, the document is corrected first and the
@@ -38,7 +38,7 @@ Names
      - ``func`` (both clocks at speed) and ``shift`` (scan shift, both clocks
        at 25 MHz)
    * - sizing parameter
-     - ``NUM_STATES``, 2, 4 or 8, set to 4
+     - ``NUM_STATES``, 2, 4 or 8, set to 2 by the sizing rule below
    * - throughput figure
      - testbench line ``FIGURE symbols_per_cycle``
 
@@ -307,8 +307,20 @@ always takes the newest three levels. Where the state holds fewer than two
 levels (NUM_STATES = 2), each survivor keeps its own previous level bit as
 path history and supplies :math:`b_{k-2}` from it, as per-survivor processing
 does. At four states the history equals the state's high bit, and at eight it
-is not needed. The survivor word is 16 bits per state. NUM_STATES is 4 in the
-delivered block.
+is not needed. The survivor word is 16 bits per state.
+
+The architecture sets NUM_STATES at the first synthesis to the value whose
+total lies nearest 32,000 cells. That synthesis gave 52,434 cells at two
+states, 59,659 at four and 79,813 at eight (First synthesis, in the run records), so the
+delivered block has two states and two lanes. The survivor memories stay
+64 bits wide, because the traceback's packed words fill them.
+
+Two states cost decoding margin at low SNR. Over 200 model bursts per point,
+two states pass 87 frames at 6 dB and 178 at 8 dB, against 159 and 197 at four
+states; from 10 dB up both pass all but one or two (monazite-dem reference
+model, Pass rates). Most of the loss is in the retry, because at two states a
+pair error often shows its low reliability one symbol earlier than the
+flagged position assumes.
 
 For each step value the branch constants are C = COS[Δ mod 1024] and
 S = SIN[Δ mod 1024]: (0, ±127) for ±256, (49, ±117) for ±192 and (90, ±90)
@@ -465,7 +477,7 @@ runs a live decoder:
 * NRZI: :math:`d_k = 1` when :math:`b_k = b_{k-1}`, for k ≥ 1
 * the start flag is the first k_s ≥ 8 with d_{k_s-7} to d_{k_s} equal to
   0, 1, 1, 1, 1, 1, 1, 0; the frame's channel bits start at k_s + 1
-* from k_s + L + 2 (k_s + 4 at four states) the three least reliable
+* from k_s + L + 2 (k_s + 3 at two states) the three least reliable
   positions are kept, ordered by
   reliability and then position; a new symbol replaces the last of the three
   only when its reliability is strictly lower

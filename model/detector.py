@@ -205,7 +205,7 @@ class SymbolState:
     branches: list         # (candidate, error, step) per survivor and new bit
 
 
-def run_lanes(i_samples, q_samples, seed, gains, num_states=4):
+def run_lanes(i_samples, q_samples, seed, gains, num_states):
     half = num_states // 2
     metric = [0] * num_states
     phase = [seed.phi0] * num_states
@@ -276,7 +276,7 @@ def survivor_word(entries):
 
 
 # TRACEBACK
-def traceback(symbols, num_states=4):
+def traceback(symbols, num_states):
     half = num_states // 2
     decoded = [None] * BURST_LENGTH
     for start, stop, first, last in PASSES:
@@ -337,7 +337,7 @@ def keep_weakest(weakest, entry):
         weakest.sort()
 
 
-def live_decoder(levels, reliabilities, num_states=4):
+def live_decoder(levels, reliabilities, num_states):
     result = LiveResult()
     bits = [0] + [1 if levels[k] == levels[k - 1] else 0 for k in range(1, BURST_LENGTH)]
     for k in range(8, BURST_LENGTH):
@@ -382,7 +382,7 @@ def destuff(levels, start):
     return kept, -1
 
 
-def flip_pairs(levels, weakest, mask, num_states=4):
+def flip_pairs(levels, weakest, mask, num_states):
     order = state_bits(num_states)
     flipped = list(levels)
     for n, (_, position) in enumerate(weakest):
@@ -392,7 +392,7 @@ def flip_pairs(levels, weakest, mask, num_states=4):
     return flipped
 
 
-def retry_decoder(levels, start, weakest, mask, num_states=4):
+def retry_decoder(levels, start, weakest, mask, num_states):
     flipped = flip_pairs(levels, weakest, mask, num_states)
     kept, end = destuff(flipped, start)
     passed = 0 <= end < BURST_LENGTH - 1 and 24 <= len(kept) <= 184 and crc16(kept) == CRC_GOOD
@@ -407,7 +407,7 @@ class FrameResult:
     words: list = field(default_factory=list)
 
 
-def frame_unit(levels, reliabilities, tag, slot, num_states=4):
+def frame_unit(levels, reliabilities, tag, slot, num_states):
     live = live_decoder(levels, reliabilities, num_states)
     result = FrameResult(live)
     if live.start < 0:
@@ -449,7 +449,7 @@ def split_samples(samples):
     return i_samples, q_samples
 
 
-def decode_burst(i_samples, q_samples, config, tag, slot=0, num_states=4):
+def decode_burst(i_samples, q_samples, config, tag, slot, num_states):
     seed = estimate_seed(i_samples, q_samples)
     gains = gain_schedule(config, seed.noise, seed.amp_class)
     symbols = run_lanes(i_samples, q_samples, seed, gains, num_states)

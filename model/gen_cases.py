@@ -8,11 +8,12 @@ from pathlib import Path
 import numpy as np
 
 from model import gmsk
-from model.casefiles import HEADER, write_hex
-from model.detector import BURST_LENGTH, FLAG, Config, count_frames, decode_burst
+from model.casefiles import GENERATED, write_hex
+from model.detector import BURST_LENGTH, FLAG, Config, count_frames, decode_burst, state_bits
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
+DELIVERED_STATES = 2         # NUM_STATES of the delivered block
 
 DEFAULT = Config()
 ONE_SLOT = Config(ctrl=0x00000011)
@@ -65,6 +66,14 @@ def mixed_bursts(rng, count, snr=(12.0, 25.0), offset=3000.0, amplitude=(70.0, 1
 
 
 # FLIPS
+# At two states samples p + 1 onwards are turned by these phase units to the side of the wrong
+# waveform. A blend as at four states makes the detector drop the right path already at p + 1, so
+# the pair's reliability would show one symbol early.
+PAIR_TURNS = ((410.0, 450.0), (200.0, 240.0))
+SHARED_TURNS = ((360.0, 440.0), (250.0, 290.0), (-280.0, -240.0))
+PAIR_DRAWS = 100
+
+
 def early_flag(levels, last):
     bits = [0] + [1 if levels[k] == levels[k - 1] else 0 for k in range(1, BURST_LENGTH)]
     return any(tuple(bits[k - 7:k + 1]) == FLAG for k in range(gmsk.FRAME_START, last))
@@ -76,11 +85,17 @@ def pair_position(rng, burst, place):
     return burst.stuffed[int(rng.integers(len(burst.stuffed)))] + int(rng.integers(-1, 2))
 
 
-def pair_errors(rng, places, shared=False, decoy=False, false_flag=False):
-    """Pull the samples at each position towards the waveform with levels p and p + 1 inverted.
+def turn_samples(rng, signal, truth, away, p, turns):
+    for k, (low, high) in enumerate(turns, start=p + 1):
+        side = 1 if (away[k] - truth[k]) % 1.0 < 0.5 else -1
+        signal[k] *= np.exp(2j * np.pi * side * float(rng.uniform(low, high)) / 1024)
 
-    A shared pair inverts levels p and p + 2 instead, two pairs with level p + 1 in common.
-    """
+
+def wrong_levels(levels, truth):
+    return [k for k in range(BURST_LENGTH) if levels[k] != truth[k]]
+
+
+def pair_levels(rng, places, order, shared, false_flag):
     while True:
         burst = stuffed_burst(rng)
         positions = sorted(pair_position(rng, burst, place) for place in places)
@@ -91,30 +106,59 @@ def pair_errors(rng, places, shared=False, decoy=False, false_flag=False):
             wrong[p] ^= 1
             wrong[p + 2 if shared else p + 1] ^= 1
 
-        # The live decoder stops at a flag, and a pair's reliability shows at p + 3.
-        if early_flag(wrong, positions[-1] + 3) == false_flag:
-            break
+        # The live decoder stops at a flag, and a pair's reliability shows at p + L + 1.
+        if early_flag(wrong, positions[-1] + order + 1) == false_flag:
+            return burst, positions, wrong
 
-    carrier = float(rng.uniform())
-    offset = float(rng.uniform(-2000, 2000))
-    weight = float(rng.uniform(0.52, 0.58) if shared else rng.uniform(0.58, 0.68))
-    signal, _ = gmsk.channel(burst.levels, burst.previous_level, rng, 25.0, offset, carrier=carrier)
-    target, _ = gmsk.channel(wrong, burst.previous_level, rng, 200.0, offset, carrier=carrier)
-    span = 4 if shared else 3
-    for p in positions:
-        signal[p:p + span] = (1 - weight) * signal[p:p + span] + weight * target[p:p + span]
 
-    kind = f"{'shared pairs' if shared else 'pairs'} {' '.join(places)} {positions}"
-    if decoy:
-        while True:
-            faded = int(rng.integers(gmsk.FRAME_START + 8, burst.end_flag - 8))
-            if all(abs(faded - p) > 8 for p in positions):
-                break
-        signal[faded] *= 0.1
-        kind += f" faded {faded}"
-    if false_flag:
-        kind += " false flag"
-    return Burst(to_words(signal), 0, burst, kind, not false_flag and len(places) <= 3)
+def pair_errors(rng, places, num_states, shared=False, decoy=False, false_flag=False):
+    """Make the detector decide the level pair p and p + 1 wrong at each place.
+
+    A shared pair inverts levels p and p + 2 instead, two pairs with level p + 1 in common.
+    """
+    order = state_bits(num_states)
+    for _ in range(PAIR_DRAWS):
+        burst, positions, wrong = pair_levels(rng, places, order, shared, false_flag)
+        carrier = float(rng.uniform())
+        offset = float(rng.uniform(-2000, 2000))
+        if num_states > 2:
+            weight = float(rng.uniform(0.52, 0.58) if shared else rng.uniform(0.58, 0.68))
+        signal, truth = gmsk.channel(burst.levels, burst.previous_level, rng, 25.0, offset, carrier=carrier)
+        target, away = gmsk.channel(wrong, burst.previous_level, rng, 200.0, offset, carrier=carrier)
+        span = 4 if shared else 3
+        for p in positions:
+            if num_states == 2:
+                turn_samples(rng, signal, truth, away, p, SHARED_TURNS if shared else PAIR_TURNS)
+            else:
+                signal[p:p + span] = (1 - weight) * signal[p:p + span] + weight * target[p:p + span]
+
+        kind = f"{'shared pairs' if shared else 'pairs'} {' '.join(places)} {positions}"
+        if decoy:
+            while True:
+                faded = int(rng.integers(gmsk.FRAME_START + 8, burst.end_flag - 8))
+                if all(abs(faded - p) > 8 for p in positions):
+                    break
+            signal[faded] *= 0.1
+            kind += f" faded {faded}"
+        if false_flag:
+            kind += " false flag"
+
+        # Draw again unless the detector makes exactly these errors and shows each pair where expected
+        words = to_words(signal)
+        decoded = decode_burst(*split_words(words), DEFAULT, 0, 0, num_states).decoded
+        if wrong_levels([symbol[0] for symbol in decoded], burst.levels) == wrong_levels(wrong, burst.levels) \
+                and all(shown_at(decoded, p, order, shared) for p in positions):
+            return Burst(words, 0, burst, kind, not false_flag and len(places) <= 3)
+    raise RuntimeError(f"no burst with {'shared ' if shared else ''}pairs at {' '.join(places)} "
+                       f"in {PAIR_DRAWS} draws at {num_states} states")
+
+
+def shown_at(decoded, p, order, shared):
+    """The pair is weakest at p + L + 1 (and p + L + 2 if shared), with stronger symbols around."""
+    flagged = range(p + order + 1, p + order + (3 if shared else 2))
+    highest = max(decoded[m][1] for m in flagged)
+    nearby = [k for k in range(p - 1, flagged[-1] + 4) if k not in flagged]
+    return highest < 31 and all(decoded[k][1] > highest for k in nearby)
 
 
 def stuffed_burst(rng):
@@ -124,20 +168,20 @@ def stuffed_burst(rng):
             return burst
 
 
-def flips_bursts(rng):
-    bursts = [pair_errors(rng, [place]) for place in ("stuffed", "flag") * 3]
-    bursts += [pair_errors(rng, [place], decoy=True) for place in ("stuffed", "flag")]
-    bursts += [pair_errors(rng, ["stuffed", "flag"]) for _ in range(2)]
-    bursts.append(pair_errors(rng, ["stuffed", "flag"], decoy=True))
-    bursts += [pair_errors(rng, [place], shared=True) for place in ("stuffed", "flag")]
-    bursts.append(pair_errors(rng, ["stuffed", "stuffed", "flag"]))
-    bursts.append(pair_errors(rng, ["stuffed"], false_flag=True))
-    bursts.append(pair_errors(rng, ["stuffed", "stuffed", "stuffed", "flag"]))
+def flips_bursts(rng, num_states):
+    bursts = [pair_errors(rng, [place], num_states) for place in ("stuffed", "flag") * 3]
+    bursts += [pair_errors(rng, [place], num_states, decoy=True) for place in ("stuffed", "flag")]
+    bursts += [pair_errors(rng, ["stuffed", "flag"], num_states) for _ in range(2)]
+    bursts.append(pair_errors(rng, ["stuffed", "flag"], num_states, decoy=True))
+    bursts += [pair_errors(rng, [place], num_states, shared=True) for place in ("stuffed", "flag")]
+    bursts.append(pair_errors(rng, ["stuffed", "stuffed", "flag"], num_states))
+    bursts.append(pair_errors(rng, ["stuffed"], num_states, false_flag=True))
+    bursts.append(pair_errors(rng, ["stuffed", "stuffed", "stuffed", "flag"], num_states))
     return bursts
 
 
 # RUNS
-def build_runs():
+def build_runs(num_states):
     runs = []
 
     rng = np.random.default_rng(101)
@@ -179,7 +223,7 @@ def build_runs():
 
     rng = np.random.default_rng(108)
     run = Run("flips", [DEFAULT])
-    run.bursts = flips_bursts(rng)
+    run.bursts = flips_bursts(rng, num_states)
     runs.append(run)
 
     rng = np.random.default_rng(109)
@@ -209,7 +253,7 @@ def enabled_slots(config):
     return [slot for slot in range(4) if (config.ctrl >> (4 + slot)) & 1]
 
 
-def write_run(run, folder, number):
+def write_run(run, folder, number, num_states):
     folder.mkdir(parents=True, exist_ok=True)
     meta = [len(run.bursts)]
     samples = []
@@ -222,7 +266,7 @@ def write_run(run, folder, number):
         tag = (number << 8) | n
         slots = enabled_slots(run.configs[burst.config_index])
         slot = slots[n % len(slots)]
-        result = decode_burst(*split_words(burst.samples), run.configs[burst.config_index], tag, slot)
+        result = decode_burst(*split_words(burst.samples), run.configs[burst.config_index], tag, slot, num_states)
         results.append(result)
 
         meta.append((burst.config_index << 24) | tag)
@@ -237,12 +281,12 @@ def write_run(run, folder, number):
     for config in run.configs:
         configs += config.words()
 
-    write_hex(folder / "meta.hex", meta, 8)
-    write_hex(folder / "samples.hex", samples, 4)
-    write_hex(folder / "configs.hex", configs, 8)
-    write_hex(folder / "frames.hex", frames, 8)
-    write_hex(folder / "tracks.hex", tracks, 8)
-    write_hex(folder / "counts.hex", [ok, fixed, failed, len(run.bursts)], 8)
+    write_hex(folder / "meta.hex", meta, 8, num_states)
+    write_hex(folder / "samples.hex", samples, 4, num_states)
+    write_hex(folder / "configs.hex", configs, 8, num_states)
+    write_hex(folder / "frames.hex", frames, 8, num_states)
+    write_hex(folder / "tracks.hex", tracks, 8, num_states)
+    write_hex(folder / "counts.hex", [ok, fixed, failed, len(run.bursts)], 8, num_states)
     return results
 
 
@@ -272,7 +316,7 @@ def generated(path):
     if not path.is_file():
         return False
     with open(path) as text:
-        return text.readline() == HEADER
+        return text.readline().startswith(GENERATED)
 
 
 def compare(fresh, committed, runs):
@@ -300,10 +344,11 @@ def compare(fresh, committed, runs):
     return problems
 
 
-def generate(runs, folder, verbose=False):
+def generate(runs, folder, num_states, verbose=False):
+    print(f"NUM_STATES = {num_states}")
     print(f"{'run':14s} {'bursts':>6s} {'ok':>4s} {'fixed':>5s} {'failed':>6s} {'wrong':>5s}")
     for number, run in enumerate(runs, start=1):
-        results = write_run(run, folder / run.name, number)
+        results = write_run(run, folder / run.name, number, num_states)
         ok, fixed, failed, wrong = summary(run, results)
         print(f"{run.name:14s} {len(run.bursts):6d} {ok:4d} {fixed:5d} {failed:6d} {wrong:5d}")
         if verbose:
@@ -317,17 +362,27 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and fail if --out differs")
     parser.add_argument("--verbose", action="store_true", help="print the outcome of every burst")
+    parser.add_argument("--states", type=int, choices=[2, 4, 8],
+                        help=f"NUM_STATES of the cases, {DELIVERED_STATES} unless trying another size")
     args = parser.parse_args()
 
+    # The committed cases always hold the delivered size
+    num_states = DELIVERED_STATES if args.states is None else args.states
+    if num_states != DELIVERED_STATES:
+        if args.check:
+            parser.error(f"--check compares with cases for {DELIVERED_STATES} states, leave out --states")
+        if args.out.resolve() == CASES:
+            parser.error(f"cases for {num_states} states need their own --out folder")
+
     start = time.time()
-    runs = build_runs()
+    runs = build_runs(num_states)
     if not args.check:
-        generate(runs, args.out, args.verbose)
+        generate(runs, args.out, num_states, args.verbose)
         print(f"written to {args.out} in {time.time() - start:.1f} s")
         return 0
 
     with tempfile.TemporaryDirectory() as folder:
-        generate(runs, Path(folder), args.verbose)
+        generate(runs, Path(folder), num_states, args.verbose)
         problems = compare(Path(folder), args.out, runs) if args.out.is_dir() else [f"{args.out} is missing"]
     for problem in problems:
         print(f"FAIL {problem}", file=sys.stderr)

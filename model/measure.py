@@ -6,7 +6,8 @@ import numpy as np
 
 from model import gmsk
 from model.casefiles import Case
-from model.detector import Config, decode_burst, estimate_seed
+from model.detector import Config, decode_burst, estimate_seed, state_bits
+from model.gen_cases import DELIVERED_STATES
 
 
 def wrap(phase):
@@ -45,17 +46,41 @@ def seed_figures(snrs, count):
 
 
 # FRAMES
-def frame_figures(snrs, count):
-    print(f"{'snr':>4s} {'ok':>4s} {'fixed':>5s} {'failed':>6s} {'wrong':>5s}  fixed by mask index")
+CAUSES = ("start", "stop", "unnamed", "longer", "other")
+
+
+def failure_cause(frame, burst, levels, num_states):
+    """Why the retry found no frame: start flag, early stop, unnamed pairs, longer errors or other."""
+    live = frame.live
+    if live.start != gmsk.FRAME_START - 1:
+        return "start"
+    last = burst.end_flag + 7
+    if live.stop < last:
+        return "stop"
+    wrong = [k for k in range(live.start + 1, last + 1) if levels[k] != burst.levels[k]]
+    pairs = wrong[0::2]
+    if len(wrong) % 2 or len(pairs) > 3 or any(wrong[2 * n + 1] != p + 1 for n, p in enumerate(pairs)):
+        return "longer"
+    order = state_bits(num_states)
+    named = {position - order - 1 for _, position in live.weakest}
+    return "other" if all(p in named for p in pairs) else "unnamed"
+
+
+def frame_figures(snrs, count, num_states):
+    print(f"NUM_STATES = {num_states}")
+    print(f"{'snr':>4s} {'ok':>4s} {'fixed':>5s} {'failed':>6s} {'wrong':>5s}  {' '.join(CAUSES)}  fixed by mask index")
     for snr_db in snrs:
         rng = np.random.default_rng(2000 + int(snr_db))
         outcome = Counter()
         masks = Counter()
+        causes = Counter()
         for n in range(count):
             burst, _, _, samples = channel_burst(rng, snr_db, 3000.0)
-            frame = decode_burst(*samples, Config(), n).frame
+            result = decode_burst(*samples, Config(), n, 0, num_states)
+            frame = result.frame
             if frame.mask_index < 0:
                 outcome["failed"] += 1
+                causes[failure_cause(frame, burst, [symbol[0] for symbol in result.decoded], num_states)] += 1
             elif frame.data != burst.data:
                 outcome["wrong"] += 1
             elif frame.mask_index == 0:
@@ -64,8 +89,36 @@ def frame_figures(snrs, count):
                 outcome["fixed"] += 1
                 masks[frame.mask_index] += 1
         by_mask = " ".join(f"{index}:{masks[index]}" for index in sorted(masks))
-        print(f"{snr_db:4.0f} {outcome['ok']:4d} {outcome['fixed']:5d} {outcome['failed']:6d} "
-              f"{outcome['wrong']:5d}  {by_mask}")
+        counts = f"{outcome['ok']:4d} {outcome['fixed']:5d} {outcome['failed']:6d} {outcome['wrong']:5d}"
+        reasons = " ".join(f"{causes[cause]:{len(cause)}d}" for cause in CAUSES)
+        print(f"{snr_db:4.0f} {counts}  {reasons}  {by_mask}")
+
+
+# PAIR ERRORS
+def isolated_pairs(levels, truth, last):
+    """Pairs p, p + 1 of wrong levels with no other wrong level from p - 2 to p + 4."""
+    wrong = {k for k in range(gmsk.FRAME_START, last) if levels[k] != truth[k]}
+    return [p for p in sorted(wrong) if p + 1 in wrong and not wrong & {p - 2, p - 1, p + 2, p + 3, p + 4}]
+
+
+def pair_figures(snrs, count, num_states):
+    order = state_bits(num_states)
+    print(f"NUM_STATES = {num_states}, offset of the lowest reliability from p, p - 1 to p + {order + 3}")
+    print(f"{'snr':>4s} {'levels':>9s} {'pairs':>5s} {'at p+' + str(order + 1):>6s}  by offset")
+    for snr_db in snrs:
+        rng = np.random.default_rng(2000 + int(snr_db))
+        offsets = {"equal": Counter(), "different": Counter()}
+        for n in range(count):
+            burst, _, _, samples = channel_burst(rng, snr_db, 3000.0)
+            decoded = decode_burst(*samples, Config(), n, 0, num_states).decoded
+            levels = [symbol[0] for symbol in decoded]
+            for p in isolated_pairs(levels, burst.levels, min(burst.end_flag + 8, 252 - order)):
+                lowest = min(range(p - 1, p + order + 4), key=lambda k: (decoded[k][1], k))
+                kind = "equal" if burst.levels[p] == burst.levels[p + 1] else "different"
+                offsets[kind][lowest - p] += 1
+        for kind, counter in offsets.items():
+            by_offset = " ".join(f"{offset:+d}:{counter[offset]}" for offset in sorted(counter))
+            print(f"{snr_db:4.0f} {kind:>9s} {sum(counter.values()):5d} {counter[order + 1]:6d}  {by_offset}")
 
 
 # CASE MASKS
@@ -81,16 +134,19 @@ def mask_figures(folder):
 
 def main():
     parser = argparse.ArgumentParser(prog="python3 -m model.measure")
-    parser.add_argument("--what", required=True, choices=["seed", "frames", "masks"])
+    parser.add_argument("--what", required=True, choices=["seed", "frames", "pairs", "masks"])
     parser.add_argument("--snr", type=float, nargs="+", default=[40.0, 20.0, 15.0, 10.0, 6.0])
     parser.add_argument("--bursts", type=int, default=200, help="bursts per SNR")
     parser.add_argument("--case", default="tests/cases/flips", help="run folder for --what masks")
+    parser.add_argument("--states", type=int, default=DELIVERED_STATES, choices=[2, 4, 8])
     args = parser.parse_args()
 
     if args.what == "seed":
         seed_figures(args.snr, args.bursts)
     elif args.what == "frames":
-        frame_figures(args.snr, args.bursts)
+        frame_figures(args.snr, args.bursts, args.states)
+    elif args.what == "pairs":
+        pair_figures(args.snr, args.bursts, args.states)
     else:
         mask_figures(args.case)
     return 0

@@ -6,9 +6,10 @@ from pathlib import Path
 import numpy as np
 
 from model import detector, gen_cases, gmsk, tables
-from model.casefiles import HEADER, Case
+from model.casefiles import Case, header
 
 ROOT = Path(__file__).resolve().parent.parent
+STATES = gen_cases.DELIVERED_STATES
 
 
 # HELPERS
@@ -23,7 +24,7 @@ def channel_bursts(count, snr_db, max_offset_hz, seed):
     return bursts
 
 
-def decode_all(bursts, num_states=4):
+def decode_all(bursts, num_states=STATES):
     return [detector.decode_burst(i, q, detector.Config(), 0x1000 + n, 0, num_states)
             for n, (_, i, q) in enumerate(bursts)]
 
@@ -124,7 +125,7 @@ def test_pass_rate():
     # Track emitted half a turn off
     saved = detector.traceback
 
-    def inverted(symbols, num_states=4):
+    def inverted(symbols, num_states):
         return [(level, reliability, (theta + 512) % 1024)
                 for level, reliability, theta in saved(symbols, num_states)]
 
@@ -150,7 +151,7 @@ def test_frequency_ends():
 
 def test_state_counts():
     bursts = channel_bursts(10, 20.0, 3000.0, seed=8)
-    for num_states in (2, 8):
+    for num_states in (2, 4, 8):
         results = decode_all(bursts, num_states)
         assert good_frames(bursts, results) >= 9, num_states
         assert packets_in_phase(bursts, results), num_states
@@ -185,15 +186,15 @@ def test_pair_flips():
     # Shared level flipped once
     saved = detector.flip_pairs
 
-    def flip_once(levels, weakest, mask, num_states=4):
+    def flip_once(levels, weakest, mask, num_states):
         order = detector.state_bits(num_states)
         named = {position - order + d for n, (_, position) in enumerate(weakest) if (mask >> n) & 1 for d in (-1, 0)}
         return [level ^ (k in named) for k, level in enumerate(levels)]
 
     detector.flip_pairs = flip_once
     try:
-        burst, levels, reliabilities = pair_error_levels(4)
-        frame = detector.frame_unit(levels, reliabilities, 1, 0)
+        burst, levels, reliabilities = pair_error_levels(STATES)
+        frame = detector.frame_unit(levels, reliabilities, 1, 0, STATES)
         assert frame.data != burst.data, "flipping a shared level once still recovered the frame"
     finally:
         detector.flip_pairs = saved
@@ -202,7 +203,7 @@ def test_pair_flips():
 def flips_outcomes(bursts):
     outcomes = []
     for burst in bursts:
-        frame = detector.decode_burst(*gen_cases.split_words(burst.samples), detector.Config(), 1).frame
+        frame = detector.decode_burst(*gen_cases.split_words(burst.samples), detector.Config(), 1, 0, STATES).frame
         if frame.mask_index >= 0 and frame.data != burst.source.data:
             outcomes.append("wrong")
         else:
@@ -215,7 +216,7 @@ def recovered(bursts, outcomes):
 
 
 def test_flips():
-    bursts = next(run for run in gen_cases.build_runs() if run.name == "flips").bursts
+    bursts = next(run for run in gen_cases.build_runs(STATES) if run.name == "flips").bursts
     outcomes = flips_outcomes(bursts)
     recoverable = sum(1 for burst in bursts if burst.recoverable)
     assert "wrong" not in outcomes, outcomes
@@ -239,7 +240,7 @@ def test_flips():
     # Flips of single levels
     saved = detector.flip_pairs
 
-    def flip_levels(levels, weakest, mask, num_states=4):
+    def flip_levels(levels, weakest, mask, num_states):
         flipped = list(levels)
         for n, (_, position) in enumerate(weakest):
             if (mask >> n) & 1:
@@ -253,15 +254,28 @@ def test_flips():
     finally:
         detector.flip_pairs = saved
 
+    # Pairs named one symbol off, as at another state count
+    for shift in (-1, 1):
+        def flip_shifted(levels, weakest, mask, num_states, shift=shift):
+            moved = [(reliability, position + shift) for reliability, position in weakest]
+            return saved(levels, moved, mask, num_states)
+
+        detector.flip_pairs = flip_shifted
+        try:
+            count = recovered(bursts, flips_outcomes(bursts))
+            assert count < recoverable - 2, f"pairs named {shift:+d} symbol off still recover {count} frames"
+        finally:
+            detector.flip_pairs = saved
+
 
 # CASE FILES
 def test_case_files():
     committed = ROOT / "tests" / "cases"
-    runs = gen_cases.build_runs()
+    runs = gen_cases.build_runs(STATES)
     with tempfile.TemporaryDirectory() as folder:
         fresh = Path(folder) / "fresh"
         for number, run in enumerate(runs, start=1):
-            gen_cases.write_run(run, fresh / run.name, number)
+            gen_cases.write_run(run, fresh / run.name, number, STATES)
         problems = gen_cases.compare(fresh, committed, runs)
         assert not problems, problems
 
@@ -281,10 +295,11 @@ def test_case_files():
     paths = [path for run in runs for path in (committed / run.name).iterdir()]
     assert sum(path.stat().st_size for path in paths) < 2_000_000
     for path in paths:
-        assert path.read_text().startswith(HEADER), path
+        assert path.read_text().startswith(header(STATES)), path
 
     for run in runs:
         case = Case(committed / run.name)
+        assert case.num_states == STATES, (run.name, case.num_states)
         assert len(case.frames) == len(case.meta) == len(case.tracks)
         ok = sum(1 for frame in case.frames if frame and (frame[0] >> 11) & 7 == 0)
         fixed = sum(1 for frame in case.frames if frame and (frame[0] >> 11) & 7 != 0)

@@ -3,6 +3,7 @@ import sys
 
 from model.casefiles import Case
 from model.detector import decode_burst, packed_symbol, split_samples, state_bits, survivor_word
+from model.gen_cases import DELIVERED_STATES
 
 
 def hex_of(value, bits):
@@ -81,17 +82,18 @@ def main():
     parser.add_argument("--case", required=True, help="run folder under tests/cases")
     parser.add_argument("--burst", type=int, required=True, help="burst number in meta order")
     parser.add_argument("--what", required=True, choices=["seed", "gains", "lanes", "survivors", "decoded", "frame"])
-    parser.add_argument("--states", type=int, default=4, choices=[2, 4, 8])
+    parser.add_argument("--states", type=int, choices=[2, 4, 8], help="NUM_STATES, by default that of the case")
     args = parser.parse_args()
 
     case = Case(args.case)
+    num_states = args.states or case.num_states or DELIVERED_STATES
     if not 0 <= args.burst < len(case.meta):
         print(f"burst {args.burst} is not in {args.case} ({len(case.meta)} bursts)", file=sys.stderr)
         return 1
     tag = case.tag(args.burst)
     config = case.configs[case.config_index(args.burst)]
     result = decode_burst(*split_samples(case.samples[args.burst]), config, tag, case.slot(args.burst),
-                          args.states)
+                          num_states)
 
     if args.what == "seed":
         print_seed(result, tag)
@@ -100,11 +102,11 @@ def main():
     elif args.what == "lanes":
         print_lanes(result)
     elif args.what == "survivors":
-        print_survivors(result, args.states)
+        print_survivors(result, num_states)
     elif args.what == "decoded":
         print_decoded(result)
     else:
-        print_frame(result, args.states)
+        print_frame(result, num_states)
     return 0
 
 

@@ -1,6 +1,6 @@
 // Per-survivor GMSK burst detector top level.
 module monazite_dem #(
-    parameter int NUM_STATES = 4
+    parameter int NUM_STATES = 2
 ) (
     // CLOCKS AND RESETS
     input  logic        clk,
@@ -678,6 +678,7 @@ module monazite_dem #(
     logic [$clog2(TRK_DEPTH+1)-1:0]   trk_wr_free;
 
     monazite_frame #(
+        .NUM_STATES(NUM_STATES),
         .FIFO_DEPTH(FRM_DEPTH)
     ) u_frame (
         .clk            (gclk_frame),
