@@ -26,6 +26,10 @@ PROGRAMMED = [
     Config(ctrl=0x000000F1, kalman_q=0x0000010C, kalman_p=0x01006000, noise=0x00000020),
 ]
 
+# The first prediction of this set saturates, so the gain unit takes its clamped branch at symbol 0.
+# With r_scale at 255 its R lies far above the noise terms that the other sets leave in the slots.
+CLAMPED = Config(ctrl=0x000000F1, kalman_q=0x00000214, kalman_p=0x4000FFFF, noise=0x000000FF)
+
 
 @dataclass
 class Burst:
@@ -56,13 +60,34 @@ def to_words(signal):
     return gmsk.pack_samples(i_samples, q_samples)
 
 
-def mixed_bursts(rng, count, snr=(12.0, 25.0), offset=3000.0, amplitude=(70.0, 100.0), config_index=0):
+def mixed_bursts(rng, count, snr=(12.0, 25.0), offset=3000.0, amplitude=(70.0, 100.0), config_index=0,
+                 long_frames=()):
     bursts = []
-    for _ in range(count):
+    for n in range(count):
+        source = long_burst(rng) if n in long_frames else None
         burst, signal = received(rng, float(rng.uniform(*snr)), float(rng.uniform(-offset, offset)),
-                                 float(rng.uniform(*amplitude)))
-        bursts.append(Burst(to_words(signal), config_index, burst))
+                                 float(rng.uniform(*amplitude)), source)
+        kind = f"end flag {burst.end_flag}" if n in long_frames else ""
+        bursts.append(Burst(to_words(signal), config_index, burst, kind))
     return bursts
+
+
+# LONG FRAMES
+# Data bits are 1 with this probability, so that stuffing pushes the end flag to LONG_END_FLAG.
+LONG_ONES = 0.85
+LONG_END_FLAG = range(240, 249)
+
+
+def long_burst(rng):
+    while True:
+        data = [int(x) for x in rng.random(gmsk.DATA_BITS) < LONG_ONES]
+        buffer_bits = [int(x) for x in rng.integers(0, 2, BURST_LENGTH)]
+        try:
+            burst = gmsk.Burst(data, buffer_bits, int(rng.integers(0, 2)))
+        except ValueError:
+            continue
+        if burst.end_flag in LONG_END_FLAG:
+            return burst
 
 
 # FLIPS
@@ -181,12 +206,17 @@ def flips_bursts(rng, num_states):
 
 
 # RUNS
+# The workload's bursts take the four slots in turn and each slot alternates its level banks, so a
+# block of eight bursts reaches every slot and bank once. Every other block carries long frames.
+WORKLOAD_LONG = [n for n in range(48) if (n // 8) % 2 == 1]
+
+
 def build_runs(num_states):
     runs = []
 
     rng = np.random.default_rng(101)
     run = Run("workload", [DEFAULT])
-    run.bursts = mixed_bursts(rng, 48)
+    run.bursts = mixed_bursts(rng, 48, long_frames=WORKLOAD_LONG)
     runs.append(run)
 
     rng = np.random.default_rng(102)
@@ -241,7 +271,7 @@ def build_runs(num_states):
     runs.append(run)
 
     rng = np.random.default_rng(111)
-    run = Run("config_mid", [DEFAULT] + PROGRAMMED)
+    run = Run("config_mid", [DEFAULT] + PROGRAMMED[:3] + [CLAMPED])
     for index in range(5):
         run.bursts += mixed_bursts(rng, 5, config_index=index)
     runs.append(run)

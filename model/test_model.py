@@ -268,6 +268,112 @@ def test_flips():
             detector.flip_pairs = saved
 
 
+# GAIN CLAMP
+def clamped_gains(config, noise, amp_class, other):
+    """Gains of a gain unit that adds the noise term other instead of its own R to a saturated a."""
+    r_noise = 64 + config.r_scale * noise
+    p_pp, p_pf, p_ff = config.p_init, 0, config.f_init
+    gains = []
+    for _ in range(detector.BURST_LENGTH):
+        total = p_pp + 2 * p_pf + p_ff + config.q_phase
+        a = detector.sat(total, 0, 65535)
+        b = detector.sat(p_pf + p_ff, 0, 65535)
+        c = detector.sat(p_ff + config.q_freq, 0, 65535)
+        s = a + (other if total > 65535 else r_noise)
+
+        exponent = s.bit_length() - 1
+        reciprocal = detector.INV[((64 * s) >> exponent) - 64]
+        k_p = min(4095, (a * reciprocal) >> (exponent + 3))
+        k_f = min(4095, (b * reciprocal) >> (exponent + 3))
+
+        p_pp = max(0, a - detector.rnd(k_p * a, 12))
+        p_pf = max(0, b - detector.rnd(k_p * b, 12))
+        p_ff = max(0, c - detector.rnd(k_f * b, 12))
+        gains.append((min(4095, (k_p * detector.AMP[amp_class]) >> 8),
+                      min(4095, (k_f * detector.AMP[amp_class]) >> 6)))
+    return gains
+
+
+def noise_terms(run):
+    terms = []
+    for burst in run.bursts:
+        seed = detector.estimate_seed(*gen_cases.split_words(burst.samples))
+        terms.append(64 + run.configs[burst.config_index].r_scale * seed.noise)
+    return terms
+
+
+def clamp_visible(samples, config, tag, slot, expected, others):
+    """Whether every noise term in others, taken on the clamped branch, changes the burst's track packets."""
+    i_samples, q_samples = gen_cases.split_words(samples)
+    saved = detector.gain_schedule
+    try:
+        for other in others:
+            detector.gain_schedule = lambda config, noise, amp_class, other=other: \
+                clamped_gains(config, noise, amp_class, other)
+            packets = detector.decode_burst(i_samples, q_samples, config, tag, slot, STATES).packets
+            if sum(packets, []) == expected:
+                return False
+    finally:
+        detector.gain_schedule = saved
+    return True
+
+
+def test_gain_clamp():
+    # A saturated a reads R from the slot register, which at the first burst of a new set can still hold
+    # the noise term that any earlier burst of the run left there.
+    run = next(run for run in gen_cases.build_runs(STATES) if run.name == "config_mid")
+    case = Case(ROOT / "tests" / "cases" / "config_mid")
+    first = next(n for n, burst in enumerate(run.bursts) if run.configs[burst.config_index] == gen_cases.CLAMPED)
+    burst = run.bursts[first]
+    result = detector.decode_burst(*gen_cases.split_words(burst.samples), gen_cases.CLAMPED, case.tag(first),
+                                   case.slot(first), STATES)
+    assert sum(result.packets, []) == case.tracks[first], "config_mid tracks are stale"
+    others = noise_terms(run)[:first]
+    assert clamp_visible(burst.samples, gen_cases.CLAMPED, case.tag(first), case.slot(first),
+                         case.tracks[first], others), "a wrong R on the clamped branch leaves the tracks unchanged"
+
+    # The set it replaced never saturates
+    config = gen_cases.PROGRAMMED[3]
+    expected = detector.decode_burst(*gen_cases.split_words(burst.samples), config, 1, 0, STATES).packets
+    assert not clamp_visible(burst.samples, config, 1, 0, sum(expected, []), others), \
+        "the clamp check passed a set without saturation"
+
+
+# LEVEL BANKS
+def late_reads(run):
+    """Slot and bank of every burst whose frame decode reads levels 244 to 247."""
+    banks = [0] * 4
+    reads = []
+    for n, burst in enumerate(run.bursts):
+        config = run.configs[burst.config_index]
+        slots = gen_cases.enabled_slots(config)
+        slot = slots[n % len(slots)]
+        bank = banks[slot]
+        banks[slot] ^= 1
+
+        result = detector.decode_burst(*gen_cases.split_words(burst.samples), config, 1, slot, STATES)
+        frame = result.frame
+        if frame.mask_index < 0:
+            continue
+        levels = [symbol[0] for symbol in result.decoded]
+        decode = detector.retry_decoder(levels, frame.live.start, frame.live.weakest,
+                                        detector.FLIP_MASKS[frame.mask_index], STATES)
+        if decode.end >= 247:
+            reads.append((slot, bank))
+    return reads
+
+
+def test_late_levels():
+    runs = {run.name: run for run in gen_cases.build_runs(STATES)}
+    reads = late_reads(runs["workload"])
+    short = [(slot, bank) for slot in range(4) for bank in range(2) if reads.count((slot, bank)) < 2]
+    assert not short, f"fewer than two workload frames read levels 244 to 247 in slot and bank {short}"
+
+    # Random payloads rarely stuff enough
+    reads = late_reads(runs["backpressure"])
+    assert len(set(reads)) < 8, "the late read check passed a run without long frames"
+
+
 # CASE FILES
 def test_case_files():
     committed = ROOT / "tests" / "cases"
@@ -310,7 +416,7 @@ def test_case_files():
 
 def main():
     tests = [test_tables, test_transmitter, test_seed_estimator, test_pass_rate, test_frequency_ends,
-             test_state_counts, test_pair_flips, test_flips, test_case_files]
+             test_state_counts, test_pair_flips, test_flips, test_gain_clamp, test_late_levels, test_case_files]
     failed = 0
     for test in tests:
         try:
