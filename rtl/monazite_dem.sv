@@ -325,6 +325,7 @@ module monazite_dem #(
     monazite_sched u_sched (
         .clk        (clk),
         .rst_n      (rst_n_sync),
+        .test_enable(scan_en),
         .alloc_valid(alloc_valid),
         .alloc_slot (alloc_slot),
         .done_valid (done_valid),

@@ -2,6 +2,7 @@
 module monazite_sched (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_enable,
 
     // LOADER
     input  logic             alloc_valid,
@@ -143,13 +144,24 @@ module monazite_sched (
     logic [7:0][3:0]  set_ca_q;
     logic [7:0][15:0] set_tag_q;
 
-    always_ff @(posedge clk) begin
-        if (seed_valid) begin
-            set_phi0_q[{seed_slot, seed_half}] <= seed_phi0;
-            set_f0_q[{seed_slot, seed_half}] <= seed_f0;
-            set_nu_q[{seed_slot, seed_half}] <= seed_nu;
-            set_ca_q[{seed_slot, seed_half}] <= seed_ca;
-            set_tag_q[{seed_slot, seed_half}] <= seed_tag;
+    // Each set has its own clock gate, because the sets sit on the free clock
+    // and are written once a burst.
+    for (genvar e = 0; e < 8; e++) begin : g_set
+        logic set_clk;
+
+        monazite_clock_gate u_gate (
+            .clk        (clk),
+            .enable     (seed_valid & ({seed_slot, seed_half} == 3'(e))),
+            .test_enable(test_enable),
+            .gclk       (set_clk)
+        );
+
+        always_ff @(posedge set_clk) begin
+            set_phi0_q[e] <= seed_phi0;
+            set_f0_q[e] <= seed_f0;
+            set_nu_q[e] <= seed_nu;
+            set_ca_q[e] <= seed_ca;
+            set_tag_q[e] <= seed_tag;
         end
     end
 
