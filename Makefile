@@ -3,17 +3,22 @@
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
--include flow/flow.mk
+include flow/flow.mk
+include scripts/scan.mk
+include scripts/power.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG = signoff/monazite_dem.toml
+SIGNOFF_JOBS ?= 4
 
 .PHONY: help
 help:
-	@echo "make test       checks run on every landing (lock, design, bench, flow to placement, equivalence, early sign-off, floorplan)"
+	@echo "make test       landing checks: model, lock, design, bench, mutants, flow to placement,"
+	@echo "                equivalence, early sign-off and the floorplan check"
 	@echo "make cases      regenerate tests/cases from the model"
-	@echo "make signoff    rebuild to GDS and run the full sign-off and the own checks"
+	@echo "make layout     synthesis to GDS and the hand-off views"
+	@echo "make signoff    layout, the full sign-off run and the project's own checks"
 
 # MODEL AND CASES
 .PHONY: cases check-cases model-test
@@ -29,10 +34,27 @@ model-test:
 	$(PYTHON) -m model.test_model
 
 # FUNCTION
-.PHONY: bench
+# Each partial run gets its own folder, because a run empties the folder it writes.
+.PHONY: bench function
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff_bench
+
+function:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_function
+
+# EARLY SIGN-OFF ON THE PLACED LAYOUT
+.PHONY: early
+early: place
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/place/$(TOP)_place.def --out $(BUILD_DIR)/signoff_early
 
 # LANDING CHECKS
 .PHONY: test
-test: check-cases model-test bench
+test: check-cases model-test function place eqcheck early floorplan-check floorplan-check-fails
+
+# SIGN-OFF
+.PHONY: own-checks signoff
+own-checks: layout scan-shift scan-shift-fails xprop xprop-fails power power-check-fails
+	$(MAKE) floorplan-check CHECK_STAGE=route
+
+signoff: layout own-checks
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(TOP)
