@@ -153,19 +153,109 @@ Clock entry and SRAM clocks
 ---------------------------
 
 ``clk`` enters in the middle of the south edge and ``hclk`` in the middle of the north edge.
-The tree is built for the registers alone. Each SRAM is then joined to a net of its own
-branch that arrives about 0.7 ns before the branch's registers, the nearest one within
-0.1 ns of that target, and the flow warns when the pin ends more than 0.2 ns off it. This
-early clock meets the SRAM input hold (up to 1.0 ns at the slow corner) without delay cells
-and gives the read path the same time.
+The tree is built for the registers alone, with leaf clusters of at most 8 sinks, because
+the Liberty fanout limit of 8 holds on clock nets too.
+
+Scan shift drives both clocks from the tester's one source, so paths between the two
+domains are timed there as synchronous, while the ``hclk`` tree is far shallower than the
+``clk`` tree (about 0.8 against 2.1 ns at the slow corner). A chain of ``sg13g2_buf_2``
+cells at the ``hclk`` root (``hclk_balance*``) brings the mean arrival of its registers
+close to that of the ``clk`` registers. The chain's delay shrinks faster than the tree's
+towards the fast corner, so the chain grows only while one more buffer narrows the worse of
+the two gaps, as a share of the ``clk`` arrival. On the netlists so far that took 13 or 14 buffers and left
+the two means within 0.12 ns of each other at both corners. The chain carries
+``dont_touch``.
+
+Each SRAM is then clocked about 0.7 ns (slow corner) ahead of the registers of its branch.
+The clock gates sit far from the SRAMs, and a long wire on a net of the tree would delay its
+registers too, so an SRAM joins a tree net directly only where the net's driver lies within
+100 um of its clock pin. Otherwise it gets a buffer of its own at the driver
+(``sram_clock_N``): a copy of the driver on the same input where that is a buffer, or else
+an ``sg13g2_buf_8`` on the net. The flow tries the nets that arrive up to the target and
+keeps the one that brings the clock pin nearest to it. It warns when the pin ends more than
+0.2 ns off.
+
+This early clock meets the SRAM input hold at the slow corner (up to 1.1 ns) and gives the
+read path the same time. The gate's own output is only about 0.6 ns (slow corner) ahead of
+the registers behind it, so the runs so far reached 0.5 to 0.65 ns. At the fast corner the
+same taps are only about 0.25 ns early, against hold times of 0.39 ns (``A_DIN``) to
+0.61 ns (``A_ADDR``), so hold repair still puts a single delay cell or buffer in front of
+some macro inputs, never a chain of delay cells.
+
+Scan
+----
+
+The plain flops are swapped for their scan twins right after the floorplan, with ``SCE``
+on ``scan_en``. Synthesis ties the test enable of each clock gate that it infers low, so
+the same step joins it to ``scan_en`` too, and removes a tie cell that is left without
+loads. A gate whose test enable has any other source stops the step.
+
+The chains are stitched after the first global placement, and ``scan_en`` gets a buffer
+tree of fanout 8. Besides the log lines, the step writes ``build/place/scan_chains.rpt``:
+
+- a first line with the totals (``8 chains over N flops, L lockup latches``),
+- one line for each chain in shift order, for example
+  ``chain 7: 1345 flops, lockups 1, domains clk hclk, first NAME, last NAME``,
+- one line for each lockup latch, for example
+  ``lockup scan_lockup_7_0: chain 7, after NAME, from clk to hclk``.
+
+Names are flat instance names as the timer gives them, without the database's escapes.
+Nets and instances that the flow adds never share a name, because a netlist in which they
+do is refused by Verilator, and every stage stops if one does.
+
+Timing repair
+-------------
+
+The flow reads ``constraints/flow.sdc`` (make variable ``SDC``), which leaves ``scan_en``
+and ``scan_mode`` free, so that shift paths get hold repair too. From placement on, every
+stage loads the slow and the fast corner, so setup is repaired at the slow corner and hold
+at the fast one. The flow's constraints keep no hold between ``clk`` and ``hclk``, which
+are asynchronous in function. From the clock tree on, the stages therefore also time scan
+shift from ``constraints/shift.sdc`` (``SHIFT_SDC``), in a mode of its own with the scenes
+``shift_slow`` and ``shift_fast``, and hold repair sees both modes. Hold is repaired to
+0.1 ns, because hold into the SRAMs needs that much in hand to pass sign-off. The
+constraints are read again once the tree exists, because the port budgets count from the
+registers' mean clock arrival.
+
+=============  ====================================================================
+Stage          Repair
+=============  ====================================================================
+place          port buffers, tie cells, slew, capacitance and fanout
+cts            long clock nets, setup, hold
+route          slew, capacitance and fanout, setup, hold on global routes; antennas
+               after global routing and, up to three rounds, after detailed routing
+=============  ====================================================================
+
+Finishing and views
+-------------------
+
+The finishing stage fills the rows with ``sg13g2_fill_*`` cells only, because the kit's
+decap cells break rule M1.b, and writes ``build/final/monazite_dem.{odb,def,v}``.
+Sign-off reads the DEF. The netlist leaves the fill cells out.
+
+The GDS is streamed from the DEF by KLayout with the kit's cell GDS and the two SRAM GDS,
+and every path is given absolute, because the technology file's LEF paths count from the
+DEF's folder and a missing LEF loses the vias with only a warning. The merge fails if a
+placed cell has no layout or if the GDS holds another number of instances than the DEF.
+Ports come out on the pin datatype with their labels, so no shapes need to be copied.
+
+The final report extracts the routed wires with the platform's rules and the technology
+LEF's via resistances, and scales capacitance by 1.12 at the slow corner and by 0.88 at
+the fast one, as sign-off does. The hand-off views go to ``build/final/views/``: an
+abstract LEF and one Liberty timing model for each of the slow, typical and fast corners.
+Each model is written in a session of its own, from copies of the constraints without
+``set_driving_cell``, which would add the port driver's delay to every arc.
 
 Checks
 ------
 
 The flow stops with an error on a constraint that matches nothing, an unconstrained
 endpoint, a macro outside the core, off the manufacturing grid or overlapping another, a
-burst-buffer column that does not fit, and a supply pin that is unconnected or not reached
-by the grid. A separate check holds the placed layout and the flow settings to the targets:
+burst-buffer column that does not fit, a supply pin that is unconnected or not reached
+by the grid, a clock gate whose test enable is neither ``scan_en`` nor tied low, a net that
+shares its name with an instance, a clock that needs more than 40 balance buffers, an SRAM
+that finds no clock net below the fanout limit, and a placed cell without a layout in the
+GDS. A separate check holds the placed layout and the flow settings to the targets:
 utilization at the floorplan, aspect within 1%, every port on its edge, macro orientation,
 corners and halos, the soft blockages in front of the pins, 8 balanced scan chains that end
 on no synchronizer's first stage, and no signal above Metal5.

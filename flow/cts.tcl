@@ -1,13 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_db $build_dir/place/$top\_place.odb
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib $liberty_files($corner) {
-    read_liberty -corner $corner $lib
-  }
-}
-read_constraints $sdc_file
+read_corners $repair_corners
+read_modes $repair_corners
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -31,21 +26,92 @@ foreach inst [$block getInsts] {
 # 100 um doubled both its depth and its insertion delay on this design. Dummy loads are left
 # out because the tree builder finds no physical cell for them with two corners loaded.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -sink_clustering_enable -sink_clustering_size $max_fanout -sink_clustering_max_diameter 100 \
   -dont_use_dummy_load
-set_propagated_clock [all_clocks]
+propagate_clocks
 estimate_parasitics -placement
 
-# Port budgets count from the registers' mean clock arrival once a tree exists, so the
-# constraints are read again now that it does.
+# CLOCK BALANCE
+# Scan shift drives both clocks from the tester's one source and times them as one clock,
+# but the fabric clock's tree is far shallower than the core clock's. A chain of buffers at
+# the root of each earlier clock brings its registers' mean arrival close to the latest
+# clock's. The chain's delay shrinks faster towards the fast corner than the tree's, so it
+# grows while one more buffer would narrow the worst gap over the corners, as a share of
+# the latest clock's arrival. The chain is kept from later repairs. The constraints' helper
+# measures the arrivals, and counts the tree only once clock_tree_built is set.
 set ::clock_tree_built 1
-read_constraints $sdc_file
+proc balance_gaps {clock} {
+  lmap corner $::repair_corners latest $::latest_arrivals {
+    expr {$latest - [mean_clock_arrival $clock $corner]}
+  }
+}
+proc balance_cost {gaps steps added} {
+  set cost 0.0
+  foreach gap $gaps step $steps latest $::latest_arrivals {
+    set cost [expr {max($cost, abs($gap - $added * $step) / $latest)}]
+  }
+  return $cost
+}
+proc add_balance_buffer {bterm x y} {
+  set port [$bterm getName]
+  set buffer [insert_buffer -buffer_cell $::clock_balance_buffer -net [get_nets [[$bterm getNet] getName]] \
+    -buffer_name $port\_balance -net_name $port\_balance -location [list $x $y]]
+  set_dont_touch $buffer
+  estimate_parasitics -placement
+}
+
+set slow_corner [lindex $repair_corners 0]
+set latest ""
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {$latest eq "" || [mean_clock_arrival $name $slow_corner] > [mean_clock_arrival $latest $slow_corner]} {
+    set latest $name
+  }
+}
+set latest_arrivals [lmap corner $repair_corners {mean_clock_arrival $latest $corner}]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set gaps [balance_gaps $name]
+  if {$name eq $latest || [balance_cost $gaps $gaps 0] < $clock_balance_tolerance} {
+    continue
+  }
+  set bterm [$block findBTerm [get_name [get_property $clock sources]]]
+  set pin_box [$bterm getBBox]
+  set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+  set added 0
+  while 1 {
+    add_balance_buffer $bterm $x $y
+    set now [balance_gaps $name]
+    set steps [lmap before $gaps after $now {expr {$before - $after}}]
+    set gaps $now
+    if {[incr added] >= $clock_balance_limit} {
+      utl::error FLW 53 "$name needs more than $clock_balance_limit balance buffers"
+    }
+    if {$added > 1 && [balance_cost $gaps $steps 1] >= [balance_cost $gaps $steps 0]} {
+      break
+    }
+  }
+  utl::info FLW 54 [format "%s: %d balance buffers, registers %s ns after those of %s at the %s corners" \
+    $name $added [join [lmap gap $gaps {format %.2f [expr {-$gap}]}] " and "] $latest \
+    [join $repair_corners " and "]]
+}
+
+# Port budgets count from the registers' mean clock arrival once a tree exists, so the
+# constraints are read again now that it is complete.
+read_modes $repair_corners
 
 # EARLY SRAM CLOCKS
-# Each SRAM is clocked about 0.7 ns ahead of the registers of its branch, so its input
-# hold (up to 1.0 ns at the slow corner) is met without delay cells and its read path
-# gains the same time. Its tap is the net of the branch whose arrival lies within 0.1 ns
-# of that target and whose driver is nearest, or else the net closest to the target.
+# Each SRAM is clocked about 0.7 ns (slow corner) ahead of the registers of its branch, so
+# its input hold at the slow corner (up to 1.1 ns) needs no delay cells and its read path
+# gains the same time. An SRAM joins a net of the tree whose driver lies within
+# sram_clock_reach of its clock pin. A farther net would delay the tree's registers with its
+# long wire, so there the SRAM gets a buffer of its own at the net's driver (sram_clock_N):
+# a copy of that driver on the same input where it is a buffer, and so as early, or else a
+# buffer on the net. The flow tries the nets that arrive up to the target, latest first,
+# and keeps the one that brings the SRAM's clock pin nearest to the target.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -57,6 +123,55 @@ proc driver_of {net} {
 proc arrival {iterm} {
   get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
 }
+proc loads {net} {
+  expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}
+}
+proc attach_sram {inst net} {
+  set pin [$inst findITerm A_CLK]
+  set driver [[driver_of $net] getInst]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [$driver getLocation] x y
+  set reach [expr {$::sram_clock_reach * [$::block getDbUnitsPerMicron]}]
+  if {[loads $net] < $::max_fanout && abs($x - $pin_x) + abs($y - $pin_y) <= $reach} {
+    $pin connect $net
+    estimate_parasitics -placement
+    return direct
+  }
+  set master [$driver getMaster]
+  set input NULL
+  if {[string match sg13g2_buf_* [$master getName]]} {
+    set input [[$driver findITerm A] getNet]
+  }
+  if {$input eq "NULL" || [loads $input] >= $::max_fanout} {
+    set master [$::db findMaster $::sram_clock_buffer]
+    set input $net
+  }
+  if {[loads $input] >= $::max_fanout} {
+    return NULL
+  }
+  set name sram_clock_[incr ::sram_clock_buffers]
+  set buffer [odb::dbInst_create $::block $master $name\_buffer]
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  set clock_net [odb::dbNet_create $::block $name]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $clock_net
+  $pin connect $clock_net
+  estimate_parasitics -placement
+  return $buffer
+}
+proc detach_sram {inst buffer} {
+  [$inst findITerm A_CLK] disconnect
+  if {$buffer ne "direct"} {
+    set clock_net [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $clock_net
+  }
+}
+
+set db [ord::get_db]
+set sram_clock_buffers 0
 foreach {inst root_name} $sram_roots {
   set nets [list [$block findNet $root_name]]
   set taps {}
@@ -65,7 +180,9 @@ foreach {inst root_name} $sram_roots {
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
-    lappend taps $net
+    if {![string match sram_clock_* [$net getName]]} {
+      lappend taps $net
+    }
     foreach iterm [$net getITerms] {
       set load [$iterm getInst]
       if {![$iterm isInputSignal]} {
@@ -80,22 +197,36 @@ foreach {inst root_name} $sram_roots {
     }
   }
   set target [expr {$register_sum / max($registers, 1) - $sram_clock_advance}]
-  lassign [$inst getLocation] macro_x macro_y
-  set best NULL
-  set best_score 1e30
+
+  set early {}
   foreach net $taps {
-    set driver [driver_of $net]
-    set miss [expr {abs([arrival $driver] - $target)}]
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
-    set score [expr {$miss <= 0.1 ? $distance : 1e12 + $miss}]
-    if {$score < $best_score} {
-      set best $net
-      set best_score $score
+    set driver_arrival [arrival [driver_of $net]]
+    if {$driver_arrival <= $target + 0.1} {
+      lappend early [list $driver_arrival $net]
     }
   }
-  [$inst findITerm A_CLK] connect $best
-  estimate_parasitics -placement
+  set candidates [lmap entry [lsort -real -decreasing -index 0 $early] {lindex $entry 1}]
+  if {![llength $candidates]} {
+    set candidates [list [$block findNet $root_name]]
+  }
+  set best NULL
+  set best_miss 1e30
+  foreach net [lrange $candidates 0 [expr {$sram_clock_trials - 1}]] {
+    set buffer [attach_sram $inst $net]
+    if {$buffer eq "NULL"} {
+      continue
+    }
+    set miss [expr {abs([arrival [$inst findITerm A_CLK]] - $target)}]
+    detach_sram $inst $buffer
+    if {$miss < $best_miss} {
+      set best $net
+      set best_miss $miss
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 52 "[$inst getName] finds no clock net of its branch below the fanout limit"
+  }
+  attach_sram $inst $best
   set clock_arrival [arrival [$inst findITerm A_CLK]]
   utl::info FLW 50 [format "%s: clock at %.2f ns, registers of its branch at %.2f ns" \
     [$inst getName] $clock_arrival [expr {$target + $sram_clock_advance}]]
@@ -122,9 +253,7 @@ write_verilog $build_dir/cts/$top\_cts.v
 utl::teeFileBegin $build_dir/cts/cts.rpt
 estimate_parasitics -placement
 report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_slack $repair_corners
 report_design_area
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -4,10 +4,13 @@ PYTHON ?= python3
 BUILD_DIR ?= build
 LAYOUT_TOP := monazite_dem
 NETLIST ?= $(BUILD_DIR)/synth/$(LAYOUT_TOP).v
-SDC ?= constraints/func.sdc
+SDC ?= constraints/flow.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 FLOW_DIR := flow
+# The constraints source each other and the sign-off helper, so all of them count as inputs.
+LAYOUT_SDC := $(sort $(SDC) $(SHIFT_SDC) $(wildcard $(dir $(SDC))*.sdc)) $(wildcard /opt/signoff/sdc.tcl)
 
-export NETLIST SDC BUILD_DIR
+export NETLIST SDC SHIFT_SDC BUILD_DIR
 
 # PNR and OPENROAD come from the tools make include.
 PNR_RUN = $(PNR) -threads $(THREADS) -exit -no_splash
@@ -39,8 +42,14 @@ PDN_DB := $(BUILD_DIR)/pdn/$(LAYOUT_TOP)_pdn.odb
 PLACE_DB := $(BUILD_DIR)/place/$(LAYOUT_TOP)_place.odb
 CTS_DB := $(BUILD_DIR)/cts/$(LAYOUT_TOP)_cts.odb
 ROUTE_DB := $(BUILD_DIR)/route/$(LAYOUT_TOP)_route.odb
+FINAL_DIR := $(BUILD_DIR)/final
+FINAL_DB := $(FINAL_DIR)/$(LAYOUT_TOP).odb
+FINAL_GDS := $(FINAL_DIR)/$(LAYOUT_TOP).gds
+VIEWS_DIR := $(FINAL_DIR)/views
+VIEW_CORNERS := slow typ fast
+VIEWS := $(VIEWS_DIR)/$(LAYOUT_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LAYOUT_TOP)_$(corner).lib)
 
-.PHONY: floorplan scan pdn place cts route floorplan-check floorplan-check-fails picture FORCE
+.PHONY: floorplan scan pdn place cts route finish gds views layout floorplan-check floorplan-check-fails picture FORCE
 
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
@@ -48,10 +57,14 @@ pdn: $(PDN_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+finish: $(FINAL_DB)
+gds: $(FINAL_GDS)
+views: $(VIEWS)
+layout: $(FINAL_GDS) $(VIEWS)
 
 # FLOORPLAN
-$(BUILD_DIR)/floorplan/inputs.sha256: $(NETLIST) $(SDC) FORCE
-	$(call stamp,$(NETLIST) $(SDC) $(FLOW_DIR)/floorplan.tcl $(FLOW_SETTINGS),$(PLATFORM_VIEWS))
+$(BUILD_DIR)/floorplan/inputs.sha256: $(NETLIST) $(LAYOUT_SDC) FORCE
+	$(call stamp,$(NETLIST) $(LAYOUT_SDC) $(FLOW_DIR)/floorplan.tcl $(FLOW_SETTINGS),$(PLATFORM_VIEWS))
 
 $(FLOORPLAN_DB): $(BUILD_DIR)/floorplan/inputs.sha256
 	$(call run_stage,floorplan,floorplan)
@@ -72,7 +85,7 @@ $(PDN_DB): $(BUILD_DIR)/pdn/inputs.sha256
 
 # PLACEMENT AND SCAN CHAINS
 $(BUILD_DIR)/place/inputs.sha256: $(PDN_DB) FORCE
-	$(call stamp,$(PDN_DB) $(SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_SETTINGS))
+	$(call stamp,$(PDN_DB) $(LAYOUT_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_SETTINGS))
 
 $(PLACE_DB): $(BUILD_DIR)/place/inputs.sha256
 	@mkdir -p $(BUILD_DIR)/gplace
@@ -80,17 +93,51 @@ $(PLACE_DB): $(BUILD_DIR)/place/inputs.sha256
 
 # CLOCK TREE
 $(BUILD_DIR)/cts/inputs.sha256: $(PLACE_DB) FORCE
-	$(call stamp,$(PLACE_DB) $(SDC) $(FLOW_DIR)/cts.tcl $(FLOW_SETTINGS))
+	$(call stamp,$(PLACE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/cts.tcl $(FLOW_SETTINGS))
 
 $(CTS_DB): $(BUILD_DIR)/cts/inputs.sha256
 	$(call run_stage,cts,cts)
 
 # ROUTING
 $(BUILD_DIR)/route/inputs.sha256: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(SDC) $(FLOW_DIR)/route.tcl $(FLOW_SETTINGS))
+	$(call stamp,$(CTS_DB) $(LAYOUT_SDC) $(FLOW_DIR)/route.tcl $(FLOW_SETTINGS))
 
 $(ROUTE_DB): $(BUILD_DIR)/route/inputs.sha256
 	$(call run_stage,route,route)
+
+# FILL AND FINAL VIEWS
+$(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/finish.tcl $(FLOW_SETTINGS))
+
+$(FINAL_DB): $(FINAL_DIR)/inputs.sha256
+	$(call run_stage,finish,finish)
+
+# GDS
+# The cell and macro layouts come from the list that the finishing stage writes.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+$(FINAL_DIR)/gds.sha256: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DIR)/$(LAYOUT_TOP).def $(FINAL_DIR)/layout_views.txt $(FLOW_DIR)/merge_gds.py)
+
+$(FINAL_GDS): $(FINAL_DIR)/gds.sha256
+	@echo "gds: $(LAYOUT_TOP)"
+	@$(KLAYOUT_PYTHON) $(FLOW_DIR)/merge_gds.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def \
+	  --views $(FINAL_DIR)/layout_views.txt --tech $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	  --out $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own, because with several
+# corners loaded the fast model takes the slow corner's clock-to-output delays.
+$(VIEWS_DIR)/inputs.sha256: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DB) $(LAYOUT_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/timing_model.tcl $(FLOW_SETTINGS))
+
+$(VIEWS_DIR)/$(LAYOUT_TOP).lef: $(VIEWS_DIR)/inputs.sha256
+	$(call run_stage,abstract,abstract)
+
+$(VIEWS_DIR)/$(LAYOUT_TOP)_%.lib: $(VIEWS_DIR)/inputs.sha256
+	@test -n "$(PNR)" || { echo "PNR is not set: the tools make include defines it"; exit 1; }
+	@echo "timing model $*: $(LAYOUT_TOP)"
+	@VIEW_CORNER=$* $(PNR_RUN) $(FLOW_DIR)/timing_model.tcl > $(VIEWS_DIR)/timing_$*.log 2>&1 || \
+	  { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
 
 # CHECKS
 # CHECK_STAGE picks the layout that is held to the targets: place in CI, route later.

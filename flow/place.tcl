@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_db $build_dir/pdn/$top\_pdn.odb
-read_libraries slow
+read_corners $repair_corners
 read_constraints $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

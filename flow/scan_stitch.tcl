@@ -190,13 +190,22 @@ proc release_port {name} {
   return $net
 }
 
+# The report names instances as the timer does, without the database's escapes.
+proc plain_name {inst} {
+  string map {\\ ""} [$inst getName]
+}
+
 # STITCH
 set lockups 0
+set summaries {}
+set lockup_lines {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lindex $chains $chain]
   set data_net [port_net "$scan_in_port\[$chain\]"]
   set previous_domain [lindex $members 0 0]
   set previous_flop NULL
+  set domains [list $previous_domain]
+  set chain_lockups 0
   foreach entry $members {
     lassign $entry domain inst
     if {$domain ne $previous_domain} {
@@ -205,13 +214,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       lassign [$previous_flop getLocation] x y
       set latch [new_cell $lockup_latch "scan_lockup_$chain\_$lockups" $x $y]
       set tie [new_cell sg13g2_tiehi "scan_lockup_tie_$chain\_$lockups" $x $y]
-      set tie_net [odb::dbNet_create $block "scan_lockup_tie_$chain\_$lockups"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_high_$chain\_$lockups"]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm D] connect $data_net
       [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
       set data_net [output_net $latch Q]
+      lappend lockup_lines [format "lockup %s: chain %d, after %s, from %s to %s" \
+        [$latch getName] $chain [plain_name $previous_flop] $previous_domain $domain]
+      lappend domains $domain
       incr lockups
+      incr chain_lockups
     }
     [$inst findITerm SCD] connect $data_net
     set data_net [output_net $inst Q]
@@ -227,8 +240,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
   utl::info FLW 44 [format "chain %d: %d flops, %s, ends on %s" $chain [llength $members] \
     [lsort -unique [lmap entry $members {lindex $entry 0}]] [[lindex $members end 1] getName]]
+  lappend summaries [format "chain %d: %d flops, lockups %d, domains %s, first %s, last %s" \
+    $chain [llength $members] $chain_lockups [join $domains " "] \
+    [plain_name [lindex $members 0 1]] [plain_name [lindex $members end 1]]]
 }
-utl::info FLW 45 "$scan_chains chains over [llength $scan_flops] flops, $lockups lockup latches"
+set total_line "$scan_chains chains over [llength $scan_flops] flops, $lockups lockup latches"
+utl::info FLW 45 $total_line
+
+# CHAIN REPORT
+# The first line gives the totals, then one line for each chain in shift order from
+# scan_in to scan_out, then one line for each lockup latch.
+set report [open [file join $build_dir place scan_chains.rpt] w]
+puts $report $total_line
+puts $report [join $summaries "\n"]
+if {[llength $lockup_lines]} {
+  puts $report [join $lockup_lines "\n"]
+}
+close $report
 
 # SCAN ENABLE TREE
 # Each level groups at most scan_enable_fanout loads in serpentine order under one buffer
@@ -251,10 +279,10 @@ while {[llength $loads] > $scan_enable_fanout} {
       incr sum_x $x
       incr sum_y $y
     }
-    set name "scan_enable_$level\_[llength $next]"
-    set buffer [new_cell $scan_enable_buffer $name \
+    set suffix "$level\_[llength $next]"
+    set buffer [new_cell $scan_enable_buffer "scan_enable_buffer_$suffix" \
       [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "scan_enable_$suffix"]
     [$buffer findITerm X] connect $net
     foreach iterm $group {
       $iterm disconnect

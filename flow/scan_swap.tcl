@@ -44,4 +44,53 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 23 "$swapped flops swapped to scan flops"
 
+# CLOCK GATES
+# Synthesis ties the test enable of each clock gate that it infers low, which would stop
+# shift behind the gate, so such a gate joins the scan enable too. A tie cell left without
+# loads goes with it. A gate whose test enable has any other source fails the stage.
+proc tied_low {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  if {[$net getSigType] eq "GROUND"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [string match sg13g2_tielo* [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  return 0
+}
+
+set joined 0
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set test_enable [$inst findITerm SCE]
+  set net [$test_enable getNet]
+  if {$net eq $enable_net} {
+    continue
+  }
+  if {![tied_low $net]} {
+    set source [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+    utl::error FLW 24 "clock gate [$inst getName] has its test enable on $source,\
+      neither $scan_enable_port nor a constant low"
+  }
+  $test_enable disconnect
+  $test_enable connect $enable_net
+  incr joined
+  set remaining [$net getITerms]
+  if {[llength $remaining] == 1 && [[lindex $remaining 0] isOutputSignal]} {
+    odb::dbInst_destroy [[lindex $remaining 0] getInst]
+  }
+  if {![llength [$net getITerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+utl::info FLW 25 "$gates clock gates, $joined of them joined to $scan_enable_port"
+
 write_stage scan

@@ -2,6 +2,7 @@
 set top monazite_dem
 set netlist $::env(NETLIST)
 set sdc_file $::env(SDC)
+set shift_sdc_file $::env(SHIFT_SDC)
 set build_dir $::env(BUILD_DIR)
 
 # VIEWS
@@ -18,10 +19,19 @@ set liberty_files(slow) [list \
   $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $sram_dir/lib/${survivor_memory_master}_slow_1p08V_125C.lib \
   $sram_dir/lib/${burst_buffer_master}_slow_1p08V_125C.lib]
+set liberty_files(typ) [list \
+  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $sram_dir/lib/${survivor_memory_master}_typ_1p20V_25C.lib \
+  $sram_dir/lib/${burst_buffer_master}_typ_1p20V_25C.lib]
 set liberty_files(fast) [list \
   $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $sram_dir/lib/${survivor_memory_master}_fast_1p32V_m55C.lib \
   $sram_dir/lib/${burst_buffer_master}_fast_1p32V_m55C.lib]
+set gds_files [list \
+  $platform_dir/gds/sg13g2_stdcell.gds \
+  $sram_dir/gds/$survivor_memory_master.gds \
+  $sram_dir/gds/$burst_buffer_master.gds]
+set extraction_rules $platform_dir/rcx_patterns.rules
 set site CoreSite
 
 # FLOORPLAN
@@ -58,13 +68,38 @@ set place_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # CLOCK TREE
-set hold_margin 0.05
+set max_fanout 8                           ;# Liberty's limit, on clock nets too
 set sram_clock_advance 0.7
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_reach 100.0
+set sram_clock_trials 5
+set clock_balance_buffer sg13g2_buf_2
+set clock_balance_tolerance 0.05            ;# gap as a share of the latest clock's arrival
+set clock_balance_limit 40
+
+# TIMING REPAIR
+# Repair sees the slow and the fast corner. Hold into the SRAMs needs 0.1 ns in hand at
+# the fast corner to pass sign-off, whose extraction differs from the flow's estimate.
+set repair_corners {slow fast}
+set hold_margin 0.1
 
 # ROUTING
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set routing_adjustment 0.3
+set antenna_diode sg13g2_antennanp
+set antenna_rounds 3
+
+# FINISH
+# Fill cells only: the kit's decap cells break rule M1.b.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Sign-off extracts with the same rules and scales capacitance by the spread of the kit's
+# other rule sets, 1.12 at the slow corner and 0.88 at the fast one. The flow's final
+# report does the same.
+set capacitance_scale(slow) 1.12
+set capacitance_scale(typ) 1.0
+set capacitance_scale(fast) 0.88
 
 # SHARED STEPS
 proc read_libraries {corner} {
@@ -73,11 +108,49 @@ proc read_libraries {corner} {
   }
 }
 
+proc read_corners {corners} {
+  set_mode flow
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::liberty_files($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Repair after the tree and the final report also time scan shift, in a mode of its own
+# with a scene for each corner (shift_CORNER), because shift clocks both domains from the
+# tester's one source and the flow's constraints keep no hold between them.
+proc read_modes {corners} {
+  read_constraints $::sdc_file flow
+  read_constraints $::shift_sdc_file shift
+  foreach corner $corners {
+    if {[lsearch -exact [lmap scene [sta::scenes] {$scene name}] shift_$corner] < 0} {
+      define_scene shift_$corner -mode shift -liberty $::liberty_files($corner)
+    }
+  }
+}
+
+proc propagate_clocks {} {
+  foreach mode {shift flow} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc report_slack {corners} {
+  foreach scene [concat $corners [lmap corner $corners {string cat shift_ $corner}]] {
+    puts [format "%s: setup worst %.3f ns, total %.3f ns; hold worst %.3f ns, total %.3f ns" $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+}
+
 # Every warning of the constraint reader that names an object it could not find fails
 # the stage, so a constraint that matches nothing cannot pass unnoticed.
-proc read_constraints {file} {
+proc read_constraints {file {mode flow}} {
   utl::teeStringBegin
-  read_sdc $file
+  read_sdc -mode $mode $file
   set text [utl::teeStringEnd]
   set unmatched [regexp -all -line {^.*WARNING STA-.*not found.*$} $text]
   if {$unmatched > 0} {
@@ -114,7 +187,46 @@ proc check_supply_pins {floorplanning} {
   }
 }
 
+# Each corner reads the extracted parasitics with its capacitance scaled, as sign-off does.
+proc read_scaled_spef {spef corner} {
+  set source [open $spef]
+  set text [read $source]
+  close $source
+  set scale $::capacitance_scale($corner)
+  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
+    utl::error FLW 5 "$spef has no capacitance unit of 1 PF"
+  }
+  set scaled [file rootname $spef]_$corner.spef
+  set target [open $scaled w]
+  puts -nonewline $target $text
+  close $target
+  foreach scene [lmap each [sta::scenes] {$each name}] {
+    if {$scene in [list $corner shift_$corner]} {
+      read_spef -corner $scene $scaled
+    }
+  }
+}
+
+# A net and an instance of the same name make a netlist that Verilator refuses.
+proc check_names {} {
+  set block [ord::get_db_block]
+  set instances [dict create]
+  foreach inst [$block getInsts] {
+    dict set instances [$inst getName] 1
+  }
+  set clashes {}
+  foreach net [$block getNets] {
+    if {[dict exists $instances [$net getName]]} {
+      lappend clashes [$net getName]
+    }
+  }
+  if {[llength $clashes]} {
+    utl::error FLW 4 "[llength $clashes] nets share their name with an instance, such as [lindex $clashes 0]"
+  }
+}
+
 proc write_stage {name} {
+  check_names
   set base $::build_dir/$name/$::top\_$name
   write_db $base.odb
   write_def $base.def
