@@ -628,3 +628,15 @@ Full scan in 8 chains, stitched by location after the first global placement.
 A chain never changes clock domain without a lockup latch and never ends on a
 synchronizer's first stage. The clock gates open on their test enable while
 ``scan_en`` is high.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that gates the scheduler's seed sets per
+write, the last change that a report called for (the one-slot power ratio).
+The outline is derived from that synthesis (50,728 cells, 10,760 registers)
+at 52% starting utilization and 3:2: 1,071,015 um2 of cells, with flops
+counted as scan flops, and 570,676 um2 of macros give a core of
+2,182.56 x 1,447.74 um in a die of 2,205.60 x 1,470.42 um. The floorplan
+settings hold these sizes from now on. A later RTL change needs a reason from
+a report, a review or a failing test.

@@ -63,13 +63,22 @@ set site_width [to_um [$site_master getWidth]]
 set row_height [to_um [$site_master getHeight]]
 set margin_y [expr {3 * $row_height}]
 set margin_x [expr {ceil($margin_y / $site_width) * $site_width}]
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set margin [expr {($margin_x + $margin_y) / 2}]
-set die_height [expr {(5 * $margin + sqrt($margin * $margin + 6 * $core_target)) / 3}]
-set core_rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
-set core_height [expr {$core_rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set core_sites [expr {round(($core_aspect * $die_height - 2 * $margin_x) / $site_width)}]
+# The outline is fixed at RTL freeze (settings, frozen_core_rows and frozen_core_sites).
+# Without those settings it is derived from the netlist at the starting utilization.
+if {[info exists frozen_core_rows]} {
+  set core_rows $frozen_core_rows
+  set core_height [expr {$core_rows * $row_height}]
+  set die_height [expr {$core_height + 2 * $margin_y}]
+  set core_sites $frozen_core_sites
+} else {
+  set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+  set margin [expr {($margin_x + $margin_y) / 2}]
+  set die_height [expr {(5 * $margin + sqrt($margin * $margin + 6 * $core_target)) / 3}]
+  set core_rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
+  set core_height [expr {$core_rows * $row_height}]
+  set die_height [expr {$core_height + 2 * $margin_y}]
+  set core_sites [expr {round(($core_aspect * $die_height - 2 * $margin_x) / $site_width)}]
+}
 set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 

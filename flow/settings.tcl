@@ -37,6 +37,11 @@ set site CoreSite
 # FLOORPLAN
 set core_utilization 0.52
 set core_aspect 1.5
+# Outline at RTL freeze: 1,071,015 um2 of cells (flops counted as scan flops) and
+# 570,676 um2 of macros at 52% give a core of 2,182.56 x 1,447.74 um in a die of
+# 2,205.60 x 1,470.42 um.
+set frozen_core_rows 383
+set frozen_core_sites 4547
 set west_pins {smp_*}
 set east_pins {frm_* trk_*}
 set north_pins {ahb_* hclk hresetn}
