@@ -8,8 +8,9 @@ and the specification, and the test or run that covers it. A second review of
 the plan added the cases R2-1 to R2-3. Cases found while writing the
 specification are listed as S-1 onwards.
 
-The "status" column says what has been run. "open" means the covering test or
-run exists in the plan but has not yet passed on the current design.
+The "status" column says what has been run on the frozen RTL. "passed" names
+a bench run or check that passed; "open" means the covering test or run has
+not passed, or the finding is kept as a known limit.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ run exists in the plan but has not yet passed on the current design.
        all of it, read from the packed words in the survivor memory.
      - bench runs ``workload`` (no packet dropped with ``trk_tready`` high) and
        ``backpressure`` (packets dropped whole, never cut, and counted)
-     - open
+     - passed: bench runs ``workload`` and ``backpressure``
    * - DR-2
      - A transfer in the first ``hclk`` cycle after ``hresetn`` is lost when the
        reset is released through a synchronizer, because the address-phase
@@ -41,7 +42,7 @@ run exists in the plan but has not yet passed on the current design.
        synchronous input with the AHB budget.
      - bench run ``fabric_reset``: write and read in the first cycle after
        release, in mid-traffic
-     - open
+     - passed: bench run ``fabric_reset``
    * - DR-3
      - A throughput figure of trellis steps over busy cycles is 1.0 by
        construction and cannot show a slow loader.
@@ -50,7 +51,7 @@ run exists in the plan but has not yet passed on the current design.
        sample to the last, with samples offered in every cycle; the run fails on
        any drop, mismatch or late output.
      - bench run ``workload``, ``FIGURE symbols_per_cycle`` against 0.999
-     - open
+     - passed: ``workload`` measures 1.0 symbol per cycle
    * - DR-4
      - The V&V majority vote needs a residual offset below 1/(2MN) of the symbol
        rate (800 Hz at M = 2, N = 3), while low-orbit Doppler reaches about
@@ -59,7 +60,7 @@ run exists in the plan but has not yet passed on the current design.
      - A coarse frequency estimate from the training sequence comes first; the
        specification supports ±4.0 kHz.
      - bench run ``freq_ends`` at +4.0 and -4.0 kHz, bit-exact
-     - open
+     - passed: bench run ``freq_ends``
    * - DR-5
      - SRAM input hold (about 1.0 ns at the slow corner) fails against a flop's
        0.3 ns clock-to-output with a balanced macro clock.
@@ -67,7 +68,8 @@ run exists in the plan but has not yet passed on the current design.
      - Each macro is clocked about 0.7 ns ahead of the registers that drive it.
      - routed timing: hold at both corners at the macro pins with no delay-cell
        chains
-     - open
+     - partly: hold met at both corners, with one delay cell on each of 231
+       macro inputs and no chains; macros clocked 0.50 to 0.58 ns early, not 0.7
    * - DR-6
      - CRC-syndrome retries cannot undo a channel-bit error next to a stuffed
        bit, because the flip shifts the rest of the frame.
@@ -76,13 +78,13 @@ run exists in the plan but has not yet passed on the current design.
        de-stuffing and the CRC for each of the eight masks.
      - bench run ``flips``: detector pair errors next to stuffed bits and
        inside the end flag, bit-exact
-     - open
+     - passed: bench run ``flips``
    * - DR-7
      - The lanes overtake the loader when the source pauses inside a burst.
      - serious
      - A slot starts a burst only once its last sample is written.
      - bench run ``pauses``
-     - open
+     - passed: bench run ``pauses``
    * - DR-8
      - One seed register per slot serves two bursts, so the next burst's noise
        estimate overwrites the running one's.
@@ -90,7 +92,7 @@ run exists in the plan but has not yet passed on the current design.
      - Seed sets are held per buffer half and move into the lanes and the gain
        unit at the burst's start.
      - bench run ``noise_mix``
-     - open
+     - passed: bench run ``noise_mix``
    * - DR-9
      - A toggle handshake loses the configuration after a reset of one domain
        and an even number of writes.
@@ -98,7 +100,7 @@ run exists in the plan but has not yet passed on the current design.
      - A level request that the core re-raises after each of its resets,
        ``smp_ready`` low until the first set has landed, and a status bit.
      - bench run ``core_reset`` after two and after three writes
-     - open
+     - passed: bench run ``core_reset``
    * - DR-10
      - A configuration written during traffic reaches a running slot two or
        three cycles later depending on the clocks' phase, so results are not
@@ -107,7 +109,7 @@ run exists in the plan but has not yet passed on the current design.
      - Each slot latches the set when its burst starts; disabling a slot only
        refuses new bursts.
      - bench run ``config_mid``
-     - open
+     - passed: bench run ``config_mid``
    * - DR-11
      - The one-slot power ratio had no margin (about 34% against 35%) with only
        the lanes gated per stage.
@@ -125,7 +127,7 @@ run exists in the plan but has not yet passed on the current design.
        to review.
      - first synthesis: cells per unit and the choice of ``NUM_STATES``,
        recorded in the runs table
-     - open
+     - done: First synthesis record
    * - DR-13
      - The flop and area estimate was low (5,500 flops before the track FIFO
        against 4,100 planned).
@@ -133,7 +135,7 @@ run exists in the plan but has not yet passed on the current design.
      - About 6,300 flops and 720,000 um2 of cells; the outline is derived from
        the synthesized area at RTL freeze.
      - first synthesis: flops and area per unit against the plan
-     - open
+     - done: First synthesis record
    * - R2-1
      - A shared serial retry decoder takes about 1,330 cycles for seven passes
        and the slot's next burst overwrites the only frame store meanwhile.
@@ -143,7 +145,7 @@ run exists in the plan but has not yet passed on the current design.
        banks, so a bank is rewritten only two bursts later.
      - bench runs ``flips`` and ``workload`` (every frame bit-exact, latency
        bound held)
-     - open
+     - passed: bench runs ``flips`` and ``workload``
    * - R2-2
      - Channel bits and reliabilities never leave the block, so the canceller
        cannot rebuild a burst whose CRC fails, and a wrong reliability is
@@ -153,7 +155,7 @@ run exists in the plan but has not yet passed on the current design.
        packet is 33 words and the track FIFO holds 64.
      - every bench run compares track packets, levels and reliabilities
        included, bit for bit
-     - open
+     - passed: every bench run
    * - R2-3
      - A half-turn left in the seed inverts the whole track, and the canceller's
        replica then doubles the interferer; the model shares the fault, so a
@@ -163,7 +165,7 @@ run exists in the plan but has not yet passed on the current design.
        waveform, and the specification defines the track's phase reference.
      - bench check in every run that each packet's phases agree with the input
        samples; model test with the resolution switched off fails
-     - open
+     - passed: every bench run; model test
    * - S-1
      - The coarse frequency summed 23 phase steps of the training pattern, an
        odd count, so the ±192 steps did not cancel: a bias of about 15 units
@@ -174,7 +176,7 @@ run exists in the plan but has not yet passed on the current design.
        no quarter-turn error at 15 dB and above.
      - model test of the seed estimator; bench runs ``freq_ends`` and
        ``workload``, bit-exact
-     - open
+     - passed: model test, bench runs
    * - S-2
      - Retries that flip single levels never repair the detector's own errors.
        Those come as pairs of adjacent levels, whose low reliability shows two
@@ -185,7 +187,7 @@ run exists in the plan but has not yet passed on the current design.
        57 at 6 dB (at two states, see S-4).
      - bench run ``flips`` with detector pair errors next to stuffed bits and
        in the end flag; model test
-     - open
+     - passed: bench run ``flips``; model test
    * - S-3
      - A pair error that turns a stuffed 0 into a sixth 1 makes the live decoder
        stop at a false flag before the pair's flagged position, so no mask can

@@ -31,3 +31,18 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset is released through a two-flop synchronizer"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the clk flops to the hclk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register slave has no wait states and always answers OKAY (interface notes, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "registers are whole 32-bit words: a write of any size writes the whole word, and SEQ and NONSEQ transfers are served alike"

@@ -1,0 +1,67 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Setup slack (WNS
+and TNS) is at the slow corner and hold at the fast corner, both with
+extracted parasitics from routing on. Overflow is global routing's, DRC the
+router's final count, area the standard-cell area. The records below the table
+give cause and fix for the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - first synthesis, four states
+     - 1267d28
+     - placement
+     - +0.52
+     - 0
+     - not timed
+     - not routed
+     -
+     - 1,009,047 after synthesis
+   * - first full layout, four states
+     - 1267d28
+     - routing
+     - +0.73
+     - 0
+     - +0.06
+     - 0
+     - 0
+     - not recorded
+   * - shift-mode hold miss, two states
+     - 022b15a
+     - sign-off timing group
+     - not recorded
+     - not recorded
+     - -0.68 (shift, slow corner, clk to hclk)
+     - not recorded
+     - 0
+     - not recorded
+   * - balanced hclk root, two states
+     - bc21afd
+     - sign-off layout and timing groups
+     - +0.83
+     - 0
+     - +0.069
+     - 1 edge, cleared by detailed routing
+     - 0
+     - 1,196,900
+
+Records
+-------
+
+- ``first_synthesis.rst``: cells and flops per unit at two, four and eight
+  states, and the choice of two states.
+- ``mutants_netlist_select.rst``: the mutation test's own bench run failed on
+  the RTL as its netlist reader sees it.
+- ``shift_hold.rst``: hold across the two clocks in scan shift.
+- ``one_slot_power.rst``: the one-slot power ratio at two states.
