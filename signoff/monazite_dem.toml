@@ -46,3 +46,26 @@ reason = "the register slave has no wait states and always answers OKAY (interfa
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
 reason = "registers are whole 32-bit words: a write of any size writes the whole word, and SEQ and NONSEQ transfers are served alike"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_ack_q", "u_regs.cfg_req_q", "u_regs.cnt_ack_q", "u_regs.cnt_req_q", "u_regs.cfg_valid_q"]
+reason = "the levels of the two four-phase handshakes and the core's set-held flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_hold_q"]
+to = ["u_regs.cfg_set_q"]
+reason = "the configuration set is held stable under the request and captured only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.count_hold_q"]
+to = ["u_regs.count_copy_q"]
+reason = "the counter set is held stable under the request and captured only after the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.read_data_q[14]"]
+to = ["scan_out"]
+reason = "the last flop of scan chain 7 drives scan_out[7], which carries data only in scan shift, where both clocks come from one source"
