@@ -62,50 +62,28 @@ fail as activity of another run.
 Results
 -------
 
-The figures below come from ``make -j3 power`` on a layout built from scratch
-from the RTL, bench and cases of commit 86ff371 (two trellis states, 51,591
-cells and 10,760 registers after synthesis). The bench passed all three runs on
-the final netlist.
+These figures come from ``make own-checks`` on a clean checkout of commit
+c0f5d15 (two states, 50,728 cells and 10,760 registers after synthesis),
+whose final DEF equals the one that the full sign-off run read. The bench
+passed all three runs on the final netlist, and every pin carried activity.
 
 ========  ==========  =======  ===============  ============  =====  =========
 Run       Window      Cycles   Standard cells   Of full load  Limit  SRAMs
 ========  ==========  =======  ===============  ============  =====  =========
-idle      42,852 ns     6,976  6.68 mW          10.1%         12%    0.001 mW
-one_slot  60,328 ns    11,740  23.59 mW         35.6%         35%    4.10 mW
-workload  80,440 ns    14,602  66.26 mW         100%                 16.73 mW
+idle      42,852 ns     6,976  3.59 mW          5.7%          12%    0.001 mW
+one_slot  60,328 ns    11,740  20.35 mW         32.4%         35%    4.10 mW
+workload  80,440 ns    14,602  62.88 mW         100%                 16.73 mW
 ========  ==========  =======  ===============  ============  =====  =========
 
-10,093 of 10,760 flops (93.8%) are behind a clock gate, against at least 90%.
-Every pin carried activity in all three runs. The one-slot ratio misses its
-limit by 0.6 points, so ``make power`` fails.
+10,493 of 10,760 flops (97.5%) are behind a clock gate, against at least 90%.
+At full load the clock tree takes 16.1 mW, the flops 31.8 mW and the
+combinational logic 15.0 mW. The ungated flops are mainly the root gates'
+enable registers, the loader's input registers, the synchronizers and the
+slot counter (``build/power/measure/ungated_flops.txt``).
 
-The same measurement at four states (commit 66827fb, 11,281 registers) passed,
-with the small one-slot margin that the design review foresaw (DR-11):
-
-=================  ===========  ===========
-Figure             Four states  Two states
-=================  ===========  ===========
-Idle               8.8%         10.1%
-One slot           33.8%        35.6%
-Gated flops        94.1%        93.8%
-Full load (cells)  78.83 mW     66.26 mW
-=================  ===========  ===========
-
-Two states take 12.6 mW off the full load, mostly in the lanes (5.4 mW) and in
-the synthesized logic between the units (5.1 mW), while the power that runs
-regardless of load stays the same, so both ratios rise. At full load the clock
-tree takes 17.5 mW and the flops 33.8 mW, which includes their clock pins.
-
-The largest load that never stops is the scheduler (``u_sched``): 550 of its
-flops stay on the free-running clock, among them 400 bits of seed sets that
-change once per burst (``set_tag_q``, ``set_f0_q``, ``set_phi0_q``,
-``set_nu_q``, ``set_ca_q``). The unit draws 3.3 mW at idle, half of the idle
-figure, and 3.2 mW with one slot busy. By our estimate, gating the seed sets
-per write would save about 2 mW in every run and take the one-slot ratio to
-about 33%. The other ungated flops sit in the loader (76), the register slave
-and its synchronizers (29), the root gate enables (10) and the reset
-synchronizer (2). ``build/power/measure/units.rpt`` splits each run's power by
-unit, and ``ungated_flops.txt`` beside it lists the ungated flops.
+Before the scheduler's seed sets were gated per write, the same check on
+commit 86ff371 gave 35.6% for one slot, over the limit (see the run record
+on one-slot power).
 
 Run times
 ---------
