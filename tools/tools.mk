@@ -77,8 +77,9 @@ EQ_NETLIST ?= $(BUILD_DIR)/place/$(TOP)_place.v
 EQ_DIR = $(BUILD_DIR)/eqcheck/$(basename $(notdir $(EQ_NETLIST)))
 EQ_WALL_S ?= 3600
 
-.PHONY: eqcheck
+.PHONY: eqcheck equivalence
 eqcheck: $(EQ_DIR)/passed
+equivalence: eqcheck
 
 $(EQ_DIR)/inputs.sha: $(EQ_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_job.sh stamp_check
 	$(call write_stamp,$(EQ) --version; echo $(EQ_WALL_S); cat $(SYNTH_DIR)/inputs.sha $(EQ_NETLIST) tools/eqcheck_job.sh)
