@@ -49,7 +49,7 @@ early: place
 
 # LANDING CHECKS
 .PHONY: test
-test: check-cases model-test function place eqcheck early floorplan-check floorplan-check-fails
+test: check-cases model-test function place equivalence early floorplan-check floorplan-check-fails
 
 # SIGN-OFF
 .PHONY: own-checks signoff
