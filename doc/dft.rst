@@ -13,25 +13,14 @@ takes the release synchronizer out of ``rst_n``.
 Chains
 ------
 
-The stitching step logs one line for each chain (``chain N: M flops``) and the number of
-lockup latches. The placement of the current RTL gives:
-
-=====  =====  =================  ==============
-Chain  Flops  Clock domains      Lockup latches
-=====  =====  =================  ==============
-0      1405   ``clk``            0
-1      1406   ``clk``            0
-2      1405   ``clk``            0
-3      1406   ``clk``            0
-4      1406   ``clk``            0
-5      1405   ``clk``            0
-6      1406   ``clk``            0
-7      1406   ``clk``, ``hclk``  1
-=====  =====  =================  ==============
-
-That is 11,245 scan flops, of which 267 are clocked by ``hclk``. The chains are not
-changed after placement, so the placement log holds the lengths for the clock tree and
-routing stages too.
+The stitching step writes a chain report (``build/place/scan_chains.rpt``) with
+each chain's length, lockup latches, clock domains and end flops, and logs the
+same lengths. The placement of the frozen RTL (commit c0f5d15, two states)
+gives eight chains of 1,345 flops each, 10,760 scan flops in all. Chains 0 to 6
+hold ``clk`` flops only. Chain 7 runs from ``clk`` flops through one lockup
+latch into the ``hclk`` flops and ends on ``u_regs.read_data_q[14]``, so
+``scan_out[7]`` leaves an ``hclk`` flop. The chains are not changed after
+placement, so the report holds for the clock tree and routing stages too.
 
 Shift mode
 ----------
@@ -102,8 +91,8 @@ is high, and ``ahb_hrdata`` in the data phase of every read. While ``rst_n`` is 
 ``STATUS.core_ready`` never reads 1 or the burst is not taken whole, because then the
 check has not covered the running core.
 
-``make xprop-fails`` runs the RTL with ``tests/cases/xprop_fifo_no_reset``, a copy of the
-output FIFO whose valid flag has no reset, and passes only if the run fails on
+``make xprop-fails`` runs the RTL with a copy of the output FIFO whose valid flag has no
+reset (made under ``build/dft/cases`` from the current RTL), and passes only if the run fails on
 ``frm_tvalid``.
 
 Running
@@ -116,7 +105,6 @@ Target                 Result
 ``scan-shift-fails``   ``build/dft/scan-shift-fails.log``
 ``xprop``              ``build/dft/xprop/rtl/`` and ``xprop/netlist/``
 ``xprop-fails``        ``build/dft/xprop-fails.log``
-``dft-cases``          both failure cases in ``tests/cases``
 =====================  ======================================================
 
 ``SCAN_NETLIST``, ``SCAN_REPORT``, ``XPROP_NETLIST`` and ``RTL_LIST`` take other inputs,
@@ -126,40 +114,25 @@ in ``tools/``.
 Results
 -------
 
-Times are wall times on the shared build machine with 4 threads. The clock tree and routed
-netlists were built from the same synthesis netlist in a build folder of their own
-(``BUILD_DIR=build/dft/flow``).
+These come from ``make own-checks`` on a clean checkout of commit c0f5d15, whose
+routed layout equals the one that the full sign-off run read. The scan shift
+run took the routed netlist (``SCAN_STAGE=route``) and the chain report.
 
-==============================================  ==========================================  =====
-Run                                             Result                                      Time
-==============================================  ==========================================  =====
-``make scan-shift``                             pass, 8 chains, 2,174 shifts                6 s
-``make scan-shift SCAN_STAGE=cts``              pass                                        7 s
-``make scan-shift SCAN_STAGE=route``            pass (200,022 cells with fill)              10 s
-``make scan-shift-fails``                       run fails as required                       6 s
-``make xprop-rtl``                              pass, 2,000 cycles                          1 s
-``make xprop-netlist``                          pass, 2,000 cycles                          3 s
-``make xprop-netlist``, cts and route netlists   pass                                        3 s
-``make xprop-fails``                            run fails as required                       1 s
-==============================================  ==========================================  =====
+==============================  ==============================================
+Run                             Result
+==============================  ==============================================
+``make scan-shift``             pass, 8 chains, 768 pattern bits each,
+                                2,113 shifts at 40 ns
+``make scan-shift-fails``       the run fails as required
+``make xprop``                  pass on the RTL and on the placed netlist,
+                                2,000 cycles each
+``make xprop-fails``            the run fails as required
+==============================  ==============================================
 
-The failure case gives::
+The failure cases give::
 
-   SCAN FAIL chain 0: no known bit after 2174 shifts, the chain holds 1405 flops
-   SCAN FAIL chain 6: first known bit after 1405 shifts, the chain holds 1406 flops
+   SCAN FAIL chain 0: no known bit after 2113 shifts, the chain holds 1345 flops
+   SCAN FAIL chain 6: first known bit after 1344 shifts, the chain holds 1345 flops
+   XPROP FAIL cycle 5: frm_tvalid is x
 
-with 322 wrong bits on chain 6. The FIFO without a reset leaves ``frm_tvalid`` and
-``trk_tvalid`` unknown from the fifth cycle on, and ``frm_tlast`` and ``trk_tlast`` from
-cycle 19, once the core is out of reset.
-
-In both passing runs of the reset check, ``smp_ready`` rises at cycle 55,
-``STATUS.core_ready`` reads 1 at cycle 64, the first track word leaves at cycle 1,037
-and the frame (7 words) at cycle 1,800, so the qualified data checks are exercised on
-both streams.
-
-An earlier synthesis inferred six clock gates for 33 loader registers (``ld_tag``,
-``in_i_q``, ``in_q_q``, ``in_first_q``) and left their SCE pins tied low, which the scan
-step did not connect. The shift check failed on that placed netlist: the trace reported
-the six gates, and chains 3, 4 and 5 gave no known bit. The same netlist with those SCE
-pins joined to ``scan_en`` passed, also after the clock tree. Synthesis now infers no
-clock gates, and the trace keeps the SCE rule in force.
+Not checked: capture mode, test patterns (ATPG) and shift with real delays.
