@@ -58,3 +58,10 @@ own-checks: layout scan-shift scan-shift-fails xprop xprop-fails power power-che
 
 signoff: layout own-checks
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(TOP)
+
+# DOCUMENT PICTURE
+# The README's picture of the final layout, committed with this rule as its generator.
+.PHONY: readme-picture
+readme-picture: $(BUILD_DIR)/final/$(TOP).def
+	PICTURE_DEF=$< PICTURE_PNG=doc/images/$(TOP).png PICTURE_SMALL=1 NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/readme-picture.log 2>&1
