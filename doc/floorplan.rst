@@ -17,20 +17,23 @@ utilization. The scan flops replace the plain flops only after the outline is dr
 floorplan counts every flop at the size of its scan twin. The die is 3:2, wider than tall,
 with three rows (11.34 um, and 11.52 um across) between die and core for the ports' wires.
 
-With the plan's estimate of 720,000 um2 of cells and 570,676 um2 of macros this gives:
+The plan estimated 720,000 um2 of cells. The frozen RTL (two states) gives
+1,071,015 um2 of cells, with flops counted as scan flops, and 570,676 um2 of
+macros:
 
-=====================  ========================
+=====================  ==================================
 Item                   Value
-=====================  ========================
-Core area target       2,482,700 um2
-Core                   1,932.96 x 1,281.42 um
-Die                    1,956.00 x 1,304.10 um
-Utilization            52.1%
-=====================  ========================
+=====================  ==================================
+Core area target       3,156,800 um2
+Core                   2,182.56 x 1,447.74 um
+Die                    2,205.60 x 1,470.42 um
+Utilization            52.0% at the floorplan, 55.9% placed
+=====================  ==================================
 
-The height is rounded to whole rows (3.78 um) and the width to whole sites (0.48 um), which
-keeps the aspect within 0.1% of 3:2. The outline is fixed at RTL freeze, from the netlist of
-that day.
+The height is whole rows (383 rows of 3.78 um) and the width whole sites
+(4,547 sites of 0.48 um), which keeps the aspect within 0.1% of 3:2. These
+sizes are fixed in the floorplan settings since RTL freeze; the floorplan
+derives them again from the netlist only where the settings leave them out.
 
 Macros
 ------
