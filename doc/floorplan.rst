@@ -24,7 +24,7 @@ macros:
 =====================  ==================================
 Item                   Value
 =====================  ==================================
-Core area target       3,156,800 um2
+Core area             3,159,779 um2
 Core                   2,182.56 x 1,447.74 um
 Die                    2,205.60 x 1,470.42 um
 Utilization            52.0% at the floorplan, 55.9% placed
