@@ -50,7 +50,7 @@
     {
       "port": "hresetn",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {
