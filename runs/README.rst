@@ -55,6 +55,15 @@ give cause and fix for the runs that decided something.
      - 1 edge, cleared by detailed routing
      - 0
      - 1,196,900
+   * - frozen RTL, full sign-off run
+     - c0f5d15
+     - GDS, sign-off
+     - +0.83
+     - 0
+     - +0.069
+     - 1 edge, cleared by detailed routing
+     - 0
+     - 1,196,900
 
 Records
 -------
@@ -65,3 +74,4 @@ Records
   the RTL as its netlist reader sees it.
 - ``shift_hold.rst``: hold across the two clocks in scan shift.
 - ``one_slot_power.rst``: the one-slot power ratio at two states.
+- ``signoff_c0f5d15.rst``: the first full sign-off run.
