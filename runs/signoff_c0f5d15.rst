@@ -26,8 +26,9 @@ Results so far
 Every other check that had finished passed (lock, placement, antenna, grid,
 parasitics, electrical, corners, coverage, macros, exceptions, constrained,
 clocks, sdc). DRC was still running when this record was written, with no
-error in four of the deck's six extra rule sets and in the well tables; the
-mutation test, goals and record had not run.
+error in the deck's front, back and well tables and in five of its six extra
+rule sets; the sixth had not finished, and the mutation test, goals and record
+had not run.
 
 Failures and fixes
 ------------------
