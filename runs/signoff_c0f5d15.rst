@@ -25,10 +25,18 @@ Results so far
 
 Every other check that had finished passed (lock, placement, antenna, grid,
 parasitics, electrical, corners, coverage, macros, exceptions, constrained,
-clocks, sdc). DRC was still running when this record was written, with no
-error in the deck's front, back and well tables and in five of its six extra
-rule sets; the sixth had not finished, and the mutation test, goals and record
-had not run.
+clocks, sdc). The run then finished::
+
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        1 of 1 items passed
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL monazite_dem (not signed off): 26 passed; failed: rtl, structure, crossings
+
+It took about 1 h 40 min, most of it in DRC, whose extra rule sets run on one
+core each.
 
 Failures and fixes
 ------------------
