@@ -69,3 +69,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 0.999
+
+# Outline fixed at RTL freeze: 3:2 at 52% starting utilization, die 2,205.60 x 1,470.42 um.
+[[goal]]
+figure = "die_area_um2"
+min = 3243100
+max = 3243200
