@@ -74,7 +74,8 @@
       "+test=flips",
       "+test=pauses",
       "+test=noise_mix",
-      "+test=config_mid"
+      "+test=config_mid",
+      "+test=reset_capture"
     ],
     "timescale": "1ns/1ps"
   },

@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked only from the requirements and the plan. Each finding below holds
 the failing case they showed, its severity, the fix that went into the plan
 and the specification, and the test or run that covers it. A second review of
-the plan added the cases R2-1 to R2-3. Cases found while writing the
+the plan added the cases R2-1 to R2-5. Cases found while writing the
 specification are listed as S-1 onwards.
 
 The "status" column says what has been run on the frozen RTL. "passed" names
@@ -167,6 +167,38 @@ not passed, or the finding is kept as a known limit.
      - bench check in every run that each packet's phases agree with the input
        samples; model test with the resolution switched off fails
      - passed: every bench run; model test
+   * - R2-4
+     - Slot 0 runs burst A, and burst B waits in the slot's next half with its
+       samples arriving and its seed forming, when software writes a new set
+       and ``STATUS.cfg_current`` shows it held, all before B starts. The plan
+       says only that a slot latches the set at its burst's start, so it is
+       open which set each unit of A and B uses.
+     - moderate
+     - The specification defines the start cycle, after the burst's last
+       sample is written, and names the readers: ``CTRL`` acts at sample 0,
+       the gain unit latches the other fields at the start, and no other unit
+       reads the configuration. A uses the old set throughout and B the new
+       one, with its slot chosen under the old.
+     - bench run ``config_mid``: B's sample 0 is taken into slot 0 while A
+       runs there, the new set is current before B's last sample, and both
+       bursts are compared bit for bit under their own sets
+     - passed: bench run ``config_mid``, B's sample 0 at cycle 6,559, the set
+       current by cycle 6,614, B's last sample at cycle 6,814
+   * - R2-5
+     - An asynchronous reset of one domain while the other captures crossing
+       data can leave the receiver with a mix of two sets or with a set that
+       was never sent.
+     - serious
+     - Neither held set has a reset, and a reset only drops the sender's
+       request, so the receiver captures a whole set or keeps the one it had.
+       The specification gives the handshake edges and the outcome.
+     - bench run ``reset_capture``: ``hresetn`` at 16 points a quarter
+       ``clk`` period apart across the core's capture of a set, and ``rst_n``
+       at 16 points a quarter ``hclk`` period apart across the fabric's copy
+       of the counters; each probe burst matches exactly one of two sets bit
+       for bit, and the counters read one whole set
+     - passed: bench run ``reset_capture``, old set after 6 and new after 10
+       fabric resets, old counts after 5 and new after 11 core resets
    * - S-1
      - The coarse frequency summed 23 phase steps of the training pattern, an
        odd count, so the ±192 steps did not cancel: a bias of about 15 units

@@ -331,6 +331,16 @@ Where requests meet
    * - configuration written while a burst starts
      - the slot uses the set that the core held at its start; a set that
        lands in the same cycle applies to the next burst
+   * - configuration written while a burst waits in its slot's next half
+     - the burst's slot was chosen under the set held at its sample 0, and
+       its gains use the set held at its start
+   * - ``hresetn`` while the core captures a configuration set
+     - the held set has no reset, so the core keeps its old set or takes the
+       new one whole
+   * - ``rst_n`` while the ``hclk`` side copies the counter set
+     - the core's held set has no reset, so the registers keep the counts
+       they had or show the new ones, whole, until the core's first set
+       after its reset
    * - two slots end their bursts in the same cycle
      - their decode jobs are queued lower slot first
    * - two slots ask for the track writer in the same cycle

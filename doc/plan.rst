@@ -141,9 +141,10 @@ With all four slots busy the input, the lanes and the outputs each carry one
 symbol per cycle with no slack, so no unit may stall another and no memory
 access may block the input.
 
-A slot starts a burst at the first S1 entry of that slot after both of these
-hold: its running burst has finished symbol 255 (an idle slot has), and the
-next burst's last sample is written. A slot whose next half holds a complete
+A slot starts a burst in its first turn after both of these hold: its
+running burst has finished symbol 255 (an idle slot has), and the next
+burst's last sample is written. The exact cycle is defined under Registers
+and clock crossings. A slot whose next half holds a complete
 burst when the running burst finishes starts it in the very next S1 entry of
 that slot, with no gap. This is what keeps a sustained input at one sample
 per cycle.
@@ -548,13 +549,69 @@ level request when a register has been written since the last transfer, or
 when the core asks for a set. The core side asks from its own reset until it
 has captured a set, so a reset of either domain alone never leaves the two
 copies apart. ``STATUS.cfg_current`` reads whether the core holds the current
-set. Each slot latches the set when its burst starts, so a change applies from
-the next burst that starts and results never depend on the phase between the
-clocks. Clearing a bit of ``CTRL.slot_en`` only stops new bursts from going to
-that slot.
+set.
 
 The counters cross back as one set under a second handshake of the same kind,
-which the core repeats whenever it is idle.
+which the core repeats whenever it is idle. At each request it copies the
+counters into its held set if one of them has moved since the last copy.
+
+Each request and acknowledge passes a two-flop synchronizer, and the
+receiving side acts on it at the third edge of its own clock after it
+changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - configuration
+     - counters
+   * - request rises, held set written
+     - ``hclk`` edge after the one that takes a write's data, or third
+       ``hclk`` edge after the acknowledge of the transfer in flight fell
+     - third ``clk`` edge after the acknowledge fell
+   * - receiver captures the held set, acknowledge rises
+     - third ``clk`` edge after the request rose
+     - third ``hclk`` edge after the request rose
+   * - request falls
+     - third ``hclk`` edge after the acknowledge rose
+     - third ``clk`` edge after the acknowledge rose
+   * - acknowledge falls
+     - third ``clk`` edge after the request fell
+     - third ``hclk`` edge after the request fell
+
+After its own reset each side leaves its handshakes alone for 15 ``hclk`` or
+31 ``clk`` cycles, so that a request or acknowledge cut short by the reset
+has left the other side's synchronizer. The first edge at which the ``hclk``
+side acts is the 16th after ``hresetn`` rises, and the first at which the
+core acts is the 32nd after its reset synchronizer releases.
+
+Configuration of a burst
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A burst reads the configuration at two points, each time from the set that
+the core holds then:
+
+* When its sample 0 is accepted, ``CTRL.run`` and ``CTRL.slot_en`` decide
+  whether it is taken and which slot takes it. Clearing a bit of
+  ``CTRL.slot_en`` therefore only stops new bursts from going to that slot.
+* When it starts, its slot latches ``KALMAN_Q``, ``KALMAN_P`` and ``NOISE``
+  for the gain unit, which uses them for all 256 symbols of the burst.
+
+A burst starts in the cycle in which the gain unit looks ahead to its symbol
+0, four cycles before that symbol enters S1. The scheduler chooses that turn
+only after the burst's last sample has been written and the slot's running
+burst has finished symbol 255, so a burst never starts before its last sample
+has been accepted. The set that the core holds in the start cycle is the
+burst's set. A set that the core captures at the end of that cycle or later
+applies to the next burst.
+
+No other unit reads the configuration. The seed estimator, the lanes apart
+from their gains, the traceback, the track writer and the frame unit work
+alike under every set. A burst that waits in its slot's next half, with its
+samples arriving and its seed set forming, is therefore decoded under the set
+of its start, and a burst that has started keeps its set until its last frame
+and track packet have left. Results never depend on the phase between the
+clocks.
 
 Resets
 ~~~~~~
@@ -573,9 +630,23 @@ holds zeros. After release the core asks for the configuration, and
 input with the AHB budget, because an AHB master may start a transfer in the
 first cycle after release. While it is low the registers hold their reset
 values. The core keeps running on the set it holds. After release the
-``hclk`` side sends its reset values to the core, which applies them to bursts
-that start after they land. A transfer in the first cycle after release is
-served normally.
+``hclk`` side sends its registers to the core at the 16th ``hclk`` edge, with
+their reset values unless they have been written meanwhile, and the core
+applies them to bursts that start after they land. A transfer in the first
+cycle after release is served normally.
+
+Neither held set has a reset. A reset of the sending side drops its request
+at once and leaves its held set as it is, so the receiving side captures a
+whole set or none:
+
+* If ``hresetn`` falls before the configuration request rises, the core keeps
+  its old set. If it falls after the core has captured the new set, the core
+  holds the new one. In between the core holds one of the two, whole.
+* If ``rst_n`` falls before the core raises the request that carries a new
+  count set, the registers keep the counts they had. If it falls after the
+  ``hclk`` side has copied the new set, they show the new one. In between they
+  show one of the two, whole, and they keep it until the core's first set
+  after its reset arrives.
 
 In ``shift`` mode ``scan_mode`` routes ``rst_n`` straight to the flops, so the
 tester holds it.

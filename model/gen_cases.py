@@ -2,7 +2,7 @@ import argparse
 import sys
 import tempfile
 import time
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 import numpy as np
@@ -30,6 +30,14 @@ PROGRAMMED = [
 # With r_scale at 255 its R lies far above the noise terms that the other sets leave in the slots.
 CLAMPED = Config(ctrl=0x000000F1, kalman_q=0x00000214, kalman_p=0x4000FFFF, noise=0x000000FF)
 
+# In config_mid the second set keeps every burst in slot 0, so that the next burst waits in the slot's other half.
+SLOT_ZERO = replace(PROGRAMMED[0], ctrl=0x00000011)
+
+# The reset_capture sets differ only in KALMAN_P, which one transfer carries.
+HELD = Config(ctrl=0x000000F1, kalman_q=0x00000220, kalman_p=0x00804000, noise=0x00000004)
+SENT = replace(HELD, kalman_p=0x02001000)
+SWEEP_STEPS = 16
+
 
 @dataclass
 class Burst:
@@ -45,6 +53,7 @@ class Run:
     name: str
     configs: list
     bursts: list = field(default_factory=list)
+    other_tracks: bool = False       # also write every burst's tracks under the other of two sets
 
 
 # BURST SOURCES
@@ -205,6 +214,17 @@ def flips_bursts(rng, num_states):
     return bursts
 
 
+# RESET CAPTURE
+def probe_burst(rng, configs):
+    """A burst whose frame is the same under both sets and whose first track packet is not."""
+    while True:
+        burst = mixed_bursts(rng, 1, snr=(15.0, 25.0))[0]
+        results = [decode_burst(*split_words(burst.samples), config, 0, 0, DELIVERED_STATES) for config in configs]
+        if results[0].frame.mask_index == 0 and results[0].frame.words == results[1].frame.words \
+                and results[0].packets[0] != results[1].packets[0]:
+            return burst
+
+
 # RUNS
 # The workload's bursts take the four slots in turn and each slot alternates its level banks, so a
 # block of eight bursts reaches every slot and bank once. Every other block carries long frames.
@@ -271,9 +291,19 @@ def build_runs(num_states):
     runs.append(run)
 
     rng = np.random.default_rng(111)
-    run = Run("config_mid", [DEFAULT] + PROGRAMMED[:3] + [CLAMPED])
+    run = Run("config_mid", [DEFAULT, SLOT_ZERO] + PROGRAMMED[1:3] + [CLAMPED])
     for index in range(5):
         run.bursts += mixed_bursts(rng, 5, config_index=index)
+    runs.append(run)
+
+    # Each probe decodes under the set that the core holds after a fabric reset, and the burst behind it is
+    # cut off by a core reset after its sample 0.
+    rng = np.random.default_rng(112)
+    run = Run("reset_capture", [HELD, SENT], other_tracks=True)
+    for _ in range(SWEEP_STEPS):
+        probe = probe_burst(rng, run.configs)
+        probe.config_index = 1
+        run.bursts += [probe] + mixed_bursts(rng, 1)
     runs.append(run)
     return runs
 
@@ -289,6 +319,7 @@ def write_run(run, folder, number, num_states):
     samples = []
     frames = []
     tracks = []
+    other_tracks = []
     results = []
 
     # Slots follow the loader rule for bursts offered without gaps: the enabled slots in turn.
@@ -305,6 +336,10 @@ def write_run(run, folder, number, num_states):
         frames += result.frame.words
         for packet in result.packets:
             tracks += packet
+        if run.other_tracks:
+            other = run.configs[1 - burst.config_index]
+            for packet in decode_burst(*split_words(burst.samples), other, tag, slot, num_states).packets:
+                other_tracks += packet
 
     ok, fixed, failed = count_frames(results)
     configs = [len(run.configs)]
@@ -316,6 +351,8 @@ def write_run(run, folder, number, num_states):
     write_hex(folder / "configs.hex", configs, 8, num_states)
     write_hex(folder / "frames.hex", frames, 8, num_states)
     write_hex(folder / "tracks.hex", tracks, 8, num_states)
+    if run.other_tracks:
+        write_hex(folder / "tracks_other.hex", other_tracks, 8, num_states)
     write_hex(folder / "counts.hex", [ok, fixed, failed, len(run.bursts)], 8, num_states)
     return results
 

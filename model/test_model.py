@@ -339,6 +339,27 @@ def test_gain_clamp():
         "the clamp check passed a set without saturation"
 
 
+def test_config_boundary():
+    # The running burst keeps the slot-zero set and the waiting one takes the next; the bench shows each only
+    # if the other set would change its tracks.
+    run = next(run for run in gen_cases.build_runs(STATES) if run.name == "config_mid")
+    case = Case(ROOT / "tests" / "cases" / "config_mid")
+    waiting = next(n for n, burst in enumerate(run.bursts) if burst.config_index == 2)
+    for n, other in ((waiting - 1, 2), (waiting, 1)):
+        samples = gen_cases.split_words(run.bursts[n].samples)
+        own = detector.decode_burst(*samples, run.configs[case.config_index(n)], case.tag(n), case.slot(n), STATES)
+        assert sum(own.packets, []) == case.tracks[n], "config_mid tracks are stale"
+        swapped = detector.decode_burst(*samples, run.configs[other], case.tag(n), case.slot(n), STATES)
+        assert sum(swapped.packets, []) != case.tracks[n], f"burst {n} has the same tracks under set {other}"
+
+    # Every reset_capture probe has one frame and two track sets
+    run = next(run for run in gen_cases.build_runs(STATES) if run.name == "reset_capture")
+    for burst in run.bursts[::2]:
+        results = [detector.decode_burst(*gen_cases.split_words(burst.samples), config, 0, 0, STATES)
+                   for config in run.configs]
+        assert results[0].frame.words == results[1].frame.words and results[0].packets[0] != results[1].packets[0]
+
+
 # LEVEL BANKS
 def late_reads(run):
     """Slot and bank of every burst whose frame decode reads levels 244 to 247."""
@@ -416,7 +437,7 @@ def test_case_files():
 
 def main():
     tests = [test_tables, test_transmitter, test_seed_estimator, test_pass_rate, test_frequency_ends,
-             test_state_counts, test_pair_flips, test_flips, test_gain_clamp, test_late_levels, test_case_files]
+             test_state_counts, test_pair_flips, test_flips, test_gain_clamp, test_config_boundary, test_late_levels, test_case_files]
     failed = 0
     for test in tests:
         try:

@@ -1032,6 +1032,316 @@ module monazite_dem_tb;
     play_from(release_at);
   endtask
 
+  // R2-4. The first burst of the set after the slot-zero group is accepted into the other half of slot 0
+  // while the slot runs the group's last burst, and the new set is written and current before the waiting
+  // burst's last sample, so before it can start. Each burst must decode under the set it started with.
+  task automatic run_config_mid();
+    int boundary [$];
+    int running;
+    int waiting;
+    int accepted_at;
+    int written_at;
+    int current_at;
+
+    for (int b = 1; b < burst_count; b++)
+      if (burst_set[b] != burst_set[b - 1]) boundary.push_back(b);
+    if (boundary.size() < 2) fail("config_mid needs at least three groups of bursts");
+    waiting = boundary[1];
+    running = waiting - 1;
+    if (enabled_slot_count(burst_set[running]) != 1 || !slot_enabled(burst_set[running], 0))
+      fail("config_mid needs a group before its second set change that enables slot 0 alone");
+
+    program_set(burst_set[0]);
+    allowed_burst = boundary[0];
+    wait_bursts_started(boundary[0]);
+    program_set(burst_set[boundary[0]]);
+    allowed_burst = waiting + 1;
+
+    // slot 0 has only one free half, so the waiting burst is taken only once the running one has started
+    while (!first_taken[waiting]) clk_tick();
+    clk_tick();
+    accepted_at = first_cycle[waiting];
+    written_at = cycle;
+    program_set(burst_set[waiting]);
+    current_at = cycle;
+    if (last_taken[waiting])
+      fail($sformatf("%s took its last sample before STATUS.cfg_current read 1 for set %0d", burst_name(waiting), burst_set[waiting]));
+    play_from(waiting + 1);
+
+    while (!burst_complete(running) || !burst_complete(waiting)) clk_tick();
+    if (burst_slot[running] != 0 || burst_slot[waiting] != 0)
+      fail($sformatf("%s ran in slot %0d and %s in slot %0d, both should be in slot 0", burst_name(running),
+                     burst_slot[running], burst_name(waiting), burst_slot[waiting]));
+    $display("R2-4: %s runs in slot 0 under set %0d; %s sample 0 taken at cycle %0d, set %0d written from cycle %0d and current by cycle %0d, last sample at cycle %0d",
+             burst_name(running), burst_set[running], burst_name(waiting), accepted_at, burst_set[waiting], written_at,
+             current_at, last_cycle[waiting]);
+  endtask
+
+  // RESET CAPTURE
+  // R2-5. Each probe burst has expected tracks under both sets of the run, and the set that the core held for
+  // it is found from the first track word on which the two differ.
+  localparam int     SWEEP_STEPS = 16;
+  localparam longint HCLK_START_PS = 3300;
+  localparam longint HCLK_PERIOD_PS = 14285;
+
+  logic [32:0] other_track_mem [0:(MAX_BURSTS + 1) * 4 * PACKET_WORDS - 1];
+  bit          other_tracks = 1'b0;
+  int          held_set [MAX_BURSTS];       // -1 until a track word tells the sets apart
+  int          choice_words = 0;
+  int          choice_burst = -1;
+  int          choice_window = 0;
+  string       sweep_lines [$];
+  int          new_copies = 0;              // core resets after which the fabric held the new count set
+
+  function automatic void load_other_tracks();
+    for (int n = 0; n < (MAX_BURSTS + 1) * 4 * PACKET_WORDS; n++) other_track_mem[n] = {1'b1, 32'd0};
+    $readmemh({case_folder, "/", test_name, "/tracks_other.hex"}, other_track_mem);
+    for (int b = 0; b < burst_count; b++) begin
+      held_set[b] = -1;
+      for (int w = 0; w < 4 * PACKET_WORDS; w++) begin
+        int index;
+        index = 4 * b * PACKET_WORDS + w;
+        if (other_track_mem[index][32]) fail("tracks_other.hex is missing or shorter than four packets per burst");
+        if (w % PACKET_WORDS == 0 && other_track_mem[index] !== track_mem[index])
+          fail($sformatf("tracks_other.hex header 0x%08h of %s differs from tracks.hex", other_track_mem[index][31:0], burst_name(b)));
+      end
+    end
+    if (!other_track_mem[burst_count * 4 * PACKET_WORDS][32]) fail("tracks_other.hex is longer than four packets per burst");
+    other_tracks = 1'b1;
+  endfunction
+
+  // On the first word where the two expectations differ, the matching one is copied into track_mem.
+  function automatic void choose_track(input logic [31:0] word);
+    int index;
+    if (choice_words == 0) begin
+      choice_burst = tag_burst.exists(int'(word[31:16])) ? tag_burst[int'(word[31:16])] : -1;
+      choice_window = int'(word[7:0]) / 64;
+      return;
+    end
+    if (choice_burst < 0 || held_set[choice_burst] >= 0) return;
+    index = (4 * choice_burst + choice_window) * PACKET_WORDS + choice_words;
+    if (track_mem[index] === other_track_mem[index]) return;
+    if (word === track_mem[index][31:0]) begin
+      held_set[choice_burst] = burst_set[choice_burst];
+    end else if (word === other_track_mem[index][31:0]) begin
+      held_set[choice_burst] = 1 - burst_set[choice_burst];
+      for (int n = 4 * choice_burst * PACKET_WORDS; n < 4 * (choice_burst + 1) * PACKET_WORDS; n++)
+        track_mem[n] = other_track_mem[n];
+    end else begin
+      fail($sformatf("track packet %0d of %s, word %0d: got 0x%08h, expected 0x%08h under set %0d or 0x%08h under set %0d",
+                     64 * choice_window, burst_name(choice_burst), choice_words, word, track_mem[index][31:0],
+                     burst_set[choice_burst], other_track_mem[index][31:0], 1 - burst_set[choice_burst]));
+    end
+  endfunction
+
+  // This watches the track port an eighth of a period ahead of the track sink, so that the choice is in
+  // track_mem before the sink compares the same word. tready is always high in this run.
+  initial begin : track_choice
+    forever begin
+      @(posedge clk);
+      #(period_ns / 8.0);
+      if (!other_tracks) continue;
+      if (!rst_n) begin
+        choice_words = 0;
+      end else if (cycle > RESET_SETTLE && trk_tvalid === 1'b1 && trk_tready === 1'b1) begin
+        choose_track(trk_tdata);
+        choice_words = trk_tlast ? 0 : choice_words + 1;
+      end
+    end
+  end
+
+  // CLOCK EDGES
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic longint clk_period_ps();
+    return 2 * longint'(period_ns * 500.0);
+  endfunction
+
+  function automatic longint last_hclk_edge(input longint t);
+    return HCLK_START_PS + ((t - HCLK_START_PS) / HCLK_PERIOD_PS) * HCLK_PERIOD_PS;
+  endfunction
+
+  // A handshake signal that changes at edge t is acted on at the third edge of the other clock after t.
+  function automatic longint crossing(input longint t, input bit into_core);
+    longint period;
+    longint phase;
+    period = into_core ? clk_period_ps() : HCLK_PERIOD_PS;
+    phase = into_core ? t % period : (t - HCLK_START_PS) % period;
+    if (phase == 0) fail($sformatf("a handshake edge at %0d ps falls on an edge of the other clock, which the simulator may order either way", t));
+    return t - phase + 3 * period;
+  endfunction
+
+  task automatic wait_until_ps(input longint t);
+    if (t <= now_ps()) fail($sformatf("the sweep point at %0d ps has passed at %0d ps", t, now_ps()));
+    #((t - now_ps()) / 1000.0);
+  endtask
+
+  task automatic core_reset_at(input longint t);
+    wait_until_ps(t);
+    rst_n = 1'b0;
+    for (int b = 0; b < burst_count; b++) begin
+      if (first_taken[b] && !lost[b] && !burst_complete(b)) begin
+        lost[b] = 1'b1;
+        lost_count++;
+      end
+    end
+  endtask
+
+  task automatic read_counters(output logic [31:0] counts [6], output logic [31:0] status);
+    seq_clear();
+    for (int n = 0; n < 6; n++) seq_add(1'b0, ADDR_BURSTS + 12'(4 * n), 32'd0, 3'b010);
+    seq_add(1'b0, ADDR_STATUS, 32'd0, 3'b010);
+    ahb_sequence(1'b0);
+    for (int n = 0; n < 6; n++) counts[n] = seq_rdata[n];
+    status = seq_rdata[6];
+  endtask
+
+  function automatic bit same_counts(input logic [31:0] left [6], input logic [31:0] right [6]);
+    for (int n = 0; n < 6; n++)
+      if (left[n] !== right[n]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string count_text(input logic [31:0] counts [6]);
+    return $sformatf("%0d %0d %0d %0d %0d %0d", counts[0], counts[1], counts[2], counts[3], counts[4], counts[5]);
+  endfunction
+
+  // One step of each sweep. The probe is offered while the core holds the first set, KALMAN_P of the second
+  // is written, and hresetn falls near the clk edge at which the core captures it. hresetn stays low while the
+  // probe decodes and the burst behind it takes sample 0, so the core holds two count sets: BURSTS 1 before
+  // the fabric reset and BURSTS 2 with the probe's frame after it. rst_n then falls near the hclk edge at which
+  // the fabric copies the second of them.
+  task automatic reset_capture_step(input int step);
+    int probe;
+    int cut;
+    longint data_edge;
+    longint launch;
+    longint capture;
+    longint fabric_at;
+    longint release_edge;
+    longint copied_old;
+    longint dropped;
+    longint ack_low;
+    longint relaunch;
+    longint copied;
+    longint core_at;
+    logic [31:0] old_counts [6];
+    logic [31:0] new_counts [6];
+    logic [31:0] counts [6];
+    logic [31:0] earlier [6];
+    logic [31:0] zero_counts [6];
+    logic [31:0] status;
+    bit          is_old;
+    bit          is_new;
+    bit          held_new;
+
+    probe = 2 * step;
+    cut = probe + 1;
+
+    // FABRIC RESET ACROSS THE CONFIGURATION CAPTURE
+    // The write's data are taken at data_edge; the request rises one hclk later and the core captures the
+    // set at the third clk edge after that.
+    allowed_burst = probe + 1;
+    wait_source_at(probe, 200);
+    ahb_write(ADDR_KALMAN_P, set_word(1, 2));
+    data_edge = last_hclk_edge(now_ps());
+    launch = data_edge + HCLK_PERIOD_PS;
+    capture = crossing(launch, 1'b1);
+    fabric_at = capture + longint'(2 * step - 27) * clk_period_ps() / 8;
+    wait_until_ps(fabric_at);
+    hresetn = 1'b0;
+    shadow_reset();
+    while (now_ps() < capture + clk_period_ps()) clk_tick();
+    if (last_taken[probe]) fail($sformatf("%s took its last sample before the capture edge, so it may start under either set", burst_name(probe)));
+
+    while (!burst_complete(probe)) clk_tick();
+    if (held_set[probe] < 0) fail($sformatf("no track word of %s differs between the two sets", burst_name(probe)));
+    if (fabric_at < launch && held_set[probe] != 0)
+      fail($sformatf("%s decoded under set %0d, but hresetn fell before the request rose", burst_name(probe), held_set[probe]));
+    if (fabric_at > capture && held_set[probe] != 1)
+      fail($sformatf("%s decoded under set %0d, but hresetn fell after the core captured set 1", burst_name(probe), held_set[probe]));
+
+    // CORE RESET ACROSS THE COUNTER CAPTURE
+    allowed_burst = cut + 1;
+    while (!first_taken[cut]) clk_tick();
+    repeat (2) clk_tick();
+
+    old_counts = '{32'd1, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
+    new_counts = '{32'd2, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
+    if (frame_offset[probe] < 0) new_counts[3] = 32'd1;
+    else if (frame_mem[frame_offset[probe]][13:11] == 3'd0) new_counts[1] = 32'd1;
+    else new_counts[2] = 32'd1;
+
+    // The fabric copies the held count set 16 hclk edges after release, and the core sends the new set after
+    // the acknowledge has risen and fallen.
+    hclk_tick();
+    hresetn = 1'b1;
+    release_edge = last_hclk_edge(now_ps());
+    seq_clear();
+    for (int index = 0; index < 4; index++) seq_add(1'b1, config_address(index), set_word(0, index), 3'b010);
+    ahb_sequence(1'b0);
+    for (int index = 0; index < 4; index++) shadow[index] = set_word(0, index);
+    config_writes = 4;
+
+    copied_old = release_edge + 16 * HCLK_PERIOD_PS;
+    dropped = crossing(copied_old, 1'b1);
+    ack_low = crossing(dropped, 1'b0);
+    relaunch = crossing(ack_low, 1'b1);
+    copied = crossing(relaunch, 1'b0);
+    core_at = copied + longint'(2 * step - 25) * HCLK_PERIOD_PS / 8;
+    core_reset_at(core_at);
+    epoch_start = cut + 1;
+
+    while (now_ps() < copied + 3 * HCLK_PERIOD_PS || now_ps() < core_at + 3 * HCLK_PERIOD_PS) hclk_tick();
+    read_counters(counts, status);
+    is_old = same_counts(counts, old_counts);
+    is_new = same_counts(counts, new_counts);
+    if (!is_old && !is_new)
+      fail($sformatf("in the core reset the counters read %s, neither %s nor %s", count_text(counts), count_text(old_counts), count_text(new_counts)));
+    if (status[0] !== 1'b0) fail($sformatf("STATUS reads 0x%08h while the core is in reset", status));
+    if (core_at < relaunch && !is_old) fail("the fabric holds the new count set, but rst_n fell before the core sent it");
+    if (core_at > copied && !is_new) fail("the fabric holds the old count set, but rst_n fell after it copied the new one");
+    repeat (40) clk_tick();
+    release_core_reset();
+    wait_config_current($sformatf("core reset of step %0d", step));
+
+    // the held set stays until the core's first set after reset, which holds zeros
+    zero_counts = '{32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
+    for (int poll = 0; poll <= 50; poll++) begin
+      earlier = counts;
+      read_counters(counts, status);
+      if (same_counts(counts, zero_counts)) break;
+      if (!same_counts(counts, earlier)) fail($sformatf("after the core reset the counters read %s, then %s", count_text(earlier), count_text(counts)));
+      if (poll == 50) fail("the counters never returned to zero after the core reset");
+    end
+
+    held_new = held_set[probe] == 1;
+    new_copies += int'(is_new);
+    sweep_lines.push_back($sformatf("  step %2d: hresetn %6.3f clk periods from capture, core holds the %s set; rst_n %6.3f hclk periods from copy, fabric holds the %s counts",
+                                    step, real'(fabric_at - capture) / real'(clk_period_ps()), held_new ? "new" : "old",
+                                    real'(core_at - copied) / real'(HCLK_PERIOD_PS), is_new ? "new" : "old"));
+  endtask
+
+  task automatic run_reset_capture();
+    int old_sets;
+    if (set_count != 2 || burst_count != 2 * SWEEP_STEPS)
+      fail($sformatf("reset_capture needs two sets and %0d bursts", 2 * SWEEP_STEPS));
+    if (set_word(0, 0) != set_word(1, 0) || set_word(0, 1) != set_word(1, 1) || set_word(0, 3) != set_word(1, 3)
+        || set_word(0, 2) == set_word(1, 2))
+      fail("the two reset_capture sets must differ in KALMAN_P alone");
+    load_other_tracks();
+    program_set(0);
+    for (int step = 0; step < SWEEP_STEPS; step++) reset_capture_step(step);
+
+    old_sets = 0;
+    foreach (sweep_lines[n]) $display("%s", sweep_lines[n]);
+    for (int step = 0; step < SWEEP_STEPS; step++) old_sets += int'(held_set[2 * step] == 0);
+    $display("R2-5: the core held the old set after %0d and the new one after %0d fabric resets; the fabric held the old counts after %0d and the new ones after %0d core resets",
+             old_sets, SWEEP_STEPS - old_sets, SWEEP_STEPS - new_copies, new_copies);
+  endtask
+
   // ENDING A RUN
   task automatic check_counters();
     int bursts;
@@ -1146,7 +1456,7 @@ module monazite_dem_tb;
         slot_exact = 1'b1;
       end
       "pauses": random_pauses = 1'b1;
-      "idle", "core_reset", "fabric_reset", "config_mid": ;
+      "idle", "core_reset", "fabric_reset", "config_mid", "reset_capture": ;
       default: fail({"unknown or missing +test=NAME: '", test_name, "'"});
     endcase
     power_window = test_name == "workload" || test_name == "one_slot" || test_name == "idle";
@@ -1227,6 +1537,8 @@ module monazite_dem_tb;
       "idle": run_idle();
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
+      "config_mid": run_config_mid();
+      "reset_capture": run_reset_capture();
       default: run_traffic();
     endcase
     finish_run();
