@@ -56,8 +56,14 @@ test: check-cases model-test function place equivalence early floorplan-check fl
 own-checks: layout scan-shift scan-shift-fails xprop xprop-fails power power-check-fails
 	$(MAKE) floorplan-check CHECK_STAGE=route
 
-signoff: layout own-checks
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(TOP)
+# The sign-off run and the own checks read the same layout and run side by side.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff-run
+signoff-run: layout
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(TOP)
+
+signoff: layout
+	$(MAKE) -j 4 signoff-run own-checks
 
 # DOCUMENT PICTURE
 # The README's picture of the final layout, committed with this rule as its generator.
