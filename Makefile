@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/scan.mk
 include scripts/power.mk
+include flow/handoff.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -18,6 +19,7 @@ help:
 	@echo "                equivalence, early sign-off and the floorplan check"
 	@echo "make cases      regenerate tests/cases from the model"
 	@echo "make layout     synthesis to GDS and the hand-off views"
+	@echo "make handoff    every view for the chip team in build/handoff, checked, with a manifest"
 	@echo "make signoff    layout, the full sign-off run and the project's own checks"
 
 # MODEL AND CASES

@@ -1,0 +1,180 @@
+# HAND-OFF VIEWS
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_CHECK_DIR ?= $(BUILD_DIR)/handoff_checks
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_SDC_func := constraints/func.sdc
+HANDOFF_SDC_shift := constraints/shift.sdc
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR)
+
+# make power writes these. The hand-off copies them as they are.
+POWER_REPORTS ?= $(addprefix $(BUILD_DIR)/power/reports/,idle.rpt one_slot.rpt four_slots.rpt)
+
+HANDOFF_GDS := $(HANDOFF_DIR)/$(LAYOUT_TOP).gds
+HANDOFF_LEF := $(HANDOFF_DIR)/$(LAYOUT_TOP).lef
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(LAYOUT_TOP)_$(corner).lib)
+HANDOFF_NETLISTS := $(HANDOFF_DIR)/$(LAYOUT_TOP).v $(HANDOFF_DIR)/$(LAYOUT_TOP)_physical.v
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(LAYOUT_TOP)_$(corner).spef)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(LAYOUT_TOP)_$(mode)_$(corner).sdc))
+HANDOFF_POWER := $(addprefix $(HANDOFF_DIR)/power/,$(notdir $(POWER_REPORTS)))
+HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_POWER)
+HANDOFF_CHECKS := $(HANDOFF_CHECK_DIR)/lef.log \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/sdc_$(mode)_$(corner).log)) \
+  $(HANDOFF_CHECK_DIR)/model_slow.tsv $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/clocks_$(corner).tsv)
+
+.PHONY: handoff handoff-check-fails handoff-eqcheck handoff-tables
+
+handoff: $(HANDOFF_DIR)/MANIFEST.txt
+
+# GDS AND TIMING MODELS
+$(HANDOFF_GDS): $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(LAYOUT_TOP)_%.lib: $(VIEWS_DIR)/$(LAYOUT_TOP)_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ABSTRACT
+# The abstract is copied only once the check passes.
+$(HANDOFF_CHECK_DIR)/lef.log: $(VIEWS_DIR)/$(LAYOUT_TOP).lef $(FINAL_DB) scripts/check_lef.py $(FLOW_SETTINGS)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_lef.py --lef $< --def $(FINAL_DIR)/$(LAYOUT_TOP).def --tech $(TECH_LEF) \
+	  --settings $(FLOW_SETTINGS) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@
+
+$(HANDOFF_LEF): $(VIEWS_DIR)/$(LAYOUT_TOP).lef $(HANDOFF_CHECK_DIR)/lef.log
+	@mkdir -p $(@D)
+	cp $< $@
+
+# NETLISTS
+$(HANDOFF_NETLISTS) &: $(FINAL_DB) $(FLOW_DIR)/handoff_netlist.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)
+	@echo "handoff netlists: $(LAYOUT_TOP)"
+	@$(HANDOFF_ENV) $(PNR_RUN) $(FLOW_DIR)/handoff_netlist.tcl > $(HANDOFF_CHECK_DIR)/netlist.log 2>&1 || \
+	  { tail -20 $(HANDOFF_CHECK_DIR)/netlist.log; exit 1; }
+
+# PARASITICS
+# One extraction, with capacitance scaled for each corner as sign-off scales it.
+$(HANDOFF_DIR)/$(LAYOUT_TOP)_%.spef: $(FINAL_DB) scripts/scale_spef.py $(FLOW_SETTINGS)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scale_spef.py $(FINAL_DIR)/$(LAYOUT_TOP).spef $@ --settings $(FLOW_SETTINGS) --corner $*
+
+# CONSTRAINTS
+# One file for each mode and corner, since the budgets count from the clock arrival of that
+# corner. OpenROAD writes them from the block as sign-off reads it, because the budgets'
+# reference registers are chosen by the sign-off helper, whose choice depends on the timer
+# (see the tools notes). The functional session also measures both clocks.
+.SECONDEXPANSION:
+$(HANDOFF_DIR)/$(LAYOUT_TOP)_%.sdc: $(HANDOFF_DIR)/$(LAYOUT_TOP)_physical.v \
+    $(HANDOFF_DIR)/$(LAYOUT_TOP)_$$(lastword $$(subst _, ,$$*)).spef $(LAYOUT_SDC) \
+    $(FLOW_DIR)/handoff_sdc.tcl $(FLOW_SETTINGS) $$(HANDOFF_SDC_$$(firstword $$(subst _, ,$$*)))
+	@mkdir -p $(@D) $(HANDOFF_CHECK_DIR)
+	@echo "handoff sdc $*: $(LAYOUT_TOP)"
+	@VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
+	  VIEW_SDC=$(HANDOFF_SDC_$(firstword $(subst _, ,$*))) VIEW_NETLIST=$< \
+	  VIEW_SPEF=$(HANDOFF_DIR)/$(LAYOUT_TOP)_$(lastword $(subst _, ,$*)).spef $(HANDOFF_ENV) \
+	  $(OPENROAD) -threads $(THREADS) -exit -no_splash $(FLOW_DIR)/handoff_sdc.tcl \
+	  > $(HANDOFF_CHECK_DIR)/sdc_$*.write.log 2>&1 || { tail -20 $(HANDOFF_CHECK_DIR)/sdc_$*.write.log; exit 1; }
+
+$(HANDOFF_CHECK_DIR)/clocks_%.tsv: $(HANDOFF_DIR)/$(LAYOUT_TOP)_func_%.sdc
+	@test -f $@
+
+$(HANDOFF_CHECK_DIR)/sdc_%.project.tsv: $(HANDOFF_DIR)/$(LAYOUT_TOP)_%.sdc
+	@test -f $@
+
+# Each file is read alone by OpenROAD, which must report nothing, and where no port may read
+# better than with the project's constraints in the session that wrote it. The router's
+# reading is recorded beside it. In
+# func mode the crossing bound from hclk to clk ignores clock latency, and so the reference
+# arrival of a port budget, but not a number: scan_out[7], driven by an hclk flop, reads
+# better there.
+SDC_EXEMPT_func := --exempt scan_out[7]:setup --exempt hclk:setup
+SDC_CHECK_ENV = VIEW_CORNER=$(lastword $(subst _, ,$*)) CHECK_NETLIST=$(HANDOFF_DIR)/$(LAYOUT_TOP)_physical.v \
+  CHECK_SPEF=$(HANDOFF_DIR)/$(LAYOUT_TOP)_$(lastword $(subst _, ,$*)).spef
+$(HANDOFF_CHECK_DIR)/sdc_%.log: $(HANDOFF_DIR)/$(LAYOUT_TOP)_%.sdc $(HANDOFF_NETLISTS) \
+    $(HANDOFF_DIR)/$(LAYOUT_TOP)_$$(lastword $$(subst _, ,$$*)).spef $(HANDOFF_CHECK_DIR)/sdc_%.project.tsv \
+    $(FLOW_DIR)/check_sdc.tcl scripts/compare_slack.py
+	@echo "handoff sdc check $*: $(LAYOUT_TOP)"
+	@$(SDC_CHECK_ENV) CHECK_SDC=$< CHECK_RESULT=$(HANDOFF_CHECK_DIR)/sdc_$*.openroad.tsv \
+	  $(OPENROAD) -threads $(THREADS) -exit -no_splash $(FLOW_DIR)/check_sdc.tcl > $(HANDOFF_CHECK_DIR)/sdc_$*.openroad.log 2>&1 || \
+	  { tail -5 $(HANDOFF_CHECK_DIR)/sdc_$*.openroad.log; exit 1; }
+	@$(SDC_CHECK_ENV) CHECK_SDC=$< CHECK_RESULT=$(HANDOFF_CHECK_DIR)/sdc_$*.router.tsv \
+	  $(PNR_RUN) $(FLOW_DIR)/check_sdc.tcl > $(HANDOFF_CHECK_DIR)/sdc_$*.router.log 2>&1 || \
+	  { tail -5 $(HANDOFF_CHECK_DIR)/sdc_$*.router.log; exit 1; }
+	@$(PYTHON) scripts/compare_slack.py --label $* --project $(HANDOFF_CHECK_DIR)/sdc_$*.project.tsv \
+	  --standalone $(HANDOFF_CHECK_DIR)/sdc_$*.openroad.tsv --other $(HANDOFF_CHECK_DIR)/sdc_$*.router.tsv \
+	  $(SDC_EXEMPT_$(firstword $(subst _, ,$*))) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# TIMING MODEL AGAINST FLAT TIMING
+MODEL_PORTS := smp_valid smp_i[0] smp_first frm_tready trk_tready ahb_hsel ahb_hwdata[0] hresetn \
+  smp_ready frm_tvalid frm_tdata[0] trk_tvalid trk_tdata[0] ahb_hrdata[0]
+MODEL_ENV = VIEW_CORNER=$* COMPARE_SDC=$(HANDOFF_DIR)/$(LAYOUT_TOP)_func_$*.sdc COMPARE_PORTS="$(MODEL_PORTS)" \
+  COMPARE_SPEF=$(HANDOFF_DIR)/$(LAYOUT_TOP)_$*.spef COMPARE_MODEL=$(HANDOFF_DIR)/$(LAYOUT_TOP)_$*.lib \
+  COMPARE_NETLIST=$(HANDOFF_DIR)/$(LAYOUT_TOP).v COMPARE_WRAPPER=$(HANDOFF_CHECK_DIR)/model_top.v
+$(HANDOFF_CHECK_DIR)/model_%.tsv: $(HANDOFF_DIR)/$(LAYOUT_TOP)_func_%.sdc $(HANDOFF_DIR)/$(LAYOUT_TOP)_%.spef \
+    $(HANDOFF_DIR)/$(LAYOUT_TOP)_%.lib $(HANDOFF_NETLISTS) $(FLOW_DIR)/model_compare.tcl scripts/handoff_tables.py
+	@echo "handoff model comparison $*: $(LAYOUT_TOP)"
+	@$(MODEL_ENV) COMPARE_VIEW=flat COMPARE_RESULT=$(HANDOFF_CHECK_DIR)/model_$*.flat.tsv \
+	  $(PNR_RUN) $(FLOW_DIR)/model_compare.tcl > $(HANDOFF_CHECK_DIR)/model_$*.flat.log 2>&1 || \
+	  { tail -5 $(HANDOFF_CHECK_DIR)/model_$*.flat.log; exit 1; }
+	@$(MODEL_ENV) COMPARE_VIEW=model COMPARE_RESULT=$(HANDOFF_CHECK_DIR)/model_$*.model.tsv \
+	  $(PNR_RUN) $(FLOW_DIR)/model_compare.tcl > $(HANDOFF_CHECK_DIR)/model_$*.model.log 2>&1 || \
+	  { tail -5 $(HANDOFF_CHECK_DIR)/model_$*.model.log; exit 1; }
+	@$(PYTHON) scripts/handoff_tables.py model --flat $(HANDOFF_CHECK_DIR)/model_$*.flat.tsv \
+	  --model $(HANDOFF_CHECK_DIR)/model_$*.model.tsv > $@.new
+	@mv $@.new $@
+
+# POWER REPORTS
+$(HANDOFF_POWER): $(HANDOFF_DIR)/power/%: $$(foreach report,$$(POWER_REPORTS),$$(if $$(filter $$*,$$(notdir $$(report))),$$(report)))
+	@mkdir -p $(@D)
+	cp $< $@
+
+# MANIFEST
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_CHECKS) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --checks $(HANDOFF_CHECK_DIR) \
+	  --commit "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" > $@.new
+	@mv $@.new $@
+	@cat $@
+
+# BAD INPUTS
+# The abstract check must reject a copy of the abstract without its TopMetal1 supply pins,
+# and the SDC check a copy of the functional constraints with a port that the block lacks.
+HANDOFF_CASE_DIR := $(HANDOFF_CHECK_DIR)/cases
+handoff-check-fails: $(HANDOFF_LEF) $(HANDOFF_DIR)/$(LAYOUT_TOP)_func_slow.sdc $(HANDOFF_NETLISTS) \
+    $(HANDOFF_DIR)/$(LAYOUT_TOP)_slow.spef
+	@mkdir -p $(HANDOFF_CASE_DIR)
+	$(PYTHON) scripts/check_lef.py --lef $(HANDOFF_LEF) --drop-supplies $(HANDOFF_CASE_DIR)/no_supply_pins.lef
+	@if $(PYTHON) scripts/check_lef.py --lef $(HANDOFF_CASE_DIR)/no_supply_pins.lef --def $(FINAL_DIR)/$(LAYOUT_TOP).def \
+	    --tech $(TECH_LEF) --settings $(FLOW_SETTINGS) > $(HANDOFF_CASE_DIR)/no_supply_pins.log 2>&1; then \
+	  echo "the abstract check passed a LEF without supply pins"; exit 1; \
+	fi
+	@grep "^FAIL supply: VDD has no pin" $(HANDOFF_CASE_DIR)/no_supply_pins.log
+	@grep "^FAIL supply: VSS has no pin" $(HANDOFF_CASE_DIR)/no_supply_pins.log
+	sed -e 's/get_ports {smp_valid}/get_ports {smp_valid_n}/' $(HANDOFF_DIR)/$(LAYOUT_TOP)_func_slow.sdc \
+	  > $(HANDOFF_CASE_DIR)/unknown_port.sdc
+	@if VIEW_CORNER=slow CHECK_SDC=$(HANDOFF_CASE_DIR)/unknown_port.sdc \
+	    CHECK_NETLIST=$(HANDOFF_DIR)/$(LAYOUT_TOP)_physical.v CHECK_SPEF=$(HANDOFF_DIR)/$(LAYOUT_TOP)_slow.spef \
+	    CHECK_RESULT=$(HANDOFF_CASE_DIR)/unknown_port.tsv \
+	    $(OPENROAD) -threads $(THREADS) -exit -no_splash $(FLOW_DIR)/check_sdc.tcl > $(HANDOFF_CASE_DIR)/unknown_port.log 2>&1; then \
+	  echo "the SDC check passed a file with an unknown port"; exit 1; \
+	fi
+	@grep "FLW-0031" $(HANDOFF_CASE_DIR)/unknown_port.log
+
+# EQUIVALENCE OF THE LOGIC NETLIST
+handoff-eqcheck: $(HANDOFF_DIR)/$(LAYOUT_TOP).v
+	$(MAKE) eqcheck EQ_NETLIST=$<
+
+# TABLES OF THE INTEGRATION NOTES
+# Rewrites the generated tables between their markers in the notes.
+handoff-tables: $(HANDOFF_CHECKS) $(HANDOFF_LEF)
+	$(PYTHON) scripts/handoff_tables.py update doc/integration.rst --lef $(HANDOFF_LEF) \
+	  --settings $(FLOW_SETTINGS) --chains $(BUILD_DIR)/place/scan_chains.rpt \
+	  --clocks $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/clocks_$(corner).tsv) \
+	  --model $(HANDOFF_CHECK_DIR)/model_slow.tsv \
+	  --sdc $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/sdc_$(mode)_$(corner).log)) \
+	  --references $(HANDOFF_SDCS)
