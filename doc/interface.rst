@@ -167,6 +167,9 @@ must expect one such loss.
 and low at a burst boundary while ``CTRL.run`` is 0 or no enabled slot has a
 free buffer half. Once sample 0 of a burst has been accepted, ``smp_ready``
 stays high until sample 255 has been accepted, unless the core is reset.
+With one slot enabled, each burst fills the slot's free half, so
+``smp_ready`` falls after its sample 255 and rises again when the slot starts
+that burst.
 
 Frame stream
 ------------
@@ -221,6 +224,25 @@ reliability (bits 14:10) and its track phase (bits 9:0, 1024 units per turn).
 Both streams follow AXI4-Stream: ``tvalid`` stays high until the word is taken,
 and the data do not change meanwhile. Within a slot, frames and packets keep
 burst and window order. Across slots the order is free.
+
+Packet timing
+~~~~~~~~~~~~~
+
+The track writer takes a waiting request in the cycle after it writes the
+last word of a packet, so waiting packets leave back to back. Packets 128 and
+192 of a burst come from one traceback pass, and the engine asks for packet
+192 as soon as packet 128 has been read out, so packet 192 always waits. With
+``trk_tready`` held high, a header therefore leaves in the cycle right after
+the last word of every packet 128. It is the header of packet 192 of the same
+burst unless a packet of a lower slot was waiting.
+
+The clock of the output branch stops while the track writer is free and
+neither output FIFO holds or receives a word, and it needs one cycle to
+restart when an engine asks. With one slot enabled, ``trk_tready`` held high
+and the outputs idle in that way, the header of a burst's packet 0 leaves
+exactly 717 cycles after the first cycle in which ``smp_ready`` is high again
+at that burst's start. When the output branch is already clocked, the header
+leaves one cycle sooner.
 
 Registers
 ---------

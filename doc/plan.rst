@@ -577,8 +577,13 @@ values. The core keeps running on the set it holds. After release the
 that start after they land. A transfer in the first cycle after release is
 served normally.
 
-In ``shift`` mode ``scan_mode`` routes ``rst_n`` straight to the flops, so the
-tester holds it.
+With ``scan_mode`` high, as in ``shift`` mode, ``rst_n`` reaches the flops
+without the synchronizer, so the tester controls the reset directly. The core
+then leaves reset as ``rst_n`` rises, two ``clk`` edges before the synchronizer
+would release it, and all that it does after the release comes two cycles
+sooner. When the fabric side has already sent a set during the reset,
+``smp_ready`` rises at the 35th rising edge of ``clk`` after ``rst_n`` rises in
+functional mode, and at the 33rd with ``scan_mode`` high.
 
 Clocks and power
 ----------------

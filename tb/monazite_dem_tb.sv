@@ -700,6 +700,50 @@ module monazite_dem_tb;
   int          track_ready_left = 0;
   int          track_ready_mode = 0;
 
+  // TRACK TIMING
+  // Checked only while trk_tready is held high, where the FIFO passes each word on in the cycle after it.
+  localparam int PACKET0_AFTER_START = 717;   // smp_ready rise at the burst start to packet 0's header
+  localparam int QUIET_CYCLES        = 64;
+  int          follower_cycle = -1;           // cycle that must carry the header behind packet 128
+  int          follower_burst = -1;
+  int          start_rise [MAX_BURSTS];       // first smp_ready rise after the last sample, one-slot sets only
+  int          busy_cycle = -1;               // last cycle with a word on either stream
+  int          busy_before = -1;              // the one before it
+  bit          follower_seen = 1'b0;
+  bit          start_seen = 1'b0;
+
+  function automatic void check_packet_start(input int b, input int p);
+    int latency;
+    if (random_ready || p != 0 || start_rise[b] < 0 || busy_before >= cycle - QUIET_CYCLES) return;
+    latency = cycle - start_rise[b];
+    if (latency != PACKET0_AFTER_START)
+      fail($sformatf("packet 0 of %s left %0d cycles after smp_ready rose at its start, expected %0d with the outputs idle",
+                     burst_name(b), latency, PACKET0_AFTER_START));
+    if (!start_seen) $display("track timing: packet 0 of %s left %0d cycles after its start", burst_name(b), latency);
+    start_seen = 1'b1;
+  endfunction
+
+  function automatic void expect_follower(input int b);
+    if (random_ready) return;
+    follower_cycle = cycle + 1;
+    follower_burst = b;
+  endfunction
+
+  function automatic void check_follower();
+    logic [31:0] header;
+    int b;
+    header = trk_tdata;
+    b = follower_burst;
+    follower_cycle = -1;
+    if (trk_tvalid !== 1'b1)
+      fail($sformatf("no track header in the cycle after packet 128 of %s, where packet 192 waits", burst_name(b)));
+    if (!(header[31:16] == burst_tag[b] && header[7:0] == 8'd192) && !(int'(header[15:14]) < burst_slot[b]))
+      fail($sformatf("header 0x%08h follows packet 128 of %s in slot %0d, expected its packet 192 or a lower slot's packet",
+                     header, burst_name(b), burst_slot[b]));
+    if (!follower_seen) $display("track timing: header 0x%08h followed packet 128 of %s directly", header, burst_name(b));
+    follower_seen = 1'b1;
+  endfunction
+
   // The sum of Re(r_k exp(-j 2 pi theta_k / 1024)) over the packet must be positive, which holds only
   // when the track keeps the absolute phase of the received samples.
   function automatic void align_symbol(input int b, input int symbol, input logic [15:0] entry);
@@ -732,6 +776,7 @@ module monazite_dem_tb;
       track_burst = b;
       track_window = p;
       track_alignment = 0;
+      check_packet_start(b, p);
     end else begin
       b = track_burst;
       p = track_window;
@@ -759,6 +804,7 @@ module monazite_dem_tb;
       fail($sformatf("track packet %0d of %s follows packet %0d of burst %0d in slot %0d", 64 * p, burst_name(b),
                      64 * (last_track_key[burst_slot[b]] % 4), last_track_key[burst_slot[b]] / 4, burst_slot[b]));
     last_track_key[burst_slot[b]] = 4 * b + p;
+    if (p == 2) expect_follower(b);
     if (p == 3) check_latency_of(b, edge_cycle, "last track packet");
   endfunction
 
@@ -781,6 +827,35 @@ module monazite_dem_tb;
       track_hold_last = trk_tlast;
       if (rst_n && cycle > RESET_SETTLE && trk_tvalid === 1'b1) last_output_cycle = cycle;
       if (rst_n && cycle > RESET_SETTLE && trk_tvalid === 1'b1 && trk_tready) track_word(trk_tdata, trk_tlast, cycle + 1);
+    end
+  end
+
+  // Sampled half-way to the sinks, so a header is judged before the sink takes it.
+  initial begin : track_timing
+    bit ready_before;
+    ready_before = 1'b0;
+    for (int b = 0; b < MAX_BURSTS; b++) start_rise[b] = -1;
+    forever begin
+      @(posedge clk);
+      #(clk_skew_ns / 2.0);
+      if (!rst_n) begin
+        follower_cycle = -1;
+        ready_before = 1'b0;
+        continue;
+      end
+      if (frm_tvalid === 1'b1 || trk_tvalid === 1'b1) begin
+        busy_before = busy_cycle;
+        busy_cycle = cycle;
+      end
+      if (follower_cycle == cycle) check_follower();
+
+      // with one slot enabled, smp_ready rises when the slot starts the burst that filled its next half
+      if (smp_ready === 1'b1 && !ready_before) begin
+        for (int b = 0; b < burst_count; b++)
+          if (last_taken[b] && start_rise[b] < 0 && last_cycle[b] <= cycle && enabled_slot_count(burst_set[b]) == 1)
+            start_rise[b] = cycle;
+      end
+      ready_before = smp_ready === 1'b1;
     end
   end
 
@@ -926,6 +1001,27 @@ module monazite_dem_tb;
     if (smp_ready !== 1'b1) fail("smp_ready fell in the idle run");
   endtask
 
+  // RELEASE TIMING
+  // Clk edges from the rise of rst_n to the first cycle with smp_ready high, for every release.
+  localparam int RELEASE_EDGES = 35;         // functional mode, with a set waiting
+  int release_edges [$];
+
+  initial begin : release_monitor
+    int edges;
+    forever begin
+      @(negedge rst_n);
+      @(posedge rst_n);
+      edges = 0;
+      while (rst_n && edges < 1000) begin
+        @(posedge clk);
+        edges++;
+        #(clk_skew_ns);
+        if (smp_ready === 1'b1) break;
+      end
+      if (rst_n) release_edges.push_back(edges);
+    end
+  end
+
   // DR-9. Both resets come while the earlier group still decodes and the first burst of the new group
   // is half loaded; the first reset follows an even count of transfers, the second an odd one.
   task automatic run_core_reset();
@@ -981,6 +1077,31 @@ module monazite_dem_tb;
     end
 
     play_from(boundary[1] + 1);
+
+    // SCAN-MODE RELEASE
+    // rst_n bypasses the synchronizer with scan_mode high, so smp_ready must rise two clk edges sooner
+    // than after the two functional releases, which also found a set waiting.
+    for (int b = 0; b < burst_count; b++)
+      while (!lost[b] && !burst_complete(b)) clk_tick();
+    repeat (500) clk_tick();
+    check_counters();
+    scan_mode = 1'b1;
+    assert_core_reset();
+    reset_start = cycle;
+    epoch_start = burst_count;
+    while (cycle < reset_start + 300) clk_tick();
+    release_core_reset();
+    wait_config_current("core reset in scan mode");
+    scan_mode = 1'b0;
+
+    if (release_edges.size() != 4) fail($sformatf("%0d releases of rst_n were timed, expected 4", release_edges.size()));
+    for (int r = 1; r < 3; r++)
+      if (release_edges[r] != RELEASE_EDGES)
+        fail($sformatf("smp_ready rose %0d clk edges after functional release %0d, expected %0d", release_edges[r], r, RELEASE_EDGES));
+    if (release_edges[3] != RELEASE_EDGES - 2)
+      fail($sformatf("smp_ready rose %0d clk edges after the release in scan mode, expected %0d", release_edges[3], RELEASE_EDGES - 2));
+    $display("smp_ready rose %0d clk edges after the functional releases and %0d after the scan-mode release",
+             release_edges[1], release_edges[3]);
   endtask
 
   // DR-2. hresetn falls in mid-traffic and stays low until every burst of the first group has started,
