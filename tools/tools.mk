@@ -71,6 +71,22 @@ $(UNITS_DIR)/states_%/units.tsv: $(UNITS_DIR)/states_%/inputs.sha
 	python3 tools/unit_cells.py $(@D)/$(TOP).v $(TOP) --expect $$(awk '$$1 == "cells" {print $$2}' $(@D)/results.rpt) > $@.new
 	mv $@.new $@
 
+# GATE-LEVEL BENCH RUNS
+# $(call sim_bench,TOP,SOURCES,DEFINES,PLUSARGS) runs a bench in four states from X, with no
+# specify blocks, on one thread and with a fixed seed, so that a second run repeats the first.
+sim_bench = $(SIM) sim --timescale 1ns/1ps -nospecify --threads 1 --build-threads 1 --seed 1 \
+  --top $(1) $(addprefix +define+,$(3)) $(2) $(4)
+
+# $(call sim_window,BENCH,SAIF,SCOPE,FROM_PS,TO_PS,LOG) repeats the sim_bench command BENCH up to
+# TO_PS and writes the activity of SCOPE (a dotted path) from FROM_PS on. The time limit ends the
+# run with exit status 1, so the status file decides: no error, and a last time step within 2 ps
+# of TO_PS.
+sim_window = $(1) --activity $(2) --activity-scope $(3) --activity-from $(4) -timeout $(5) \
+  --status $(6).status --status-ended > $(6) 2>&1; \
+  awk -v to=$(5) 'NR == 1 { ok = $$0 == "stopped 0" } NR == 2 { ok = ok && $$1 == "timeout" && $$2 <= to && $$2 >= to - 2 } \
+    END { exit !(ok && NR == 2) }' $(6).status || \
+  { echo "$(6): the run did not end cleanly at $(5) ps"; cat $(6).status; tail -5 $(6); exit 1; }
+
 # EQUIVALENCE
 # Proves EQ_NETLIST equal to the RTL. The default is the last netlist of the flow through global placement.
 EQ_NETLIST ?= $(BUILD_DIR)/place/$(TOP)_place.v
