@@ -6,80 +6,159 @@ branches, and below them the lane and gain stages and the per-slot stores have
 gates of their own. We measure its effect as the plan asks (Clocks and power):
 standard-cell power at idle and with one slot busy, each as a share of the
 four-slot workload, at the typical corner, and the share of flops behind a
-clock gate. ``make power`` measures all three on the final layout and fails
-when a limit is missed or when any figure can't be measured.
+clock gate. ``make power`` measures all three on the final layout, writes one
+report for each run and fails when a limit is missed or when any figure can't
+be measured.
 
 Method
 ------
 
 We take the layout of the finishing stage: its DEF, its netlist and the
-parasitics that the flow extracted from it (``build/final``). Activity comes
-from the testbench itself, run on that netlist:
+typical-corner parasitics (``build/final``). The finishing stage extracts the
+routed layout once, and the timing model of each corner writes a copy with the
+capacitance scaled: 1.12 at the slow corner, 0.88 at the fast one and 1.0 at
+the typical one. The typical copy, ``monazite_dem_typ.spef``, is the one read
+here, so the rule depends on the typical timing model. Activity comes from the
+testbench itself, run on the routed netlist:
 
-- The netlist is simulated at gate level with Verilator. The cell models are
-  read from the typical Liberty by Yosys. The Liberty describes the clock
-  gates (``sg13g2_slgcp_1``, ``sg13g2_lgcp_1``) with a state table, which
-  gives no model, so ``scripts/power_ratios.v`` holds a latch model of each.
-  The SRAMs use the kit's models.
-- The three runs are ``+test=idle``, ``+test=one_slot`` and
-  ``+test=workload``. Each must end with ``BENCH PASS``, so the netlist is
-  checked bit for bit against the model at the same time, and each must print
-  its power window (``FIGURE window_start_ns``, ``FIGURE window_end_ns``) and
-  fewer than 50,000 cycles.
-- A module bound into the bench hands the window to the simulation harness as
-  soon as the bench sets it. The simulator's SAIF counts from time zero and
-  counts a toggle for every bit that is high at its first dump, so the harness
-  writes one file up to each end of the window and the script subtracts them.
-  The file for the window's start is written by a forked copy of the running
-  simulation, so one run gives both.
+- The simulator runs the netlist at gate level in four states from X, with no
+  delays. The cell models are read from the typical Liberty by Yosys. The
+  Liberty describes the clock gates (``sg13g2_slgcp_1``, ``sg13g2_lgcp_1``)
+  with a state table, which gives no model, so ``scripts/power_ratios.v``
+  holds a latch model of each. The SRAMs use the kit's models.
+- The simulator leaves cell-defined modules out of its activity, and the kit's
+  SRAM models are cell defined. The runs read copies of them without the
+  ``celldefine`` directives, so that the macro pins get activity too.
+- Each run is simulated twice. The first goes to the bench's end, so the
+  netlist is checked bit for bit against the model, and must end with
+  ``BENCH PASS``, print its power window (``FIGURE window_start_ns``,
+  ``FIGURE window_end_ns``) and take fewer than 50,000 cycles. The second
+  repeats the first up to the window's end and records the activity of the
+  block from the window's start. Both run on one thread with a fixed seed, so
+  the second follows the first exactly. It must stop at the window's end within
+  2 ps with no error, and its activity must cover the first run's window.
+- OpenROAD's reader takes instance names as they stand, so the activity file
+  is rewritten with instance names spelled as the layout database spells them
+  (brackets escaped, nothing else).
+- The three runs are independent and go side by side (``POWER_JOBS``, 3).
 - OpenROAD reads the typical Liberty of the cells and the SRAMs, the
   functional constraints with propagated clocks, the SPEF and each run's
-  activity, and reports power. Glitches are not counted, since the
-  simulation has no delays.
+  activity, and reports power for the design and for every instance. Glitches
+  are not counted, since the simulation has no delays.
+
+The simulator's commands and options are listed in Tools (Power activity).
+
+==========  =====================================  ===================================
+Run         Plusargs                               Power window
+==========  =====================================  ===================================
+idle        ``+test=idle +period_ns=7.142``        6,000 quiet cycles after the
+                                                   register transfers
+one slot    ``+test=one_slot +period_ns=7.142``    from the first sample of burst 1,
+                                                   with ``CTRL.slot_en`` = 0001
+four slots  ``+test=workload +period_ns=7.142``    from the first sample of burst 4 to
+                                                   the last sample of the last burst
+==========  =====================================  ===================================
 
 What is counted
 ---------------
 
-- Standard-cell power is the total less the macro and pad groups, so it holds
-  the clock tree, the flops, the logic and the clock gates. The SRAMs' power
-  is reported apart and is not in the ratios.
-- Every pin must carry activity from the run. Below 95% of pins the
-  measurement fails.
-- A flop is behind a clock gate when its clock pin traces back through
-  buffers and inverters alone to the output of ``sg13g2_slgcp_1`` or
-  ``sg13g2_lgcp_1``. The count covers every edge-triggered standard cell,
-  scan flops included, and the ungated ones are listed in
-  ``build/power/measure/ungated_flops.txt``.
+Every standard cell falls into exactly one of four classes, and the four add up
+to the standard-cell power, which is the total less the macro and pad groups.
+
+===========  ===================================================================
+Class        Cells
+===========  ===================================================================
+clock tree   buffers and inverters (delay cells included) whose output carries a
+             clock in the timing graph
+clock gates  ``sg13g2_slgcp_1`` and ``sg13g2_lgcp_1``
+flops        sequential cells: every flop and the scan lockup latch
+logic        every other standard cell; fill cells are counted here and draw
+             nothing
+===========  ===================================================================
+
+The classes are written to ``build/power/measure/cell_classes.tsv``. When the
+split differs from the standard-cell power by more than 0.1%, the measurement
+fails. The clock tree and the clock gates together equal the clock group of
+OpenROAD's own report, which the summary lists beside them. The SRAMs' power
+is reported apart and is not in the ratios.
+
+Every pin must carry activity from the run. Below 95% of pins the measurement
+fails. A net that holds X through part of the window is read as low for that
+time, and its step from X to 0 or 1 is not counted as a toggle.
+
+A flop is behind a clock gate when its clock pin traces back through buffers
+and inverters alone to the output of ``sg13g2_slgcp_1`` or ``sg13g2_lgcp_1``.
+The count covers every edge-triggered standard cell, scan flops included, and
+the ungated ones are listed in ``build/power/measure/ungated_flops.txt``.
 
 The script also fails on a missing file, a bench run that did not pass, a
-missing window figure, a run of 50,000 cycles or more, and activity whose
-window does not match its run's log. ``make power-check-fails`` shows two of
-these: a netlist in which seven of eight flops bypass their clock gate
+missing window figure, a run of 50,000 cycles or more, a window run that did
+not stop cleanly at the window's end, and activity whose window does not match
+its run's log. ``make power-check-fails`` shows two of these: a netlist in
+which seven of eight flops bypass their clock gate
 (``tests/cases/power_gates_bypassed.v``, written by ``make power-case``) must
 fail the gated share, and the idle run's activity given as the full load must
 fail as activity of another run.
 
+Reports
+-------
+
+``make power`` writes these files under ``build/power``:
+
+==============================  ================================================
+File                            Content
+==============================  ================================================
+``reports/idle.rpt``            idle run: layout, parasitics, Liberty, plusargs,
+                                window in ns and cycles, pins annotated, the
+                                four classes and their total, SRAM power, the
+                                idle ratio against 12% and the gated share
+                                against 90%
+``reports/one_slot.rpt``        the same for the one-slot run, with its ratio
+                                against 35%
+``reports/four_slots.rpt``      the same for the workload, with both ratios,
+                                whose base it is
+``measure/power_ratios.rpt``    summary of the three runs and the verdicts
+``measure/units.rpt``           power by unit of the flat netlist, for finding
+                                where the power goes
+==============================  ================================================
+
 Results
 -------
 
-These figures come from ``make own-checks`` on a clean checkout of commit
-c0f5d15 (two states, 50,728 cells and 10,760 registers after synthesis),
-whose final DEF equals the one that the full sign-off run read. The bench
-passed all three runs on the final netlist, and every pin carried activity.
+These figures come from ``make power`` on the final layout of commit 8e39826,
+whose design equals that of c0f5d15 (two states, 50,728 cells and 10,760
+registers after synthesis). The bench passed all three runs on the final
+netlist, and every pin carried activity.
 
-========  ==========  =======  ===============  ============  =====  =========
-Run       Window      Cycles   Standard cells   Of full load  Limit  SRAMs
-========  ==========  =======  ===============  ============  =====  =========
-idle      42,852 ns     6,976  3.59 mW          5.7%          12%    0.001 mW
-one_slot  60,328 ns    11,740  20.35 mW         32.4%         35%    4.10 mW
-workload  80,440 ns    14,602  62.88 mW         100%                 16.73 mW
-========  ==========  =======  ===============  ============  =====  =========
+==========  =========================  ======  ==============  ============  =====  =========
+Run         Window                     Cycles  Standard cells  Of full load  Limit  SRAMs
+==========  =========================  ======  ==============  ============  =====  =========
+idle        3,272.8 to 46,124.8 ns      6,000  3.591 mW        5.7%          12%    0.001 mW
+one slot    2,471.1 to 62,799.6 ns      8,447  20.303 mW       32.3%         35%    4.099 mW
+four slots  7,913.3 to 88,353.7 ns     11,263  62.875 mW       100%                 16.728 mW
+==========  =========================  ======  ==============  ============  =====  =========
+
+The cycles are those of the window. The whole runs took 6,976, 11,740 and
+14,602 cycles.
+
+==========  ==========  =========  =========  ===========
+Run         Clock tree  Flops      Logic      Clock gates
+==========  ==========  =========  =========  ===========
+idle        1.619 mW    1.633 mW   0.259 mW   0.080 mW
+one slot    6.243 mW    10.381 mW  2.912 mW   0.767 mW
+four slots  14.566 mW   31.776 mW  15.002 mW  1.532 mW
+==========  ==========  =========  =========  ===========
 
 10,493 of 10,760 flops (97.5%) are behind a clock gate, against at least 90%.
-At full load the clock tree takes 16.1 mW, the flops 31.8 mW and the
-combinational logic 15.0 mW. The ungated flops are mainly the root gates'
-enable registers, the loader's input registers, the synchronizers and the
-slot counter (``build/power/measure/ungated_flops.txt``).
+The ungated flops are mainly the root gates' enable registers, the loader's
+input registers, the synchronizers and the slot counter.
+
+The same measurement on the same layout with activity from a two-state run of
+the open simulator (Verilator) gave 3.591, 20.354 and 62.881 mW. The toggle
+counts agree net for net wherever no X is involved. The differences come from
+nets that leave X inside a window, which a two-state run starts at random
+values, so one slot reads 0.051 mW (0.25%) lower here. The figures recorded
+earlier for c0f5d15 (5.7% and 32.4%) came from a two-state run of that kind.
 
 Before the scheduler's seed sets were gated per write, the same check on
 commit 86ff371 gave 35.6% for one slot, over the limit (see the run record
@@ -88,22 +167,25 @@ on one-slot power).
 Run times
 ---------
 
-The gate-level bench takes most of the time. Times on a shared machine, at
-four states:
+Times on a shared machine with a load of 10 to 13 on 15 cores, for the same
+layout. The simulator compiles the netlist in each run, in a few seconds, so
+it needs no separate build. Its figures are from one ``make power`` in an empty
+build folder, which took 4 min 37 s in all.
 
-========================================  ===========
-Step                                      Time
-========================================  ===========
-Cell models from Liberty                  under 1 s
-Gate-level bench build (4 threads)        8 to 10 min
-``idle`` run                              7 s
-``one_slot`` run                          29 s
-``workload`` run                          116 s
-Window files of one run                   about 20 s
-Measurement (three runs)                  2.5 min
-========================================  ===========
+===============================  ==============  ==========================
+Step                             Simulator       Verilator, for comparison
+===============================  ==============  ==========================
+Bench build (4 jobs)             none            7 min 44 s
+``idle`` run                     13 s            7 s, and 21 s for the
+                                                 window files
+``one_slot`` run                 42 s            20 s, and 22 s
+``workload`` run                 2 min 33 s      84 s, and 17 s
+Three runs side by side          2 min 33 s      about 9.5 min with the
+                                                 build
+Measurement (three runs)         2 min 4 s       the same step
+===============================  ==============  ==========================
 
-The simulator's own Verilator-compatible front end builds the same bench in
-10 s, but runs it about 15 times slower (the idle run took 2 min). On the idle
-run both gave the same activity bit for bit. ``POWER_VERILATOR`` picks the
-front end.
+A run of the simulator is mostly its second pass, which records the activity.
+The first passes took 3 s, 6 s and 11 s. The simulator's Verilator-compatible
+front end built the bench in 10 s, but its idle run with the two window files
+took 2 min 8 s, so it is not used.

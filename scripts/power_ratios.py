@@ -11,10 +11,17 @@ IDLE_MAX_PCT = 12.0
 ONE_SLOT_MAX_PCT = 35.0
 GATED_MIN_PCT = 90.0
 ANNOTATED_MIN_PCT = 95.0
+SPLIT_TOLERANCE_PCT = 0.1
+WINDOW_TOLERANCE_PS = 2
 CYCLE_LIMIT = 50000
 RUNS = ("idle", "one_slot", "workload")
-SCOPE = "TOP/monazite_dem_tb/dut"
+REPORTS = {"idle": "idle.rpt", "one_slot": "one_slot.rpt", "workload": "four_slots.rpt"}
+TITLES = {"idle": "idle", "one_slot": "one slot", "workload": "four slots (workload)"}
+LIMITS = (("idle", IDLE_MAX_PCT), ("one_slot", ONE_SLOT_MAX_PCT))
+CLASSES = ("clock tree", "flops", "logic", "clock gates")
+SCOPE = "monazite_dem_tb/dut"
 TCL = Path(__file__).with_suffix(".tcl")
+TIME_UNITS_PS = {"fs": 1e-3, "ps": 1.0, "ns": 1e3, "us": 1e6}
 
 
 class Unmeasurable(Exception):
@@ -27,108 +34,17 @@ def require_file(path):
     return Path(path)
 
 
-# WINDOW ACTIVITY
-SAIF_NET = re.compile(r"^\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) \(TB (\d+)\) \(TC (\d+)\)\)\s*$")
-
-
-def read_saif(path):
-    """Bit records by scope and name, and the duration, of a SAIF file as the simulator writes it."""
-    records = {}
-    duration = None
-    scope = []
-    in_nets = False
-    with open(require_file(path)) as stream:
-        for number, line in enumerate(stream, 1):
-            stripped = line.strip()
-            if not stripped or stripped.startswith("//"):
-                continue
-            if stripped.startswith("(DURATION"):
-                duration = int(stripped.split()[1].rstrip(")"))
-            elif stripped.startswith("(INSTANCE"):
-                scope.append(stripped.split(None, 1)[1])
-            elif stripped == "(NET":
-                in_nets = True
-            elif stripped == ")":
-                if in_nets:
-                    in_nets = False
-                elif scope:
-                    scope.pop()
-            elif in_nets:
-                match = SAIF_NET.match(line)
-                if not match:
-                    raise Unmeasurable(f"{path}:{number}: unreadable net record")
-                records[("/".join(scope), match.group(1))] = [int(value) for value in match.groups()[1:]]
-    if duration is None:
-        raise Unmeasurable(f"{path}: no DURATION, so the file is cut short")
-    return records, duration
-
-
-def escaped(name):
-    """An instance name as the layout database spells it, with its brackets escaped."""
-    return re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
-
-
-def window_activity(args):
-    start, start_duration = read_saif(args.start)
-    end, end_duration = read_saif(args.end)
-    if start.keys() != end.keys():
-        raise Unmeasurable(f"{args.start} and {args.end} hold different signals")
-    duration = end_duration - start_duration
-    if duration <= 0:
-        raise Unmeasurable(f"{args.end} ends before {args.start}")
-
-    # Both files count from time zero, so the window is their difference. The low time is
-    # what is left of the window's duration.
-    tree = {}
-    for (scope, name), values in end.items():
-        if scope != args.scope and not scope.startswith(args.scope + "/"):
-            continue
-        _, high, floating, unknown, glitches, toggles = (
-            after - before for after, before in zip(values, start[(scope, name)]))
-        low = duration - high - floating - unknown
-        node = tree
-        for part in scope.split("/"):
-            node = node.setdefault(escaped(part), {})
-        node.setdefault("", []).append(
-            f"({name} (T0 {low}) (T1 {high}) (TZ {floating}) (TX {unknown}) (TB {glitches}) (TC {toggles}))")
-    if not tree:
-        raise Unmeasurable(f"{args.end}: nothing under {args.scope}")
-
-    lines = [
-        "(SAIFILE",
-        '(SAIFVERSION "2.0")',
-        '(DIRECTION "backward")',
-        '(PROGRAM_NAME "power_ratios.py")',
-        "(DIVIDER / )",
-        "(TIMESCALE 1ps)",
-        f"(DURATION {duration})",
-    ]
-
-    def emit(name, node, depth):
-        indent = " " * depth
-        lines.append(f"{indent}(INSTANCE {name}")
-        if "" in node:
-            lines.append(f"{indent} (NET")
-            lines.extend(f"{indent}  {record}" for record in node[""])
-            lines.append(f"{indent} )")
-        for child, subtree in node.items():
-            if child:
-                emit(child, subtree, depth + 1)
-        lines.append(f"{indent})")
-
-    for name, node in tree.items():
-        emit(name, node, 1)
-    lines.append(")")
-    Path(args.output).write_text("\n".join(lines) + "\n")
-    print(f"{args.output}: window of {duration / 1000.0:.3f} ns")
+def plain(name):
+    """A name with its backslash escapes taken out."""
+    return re.sub(r"\\(.)", r"\1", name)
 
 
 # BENCH RUNS
-def bench_window(run, log_path):
-    """The window that a passing bench run of this test printed, in ps."""
+def bench_run(run, log_path):
+    """Plusargs, window ends in ps and cycles of a passing bench run of this test."""
     text = require_file(log_path).read_text(errors="replace")
-    test = re.search(r"^POWER test (\S+)$", text, re.M)
-    if not test or test.group(1) != run:
+    plusargs = re.search(r"^PLUSARGS (.+)$", text, re.M)
+    if not plusargs or f"+test={run}" not in plusargs.group(1).split():
         raise Unmeasurable(f"{log_path}: not a log of +test={run}")
     if not re.search(r"^BENCH PASS$", text, re.M):
         failure = re.search(r"^BENCH FAIL.*$", text, re.M)
@@ -144,15 +60,48 @@ def bench_window(run, log_path):
     end = round(float(figures["window_end_ns"]) * 1000.0)
     if end <= start:
         raise Unmeasurable(f"{log_path}: empty power window")
-    return start, end, cycles
+    return {"plusargs": plusargs.group(1).strip(), "start": start, "end": end, "cycles": cycles}
 
 
-def saif_duration(path):
+def window_ends(args):
+    run = bench_run(args.run, args.log)
+    print(run["start"], run["end"])
+
+
+def saif_duration_ps(path):
+    timescale = None
     with open(require_file(path)) as stream:
         for line in stream:
-            if line.startswith("(DURATION"):
-                return int(line.split()[1].rstrip(")"))
+            match = re.match(r"\s*\(TIMESCALE\s+(\d+)\s*(fs|ps|ns|us)\s*\)", line)
+            if match:
+                timescale = int(match.group(1)) * TIME_UNITS_PS[match.group(2)]
+            match = re.match(r"\s*\(DURATION\s+(\d+)\s*\)", line)
+            if match:
+                if timescale is None:
+                    raise Unmeasurable(f"{path}: DURATION before TIMESCALE")
+                return round(int(match.group(1)) * timescale)
+            if line.lstrip().startswith("(INSTANCE"):
+                break
     raise Unmeasurable(f"{path}: no DURATION")
+
+
+# OpenROAD's reader unescapes net names but takes instance names as they stand, and the layout
+# database escapes brackets alone.
+def layout_names(args):
+    instance = re.compile(r"^(\s*\(INSTANCE\s+)(\S+)(\s*)$")
+    instances = 0
+    partial = Path(args.output + ".new")
+    with open(require_file(args.input)) as source, open(partial, "w") as target:
+        for line in source:
+            match = instance.match(line)
+            if match:
+                line = match.group(1) + re.sub(r"([\[\]])", r"\\\1", plain(match.group(2))) + match.group(3)
+                instances += 1
+            target.write(line)
+    if not instances:
+        partial.unlink()
+        raise Unmeasurable(f"{args.input}: no instances")
+    partial.rename(args.output)
 
 
 # MEASUREMENT
@@ -198,6 +147,27 @@ def annotated_pct(path):
     return 100.0 * int(annotated.group(1)) / total if total else 0.0
 
 
+def read_classes(path):
+    classes = {}
+    for number, line in enumerate(require_file(path).read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 3 or fields[2] not in CLASSES + ("macro",):
+            raise Unmeasurable(f"{path}:{number}: unreadable class line")
+        classes[plain(fields[0])] = fields[2]
+    if not classes:
+        raise Unmeasurable(f"{path}: no cells")
+    return classes
+
+
+def read_instances(path):
+    # The report keeps the layout's escaped brackets, which JSON does not allow.
+    text = require_file(path).read_text().replace("\\[", "[").replace("\\]", "]")
+    try:
+        return [(plain(instance["name"]), instance["total"]) for instance in json.loads(text)]
+    except (ValueError, KeyError, TypeError) as error:
+        raise Unmeasurable(f"{path}: {error}")
+
+
 def unit_of(instance):
     """The unit that an instance of the flat netlist came from, by its name."""
     if instance.startswith(("clkbuf_", "clkload")):
@@ -207,18 +177,73 @@ def unit_of(instance):
     return instance.split(".", 1)[0]
 
 
-def unit_powers(path):
-    # The report keeps the layout's escaped brackets, which JSON does not allow.
-    text = require_file(path).read_text().replace("\\[", "[").replace("\\]", "]")
-    try:
-        instances = json.loads(text)
-    except ValueError as error:
-        raise Unmeasurable(f"{path}: {error}")
-    powers = {}
-    for instance in instances:
-        unit = unit_of(instance["name"])
-        powers[unit] = powers.get(unit, 0.0) + instance["total"]
-    return powers
+def run_power(run, json_path, annotation_path, instances_path, classes):
+    groups = json.loads(require_file(json_path).read_text())
+    total = groups["Total"]["total"]
+    macro = groups["Macro"]["total"]
+    pad = groups["Pad"]["total"]
+    cells = total - macro - pad
+    split = dict.fromkeys(CLASSES, 0.0)
+    units = {}
+    for name, power in read_instances(instances_path):
+        if name not in classes:
+            if power != 0.0:
+                raise Unmeasurable(f"{instances_path}: {name} draws power but has no class")
+            continue
+        if classes[name] != "macro":
+            split[classes[name]] += power
+        units[unit_of(name)] = units.get(unit_of(name), 0.0) + power
+    if cells <= 0.0 or abs(sum(split.values()) - cells) > SPLIT_TOLERANCE_PCT / 100.0 * cells:
+        raise Unmeasurable(f"the {run} run's split adds up to {sum(split.values()) * 1e3:.3f} mW, "
+                           f"but its standard cells draw {cells * 1e3:.3f} mW")
+    return {
+        "cells": cells,
+        "split": split,
+        "macro": macro,
+        "groups": {name: groups[name]["total"] for name in ("Clock", "Sequential", "Combinational")},
+        "annotated": annotated_pct(annotation_path),
+        "units": units,
+    }
+
+
+# REPORTS
+def figure(value, unit=""):
+    text = f"{value:,.0f}" if abs(value - round(value)) < 0.05 else f"{value:,.1f}"
+    return text + unit
+
+
+def write_report(path, run, args, window, figures, ratios, gated, libraries):
+    start, end = window["start"] / 1000.0, window["end"] / 1000.0
+    length = end - start
+    lines = [
+        f"Power report: {TITLES[run]}",
+        "",
+        f"Layout        {args.def_file}",
+        f"Parasitics    {args.spef or 'extracted from the layout'}",
+        f"Constraints   {args.sdc}, clocks propagated",
+        f"Liberty       {', '.join(libraries)}",
+        f"Bench run     {window['plusargs']}, BENCH PASS after {window['cycles']:,} cycles",
+        f"Window        {start:,.3f} ns to {end:,.3f} ns: {length:,.3f} ns, "
+        f"{figure(length / args.period_ns)} cycles of {args.period_ns} ns",
+        f"Activity      {window['saif']}, {figures['annotated']:.1f}% of pins annotated",
+        "",
+        f"{'Standard cells':<28}{'mW':>10}{'share':>10}",
+    ]
+    for name in CLASSES:
+        power = figures["split"][name]
+        lines.append(f"  {name:<26}{power * 1e3:10.3f}{100.0 * power / figures['cells']:9.1f}%")
+    lines.append(f"  {'total':<26}{figures['cells'] * 1e3:10.3f}{100.0:9.1f}%")
+    lines.append(f"{'SRAM macros (apart)':<28}{figures['macro'] * 1e3:10.3f}")
+    lines.append("")
+    lines.append(f"{'Check':<44}{'measured':>10}  {'limit':<14}verdict")
+    shown = ratios if run == "workload" else [ratio for ratio in ratios if ratio[0] == run]
+    for name, ratio, limit, verdict in shown:
+        label = f"{TITLES[name]} of four-slot standard cells"
+        lines.append(f"{label:<44}{ratio:9.1f}%  {'at most ' + figure(limit, '%'):<14}{verdict}")
+    gated_flops, flops, gated_pct, verdict = gated
+    lines.append(f"{'flops behind a clock gate':<44}{gated_pct:9.1f}%  {'at least ' + figure(GATED_MIN_PCT, '%'):<14}"
+                 f"{verdict} ({gated_flops:,} of {flops:,})")
+    Path(path).write_text("\n".join(lines) + "\n")
 
 
 def measure(args):
@@ -228,13 +253,18 @@ def measure(args):
     if not args.gated_only:
         for run in RUNS:
             log_path, saif = getattr(args, run)
-            start, end, cycles = bench_window(run, log_path)
-            duration = saif_duration(saif)
-            if abs(duration - (end - start)) > 2:
+            window = bench_run(run, log_path)
+            duration = saif_duration_ps(saif)
+            if abs(duration - (window["end"] - window["start"])) > WINDOW_TOLERANCE_PS:
                 raise Unmeasurable(f"{saif}: a window of {duration / 1000.0:.3f} ns, but the {run} run's window is "
-                                   f"{(end - start) / 1000.0:.3f} ns, so the file is of another run")
-            windows[run] = (start, end, cycles)
+                                   f"{(window['end'] - window['start']) / 1000.0:.3f} ns, so the file is of another run")
+            window["saif"] = saif
+            windows[run] = window
             runs.append((run, saif))
+        reports = Path(args.reports)
+        reports.mkdir(parents=True, exist_ok=True)
+        for name in REPORTS.values():
+            (reports / name).unlink(missing_ok=True)
 
     results = run_openroad(args, runs)
     gated = [fields for fields in results if fields[0] == "gated"]
@@ -244,27 +274,19 @@ def measure(args):
     if flops == 0:
         raise Unmeasurable("no flops in the design")
     gated_pct = 100.0 * gated_flops / flops
+    gated_verdict = "PASS" if gated_pct >= GATED_MIN_PCT else "FAIL"
 
     lines = []
     if not args.gated_only:
+        classes_result = [fields for fields in results if fields[0] == "classes"]
+        if not classes_result:
+            raise Unmeasurable("no cell classes")
+        classes = read_classes(classes_result[0][1])
+        libraries = [Path(fields[1]).stem for fields in results if fields[0] == "liberty"]
         power = {}
         for fields in results:
-            if fields[0] != "power":
-                continue
-            run, json_path, annotation_path, instances_path = fields[1:5]
-            groups = json.loads(require_file(json_path).read_text())
-            total = groups["Total"]["total"]
-            macro = groups["Macro"]["total"]
-            pad = groups["Pad"]["total"]
-            power[run] = {
-                "cells": total - macro - pad,
-                "clock": groups["Clock"]["total"],
-                "sequential": groups["Sequential"]["total"],
-                "combinational": groups["Combinational"]["total"],
-                "macro": macro,
-                "annotated": annotated_pct(annotation_path),
-                "units": unit_powers(instances_path),
-            }
+            if fields[0] == "power":
+                power[fields[1]] = run_power(*fields[1:5], classes)
         for run in RUNS:
             if run not in power:
                 raise Unmeasurable(f"no power for the {run} run")
@@ -272,18 +294,35 @@ def measure(args):
                 failures.append(f"activity of the {run} run covers {power[run]['annotated']:.1f}% of pins, "
                                 f"below {ANNOTATED_MIN_PCT:.0f}%")
         full = power["workload"]["cells"]
-        if full <= 0.0:
-            raise Unmeasurable("no standard-cell power at full load")
 
-        lines.append("run       window_ns  cycles  cells_mw  clock_mw  sequential_mw  combinational_mw  "
+        ratios = []
+        for run, limit in LIMITS:
+            ratio = 100.0 * power[run]["cells"] / full
+            verdict = "PASS" if ratio <= limit else "FAIL"
+            ratios.append((run, ratio, limit, verdict))
+            if verdict == "FAIL":
+                failures.append(f"{run} standard-cell power is {ratio:.1f}% of full load, above {limit:.0f}%")
+        for run in RUNS:
+            write_report(Path(args.reports) / REPORTS[run], run, args, windows[run], power[run], ratios,
+                         (gated_flops, flops, gated_pct, gated_verdict), libraries)
+
+        # SUMMARY
+        lines.append("run       window_ns  cycles  cells_mw  clock_tree_mw  flops_mw  logic_mw  clock_gates_mw  "
                      "macro_mw  of_full_pct  annotated_pct")
         for run in RUNS:
-            start, end, cycles = windows[run]
+            window = windows[run]
             figures = power[run]
-            lines.append(f"{run:<9} {(end - start) / 1000.0:9.1f} {cycles:7d} {figures['cells'] * 1e3:9.3f} "
-                         f"{figures['clock'] * 1e3:9.3f} {figures['sequential'] * 1e3:14.3f} "
-                         f"{figures['combinational'] * 1e3:17.3f} {figures['macro'] * 1e3:9.3f} "
+            split = [figures["split"][name] * 1e3 for name in CLASSES]
+            lines.append(f"{run:<9} {(window['end'] - window['start']) / 1000.0:9.1f} {window['cycles']:7d} "
+                         f"{figures['cells'] * 1e3:9.3f} {split[0]:14.3f} {split[1]:9.3f} {split[2]:9.3f} "
+                         f"{split[3]:15.3f} {figures['macro'] * 1e3:9.3f} "
                          f"{100.0 * figures['cells'] / full:12.1f} {figures['annotated']:14.1f}")
+        lines.append("")
+        lines.append("report_power groups (clock holds the clock tree and the clock gates):")
+        for run in RUNS:
+            groups = power[run]["groups"]
+            lines.append(f"{run:<9} clock {groups['Clock'] * 1e3:.3f} mW, sequential {groups['Sequential'] * 1e3:.3f} mW, "
+                         f"combinational {groups['Combinational'] * 1e3:.3f} mW")
         lines.append("")
 
         # Standard cells and macros by unit, for finding where the power goes.
@@ -293,17 +332,12 @@ def measure(args):
             table.append(f"{unit:<24}" + "".join(f"{power[run]['units'].get(unit, 0.0) * 1e3:13.3f}" for run in RUNS))
         Path(args.out, "units.rpt").write_text("\n".join(table) + "\n")
 
-        for run, limit in (("idle", IDLE_MAX_PCT), ("one_slot", ONE_SLOT_MAX_PCT)):
-            ratio = 100.0 * power[run]["cells"] / full
-            verdict = "PASS" if ratio <= limit else "FAIL"
+        for run, ratio, limit, verdict in ratios:
             lines.append(f"{verdict} {run}_of_full_pct {ratio:.1f} (at most {limit:.0f})")
-            if verdict == "FAIL":
-                failures.append(f"{run} standard-cell power is {ratio:.1f}% of full load, above {limit:.0f}%")
 
-    verdict = "PASS" if gated_pct >= GATED_MIN_PCT else "FAIL"
-    lines.append(f"{verdict} gated_flop_pct {gated_pct:.1f} ({gated_flops} of {flops} flops, at least "
+    lines.append(f"{gated_verdict} gated_flop_pct {gated_pct:.1f} ({gated_flops} of {flops} flops, at least "
                  f"{GATED_MIN_PCT:.0f})")
-    if verdict == "FAIL":
+    if gated_verdict == "FAIL":
         failures.append(f"{gated_flops} of {flops} flops ({gated_pct:.1f}%) are behind a clock gate, "
                         f"below {GATED_MIN_PCT:.0f}%")
 
@@ -348,12 +382,15 @@ def main():
         description="Idle and one-slot power ratios and the gated-flop share, from bench activity on the routed netlist.")
     commands = parser.add_subparsers(dest="command", required=True)
 
-    command = commands.add_parser("window", help="activity of the power window from the two files of a run")
-    command.add_argument("--start", required=True)
-    command.add_argument("--end", required=True)
-    command.add_argument("--scope", default=SCOPE)
+    command = commands.add_parser("ends", help="the power window of a passing bench run, in ps")
+    command.add_argument("--run", required=True, choices=RUNS)
+    command.add_argument("--log", required=True)
+    command.set_defaults(action=window_ends)
+
+    command = commands.add_parser("names", help="a SAIF file with instance names as the layout spells them")
+    command.add_argument("--input", required=True)
     command.add_argument("--output", required=True)
-    command.set_defaults(action=window_activity)
+    command.set_defaults(action=layout_names)
 
     command = commands.add_parser("measure", help="powers, ratios and gated share against the limits")
     design = command.add_mutually_exclusive_group(required=True)
@@ -362,12 +399,14 @@ def main():
     command.add_argument("--top", default="monazite_dem")
     command.add_argument("--sdc")
     command.add_argument("--spef", help="parasitics; extracted from the layout when absent")
+    command.add_argument("--period-ns", type=float, help="clock period of the bench runs")
     for run in RUNS:
         command.add_argument(f"--{run.replace('_', '-')}", dest=run, nargs=2, metavar=("LOG", "SAIF"))
     command.add_argument("--gated-only", action="store_true")
     command.add_argument("--scope", default=SCOPE)
     command.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
     command.add_argument("--out", required=True)
+    command.add_argument("--reports", help="folder of the three power reports")
     command.set_defaults(action=measure)
 
     command = commands.add_parser("case", help="write the netlist with bypassed clock gates")
@@ -377,8 +416,8 @@ def main():
     args = parser.parse_args()
     if args.command == "measure" and not args.gated_only:
         missing = [run for run in RUNS if getattr(args, run) is None]
-        if missing or not args.def_file or not args.sdc:
-            parser.error("a measurement needs --def, --sdc and a log and SAIF file of each run")
+        if missing or not args.def_file or not args.sdc or not args.reports or not args.period_ns:
+            parser.error("a measurement needs --def, --sdc, --period-ns, --reports and a log and SAIF file of each run")
     try:
         return args.action(args) or 0
     except Unmeasurable as error:

@@ -16,9 +16,13 @@ read_lef $platform_dir/lef/sg13g2_stdcell.lef
 foreach macro $macros {
   read_lef $sram_dir/lef/$macro.lef
 }
-read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set liberty_files [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 foreach macro $macros {
-  read_liberty $sram_dir/lib/${macro}_typ_1p20V_25C.lib
+  lappend liberty_files $sram_dir/lib/${macro}_typ_1p20V_25C.lib
+}
+foreach liberty $liberty_files {
+  read_liberty $liberty
+  result liberty $liberty
 }
 
 # DESIGN
@@ -86,6 +90,48 @@ if {[info exists ::env(POWER_SPEF)]} {
   write_spef $out_dir/route.spef
   read_spef $out_dir/route.spef
 }
+
+# CELL CLASSES
+# Clock gates by master, flops and latches by their sequential function, clock tree for a
+# buffer or inverter that drives a clock net, logic for the rest. The SRAMs stay apart. A cell
+# without a Liberty view draws nothing and gets no class.
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+set master_classes [dict create]
+set class_file [open $out_dir/cell_classes.tsv w]
+foreach cell [get_cells *] {
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  if {![dict exists $master_classes $master]} {
+    set library_cell [get_lib_cells -quiet */$master]
+    if {$library_cell eq ""} {
+      set class none
+    } elseif {[get_property $library_cell is_memory]} {
+      set class macro
+    } elseif {[lsearch -exact $clock_gate_cells $master] >= 0} {
+      set class "clock gates"
+    } elseif {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+      set class buffer
+    } else {
+      set class logic
+    }
+    dict set master_classes $master $class
+  }
+  set class [dict get $master_classes $master]
+  if {$class eq "none"} {
+    continue
+  } elseif {$class ne "macro" && $class ne "clock gates" && [dict exists $registers $name]} {
+    set class flops
+  } elseif {$class eq "buffer"} {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set class [expr {[llength [get_property $output clocks]] ? "clock tree" : "logic"}]
+  }
+  puts $class_file "$name\t$master\t$class"
+}
+close $class_file
+result classes $out_dir/cell_classes.tsv
 
 # POWER OF EACH RUN
 # Activity read for one run stays on the pins until it is taken off, so each run starts clean.
