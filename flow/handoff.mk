@@ -9,7 +9,7 @@ TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR)
 
 # make power writes these. The hand-off copies them as they are.
-POWER_REPORTS ?= $(addprefix $(BUILD_DIR)/power/reports/,idle.rpt one_slot.rpt four_slots.rpt)
+POWER_REPORTS ?= $(POWER_REPORT_FILES)
 
 HANDOFF_GDS := $(HANDOFF_DIR)/$(LAYOUT_TOP).gds
 HANDOFF_LEF := $(HANDOFF_DIR)/$(LAYOUT_TOP).lef

@@ -28,7 +28,12 @@ POWER_MEASURE_RUNS := $(foreach run,$(POWER_RUNS),--$(subst _,-,$(run)) $(POWER_
 
 .PHONY: power power-activity power-case power-check-fails
 
-power: power-activity $(POWER_DEF) $(POWER_SPEF)
+# The measurement writes the three reports together, and only when every figure passes.
+POWER_REPORT_FILES := $(addprefix $(POWER_DIR)/reports/,idle.rpt one_slot.rpt four_slots.rpt)
+
+power: $(POWER_REPORT_FILES)
+
+$(POWER_REPORT_FILES) &: power-activity $(POWER_DEF) $(POWER_SPEF)
 	$(PYTHON) $(POWER_SCRIPT) measure --def $(POWER_DEF) --sdc $(POWER_SDC) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
 	  --period-ns $(POWER_PERIOD_NS) $(POWER_MEASURE_RUNS) \
 	  --openroad $(OPENROAD) --out $(POWER_DIR)/measure --reports $(POWER_DIR)/reports
