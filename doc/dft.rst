@@ -1,26 +1,38 @@
 Design for test
 ===============
 
-monazite-dem has full scan in 8 chains. Every flop of the synthesized netlist is
-replaced by its mux-D scan twin (``sg13g2_sdfrbpq_1`` or ``_2``) after the floorplan, and
-the chains are stitched by location after the first global placement. Each chain runs
+monazite-dem has full scan in 8 chains. Every flop of the synthesized netlist is replaced
+by its mux-D scan twin (``sg13g2_sdfrbpq_1`` or ``_2``) after the floorplan, and the
+chains are stitched by location after the first global placement. Each chain runs
 serpentine through the core, the clock domains follow each other, largest first, and a
 lockup latch (``sg13g2_dllrq_1`` with ``RESET_B`` tied high) sits at every change of
-domain. ``scan_en`` drives the SCE pin of every scan flop and of every clock gate through
-a buffer tree of its own, so all clock gates are open while it is high. ``scan_mode``
-takes the release synchronizer out of ``rst_n``.
+domain. Within a chain the ``clk`` flops come last, so every ``scan_out`` bit is launched
+by ``clk`` in functional mode too. ``scan_en`` drives the SCE pin of every scan flop and
+of every clock gate through a buffer tree of its own, so all clock gates are open while
+it is high. ``scan_mode`` takes the release synchronizer out of ``rst_n``.
 
 Chains
 ------
 
 The stitching step writes a chain report (``build/place/scan_chains.rpt``) with
 each chain's length, lockup latches, clock domains and end flops, and logs the
-same lengths. The placement of the frozen RTL (commit c0f5d15, two states)
-gives eight chains of 1,345 flops each, 10,760 scan flops in all. Chains 0 to 6
-hold ``clk`` flops only. Chain 7 runs from ``clk`` flops through one lockup
-latch into the ``hclk`` flops and ends on ``u_regs.read_data_q[14]``, so
-``scan_out[7]`` leaves an ``hclk`` flop. The chains are not changed after
-placement, so the report holds for the clock tree and routing stages too.
+same lengths. The placement of the frozen RTL (two states) gives eight chains of
+1,345 flops each, 10,760 scan flops in all. Chains 0 to 6 hold ``clk`` flops
+only. Chain 7 holds all the ``hclk`` flops:
+
+=========================  ==================================================
+Position on chain 7        Element
+=========================  ==================================================
+first                      ``u_regs.u_sync_cnt_req.stage1_q`` (``hclk``)
+end of the ``hclk`` run    ``u_regs.read_data_q[14]``
+lockup latch               ``scan_lockup_7_0``, open while ``hclk`` is low
+last                       ``u_frame.g_decoder[7].u_decoder.crc_q[7]`` (``clk``)
+=========================  ==================================================
+
+The ``clk`` run of chain 7 is taken in reverse serpentine order, because that
+starts it next to the end of the ``hclk`` run. The chains are not changed
+after placement, so the report holds for the clock tree and routing stages
+too.
 
 Shift mode
 ----------
@@ -128,6 +140,10 @@ Run                             Result
                                 2,000 cycles each
 ``make xprop-fails``            the run fails as required
 ==============================  ==============================================
+
+With chain 7 in its present order (``hclk`` flops first), the same two scan targets on the
+routed netlist give the same results, recorded in the run record Scan chain 7 order. The
+four-state reset check has not been repeated on that layout.
 
 The failure cases give::
 

@@ -24,7 +24,7 @@ macros:
 =====================  ==================================
 Item                   Value
 =====================  ==================================
-Core area             3,159,779 um2
+Core area              3,159,779 um2
 Core                   2,182.56 x 1,447.74 um
 Die                    2,205.60 x 1,470.42 um
 Utilization            52.0% at the floorplan, 55.9% placed
@@ -178,12 +178,18 @@ an ``sg13g2_buf_8`` on the net. The flow tries the nets that arrive up to the ta
 keeps the one that brings the clock pin nearest to it. It warns when the pin ends more than
 0.2 ns off.
 
-This early clock meets the SRAM input hold at the slow corner (up to 1.1 ns) and gives the
-read path the same time. The gate's own output is only about 0.6 ns (slow corner) ahead of
-the registers behind it, so the runs so far reached 0.5 to 0.65 ns. At the fast corner the
-same taps are only about 0.25 ns early, against hold times of 0.39 ns (``A_DIN``) to
-0.61 ns (``A_ADDR``), so hold repair still puts a single delay cell or buffer in front of
-some macro inputs, never a chain of delay cells.
+This early clock meets the burst buffers' input hold at the slow corner (up to 1.1 ns),
+leaves the survivor memories up to 0.11 ns short there, and gives the read path the same
+time. The gate's output is the earliest point of the branch, and the gates stand 290 to 590
+um from their SRAMs, so the buffer and wire to the clock pin take 0.2 to 0.5 ns of the
+gate's lead. The tree stage's log, on placement estimates, gives 0.53 to 0.70 ns. ``make
+sram-clocks`` times the final layout at the slow and the fast corner
+(``build/final/sram_clocks_*.rpt``) and gives each SRAM's gate, tap, clock arrival, advance
+over the registers that launch its inputs, hold cells and setup slack. On the routed layout
+the advance is 0.67 to 0.89 ns at the slow corner. At the fast corner the same taps are
+only 0.27 to 0.34 ns early, against hold times of 0.39 ns (``A_DIN``) to 0.61 ns
+(``A_ADDR``), so hold repair still puts a single delay cell or buffer in front of most
+macro inputs, never a chain of delay cells.
 
 Scan
 ----
@@ -194,13 +200,18 @@ the same step joins it to ``scan_en`` too, and removes a tie cell that is left w
 loads. A gate whose test enable has any other source stops the step.
 
 The chains are stitched after the first global placement, and ``scan_en`` gets a buffer
-tree of fanout 8. Besides the log lines, the step writes ``build/place/scan_chains.rpt``:
+tree of fanout 8. The flops are cut into chains in serpentine order, domain by domain,
+largest first. Each chain then takes its ``clk`` flops last, so every scan output is
+launched by ``clk`` and functional mode needs no crossing at the scan outputs. A run of a
+later domain is reversed where that starts it nearer the end of the run before it. The
+step stops if a chain would end outside ``clk``. Besides the log lines, it writes
+``build/place/scan_chains.rpt``:
 
 - a first line with the totals (``8 chains over N flops, L lockup latches``),
 - one line for each chain in shift order, for example
-  ``chain 7: 1345 flops, lockups 1, domains clk hclk, first NAME, last NAME``,
+  ``chain 7: 1345 flops, lockups 1, domains hclk clk, first NAME, last NAME``,
 - one line for each lockup latch, for example
-  ``lockup scan_lockup_7_0: chain 7, after NAME, from clk to hclk``.
+  ``lockup scan_lockup_7_0: chain 7, after NAME, from hclk to clk``.
 
 Names are flat instance names as the timer gives them, without the database's escapes.
 Nets and instances that the flow adds never share a name, because a netlist in which they
@@ -216,9 +227,10 @@ at the fast one. The flow's constraints keep no hold between ``clk`` and ``hclk`
 are asynchronous in function. From the clock tree on, the stages therefore also time scan
 shift from ``constraints/shift.sdc`` (``SHIFT_SDC``), in a mode of its own with the scenes
 ``shift_slow`` and ``shift_fast``, and hold repair sees both modes. Hold is repaired to
-0.1 ns, because hold into the SRAMs needs that much in hand to pass sign-off. The
-constraints are read again once the tree exists, because the port budgets count from the
-registers' mean clock arrival.
+0.1 ns after the tree and to 0.13 ns on the global routes. Hold into the SRAMs needs that
+much in hand to pass sign-off, because detailed routing and sign-off extraction took up to
+0.05 ns off the route stage's estimate. The constraints are read again once the tree
+exists, because the port budgets count from the registers' mean clock arrival.
 
 =============  ====================================================================
 Stage          Repair
@@ -254,11 +266,12 @@ Checks
 
 The flow stops with an error on a constraint that matches nothing, an unconstrained
 endpoint, a macro outside the core, off the manufacturing grid or overlapping another, a
-burst-buffer column that does not fit, a supply pin that is unconnected or not reached
-by the grid, a clock gate whose test enable is neither ``scan_en`` nor tied low, a net that
-shares its name with an instance, a clock that needs more than 40 balance buffers, an SRAM
-that finds no clock net below the fanout limit, and a placed cell without a layout in the
-GDS. A separate check holds the placed layout and the flow settings to the targets:
-utilization at the floorplan, aspect within 1%, every port on its edge, macro orientation,
-corners and halos, the soft blockages in front of the pins, 8 balanced scan chains that end
-on no synchronizer's first stage, and no signal above Metal5.
+burst-buffer column that does not fit, a scan chain that would end outside ``clk``, a
+supply pin that is unconnected or not reached by the grid, a clock gate whose test enable
+is neither ``scan_en`` nor tied low, a net that shares its name with an instance, a clock
+that needs more than 40 balance buffers, an SRAM that finds no clock net below the fanout
+limit, and a placed cell without a layout in the GDS. A separate check holds the placed
+layout and the flow settings to the targets: utilization at the floorplan, aspect within
+1%, every port on its edge, macro orientation, corners and halos, the soft blockages in
+front of the pins, 8 balanced scan chains that end on no synchronizer's first stage, and no
+signal above Metal5.

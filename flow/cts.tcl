@@ -105,8 +105,9 @@ read_modes $repair_corners
 
 # EARLY SRAM CLOCKS
 # Each SRAM is clocked about 0.7 ns (slow corner) ahead of the registers of its branch, so
-# its input hold at the slow corner (up to 1.1 ns) needs no delay cells and its read path
-# gains the same time. An SRAM joins a net of the tree whose driver lies within
+# most of its input hold (up to 1.1 ns there) is met without delay cells and its read path
+# gains the same time. At the fast corner the same tap leads by only about 0.3 ns, so hold
+# repair still adds single cells. An SRAM joins a net of the tree whose driver lies within
 # sram_clock_reach of its clock pin. A farther net would delay the tree's registers with its
 # long wire, so there the SRAM gets a buffer of its own at the net's driver (sram_clock_N):
 # a copy of that driver on the same input where it is a buffer, and so as early, or else a
@@ -240,7 +241,7 @@ foreach {inst root_name} $sram_roots {
 estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $tree_hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -49,7 +49,7 @@ VIEWS_DIR := $(FINAL_DIR)/views
 VIEW_CORNERS := slow typ fast
 VIEWS := $(VIEWS_DIR)/$(LAYOUT_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LAYOUT_TOP)_$(corner).lib)
 
-.PHONY: floorplan scan pdn place cts route finish gds views layout floorplan-check floorplan-check-fails picture FORCE
+.PHONY: floorplan scan pdn place cts route finish gds views layout sram-clocks floorplan-check floorplan-check-fails picture FORCE
 
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
@@ -138,6 +138,17 @@ $(VIEWS_DIR)/$(LAYOUT_TOP)_%.lib: $(VIEWS_DIR)/inputs.sha256
 	@echo "timing model $*: $(LAYOUT_TOP)"
 	@VIEW_CORNER=$* $(PNR_RUN) $(FLOW_DIR)/timing_model.tcl > $(VIEWS_DIR)/timing_$*.log 2>&1 || \
 	  { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
+
+# SRAM CLOCKS
+# The clock advance and the hold cells of every SRAM on the final layout, at each repair corner.
+SRAM_CLOCK_REPORTS := $(foreach corner,slow fast,$(FINAL_DIR)/sram_clocks_$(corner).rpt)
+sram-clocks: $(SRAM_CLOCK_REPORTS)
+	@cat $^
+
+$(FINAL_DIR)/sram_clocks_%.rpt: $(FINAL_DB) $(FLOW_DIR)/sram_clocks.tcl
+	@test -n "$(PNR)" || { echo "PNR is not set: the tools make include defines it"; exit 1; }
+	@REPORT_CORNER=$* $(PNR_RUN) $(FLOW_DIR)/sram_clocks.tcl > $(FINAL_DIR)/sram_clocks_$*.log 2>&1 || \
+	  { tail -20 $(FINAL_DIR)/sram_clocks_$*.log; exit 1; }
 
 # CHECKS
 # CHECK_STAGE picks the layout that is held to the targets: place in CI, route later.

@@ -88,6 +88,41 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chains [lrange $order $first $last]
 }
 
+# The core clock's flops close every chain, so each scan output is launched by that clock
+# in functional mode too. The sort is stable, so the serpentine order holds within a domain.
+# A later domain's run is reversed where that starts it nearer the end of the run before.
+proc distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+set checked {}
+foreach members $chains {
+  set keyed [lmap entry $members {list [expr {[lindex $entry 0] eq $scan_out_domain}] $entry}]
+  set runs {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    set entry [lindex $item 1]
+    if {[llength $runs] && [lindex $runs end end 0] eq [lindex $entry 0]} {
+      lset runs end end+1 $entry
+    } else {
+      lappend runs [list $entry]
+    }
+  }
+  set members [lindex $runs 0]
+  foreach run [lrange $runs 1 end] {
+    set last [lindex $members end 1]
+    if {[distance $last [lindex $run end 1]] < [distance $last [lindex $run 0 1]]} {
+      set run [lreverse $run]
+    }
+    lappend members {*}$run
+  }
+  if {[lindex $members end 0] ne $scan_out_domain} {
+    utl::error FLW 47 "a chain ends in domain [lindex $members end 0], not $scan_out_domain"
+  }
+  lappend checked $members
+}
+set chains $checked
+
 # A chain never ends on a synchronizer's first stage: such a flop swaps places with the
 # nearest earlier flop of the same domain that is no first stage.
 proc first_stage {inst} {

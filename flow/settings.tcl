@@ -60,6 +60,7 @@ set scan_chains 8
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
+set scan_out_domain clk                     ;# domain that launches every scan output
 set lockup_latch sg13g2_dllrq_1
 set sync_first_stage {*sync*stage0*}
 set scan_enable_buffer sg13g2_buf_4
@@ -83,10 +84,13 @@ set clock_balance_tolerance 0.05            ;# gap as a share of the latest cloc
 set clock_balance_limit 40
 
 # TIMING REPAIR
-# Repair sees the slow and the fast corner. Hold into the SRAMs needs 0.1 ns in hand at
-# the fast corner to pass sign-off, whose extraction differs from the flow's estimate.
+# Repair sees the slow and the fast corner. Hold into the SRAMs needs margin at the fast
+# corner to pass sign-off, whose extraction differs from the flow's estimate. Detailed
+# routing took up to 0.05 ns more off the estimate on global routes, so repair on global
+# routes keeps 0.13 ns in hand and the tree stage 0.1 ns.
 set repair_corners {slow fast}
-set hold_margin 0.1
+set tree_hold_margin 0.1
+set hold_margin 0.13
 
 # ROUTING
 set min_routing_layer Metal2

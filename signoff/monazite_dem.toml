@@ -63,9 +63,3 @@ scheme = "qualified"
 from = ["u_regs.count_hold_q"]
 to = ["u_regs.count_copy_q"]
 reason = "the counter set is held stable under the request and captured only after the synchronized request"
-
-[[crossing]]
-scheme = "other"
-from = ["u_regs.read_data_q[14]"]
-to = ["scan_out"]
-reason = "the last flop of scan chain 7 drives scan_out[7], which carries data only in scan shift, where both clocks come from one source"
