@@ -62,6 +62,8 @@ signoff: layout own-checks
 # DOCUMENT PICTURE
 # The README's picture of the final layout, committed with this rule as its generator.
 .PHONY: readme-picture
-readme-picture: $(BUILD_DIR)/final/$(TOP).def
-	PICTURE_DEF=$< PICTURE_PNG=doc/images/$(TOP).png PICTURE_SMALL=1 NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/readme-picture.log 2>&1
+readme-picture: $(FINAL_DB)
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/readme_picture.py --def $(FINAL_DIR)/$(TOP).def \
+	  --views $(FINAL_DIR)/layout_views.txt --settings $(FLOW_SETTINGS) --out doc/images/$(TOP).png \
+	  > $(BUILD_DIR)/readme-picture.log 2>&1 || { tail -20 $(BUILD_DIR)/readme-picture.log; exit 1; }
+	@cat $(BUILD_DIR)/readme-picture.log
