@@ -67,9 +67,13 @@ not passed, or the finding is kept as a known limit.
      - serious
      - Each macro is clocked about 0.7 ns ahead of the registers that drive it.
      - routed timing: hold at both corners at the macro pins with no delay-cell
-       chains
-     - partly: hold met at both corners, with one delay cell on each of 231
-       macro inputs and no chains; macros clocked 0.50 to 0.58 ns early, not 0.7
+       chains; ``make sram-clocks`` for each macro's advance at the slow and
+       fast corners
+     - passed with a cost: the macros are clocked 0.67 to 0.89 ns ahead of
+       their launching registers at the slow corner. At the fast corner the
+       lead is only 0.27 to 0.34 ns against hold times of 0.39 to 0.61 ns, so
+       281 macro inputs carry one hold cell each (4,111 um2, 0.063 mW), never
+       a chain (run record DR-5: SRAM clock advance)
    * - DR-6
      - CRC-syndrome retries cannot undo a channel-bit error next to a stuffed
        bit, because the flip shifts the rest of the frame.

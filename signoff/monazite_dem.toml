@@ -35,7 +35,7 @@ reason = "the core reset is released through a two-flop synchronizer"
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from the clk flops to the hclk flops"
+reason = "lockup latches where a scan chain passes from the hclk flops to the clk flops"
 
 [[allow]]
 what = "constant_output"
