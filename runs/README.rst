@@ -64,6 +64,15 @@ give cause and fix for the runs that decided something.
      - 1 edge, cleared by detailed routing
      - 0
      - 1,196,900
+   * - scan chain 7 order, hold margin 0.13 ns
+     - c0f5d15
+     - sign-off timing and crossing groups
+     - +0.832
+     - 0
+     - +0.076 (shift), +0.092 (func)
+     - not recorded
+     - 0
+     - 1,204,921
 
 Records
 -------
@@ -75,3 +84,9 @@ Records
 - ``shift_hold.rst``: hold across the two clocks in scan shift.
 - ``one_slot_power.rst``: the one-slot power ratio at two states.
 - ``signoff_c0f5d15.rst``: the first full sign-off run.
+- ``scan_chain7_order.rst``: chain 7 reordered so that every scan output is
+  launched by ``clk``, and the hold margin that the new order needed.
+- ``dr5_sram_clock.rst``: the SRAMs' clock advance at both corners and the
+  cost of the hold cells at their inputs (DR-5).
+- ``mutants_survivors.rst``: the three surviving mutants and the bench checks
+  that now catch them.
