@@ -285,7 +285,7 @@ not passed, or the finding is kept as a known limit.
        default, and each power report now splits standard-cell power into
        clock tree, flops, logic and clock gates.
      - ``make power`` with its two bad inputs (``make power-check-fails``)
-     - passed: idle 5.6%, one slot 32.5%, 97.5% of flops gated, on the layout
+     - passed: idle 5.6%, one slot 32.4%, 97.5% of flops gated, on the layout
        of the scan chain change
    * - L-4
      - The README's layout picture showed routing on black, where cells, macros

@@ -125,17 +125,17 @@ File                            Content
 Results
 -------
 
-These figures come from ``make power`` on the final layout of commit 8e39826,
-whose design equals that of c0f5d15 (two states, 50,728 cells and 10,760
-registers after synthesis). The bench passed all three runs on the final
+These figures come from ``make power`` on the final layout of the flow with
+the scan chain order of commit 8bdb1b2 (two states, 50,728 cells and 10,760
+registers after synthesis, RTL unchanged since c0f5d15). The bench passed all three runs on the final
 netlist, and every pin carried activity.
 
 ==========  =========================  ======  ==============  ============  =====  =========
 Run         Window                     Cycles  Standard cells  Of full load  Limit  SRAMs
 ==========  =========================  ======  ==============  ============  =====  =========
-idle        3,272.8 to 46,124.8 ns      6,000  3.591 mW        5.7%          12%    0.001 mW
-one slot    2,471.1 to 62,799.6 ns      8,447  20.303 mW       32.3%         35%    4.099 mW
-four slots  7,913.3 to 88,353.7 ns     11,263  62.875 mW       100%                 16.728 mW
+idle        3,272.8 to 46,124.8 ns      6,000  3.544 mW        5.6%          12%    0.001 mW
+one slot    2,471.1 to 62,799.6 ns      8,447  20.610 mW       32.4%         35%    4.099 mW
+four slots  7,913.3 to 88,353.7 ns     11,263  63.629 mW       100%                 16.728 mW
 ==========  =========================  ======  ==============  ============  =====  =========
 
 The cycles are those of the window. The whole runs took 6,976, 11,740 and
@@ -144,16 +144,18 @@ The cycles are those of the window. The whole runs took 6,976, 11,740 and
 ==========  ==========  =========  =========  ===========
 Run         Clock tree  Flops      Logic      Clock gates
 ==========  ==========  =========  =========  ===========
-idle        1.619 mW    1.633 mW   0.259 mW   0.080 mW
-one slot    6.243 mW    10.381 mW  2.912 mW   0.767 mW
-four slots  14.566 mW   31.776 mW  15.002 mW  1.532 mW
+idle        1.562 mW    1.634 mW   0.268 mW   0.080 mW
+one slot    6.572 mW    10.370 mW  2.899 mW   0.769 mW
+four slots  15.373 mW   31.757 mW  14.960 mW  1.539 mW
 ==========  ==========  =========  =========  ===========
 
 10,493 of 10,760 flops (97.5%) are behind a clock gate, against at least 90%.
 The ungated flops are mainly the root gates' enable registers, the loader's
 input registers, the synchronizers and the slot counter.
 
-The same measurement on the same layout with activity from a two-state run of
+On the layout before the scan chain change (commit 8e39826) the same
+measurement gave 3.591, 20.303 and 62.875 mW (5.7% and 32.3%); the new order
+added 401 hold cells. On that earlier layout, activity from a two-state run of
 the open simulator (Verilator) gave 3.591, 20.354 and 62.881 mW. The toggle
 counts agree net for net wherever no X is involved. The differences come from
 nets that leave X inside a window, which a two-state run starts at random
