@@ -10,8 +10,8 @@ and registers are specified in the interface notes, and the floorplan is
 derived in the floorplan notes.
 
 Unless a figure names another run, it comes from ``make handoff`` on the
-layout of commit 8e39826, rebuilt with ``make layout`` (the routed DEF equals
-that of the reference build of the same commit). The tables that these notes
+layout of the flow at commit 8bdb1b2, which set the present scan chain order;
+later commits leave every input of the layout unchanged. The tables that these notes
 call generated are written by ``make handoff-tables`` from the files of that
 run, and are refreshed the same way after a new layout.
 
@@ -185,8 +185,9 @@ The chip must:
 
 The static IR-drop limit of 3% per rail (36 mV) is the block's own share. The
 chip's grid adds its own drop above the supply pins, and that is the chip's
-budget. The sign-off run of commit c0f5d15, whose layout inputs equal those of
-8e39826, measured 0.065% (0.78 mV) with the supply pins as the only sources.
+budget. The sign-off run of commit c0f5d15, on the layout before the scan
+chain change, measured 0.065% (0.78 mV) with the supply pins as the only
+sources.
 That figure rests on the kit's SRAM power models, so it is an estimate. The grid was sized for 100 mW (83 mA at
 1.2 V), of which about 49 mW are the SRAMs' datasheet power, also an estimate.
 
@@ -250,49 +251,49 @@ The table is generated from the clock report of the SDC step.
    * - ``clk``
      - slow
      - 10,493
-     - 1.680
-     - 1.921
-     - 2.409
-     - 0.525
-     - 0.424 to 0.633
+     - 1.889
+     - 2.131
+     - 2.458
+     - 0.353
+     - 0.492 to 0.697
    * - ``clk``
      - typ
      - 10,493
-     - 1.066
-     - 1.227
-     - 1.550
-     - 0.354
-     - 0.265 to 0.404
+     - 1.205
+     - 1.374
+     - 1.589
+     - 0.245
+     - 0.302 to 0.427
    * - ``clk``
      - fast
      - 10,493
-     - 0.705
-     - 0.825
-     - 1.053
-     - 0.260
-     - 0.170 to 0.276
+     - 0.818
+     - 0.933
+     - 1.079
+     - 0.167
+     - 0.198 to 0.278
    * - ``hclk``
      - slow
      - 267
-     - 2.010
-     - 2.146
-     - 2.269
-     - 0.045
+     - 2.228
+     - 2.360
+     - 2.501
+     - 0.036
      - none
    * - ``hclk``
      - typ
      - 267
-     - 1.255
-     - 1.346
-     - 1.423
-     - 0.035
+     - 1.389
+     - 1.479
+     - 1.569
+     - 0.033
      - none
    * - ``hclk``
      - fast
      - 267
-     - 0.845
-     - 0.909
-     - 0.960
+     - 0.934
+     - 0.997
+     - 1.058
      - 0.025
      - none
 
@@ -352,75 +353,75 @@ the header of each file and are generated into this table.
    * - func
      - slow
      - ``clk``
-     - 1.8249
-     - 2.0170
-     - ``u_trk_out.g_entry[55].entry_q[14]$_DFF_P_/CLK``
+     - 2.0248
+     - 2.2379
+     - ``u_trk_out.g_entry[37].entry_q[24]$_DFF_P_/CLK``
    * - func
      - slow
      - ``hclk``
-     - 2.0384
-     - 2.2529
-     - ``u_regs.cfg_hold_q[48]$_DFF_P_/CLK``
+     - 2.2425
+     - 2.4785
+     - ``u_regs.count_copy_q[9]$_DFF_PN0_/CLK``
    * - func
      - typ
      - ``clk``
-     - 1.1660
-     - 1.2887
-     - ``u_frame.g_bank_slot[2].g_bank[0].g_word[49].levels_q[2]$_DFF_P_/CLK``
+     - 1.3050
+     - 1.4423
+     - ``u_trk_writer.state_q[1]$_DFFE_PP0P_/CLK``
    * - func
      - typ
      - ``hclk``
-     - 1.2792
-     - 1.4139
-     - ``u_regs.cfg_hold_q[5]$_DFF_P_/CLK``
+     - 1.4048
+     - 1.5527
+     - ``u_regs.slot_en_q[3]$_DFF_PN1_/CLK``
    * - func
      - fast
      - ``clk``
-     - 0.7834
-     - 0.8659
-     - ``u_trk_out.g_entry[61].entry_q[32]$_DFF_P_/CLK``
+     - 0.8864
+     - 0.9797
+     - ``u_gain.k3_c_q[0]$_DFF_P_/CLK``
    * - func
      - fast
      - ``hclk``
-     - 0.8631
-     - 0.9540
-     - ``u_regs.count_copy_q[32]$_DFF_PN0_/CLK``
+     - 0.9472
+     - 1.0469
+     - ``u_regs.count_copy_q[84]$_DFF_PN0_/CLK``
    * - shift
      - slow
      - ``clk``
-     - 1.8249
-     - 2.0170
-     - ``u_trk_out.g_entry[55].entry_q[14]$_DFF_P_/CLK``
+     - 2.0248
+     - 2.2379
+     - ``u_trk_out.g_entry[37].entry_q[24]$_DFF_P_/CLK``
    * - shift
      - slow
      - ``hclk``
-     - 2.0384
-     - 2.2529
-     - ``u_regs.cfg_hold_q[48]$_DFF_P_/CLK``
+     - 2.2425
+     - 2.4785
+     - ``u_regs.count_copy_q[9]$_DFF_PN0_/CLK``
    * - shift
      - typ
      - ``clk``
-     - 1.1660
-     - 1.2887
-     - ``u_frame.g_bank_slot[2].g_bank[0].g_word[49].levels_q[2]$_DFF_P_/CLK``
+     - 1.3050
+     - 1.4423
+     - ``u_trk_writer.state_q[1]$_DFFE_PP0P_/CLK``
    * - shift
      - typ
      - ``hclk``
-     - 1.2792
-     - 1.4139
-     - ``u_regs.cfg_hold_q[5]$_DFF_P_/CLK``
+     - 1.4048
+     - 1.5527
+     - ``u_regs.slot_en_q[3]$_DFF_PN1_/CLK``
    * - shift
      - fast
      - ``clk``
-     - 0.7834
-     - 0.8659
-     - ``u_trk_out.g_entry[61].entry_q[32]$_DFF_P_/CLK``
+     - 0.8864
+     - 0.9797
+     - ``u_gain.k3_c_q[0]$_DFF_P_/CLK``
    * - shift
      - fast
      - ``hclk``
-     - 0.8631
-     - 0.9540
-     - ``u_regs.count_copy_q[32]$_DFF_PN0_/CLK``
+     - 0.9472
+     - 1.0469
+     - ``u_regs.count_copy_q[84]$_DFF_PN0_/CLK``
 
 .. generated references end
 
@@ -451,85 +452,79 @@ models.
      - check
    * - func
      - slow
-     - 0.754
-     - 0.754
-     - 0.753
-     - 0.256
-     - 0.211
-     - 0.211
-     - 0.215
-     - 0.215
+     - 0.730
+     - 0.730
+     - 0.730
+     - 0.297
+     - 0.221
+     - 0.221
+     - 0.236
+     - 0.236
      - pass
    * - func
      - typ
-     - 2.125
-     - 2.125
-     - 2.125
-     - 0.152
-     - 0.113
-     - 0.113
-     - 0.135
-     - 0.135
+     - 2.087
+     - 2.087
+     - 2.087
+     - 0.167
+     - 0.118
+     - 0.118
+     - 0.148
+     - 0.148
      - pass
    * - func
      - fast
-     - 2.554
-     - 2.554
-     - 2.554
-     - 0.071
-     - 0.057
-     - 0.057
-     - 0.091
-     - 0.091
+     - 2.524
+     - 2.524
+     - 2.524
+     - 0.089
+     - 0.059
+     - 0.058
+     - 0.100
+     - 0.100
      - pass
    * - shift
      - slow
-     - 18.038
-     - 18.038
-     - 18.038
-     - 0.256
-     - 0.211
-     - 0.211
-     - 0.215
-     - 0.215
+     - 17.572
+     - 17.572
+     - 17.573
+     - 0.195
+     - 0.195
+     - 0.195
+     - 0.236
+     - 0.236
      - pass
    * - shift
      - typ
-     - 18.320
-     - 18.320
-     - 18.319
-     - 0.152
-     - 0.113
-     - 0.113
-     - 0.135
-     - 0.135
+     - 18.052
+     - 18.052
+     - 18.052
+     - 0.134
+     - 0.118
+     - 0.118
+     - 0.148
+     - 0.148
      - pass
    * - shift
      - fast
-     - 18.496
-     - 18.496
-     - 18.495
-     - 0.071
-     - 0.057
-     - 0.057
-     - 0.091
-     - 0.091
+     - 18.324
+     - 18.324
+     - 18.324
+     - 0.073
+     - 0.059
+     - 0.058
+     - 0.100
+     - 0.100
      - pass
 
 .. generated sdc end
 
-Two differences remain, both known:
-
-- A reference pin earns the timer's reconvergence credit for the clock path
-  it shares with the port's register, and a number does not. Output checks
-  therefore read worse with the standalone files, most on the AHB read data,
-  whose registers share the ``hclk`` root and its balance chain with the
-  reference register. The worst port loss in the table is that credit.
-- The crossing bound from ``hclk`` to ``clk`` ignores clock latency, and with
-  it a reference pin's arrival, but not a number. ``scan_out[7]``, which an
-  ``hclk`` flop drives and which carries data only in shift, reads better in
-  func mode by the ``clk`` reference's early arrival. The check lists it as the
-  one exemption.
+One difference remains, and it is known. A reference pin earns the timer's
+reconvergence credit for the clock path that it shares with the port's
+register, and a number does not. Output checks therefore read worse with the
+standalone files, most on the AHB read data, whose registers share the
+``hclk`` root and its balance chain with the reference register. The worst
+port loss in the table is that credit. The check takes no exemption.
 
 ``make handoff-check-fails`` also feeds the check a copy of the functional
 slow-corner file that names a port the block lacks, which must fail.
@@ -581,195 +576,195 @@ those constraints. The table is generated from that comparison
    * - ``smp_valid``
      - ``clk``
      - setup
-     - -0.075
-     - -0.074
-     - -0.001
+     - -0.218
+     - -0.212
+     - -0.006
    * - ``smp_valid``
      - ``clk``
      - hold
-     - 1.200
-     - 1.198
-     - +0.002
+     - 1.487
+     - 1.480
+     - +0.007
    * - ``smp_i[0]``
      - ``clk``
      - setup
-     - -0.872
-     - -0.870
-     - -0.002
+     - -1.124
+     - -1.118
+     - -0.006
    * - ``smp_i[0]``
      - ``clk``
      - hold
-     - 1.262
-     - 1.260
-     - +0.002
+     - 1.541
+     - 1.534
+     - +0.007
    * - ``smp_first``
      - ``clk``
      - setup
-     - -0.260
-     - -0.260
-     - -0.001
+     - -0.430
+     - -0.424
+     - -0.006
    * - ``smp_first``
      - ``clk``
      - hold
-     - 1.132
-     - 1.131
-     - +0.002
+     - 1.314
+     - 1.307
+     - +0.007
    * - ``frm_tready``
      - ``clk``
      - setup
-     - 0.306
-     - 0.308
-     - -0.001
+     - -0.067
+     - -0.061
+     - -0.006
    * - ``frm_tready``
      - ``clk``
      - hold
-     - 1.356
-     - 1.355
-     - +0.001
+     - 1.485
+     - 1.479
+     - +0.007
    * - ``trk_tready``
      - ``clk``
      - setup
-     - 0.729
-     - 0.727
-     - +0.002
+     - 0.655
+     - 0.657
+     - -0.003
    * - ``trk_tready``
      - ``clk``
      - hold
-     - 1.390
-     - 1.392
-     - -0.002
-   * - ``ahb_hsel``
-     - ``hclk``
-     - setup
-     - -0.904
-     - -0.908
+     - 1.430
+     - 1.427
      - +0.004
    * - ``ahb_hsel``
      - ``hclk``
+     - setup
+     - -1.005
+     - -1.008
+     - +0.003
+   * - ``ahb_hsel``
+     - ``hclk``
      - hold
-     - 1.532
-     - 1.532
+     - 1.766
+     - 1.766
      - +0.000
    * - ``ahb_hwdata[0]``
      - ``hclk``
      - setup
-     - -0.645
-     - -0.646
-     - +0.000
+     - -0.904
+     - -0.904
+     - +0.001
    * - ``ahb_hwdata[0]``
      - ``hclk``
      - hold
-     - 1.555
-     - 1.556
+     - 1.792
+     - 1.793
      - -0.000
    * - ``hresetn``
      - ``hclk``
      - setup
-     - 0.029
-     - 0.027
+     - 0.501
+     - 0.499
      - +0.002
    * - ``hresetn``
      - ``hclk``
      - hold
-     - 1.613
-     - 1.615
-     - -0.002
+     - 1.741
+     - 1.743
+     - -0.001
    * - ``smp_ready``
      - ``clk``
      - clock to output, max
-     - 2.593
-     - 2.591
-     - +0.002
+     - 3.022
+     - 3.014
+     - +0.008
    * - ``smp_ready``
      - ``clk``
      - clock to output, min
-     - 2.331
-     - 2.329
-     - +0.002
+     - 2.711
+     - 2.704
+     - +0.006
    * - ``frm_tvalid``
      - ``clk``
      - clock to output, max
-     - 3.165
-     - 3.163
-     - +0.002
+     - 3.466
+     - 3.459
+     - +0.008
    * - ``frm_tvalid``
      - ``clk``
+     - clock to output, min
+     - 3.042
+     - 3.038
+     - +0.004
+   * - ``frm_tdata[0]``
+     - ``clk``
+     - clock to output, max
+     - 3.265
+     - 3.257
+     - +0.008
+   * - ``frm_tdata[0]``
+     - ``clk``
+     - clock to output, min
+     - 2.891
+     - 2.886
+     - +0.006
+   * - ``trk_tvalid``
+     - ``clk``
+     - clock to output, max
+     - 3.242
+     - 3.233
+     - +0.008
+   * - ``trk_tvalid``
+     - ``clk``
+     - clock to output, min
+     - 2.898
+     - 2.892
+     - +0.006
+   * - ``trk_tdata[0]``
+     - ``clk``
+     - clock to output, max
+     - 2.906
+     - 2.898
+     - +0.008
+   * - ``trk_tdata[0]``
+     - ``clk``
+     - clock to output, min
+     - 2.620
+     - 2.614
+     - +0.006
+   * - ``ahb_hrdata[0]``
+     - ``hclk``
+     - clock to output, max
+     - 3.086
+     - 3.085
+     - +0.000
+   * - ``ahb_hrdata[0]``
+     - ``hclk``
      - clock to output, min
      - 2.780
-     - 2.779
-     - +0.001
-   * - ``frm_tdata[0]``
-     - ``clk``
-     - clock to output, max
-     - 3.081
-     - 3.078
-     - +0.002
-   * - ``frm_tdata[0]``
-     - ``clk``
-     - clock to output, min
-     - 2.723
-     - 2.721
-     - +0.002
-   * - ``trk_tvalid``
-     - ``clk``
-     - clock to output, max
-     - 3.088
-     - 3.085
-     - +0.002
-   * - ``trk_tvalid``
-     - ``clk``
-     - clock to output, min
-     - 2.758
-     - 2.756
-     - +0.001
-   * - ``trk_tdata[0]``
-     - ``clk``
-     - clock to output, max
-     - 2.669
-     - 2.666
-     - +0.002
-   * - ``trk_tdata[0]``
-     - ``clk``
-     - clock to output, min
-     - 2.405
-     - 2.403
-     - +0.002
-   * - ``ahb_hrdata[0]``
-     - ``hclk``
-     - clock to output, max
-     - 2.848
-     - 2.848
-     - +0.001
-   * - ``ahb_hrdata[0]``
-     - ``hclk``
-     - clock to output, min
-     - 2.565
-     - 2.565
+     - 2.780
      - +0.000
    * - ``clk``
      - ``clk``
      - insertion, earliest
-     - 1.289
-     - 1.224
-     - +0.065
+     - 1.439
+     - 1.363
+     - +0.076
    * - ``clk``
      - ``clk``
      - insertion, latest
-     - 2.298
-     - 2.409
-     - -0.111
+     - 2.351
+     - 2.458
+     - -0.107
    * - ``hclk``
      - ``hclk``
      - insertion, earliest
-     - 2.116
-     - 2.010
-     - +0.106
+     - 2.346
+     - 2.228
+     - +0.117
    * - ``hclk``
      - ``hclk``
      - insertion, latest
-     - 2.162
-     - 2.270
-     - -0.107
+     - 2.398
+     - 2.517
+     - -0.119
 
 .. generated model end
 
@@ -920,17 +915,17 @@ generated from the stitching step's chain report.
      - ``scan_in[7]``
      - 1345
      - 1
-     - clk, hclk
+     - hclk, clk
+     - ``u_regs.u_sync_cnt_req.stage1_q$_DFF_PN0_``
      - ``u_frame.g_decoder[7].u_decoder.crc_q[7]$_DFFE_PP1P_``
-     - ``u_regs.read_data_q[14]$_DFF_PN0_``
      - ``scan_out[7]``
 
-8 chains hold 10,760 scan flops and 1 lockup latch. The lockup latch ``scan_lockup_7_0`` sits in chain 7 after ``u_regs.count_hold_q[63]$_DFF_P_``, where the chain passes from clk to hclk.
+8 chains hold 10,760 scan flops and 1 lockup latch. The lockup latch ``scan_lockup_7_0`` sits in chain 7 after ``u_regs.read_data_q[14]$_DFF_PN0_``, where the chain passes from hclk to clk.
 
 .. generated chains end
 
 The lockup latch is ``sg13g2_dllrq_1`` with ``RESET_B`` tied high. It is open
-while ``clk`` is low, so it adds no shift cycle: a chain of N flops returns the
+while ``hclk`` is low, so it adds no shift cycle: a chain of N flops returns the
 bit shifted in at rising edge e on its output after edge e + N.
 
 =============  ============================================================
@@ -975,8 +970,10 @@ Pin               Tie-off
 Each SRAM is clocked early on purpose, ahead of the registers that drive it,
 so that its input hold time (up to about 1.1 ns at the slow corner) is met and
 the read path gets the same time back. The leads in the clock table above are
-measured on the routed tree. They fall short of the planned 0.7 ns, so hold at
-the SRAM inputs needs one delay cell on each of 231 inputs.
+measured on the routed tree against the mean of all ``clk`` registers. Against
+the registers that launch each SRAM's inputs the lead is 0.67 to 0.89 ns at
+the slow corner (``make sram-clocks``), as planned, but only 0.27 to 0.34 ns at
+the fast corner, so 281 SRAM inputs carry one hold cell each, never a chain.
 All SRAM timing rests on the kit's SRAM Liberty models, and the SRAM power in
 the power reports on the kit's power figures, so both are estimates.
 
@@ -994,20 +991,15 @@ Known limits
 These stand in the review table (Design review) or in the status of the
 project, and none of them is closed by the hand-off:
 
-- The block is not signed off yet. The full sign-off run of c0f5d15 passed 26
-  of 29 checks, and its three failures were configuration entries, since added
-  and passed in partial runs.
+- The block is not signed off on this layout yet. The full sign-off run of
+  c0f5d15 failed only on configuration entries, since added, and partial runs
+  on this layout pass.
 - The block has about 50,700 cells against the 32,000 of the plan, and two
   trellis states, which decode worse than four at 6 to 8 dB (S-4).
-- The SRAMs are clocked 0.5 to 0.58 ns ahead of their own registers rather
-  than 0.7 ns, and hold at their pins needs one delay cell on each of 231
-  inputs (DR-5, partly met). The clock table measures the lead against the mean
-  of all ``clk`` registers instead, which spreads it wider.
+- At the fast corner the SRAMs lead their registers by only 0.27 to 0.34 ns,
+  so 281 SRAM inputs carry one hold cell each (DR-5).
 - A pair error that turns a stuffed 0 into a sixth 1 stops the live decoder at
   a false flag, and no retry mask can repair it (S-3).
-- Three mutants survive the bench: a track-writer state code that costs only a
-  cycle, a wake request stuck on, and the scan-mode reset bypass.
 - Scan capture and test patterns are not checked.
 - The hand-off constraints read output checks worse than the project's, by
-  up to 0.215 ns at the slow corner, and ``scan_out[7]`` in func mode better
-  (see Port budgets and constraints).
+  up to 0.236 ns at the slow corner (see Port budgets and constraints).

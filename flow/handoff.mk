@@ -82,16 +82,15 @@ $(HANDOFF_DIR)/$(LAYOUT_TOP)_%.sdc: $(HANDOFF_DIR)/$(LAYOUT_TOP)_physical.v \
 $(HANDOFF_CHECK_DIR)/clocks_%.tsv: $(HANDOFF_DIR)/$(LAYOUT_TOP)_func_%.sdc
 	@test -f $@
 
+# The slack of the project's constraints is written beside each SDC, in the same session.
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/sdc_$(mode)_$(corner).project.tsv))
 $(HANDOFF_CHECK_DIR)/sdc_%.project.tsv: $(HANDOFF_DIR)/$(LAYOUT_TOP)_%.sdc
 	@test -f $@
 
 # Each file is read alone by OpenROAD, which must report nothing, and where no port may read
 # better than with the project's constraints in the session that wrote it. The router's
-# reading is recorded beside it. In
-# func mode the crossing bound from hclk to clk ignores clock latency, and so the reference
-# arrival of a port budget, but not a number: scan_out[7], driven by an hclk flop, reads
-# better there.
-SDC_EXEMPT_func := --exempt scan_out[7]:setup --exempt hclk:setup
+# reading is recorded beside it. An exemption (--exempt PORT:CHECK) must match a port.
+SDC_EXEMPT_func :=
 SDC_CHECK_ENV = VIEW_CORNER=$(lastword $(subst _, ,$*)) CHECK_NETLIST=$(HANDOFF_DIR)/$(LAYOUT_TOP)_physical.v \
   CHECK_SPEF=$(HANDOFF_DIR)/$(LAYOUT_TOP)_$(lastword $(subst _, ,$*)).spef
 $(HANDOFF_CHECK_DIR)/sdc_%.log: $(HANDOFF_DIR)/$(LAYOUT_TOP)_%.sdc $(HANDOFF_NETLISTS) \

@@ -19,9 +19,9 @@ ORIGINS = [
     ("*.v", "router, write_verilog without fill, tie cells and antenna diodes, tie nets as assigns "
             "(flow/handoff_netlist.tcl)"),
     ("*.spef", "extraction of the finishing stage, capacitance scaled for the corner (scripts/scale_spef.py)"),
-    ("*_func_*.sdc", "router, write_sdc of the functional constraints with numeric budget references "
+    ("*_func_*.sdc", "OpenROAD, write_sdc of the functional constraints with numeric budget references "
                      "(flow/handoff_sdc.tcl); checked by flow/check_sdc.tcl and scripts/compare_slack.py"),
-    ("*_shift_*.sdc", "router, write_sdc of the scan shift constraints with numeric budget references "
+    ("*_shift_*.sdc", "OpenROAD, write_sdc of the scan shift constraints with numeric budget references "
                       "(flow/handoff_sdc.tcl); checked by flow/check_sdc.tcl and scripts/compare_slack.py"),
     ("power/*.rpt", "copy of the power report of make power"),
 ]
