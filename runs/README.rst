@@ -64,6 +64,15 @@ give cause and fix for the runs that decided something.
      - 1 edge, cleared by detailed routing
      - 0
      - 1,196,900
+   * - whole sign-off run, SIGNOFF PASS (see its record)
+     - 8e39826
+     - GDS, sign-off
+     - +0.8305
+     - 0
+     - +0.069
+     - not recorded
+     - 0
+     - 1,196,900
    * - scan chain 7 order, hold margin 0.13 ns
      - c0f5d15
      - sign-off timing and crossing groups
@@ -90,3 +99,5 @@ Records
   cost of the hold cells at their inputs (DR-5).
 - ``mutants_survivors.rst``: the three surviving mutants and the bench checks
   that now catch them.
+- ``signoff_8e39826.rst``: the whole sign-off run on the configuration fixed
+  after the first one.
