@@ -1,4 +1,5 @@
 import argparse
+import copy
 import sys
 import tempfile
 import time
@@ -108,9 +109,13 @@ SHARED_TURNS = ((360.0, 440.0), (250.0, 290.0), (-280.0, -240.0))
 PAIR_DRAWS = 100
 
 
-def early_flag(levels, last):
+def frame_start(burst):
+    return next(k for k in range(8, BURST_LENGTH) if tuple(burst.bits[k - 7:k + 1]) == FLAG) + 1
+
+
+def early_flag(levels, first, last):
     bits = [0] + [1 if levels[k] == levels[k - 1] else 0 for k in range(1, BURST_LENGTH)]
-    return any(tuple(bits[k - 7:k + 1]) == FLAG for k in range(gmsk.FRAME_START, last))
+    return any(tuple(bits[k - 7:k + 1]) == FLAG for k in range(first, last))
 
 
 def pair_position(rng, burst, place):
@@ -129,9 +134,11 @@ def wrong_levels(levels, truth):
     return [k for k in range(BURST_LENGTH) if levels[k] != truth[k]]
 
 
-def pair_levels(rng, places, order, shared, false_flag):
+def pair_levels(rng, places, order, shared, false_flag, early_level):
     while True:
         burst = stuffed_burst(rng)
+        if early_level is not None:
+            burst = early_start(rng, burst, early_level)
         positions = sorted(pair_position(rng, burst, place) for place in places)
         if any(later - earlier < 6 for earlier, later in zip(positions, positions[1:])):
             continue
@@ -141,18 +148,18 @@ def pair_levels(rng, places, order, shared, false_flag):
             wrong[p + 2 if shared else p + 1] ^= 1
 
         # The live decoder stops at a flag, and a pair's reliability shows at p + L + 1.
-        if early_flag(wrong, positions[-1] + order + 1) == false_flag:
+        if early_flag(wrong, frame_start(burst), positions[-1] + order + 1) == false_flag:
             return burst, positions, wrong
 
 
-def pair_errors(rng, places, num_states, shared=False, decoy=False, false_flag=False):
+def pair_errors(rng, places, num_states, shared=False, decoy=False, false_flag=False, early_level=None):
     """Make the detector decide the level pair p and p + 1 wrong at each place.
 
     A shared pair inverts levels p and p + 2 instead, two pairs with level p + 1 in common.
     """
     order = state_bits(num_states)
     for _ in range(PAIR_DRAWS):
-        burst, positions, wrong = pair_levels(rng, places, order, shared, false_flag)
+        burst, positions, wrong = pair_levels(rng, places, order, shared, false_flag, early_level)
         carrier = float(rng.uniform())
         offset = float(rng.uniform(-2000, 2000))
         if num_states > 2:
@@ -169,13 +176,15 @@ def pair_errors(rng, places, num_states, shared=False, decoy=False, false_flag=F
         kind = f"{'shared pairs' if shared else 'pairs'} {' '.join(places)} {positions}"
         if decoy:
             while True:
-                faded = int(rng.integers(gmsk.FRAME_START + 8, burst.end_flag - 8))
+                faded = int(rng.integers(frame_start(burst) + 8, burst.end_flag - 8))
                 if all(abs(faded - p) > 8 for p in positions):
                     break
             signal[faded] *= 0.1
             kind += f" faded {faded}"
         if false_flag:
             kind += " false flag"
+        if early_level is not None:
+            kind += f" start {frame_start(burst) - 1}"
 
         # Draw again unless the detector makes exactly these errors and shows each pair where expected
         words = to_words(signal)
@@ -202,11 +211,44 @@ def stuffed_burst(rng):
             return burst
 
 
+# EARLY START FLAG
+# Bits of symbols 8 to 23 of an early burst, whose start flag takes symbols 24 to 31. After the
+# plain training sequence the flag's six equal levels pull the coarse frequency estimate so far off
+# that no frame survives. Five 1s at the other level ahead of the flag bring it back within reach.
+EARLY_TRAINING = [0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 1, 1, 1, 1, 0, 0]
+EARLY_SHIFT = 8
+
+
+def early_start(rng, burst, level):
+    """The same frame eight symbols earlier, with level 31 (the start flag's last) at the given value."""
+    early = copy.copy(burst)
+    buffer_bits = [int(x) for x in rng.integers(0, 2, EARLY_SHIFT)]
+    early.bits = burst.bits[:8] + EARLY_TRAINING + burst.bits[32:] + buffer_bits
+    early.stuffed = [k - EARLY_SHIFT for k in burst.stuffed]
+    early.end_flag = burst.end_flag - EARLY_SHIFT
+
+    levels = []
+    current = burst.previous_level
+    for bit in early.bits:
+        current ^= 1 - bit
+        levels.append(current)
+    inverted = levels[31] != level
+    early.levels = [x ^ inverted for x in levels]
+    early.previous_level = burst.previous_level ^ inverted
+    return early
+
+
+# Bursts 6, 7 and 10 start their frames at symbol 31, so the frame unit reads bank word 7 (levels 28
+# to 31), which no burst of the usual layout reaches. Under the four-slot set bursts 6 and 10 take
+# slot 2, burst 6 in bank 1 and burst 10 in bank 0. Their levels 31 differ, so that a simulation whose
+# first reset misses the gated bank flop of the live search, and so swaps the banks, still finds a
+# wrong level.
 def flips_bursts(rng, num_states):
     bursts = [pair_errors(rng, [place], num_states) for place in ("stuffed", "flag") * 3]
-    bursts += [pair_errors(rng, [place], num_states, decoy=True) for place in ("stuffed", "flag")]
+    bursts.append(pair_errors(rng, ["stuffed"], num_states, decoy=True, early_level=0))
+    bursts.append(pair_errors(rng, ["flag"], num_states, decoy=True, early_level=1))
     bursts += [pair_errors(rng, ["stuffed", "flag"], num_states) for _ in range(2)]
-    bursts.append(pair_errors(rng, ["stuffed", "flag"], num_states, decoy=True))
+    bursts.append(pair_errors(rng, ["stuffed", "flag"], num_states, decoy=True, early_level=1))
     bursts += [pair_errors(rng, [place], num_states, shared=True) for place in ("stuffed", "flag")]
     bursts.append(pair_errors(rng, ["stuffed", "stuffed", "flag"], num_states))
     bursts.append(pair_errors(rng, ["stuffed"], num_states, false_flag=True))

@@ -229,6 +229,17 @@ def test_flips():
     case = Case(ROOT / "tests" / "cases" / "flips")
     assert all(case.frames[n] == [] for n in failed) and case.counts[2] == len(failed), case.counts
 
+    # Early start flags in both banks of slot 2
+    early = {}
+    for n in range(2, len(bursts), 4):
+        samples = gen_cases.split_words(bursts[n].samples)
+        result = detector.decode_burst(*samples, detector.Config(), 1, 2, STATES)
+        if result.frame.live.start < 32 and outcomes[n] != "wrong" and outcomes[n] > 0:
+            early[n] = result.decoded[31][0]
+    banks = {level: (n // 4) % 2 for n, level in early.items()}
+    assert len(banks) == 2 and sorted(banks.values()) == [0, 1], \
+        f"slot 2 lacks retried frames from word 7 in both banks with level 31 at 0 and 1: {early}"
+
     # Retry decoders that flip nothing
     saved = detector.FLIP_MASKS
     detector.FLIP_MASKS = (0,) * 8

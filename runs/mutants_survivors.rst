@@ -100,3 +100,55 @@ Still open
   sees the ports, not the frame unit's output pass. The back-pressure run
   checks neither timing rule.
 - Gate-level simulation of the new checks was not run.
+
+Survivor 104: bank word 7
+-------------------------
+
+The note above was wrong about the level that survivor 104 needs. Word 7 of
+a level bank holds levels 28 to 31, and the retry and output passes start at
+the group that holds k_s. Every burst of the AIS layout has k_s = 39, so its
+passes start at word 9 and never read word 7, whatever the frame's length. A
+copy of the RTL with the change made by hand, and a print of every read of
+that word, showed no read of slot 2, bank 1, word 7 in ``workload``, ``one_slot``,
+``flips`` or ``noise_mix``.
+
+The design is unchanged. Bursts 6, 7 and 10 of ``flips`` now carry their
+start flag on symbols 24 to 31 (monazite-dem model, Retry bursts), so k_s = 31
+and the passes read level 31 from word 7. Each still has its pair error and
+its mask index. An unwritten word keeps the simulator's start value. From a
+start of zeros the bench's first reset has no falling edge, so the live
+search's bank flop, whose clock gate is closed, keeps its start value too and
+the banks swap. From all ones, which the mutation test uses, slot 2's bank 1
+takes bursts 6 and 14. From zeros it takes bursts 2 and 10. Burst 6 has level 31 at 0 and burst 10 at 1, so either start catches the
+mutant::
+
+    BENCH FAIL flips: cycle 5973: burst 6 tag 0x0806 incomplete 4096 cycles
+    after its last sample: frame missing, track packets seen 1111
+    BENCH FAIL flips: cycle 6997: burst 10 tag 0x080a incomplete 4096 cycles
+    after its last sample: frame missing, track packets seen 1111
+
+These are the sign-off's own mutant bench (out folder ``signoff_mut_final2``,
+``+signoff_mutant=104``) started from all ones and from zeros. A first try
+with the early flag in bursts 2 and 10 failed from zeros only, and the
+sign-off run on it (out folder ``signoff_mut``) still listed survivor 104. A
+second try with bursts 6 and 10 alone (out folder ``signoff_mut_final``)
+caught survivor 104 but let survivor 29 of the all-modules draw (an order
+count in slot 2's live list) through, because its new draws no longer met
+it. Burst 7 was added to those two to give draws that catch both.
+
+==============================  ======================  ========================
+Figure                          ``signoff_mut``         ``signoff_mut_final2``
+==============================  ======================  ========================
+mutants, all modules            30 of 30 caught         30 of 30 caught
+mutants, control logic          18 of 20 caught         19 of 20 caught
+survivor 104                    survived                caught by ``flips``
+coverage, lines and branches    99.06% and 98.12%       99.06% and 98.12%
+bench                           16 of 16 items passed   16 of 16 items passed
+``flips`` simulated time        43 us                   43 us
+==============================  ======================  ========================
+
+Survivor 90 is still open. That survivor 29 is caught depends on the draw of
+the ``flips`` bursts, not on a property that the generator holds. The bench
+still starts with ``rst_n`` low and no edge, so from zeros the first reset
+does not reach flops whose clock gate is closed. Gate-level simulation was
+not run.
