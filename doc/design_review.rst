@@ -262,8 +262,11 @@ not passed, or the finding is kept as a known limit.
        in scan mode. The bench checks all three.
      - sign-off mutant check; bench runs ``freq_ends``, ``noise_mix`` and
        ``core_reset`` catch the three
-     - passed: 30 of 30 and 18 of 20 mutants caught (partial run of the
-       function group on the merged bench)
+     - passed: 30 of 30 and 19 of 20 mutants caught (partial run of the
+       function group). The control draw's last survivor is bit 13 of the
+       ``FRAMES_FAILED`` counter, 8,192 failed bursts away. A further one, the
+       write of word 7 of slot 2's level bank 1, is caught since the ``flips``
+       run holds bursts whose start flag ends at symbol 31.
    * - L-2
      - Scan chain 7 ended on an ``hclk`` flop, so ``scan_out[7]`` was
        launched by ``hclk`` in functional mode against an output budget that
