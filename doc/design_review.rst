@@ -262,8 +262,8 @@ not passed, or the finding is kept as a known limit.
        in scan mode. The bench checks all three.
      - sign-off mutant check; bench runs ``freq_ends``, ``noise_mix`` and
        ``core_reset`` catch the three
-     - passed: 30 of 30 and 19 of 20 mutants caught (partial run of the
-       function group). The control draw's last survivor is bit 13 of the
+     - passed: 30 of 30 and 19 of 20 mutants caught (sign-off run of
+       release 1.0). The control draw's last survivor is bit 13 of the
        ``FRAMES_FAILED`` counter, 8,192 failed bursts away. A further one, the
        write of word 7 of slot 2's level bank 1, is caught since the ``flips``
        run holds bursts whose start flag ends at symbol 31.
@@ -279,7 +279,8 @@ not passed, or the finding is kept as a known limit.
      - sign-off crossing and timing groups; scan shift simulation of the
        routed netlist
      - passed: crossings 6 of 6 with no unverified entry, setup +0.832 ns and
-       hold +0.076 ns (partial runs); scan shift through all eight chains
+       hold +0.076 ns (sign-off run of release 1.0); scan shift through all
+       eight chains
    * - L-3
      - The power activity runs used an open simulator by default, chosen for
        speed, although the team's simulator ran them without a fault.
@@ -288,8 +289,8 @@ not passed, or the finding is kept as a known limit.
        default, and each power report now splits standard-cell power into
        clock tree, flops, logic and clock gates.
      - ``make power`` with its two bad inputs (``make power-check-fails``)
-     - passed: idle 5.6%, one slot 32.4%, 97.5% of flops gated, on the layout
-       of the scan chain change
+     - passed: idle 5.6%, one slot 32.4%, 97.5% of flops gated (own checks of
+       the release 1.0 sign-off)
    * - L-4
      - The README's layout picture showed routing on black, where cells, macros
        and pin sides could not be made out.

@@ -9,9 +9,9 @@ These notes are for the chip team that places it. The ports, stream formats
 and registers are specified in the interface notes, and the floorplan is
 derived in the floorplan notes.
 
-Unless a figure names another run, it comes from ``make handoff`` on the
-layout of the flow at commit 8bdb1b2, which set the present scan chain order;
-later commits leave every input of the layout unchanged. The tables that these notes
+Unless a figure names another run, it comes from ``make handoff`` on a
+clean checkout of release 1.0 (commit 5976dcb, run record of the release
+build). Its layout equals that of the release's sign-off run. The tables that these notes
 call generated are written by ``make handoff-tables`` from the files of that
 run, and are refreshed the same way after a new layout.
 
@@ -185,9 +185,9 @@ The chip must:
 
 The static IR-drop limit of 3% per rail (36 mV) is the block's own share. The
 chip's grid adds its own drop above the supply pins, and that is the chip's
-budget. The sign-off run of commit c0f5d15, on the layout before the scan
-chain change, measured 0.065% (0.78 mV) with the supply pins as the only
-sources.
+budget. The release's sign-off run (commit 5976dcb) measured 0.165%
+(1.98 mV, at an input buffer near the west edge) on VDD and 0.048% on VSS,
+with the supply pins as the only sources.
 That figure rests on the kit's SRAM power models, so it is an estimate. The grid was sized for 100 mW (83 mA at
 1.2 V), of which about 49 mW are the SRAMs' datasheet power, also an estimate.
 
@@ -991,9 +991,6 @@ Known limits
 These stand in the review table (Design review) or in the status of the
 project, and none of them is closed by the hand-off:
 
-- The block is not signed off on this layout yet. The full sign-off run of
-  c0f5d15 failed only on configuration entries, since added, and partial runs
-  on this layout pass.
 - The block has about 50,700 cells against the 32,000 of the plan, and two
   trellis states, which decode worse than four at 6 to 8 dB (S-4).
 - At the fast corner the SRAMs lead their registers by only 0.27 to 0.34 ns,

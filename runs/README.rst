@@ -82,6 +82,15 @@ give cause and fix for the runs that decided something.
      - not recorded
      - 0
      - 1,204,921
+   * - release 1.0, whole sign-off run, SIGNOFF PASS
+     - 5976dcb
+     - GDS, sign-off
+     - +0.832
+     - 0
+     - +0.076
+     - not recorded
+     - 0
+     - 1,204,920
 
 Records
 -------
@@ -101,3 +110,6 @@ Records
   that now catch them.
 - ``signoff_8e39826.rst``: the whole sign-off run on the configuration fixed
   after the first one.
+- ``release_1_0.rst``: the release build, ``make signoff`` and ``make
+  handoff`` from clean checkouts of the release commit, with the sign-off
+  report, the hand-off list and the power reports.
