@@ -30,7 +30,8 @@ module monazite_dem_tb;
   localparam int FRAME_WORDS    = 7;       // header and at most 168 data bits
   localparam int LATENCY_LIMIT  = 4096;
   localparam int CYCLE_LIMIT    = 50000;
-  localparam int RESET_SETTLE   = 8;       // cycles before outputs are judged
+  localparam int RESET_SETTLE   = 8;       // cycles of the first core reset before outputs are judged
+  localparam int RESET_LEAD     = 3;       // clk cycles before the power-on core reset
   localparam logic [31:0] HEADER_NO_SLOT = 32'hFFFF_3FFF;
   localparam real HCLK_PERIOD_NS = 14.285;
 
@@ -54,6 +55,7 @@ module monazite_dem_tb;
   logic rst_n = 1'b1;
   logic hresetn = 1'b1;
   int   cycle = 0;
+  bit   judging = 1'b0;                    // outputs are judged
 
   // DEVICE UNDER TEST
   logic        smp_valid = 1'b0;
@@ -495,7 +497,7 @@ module monazite_dem_tb;
     bit taken;
 
     if (!rst_n) begin
-      if (cycle > RESET_SETTLE && smp_ready !== 1'b0) fail("smp_ready is high while the core is in reset");
+      if (judging && smp_ready !== 1'b0) fail("smp_ready is high while the core is in reset");
       if (source_sample > 0) begin
         source_burst++;
         source_sample = 0;
@@ -507,7 +509,7 @@ module monazite_dem_tb;
       return;
     end
 
-    if (cycle > RESET_SETTLE) begin
+    if (judging) begin
       if (!ready_allowed && smp_ready !== 1'b0) fail("smp_ready is high before CTRL.run was written");
       if (source_sample > 0 && smp_ready !== 1'b1)
         fail($sformatf("smp_ready fell inside %s after sample %0d", burst_name(source_burst), source_sample - 1));
@@ -670,22 +672,22 @@ module monazite_dem_tb;
   initial begin : frame_sink
     forever begin
       clk_tick();
-      if (cycle > RESET_SETTLE && !rst_n) begin
+      if (judging && !rst_n) begin
         if (frm_tvalid !== 1'b0) fail("frm_tvalid is high while the core is in reset");
         frame_words = 0;
         frame_hold = 1'b0;
-      end else if (cycle > RESET_SETTLE) begin
+      end else if (judging) begin
         if ($isunknown(frm_tvalid) || (frm_tvalid && $isunknown(frm_tlast))) fail("frm_tvalid or frm_tlast is unknown");
         if (frame_hold && frm_tvalid !== 1'b1) fail("frm_tvalid fell before its word was taken");
         if (frame_hold && (frm_tdata !== frame_hold_data || frm_tlast !== frame_hold_last))
           fail($sformatf("frm_tdata changed from 0x%08h to 0x%08h while frm_tvalid waited", frame_hold_data, frm_tdata));
       end
       frm_tready = ready_pattern(frame_random, frame_ready_left, frame_ready_mode);
-      frame_hold = rst_n && cycle > RESET_SETTLE && frm_tvalid === 1'b1 && !frm_tready;
+      frame_hold = rst_n && judging && frm_tvalid === 1'b1 && !frm_tready;
       frame_hold_data = frm_tdata;
       frame_hold_last = frm_tlast;
-      if (rst_n && cycle > RESET_SETTLE && frm_tvalid === 1'b1) last_output_cycle = cycle;
-      if (rst_n && cycle > RESET_SETTLE && frm_tvalid === 1'b1 && frm_tready) frame_word(frm_tdata, frm_tlast, cycle + 1);
+      if (rst_n && judging && frm_tvalid === 1'b1) last_output_cycle = cycle;
+      if (rst_n && judging && frm_tvalid === 1'b1 && frm_tready) frame_word(frm_tdata, frm_tlast, cycle + 1);
     end
   end
 
@@ -811,22 +813,22 @@ module monazite_dem_tb;
   initial begin : track_sink
     forever begin
       clk_tick();
-      if (cycle > RESET_SETTLE && !rst_n) begin
+      if (judging && !rst_n) begin
         if (trk_tvalid !== 1'b0) fail("trk_tvalid is high while the core is in reset");
         track_words = 0;
         track_hold = 1'b0;
-      end else if (cycle > RESET_SETTLE) begin
+      end else if (judging) begin
         if ($isunknown(trk_tvalid) || (trk_tvalid && $isunknown(trk_tlast))) fail("trk_tvalid or trk_tlast is unknown");
         if (track_hold && trk_tvalid !== 1'b1) fail("trk_tvalid fell before its word was taken");
         if (track_hold && (trk_tdata !== track_hold_data || trk_tlast !== track_hold_last))
           fail($sformatf("trk_tdata changed from 0x%08h to 0x%08h while trk_tvalid waited", track_hold_data, trk_tdata));
       end
       trk_tready = ready_pattern(track_random, track_ready_left, track_ready_mode);
-      track_hold = rst_n && cycle > RESET_SETTLE && trk_tvalid === 1'b1 && !trk_tready;
+      track_hold = rst_n && judging && trk_tvalid === 1'b1 && !trk_tready;
       track_hold_data = trk_tdata;
       track_hold_last = trk_tlast;
-      if (rst_n && cycle > RESET_SETTLE && trk_tvalid === 1'b1) last_output_cycle = cycle;
-      if (rst_n && cycle > RESET_SETTLE && trk_tvalid === 1'b1 && trk_tready) track_word(trk_tdata, trk_tlast, cycle + 1);
+      if (rst_n && judging && trk_tvalid === 1'b1) last_output_cycle = cycle;
+      if (rst_n && judging && trk_tvalid === 1'b1 && trk_tready) track_word(trk_tdata, trk_tlast, cycle + 1);
     end
   end
 
@@ -838,7 +840,7 @@ module monazite_dem_tb;
     forever begin
       @(posedge clk);
       #(clk_skew_ns / 2.0);
-      if (!rst_n) begin
+      if (!rst_n || !judging) begin
         follower_cycle = -1;
         ready_before = 1'b0;
         continue;
@@ -885,7 +887,7 @@ module monazite_dem_tb;
   initial begin : fabric_monitor
     forever begin
       hclk_tick();
-      if (hresetn && cycle > RESET_SETTLE && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      if (hresetn && judging && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
         fail($sformatf("ahb_hreadyout %b and ahb_hresp %b, expected 1 and 0", ahb_hreadyout, ahb_hresp));
     end
   end
@@ -1264,7 +1266,7 @@ module monazite_dem_tb;
       if (!other_tracks) continue;
       if (!rst_n) begin
         choice_words = 0;
-      end else if (cycle > RESET_SETTLE && trk_tvalid === 1'b1 && trk_tready === 1'b1) begin
+      end else if (judging && trk_tvalid === 1'b1 && trk_tready === 1'b1) begin
         choose_track(trk_tdata);
         choice_words = trk_tlast ? 0 : choice_words + 1;
       end
@@ -1641,11 +1643,17 @@ module monazite_dem_tb;
       end
     join_none
 
-    // both resets from a defined edge, then hresetn released on an hclk edge before rst_n
+    // POWER-ON RESETS
+    // rst_n falls only after the release synchronizer has clocked in ones, so that its output falls too from
+    // any start. A two-state simulator resets a flop whose clock is gated off only on that falling edge.
+    // hresetn drives the hclk flops directly and needs no lead.
     #(1.0);
-    rst_n = 1'b0;
     hresetn = 1'b0;
-    repeat (RESET_SETTLE + 2) clk_tick();
+    repeat (RESET_LEAD) clk_tick();
+    assert_core_reset();
+    repeat (RESET_SETTLE) clk_tick();
+    judging = 1'b1;
+    repeat (2) clk_tick();
     hclk_tick();
     hresetn = 1'b1;
     repeat (3) clk_tick();
