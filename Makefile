@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/scan.mk
 include scripts/power.mk
+include scripts/ir.mk
 include flow/handoff.mk
 
 PYTHON ?= python3
@@ -21,6 +22,8 @@ help:
 	@echo "make layout     synthesis to GDS and the hand-off views"
 	@echo "make handoff    every view for the chip team in build/handoff, checked, with a manifest"
 	@echo "make signoff    layout, the full sign-off run and the project's own checks"
+	@echo "make ir-sources the chip's feed points for the IR check, from the final DEF; ir-crossings and"
+	@echo "                ir-ends run power and ir with them"
 
 # MODEL AND CASES
 .PHONY: cases check-cases model-test
