@@ -175,21 +175,58 @@ the supply pins. The table is generated from the LEF.
 
 The chip must:
 
-- run its TopMetal2 grid across the block and drop TopVia2 onto every
-  TopMetal1 strap of both nets, along their length, because the block is fed
-  only there,
+- run TopMetal2 straps of each net east to west across the block, over the
+  TopMetal1 straps, at most 200 um apart and with the outermost within 200 um
+  of the north and south edges, and drop TopVia2 at every crossing with a
+  TopMetal1 strap of the same net, because the block is fed only there,
 - keep the straps' whole length free of its own TopMetal1, which the LEF
   blocks everywhere else over the block,
 - feed both nets at 1.2 V nominal, with no power switch, since the block has
   one always-on domain.
 
+Static IR drop
+--------------
+
 The static IR-drop limit of 3% per rail (36 mV) is the block's own share. The
 chip's grid adds its own drop above the supply pins, and that is the chip's
 budget. The release's sign-off run (commit 5976dcb) measured 0.165%
 (1.98 mV, at an input buffer near the west edge) on VDD and 0.048% on VSS,
-with the supply pins as the only sources.
-That figure rests on the kit's SRAM power models, so it is an estimate. The grid was sized for 100 mW (83 mA at
-1.2 V), of which about 49 mW are the SRAMs' datasheet power, also an estimate.
+with every supply pin held at the supply along its whole length. A chip grid
+feeds the straps only where its TopMetal2 crosses them, so we also measured
+the drop with the block fed at those crossings alone, and with each strap fed
+at its two ends only, as for a chip that runs no TopMetal2 over the block.
+
+The feed points are read from the final layout's TopMetal1 straps (``make
+ir-sources``). The crossings lie one pitch in from each end of the straps and
+one pitch apart between, so each strap end overhangs its last crossing by the
+whole 200 um that the requirement above allows. The pitch is coarser than that
+of the OpenROAD flow's grid for the kit (TopMetal2 every 75.6 um), so a usual
+chip grid meets it.
+
+==========================  ==================  ==================
+Feed                        VDD                 VSS
+==========================  ==================  ==================
+every pin, whole length     0.0635% (0.762 mV)  0.065% (0.780 mV)
+TopMetal2 every 200 um      0.0666% (0.799 mV)  0.0716% (0.859 mV)
+each strap at its two ends  0.274% (3.28 mV)    0.267% (3.20 mV)
+==========================  ==================  ==================
+
+These three come from one layout, the one that the whole sign-off run on
+commit 8e39826 judged, which has the grid and floorplan of release 1.0 but
+draws 65.2 mW where the release draws 65.8 mW. The first row is that run's.
+The second and third are partial runs of the power and IR checks with the
+feed points as ``power.sources`` (run record IR drop with the chip's TopMetal2
+feeds)::
+
+    signoff run signoff/ir_trial.toml -j 4 --only power,ir --out build/signoff_ir_cross
+    signoff run signoff/ir_trial.toml -D feed=ir_sources_ends -j 4 --only power,ir --out build/signoff_ir_ends
+
+At 200 um the crossings add under 0.1 mV, and the worst cells lie where they
+did with every pin fed. Fed at the strap ends only, the drop peaks between
+two straps, 530 to 620 um from the south edge, and stays under a tenth of the
+limit. All figures rest on the kit's SRAM power models, so they are
+estimates. The grid was sized for 100 mW (83 mA at 1.2 V), of which about
+49 mW are the SRAMs' datasheet power, also an estimate.
 
 Keep-outs
 ---------

@@ -113,3 +113,5 @@ Records
 - ``release_1_0.rst``: the release build, ``make signoff`` and ``make
   handoff`` from clean checkouts of the release commit, with the sign-off
   report, the hand-off list and the power reports.
+- ``ir_sources.rst``: the static drop with the block fed only at the chip's
+  TopMetal2 crossings (200 um pitch) and only at the strap ends.
