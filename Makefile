@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 include scripts/scan.mk
 include scripts/power.mk
 include flow/handoff.mk
@@ -21,6 +22,9 @@ help:
 	@echo "make layout     synthesis to GDS and the hand-off views"
 	@echo "make handoff    every view for the chip team in build/handoff, checked, with a manifest"
 	@echo "make signoff    layout, the full sign-off run and the project's own checks"
+	@echo "make eco        release 1.1: the ECO on release 1.0's routed database, to GDS"
+	@echo "make signoff-eco  the ECO's full sign-off run, its own checks and its equivalence check"
+	@echo "make handoff RELEASE=1.1  the hand-off views of release 1.1"
 
 # MODEL AND CASES
 .PHONY: cases check-cases model-test
@@ -51,7 +55,7 @@ early: place
 
 # LANDING CHECKS
 .PHONY: test
-test: check-cases model-test function place equivalence early floorplan-check floorplan-check-fails
+test: check-cases model-test function place equivalence early floorplan-check floorplan-check-fails eco-bench
 
 # SIGN-OFF
 .PHONY: own-checks signoff
