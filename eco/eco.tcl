@@ -225,15 +225,22 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::teeFileEnd
 
 # REROUTE
+# Repair may have removed a buffer of the patch, whose loads then moved to its input net.
+set gone 0
 foreach net_name [dict keys $touched] {
-  set net [find_net $net_name]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    dict unset touched $net_name
+    incr gone
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
 global_route -end_incremental
-log_line "nets rerouted [dict size $touched]"
+log_line "nets rerouted [dict size $touched] ($gone nets of the patch removed by repair)"
 log_line "cells added $added ([llength $eco_cells] from the patch, [expr {$added - [llength $eco_cells]}] by repair)"
 log_line "cells removed [llength $eco_removed] ([format %.1f $removed_area] um2)"
 log_line "cells resized $resized"
