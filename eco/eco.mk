@@ -7,8 +7,10 @@ ECO_DIR := $(BUILD_DIR)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_CHANGE := eco/release_1_1.patch
 ECO_CONFIG := signoff/monazite_dem_eco.toml
+ECO_FROZEN := signoff/monazite_dem_eco.frozen.toml
 ECO_START_DB := $(FINAL_DB)
 ECO_START_NETLIST := $(FINAL_DIR)/$(LAYOUT_TOP).v
+ECO_START_DEF := $(FINAL_DIR)/$(LAYOUT_TOP).def
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(LAYOUT_TOP).v
 ECO_PATCH_DIR := $(ECO_DIR)/patch
@@ -56,14 +58,24 @@ $(ECO_NETLIST): $(ECO_DIR)/src.applied FORCE
 
 # NETLIST PATCH
 $(ECO_PATCH_DIR)/inputs.sha256: $(ECO_NETLIST) $(ECO_START_DB) FORCE
-	$(call stamp,$(ECO_NETLIST) $(ECO_START_NETLIST) eco/netlist_patch.py $(ECO_LIBERTY))
+	$(call stamp,$(ECO_NETLIST) $(ECO_START_NETLIST) eco/netlist_patch.py $(ECO_LIBERTY),$(ECO_START_DEF))
 
 $(ECO_PATCH_TCL): $(ECO_PATCH_DIR)/inputs.sha256
 	@echo "netlist patch: $(LAYOUT_TOP)"
 	@$(PYTHON) eco/netlist_patch.py --old $(ECO_START_NETLIST) --new $(ECO_NETLIST) --liberty $(ECO_LIBERTY) \
-	  --out $@ --report $(ECO_PATCH_DIR)/netlist_patch.rpt > $(ECO_PATCH_DIR)/netlist_patch.log 2>&1 || \
+	  --out $@ --report $(ECO_PATCH_DIR)/netlist_patch.rpt --frozen $(ECO_PATCH_DIR)/frozen.toml \
+	  --start $(ECO_START_DEF) > $(ECO_PATCH_DIR)/netlist_patch.log 2>&1 || \
 	  { tail -20 $(ECO_PATCH_DIR)/netlist_patch.log; exit 1; }
 	@head -6 $(ECO_PATCH_DIR)/netlist_patch.rpt
+
+# The sign-off exceptions for the removed cells are written from the patch and committed.
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen: $(ECO_PATCH_TCL)
+	cp $(ECO_PATCH_DIR)/frozen.toml $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO_PATCH_TCL)
+	@cmp -s $(ECO_PATCH_DIR)/frozen.toml $(ECO_FROZEN) || \
+	  { echo "$(ECO_FROZEN) differs from the patch's removed cells: make eco-frozen rewrites it"; exit 1; }
 
 # PATCH, PLACEMENT AND REPAIR ON THE RELEASED DATABASE
 $(ECO_STAGE_DIR)/inputs.sha256: $(ECO_PATCH_TCL) $(ECO_START_DB) FORCE
@@ -138,7 +150,7 @@ eco-own-checks: eco-layout
 	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --limits signoff/$(LAYOUT_TOP).limits.toml \
 	  --floorplan $(BUILD_DIR)/scan/$(LAYOUT_TOP)_scan.def --placed $(ECO_DIR)/route/$(LAYOUT_TOP)_route.def
 
-signoff-eco-run: eco-layout $(ECO_DIR)/src.applied
+signoff-eco-run: eco-layout $(ECO_DIR)/src.applied eco-frozen-check
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(LAYOUT_TOP)_eco
 
 signoff-eco: eco-layout
