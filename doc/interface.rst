@@ -188,7 +188,7 @@ needs at least eight data bits.
    * - 15:14
      - slot
    * - 13:11
-     - index of the passing flip mask in the fixed order (0: no flip)
+     - retry index of the passing decoder (0: no flip)
    * - 10:8
      - zero
    * - 7:0
@@ -196,6 +196,30 @@ needs at least eight data bits.
 
 Data bit i of the frame is in data word i >> 5 at bit i & 31. Unused bits of
 the last word are zero.
+
+The retry index names the level pairs that the frame unit flipped. At two
+states, the size of the delivered block, each of the three least reliable
+positions m of the frame (entry 0 the least reliable) names its early pair
+m - 2, m - 1 and its late pair m - 1, m, and the indices mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - pairs flipped
+   * - 0
+     - none
+   * - 1, 3, 5
+     - the late pair of entry 0, 1 or 2
+   * - 2, 4, 6
+     - the early pair of entry 0, 1 or 2
+   * - 7
+     - the late pairs of entries 0 and 1
+
+An odd index thus marks a frame fixed on a late pair. Release 1.0 flipped
+early pairs only, and its index 1 to 7 named the masks 001, 010, 100, 011,
+101, 110 and 111 of the three entries (bit 0 entry 0), which the block keeps
+at four and eight states (monazite-dem specification, Frame unit).
 
 Track stream
 ------------

@@ -317,11 +317,13 @@ delivered block has two states and two lanes. The survivor memories stay
 64 bits wide, because the traceback's packed words fill them.
 
 Two states cost decoding margin at low SNR. Over 200 model bursts per point,
-two states pass 87 frames at 6 dB and 178 at 8 dB, against 159 and 197 at four
-states; from 10 dB up both pass all but one or two (monazite-dem reference
-model, Pass rates). Most of the loss is in the retry, because at two states a
-pair error often shows its low reliability one symbol earlier than the
-flagged position assumes.
+two states pass 116 frames at 6 dB and 189 at 8 dB, against 159 and 197 at
+four states. From 10 dB up both pass all but one or two (monazite-dem
+reference model, Pass rates). Most of the loss is in the retry, because at two
+states a pair error often shows its low reliability one symbol earlier than
+the flagged position assumes. The two-state retry therefore also tries the
+pair one symbol later (Frame unit). With the early pairs alone, as in release
+1.0, two states passed 87 and 178 frames.
 
 For each step value the branch constants are C = COS[Δ mod 1024] and
 S = SIN[Δ mod 1024]: (0, ±127) for ±256, (49, ±117) for ±192 and (90, ±90)
@@ -494,15 +496,43 @@ L = log2(NUM_STATES)). The detector's errors come as pairs of adjacent levels,
 because a single wrong level would shift every later phase, and such a pair
 shows its low reliability at position m = p + L + 1 for the pair (p, p + 1).
 A flagged position m therefore stands for the two levels m - L - 1 and m - L,
-which are both at or after k_s + 1.
+which are both at or after k_s + 1, the early pair of m. At two states the
+pair often shows one symbol early instead, so there m also stands for its late
+pair m - 1, m.
 
 The shared retry decoder reads the bank from k_s + 1 onwards, one level per
-cycle, into eight decoders side by side. Decoder n flips the level pairs named
-by mask n of the fixed order 000, 001, 010, 100, 011, 101, 110, 111 (bit 0 is
-the least reliable position); where two flagged pairs share a level, that
-level is flipped twice and so kept. Flipped levels change decoded bits and can
-add or remove a stuffed bit, so every decoder redoes NRZI, de-stuffing and the
-CRC:
+cycle, into eight decoders side by side. Decoder n is retry index n. At four
+and eight states it flips the early pairs named by mask n of the fixed order
+000, 001, 010, 100, 011, 101, 110, 111 (bit 0 is the least reliable
+position). At two states the decoders flip the pairs below, where entry 0 is
+the least reliable of the three positions. Release 1.0 used the early-pair
+masks at two states as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - retry index
+     - pairs flipped at two states
+   * - 0
+     - none
+   * - 1
+     - entry 0, late pair
+   * - 2
+     - entry 0, early pair
+   * - 3
+     - entry 1, late pair
+   * - 4
+     - entry 1, early pair
+   * - 5
+     - entry 2, late pair
+   * - 6
+     - entry 2, early pair
+   * - 7
+     - entries 0 and 1, late pairs
+
+Where two flipped pairs share a level, that level is flipped twice and so
+kept. Flipped levels change decoded bits and can add or remove a stuffed bit,
+so every decoder redoes NRZI, de-stuffing and the CRC:
 
 * after five 1s in a row, a 0 is a stuffed bit and is dropped; a sixth 1
   ends the frame, and the last six bits appended (the flag's leading 0 and
@@ -512,15 +542,15 @@ CRC:
 * a decoder passes when it ends on a flag before symbol 255, with
   24 to 184 kept bits, and its register holds 0xF0B8
 
-The first decoder in the fixed order that passes gives the frame. If none
-passes the burst yields no frame and ``FRAMES_FAILED`` counts it. A pass takes
-at most 232 cycles, so the decoder keeps up with one burst every 256 cycles.
+The passing decoder of lowest retry index gives the frame. If none passes the
+burst yields no frame and ``FRAMES_FAILED`` counts it. A pass takes at most
+232 cycles, so the decoder keeps up with one burst every 256 cycles.
 
-A separate output decoder then decodes the bank once more with the chosen
-flips and writes the frame to the 8-word ``frm_`` FIFO: a header word and the
-data bits (the kept bits less the 16 CRC bits), 32 to a word, bit i in word
-i >> 5 at bit i & 31, unused bits zero. The header holds the tag (31:16), the
-slot (15:14), the index of the passing mask in the fixed order (13:11) and the
+A separate output decoder then decodes the bank once more with the flips of
+that index and writes the frame to the 8-word ``frm_`` FIFO: a header word
+and the data bits (the kept bits less the 16 CRC bits), 32 to a word, bit i in
+word i >> 5 at bit i & 31, unused bits zero. The header holds the tag (31:16),
+the slot (15:14), the retry index of the passing decoder (13:11) and the
 number of data bits (7:0). The frame is written only if the FIFO has room for
 all of it when the output pass starts; otherwise it is dropped whole and
 ``FRAMES_DROPPED`` counts it.

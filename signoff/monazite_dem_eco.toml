@@ -1,7 +1,10 @@
 # Release 1.1: the retry change made as an ECO on release 1.0's routed database. The design
 # description, RTL, bench and cases are those of the patched copy that make eco-src writes.
-include = ["signoff/monazite_dem.limits.toml", "signoff/monazite_dem_eco.frozen.toml"]
+include = ["signoff/monazite_dem.limits.toml", "signoff/monazite_dem_eco.frozen.toml", "signoff/$feed.toml"]
 design = "build/eco/design.json"
+
+[vars]
+feed = "ir_sources"                # IR feeds at the chip's TopMetal2 crossings; ir_sources_ends: strap ends only
 
 [files]
 synth = "build/eco/synth/monazite_dem.v"
