@@ -108,7 +108,7 @@ global_connect
 
 # PLACEMENT OF THE NEW CELLS
 # Each new cell starts at the mean of the placed cells it connects to, three rounds over the
-# patch, and legalisation then moves only the new cells. Start cells are held as FIXED around
+# patch, and legalisation then moves only the new cells. Start cells are held as FIRM (fixed) around
 # legalisation, because the legaliser still shifted a LOCKED cell by a site.
 set new_insts [lmap cell $eco_cells {find_inst [lindex $cell 0]}]
 for {set round 0} {$round < 3} {incr round} {
@@ -145,7 +145,7 @@ foreach inst $new_insts {
 
 foreach inst [$block getInsts] {
   if {[dict exists $start_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIXED
+    $inst setPlacementStatus FIRM
   }
 }
 detailed_placement
@@ -186,7 +186,7 @@ foreach net [$block getNets] {
 
 foreach inst [$block getInsts] {
   if {[dict exists $start_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIXED
+    $inst setPlacementStatus FIRM
   }
 }
 detailed_placement
