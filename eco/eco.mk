@@ -134,10 +134,11 @@ $(ECO_VIEWS_DIR)/$(LAYOUT_TOP)_%.lib: $(ECO_VIEWS_DIR)/inputs.sha256
 eco-bench: $(ECO_DIR)/src.applied
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff_eco_bench
 
-# The ECO's final netlist against the changed RTL, by the copy's own equivalence rules.
+# The ECO's final netlist against the changed RTL. The job runs in the copy, whose file list
+# names its own RTL; the copy's make rules are not used, since they would rebuild the layout.
 eco-equivalence: $(ECO_FINAL_DB) $(ECO_NETLIST)
-	+$(MAKE) --no-print-directory -C $(ECO_SRC) eqcheck BUILD_DIR=$(abspath $(ECO_DIR)) \
-	  EQ_NETLIST=$(abspath $(ECO_FINAL_DIR))/$(LAYOUT_TOP).v THREADS=$(THREADS)
+	cd $(ECO_SRC) && tools/eqcheck_job.sh $(abspath $(ECO_FINAL_DIR))/$(LAYOUT_TOP).v $(RTL_LIST) \
+	  $(abspath $(ECO_SYNTH_DIR)) $(abspath $(ECO_DIR))/eqcheck/final $(THREADS) $(EQ_WALL_S)
 
 # The scan, four-state, power and floorplan checks on the ECO's layout and the changed RTL.
 # No flop was added or removed, so the chains are those that release 1.0 stitched.
