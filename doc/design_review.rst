@@ -1,13 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked only from the requirements and the plan. Each finding below holds
-the failing case they showed, its severity, the fix that went into the plan
-and the specification, and the test or run that covers it. A second review of
-the plan added the cases R2-1 to R2-5. Cases found while writing the
-specification are listed as S-1 onwards, and those found by reading the first
-full layout and its checks as L-1 onwards.
+Before design work, the plan was reviewed from the requirements and the plan
+alone. Each finding below holds the failing case that the review showed, its
+severity, the fix that went into the plan and the specification, and the test
+or run that covers it. A second review of the plan added the cases R2-1 to
+R2-5. Cases found while writing the specification are listed as S-1 onwards,
+and those found by reading the first full layout and its checks as L-1
+onwards. The retry change of release 1.1 was reviewed in the same way, from
+the specification and the model's measurements, and added E-1 to E-3.
 
 The "status" column says what has been run on the frozen RTL. "passed" names
 a bench run or check that passed; "open" means the covering test or run has
@@ -239,17 +240,24 @@ not passed, or the finding is kept as a known limit.
    * - S-4
      - The sizing rule chose two states (52,434 cells against 59,659 at four).
        At two states a pair error (p, p + 1) shows its lowest reliability at
-       p + 2 in only 64 of 175 model cases at 6 dB, so the retry fixes 21
-       frames where four states fix 61, and 87 of 200 frames pass at 6 dB
+       p + 2 in only 64 of 175 model cases at 6 dB, and at p + 1 in 91, where
+       release 1.0 read the pair p - 1, p. Release 1.0 therefore fixed 21
+       frames at 6 dB where four states fix 61, and 87 of 200 frames passed
        against 159.
      - moderate
-     - None in this design: the sizing rule stands and the loss is stated in
-       the specification. Naming the pair (m - 1, m) doubled the fixes in a
-       model trial; it is left to the architects together with the state
-       count.
-     - model measurement of pass rates at 6 to 20 dB at two and four states;
-       bench run ``flips`` shows the retry mechanics at two states
-     - open
+     - Release 1.1, made as an ECO on the routed layout of release 1.0: at
+       two states each of the three entries is tried on its late pair m - 1, m
+       and then on its early pair, singly, and the two least reliable entries
+       on their late pairs together. On the bursts of the model's pass-rate
+       table the retry fixes 50 frames at 6 dB (116 of 200 pass) and 19 at
+       8 dB (189), with no loss at any SNR and no frame passed with wrong
+       data. Four states still decode better at 6 dB (159).
+     - model pass rates before and after (model notes); bench run ``flips``
+       with four frames that only the late pairs fix; sign-off run of
+       release 1.1
+     - passed: model measurement; ``FIGURE late_pair_frames 4`` in the
+       sign-off bench of release 1.1. The gap to four states stays a known
+       limit of the sizing rule.
    * - L-1
      - Three mutants survived the bench: a track writer state code that serves
        a waiting packet one cycle late, the output branch's wake request stuck
@@ -266,7 +274,9 @@ not passed, or the finding is kept as a known limit.
        release 1.0). The control draw's last survivor is bit 13 of the
        ``FRAMES_FAILED`` counter, 8,192 failed bursts away. A further one, the
        write of word 7 of slot 2's level bank 1, is caught since the ``flips``
-       run holds bursts whose start flag ends at symbol 31.
+       run holds bursts whose start flag ends at symbol 31 (in release 1.1,
+       burst 18 reads bank 0 from word 7, since burst 10 yields no frame at
+       two states).
    * - L-2
      - Scan chain 7 ended on an ``hclk`` flop, so ``scan_out[7]`` was
        launched by ``hclk`` in functional mode against an output budget that
@@ -299,3 +309,39 @@ not passed, or the finding is kept as a known limit.
        each SRAM outlined and named, and the ports by side.
      - ``make readme-picture``
      - passed: picture redrawn from the routed layout
+   * - E-1
+     - The late-pair masks of release 1.1 take the places of release 1.0's
+       combinations of two and three early pairs at two states. Bursts that
+       need such a combination (``flips`` bursts 8 to 13) get no frame at two
+       states. On the model's pass-rate bursts the combinations fixed one
+       frame at 6 dB and one at 8 dB.
+     - minor
+     - None: the late pairs fix 29 more frames at 6 dB and 11 more at 8 dB on
+       the same bursts. Kept as a known limit of the retry.
+     - bench run ``flips`` expects no frame for bursts 8 to 13; model test
+       ``test_flips``
+     - passed: bench run ``flips`` (release 1.1); model test
+   * - E-2
+     - The retry index in the frame header names other pairs at two states in
+       release 1.1 (odd indices flip late pairs). A receiver that reads it
+       with release 1.0's mask table reports the wrong flipped levels.
+     - minor
+     - The interface notes give the index table for two states and for four
+       and eight, and say that release 1.0 used the early pairs only.
+     - bench run ``flips`` checks every header word against the model's
+       frames
+     - passed: bench run ``flips`` (release 1.1)
+   * - E-3
+     - The ECO's netlist patch is found by random simulation of both
+       netlists. A register whose function changes only under rare inputs (a
+       flag under a count of five ones) can look unchanged, and a new net can
+       be paired with an old one that differs from it only there, which would
+       leave a wrong netlist.
+     - serious
+     - Every register that a copied net reaches is patched too, along the
+       nets that the copies reach, and the final netlist is proved equal to
+       the changed RTL by sign-off's equivalence and RTL checks and by the
+       project's equivalence job.
+     - sign-off ``equiv``, ``rtl`` and ``gatesim`` of release 1.1; ``make
+       eco-equivalence``
+     - open until the sign-off run of release 1.1

@@ -746,3 +746,10 @@ counted as scan flops, and 570,676 um2 of macros give a core of
 2,182.56 x 1,447.74 um in a die of 2,205.60 x 1,470.42 um. The floorplan
 settings hold these sizes from now on. A later RTL change needs a reason from
 a report, a review or a failing test.
+
+Release 1.1 changes the frame unit's retry masks at two states (review case
+S-4, from the model's pass rates). The change is made as an ECO on the routed
+database of release 1.0: the RTL of release 1.0 and its layout scripts stay
+as they are, and the changed RTL, model, cases and bench are a patch that the
+build applies to a copy. The outline, the pins, the clock tree and the place
+of every cell that release 1.0 kept stay unchanged.
