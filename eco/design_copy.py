@@ -23,8 +23,7 @@ def main():
     bench["plusargs"] = [f"{plusargs} +cases={cases}" for plusargs in bench["plusargs"]]
     for key in ("spec", "model"):
         design[key] = prefix + design[key]
-    design["flow"]["sdc"] = [prefix + path for path in design["flow"]["sdc"]]
-    design["flow"]["config"] = prefix + design["flow"]["config"]
+    # The constraints and the flow settings are not patched, so they stay the project's own.
     with open(args.out, "w") as out:
         json.dump(design, out, indent=2)
         out.write("\n")
