@@ -1,7 +1,7 @@
 Release 1.0 build
 =================
 
-Release 1.0 is commit 5976dcb (tag ``v1.0``). Two clean checkouts of that
+Release 1.0 is commit 5976dcb. Two clean checkouts of that
 commit, each with an empty build folder, were built side by side on the
 15-core machine:
 
