@@ -253,9 +253,9 @@ not passed, or the finding is kept as a known limit.
        8 dB (189), with no loss at any SNR and no frame passed with wrong
        data. Four states still decode better at 6 dB (159).
      - model pass rates before and after (model notes); bench run ``flips``
-       with four frames that only the late pairs fix; sign-off run of
+       with seven frames that only the late pairs fix; sign-off run of
        release 1.1
-     - passed: model measurement; ``FIGURE late_pair_frames 4`` in the
+     - passed: model measurement; ``FIGURE late_pair_frames 7`` in the
        sign-off bench of release 1.1. The gap to four states stays a known
        limit of the sizing rule.
    * - L-1

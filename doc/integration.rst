@@ -189,44 +189,41 @@ Static IR drop
 
 The static IR-drop limit of 3% per rail (36 mV) is the block's own share. The
 chip's grid adds its own drop above the supply pins, and that is the chip's
-budget. The release's sign-off run (commit 5976dcb) measured 0.165%
-(1.98 mV, at an input buffer near the west edge) on VDD and 0.048% on VSS,
-with every supply pin held at the supply along its whole length. A chip grid
-feeds the straps only where its TopMetal2 crosses them, so we also measured
-the drop with the block fed at those crossings alone, and with each strap fed
-at its two ends only, as for a chip that runs no TopMetal2 over the block.
+budget. A chip grid feeds the block's TopMetal1 straps only where its
+TopMetal2 crosses them, so release 1.1 is signed off with the block fed at
+those crossings alone, spaced as the requirement above allows. We also
+measured each strap fed at its two ends only, as for a chip that runs no
+TopMetal2 over the block.
 
 The feed points are read from the final layout's TopMetal1 straps (``make
 ir-sources``). The crossings lie one pitch in from each end of the straps and
 one pitch apart between, so each strap end overhangs its last crossing by the
-whole 200 um that the requirement above allows. The pitch is coarser than that
-of the OpenROAD flow's grid for the kit (TopMetal2 every 75.6 um), so a usual
-chip grid meets it.
+whole 200 um that the requirement allows, which bounds every grid that meets
+it. The pitch is coarser than that of the OpenROAD flow's grid for the kit
+(TopMetal2 every 75.6 um), so a usual chip grid meets it.
 
-==========================  ==================  ==================
-Feed                        VDD                 VSS
-==========================  ==================  ==================
-every pin, whole length     0.0635% (0.762 mV)  0.065% (0.780 mV)
-TopMetal2 every 200 um      0.0666% (0.799 mV)  0.0716% (0.859 mV)
-each strap at its two ends  0.274% (3.28 mV)    0.267% (3.20 mV)
-==========================  ==================  ==================
+==========================  ==================  ==================  ======================================
+Feed                        VDD                 VSS                 run
+==========================  ==================  ==================  ======================================
+every pin, whole length     0.165% (1.98 mV)    0.048%              sign-off of release 1.0 (5976dcb)
+TopMetal2 every 200 um      0.171% (2.05 mV)    0.053% (0.64 mV)    sign-off of release 1.1
+each strap at its two ends  0.351% (4.21 mV)    0.256% (3.07 mV)    partial run on release 1.1 (``make ir-ends``)
+==========================  ==================  ==================  ======================================
 
-These three come from one layout, the one that the whole sign-off run on
-commit 8e39826 judged, which has the grid and floorplan of release 1.0 but
-draws 65.2 mW where the release draws 65.8 mW. The first row is that run's.
-The second and third are partial runs of the power and IR checks with the
-feed points as ``power.sources`` (run record IR drop with the chip's TopMetal2
-feeds)::
+The first row holds every strap at the supply along its whole length, which
+no chip grid gives. The layouts of the two releases share the grid and differ
+only in the frame unit's patch. At 200 um the crossings add 0.07 mV on
+``VDD``, and the worst cell is an input buffer near the west edge in both
+cases, so at this pitch the drop is set by the grid below TopMetal1. Fed at
+the strap ends only, the drop at that buffer doubles and stays near a tenth
+of the limit. The partial run is::
 
-    signoff run signoff/ir_trial.toml -j 4 --only power,ir --out build/signoff_ir_cross
-    signoff run signoff/ir_trial.toml -D feed=ir_sources_ends -j 4 --only power,ir --out build/signoff_ir_ends
+    signoff run signoff/monazite_dem_eco.toml -D feed=ir_sources_ends -j 4 --only power,ir --out build/signoff_ir_ends
 
-At 200 um the crossings add under 0.1 mV, and the worst cells lie where they
-did with every pin fed. Fed at the strap ends only, the drop peaks between
-two straps, 530 to 620 um from the south edge, and stays under a tenth of the
-limit. All figures rest on the kit's SRAM power models, so they are
-estimates. The grid was sized for 100 mW (83 mA at 1.2 V), of which about
-49 mW are the SRAMs' datasheet power, also an estimate.
+All figures rest on the kit's SRAM power models, so they are estimates. The
+grid was sized for 100 mW (83 mA at 1.2 V), of which about 49 mW are the
+SRAMs' datasheet power, also an estimate. The run record IR drop with the
+chip's TopMetal2 feeds gives the report lines.
 
 Keep-outs
 ---------

@@ -91,6 +91,25 @@ give cause and fix for the runs that decided something.
      - not recorded
      - 0
      - 1,204,920
+   * - release 1.1 ECO, whole sign-off run of its configuration before the
+       release (record check not yet written, lock not compared)
+     - 5976dcb and the release 1.1 patch
+     - GDS, sign-off
+     - +0.651
+     - 0
+     - +0.076
+     - not run (incremental routing)
+     - 0
+     - 1,206,300
+   * - release 1.1, whole sign-off run, RELEASE_ROW
+     - RUN_COMMIT
+     - GDS, sign-off
+     - +0.651
+     - 0
+     - +0.076
+     - not run (incremental routing)
+     - 0
+     - 1,206,300
 
 Records
 -------
@@ -115,3 +134,9 @@ Records
   report, the hand-off list and the power reports.
 - ``ir_sources.rst``: the static drop with the block fed only at the chip's
   TopMetal2 crossings (200 um pitch) and only at the strap ends.
+- ``eco_1_1.rst``: release 1.1, the retry change made as an ECO on release
+  1.0's routed database: cause, change, patch, sign-off and the figures
+  before and after.
+- ``release_1_1.rst``: the release build of 1.1, ``make signoff-eco`` and
+  ``make handoff RELEASE=1.1``, with the sign-off report and the hand-off
+  list, and the rebuild of release 1.0.

@@ -74,7 +74,7 @@ reason = "the counter set is held stable under the request and captured only aft
 # fix. The patch stays small against the block: at most 1,100 cells added.
 [[goal]]
 figure = "bench_late_pair_frames"
-min = 4
+min = 7
 
 [[goal]]
 figure = "cells_added"
