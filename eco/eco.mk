@@ -37,16 +37,19 @@ eco-layout: $(ECO_FINAL_GDS) $(ECO_VIEWS)
 
 # PATCHED COPY
 # The copy holds the checkout's tracked files as they are, with the change applied. Its design
-# description names the copy's files, so that sign-off reads them from the project's root.
+# description names the copy's files, so that sign-off reads them from the project's root. The
+# run records and the README are left out, because a sign-off run with --record rewrites
+# runs/signoff.csv while its own checks still read the copy.
+ECO_COPY_FILES = git ls-files -z -- . ':!runs' ':!README.rst'
 $(ECO_DIR)/src.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ git ls-files -z | xargs -0 sha256sum; sha256sum $(ECO_CHANGE); } > $@.new
+	@{ $(ECO_COPY_FILES) | xargs -0 sha256sum; sha256sum $(ECO_CHANGE); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_DIR)/src.applied: $(ECO_DIR)/src.sha256
 	rm -rf $(ECO_SRC) $@
 	mkdir -p $(ECO_SRC)
-	git ls-files -z | xargs -0 cp --parents -t $(ECO_SRC)
+	$(ECO_COPY_FILES) | xargs -0 cp --parents -t $(ECO_SRC)
 	patch -p1 --no-backup-if-mismatch --quiet -d $(ECO_SRC) < $(ECO_CHANGE)
 	$(PYTHON) eco/design_copy.py --design $(ECO_SRC)/design.json --prefix $(ECO_SRC) --out $(ECO_DIR)/design.json
 	touch $@
