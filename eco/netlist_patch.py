@@ -505,7 +505,7 @@ def main():
         grown = reach(copied) | tainted
         patched = {(old_name, pin) for old_name, pin, _, _, _ in changed}
         more = []
-        for net in grown:
+        for net in sorted(grown):
             for key, pin in sink_of.get(net, []):
                 old_name = old_seq[key]
                 if (old_name, pin) not in patched:
