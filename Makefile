@@ -10,6 +10,13 @@ include scripts/power.mk
 include scripts/ir.mk
 include flow/handoff.mk
 
+# The hand-off scripts read the final database under BUILD_DIR, so release 1.1 hands them the
+# ECO's folder.
+ifeq ($(RELEASE),1.1)
+HANDOFF_ENV += BUILD_DIR=$(ECO_DIR)
+MODEL_ENV += BUILD_DIR=$(ECO_DIR)
+endif
+
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG = signoff/monazite_dem.toml
