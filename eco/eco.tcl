@@ -159,13 +159,17 @@ check_placement -verbose
 
 # REPAIR OF THE TOUCHED PATHS
 # Start cells and the nets that the patch left alone are held, so that repair buffers and
-# sizes only the patch and the nets it changed.
+# sizes only the patch and the nets it changed. Start cells are also fixed in place from here
+# to the end of legalisation, because setup repair shifted a held cell by a site to make room.
 set start_masters [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_status $name]} {
     dict set start_masters $name [[$inst getMaster] getName]
     $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+    }
   }
 }
 foreach net [$block getNets] {
@@ -184,11 +188,6 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 
-foreach inst [$block getInsts] {
-  if {[dict exists $start_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-  }
-}
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
