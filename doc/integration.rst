@@ -9,19 +9,23 @@ These notes are for the chip team that places it. The ports, stream formats
 and registers are specified in the interface notes, and the floorplan is
 derived in the floorplan notes.
 
-Unless a figure names another run, it comes from ``make handoff`` on a
-clean checkout of release 1.0 (commit 5976dcb, run record of the release
-build). Its layout equals that of the release's sign-off run. The tables that these notes
-call generated are written by ``make handoff-tables`` from the files of that
-run, and are refreshed the same way after a new layout.
+These notes describe release 1.1, the current release. Unless a figure names
+another run, it comes from ``make handoff RELEASE=1.1`` on a clean checkout of
+commit a19bd4a (run record of the release 1.1 build). Its layout equals that
+of the release's sign-off run. The tables that these notes call generated are
+written by ``make handoff-tables RELEASE=1.1`` from the files of that run, and
+are refreshed the same way after a new layout. Release 1.1 differs from
+release 1.0 only inside the frame unit: the outline, pins, grid and clock
+tree of release 1.0 are kept.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed layout into
-``build/handoff/`` and writes ``MANIFEST.txt`` with the size, SHA-256 and
-origin of each file and the results of the checks below. Nothing of it is
-committed.
+``make handoff RELEASE=1.1`` builds every view from the routed layout of
+release 1.1 into ``build/eco/handoff/``, and ``make handoff`` those of
+release 1.0 into ``build/handoff/``. Each writes ``MANIFEST.txt`` with the
+size, SHA-256 and origin of each file and the results of the checks below.
+Nothing of it is committed.
 
 .. list-table::
    :header-rows: 1
@@ -285,8 +289,8 @@ The table is generated from the clock report of the SDC step.
    * - ``clk``
      - slow
      - 10,493
-     - 1.889
-     - 2.131
+     - 1.888
+     - 2.132
      - 2.458
      - 0.353
      - 0.492 to 0.697
@@ -297,7 +301,7 @@ The table is generated from the clock report of the SDC step.
      - 1.374
      - 1.589
      - 0.245
-     - 0.302 to 0.427
+     - 0.303 to 0.428
    * - ``clk``
      - fast
      - 10,493
@@ -387,9 +391,9 @@ the header of each file and are generated into this table.
    * - func
      - slow
      - ``clk``
-     - 2.0248
-     - 2.2379
-     - ``u_trk_out.g_entry[37].entry_q[24]$_DFF_P_/CLK``
+     - 2.0256
+     - 2.2388
+     - ``u_sched.set_f0_q[12]$_DFF_P_/CLK``
    * - func
      - slow
      - ``hclk``
@@ -399,9 +403,9 @@ the header of each file and are generated into this table.
    * - func
      - typ
      - ``clk``
-     - 1.3050
-     - 1.4423
-     - ``u_trk_writer.state_q[1]$_DFFE_PP0P_/CLK``
+     - 1.3054
+     - 1.4428
+     - ``u_trace2.tr_tag_q[7]$_DFFE_PP_/CLK``
    * - func
      - typ
      - ``hclk``
@@ -411,9 +415,9 @@ the header of each file and are generated into this table.
    * - func
      - fast
      - ``clk``
-     - 0.8864
-     - 0.9797
-     - ``u_gain.k3_c_q[0]$_DFF_P_/CLK``
+     - 0.8866
+     - 0.9799
+     - ``u_smem3.capture_q$_DFF_PP0_/CLK``
    * - func
      - fast
      - ``hclk``
@@ -423,9 +427,9 @@ the header of each file and are generated into this table.
    * - shift
      - slow
      - ``clk``
-     - 2.0248
-     - 2.2379
-     - ``u_trk_out.g_entry[37].entry_q[24]$_DFF_P_/CLK``
+     - 2.0256
+     - 2.2388
+     - ``u_sched.set_f0_q[12]$_DFF_P_/CLK``
    * - shift
      - slow
      - ``hclk``
@@ -435,9 +439,9 @@ the header of each file and are generated into this table.
    * - shift
      - typ
      - ``clk``
-     - 1.3050
-     - 1.4423
-     - ``u_trk_writer.state_q[1]$_DFFE_PP0P_/CLK``
+     - 1.3054
+     - 1.4428
+     - ``u_trace2.tr_tag_q[7]$_DFFE_PP_/CLK``
    * - shift
      - typ
      - ``hclk``
@@ -447,9 +451,9 @@ the header of each file and are generated into this table.
    * - shift
      - fast
      - ``clk``
-     - 0.8864
-     - 0.9797
-     - ``u_gain.k3_c_q[0]$_DFF_P_/CLK``
+     - 0.8866
+     - 0.9799
+     - ``u_smem3.capture_q$_DFF_PP0_/CLK``
    * - shift
      - fast
      - ``hclk``
@@ -486,9 +490,9 @@ models.
      - check
    * - func
      - slow
-     - 0.730
-     - 0.730
-     - 0.730
+     - 0.419
+     - 0.419
+     - 0.418
      - 0.297
      - 0.221
      - 0.221
@@ -497,10 +501,10 @@ models.
      - pass
    * - func
      - typ
+     - 2.086
+     - 2.086
      - 2.087
-     - 2.087
-     - 2.087
-     - 0.167
+     - 0.168
      - 0.118
      - 0.118
      - 0.148
@@ -509,9 +513,9 @@ models.
    * - func
      - fast
      - 2.524
-     - 2.524
-     - 2.524
-     - 0.089
+     - 2.523
+     - 2.523
+     - 0.090
      - 0.059
      - 0.058
      - 0.100
@@ -519,12 +523,12 @@ models.
      - pass
    * - shift
      - slow
-     - 17.572
-     - 17.572
+     - 17.573
+     - 17.573
      - 17.573
      - 0.195
      - 0.195
-     - 0.195
+     - 0.196
      - 0.236
      - 0.236
      - pass
@@ -646,26 +650,26 @@ those constraints. The table is generated from that comparison
    * - ``frm_tready``
      - ``clk``
      - setup
-     - -0.067
-     - -0.061
+     - -0.069
+     - -0.063
      - -0.006
    * - ``frm_tready``
      - ``clk``
      - hold
-     - 1.485
-     - 1.479
+     - 1.506
+     - 1.499
      - +0.007
    * - ``trk_tready``
      - ``clk``
      - setup
+     - 0.652
      - 0.655
-     - 0.657
      - -0.003
    * - ``trk_tready``
      - ``clk``
      - hold
-     - 1.430
-     - 1.427
+     - 1.429
+     - 1.425
      - +0.004
    * - ``ahb_hsel``
      - ``hclk``
@@ -718,50 +722,50 @@ those constraints. The table is generated from that comparison
    * - ``frm_tvalid``
      - ``clk``
      - clock to output, max
-     - 3.466
-     - 3.459
+     - 3.536
+     - 3.528
      - +0.008
    * - ``frm_tvalid``
      - ``clk``
      - clock to output, min
-     - 3.042
-     - 3.038
+     - 3.099
+     - 3.095
      - +0.004
    * - ``frm_tdata[0]``
      - ``clk``
      - clock to output, max
-     - 3.265
-     - 3.257
+     - 3.264
+     - 3.255
      - +0.008
    * - ``frm_tdata[0]``
      - ``clk``
      - clock to output, min
-     - 2.891
-     - 2.886
+     - 2.890
+     - 2.884
      - +0.006
    * - ``trk_tvalid``
      - ``clk``
      - clock to output, max
-     - 3.242
-     - 3.233
+     - 3.257
+     - 3.249
      - +0.008
    * - ``trk_tvalid``
      - ``clk``
      - clock to output, min
-     - 2.898
-     - 2.892
+     - 2.910
+     - 2.904
      - +0.006
    * - ``trk_tdata[0]``
      - ``clk``
      - clock to output, max
-     - 2.906
-     - 2.898
+     - 2.905
+     - 2.897
      - +0.008
    * - ``trk_tdata[0]``
      - ``clk``
      - clock to output, min
-     - 2.620
-     - 2.614
+     - 2.619
+     - 2.613
      - +0.006
    * - ``ahb_hrdata[0]``
      - ``hclk``
