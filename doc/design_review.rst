@@ -276,7 +276,13 @@ not passed, or the finding is kept as a known limit.
        write of word 7 of slot 2's level bank 1, is caught since the ``flips``
        run holds bursts whose start flag ends at symbol 31 (in release 1.1,
        burst 18 reads bank 0 from word 7, since burst 10 yields no frame at
-       two states).
+       two states). Release 1.1: 30 of 30 and 18 of 20. Its draw adds mutant
+       105, which inverts every level into retry decoder 5; NRZI decoding
+       reads only level changes and the decoder loads its first level from
+       the same stream, so no output can show it (reasoning, not a proof).
+       Its rehearsal left mutant 29 alive (a rank miscount in slot 2's kept
+       list), which the ``flips`` bursts in slot 2 fixed only through entries
+       1 and 2 now catch.
    * - L-2
      - Scan chain 7 ended on an ``hclk`` flop, so ``scan_out[7]`` was
        launched by ``hclk`` in functional mode against an output budget that
@@ -344,4 +350,6 @@ not passed, or the finding is kept as a known limit.
        project's equivalence job.
      - sign-off ``equiv``, ``rtl`` and ``gatesim`` of release 1.1; ``make
        eco-equivalence``
-     - open until the sign-off run of release 1.1
+     - passed: equiv 6 of 6, rtl 7 of 7 (431 of 34,177 points on random
+       cycles), gatesim 24 of 24 (sign-off run of release 1.1); the
+       equivalence job proved the ECO's final netlist equal to the changed RTL

@@ -92,7 +92,8 @@ give cause and fix for the runs that decided something.
      - 0
      - 1,204,920
    * - release 1.1 ECO, whole sign-off run of its configuration before the
-       release (record check not yet written, lock not compared)
+       release (record check not yet written, lock not compared; that patch
+       did not repeat from run to run)
      - 5976dcb and the release 1.1 patch
      - GDS, sign-off
      - +0.651
@@ -101,15 +102,15 @@ give cause and fix for the runs that decided something.
      - not run (incremental routing)
      - 0
      - 1,206,300
-   * - release 1.1, whole sign-off run, RELEASE_ROW
-     - RUN_COMMIT
+   * - release 1.1, whole sign-off run, SIGNOFF PASS
+     - a19bd4a
      - GDS, sign-off
-     - +0.651
+     - +0.504
      - 0
      - +0.076
      - not run (incremental routing)
      - 0
-     - 1,206,300
+     - 1,206,282
 
 Records
 -------

@@ -17,3 +17,22 @@ monazite_dem,setup_slack_ns,0.832353
 monazite_dem,synth_cells,50720
 monazite_dem,timed_endpoints,49115
 monazite_dem,wire_length_um,3.53059e+06
+monazite_dem_eco,bench_cycles,14606
+monazite_dem_eco,bench_late_pair_frames,7
+monazite_dem_eco,bench_latency_max_cycles,1816
+monazite_dem_eco,bench_symbols_per_cycle,1
+monazite_dem_eco,bench_window_end_ns,88382.3
+monazite_dem_eco,bench_window_start_ns,7941.9
+monazite_dem_eco,cell_area_um2,1.20628e+06
+monazite_dem_eco,core_area_um2,3.15978e+06
+monazite_dem_eco,die_area_um2,3.24316e+06
+monazite_dem_eco,excepted_endpoints,334
+monazite_dem_eco,exceptions,10
+monazite_dem_eco,hold_slack_ns,0.07621
+monazite_dem_eco,max_delays_ns,7.142
+monazite_dem_eco,period_ns,7.142
+monazite_dem_eco,power_mw,65.9415
+monazite_dem_eco,setup_slack_ns,0.504379
+monazite_dem_eco,synth_cells,50726
+monazite_dem_eco,timed_endpoints,49115
+monazite_dem_eco,wire_length_um,3.57154e+06
