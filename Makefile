@@ -10,13 +10,6 @@ include scripts/power.mk
 include scripts/ir.mk
 include flow/handoff.mk
 
-# The hand-off scripts read the final database under BUILD_DIR, so release 1.1 hands them the
-# ECO's folder.
-ifeq ($(RELEASE),1.1)
-HANDOFF_ENV += BUILD_DIR=$(ECO_DIR)
-MODEL_ENV += BUILD_DIR=$(ECO_DIR)
-endif
-
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG = signoff/monazite_dem.toml
@@ -30,9 +23,7 @@ help:
 	@echo "make layout     synthesis to GDS and the hand-off views"
 	@echo "make handoff    every view for the chip team in build/handoff, checked, with a manifest"
 	@echo "make signoff    layout, the full sign-off run and the project's own checks"
-	@echo "make eco        release 1.1: the ECO on release 1.0's routed database, to GDS"
-	@echo "make signoff-eco  the ECO's full sign-off run, its own checks and its equivalence check"
-	@echo "make handoff RELEASE=1.1  the hand-off views of release 1.1"
+	@echo "make eco ECO_START_DIR=DIR  the checkout's RTL as an ECO on the final layout in DIR, to GDS"
 	@echo "make ir-sources the chip's feed points for the IR check, from the final DEF; ir-crossings and"
 	@echo "                ir-ends run power and ir with them"
 
@@ -65,7 +56,7 @@ early: place
 
 # LANDING CHECKS
 .PHONY: test
-test: check-cases model-test function place equivalence early floorplan-check floorplan-check-fails eco-bench
+test: check-cases model-test function place equivalence early floorplan-check floorplan-check-fails
 
 # SIGN-OFF
 .PHONY: own-checks signoff

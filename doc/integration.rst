@@ -21,9 +21,9 @@ tree of release 1.0 are kept.
 Hand-off views
 --------------
 
-``make handoff RELEASE=1.1`` builds every view from the routed layout of
-release 1.1 into ``build/eco/handoff/``, and ``make handoff`` those of
-release 1.0 into ``build/handoff/``. Each writes ``MANIFEST.txt`` with the
+At commit a19bd4a, ``make handoff RELEASE=1.1`` builds every view from the
+routed layout of release 1.1 into ``build/eco/handoff/``. On the main line,
+``make handoff`` builds those of its own layout into ``build/handoff/``. Each writes ``MANIFEST.txt`` with the
 size, SHA-256 and origin of each file and the results of the checks below.
 Nothing of it is committed.
 
@@ -220,7 +220,7 @@ only in the frame unit's patch. At 200 um the crossings add 0.07 mV on
 ``VDD``, and the worst cell is an input buffer near the west edge in both
 cases, so at this pitch the drop is set by the grid below TopMetal1. Fed at
 the strap ends only, the drop at that buffer doubles and stays near a tenth
-of the limit. The partial run is::
+of the limit. The partial run, on commit a19bd4a, was::
 
     signoff run signoff/monazite_dem_eco.toml -D feed=ir_sources_ends -j 4 --only power,ir --out build/signoff_ir_ends
 

@@ -748,8 +748,8 @@ settings hold these sizes from now on. A later RTL change needs a reason from
 a report, a review or a failing test.
 
 Release 1.1 changes the frame unit's retry masks at two states (review case
-S-4, from the model's pass rates). The change is made as an ECO on the routed
-database of release 1.0: the RTL of release 1.0 and its layout scripts stay
-as they are, and the changed RTL, model, cases and bench are a patch that the
-build applies to a copy. The outline, the pins, the clock tree and the place
-of every cell that release 1.0 kept stay unchanged.
+S-4, from the model's pass rates). The change was made as an ECO on the routed
+database of release 1.0, which kept the outline, the pins, the clock tree and
+the place of every cell that release 1.0 kept. The main line has since taken
+release 1.1's RTL, model, cases and bench as its own sources, so every later
+layout carries the retry change (run record of the release 1.1 sign-off).

@@ -4,7 +4,10 @@ from model.tables import AMP, ATAN_T, COS, INV, SIN
 
 BURST_LENGTH = 256
 FLAG = (0, 1, 1, 1, 1, 1, 1, 0)
-FLIP_MASKS = (0b000, 0b001, 0b010, 0b100, 0b011, 0b101, 0b110, 0b111)
+# Retry masks in order, as (early, late) entry masks with bit 0 the least reliable entry
+FLIP_MASKS = tuple((mask, 0b000) for mask in (0b000, 0b001, 0b010, 0b100, 0b011, 0b101, 0b110, 0b111))
+TWO_STATE_MASKS = ((0b000, 0b000), (0b000, 0b001), (0b001, 0b000), (0b000, 0b010),
+                   (0b010, 0b000), (0b000, 0b100), (0b100, 0b000), (0b000, 0b011))
 CRC_POLY = 0x8408
 CRC_GOOD = 0xF0B8
 PASSES = ((127, 0, 0, 63), (191, 64, 64, 127), (255, 128, 128, 255))
@@ -382,13 +385,23 @@ def destuff(levels, start):
     return kept, -1
 
 
+def flip_masks(num_states):
+    return TWO_STATE_MASKS if num_states == 2 else FLIP_MASKS
+
+
 def flip_pairs(levels, weakest, mask, num_states):
+    """Flip the early pair m - L - 1, m - L or the late pair m - 1, m of each chosen entry."""
+    early, late = mask
     order = state_bits(num_states)
     flipped = list(levels)
     for n, (_, position) in enumerate(weakest):
-        if (mask >> n) & 1:
-            flipped[position - order - 1] ^= 1
-            flipped[position - order] ^= 1
+        first = position - order - 1
+        if (early >> n) & 1:
+            flipped[first] ^= 1
+            flipped[first + 1] ^= 1
+        if (late >> n) & 1:
+            flipped[first + 1] ^= 1
+            flipped[first + 2] ^= 1
     return flipped
 
 
@@ -412,7 +425,7 @@ def frame_unit(levels, reliabilities, tag, slot, num_states):
     result = FrameResult(live)
     if live.start < 0:
         return result
-    for index, mask in enumerate(FLIP_MASKS):
+    for index, mask in enumerate(flip_masks(num_states)):
         decode = retry_decoder(levels, live.start, live.weakest, mask, num_states)
         if decode.passed:
             result.mask_index = index

@@ -103,7 +103,7 @@ def long_burst(rng):
 # FLIPS
 # At two states samples p + 1 onwards are turned by these phase units to the side of the wrong
 # waveform. A blend as at four states makes the detector drop the right path already at p + 1, so
-# the pair's reliability would show one symbol early.
+# the pair's reliability shows one symbol early, at p + 1, which the late pairs use.
 PAIR_TURNS = ((410.0, 450.0), (200.0, 240.0))
 SHARED_TURNS = ((360.0, 440.0), (250.0, 290.0), (-280.0, -240.0))
 PAIR_DRAWS = 100
@@ -152,35 +152,49 @@ def pair_levels(rng, places, order, shared, false_flag, early_level):
             return burst, positions, wrong
 
 
-def pair_errors(rng, places, num_states, shared=False, decoy=False, false_flag=False, early_level=None):
+def pair_errors(rng, places, num_states, shared=False, decoys=0, false_flag=False, early_level=None, late=False,
+                decoys_after=False, word_end=False, index=None):
     """Make the detector decide the level pair p and p + 1 wrong at each place.
 
-    A shared pair inverts levels p and p + 2 instead, two pairs with level p + 1 in common.
+    A shared pair inverts levels p and p + 2 instead, two pairs with level p + 1 in common. A late
+    pair shows its reliability at p + 1 at two states, and as any other pair at four and eight.
+    Faded decoys lie between the frame's flags, after the pairs if asked. With word_end the last
+    weak symbol (pair or decoy) is the last symbol of a word of four, and with index the frame must
+    be fixed by that retry.
     """
     order = state_bits(num_states)
+    blend = num_states > 2 or late
+    shown = order - 1 if late and num_states == 2 else order
     for _ in range(PAIR_DRAWS):
         burst, positions, wrong = pair_levels(rng, places, order, shared, false_flag, early_level)
+        if word_end and not decoys_after and (positions[-1] + shown + 1) % 4 != 3:
+            continue
         carrier = float(rng.uniform())
         offset = float(rng.uniform(-2000, 2000))
-        if num_states > 2:
+        if blend:
             weight = float(rng.uniform(0.52, 0.58) if shared else rng.uniform(0.58, 0.68))
         signal, truth = gmsk.channel(burst.levels, burst.previous_level, rng, 25.0, offset, carrier=carrier)
         target, away = gmsk.channel(wrong, burst.previous_level, rng, 200.0, offset, carrier=carrier)
         span = 4 if shared else 3
         for p in positions:
-            if num_states == 2:
-                turn_samples(rng, signal, truth, away, p, SHARED_TURNS if shared else PAIR_TURNS)
-            else:
+            if blend:
                 signal[p:p + span] = (1 - weight) * signal[p:p + span] + weight * target[p:p + span]
+            else:
+                turn_samples(rng, signal, truth, away, p, SHARED_TURNS if shared else PAIR_TURNS)
 
-        kind = f"{'shared pairs' if shared else 'pairs'} {' '.join(places)} {positions}"
-        if decoy:
-            while True:
-                faded = int(rng.integers(frame_start(burst) + 8, burst.end_flag - 8))
-                if all(abs(faded - p) > 8 for p in positions):
-                    break
-            signal[faded] *= 0.1
-            kind += f" faded {faded}"
+        kind = f"{'shared pairs' if shared else 'late pairs' if late else 'pairs'} {' '.join(places)} {positions}"
+        faded = []
+        first = positions[-1] + 9 if decoys_after else frame_start(burst) + 8
+        if first + 10 * decoys >= burst.end_flag - 8:
+            continue
+        while len(faded) < decoys:
+            position = int(rng.integers(first, burst.end_flag - 8))
+            if word_end and decoys_after and len(faded) == decoys - 1:
+                position |= 3
+            if all(abs(position - p) > 8 for p in positions + faded) and position < burst.end_flag - 8:
+                faded.append(position)
+                signal[position] *= 0.1
+                kind += f" faded {position}"
         if false_flag:
             kind += " false flag"
         if early_level is not None:
@@ -188,16 +202,31 @@ def pair_errors(rng, places, num_states, shared=False, decoy=False, false_flag=F
 
         # Draw again unless the detector makes exactly these errors and shows each pair where expected
         words = to_words(signal)
-        decoded = decode_burst(*split_words(words), DEFAULT, 0, 0, num_states).decoded
+        result = decode_burst(*split_words(words), DEFAULT, 0, 0, num_states)
+        decoded = result.decoded
         if wrong_levels([symbol[0] for symbol in decoded], burst.levels) == wrong_levels(wrong, burst.levels) \
-                and all(shown_at(decoded, p, order, shared) for p in positions):
-            return Burst(words, 0, burst, kind, not false_flag and len(places) <= 3)
+                and all(shown_at(decoded, p, shown, shared) for p in positions) \
+                and (index is None or result.frame.mask_index == index):
+            return Burst(words, 0, burst, kind, recoverable(places, num_states, shared, decoys, false_flag, late))
     raise RuntimeError(f"no burst with {'shared ' if shared else ''}pairs at {' '.join(places)} "
                        f"in {PAIR_DRAWS} draws at {num_states} states")
 
 
+def recoverable(places, num_states, shared, decoys, false_flag, late):
+    """Whether the retry masks of the state count reach every pair of the burst.
+
+    At two states they take one pair on its early or late side, or two late pairs that are the
+    two least reliable positions. Four and eight states take any three early pairs.
+    """
+    if false_flag:
+        return False
+    if num_states > 2:
+        return len(places) <= 3
+    return not shared and (len(places) == 1 or (late and len(places) == 2 and decoys == 0))
+
+
 def shown_at(decoded, p, order, shared):
-    """The pair is weakest at p + L + 1 (and p + L + 2 if shared), with stronger symbols around."""
+    """The pair is weakest at p + order + 1 (and p + order + 2 if shared), with stronger symbols around."""
     flagged = range(p + order + 1, p + order + (3 if shared else 2))
     highest = max(decoded[m][1] for m in flagged)
     nearby = [k for k in range(p - 1, flagged[-1] + 4) if k not in flagged]
@@ -238,21 +267,47 @@ def early_start(rng, burst, level):
     return early
 
 
-# Bursts 6, 7 and 10 start their frames at symbol 31, so the frame unit reads bank word 7 (levels 28
-# to 31), which no burst of the usual layout reaches. Under the four-slot set bursts 6 and 10 take
-# slot 2, burst 6 in bank 1 and burst 10 in bank 0. Their levels 31 differ, so that a simulation whose
-# first reset misses the gated bank flop of the live search, and so swaps the banks, still finds a
-# wrong level.
+# Bursts 6, 7, 10 and 18 start their frames at symbol 31, so the frame unit reads bank word 7 (levels
+# 28 to 31), which no burst of the usual layout reaches. Under the four-slot set bursts 6, 10 and 18
+# take slot 2, burst 6 in bank 1 and bursts 10 and 18 in bank 0. Level 31 of burst 6 differs from that
+# of the other two, so that a simulation whose first reset misses the gated bank flop of the live
+# search, and so swaps the banks, still finds a wrong level. At two states burst 10 has no frame
+# (two early pairs) and burst 18 covers bank 0.
+#
+# Bursts 16 to 19 carry late pairs, which at two states only the late masks fix, on retry indices 1,
+# 7, 3 and 5 in turn. Burst 20 reaches the early pair of entry 2.
+#
+# Bursts 21 to 26 are fixed through entry 1 or 2 (retry indices 6, 3, 6, 4, 3 and 5), and their last
+# weak symbol to enter the kept list is the last of its word of four. In the entry 1 bursts that is
+# a decoy after the pair, which moves the pair down from entry 0, and in the entry 2 bursts it is the
+# pair at the end flag. Slot 2 takes bursts 22 and 26.
 def flips_bursts(rng, num_states):
     bursts = [pair_errors(rng, [place], num_states) for place in ("stuffed", "flag") * 3]
-    bursts.append(pair_errors(rng, ["stuffed"], num_states, decoy=True, early_level=0))
-    bursts.append(pair_errors(rng, ["flag"], num_states, decoy=True, early_level=1))
+    bursts.append(pair_errors(rng, ["stuffed"], num_states, decoys=1, early_level=0))
+    bursts.append(pair_errors(rng, ["flag"], num_states, decoys=1, early_level=1))
     bursts += [pair_errors(rng, ["stuffed", "flag"], num_states) for _ in range(2)]
-    bursts.append(pair_errors(rng, ["stuffed", "flag"], num_states, decoy=True, early_level=1))
+    bursts.append(pair_errors(rng, ["stuffed", "flag"], num_states, decoys=1, early_level=1))
     bursts += [pair_errors(rng, [place], num_states, shared=True) for place in ("stuffed", "flag")]
     bursts.append(pair_errors(rng, ["stuffed", "stuffed", "flag"], num_states))
     bursts.append(pair_errors(rng, ["stuffed"], num_states, false_flag=True))
     bursts.append(pair_errors(rng, ["stuffed", "stuffed", "stuffed", "flag"], num_states))
+
+    bursts.append(pair_errors(rng, ["stuffed"], num_states, late=True))
+    bursts.append(pair_errors(rng, ["stuffed", "flag"], num_states, late=True))
+    bursts.append(pair_errors(rng, ["flag"], num_states, decoys=1, early_level=1, late=True))
+    bursts.append(pair_errors(rng, ["stuffed"], num_states, decoys=2, late=True))
+    bursts.append(pair_errors(rng, ["flag"], num_states, decoys=2))
+
+    # Entries 1 and 2 with the kept list reordered in the last word
+    moved = dict(decoys=1, decoys_after=True, word_end=True)
+    last = dict(decoys=2, word_end=True)
+    if num_states == 2:
+        bursts.append(pair_errors(rng, ["flag"], num_states, index=6, **last))
+        bursts.append(pair_errors(rng, ["stuffed"], num_states, late=True, index=3, **moved))
+        bursts.append(pair_errors(rng, ["flag"], num_states, index=6, **last))
+        bursts.append(pair_errors(rng, ["stuffed"], num_states, index=4, **moved))
+        bursts.append(pair_errors(rng, ["stuffed"], num_states, late=True, index=3, **moved))
+        bursts.append(pair_errors(rng, ["flag"], num_states, late=True, index=5, **last))
     return bursts
 
 

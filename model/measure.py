@@ -4,7 +4,7 @@ from collections import Counter
 
 import numpy as np
 
-from model import gmsk
+from model import detector, gmsk
 from model.casefiles import Case
 from model.detector import Config, decode_burst, estimate_seed, state_bits
 from model.gen_cases import DELIVERED_STATES
@@ -49,7 +49,7 @@ def seed_figures(snrs, count):
 CAUSES = ("start", "stop", "unnamed", "longer", "other")
 
 
-def failure_cause(frame, burst, levels, num_states):
+def failure_cause(frame, burst, levels, num_states, flipped):
     """Why the retry found no frame: start flag, early stop, unnamed pairs, longer errors or other."""
     live = frame.live
     if live.start != gmsk.FRAME_START - 1:
@@ -61,16 +61,66 @@ def failure_cause(frame, burst, levels, num_states):
     pairs = wrong[0::2]
     if len(wrong) % 2 or len(pairs) > 3 or any(wrong[2 * n + 1] != p + 1 for n, p in enumerate(pairs)):
         return "longer"
+
+    # An entry at m names the early pair from m - L - 1, the late pair from m - 1, or both
     order = state_bits(num_states)
-    named = {position - order - 1 for _, position in live.weakest}
+    named = set()
+    if flipped != "late":
+        named |= {position - order - 1 for _, position in live.weakest}
+    if flipped != "early":
+        named |= {position - 1 for _, position in live.weakest}
     return "other" if all(p in named for p in pairs) else "unnamed"
 
 
-def frame_figures(snrs, count, num_states):
+# RETRY RULES
+# Rules tried at two states on the same bursts. Release 1.0 flips early pairs only, and its masks
+# (FLIP_MASKS, still those of four and eight states) give the order of the variants below.
+RELEASE_MASKS = [early for early, _ in detector.FLIP_MASKS]
+RULES = {
+    "1.1": ("the model's masks", "both"),
+    "1.0": ("release 1.0, early pairs only", "early"),
+    "late": ("release 1.0 masks on late pairs only", "late"),
+    "late-entry0": ("as late, with the mask of entries 0, 1 and 2 replaced by entry 0 early", "both"),
+    "levels": ("release 1.0 masks, each entry on its early pair where levels m - 1 and m are equal, "
+               "else on its late pair", "both"),
+    "levels-inverted": ("as levels, the other way round", "both"),
+}
+
+
+def level_choice(equal_early):
+    model_pairs = detector.flip_pairs
+
+    def flip_pairs(levels, weakest, mask, num_states):
+        early = late = 0
+        for n, (_, position) in enumerate(weakest):
+            if (mask[0] >> n) & 1:
+                if (levels[position - 1] == levels[position]) == equal_early:
+                    early |= 1 << n
+                else:
+                    late |= 1 << n
+        return model_pairs(levels, weakest, (early, late), num_states)
+    return flip_pairs
+
+
+def use_rule(name):
+    """Swap the rule into the detector, whose frame unit looks up flip_masks and flip_pairs at each call."""
+    if name == "1.1":
+        return
+    masks = detector.FLIP_MASKS
+    if name == "late":
+        masks = tuple((0, mask) for mask in RELEASE_MASKS)
+    elif name == "late-entry0":
+        masks = tuple((0, mask) for mask in RELEASE_MASKS[:7]) + ((0b001, 0),)
+    elif name.startswith("levels"):
+        detector.flip_pairs = level_choice(name == "levels")
+    detector.flip_masks = lambda num_states: masks
+
+
+def frame_figures(snrs, count, num_states, seed, flipped):
     print(f"NUM_STATES = {num_states}")
     print(f"{'snr':>4s} {'ok':>4s} {'fixed':>5s} {'failed':>6s} {'wrong':>5s}  {' '.join(CAUSES)}  fixed by mask index")
     for snr_db in snrs:
-        rng = np.random.default_rng(2000 + int(snr_db))
+        rng = np.random.default_rng(seed + int(snr_db))
         outcome = Counter()
         masks = Counter()
         causes = Counter()
@@ -80,7 +130,8 @@ def frame_figures(snrs, count, num_states):
             frame = result.frame
             if frame.mask_index < 0:
                 outcome["failed"] += 1
-                causes[failure_cause(frame, burst, [symbol[0] for symbol in result.decoded], num_states)] += 1
+                causes[failure_cause(frame, burst, [symbol[0] for symbol in result.decoded], num_states,
+                                       flipped)] += 1
             elif frame.data != burst.data:
                 outcome["wrong"] += 1
             elif frame.mask_index == 0:
@@ -101,12 +152,12 @@ def isolated_pairs(levels, truth, last):
     return [p for p in sorted(wrong) if p + 1 in wrong and not wrong & {p - 2, p - 1, p + 2, p + 3, p + 4}]
 
 
-def pair_figures(snrs, count, num_states):
+def pair_figures(snrs, count, num_states, seed):
     order = state_bits(num_states)
     print(f"NUM_STATES = {num_states}, offset of the lowest reliability from p, p - 1 to p + {order + 3}")
     print(f"{'snr':>4s} {'levels':>9s} {'pairs':>5s} {'at p+' + str(order + 1):>6s}  by offset")
     for snr_db in snrs:
-        rng = np.random.default_rng(2000 + int(snr_db))
+        rng = np.random.default_rng(seed + int(snr_db))
         offsets = {"equal": Counter(), "different": Counter()}
         for n in range(count):
             burst, _, _, samples = channel_burst(rng, snr_db, 3000.0)
@@ -139,14 +190,21 @@ def main():
     parser.add_argument("--bursts", type=int, default=200, help="bursts per SNR")
     parser.add_argument("--case", default="tests/cases/flips", help="run folder for --what masks")
     parser.add_argument("--states", type=int, default=DELIVERED_STATES, choices=[2, 4, 8])
+    parser.add_argument("--seed", type=int, default=2000, help="bursts at SNR s come from seed SEED + s")
+    parser.add_argument("--rule", default="1.1", choices=list(RULES),
+                        help="retry rule at two states: " + "; ".join(f"{k} {v[0]}" for k, v in RULES.items()))
     args = parser.parse_args()
+    if args.rule != "1.1" and (args.what != "frames" or args.states != 2):
+        parser.error("--rule is for --what frames at two states")
 
     if args.what == "seed":
         seed_figures(args.snr, args.bursts)
     elif args.what == "frames":
-        frame_figures(args.snr, args.bursts, args.states)
+        use_rule(args.rule)
+        flipped = RULES[args.rule][1] if args.states == 2 else "early"
+        frame_figures(args.snr, args.bursts, args.states, args.seed, flipped)
     elif args.what == "pairs":
-        pair_figures(args.snr, args.bursts, args.states)
+        pair_figures(args.snr, args.bursts, args.states, args.seed)
     else:
         mask_figures(args.case)
     return 0

@@ -157,7 +157,8 @@ def test_state_counts():
         assert packets_in_phase(bursts, results), num_states
 
 
-def pair_error_levels(num_states, rng_seed=4):
+def pair_error_levels(num_states, late=False, rng_seed=4):
+    """Levels p and p + 2 wrong, with the two weakest positions on the early or the late side."""
     rng = np.random.default_rng(rng_seed)
     order = detector.state_bits(num_states)
     burst = gen_cases.stuffed_burst(rng)
@@ -165,22 +166,26 @@ def pair_error_levels(num_states, rng_seed=4):
     levels = list(burst.levels)
     levels[p] ^= 1
     levels[p + 2] ^= 1
+    flagged = p + 1 if late else p + order + 1
     reliabilities = [31] * 256
-    reliabilities[p + order + 1] = 2
-    reliabilities[p + order + 2] = 3
+    reliabilities[flagged] = 2
+    reliabilities[flagged + 1] = 3
     reliabilities[39 + order + 1] = 0
     return burst, levels, reliabilities
 
 
 def test_pair_flips():
-    # Levels p and p + 2 wrong: pairs (p, p + 1) and (p + 1, p + 2) share level p + 1
+    # Levels p and p + 2 wrong: pairs (p, p + 1) and (p + 1, p + 2) share level p + 1. At two states only
+    # entries 0 and 1 on their late pairs reach both.
     for num_states in (2, 4, 8):
         order = detector.state_bits(num_states)
-        burst, levels, reliabilities = pair_error_levels(num_states)
+        late = num_states == 2
+        burst, levels, reliabilities = pair_error_levels(num_states, late)
         frame = detector.frame_unit(levels, reliabilities, 1, 0, num_states)
         assert frame.live.start == 39, num_states
         assert min(position for _, position in frame.live.weakest) == 39 + order + 2, num_states
-        assert detector.FLIP_MASKS[frame.mask_index] == 0b011, (num_states, frame.mask_index)
+        mask = detector.flip_masks(num_states)[frame.mask_index]
+        assert mask == ((0b000, 0b011) if late else (0b011, 0b000)), (num_states, frame.mask_index)
         assert frame.data == burst.data, num_states
 
     # Shared level flipped once
@@ -188,26 +193,106 @@ def test_pair_flips():
 
     def flip_once(levels, weakest, mask, num_states):
         order = detector.state_bits(num_states)
-        named = {position - order + d for n, (_, position) in enumerate(weakest) if (mask >> n) & 1 for d in (-1, 0)}
+        named = set()
+        for n, (_, position) in enumerate(weakest):
+            for side, first in zip(mask, (position - order - 1, position - order)):
+                if (side >> n) & 1:
+                    named |= {first, first + 1}
         return [level ^ (k in named) for k, level in enumerate(levels)]
 
     detector.flip_pairs = flip_once
     try:
-        burst, levels, reliabilities = pair_error_levels(STATES)
+        burst, levels, reliabilities = pair_error_levels(STATES, STATES == 2)
         frame = detector.frame_unit(levels, reliabilities, 1, 0, STATES)
         assert frame.data != burst.data, "flipping a shared level once still recovered the frame"
     finally:
         detector.flip_pairs = saved
 
 
-def flips_outcomes(bursts):
-    outcomes = []
-    for burst in bursts:
-        frame = detector.decode_burst(*gen_cases.split_words(burst.samples), detector.Config(), 1, 0, STATES).frame
-        if frame.mask_index >= 0 and frame.data != burst.source.data:
-            outcomes.append("wrong")
-        else:
-            outcomes.append(frame.mask_index)
+# Levels that each retry index flips. At two states a retry takes entries on their late side (m - 1, m)
+# or their early side (m - 2, m - 1), and at four and eight states the entry bits of release 1.0 take
+# the early side m - L - 1, m - L.
+TWO_STATE_RETRIES = ((), ((0, "late"),), ((0, "early"),), ((1, "late"),), ((1, "early"),),
+                     ((2, "late"),), ((2, "early"),), ((0, "late"), (1, "late")))
+RELEASE_MASKS = (0b000, 0b001, 0b010, 0b100, 0b011, 0b101, 0b110, 0b111)
+WEAKEST = [(3, 90), (5, 140), (7, 200)]
+
+
+def side_levels(position, side, order):
+    first = position - 1 if side == "late" else position - order - 1
+    return {first, first + 1}
+
+
+def expected_flips(num_states):
+    order = detector.state_bits(num_states)
+    retries = TWO_STATE_RETRIES if num_states == 2 else \
+        [[(n, "early") for n in range(3) if (mask >> n) & 1] for mask in RELEASE_MASKS]
+    return [set().union(*(side_levels(WEAKEST[n][1], side, order) for n, side in chosen)) for chosen in retries]
+
+
+def model_flips(num_states):
+    flipped = [detector.flip_pairs([0] * 256, WEAKEST, mask, num_states) for mask in detector.flip_masks(num_states)]
+    return [{k for k, level in enumerate(levels) if level} for levels in flipped]
+
+
+def single_pair(num_states, late, rng_seed=9):
+    """Levels p and p + 1 wrong in mid-frame, flagged at p + 1 (late) or at p + L + 1."""
+    rng = np.random.default_rng(rng_seed)
+    burst = gmsk.random_burst(rng)
+    p = 120
+    levels = list(burst.levels)
+    levels[p] ^= 1
+    levels[p + 1] ^= 1
+    reliabilities = [31] * 256
+    reliabilities[p + 1 if late else p + detector.state_bits(num_states) + 1] = 4
+    return burst, detector.frame_unit(levels, reliabilities, 1, 0, num_states)
+
+
+def test_late_pairs():
+    for num_states in (2, 4, 8):
+        flips = model_flips(num_states)
+        assert flips == expected_flips(num_states), f"{num_states} states flip {flips}"
+    assert detector.flip_masks(4) == detector.flip_masks(8) == tuple((mask, 0) for mask in RELEASE_MASKS)
+
+    # A pair flagged one symbol early is fixed on its late side at two states, and never by release 1.0
+    burst, frame = single_pair(2, late=True)
+    assert frame.mask_index == 1 and frame.data == burst.data, frame.mask_index
+    saved = detector.flip_masks
+    detector.flip_masks = lambda num_states: detector.FLIP_MASKS
+    try:
+        assert single_pair(2, late=True)[1].mask_index == -1, "release 1.0 masks fixed a late pair"
+    finally:
+        detector.flip_masks = saved
+    for num_states in (2, 4, 8):
+        burst, frame = single_pair(num_states, late=False)
+        assert frame.mask_index == (2 if num_states == 2 else 1) and frame.data == burst.data, num_states
+
+    # Sides swapped
+    saved = detector.TWO_STATE_MASKS
+    detector.TWO_STATE_MASKS = tuple((late, early) for early, late in saved)
+    try:
+        assert model_flips(2) != expected_flips(2), "the flip check passed masks with early and late swapped"
+        assert single_pair(2, late=True)[1].mask_index != 1, "swapped masks fixed a late pair at index 1"
+    finally:
+        detector.TWO_STATE_MASKS = saved
+
+
+def flips_outcomes(bursts, masks=None):
+    """Retry index of every burst, or "wrong", under the model's masks or the given ones."""
+    saved = detector.flip_masks
+    if masks is not None:
+        detector.flip_masks = lambda num_states: masks
+    try:
+        outcomes = []
+        for burst in bursts:
+            frame = detector.decode_burst(*gen_cases.split_words(burst.samples), detector.Config(), 1, 0,
+                                          STATES).frame
+            if frame.mask_index >= 0 and frame.data != burst.source.data:
+                outcomes.append("wrong")
+            else:
+                outcomes.append(frame.mask_index)
+    finally:
+        detector.flip_masks = saved
     return outcomes
 
 
@@ -220,14 +305,19 @@ def test_flips():
     outcomes = flips_outcomes(bursts)
     recoverable = sum(1 for burst in bursts if burst.recoverable)
     assert "wrong" not in outcomes, outcomes
-    assert recoverable >= 12 and recovered(bursts, outcomes) >= recoverable - 2, outcomes
-    assert sum(1 for index in outcomes if index != "wrong" and index > 0
-               and bin(detector.FLIP_MASKS[index]).count("1") >= 2) >= 2, outcomes
+    assert recoverable >= 12 and recovered(bursts, outcomes) == recoverable, outcomes
+    assert set(range(1, 8)) <= set(outcomes), f"not every retry decoder fixes a frame: {outcomes}"
     failed = [n for n, burst in enumerate(bursts) if not burst.recoverable]
-    assert 1 <= len(failed) <= 2 and all(outcomes[n] == -1 for n in failed), outcomes
+    assert all(outcomes[n] == -1 for n in failed), outcomes
 
     case = Case(ROOT / "tests" / "cases" / "flips")
     assert all(case.frames[n] == [] for n in failed) and case.counts[2] == len(failed), case.counts
+
+    # Late pairs that release 1.0 cannot fix
+    late = [n for n, index in enumerate(outcomes) if index in (1, 3, 5, 7)]
+    release = flips_outcomes(bursts, detector.FLIP_MASKS)
+    assert len(late) >= 3 and all(release[n] == -1 for n in late), (late, release)
+    assert sum(1 for frame in case.frames if frame and (frame[0] >> 11) & 1) == len(late), "flips frames are stale"
 
     # Early start flags in both banks of slot 2
     early = {}
@@ -240,13 +330,21 @@ def test_flips():
     assert len(banks) == 2 and sorted(banks.values()) == [0, 1], \
         f"slot 2 lacks retried frames from word 7 in both banks with level 31 at 0 and 1: {early}"
 
+    # Entries 1 and 2 in slot 2, each with a last arrival that ends its word and takes entry 0 or 2.
+    # A rank counted one high there overwrites entry 1 and changes the retry.
+    reordered = set()
+    for n in range(2, len(bursts), 4):
+        if outcomes[n] in (3, 4, 5, 6):
+            samples = gen_cases.split_words(bursts[n].samples)
+            weakest = detector.decode_burst(*samples, detector.Config(), 1, 2, STATES).frame.live.weakest
+            latest = max(range(len(weakest)), key=lambda rank: weakest[rank][1])
+            entry = (outcomes[n] - 1) // 2
+            if weakest[latest][1] % 4 == 3 and latest in (0, 2) and latest <= entry:
+                reordered.add(entry)
+    assert reordered == {1, 2}, f"slot 2 lacks reordered kept lists retried on entries 1 and 2: {reordered}"
+
     # Retry decoders that flip nothing
-    saved = detector.FLIP_MASKS
-    detector.FLIP_MASKS = (0,) * 8
-    try:
-        assert recovered(bursts, flips_outcomes(bursts)) == 0, "retries without flips fixed a frame"
-    finally:
-        detector.FLIP_MASKS = saved
+    assert recovered(bursts, flips_outcomes(bursts, ((0, 0),) * 8)) == 0, "retries without flips fixed a frame"
 
     # Flips of single levels
     saved = detector.flip_pairs
@@ -254,7 +352,7 @@ def test_flips():
     def flip_levels(levels, weakest, mask, num_states):
         flipped = list(levels)
         for n, (_, position) in enumerate(weakest):
-            if (mask >> n) & 1:
+            if ((mask[0] | mask[1]) >> n) & 1:
                 flipped[position] ^= 1
         return flipped
 
@@ -389,7 +487,7 @@ def late_reads(run):
             continue
         levels = [symbol[0] for symbol in result.decoded]
         decode = detector.retry_decoder(levels, frame.live.start, frame.live.weakest,
-                                        detector.FLIP_MASKS[frame.mask_index], STATES)
+                                        detector.flip_masks(STATES)[frame.mask_index], STATES)
         if decode.end >= 247:
             reads.append((slot, bank))
     return reads
@@ -448,7 +546,8 @@ def test_case_files():
 
 def main():
     tests = [test_tables, test_transmitter, test_seed_estimator, test_pass_rate, test_frequency_ends,
-             test_state_counts, test_pair_flips, test_flips, test_gain_clamp, test_config_boundary, test_late_levels, test_case_files]
+             test_state_counts, test_pair_flips, test_late_pairs, test_flips, test_gain_clamp, test_config_boundary,
+             test_late_levels, test_case_files]
     failed = 0
     for test in tests:
         try:

@@ -72,6 +72,9 @@ def print_frame(result, num_states):
     print("weakest       " + " ".join(f"{position:02x}:{reliability:02x}" for reliability, position in live.weakest))
     pairs = [f"{position - order - 1:02x}-{position - order:02x}" for _, position in live.weakest]
     print("pairs         " + " ".join(pairs))
+    if num_states == 2:
+        late = [f"{position - 1:02x}-{position:02x}" for _, position in live.weakest]
+        print("late pairs    " + " ".join(late))
     print(f"mask index    {frame.mask_index}")
     for word in frame.words:
         print(f"{word:08x}")

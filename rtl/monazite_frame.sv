@@ -32,8 +32,17 @@ module monazite_frame #(
     output logic                            out_busy
 );
 
-    // Flip masks in the fixed retry order, bit 0 naming the least reliable pair.
-    localparam logic [23:0] MASKS = {3'b111, 3'b110, 3'b101, 3'b011, 3'b100, 3'b010, 3'b001, 3'b000};
+    // FLIP MASKS
+    // Masks in the fixed retry order, bit 0 naming the least reliable entry.
+    // An entry names the early pair m - ORDER - 1, m - ORDER of its symbol m.
+    // At two states the error often shows one symbol early, so each entry is
+    // also tried on the late pair m - 1, m, singly and before its early pair.
+    localparam logic [23:0] EARLY_MASKS = (NUM_STATES == 2)
+        ? {3'b000, 3'b100, 3'b000, 3'b010, 3'b000, 3'b001, 3'b000, 3'b000}
+        : {3'b111, 3'b110, 3'b101, 3'b011, 3'b100, 3'b010, 3'b001, 3'b000};
+    localparam logic [23:0] LATE_MASKS = (NUM_STATES == 2)
+        ? {3'b011, 3'b000, 3'b100, 3'b000, 3'b010, 3'b000, 3'b001, 3'b000}
+        : 24'd0;
 
     // INPUT STAGE
     // Only the levels and reliabilities are kept. A slot's words arrive at
@@ -310,6 +319,7 @@ module monazite_frame #(
     logic [7:0]  retry_position;
     logic        retry_clk;
     logic [2:0]  retry_hit;
+    logic [2:0]  retry_late_hit;
     logic [7:0]  decoder_done;
     logic [7:0]  decoder_pass;
     logic [7:0]  decoder_kept [8];
@@ -393,6 +403,8 @@ module monazite_frame #(
     for (genvar j = 0; j < 3; j++) begin : g_retry_hit
         assign retry_hit[j] = retry_valid_q[j]
                             & ((retry_pos_q[8*j +: 8] == retry_position) | (retry_pos_q[8*j +: 8] == retry_position - 8'd1));
+        assign retry_late_hit[j] = retry_valid_q[j]
+                                 & ((retry_pos_q[8*j +: 8] == retry_position - 8'd1) | (retry_pos_q[8*j +: 8] == retry_position - 8'd2));
     end
 
     monazite_clock_gate u_retry_gate (
@@ -409,7 +421,7 @@ module monazite_frame #(
             .start     (retry_begin),
             .load      (retry_level_valid & (retry_position == retry_start_q)),
             .step      (retry_level_valid & (retry_position > retry_start_q)),
-            .level     (retry_level ^ (^(MASKS[3*n +: 3] & retry_hit))),
+            .level     (retry_level ^ (^(EARLY_MASKS[3*n +: 3] & retry_hit)) ^ (^(LATE_MASKS[3*n +: 3] & retry_late_hit))),
             .last      (retry_position == 8'd255),
             .done      (decoder_done[n]),
             .pass      (decoder_pass[n]),
@@ -460,7 +472,7 @@ module monazite_frame #(
     logic [7:0]  out_start_q;
     logic [2:0]  out_valid_q;
     logic [23:0] out_pos_q;
-    logic [2:0]  out_mask_q;
+    logic [2:0]  out_mask_q;                     // retry index of the passing decoder
     logic [7:0]  out_bits_q;
     logic [7:0]  out_count_q;
     logic [31:0] out_word_q;
@@ -471,6 +483,7 @@ module monazite_frame #(
     logic        out_level;
     logic [7:0]  out_position;
     logic [2:0]  out_hit;
+    logic [2:0]  out_late_hit;
     logic        out_clk;
     logic        out_bit_valid;
     logic        out_bit;
@@ -509,7 +522,7 @@ module monazite_frame #(
             out_start_q <= retry_start_q;
             out_valid_q <= retry_valid_q;
             out_pos_q <= retry_pos_q;
-            out_mask_q <= MASKS[3*result_index_q +: 3];
+            out_mask_q <= result_index_q;
             out_bits_q <= result_bits_q;
         end
     end
@@ -535,6 +548,8 @@ module monazite_frame #(
     for (genvar j = 0; j < 3; j++) begin : g_out_hit
         assign out_hit[j] = out_valid_q[j]
                           & ((out_pos_q[8*j +: 8] == out_position) | (out_pos_q[8*j +: 8] == out_position - 8'd1));
+        assign out_late_hit[j] = out_valid_q[j]
+                               & ((out_pos_q[8*j +: 8] == out_position - 8'd1) | (out_pos_q[8*j +: 8] == out_position - 8'd2));
     end
 
     monazite_clock_gate u_out_gate (
@@ -550,7 +565,7 @@ module monazite_frame #(
         .start     (out_begin),
         .load      (out_run_q & out_level_valid & (out_position == out_start_q)),
         .step      (out_run_q & out_level_valid & (out_position > out_start_q)),
-        .level     (out_level ^ (^(out_mask_q & out_hit))),
+        .level     (out_level ^ (^(EARLY_MASKS[3*out_mask_q +: 3] & out_hit)) ^ (^(LATE_MASKS[3*out_mask_q +: 3] & out_late_hit))),
         .last      (out_position == 8'd255),
         .done      (out_done_unused),
         .pass      (out_pass_unused),

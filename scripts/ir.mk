@@ -3,7 +3,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 BUILD_DIR ?= build
 SIGNOFF_JOBS ?= 4
-IR_DEF ?= $(ECO_FINAL_DIR)/monazite_dem.def
+IR_DEF ?= $(FINAL_DIR)/monazite_dem.def
 IR_PITCH ?= 200
 IR_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/, RM_IHPSG13_1P_256x64_c2_bm_bist.lef RM_IHPSG13_1P_256x32_c2_bm_bist.lef)
@@ -15,9 +15,9 @@ ir-sources:
 	$(IR_SOURCES) --feed crossings --pitch $(IR_PITCH) --output signoff/ir_sources.toml
 	$(IR_SOURCES) --feed ends --output signoff/ir_sources_ends.toml
 
-# Partial runs on release 1.1's layout: power and ir only, since power runs the workload itself.
+# Partial runs on the final layout: power and ir only, since power runs the workload itself.
 ir-crossings:
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only power,ir --out $(BUILD_DIR)/signoff_ir_cross
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only power,ir --out $(BUILD_DIR)/signoff_ir_cross
 
 ir-ends:
-	$(SIGNOFF) run $(ECO_CONFIG) -D feed=ir_sources_ends -j $(SIGNOFF_JOBS) --only power,ir --out $(BUILD_DIR)/signoff_ir_ends
+	$(SIGNOFF) run $(CONFIG) -D feed=ir_sources_ends -j $(SIGNOFF_JOBS) --only power,ir --out $(BUILD_DIR)/signoff_ir_ends

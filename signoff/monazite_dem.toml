@@ -1,5 +1,8 @@
-include = "signoff/monazite_dem.limits.toml"
+include = ["signoff/monazite_dem.limits.toml", "signoff/$feed.toml"]
 design = "design.json"
+
+[vars]
+feed = "ir_sources"                # IR feeds at the chip's TopMetal2 crossings; ir_sources_ends: strap ends only
 
 [files]
 synth = "build/synth/monazite_dem.v"
@@ -63,3 +66,10 @@ scheme = "qualified"
 from = ["u_regs.count_hold_q"]
 to = ["u_regs.count_copy_q"]
 reason = "the counter set is held stable under the request and captured only after the synchronized request"
+
+# TARGETS OF THE RETRY RULE
+# The flips run prints how many of its frames pass only on a late pair, which the masks of
+# release 1.0 cannot fix.
+[[goal]]
+figure = "bench_late_pair_frames"
+min = 7

@@ -33,6 +33,7 @@ module monazite_dem_tb;
   localparam int RESET_SETTLE   = 8;       // cycles of the first core reset before outputs are judged
   localparam int RESET_LEAD     = 3;       // clk cycles before the power-on core reset
   localparam logic [31:0] HEADER_NO_SLOT = 32'hFFFF_3FFF;
+  localparam int NUM_STATES     = 2;       // the delivered block, for which the case files are written
   localparam real HCLK_PERIOD_NS = 14.285;
 
   // RUN SETTINGS
@@ -102,6 +103,7 @@ module monazite_dem_tb;
   int set_count = 0;
   int tag_burst [int];
   int expected_counts [4];
+  int expected_late_frames = 0;            // frames passed on a late-pair retry
 
   // BURST STATE
   logic [15:0] burst_tag    [MAX_BURSTS];
@@ -216,6 +218,11 @@ module monazite_dem_tb;
     return cycle >= bound + 64;
   endfunction
 
+  // At two states the odd retry indices flip late pairs (m - 1, m), the even ones early pairs or none.
+  function automatic bit late_pair_retry(input logic [2:0] index);
+    return NUM_STATES == 2 && index[0];
+  endfunction
+
   function automatic string burst_name(input int b);
     return $sformatf("burst %0d tag 0x%04h", b, burst_tag[b]);
   endfunction
@@ -318,6 +325,7 @@ module monazite_dem_tb;
       if (frame_offset[b] < 0) failed++;
       else if (frame_mem[frame_offset[b]][13:11] == 3'd0) ok++;
       else fixed++;
+      if (frame_offset[b] >= 0 && late_pair_retry(frame_mem[frame_offset[b]][13:11])) expected_late_frames++;
     end
     if (ok != expected_counts[0] || fixed != expected_counts[1] || failed != expected_counts[2] || burst_count != expected_counts[3])
       fail($sformatf("counts.hex (%0d %0d %0d %0d) disagrees with frames.hex and meta.hex (%0d %0d %0d %0d)",
@@ -595,6 +603,8 @@ module monazite_dem_tb;
   bit          frame_hold = 1'b0;
   int          frame_words = 0;
   int          frame_burst = -1;
+  logic [2:0]  frame_retry;
+  int          late_frames_seen = 0;
   int          frame_ready_left = 0;
   int          frame_ready_mode = 0;
 
@@ -647,6 +657,7 @@ module monazite_dem_tb;
         fail($sformatf("frame mismatch, %s, word 0 (header): got 0x%08h, expected 0x%08h (slot bits aside)", burst_name(b), word, expected));
       check_slot(b, int'(word[15:14]), "frame", b);
       frame_burst = b;
+      frame_retry = word[13:11];
     end else begin
       b = frame_burst;
       expected = frame_mem[frame_offset[b] + frame_words][31:0];
@@ -663,6 +674,7 @@ module monazite_dem_tb;
 
     frame_words = 0;
     frame_seen[b] = 1'b1;
+    if (late_pair_retry(frame_retry)) late_frames_seen++;
     if (last_frame_burst[burst_slot[b]] >= b)
       fail($sformatf("frame of %s follows the frame of burst %0d in slot %0d", burst_name(b), last_frame_burst[burst_slot[b]], burst_slot[b]));
     last_frame_burst[burst_slot[b]] = b;
@@ -1551,6 +1563,12 @@ module monazite_dem_tb;
       $display("FIGURE symbols_per_cycle %0.5f", rate);
       if (rate < 0.999) fail($sformatf("%0d samples took %0d cycles, %0.5f per cycle, below 0.999", samples_taken,
                                        last_sample_cycle - first_sample_cycle + 1, rate));
+    end
+    if (test_name == "flips") begin
+      $display("FIGURE late_pair_frames %0d", late_frames_seen);
+      if (expected_late_frames == 0) fail("the case files hold no frame passed on a late pair, so the late masks go untested");
+      if (late_frames_seen < expected_late_frames)
+        fail($sformatf("%0d frames passed on a late pair, the case files expect %0d", late_frames_seen, expected_late_frames));
     end
     if (power_window) begin
       $display("FIGURE window_start_ns %0.3f", window_start_ns);
