@@ -271,7 +271,12 @@ supply pin that is unconnected or not reached by the grid, a clock gate whose te
 is neither ``scan_en`` nor tied low, a net that shares its name with an instance, a clock
 that needs more than 40 balance buffers, an SRAM that finds no clock net below the fanout
 limit, and a placed cell without a layout in the GDS. A separate check holds the placed
-layout and the flow settings to the targets: utilization at the floorplan, aspect within
-1%, every port on its edge, macro orientation, corners and halos, the soft blockages in
-front of the pins, 8 balanced scan chains that end on no synchronizer's first stage, and no
-signal above Metal5.
+layout and the flow settings to the targets: utilization at the floorplan of at most 53%,
+aspect within 1%, every port on its edge, macro orientation, corners and halos, the soft
+blockages in front of the pins, 8 balanced scan chains that end on no synchronizer's first
+stage, and no signal above Metal5. The chip's floorplan holds the die, the ports and the
+macros where release 1.1 has them, so the check also compares each port's layer and place
+and each macro's place and orientation with ``flow/floorplan_release_1_1.txt``,
+written by ``make floorplan-reference`` from the final DEF of release 1.1 (commit
+a19bd4a), within 1 nm. ``make floorplan-reference-fails`` shows it failing on a reference
+with ``smp_valid`` moved by 10 um.

@@ -118,4 +118,4 @@ eco-own-checks: eco-layout
 	  POWER_DEF=$(ECO_FINAL_DIR)/$(LAYOUT_TOP).def POWER_NETLIST=$(ECO_FINAL_DIR)/$(LAYOUT_TOP).v \
 	  POWER_SPEF=$(ECO_FINAL_DIR)/$(LAYOUT_TOP)_typ.spef
 	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --limits signoff/$(LAYOUT_TOP).limits.toml \
-	  --floorplan $(ECO_START_DEF) --placed $(ECO_DIR)/route/$(LAYOUT_TOP)_route.def
+	  --floorplan $(ECO_START_DEF) --reference $(FLOORPLAN_REFERENCE) --placed $(ECO_DIR)/route/$(LAYOUT_TOP)_route.def

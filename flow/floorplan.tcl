@@ -237,6 +237,25 @@ set_io_pin_constraint -pin_names [ports_matching $north_pins] \
   -region [format "top:%.2f-%.2f" $gap_west $gap_east]
 set_io_pin_constraint -pin_names [ports_matching $south_pins] \
   -region [format "bottom:%.2f-%.2f" $gap_west $gap_east]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Each port takes the layer and place that the reference gives, so that the pin placer's
+# choice follows no netlist change. A port missing from the reference stops the stage.
+set pin_places [dict create]
+set reference [open $pin_reference]
+foreach line [split [read $reference] "\n"] {
+  if {[lindex $line 0] eq "pin"} {
+    dict set pin_places [lindex $line 1] [lrange $line 2 4]
+  }
+}
+close $reference
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![dict exists $pin_places $name]} {
+    utl::error FLW 17 "port $name has no place in $pin_reference"
+  }
+  lassign [dict get $pin_places $name] layer x y
+  set size [expr {$layer eq $pin_layer_vertical ? {0.2 0.72} : {0.72 0.2}}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+}
 
 write_stage floorplan

@@ -34,6 +34,7 @@ define run_stage
 endef
 
 FLOW_SETTINGS := $(FLOW_DIR)/settings.tcl
+FLOORPLAN_REFERENCE := $(FLOW_DIR)/floorplan_release_1_1.txt
 PLATFORM_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 FLOORPLAN_DB := $(BUILD_DIR)/floorplan/$(LAYOUT_TOP)_floorplan.odb
@@ -49,7 +50,7 @@ VIEWS_DIR := $(FINAL_DIR)/views
 VIEW_CORNERS := slow typ fast
 VIEWS := $(VIEWS_DIR)/$(LAYOUT_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LAYOUT_TOP)_$(corner).lib)
 
-.PHONY: floorplan scan pdn place cts route finish gds views layout sram-clocks floorplan-check floorplan-check-fails picture FORCE
+.PHONY: floorplan scan pdn place cts route finish gds views layout sram-clocks floorplan-check floorplan-check-fails floorplan-reference-fails picture FORCE
 
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
@@ -64,7 +65,7 @@ layout: $(FINAL_GDS) $(VIEWS)
 
 # FLOORPLAN
 $(BUILD_DIR)/floorplan/inputs.sha256: $(NETLIST) $(LAYOUT_SDC) FORCE
-	$(call stamp,$(NETLIST) $(LAYOUT_SDC) $(FLOW_DIR)/floorplan.tcl $(FLOW_SETTINGS),$(PLATFORM_VIEWS))
+	$(call stamp,$(NETLIST) $(LAYOUT_SDC) $(FLOW_DIR)/floorplan.tcl $(FLOW_SETTINGS) $(FLOORPLAN_REFERENCE),$(PLATFORM_VIEWS))
 
 $(FLOORPLAN_DB): $(BUILD_DIR)/floorplan/inputs.sha256
 	$(call run_stage,floorplan,floorplan)
@@ -156,7 +157,7 @@ CHECK_STAGE ?= place
 floorplan-check: $(BUILD_DIR)/$(CHECK_STAGE)/$(LAYOUT_TOP)_$(CHECK_STAGE).odb
 	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) \
 	  --limits signoff/$(LAYOUT_TOP).limits.toml \
-	  --floorplan $(BUILD_DIR)/scan/$(LAYOUT_TOP)_scan.def \
+	  --floorplan $(BUILD_DIR)/scan/$(LAYOUT_TOP)_scan.def --reference $(FLOORPLAN_REFERENCE) \
 	  --placed $(BUILD_DIR)/$(CHECK_STAGE)/$(LAYOUT_TOP)_$(CHECK_STAGE).def
 
 # The checker must reject a layout with one port on the wrong side.
@@ -168,6 +169,28 @@ floorplan-check-fails:
 	else \
 	  grep "^FAIL pins: smp_valid" $(BUILD_DIR)/floorplan-check-fails.log; \
 	fi
+
+# It must also reject a layout whose reference has smp_valid 10 um further north.
+floorplan-reference-fails: $(BUILD_DIR)/$(CHECK_STAGE)/$(LAYOUT_TOP)_$(CHECK_STAGE).odb
+	@awk '$$1 == "pin" && $$2 == "smp_valid" { $$5 = sprintf("%.3f", $$5 + 10) } { print }' \
+	  $(FLOORPLAN_REFERENCE) > $(BUILD_DIR)/floorplan_reference_moved.txt
+	@if $(PYTHON) scripts/check_floorplan.py --only reference --reference $(BUILD_DIR)/floorplan_reference_moved.txt \
+	    --placed $(BUILD_DIR)/$(CHECK_STAGE)/$(LAYOUT_TOP)_$(CHECK_STAGE).def \
+	    > $(BUILD_DIR)/floorplan-reference-fails.log 2>&1; then \
+	  echo "check_floorplan passed a port away from its reference place"; exit 1; \
+	else \
+	  grep -o "^FAIL reference: port smp_valid at [^;]*" $(BUILD_DIR)/floorplan-reference-fails.log; \
+	fi
+
+# REFERENCE FLOORPLAN
+# The die, ports and macros of release 1.1, which the chip's floorplan holds. The committed file
+# was written from that release's final DEF, and the floorplan stage places the ports from it.
+REFERENCE_DEF ?= $(FINAL_DIR)/$(LAYOUT_TOP).def
+.PHONY: floorplan-reference
+floorplan-reference:
+	$(PYTHON) scripts/floorplan_reference.py --def $(REFERENCE_DEF) \
+	  --macros RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+	  --title "release 1.1 (commit a19bd4a)" --out $(FLOORPLAN_REFERENCE)
 
 # PICTURE
 PICTURE_STAGE ?= place

@@ -48,6 +48,8 @@ set north_pins {ahb_* hclk hresetn}
 set south_pins {scan_* clk rst_n}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
+# The chip's floorplan holds every port where release 1.1 has it (written from its final DEF).
+set pin_reference [file join [file dirname [info script]] floorplan_release_1_1.txt]
 
 # SCAN
 set scan_twins {

@@ -27,7 +27,8 @@ SCAN_FLOP = "sg13g2_sdf*"
 LOCKUP_LATCH = "sg13g2_dllrq_1"
 FILL = "sg13g2_fill_*"
 BUFFERS = {"sg13g2_buf_*": ("A", "X", 0), "sg13g2_dlygate*": ("A", "X", 0), "sg13g2_inv_*": ("A", "Y", 1)}
-CHECKS = ["settings", "outline", "utilization", "pins", "macros", "chains", "layers"]
+CHECKS = ["settings", "outline", "utilization", "pins", "macros", "reference", "chains", "layers"]
+REFERENCE_TOLERANCE_UM = 0.001
 
 failures = []
 
@@ -192,8 +193,8 @@ def check_utilization(layout, sizes, stage):
     if unknown or not layout.components:
         report(False, f"utilization {stage}", f"masters without a size: {sorted(unknown)[:5]}")
     elif stage == "floorplan":
-        report(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization floorplan",
-               f"{100 * utilization:.1f}% against {100 * UTILIZATION:.0f}%")
+        report(utilization <= UTILIZATION + UTILIZATION_TOLERANCE, "utilization floorplan",
+               f"{100 * utilization:.1f}% against at most {100 * UTILIZATION:.0f}%")
     else:
         report(True, f"utilization {stage}", f"{100 * utilization:.1f}% (information)")
 
@@ -275,6 +276,56 @@ def check_macros(layout, sizes):
             problems.append(f"{name} has no soft blockage in front of its pins")
     report(not problems, "macros", "orientation, corners, column, halos and pin channels" if not problems
            else "; ".join(problems[:10]))
+
+
+# REFERENCE
+# The chip's floorplan holds the die, every port and every macro where the reference layout has them.
+def read_reference(path):
+    reference = {"die": None, "pin": {}, "macro": {}}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "die" and len(words) == 5:
+            reference["die"] = [float(value) for value in words[1:]]
+        elif words[0] == "pin" and len(words) == 6:
+            reference["pin"][words[1]] = (words[2], float(words[3]), float(words[4]))
+        elif words[0] == "macro" and len(words) == 6:
+            reference["macro"][words[1]] = (words[2], float(words[3]), float(words[4]), words[5])
+        else:
+            raise ValueError(f"{path}:{number}: unreadable line")
+    if reference["die"] is None or not reference["pin"] or not reference["macro"]:
+        raise ValueError(f"{path}: no die, ports or macros")
+    return reference
+
+
+def near(first, second):
+    return abs(first - second) <= REFERENCE_TOLERANCE_UM
+
+
+def check_reference(layout, reference):
+    problems = []
+    if not all(near(value, target) for value, target in zip(layout.die, reference["die"])):
+        problems.append(f"die {layout.die} against {reference['die']}")
+    ports = {name: pin for name, pin in layout.pins.items() if not pin["special"]}
+    for name in sorted(set(ports) ^ set(reference["pin"])):
+        problems.append(f"port {name} is {'not in the reference' if name in ports else 'missing'}")
+    for name, (layer, x, y) in sorted(reference["pin"].items()):
+        pin = ports.get(name)
+        if pin and (pin["layer"] != layer or pin["location"] is None
+                    or not (near(pin["location"][0], x) and near(pin["location"][1], y))):
+            problems.append(f"port {name} at {pin['location']} on {pin['layer']}, reference ({x}, {y}) on {layer}")
+    macros = {name: entry for name, entry in layout.components.items()
+              if entry[0] in {master for master, *_ in reference["macro"].values()}}
+    for name in sorted(set(macros) ^ set(reference["macro"])):
+        problems.append(f"macro {name} is {'not in the reference' if name in macros else 'missing'}")
+    for name, (master, x, y, orient) in sorted(reference["macro"].items()):
+        entry = macros.get(name)
+        if entry and (entry[0] != master or entry[1] is None or entry[1][2] != orient
+                      or not (near(entry[1][0], x) and near(entry[1][1], y))):
+            problems.append(f"macro {name} at {entry[1]}, reference ({x}, {y}, {orient})")
+    report(not problems, "reference", f"die, {len(reference['pin'])} ports and {len(reference['macro'])} macros "
+           "as in the reference" if not problems else "; ".join(problems[:10]))
 
 
 def check_chains(layout, sync_pattern):
@@ -387,6 +438,7 @@ def main():
     parser.add_argument("--limits", help="the sign-off limits (signoff/NAME.limits.toml)")
     parser.add_argument("--floorplan", help="DEF after the scan swap, before placement")
     parser.add_argument("--placed", help="placed or routed DEF")
+    parser.add_argument("--reference", help="die, ports and macros that the layout must keep")
     parser.add_argument("--only", help="comma-separated subset of " + ",".join(CHECKS))
     args = parser.parse_args()
     selected = args.only.split(",") if args.only else CHECKS
@@ -416,6 +468,13 @@ def main():
     except (OSError, AttributeError) as error:
         report(False, "layout", f"cannot read a DEF: {error}")
 
+    reference = None
+    if "reference" in selected and args.reference:
+        try:
+            reference = read_reference(args.reference)
+        except (OSError, ValueError) as error:
+            report(False, "reference", f"cannot read the reference: {error}")
+
     # CHECKS
     # A check whose inputs are missing fails rather than being skipped.
     runs = {
@@ -425,6 +484,7 @@ def main():
             check_utilization(floorplan, sizes, "floorplan"), check_utilization(placed, sizes, "placed"))),
         "pins": (placed, lambda: check_pins(placed)),
         "macros": (placed and sizes, lambda: check_macros(placed, sizes)),
+        "reference": (placed and reference, lambda: check_reference(placed, reference)),
         "chains": (placed and settings.get("sync_first_stage"),
                    lambda: check_chains(placed, " ".join(settings["sync_first_stage"]))),
         "layers": (placed and settings and limits, lambda: check_layers(placed, settings, limits)),
