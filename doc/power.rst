@@ -98,7 +98,43 @@ its run's log. ``make power-check-fails`` shows two of these: a netlist in
 which seven of eight flops bypass their clock gate
 (``tests/cases/power_gates_bypassed.v``, written by ``make power-case``) must
 fail the gated share, and the idle run's activity given as the full load must
-fail as activity of another run.
+fail as activity of another run. A third case runs the unit tables on the last
+measurement with the scheduler's cells taken out of ``cell_classes.tsv``, and
+must fail because the rows no longer add up to the measured power.
+
+Units
+-----
+
+The per-unit tables let us see where a power change would pay. Every cell of
+the layout is given to exactly one unit, and the table of each run splits each
+unit's power into the four classes and the SRAMs:
+
+- A cell with a hierarchical name goes to the first part of it (``u_frame``,
+  ``u_smem0``, ``g_lane[0]``).
+- A cell without one (``_NNNN_``, ``rebuffer``, ``fanout``, ``hold``,
+  ``scan_enable_buffer``, ``input`` and the like) is followed forward through
+  combinational cells to the first inputs of flops, SRAMs and clock gates. It
+  goes to the unit that holds most of these endpoints, and a tie goes to the
+  unit whose name sorts first. A cell that reaches only output ports goes to
+  ``ports``, and one that reaches nothing to ``no load``.
+- A clock buffer goes to the unit that holds most of the clock sinks below it,
+  where a clock gate is a sink and the buffers below it are not followed.
+- The buffers between the clock ports and the clock pins of the root gates
+  (the ten gates of ``u_clk_ctrl``) form a row of their own, "clock tree above
+  root gates". ``hclk`` has no root gate, so its buffers go by their sinks.
+- Fill cells have no pins and a row of their own.
+
+The rows of each run must add up to the run's standard-cell and SRAM power
+within 0.1%, or the tables fail. For this, OpenROAD also writes the signal
+connections of every cell (``connections.tsv``), the activity at every
+register clock pin (``<run>.clock_pins.tsv``) and the clock arrival at every
+clock gate (``clock_gate_arrivals.tsv``). The wire of the tree above the root
+gates is summed from the routes in the DEF.
+
+A flop is clocked at idle when its clock pin has any activity in the idle
+run's window. The flops on an ungated clock take the clock's own activity in
+OpenROAD rather than the file's, which is the same for a clock that runs
+through the whole window.
 
 Reports
 -------
@@ -120,6 +156,19 @@ File                            Content
 ``measure/power_ratios.rpt``    summary of the three runs and the verdicts
 ``measure/units.rpt``           power by unit of the flat netlist, for finding
                                 where the power goes
+``measure/units_by_class.rpt``  power of each run by unit and class, with every
+                                cell attributed as in Units, and the check that
+                                the rows add up to the measured power, which
+                                ``make power-check-fails`` sees fail on a class
+                                file without the scheduler's cells
+``measure/clock_root.rpt``      the tree above the root gates: buffers and
+                                their cells, routed wire by net and layer,
+                                insertion delay to each root gate (typical
+                                corner, min and max analysis) and its power
+``measure/idle_clocked.rpt``    flops clocked in the idle window, by unit and
+                                by register (bus index taken out), with edges
+                                per cycle and idle power, and the same for the
+                                ungated flops
 ==============================  ================================================
 
 Results
@@ -186,6 +235,9 @@ Three runs side by side          2 min 33 s      about 9.5 min with the
                                                  build
 Measurement (three runs)         2 min 4 s       the same step
 ===============================  ==============  ==========================
+
+On the layout of the release 1.1 ECO, the unit tables took 15 s after the
+measurement, and writing the connections added about 12 s to the measurement.
 
 A run of the simulator is mostly its second pass, which records the activity.
 The first passes took 3 s, 6 s and 11 s. The simulator's Verilator-compatible

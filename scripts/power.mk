@@ -16,6 +16,7 @@ POWER_JOBS ?= 3
 POWER_CASE := tests/cases/power_gates_bypassed.v
 
 POWER_SCRIPT := scripts/power_ratios.py
+POWER_UNITS_SCRIPT := scripts/power_units.py
 POWER_SIM_DIR := $(POWER_DIR)/sim
 POWER_CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
@@ -30,13 +31,19 @@ POWER_MEASURE_RUNS := $(foreach run,$(POWER_RUNS),--$(subst _,-,$(run)) $(POWER_
 
 # The measurement writes the three reports together, and only when every figure passes.
 POWER_REPORT_FILES := $(addprefix $(POWER_DIR)/reports/,idle.rpt one_slot.rpt four_slots.rpt)
+POWER_UNIT_FILES := $(addprefix $(POWER_DIR)/measure/,units_by_class.rpt clock_root.rpt idle_clocked.rpt)
 
-power: $(POWER_REPORT_FILES)
+power: $(POWER_REPORT_FILES) $(POWER_UNIT_FILES)
 
 $(POWER_REPORT_FILES) &: power-activity $(POWER_DEF) $(POWER_SPEF)
 	$(PYTHON) $(POWER_SCRIPT) measure --def $(POWER_DEF) --sdc $(POWER_SDC) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
 	  --period-ns $(POWER_PERIOD_NS) $(POWER_MEASURE_RUNS) \
 	  --openroad $(OPENROAD) --out $(POWER_DIR)/measure --reports $(POWER_DIR)/reports
+
+# UNITS
+# Read from what the measurement leaves in its folder, with the clock wires from the DEF.
+$(POWER_UNIT_FILES) &: $(POWER_REPORT_FILES) $(POWER_UNITS_SCRIPT)
+	$(PYTHON) $(POWER_UNITS_SCRIPT) --measure $(POWER_DIR)/measure --def $(POWER_DEF) --period-ns $(POWER_PERIOD_NS)
 
 # The three runs are independent, so they go side by side once their sources are made.
 power-activity: $(POWER_SOURCES)
@@ -89,7 +96,8 @@ power-case:
 	$(PYTHON) $(POWER_SCRIPT) case --output $(POWER_CASE)
 
 # The script must reject a netlist whose clock gates are bypassed, and activity of another
-# run given as the full-load activity.
+# run given as the full-load activity. The unit tables must reject a class file without the
+# scheduler's cells, which reads the folder of the last measurement.
 power-check-fails: power-activity
 	@mkdir -p $(POWER_DIR)/fails
 	@if $(PYTHON) $(POWER_SCRIPT) measure --netlist $(POWER_CASE) --top power_gates_bypassed --gated-only \
@@ -107,4 +115,15 @@ power-check-fails: power-activity
 	  echo "power_ratios passed idle activity as the full load"; exit 1; \
 	else \
 	  grep "^FAIL unmeasurable: .*of another run" $(POWER_DIR)/fails/run.log; \
+	fi
+	@rm -rf $(POWER_DIR)/fails/units && mkdir -p $(POWER_DIR)/fails/units
+	@for file in $(abspath $(POWER_DIR))/measure/*.tsv $(abspath $(POWER_DIR))/measure/*.json \
+	    $(abspath $(POWER_DIR))/measure/ungated_flops.txt; do ln -s $$file $(POWER_DIR)/fails/units/; done
+	@rm $(POWER_DIR)/fails/units/cell_classes.tsv
+	@grep -v "^u_sched\." $(POWER_DIR)/measure/cell_classes.tsv > $(POWER_DIR)/fails/units/cell_classes.tsv
+	@if $(PYTHON) $(POWER_UNITS_SCRIPT) --measure $(POWER_DIR)/fails/units --def $(POWER_DEF) \
+	    --period-ns $(POWER_PERIOD_NS) > $(POWER_DIR)/fails/units.log 2>&1; then \
+	  echo "power_units passed a class file without the scheduler's cells"; exit 1; \
+	else \
+	  grep "^FAIL unmeasurable: .*units add up to" $(POWER_DIR)/fails/units.log; \
 	fi

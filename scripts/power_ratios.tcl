@@ -80,6 +80,28 @@ if {[info exists ::env(POWER_GATED_ONLY)]} {
   exit
 }
 
+# CONNECTIONS
+# Signal pins of every cell and port, for attributing unnamed cells to the units they feed.
+set connection_file [open $out_dir/connections.tsv w]
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    puts $connection_file "port\t[$port getName]\t[$port getIoType]\t[$net getName]"
+  }
+}
+foreach instance [[ord::get_db_block] getInsts] {
+  set line [list cell [$instance getName] [[$instance getMaster] getName]]
+  foreach terminal [$instance getITerms] {
+    set net [$terminal getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend line "[[$terminal getMTerm] getName] [$terminal getIoType] [$net getName]"
+    }
+  }
+  puts $connection_file [join $line \t]
+}
+close $connection_file
+result connections $out_dir/connections.tsv
+
 # CONSTRAINTS AND PARASITICS
 read_sdc $::env(POWER_SDC)
 set_propagated_clock [all_clocks]
@@ -148,4 +170,28 @@ foreach {run saif} $::env(POWER_RUNS) {
   report_power -format json -digits 4 > $out_dir/$run.power.json
   report_power -instances [get_cells *] -format json -digits 4 > $out_dir/$run.instances.json
   result power $run $out_dir/$run.power.json $out_dir/$run.annotation.rpt $out_dir/$run.instances.json
+
+  set clock_pin_file [open $out_dir/$run.clock_pins.tsv w]
+  foreach pin [all_registers -clock_pins] {
+    puts $clock_pin_file "[get_full_name $pin]\t[join [get_property $pin activity] \t]"
+  }
+  close $clock_pin_file
+  result clock_pins $run $out_dir/$run.clock_pins.tsv
 }
+
+# CLOCK ARRIVAL AT THE CLOCK GATES
+# Arrivals at the typical corner with propagated clocks, from the timing that the power reports
+# have just updated.
+set arrival_file [open $out_dir/clock_gate_arrivals.tsv w]
+foreach master $clock_gate_cells {
+  foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set arrivals {}
+    foreach property {arrival_min_rise arrival_max_rise arrival_min_fall arrival_max_fall} {
+      lappend arrivals [get_property $pin $property]
+    }
+    puts $arrival_file "[get_full_name $pin]\t[join $arrivals \t]"
+  }
+}
+close $arrival_file
+result arrivals $out_dir/clock_gate_arrivals.tsv
