@@ -5,6 +5,7 @@ module monazite_angle #(
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
+    input  logic                    test_enable,
 
     // VECTOR
     input  logic                    in_valid,
@@ -101,6 +102,13 @@ module monazite_angle #(
     logic                 x_negative5_q;
     logic                 y_negative5_q;
     logic [TAG_WIDTH-1:0] tag5_q;
+    logic                 input_clk;
+    logic                 stage1_clk;
+    logic                 stage2_clk;
+    logic                 stage3_clk;
+    logic                 stage4_clk;
+    logic                 stage5_clk;
+    logic                 stage6_clk;
 
     // VALID CHAIN
     always_ff @(posedge clk or negedge rst_n) begin
@@ -112,12 +120,17 @@ module monazite_angle #(
     end
 
     // INPUT REGISTER
-    always_ff @(posedge clk) begin
-        if (in_valid) begin
-            x0_q <= in_x;
-            y0_q <= in_y;
-            tag0_q <= in_tag;
-        end
+    monazite_clock_gate u_input_gate (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (test_enable),
+        .gclk        (input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
+        x0_q <= in_x;
+        y0_q <= in_y;
+        tag0_q <= in_tag;
     end
 
     // OCTANT FOLD
@@ -131,16 +144,21 @@ module monazite_angle #(
         swap = abs_y > abs_x;
     end
 
-    always_ff @(posedge clk) begin
-        if (valid_q[0]) begin
-            u1_q <= swap ? abs_y : abs_x;
-            v1_q <= swap ? abs_x : abs_y;
-            side1_q.swapped <= swap;
-            side1_q.x_negative <= x0_q[WIDTH-1];
-            side1_q.y_negative <= y0_q[WIDTH-1];
-            side1_q.zero <= (x0_q == '0) && (y0_q == '0);
-            side1_q.tag <= tag0_q;
-        end
+    monazite_clock_gate u_stage1_gate (
+        .clk         (clk),
+        .enable      (valid_q[0]),
+        .test_enable (test_enable),
+        .gclk        (stage1_clk)
+    );
+
+    always_ff @(posedge stage1_clk) begin
+        u1_q <= swap ? abs_y : abs_x;
+        v1_q <= swap ? abs_x : abs_y;
+        side1_q.swapped <= swap;
+        side1_q.x_negative <= x0_q[WIDTH-1];
+        side1_q.y_negative <= y0_q[WIDTH-1];
+        side1_q.zero <= (x0_q == '0) && (y0_q == '0);
+        side1_q.tag <= tag0_q;
     end
 
     // MAGNITUDE AND QUOTIENT BITS 6, 5
@@ -153,16 +171,21 @@ module monazite_angle #(
         step5 = divide_step(v1_q, u1_q);
     end
 
-    always_ff @(posedge clk) begin
-        if (valid_q[1]) begin
-            mag <= u1_q + (v1_q >> 1);
-            mag_tag <= side1_q.tag;
-            u2_q <= u1_q;
-            triple2_q <= {2'b00, u1_q} + {1'b0, u1_q, 1'b0};
-            rem2_q <= quot6 ? '0 : step5[WIDTH-1:0];
-            quot2_q <= {quot6, step5[WIDTH] & ~quot6};
-            side2_q <= side1_q;
-        end
+    monazite_clock_gate u_stage2_gate (
+        .clk         (clk),
+        .enable      (valid_q[1]),
+        .test_enable (test_enable),
+        .gclk        (stage2_clk)
+    );
+
+    always_ff @(posedge stage2_clk) begin
+        mag <= u1_q + (v1_q >> 1);
+        mag_tag <= side1_q.tag;
+        u2_q <= u1_q;
+        triple2_q <= {2'b00, u1_q} + {1'b0, u1_q, 1'b0};
+        rem2_q <= quot6 ? '0 : step5[WIDTH-1:0];
+        quot2_q <= {quot6, step5[WIDTH] & ~quot6};
+        side2_q <= side1_q;
     end
 
     assign mag_valid = valid_q[2];
@@ -172,14 +195,19 @@ module monazite_angle #(
 
     assign pair43 = divide_pair(rem2_q, u2_q, triple2_q);
 
-    always_ff @(posedge clk) begin
-        if (valid_q[2]) begin
-            u3_q <= u2_q;
-            triple3_q <= triple2_q;
-            rem3_q <= pair43[WIDTH-1:0];
-            quot3_q <= {quot2_q, pair43[WIDTH+1:WIDTH]};
-            side3_q <= side2_q;
-        end
+    monazite_clock_gate u_stage3_gate (
+        .clk         (clk),
+        .enable      (valid_q[2]),
+        .test_enable (test_enable),
+        .gclk        (stage3_clk)
+    );
+
+    always_ff @(posedge stage3_clk) begin
+        u3_q <= u2_q;
+        triple3_q <= triple2_q;
+        rem3_q <= pair43[WIDTH-1:0];
+        quot3_q <= {quot2_q, pair43[WIDTH+1:WIDTH]};
+        side3_q <= side2_q;
     end
 
     // QUOTIENT BITS 2, 1
@@ -187,13 +215,18 @@ module monazite_angle #(
 
     assign pair21 = divide_pair(rem3_q, u3_q, triple3_q);
 
-    always_ff @(posedge clk) begin
-        if (valid_q[3]) begin
-            u4_q <= u3_q;
-            rem4_q <= pair21[WIDTH-1:0];
-            quot4_q <= {quot3_q, pair21[WIDTH+1:WIDTH]};
-            side4_q <= side3_q;
-        end
+    monazite_clock_gate u_stage4_gate (
+        .clk         (clk),
+        .enable      (valid_q[3]),
+        .test_enable (test_enable),
+        .gclk        (stage4_clk)
+    );
+
+    always_ff @(posedge stage4_clk) begin
+        u4_q <= u3_q;
+        rem4_q <= pair21[WIDTH-1:0];
+        quot4_q <= {quot3_q, pair21[WIDTH+1:WIDTH]};
+        side4_q <= side3_q;
     end
 
     // QUOTIENT BIT 0 AND ARCTANGENT
@@ -211,14 +244,19 @@ module monazite_angle #(
         .angle (octant_angle)
     );
 
-    always_ff @(posedge clk) begin
-        if (valid_q[4]) begin
-            base5_q <= side4_q.zero ? 8'd0 : octant_angle;
-            swapped5_q <= side4_q.swapped;
-            x_negative5_q <= side4_q.x_negative;
-            y_negative5_q <= side4_q.y_negative;
-            tag5_q <= side4_q.tag;
-        end
+    monazite_clock_gate u_stage5_gate (
+        .clk         (clk),
+        .enable      (valid_q[4]),
+        .test_enable (test_enable),
+        .gclk        (stage5_clk)
+    );
+
+    always_ff @(posedge stage5_clk) begin
+        base5_q <= side4_q.zero ? 8'd0 : octant_angle;
+        swapped5_q <= side4_q.swapped;
+        x_negative5_q <= side4_q.x_negative;
+        y_negative5_q <= side4_q.y_negative;
+        tag5_q <= side4_q.tag;
     end
 
     // UNFOLD
@@ -241,11 +279,16 @@ module monazite_angle #(
         signed_base = negate ? -{2'b00, base5_q} : {2'b00, base5_q};
     end
 
-    always_ff @(posedge clk) begin
-        if (valid_q[5]) begin
-            angle <= {quarter, 8'd0} + signed_base;
-            out_tag <= tag5_q;
-        end
+    monazite_clock_gate u_stage6_gate (
+        .clk         (clk),
+        .enable      (valid_q[5]),
+        .test_enable (test_enable),
+        .gclk        (stage6_clk)
+    );
+
+    always_ff @(posedge stage6_clk) begin
+        angle <= {quarter, 8'd0} + signed_base;
+        out_tag <= tag5_q;
     end
 
     assign out_valid = valid_q[6];

@@ -285,6 +285,7 @@ module monazite_dem #(
     monazite_seed u_seed (
         .clk       (gclk_seed),
         .rst_n     (rst_n_sync),
+        .test_enable(scan_en),
         .ld_valid  (ld_valid),
         .ld_pos    (ld_pos),
         .ld_i      (ld_i),

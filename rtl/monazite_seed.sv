@@ -2,6 +2,7 @@
 module monazite_seed (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
 
     // LOADED SAMPLES
     input  logic        ld_valid,
@@ -82,18 +83,19 @@ module monazite_seed (
         .WIDTH     (13),
         .TAG_WIDTH (7)
     ) u_angle (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .in_valid  (angle_in_valid),
-        .in_x      (angle_in_x),
-        .in_y      (angle_in_y),
-        .in_tag    (angle_in_tag),
-        .mag_valid (mag_valid),
-        .mag       (mag),
-        .mag_tag   (mag_tag),
-        .out_valid (angle_valid),
-        .angle     (angle),
-        .out_tag   (angle_tag)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .in_valid    (angle_in_valid),
+        .in_x        (angle_in_x),
+        .in_y        (angle_in_y),
+        .in_tag      (angle_in_tag),
+        .mag_valid   (mag_valid),
+        .mag         (mag),
+        .mag_tag     (mag_tag),
+        .out_valid   (angle_valid),
+        .angle       (angle),
+        .out_tag     (angle_tag)
     );
 
     logic sample_out;
@@ -117,19 +119,40 @@ module monazite_seed (
     // AMPLITUDE AND NOISE SUMS
     logic [11:0] amp_sum_q;
     logic [12:0] noise_sum_q;
+    logic        amp_add;
+    logic        noise_add;
+    logic        amp_clk;
+    logic        noise_clk;
 
-    always_ff @(posedge clk) begin
+    assign amp_add = mag_valid && (mag_tag[6:5] == KIND_SAMPLE) && (mag_tag[4:0] >= 5'd8);
+    assign noise_add = mag_valid && (mag_tag[6:5] == KIND_BLOCK);
+
+    monazite_clock_gate u_amp_gate (
+        .clk         (clk),
+        .enable      (burst_begin | amp_add),
+        .test_enable (test_enable),
+        .gclk        (amp_clk)
+    );
+
+    always_ff @(posedge amp_clk) begin
         if (burst_begin) begin
             amp_sum_q <= '0;
-        end else if (mag_valid && (mag_tag[6:5] == KIND_SAMPLE) && (mag_tag[4:0] >= 5'd8)) begin
+        end else begin
             amp_sum_q <= amp_sum_q + mag[11:0];
         end
     end
 
-    always_ff @(posedge clk) begin
+    monazite_clock_gate u_noise_gate (
+        .clk         (clk),
+        .enable      (burst_begin | noise_add),
+        .test_enable (test_enable),
+        .gclk        (noise_clk)
+    );
+
+    always_ff @(posedge noise_clk) begin
         if (burst_begin) begin
             noise_sum_q <= '0;
-        end else if (mag_valid && (mag_tag[6:5] == KIND_BLOCK)) begin
+        end else begin
             noise_sum_q <= noise_sum_q + mag;
         end
     end
@@ -140,21 +163,35 @@ module monazite_seed (
     logic [9:0]       previous_q;
     logic             pass_active;
     logic [9:0]       head;
+    logic             store_clk;
+    logic             previous_clk;
 
     assign head = store_q[0];
 
-    always_ff @(posedge clk) begin
+    monazite_clock_gate u_store_gate (
+        .clk         (clk),
+        .enable      (sample_out | pass_active),
+        .test_enable (test_enable),
+        .gclk        (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
         if (sample_out) begin
             store_q <= {angle, store_q[23:1]};
-        end else if (pass_active) begin
+        end else begin
             store_q <= {head, store_q[23:1]};
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (sample_out) begin
-            previous_q <= angle;
-        end
+    monazite_clock_gate u_previous_gate (
+        .clk         (clk),
+        .enable      (sample_out),
+        .test_enable (test_enable),
+        .gclk        (previous_clk)
+    );
+
+    always_ff @(posedge previous_clk) begin
+        previous_q <= angle;
     end
 
     // PASS COUNTERS
@@ -162,24 +199,38 @@ module monazite_seed (
     logic [9:0] pass_phase_q;
     logic [9:0] omega_q;
     logic [9:0] difference;
+    logic       omega_clk;
+    logic       pass_clk;
 
     assign pass_active = (state_q == PHASE_PASS) || (state_q == REFERENCE_PASS);
     assign difference = head - pass_phase_q;
 
-    always_ff @(posedge clk) begin
-        if (freq_out) begin
-            omega_q <= angle;
-        end
+    monazite_clock_gate u_omega_gate (
+        .clk         (clk),
+        .enable      (freq_out),
+        .test_enable (test_enable),
+        .gclk        (omega_clk)
+    );
+
+    always_ff @(posedge omega_clk) begin
+        omega_q <= angle;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    monazite_clock_gate u_pass_gate (
+        .clk         (clk),
+        .enable      (burst_begin | pass_active),
+        .test_enable (test_enable),
+        .gclk        (pass_clk)
+    );
+
+    always_ff @(posedge pass_clk or negedge rst_n) begin
         if (!rst_n) begin
             pass_count_q <= '0;
             pass_phase_q <= '0;
         end else if (burst_begin) begin
             pass_count_q <= '0;
             pass_phase_q <= '0;
-        end else if (pass_active) begin
+        end else begin
             pass_count_q <= (pass_count_q == 5'd23) ? 5'd0 : pass_count_q + 5'd1;
             pass_phase_q <= (pass_count_q == 5'd23) ? 10'd0 : pass_phase_q + omega_q + 10'd256;
         end
@@ -193,6 +244,7 @@ module monazite_seed (
     logic       step1_end_q;
     logic [1:0] step1_kind_q;
     logic [2:0] step1_index_q;
+    logic       step1_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -202,13 +254,20 @@ module monazite_seed (
         end
     end
 
-    always_ff @(posedge clk) begin
+    monazite_clock_gate u_step1_gate (
+        .clk         (clk),
+        .enable      (sample_out | (state_q == PHASE_PASS)),
+        .test_enable (test_enable),
+        .gclk        (step1_clk)
+    );
+
+    always_ff @(posedge step1_clk) begin
         if (sample_out) begin
             step1_phase_q <= angle - previous_q;
             step1_end_q <= angle_tag[4:0] == 5'd23;
             step1_kind_q <= KIND_FREQ;
             step1_index_q <= 3'd0;
-        end else if (state_q == PHASE_PASS) begin
+        end else begin
             step1_phase_q <= {difference[8:0], 1'b0};
             step1_end_q <= pass_count_q[1:0] == 2'd3;
             step1_kind_q <= KIND_BLOCK;
@@ -231,6 +290,7 @@ module monazite_seed (
     logic              step2_end_q;
     logic [1:0]        step2_kind_q;
     logic [2:0]        step2_index_q;
+    logic              step2_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -240,14 +300,19 @@ module monazite_seed (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (step1_valid_q) begin
-            step2_cos_q <= rom_cos;
-            step2_sin_q <= rom_sin;
-            step2_end_q <= step1_end_q;
-            step2_kind_q <= step1_kind_q;
-            step2_index_q <= step1_index_q;
-        end
+    monazite_clock_gate u_step2_gate (
+        .clk         (clk),
+        .enable      (step1_valid_q),
+        .test_enable (test_enable),
+        .gclk        (step2_clk)
+    );
+
+    always_ff @(posedge step2_clk) begin
+        step2_cos_q <= rom_cos;
+        step2_sin_q <= rom_sin;
+        step2_end_q <= step1_end_q;
+        step2_kind_q <= step1_kind_q;
+        step2_index_q <= step1_index_q;
     end
 
     // VECTOR SUMS
@@ -256,18 +321,26 @@ module monazite_seed (
     logic signed [12:0] sum_sin_q;
     logic signed [12:0] next_cos;
     logic signed [12:0] next_sin;
+    logic               sum_clk;
 
     assign next_cos = sum_cos_q + 13'(step2_cos_q);
     assign next_sin = sum_sin_q + 13'(step2_sin_q);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    monazite_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (burst_begin | step2_valid_q),
+        .test_enable (test_enable),
+        .gclk        (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk or negedge rst_n) begin
         if (!rst_n) begin
             sum_cos_q <= '0;
             sum_sin_q <= '0;
-        end else if (burst_begin || (step2_valid_q && step2_end_q)) begin
+        end else if (burst_begin || step2_end_q) begin
             sum_cos_q <= '0;
             sum_sin_q <= '0;
-        end else if (step2_valid_q) begin
+        end else begin
             sum_cos_q <= next_cos;
             sum_sin_q <= next_sin;
         end
@@ -297,6 +370,7 @@ module monazite_seed (
     logic [9:0] theta1_q;
     logic [9:0] theta2_q;
     logic [9:0] theta3_q;
+    logic       theta_clk;
 
     always_comb begin
         theta_hat = {1'b0, angle[9:1]};
@@ -310,12 +384,17 @@ module monazite_seed (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (block_out) begin
-            theta1_q <= theta;
-            theta2_q <= theta1_q;
-            theta3_q <= theta2_q;
-        end
+    monazite_clock_gate u_theta_gate (
+        .clk         (clk),
+        .enable      (block_out),
+        .test_enable (test_enable),
+        .gclk        (theta_clk)
+    );
+
+    always_ff @(posedge theta_clk) begin
+        theta1_q <= theta;
+        theta2_q <= theta1_q;
+        theta3_q <= theta2_q;
     end
 
     // HALF-TURN REFERENCE
