@@ -128,6 +128,7 @@ module monazite_frame #(
             .flag_clk    (flag_clk),
             .list_clk    (list_clk),
             .rst_n       (rst_n),
+            .test_enable (test_enable),
             .word        (in_word[s]),
             .levels      (in_levels[s]),
             .rels        (in_rels[s]),
@@ -267,6 +268,7 @@ module monazite_frame #(
     logic       retry_bank_q;
     logic [1:0] out_slot_q;
     logic       out_bank_q;
+    logic       address_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -284,10 +286,17 @@ module monazite_frame #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    monazite_clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (retry_request | output_request),
+        .test_enable (test_enable),
+        .gclk        (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
         if (retry_request) begin
             port_address_q <= {retry_slot_q, retry_bank_q, retry_group};
-        end else if (output_request) begin
+        end else begin
             port_address_q <= {out_slot_q, out_bank_q, output_group};
         end
     end
@@ -317,6 +326,8 @@ module monazite_frame #(
     logic        retry_level_valid;
     logic        retry_level;
     logic [7:0]  retry_position;
+    logic        pop_clk;
+    logic        result_clk;
     logic        retry_clk;
     logic [2:0]  retry_hit;
     logic [2:0]  retry_late_hit;
@@ -360,14 +371,21 @@ module monazite_frame #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    monazite_clock_gate u_pop_gate (
+        .clk         (clk),
+        .enable      (queue_pop),
+        .test_enable (test_enable),
+        .gclk        (pop_clk)
+    );
+
+    always_ff @(posedge pop_clk or negedge rst_n) begin
         if (!rst_n) begin
             retry_slot_q <= 2'd0;
             retry_bank_q <= 1'b0;
             retry_start_q <= 8'd0;
             retry_valid_q <= 3'b000;
             retry_pos_q <= 24'd0;
-        end else if (queue_pop) begin
+        end else begin
             retry_slot_q <= job_slot[queue_head_q];
             retry_bank_q <= job_bank[queue_head_q];
             retry_start_q <= job_start[queue_head_q];
@@ -376,15 +394,14 @@ module monazite_frame #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (queue_pop) begin
-            retry_tag_q <= job_tag[queue_head_q];
-        end
+    always_ff @(posedge pop_clk) begin
+        retry_tag_q <= job_tag[queue_head_q];
     end
 
     monazite_frame_stream u_retry_stream (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_enable (test_enable),
         .start       (retry_begin),
         .start_group (job_start[queue_head_q][7:2]),
         .stop        (retry_end),
@@ -453,11 +470,18 @@ module monazite_frame #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    monazite_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (retry_end),
+        .test_enable (test_enable),
+        .gclk        (result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
         if (!rst_n) begin
             result_index_q <= 3'd0;
             result_bits_q <= 8'd0;
-        end else if (retry_end) begin
+        end else begin
             result_index_q <= pass_index;
             result_bits_q <= decoder_kept[pass_index] - 8'd16;
         end
@@ -484,6 +508,8 @@ module monazite_frame #(
     logic [7:0]  out_position;
     logic [2:0]  out_hit;
     logic [2:0]  out_late_hit;
+    logic        out_job_clk;
+    logic        out_bit_clk;
     logic        out_clk;
     logic        out_bit_valid;
     logic        out_bit;
@@ -507,7 +533,14 @@ module monazite_frame #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    monazite_clock_gate u_out_job_gate (
+        .clk         (clk),
+        .enable      (out_begin),
+        .test_enable (test_enable),
+        .gclk        (out_job_clk)
+    );
+
+    always_ff @(posedge out_job_clk or negedge rst_n) begin
         if (!rst_n) begin
             out_slot_q <= 2'd0;
             out_bank_q <= 1'b0;
@@ -516,7 +549,7 @@ module monazite_frame #(
             out_pos_q <= 24'd0;
             out_mask_q <= 3'b000;
             out_bits_q <= 8'd0;
-        end else if (out_begin) begin
+        end else begin
             out_slot_q <= retry_slot_q;
             out_bank_q <= retry_bank_q;
             out_start_q <= retry_start_q;
@@ -530,6 +563,7 @@ module monazite_frame #(
     monazite_frame_stream u_output_stream (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_enable (test_enable),
         .start       (out_begin & room),
         .start_group (retry_start_q[7:2]),
         .stop        (out_end),
@@ -580,20 +614,27 @@ module monazite_frame #(
         out_word_next[out_count_q[4:0]] = out_bit;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    monazite_clock_gate u_out_bit_gate (
+        .clk         (clk),
+        .enable      (out_begin | (out_bit_valid & out_run_q)),
+        .test_enable (test_enable),
+        .gclk        (out_bit_clk)
+    );
+
+    always_ff @(posedge out_bit_clk or negedge rst_n) begin
         if (!rst_n) begin
             out_count_q <= 8'd0;
         end else if (out_begin) begin
             out_count_q <= 8'd0;
-        end else if (out_bit_valid & out_run_q) begin
+        end else begin
             out_count_q <= out_count_q + 8'd1;
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge out_bit_clk) begin
         if (out_begin) begin
             out_word_q <= 32'd0;
-        end else if (out_bit_valid & out_run_q) begin
+        end else begin
             out_word_q <= (out_count_q[4:0] == 5'd31) ? 32'd0 : out_word_next;
         end
     end
@@ -608,10 +649,10 @@ module monazite_frame #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge out_bit_clk) begin
         if (out_begin) begin
             frm_wr_data_q <= {retry_tag_q, retry_slot_q, result_index_q, 3'b000, result_bits_q};
-        end else if (out_run_q & out_bit_valid) begin
+        end else begin
             frm_wr_data_q <= out_word_next;
         end
     end

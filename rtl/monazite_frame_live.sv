@@ -5,6 +5,7 @@ module monazite_frame_live #(
     input  logic        flag_clk,
     input  logic        list_clk,
     input  logic        rst_n,
+    input  logic        test_enable,
 
     // DECIDED WORD, FOUR LEVELS
     // The word is searched for flags in the first cycle and enters the list in
@@ -45,6 +46,7 @@ module monazite_frame_live #(
     logic [2:0]  least_valid_q;
     logic [14:0] least_rel_q;
     logic [23:0] least_pos_q;
+    logic        start_clk;
 
     // A word with index 0 starts a burst from the initial state.
     logic        first;
@@ -247,8 +249,6 @@ module monazite_frame_live #(
             mode_q <= SEARCH;
             prev_q <= 1'b0;
             history_q <= 7'd0;
-            start_sym_q <= 8'd0;
-            track_from_q <= 9'd0;
             bank_q <= 1'b1;
             candidate_q <= 4'b0000;
             first_q <= 1'b0;
@@ -262,13 +262,27 @@ module monazite_frame_live #(
             end
             prev_q <= levels[3];
             history_q <= sequence_bits[10:4];
-            if (start_any) begin
-                start_sym_q <= {word, start_index};
-                track_from_q <= track_from;
-            end
             bank_q <= write_bank;
             candidate_q <= candidate;
             first_q <= first;
+        end
+    end
+
+    // START FLAG PLACE
+    monazite_clock_gate u_start_gate (
+        .clk         (flag_clk),
+        .enable      (start_any),
+        .test_enable (test_enable),
+        .gclk        (start_clk)
+    );
+
+    always_ff @(posedge start_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_sym_q <= 8'd0;
+            track_from_q <= 9'd0;
+        end else begin
+            start_sym_q <= {word, start_index};
+            track_from_q <= track_from;
         end
     end
 

@@ -2,6 +2,7 @@
 module monazite_frame_stream (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       test_enable,
 
     // CONTROL
     input  logic       start,
@@ -34,6 +35,7 @@ module monazite_frame_stream (
     logic [3:0] kept_count;
     logic [7:0] shifted;
     logic [7:0] buffer_next;
+    logic       buffer_clk;
 
     // REQUESTS
     // A group is asked for only when the buffer will hold it, counting the groups still on their way.
@@ -89,7 +91,15 @@ module monazite_frame_stream (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Out of a pass nothing is consumed or inserted, so the buffer only holds.
+    monazite_clock_gate u_buffer_gate (
+        .clk         (clk),
+        .enable      (start | run_q),
+        .test_enable (test_enable),
+        .gclk        (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk or negedge rst_n) begin
         if (!rst_n) begin
             count_q <= 4'd0;
             buffer_q <= 8'd0;
