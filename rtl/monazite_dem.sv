@@ -189,6 +189,7 @@ module monazite_dem #(
         .clk_free    (clk),
         .clk         (gclk_loader),
         .rst_n       (rst_n_sync),
+        .test_enable (scan_en),
         .cfg_valid   (cfg_valid),
         .cfg_run     (cfg_run),
         .cfg_slot_en (cfg_slot_en),

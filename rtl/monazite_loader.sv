@@ -3,6 +3,7 @@ module monazite_loader (
     input  logic            clk_free,
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            test_enable,
 
     // CONFIGURATION
     input  logic            cfg_valid,
@@ -57,6 +58,8 @@ module monazite_loader (
     logic [7:0] in_i_q;
     logic [7:0] in_q_q;
     logic       in_first_q;
+    logic       input_clk;
+    logic       tag_clk;
 
     assign accept = smp_valid & smp_ready;
 
@@ -68,19 +71,29 @@ module monazite_loader (
         end
     end
 
-    always_ff @(posedge clk_free) begin
-        if (accept) begin
-            in_i_q <= smp_i;
-            in_q_q <= smp_q;
-            in_first_q <= smp_first;
-        end
+    monazite_clock_gate u_input_gate (
+        .clk        (clk_free),
+        .enable     (accept),
+        .test_enable(test_enable),
+        .gclk       (input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
+        in_i_q <= smp_i;
+        in_q_q <= smp_q;
+        in_first_q <= smp_first;
     end
 
     // The tag stays in place until the next burst's sample 0, long after the seed set is written.
-    always_ff @(posedge clk_free) begin
-        if (accept & smp_first) begin
-            ld_tag <= smp_tag;
-        end
+    monazite_clock_gate u_tag_gate (
+        .clk        (clk_free),
+        .enable     (accept & smp_first),
+        .test_enable(test_enable),
+        .gclk       (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+        ld_tag <= smp_tag;
     end
 
     // SLOT CHOICE
@@ -123,6 +136,7 @@ module monazite_loader (
     logic       continuing;
     logic       post_active;
     logic       post_last;
+    logic       position_clk;
 
     always_comb begin
         starting = in_valid_q & in_first_q & ~active_q;
@@ -137,7 +151,14 @@ module monazite_loader (
         end
     end
 
-    always_ff @(posedge clk_free or negedge rst_n) begin
+    monazite_clock_gate u_position_gate (
+        .clk        (clk_free),
+        .enable     (starting | continuing),
+        .test_enable(test_enable),
+        .gclk       (position_clk)
+    );
+
+    always_ff @(posedge position_clk or negedge rst_n) begin
         if (!rst_n) begin
             active_q <= 1'b0;
             keep_q <= 1'b0;
@@ -150,7 +171,7 @@ module monazite_loader (
             count_q <= 8'd1;
             slot_q <= choice;
             half_q <= ~run_half[choice];
-        end else if (continuing) begin
+        end else begin
             active_q <= count_q != 8'hFF;
             count_q <= count_q + 8'd1;
         end
@@ -186,6 +207,7 @@ module monazite_loader (
 
     // SAMPLE STAGE
     logic take;
+    logic sample_clk;
 
     assign take = starting ? choice_ok : (continuing & keep_q);
 
@@ -197,14 +219,19 @@ module monazite_loader (
         end
     end
 
-    always_ff @(posedge clk_free) begin
-        if (take) begin
-            ld_pos <= starting ? 8'd0 : count_q;
-            ld_i <= in_i_q;
-            ld_q <= in_q_q;
-            ld_slot <= starting ? choice : slot_q;
-            ld_half <= starting ? ~run_half[choice] : half_q;
-        end
+    monazite_clock_gate u_sample_gate (
+        .clk        (clk_free),
+        .enable     (take),
+        .test_enable(test_enable),
+        .gclk       (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+        ld_pos <= starting ? 8'd0 : count_q;
+        ld_i <= in_i_q;
+        ld_q <= in_q_q;
+        ld_slot <= starting ? choice : slot_q;
+        ld_half <= starting ? ~run_half[choice] : half_q;
     end
 
     // WORD PACKING
@@ -213,20 +240,32 @@ module monazite_loader (
     logic [1:0]  write_slot_q;
     logic        write_last_q;
     logic        granted;
+    logic        low_clk;
+    logic        write_clk;
 
-    always_ff @(posedge clk) begin
-        if (ld_valid & ~ld_pos[0]) begin
-            low_q <= {ld_q, ld_i};
-        end
+    monazite_clock_gate u_low_gate (
+        .clk        (clk),
+        .enable     (ld_valid & ~ld_pos[0]),
+        .test_enable(test_enable),
+        .gclk       (low_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+        low_q <= {ld_q, ld_i};
     end
 
-    always_ff @(posedge clk) begin
-        if (ld_valid & ld_pos[0]) begin
-            wr_addr <= {ld_half, ld_pos[7:1]};
-            wr_data <= {ld_q, ld_i, low_q};
-            write_slot_q <= ld_slot;
-            write_last_q <= ld_pos[7:1] == 7'h7F;
-        end
+    monazite_clock_gate u_write_gate (
+        .clk        (clk),
+        .enable     (ld_valid & ld_pos[0]),
+        .test_enable(test_enable),
+        .gclk       (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        wr_addr <= {ld_half, ld_pos[7:1]};
+        wr_data <= {ld_q, ld_i, low_q};
+        write_slot_q <= ld_slot;
+        write_last_q <= ld_pos[7:1] == 7'h7F;
     end
 
     // A write that meets a lane read on its buffer stays here for one more cycle.
