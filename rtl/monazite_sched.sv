@@ -84,6 +84,8 @@ module monazite_sched (
     logic [7:0]      decide_sym;
     logic            decide_half;
     logic            any_work;
+    logic            turn_clk;
+    logic            state_clk;
 
     assign any_work = (|turn_valid_q) | (|ready_q);
 
@@ -95,23 +97,53 @@ module monazite_sched (
         decide_half = run_half_q[slot] ^ start;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    monazite_clock_gate u_turn_gate (
+        .clk        (clk),
+        .enable     (any_work),
+        .test_enable(test_enable),
+        .gclk       (turn_clk)
+    );
+
+    always_ff @(posedge turn_clk or negedge rst_n) begin
         if (!rst_n) begin
             turn_valid_q <= '0;
-            turn_sym_q <= '0;
             run_half_q <= '0;
-        end else if (any_work) begin
+        end else begin
             turn_valid_q[slot] <= decide_valid;
-            if (decide_valid) begin
-                turn_sym_q[slot] <= decide_sym;
-            end
             if (start) begin
                 run_half_q[slot] <= decide_half;
             end
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Each slot's symbol has its own gate, because only the slot served in a cycle moves.
+    for (genvar s = 0; s < 4; s++) begin : g_turn_sym
+        logic sym_clk;
+
+        monazite_clock_gate u_gate (
+            .clk        (clk),
+            .enable     (decide_valid && (slot == 2'(s))),
+            .test_enable(test_enable),
+            .gclk       (sym_clk)
+        );
+
+        always_ff @(posedge sym_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                turn_sym_q[s] <= '0;
+            end else begin
+                turn_sym_q[s] <= decide_sym;
+            end
+        end
+    end
+
+    monazite_clock_gate u_state_gate (
+        .clk        (clk),
+        .enable     (alloc_valid | done_valid | start),
+        .test_enable(test_enable),
+        .gclk       (state_clk)
+    );
+
+    always_ff @(posedge state_clk or negedge rst_n) begin
         if (!rst_n) begin
             loading_q <= '0;
             ready_q <= '0;
@@ -167,58 +199,80 @@ module monazite_sched (
 
     // ACTIVITY
     // Hold the wake request a few cycles past the last turn so the lanes drain.
+    // The drain counter and the read, look-ahead and issue flags load only while the lanes are awake, so they share one gate.
     logic [2:0] drain_q;
+    logic       wake_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign wake_lanes = any_work | (drain_q != 3'd0);
+
+    monazite_clock_gate u_wake_gate (
+        .clk        (clk),
+        .enable     (wake_lanes),
+        .test_enable(test_enable),
+        .gclk       (wake_clk)
+    );
+
+    always_ff @(posedge wake_clk or negedge rst_n) begin
         if (!rst_n) begin
             drain_q <= '0;
         end else if (any_work) begin
             drain_q <= 3'd7;
-        end else if (drain_q != 3'd0) begin
+        end else begin
             drain_q <= drain_q - 3'd1;
         end
     end
 
-    assign wake_lanes = any_work | (drain_q != 3'd0);
-
     // BUFFER READS
     // One word serves an even symbol and the odd one after it; the read leaves four cycles before the even turn.
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic read_clk;
+
+    always_ff @(posedge wake_clk or negedge rst_n) begin
         if (!rst_n) begin
             rd_en <= '0;
-        end else if (wake_lanes) begin
+        end else begin
             for (int s = 0; s < 4; s++) begin
                 rd_en[s] <= decide_valid && !decide_sym[0] && (slot == 2'(s));
             end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (decide_valid && !decide_sym[0]) begin
-            rd_addr <= {decide_half, decide_sym[7:1]};
-        end
+    monazite_clock_gate u_read_gate (
+        .clk        (clk),
+        .enable     (decide_valid && !decide_sym[0]),
+        .test_enable(test_enable),
+        .gclk       (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+        rd_addr <= {decide_half, decide_sym[7:1]};
     end
 
     // LOOK-AHEAD BUNDLE
     logic [2:0] next_set;
+    logic       ahead_clk;
 
     assign next_set = {slot, ~run_half_q[slot]};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge wake_clk or negedge rst_n) begin
         if (!rst_n) begin
             la_valid <= 1'b0;
             la_first <= 1'b0;
-        end else if (wake_lanes) begin
+        end else begin
             la_valid <= decide_valid;
             la_first <= start;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (start) begin
-            la_nu <= set_nu_q[next_set];
-            la_ca <= set_ca_q[next_set];
-        end
+    monazite_clock_gate u_ahead_gate (
+        .clk        (clk),
+        .enable     (start),
+        .test_enable(test_enable),
+        .gclk       (ahead_clk)
+    );
+
+    always_ff @(posedge ahead_clk) begin
+        la_nu <= set_nu_q[next_set];
+        la_ca <= set_ca_q[next_set];
     end
 
     // ISSUE BUNDLE
@@ -230,12 +284,14 @@ module monazite_sched (
     logic        turn_first;
     logic [2:0]  run_set;
     logic [15:0] pair;
+    logic        issue_clk;
+    logic        start_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge wake_clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_delay_q <= '0;
             first_delay_q <= '0;
-        end else if (wake_lanes) begin
+        end else begin
             valid_delay_q <= {valid_delay_q[1:0], la_valid};
             first_delay_q <= {first_delay_q[1:0], la_first};
         end
@@ -248,32 +304,42 @@ module monazite_sched (
         pair = turn_sym_q[slot][0] ? rd_data[slot][31:16] : rd_data[slot][15:0];
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge wake_clk or negedge rst_n) begin
         if (!rst_n) begin
             iss_valid <= 1'b0;
             iss_first <= 1'b0;
             start_valid <= 1'b0;
-        end else if (wake_lanes) begin
+        end else begin
             iss_valid <= turn_valid;
             iss_first <= turn_first;
             start_valid <= turn_first;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (turn_valid) begin
-            iss_sym <= turn_sym_q[slot];
-            iss_i <= pair[7:0];
-            iss_q <= pair[15:8];
-        end
+    monazite_clock_gate u_issue_gate (
+        .clk        (clk),
+        .enable     (turn_valid),
+        .test_enable(test_enable),
+        .gclk       (issue_clk)
+    );
+
+    always_ff @(posedge issue_clk) begin
+        iss_sym <= turn_sym_q[slot];
+        iss_i <= pair[7:0];
+        iss_q <= pair[15:8];
     end
 
-    always_ff @(posedge clk) begin
-        if (turn_first) begin
-            iss_phi0 <= set_phi0_q[run_set];
-            iss_f0 <= set_f0_q[run_set];
-            start_tag <= set_tag_q[run_set];
-        end
+    monazite_clock_gate u_start_gate (
+        .clk        (clk),
+        .enable     (turn_first),
+        .test_enable(test_enable),
+        .gclk       (start_clk)
+    );
+
+    always_ff @(posedge start_clk) begin
+        iss_phi0 <= set_phi0_q[run_set];
+        iss_f0 <= set_f0_q[run_set];
+        start_tag <= set_tag_q[run_set];
     end
 
 endmodule
