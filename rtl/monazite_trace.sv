@@ -102,6 +102,7 @@ module monazite_trace #(
     logic [STATE_BITS-1:0] pend_best_q;
     logic [15:0]           pend_tag_q;
     logic                  pass_start;
+    logic                  pend_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -113,20 +114,25 @@ module monazite_trace #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    monazite_clock_gate u_pend_gate (
+        .clk         (clk),
+        .enable      (trigger),
+        .test_enable (test_enable),
+        .gclk        (pend_clk)
+    );
+
+    always_ff @(posedge pend_clk or negedge rst_n) begin
         if (!rst_n) begin
             pend_pass_q <= 2'd0;
             pend_best_q <= '0;
-        end else if (trigger) begin
+        end else begin
             pend_pass_q <= sw_sym[7:6];
             pend_best_q <= sw_best;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (trigger) begin
-            pend_tag_q <= run_tag_q;
-        end
+    always_ff @(posedge pend_clk) begin
+        pend_tag_q <= run_tag_q;
     end
 
     // TRACEBACK PASS
@@ -152,6 +158,11 @@ module monazite_trace #(
     logic [15:0]           decided;
     logic                  emit;
     logic [STATE_BITS-1:0] next_state;
+    logic                  pack_load;
+    logic                  pass_clk;
+    logic                  issue_clk;
+    logic                  done_clk;
+    logic                  word_clk;
 
     assign pass_start = pend_valid_q & ~tr_active_q;
     assign tr_want    = tr_active_q & ~tr_issue_q[7];
@@ -173,38 +184,57 @@ module monazite_trace #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    monazite_clock_gate u_pass_gate (
+        .clk         (clk),
+        .enable      (pass_start),
+        .test_enable (test_enable),
+        .gclk        (pass_clk)
+    );
+
+    always_ff @(posedge pass_clk or negedge rst_n) begin
         if (!rst_n) begin
             tr_pass_q <= 2'd0;
-        end else if (pass_start) begin
+        end else begin
             tr_pass_q <= pend_pass_q;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pass_start) begin
-            tr_tag_q <= pend_tag_q;
-        end
+    always_ff @(posedge pass_clk) begin
+        tr_tag_q <= pend_tag_q;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    monazite_clock_gate u_issue_gate (
+        .clk         (clk),
+        .enable      (pass_start | tr_read),
+        .test_enable (test_enable),
+        .gclk        (issue_clk)
+    );
+
+    always_ff @(posedge issue_clk or negedge rst_n) begin
         if (!rst_n) begin
             tr_issue_q <= 8'd0;
         end else if (pass_start) begin
             tr_issue_q <= 8'd0;
-        end else if (tr_read) begin
+        end else begin
             tr_issue_q <= tr_issue_q + 8'd1;
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    monazite_clock_gate u_done_gate (
+        .clk         (clk),
+        .enable      (pass_start | tr_data),
+        .test_enable (test_enable),
+        .gclk        (done_clk)
+    );
+
+    always_ff @(posedge done_clk or negedge rst_n) begin
         if (!rst_n) begin
             tr_done_q  <= 8'd0;
             tr_state_q <= '0;
         end else if (pass_start) begin
             tr_done_q  <= 8'd0;
             tr_state_q <= pend_best_q;
-        end else if (tr_data) begin
+        end else begin
             tr_done_q  <= tr_done_q + 8'd1;
             tr_state_q <= next_state;
         end
@@ -216,24 +246,38 @@ module monazite_trace #(
     // which has just been read.
     // Each slot is written through a constant select, because the mutation
     // test's netlist simulation places a variable part-select at bit 0.
-    always_ff @(posedge clk) begin
-        for (int n = 1; n < 4; n++) begin
-            if (tr_data & emit & (data_sym[1:0] == 2'(n))) begin
-                pack_q[16*n-16 +: 16] <= decided;
-            end
+    for (genvar n = 1; n < 4; n++) begin : g_part
+        logic part_clk;
+
+        monazite_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (tr_data & emit & (data_sym[1:0] == 2'(n))),
+            .test_enable (test_enable),
+            .gclk        (part_clk)
+        );
+
+        always_ff @(posedge part_clk) begin
+            pack_q[16*n-16 +: 16] <= decided;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (tr_data & emit & (data_sym[1:0] == 2'd0)) begin
-            pack_word_q <= {pack_q, decided};
-        end
+    assign pack_load = tr_data & emit & (data_sym[1:0] == 2'd0);
+
+    monazite_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (pack_load),
+        .test_enable (test_enable),
+        .gclk        (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+        pack_word_q <= {pack_q, decided};
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge word_clk or negedge rst_n) begin
         if (!rst_n) begin
             pack_addr_q <= 8'd0;
-        end else if (tr_data & emit & (data_sym[1:0] == 2'd0)) begin
+        end else begin
             pack_addr_q <= data_sym;
         end
     end
@@ -241,7 +285,7 @@ module monazite_trace #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pack_pending_q <= 1'b0;
-        end else if (tr_data & emit & (data_sym[1:0] == 2'd0)) begin
+        end else if (pack_load) begin
             pack_pending_q <= 1'b1;
         end else if (pack_write) begin
             pack_pending_q <= 1'b0;
@@ -264,6 +308,8 @@ module monazite_trace #(
     logic        ro_data;
     logic        ro_grant;
     logic        ro_window_end;
+    logic        handover_clk;
+    logic        symbol_clk;
 
     assign handover      = tr_finish & (ro_count_q == 2'd0);
     assign ro_want       = ro_active_q & ~ro_issue_q[4] & ~ro_wait_q;
@@ -319,20 +365,32 @@ module monazite_trace #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    monazite_clock_gate u_symbol_gate (
+        .clk         (clk),
+        .enable      (handover | ro_data),
+        .test_enable (test_enable),
+        .gclk        (symbol_clk)
+    );
+
+    always_ff @(posedge symbol_clk or negedge rst_n) begin
         if (!rst_n) begin
             ro_sym_q <= 8'd0;
         end else if (handover) begin
             ro_sym_q <= {(tr_pass_q == 2'd3) ? 2'd2 : tr_pass_q - 2'd1, 6'd0};
-        end else if (ro_data) begin
+        end else begin
             ro_sym_q <= ro_sym_q + 8'd4;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (handover) begin
-            ro_tag_q <= tr_tag_q;
-        end
+    monazite_clock_gate u_handover_gate (
+        .clk         (clk),
+        .enable      (handover),
+        .test_enable (test_enable),
+        .gclk        (handover_clk)
+    );
+
+    always_ff @(posedge handover_clk) begin
+        ro_tag_q <= tr_tag_q;
     end
 
     // MEMORY PORT
