@@ -25,6 +25,7 @@ module monazite_smem #(
     logic [WIDTH-1:0] write_data_q;
     logic             capture_q;
     logic             capture_clk;
+    logic             write_clk;
     logic [WIDTH-1:0] mem_dout;
 
     // PIN REGISTERS
@@ -48,10 +49,15 @@ module monazite_smem #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (wr_en) begin
-            write_data_q <= wr_data;
-        end
+    monazite_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (wr_en),
+        .test_enable (test_enable),
+        .gclk        (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        write_data_q <= wr_data;
     end
 
     // MACROS
