@@ -22,6 +22,8 @@ module monazite_bbuf (
     logic [31:0] write_data_q;
     logic        capture_q;
     logic        capture_clk;
+    logic        address_clk;
+    logic        write_clk;
     logic [31:0] mem_dout;
 
     // PIN REGISTERS
@@ -40,16 +42,26 @@ module monazite_bbuf (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (rd_en | wr_en) begin
-            address_q <= rd_en ? rd_addr : wr_addr;
-        end
+    monazite_clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (rd_en | wr_en),
+        .test_enable (test_enable),
+        .gclk        (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+        address_q <= rd_en ? rd_addr : wr_addr;
     end
 
-    always_ff @(posedge clk) begin
-        if (wr_en & ~rd_en) begin
-            write_data_q <= wr_data;
-        end
+    monazite_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (wr_en & ~rd_en),
+        .test_enable (test_enable),
+        .gclk        (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        write_data_q <= wr_data;
     end
 
     // MACRO
