@@ -725,6 +725,7 @@ module monazite_dem #(
     ) u_trk_writer (
         .clk            (gclk_out),
         .rst_n          (rst_n_sync),
+        .test_enable    (scan_en),
         .trk_req        (trk_req),
         .trk_grant      (trk_grant),
         .fs_valid       (fs_valid),

@@ -4,6 +4,7 @@ module monazite_track_writer #(
 ) (
     input  logic                         clk,
     input  logic                         rst_n,
+    input  logic                         test_enable,
 
     // TRACEBACK ENGINES
     input  logic [3:0]                   trk_req,
@@ -42,6 +43,9 @@ module monazite_track_writer #(
     logic        high_pending_q;
     logic [3:0]  half_count_q;
     logic        word_in;
+    logic        header;
+    logic        data_clk;
+    logic        high_clk;
 
     // ARBITRATION
     // Lowest slot first. The word in flight from the last packet is not yet
@@ -60,6 +64,7 @@ module monazite_track_writer #(
 
     assign room    = 32'(wr_free) >= PACKET_WORDS + 32'(wr_valid_q);
     assign word_in = (state_q == DATA) & fs_valid[slot_q];
+    assign header  = (state_q == IDLE) & (trk_req != 4'b0000);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -117,20 +122,32 @@ module monazite_track_writer #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if ((state_q == IDLE) & (trk_req != 4'b0000)) begin
+    monazite_clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (header | word_in | high_pending_q),
+        .test_enable (test_enable),
+        .gclk        (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+        if (header) begin
             wr_data_q <= {fs_tag[pick], pick, 6'd0, fs_sym[pick]};
         end else if (word_in) begin
             wr_data_q <= fs_data[slot_q][31:0];
-        end else if (high_pending_q) begin
+        end else begin
             wr_data_q <= high_q;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (word_in) begin
-            high_q <= fs_data[slot_q][63:32];
-        end
+    monazite_clock_gate u_high_gate (
+        .clk         (clk),
+        .enable      (word_in),
+        .test_enable (test_enable),
+        .gclk        (high_clk)
+    );
+
+    always_ff @(posedge high_clk) begin
+        high_q <= fs_data[slot_q][63:32];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
