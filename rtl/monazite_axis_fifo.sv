@@ -34,6 +34,7 @@ module monazite_axis_fifo #(
     logic                    pop;
     logic                    load;
     logic                    ring_empty;
+    logic                    out_clk;
 
     assign ring_empty = (level_q == COUNT_BITS'(out_valid_q));
     assign pop        = out_valid_q & m_tready;
@@ -68,10 +69,11 @@ module monazite_axis_fifo #(
     end
 
     // The read side keeps a one-hot pointer, so the output multiplexer needs no decoder.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // It shares the output register's gate because both change only on a load.
+    always_ff @(posedge out_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_select_q <= RING'(1);
-        end else if (load) begin
+        end else begin
             read_select_q <= {read_select_q[RING-2:0], read_select_q[RING-1]};
         end
     end
@@ -87,7 +89,6 @@ module monazite_axis_fifo #(
     assign wr_free = COUNT_BITS'(DEPTH) - level_q;
 
     // OUTPUT REGISTER
-    logic        out_clk;
     logic [32:0] head;
 
     always_comb begin
