@@ -189,6 +189,7 @@ module monazite_dem #(
         .clk_free    (clk),
         .clk         (gclk_loader),
         .rst_n       (rst_n_sync),
+        .test_enable (scan_en),
         .cfg_valid   (cfg_valid),
         .cfg_run     (cfg_run),
         .cfg_slot_en (cfg_slot_en),
@@ -285,6 +286,7 @@ module monazite_dem #(
     monazite_seed u_seed (
         .clk       (gclk_seed),
         .rst_n     (rst_n_sync),
+        .test_enable(scan_en),
         .ld_valid  (ld_valid),
         .ld_pos    (ld_pos),
         .ld_i      (ld_i),
@@ -725,6 +727,7 @@ module monazite_dem #(
     ) u_trk_writer (
         .clk            (gclk_out),
         .rst_n          (rst_n_sync),
+        .test_enable    (scan_en),
         .trk_req        (trk_req),
         .trk_grant      (trk_grant),
         .fs_valid       (fs_valid),
