@@ -6,9 +6,11 @@ branches, and below them the lane and gain stages and the per-slot stores have
 gates of their own. We measure its effect as the plan asks (Clocks and power):
 standard-cell power at idle and with one slot busy, each as a share of the
 four-slot workload, at the typical corner, and the share of flops behind a
-clock gate. ``make power`` measures all three on the final layout, writes one
-report for each run and fails when a limit is missed or when any figure can't
-be measured.
+clock gate. Release 2.0 adds two targets of its own in milliwatts: at most
+2.5 mW of standard cells at idle and at most 57.4 mW at four slots, each 10%
+or more below release 1.1 (3.543 and 63.764 mW). ``make power`` measures all
+of them on the final layout, writes one report for each run and fails when a
+limit is missed or when any figure can't be measured.
 
 Method
 ------
@@ -98,7 +100,8 @@ its run's log. ``make power-check-fails`` shows two of these: a netlist in
 which seven of eight flops bypass their clock gate
 (``tests/cases/power_gates_bypassed.v``, written by ``make power-case``) must
 fail the gated share, and the idle run's activity given as the full load must
-fail as activity of another run. A third case runs the unit tables on the last
+fail as activity of another run. A copy of the typical parasitics with every
+capacitance tripled must fail both milliwatt targets. A fourth case runs the unit tables on the last
 measurement with the scheduler's cells taken out of ``cell_classes.tsv``, and
 must fail because the rows no longer add up to the measured power.
 
@@ -147,12 +150,12 @@ File                            Content
 ``reports/idle.rpt``            idle run: layout, parasitics, Liberty, plusargs,
                                 window in ns and cycles, pins annotated, the
                                 four classes and their total, SRAM power, the
-                                idle ratio against 12% and the gated share
-                                against 90%
+                                idle ratio against 12%, the idle power against
+                                2.5 mW and the gated share against 90%
 ``reports/one_slot.rpt``        the same for the one-slot run, with its ratio
                                 against 35%
 ``reports/four_slots.rpt``      the same for the workload, with both ratios,
-                                whose base it is
+                                whose base it is, and both milliwatt targets
 ``measure/power_ratios.rpt``    summary of the three runs and the verdicts
 ``measure/units.rpt``           power by unit of the flat netlist, for finding
                                 where the power goes

@@ -116,6 +116,16 @@ power-check-fails: power-activity
 	else \
 	  grep "^FAIL unmeasurable: .*of another run" $(POWER_DIR)/fails/run.log; \
 	fi
+	@$(PYTHON) -c "import sys; sys.path.insert(0, 'scripts'); import scale_spef; \
+	  scale_spef.scale('$(POWER_SPEF)', '$(POWER_DIR)/fails/heavy.spef', 3.0)"
+	@if $(PYTHON) $(POWER_SCRIPT) measure --def $(POWER_DEF) --sdc $(POWER_SDC) --spef $(POWER_DIR)/fails/heavy.spef \
+	    --period-ns $(POWER_PERIOD_NS) $(POWER_MEASURE_RUNS) \
+	    --openroad $(OPENROAD) --out $(POWER_DIR)/fails/heavy --reports $(POWER_DIR)/fails/heavy/reports \
+	    > $(POWER_DIR)/fails/heavy.log 2>&1; then \
+	  echo "power_ratios passed a layout with three times its wire capacitance"; exit 1; \
+	else \
+	  grep "^FAIL workload_cells_mw" $(POWER_DIR)/fails/heavy.log; \
+	fi
 	@rm -rf $(POWER_DIR)/fails/units && mkdir -p $(POWER_DIR)/fails/units
 	@for file in $(abspath $(POWER_DIR))/measure/*.tsv $(abspath $(POWER_DIR))/measure/*.json \
 	    $(abspath $(POWER_DIR))/measure/ungated_flops.txt; do ln -s $$file $(POWER_DIR)/fails/units/; done

@@ -10,6 +10,9 @@ from pathlib import Path
 IDLE_MAX_PCT = 12.0
 ONE_SLOT_MAX_PCT = 35.0
 GATED_MIN_PCT = 90.0
+# Release 2.0 targets, in standard-cell mW at the typical corner.
+IDLE_MAX_MW = 2.5
+FOUR_SLOT_MAX_MW = 57.4
 ANNOTATED_MIN_PCT = 95.0
 SPLIT_TOLERANCE_PCT = 0.1
 WINDOW_TOLERANCE_PS = 2
@@ -18,6 +21,7 @@ RUNS = ("idle", "one_slot", "workload")
 REPORTS = {"idle": "idle.rpt", "one_slot": "one_slot.rpt", "workload": "four_slots.rpt"}
 TITLES = {"idle": "idle", "one_slot": "one slot", "workload": "four slots (workload)"}
 LIMITS = (("idle", IDLE_MAX_PCT), ("one_slot", ONE_SLOT_MAX_PCT))
+POWER_LIMITS = (("idle", IDLE_MAX_MW), ("workload", FOUR_SLOT_MAX_MW))
 CLASSES = ("clock tree", "flops", "logic", "clock gates")
 SCOPE = "monazite_dem_tb/dut"
 TCL = Path(__file__).with_suffix(".tcl")
@@ -212,7 +216,7 @@ def figure(value, unit=""):
     return text + unit
 
 
-def write_report(path, run, args, window, figures, ratios, gated, libraries):
+def write_report(path, run, args, window, figures, ratios, gated, libraries, powers):
     start, end = window["start"] / 1000.0, window["end"] / 1000.0
     length = end - start
     lines = [
@@ -235,13 +239,17 @@ def write_report(path, run, args, window, figures, ratios, gated, libraries):
     lines.append(f"  {'total':<26}{figures['cells'] * 1e3:10.3f}{100.0:9.1f}%")
     lines.append(f"{'SRAM macros (apart)':<28}{figures['macro'] * 1e3:10.3f}")
     lines.append("")
-    lines.append(f"{'Check':<44}{'measured':>10}  {'limit':<14}verdict")
+    lines.append(f"{'Check':<44}{'measured':>10}  {'limit':<16}verdict")
     shown = ratios if run == "workload" else [ratio for ratio in ratios if ratio[0] == run]
     for name, ratio, limit, verdict in shown:
         label = f"{TITLES[name]} of four-slot standard cells"
-        lines.append(f"{label:<44}{ratio:9.1f}%  {'at most ' + figure(limit, '%'):<14}{verdict}")
+        lines.append(f"{label:<44}{ratio:9.1f}%  {'at most ' + figure(limit, '%'):<16}{verdict}")
+    for name, milliwatts, limit, verdict in powers:
+        if name == run or run == "workload":
+            label = f"{TITLES[name]} standard cells"
+            lines.append(f"{label:<44}{milliwatts:7.3f} mW  {'at most ' + figure(limit, ' mW'):<16}{verdict}")
     gated_flops, flops, gated_pct, verdict = gated
-    lines.append(f"{'flops behind a clock gate':<44}{gated_pct:9.1f}%  {'at least ' + figure(GATED_MIN_PCT, '%'):<14}"
+    lines.append(f"{'flops behind a clock gate':<44}{gated_pct:9.1f}%  {'at least ' + figure(GATED_MIN_PCT, '%'):<16}"
                  f"{verdict} ({gated_flops:,} of {flops:,})")
     Path(path).write_text("\n".join(lines) + "\n")
 
@@ -302,9 +310,16 @@ def measure(args):
             ratios.append((run, ratio, limit, verdict))
             if verdict == "FAIL":
                 failures.append(f"{run} standard-cell power is {ratio:.1f}% of full load, above {limit:.0f}%")
+        powers = []
+        for run, limit in POWER_LIMITS:
+            milliwatts = power[run]["cells"] * 1e3
+            verdict = "PASS" if milliwatts <= limit else "FAIL"
+            powers.append((run, milliwatts, limit, verdict))
+            if verdict == "FAIL":
+                failures.append(f"{run} standard-cell power is {milliwatts:.3f} mW, above {figure(limit)} mW")
         for run in RUNS:
             write_report(Path(args.reports) / REPORTS[run], run, args, windows[run], power[run], ratios,
-                         (gated_flops, flops, gated_pct, gated_verdict), libraries)
+                         (gated_flops, flops, gated_pct, gated_verdict), libraries, powers)
 
         # SUMMARY
         lines.append("run       window_ns  cycles  cells_mw  clock_tree_mw  flops_mw  logic_mw  clock_gates_mw  "
@@ -334,6 +349,8 @@ def measure(args):
 
         for run, ratio, limit, verdict in ratios:
             lines.append(f"{verdict} {run}_of_full_pct {ratio:.1f} (at most {limit:.0f})")
+        for run, milliwatts, limit, verdict in powers:
+            lines.append(f"{verdict} {run}_cells_mw {milliwatts:.3f} (at most {figure(limit)})")
 
     lines.append(f"{gated_verdict} gated_flop_pct {gated_pct:.1f} ({gated_flops} of {flops} flops, at least "
                  f"{GATED_MIN_PCT:.0f})")

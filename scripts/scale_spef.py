@@ -15,7 +15,7 @@ def scale(source, target, factor):
                 nets += 1
                 words[2] = f"{float(words[2]) * factor:.6g}"
                 line = " ".join(words) + "\n"
-            elif words[:1] == ["*C_UNIT"] and words[1:] != ["1", "PF"]:
+            elif words[:1] == ["*C_UNIT"] and (len(words) != 3 or float(words[1]) != 1.0 or words[2] != "PF"):
                 sys.exit(f"{source}: capacitance unit {' '.join(words[1:])}, 1 PF expected")
             elif words[:1] and words[0].startswith("*"):
                 section = words[0]

@@ -73,3 +73,9 @@ reason = "the counter set is held stable under the request and captured only aft
 [[goal]]
 figure = "bench_late_pair_frames"
 min = 7
+
+# TARGETS OF RELEASE 2.0
+# Power of the sign-off's own workload run, 10% below release 1.1's 65.94 mW.
+[[goal]]
+figure = "power_mw"
+max = 59.3
