@@ -194,7 +194,7 @@ def check_utilization(layout, sizes, stage):
         report(False, f"utilization {stage}", f"masters without a size: {sorted(unknown)[:5]}")
     elif stage == "floorplan":
         report(utilization <= UTILIZATION + UTILIZATION_TOLERANCE, "utilization floorplan",
-               f"{100 * utilization:.1f}% against at most {100 * UTILIZATION:.0f}%")
+               f"{100 * utilization:.1f}% against at most {100 * (UTILIZATION + UTILIZATION_TOLERANCE):.0f}%")
     else:
         report(True, f"utilization {stage}", f"{100 * utilization:.1f}% (information)")
 
