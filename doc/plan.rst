@@ -700,14 +700,24 @@ the registers do.
 Below the lane branch every stage register has its own gate, enabled when that
 stage holds a busy slot, and the gain unit's stage registers are gated the same
 way. The frame unit's per-slot state and banks, and the FIFO entries, are
-gated per write. ``hclk`` gates its registers on an AHB transfer. With all
+gated per write. ``hclk`` gates its registers on an AHB transfer. From
+release 2.0 every other register group of about 8 bits or more that loads
+on a condition has a gate of its own whose enable is exactly that load
+condition: the scheduler's turn, issue and look-ahead registers, the
+loader's input, sample and word registers, the seed estimator and angle
+pipeline, the traceback engines' tags, counters and packing registers, the
+SRAM and burst-buffer write data, the track writer, the output FIFO's read
+pointer and the frame unit's job, output and stream registers. With all
 slots idle only the root gates, the slot counter, the gate enables, the
-synchronizers and the input register are clocked.
+synchronizers, the input valid flag and the register slave's handshake
+registers are clocked.
 
 The targets are standard-cell power at idle at most 12% of full load and with
 one slot busy at most 35%, at the typical corner and from testbench activity,
 and at least 90% of flops behind a clock gate. Macro power is not counted in
-the ratios.
+the ratios. Release 2.0 adds its own targets: standard-cell power at most
+2.5 mW at idle and 57.4 mW at four slots, and at most 59.3 mW in the sign-off's
+power run, SRAMs included.
 
 Each SRAM is clocked from its slot's gated branch about 0.7 ns ahead of the
 registers that drive it. Its input hold time (about 1.0 ns at the slow corner)
@@ -753,3 +763,11 @@ database of release 1.0, which kept the outline, the pins, the clock tree and
 the place of every cell that release 1.0 kept. The main line has since taken
 release 1.1's RTL, model, cases and bench as its own sources, so every later
 layout carries the retry change (run record of the release 1.1 sign-off).
+
+Release 2.0 changes the RTL for power only, with the reason from the power
+table by unit and class of the folded RTL (run record of the release 2.0
+power analysis): 3,212 flops that load through a multiplexer were clocked on
+every cycle of their branch and drew 17.7 mW of the 31.7 mW of flops at four
+slots. The new gates keep every register, its name and what it loads in each
+cycle, and the outline, pins and macros of release 1.1 stay. The starting
+utilization in that outline falls to 50.6%.

@@ -446,6 +446,20 @@ def idle_clocked_text(classes, units, pins, ungated, idle_power, period_ns):
     return "\n".join(lines)
 
 
+def flop_kinds_text(classes, tables):
+    """Flops that load through a multiplexer, by the synthesis tag in their names, against the rest."""
+    kinds = {"with a load multiplexer": [], "without one": []}
+    for cell, kind in classes.items():
+        if kind == "flops":
+            kinds["with a load multiplexer" if "$_DFFE_" in cell else "without one"].append(cell)
+    lines = ["Flops by load, mW of flop power (a load multiplexer shows as $_DFFE_ in the register's name)",
+             f"{'flops':<28}{'count':>7}" + "".join(f"{run.replace('workload', 'four slots'):>14}" for run in RUNS)]
+    for name, cells in kinds.items():
+        lines.append(f"{name:<28}{len(cells):7d}" + "".join(
+            f"{sum(tables[run]['instances'].get(cell, 0.0) for cell in cells) * 1e3:14.3f}" for run in RUNS))
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Power by unit and class, the clock tree above the root gates, and the flops clocked at idle.")
@@ -474,7 +488,7 @@ def main():
                                           key=lambda unit: -sum(workload[unit].values()))
         row_order += [unit for unit in (PORTS, UNLOADED, FILL) if any(unit in tables[run]["rows"] for run in RUNS)]
         row_order += sorted({unit for run in RUNS for unit in tables[run]["rows"]} - set(row_order))
-        texts = [unit_tables_text(tables, row_order)]
+        texts = [unit_tables_text(tables, row_order) + "\n" + flop_kinds_text(classes, tables)]
 
         tree_nets = {netlist.ports[port] for cell_path, port in paths.values()}
         tree_nets |= {net for cell in above for net in netlist.outputs(cell)}
