@@ -56,11 +56,12 @@ early: place
 
 # LANDING CHECKS
 .PHONY: test
-test: check-cases model-test function place equivalence early floorplan-check floorplan-check-fails floorplan-reference-fails
+test: check-cases model-test function place equivalence early floorplan-check floorplan-check-fails floorplan-reference-fails \
+  test-enables test-enables-fails
 
 # SIGN-OFF
 .PHONY: own-checks signoff
-own-checks: layout scan-shift scan-shift-fails xprop xprop-fails power power-check-fails
+own-checks: layout scan-shift scan-shift-fails test-enables test-enables-fails xprop xprop-fails power power-check-fails
 	$(MAKE) floorplan-check floorplan-reference-fails CHECK_STAGE=route
 
 # The sign-off run and the own checks read the same layout and run side by side.

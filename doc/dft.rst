@@ -79,6 +79,14 @@ of the placed netlist in which chain 0 has the scan input of its middle flop lef
 chain 6 bypasses its middle flop. The target passes only if the run fails and names both
 chains. ``make dft-cases`` writes the case again from the current placement.
 
+The scan step joins to ``scan_en`` any clock gate whose test enable is tied low,
+which suits gates that synthesis infers, but it would also hide an RTL gate whose
+test enable was left low, since the stitched netlist then shifts. Synthesis infers
+no gates, so ``make test-enables`` requires every ``sg13g2_slgcp_1`` of the
+synthesized netlist to take its SCE pin from ``scan_en`` (765 gates in release
+2.0). ``make test-enables-fails`` ties the first gate's SCE low in a copy and must
+see the check fail.
+
 Four-state reset check
 ----------------------
 

@@ -63,3 +63,23 @@ xprop-fails:
 	  echo "the four-state run passed an output FIFO without a reset"; exit 1; \
 	fi
 	@grep -E "^XPROP FAIL cycle [0-9]+: frm_tvalid is x" $(DFT_DIR)/xprop-fails.log
+
+# TEST ENABLES
+# The scan step joins a clock gate whose test enable is tied low to scan_en, which would hide
+# an RTL gate that stops shift. Synthesis infers no gates, so every gate of its netlist must
+# already take scan_en.
+TEST_ENABLE_NETLIST ?= $(BUILD_DIR)/synth/$(TOP).v
+.PHONY: test-enables test-enables-fails
+test-enables: $(TEST_ENABLE_NETLIST)
+	$(PYTHON) scripts/check_test_enables.py --netlist $(TEST_ENABLE_NETLIST)
+
+# The check must reject the netlist with the first gate's test enable tied low.
+test-enables-fails: $(TEST_ENABLE_NETLIST)
+	@mkdir -p $(DFT_DIR)/cases
+	@sed "0,/\.SCE(scan_en)/s//.SCE(1'b0)/" $(TEST_ENABLE_NETLIST) > $(DFT_DIR)/cases/test_enable_low.v
+	@if $(PYTHON) scripts/check_test_enables.py --netlist $(DFT_DIR)/cases/test_enable_low.v \
+	    > $(DFT_DIR)/test-enables-fails.log 2>&1; then \
+	  echo "check_test_enables passed a clock gate with its test enable tied low"; exit 1; \
+	else \
+	  grep "^FAIL test enables: 1 of" $(DFT_DIR)/test-enables-fails.log; \
+	fi
