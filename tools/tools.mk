@@ -104,3 +104,42 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha
 	rm -f $@
 	tools/eqcheck_job.sh $(EQ_NETLIST) $(RTL_LIST) $(SYNTH_DIR) $(EQ_DIR) $(THREADS) $(EQ_WALL_S)
 	touch $@
+
+# MUTANT PROOF
+# Proves the frame unit with one mutation against its RTL. The unmutated unit must pass, the control mutation
+# must differ, and mutant 105 passes only on an equal verdict. The unit takes the parameters that the top gives it.
+MUTANT_PROOF_DIR = $(BUILD_DIR)/mutant_proof
+MUTANT_UNIT_PARAMETERS = NUM_STATES=2 FIFO_DEPTH=8
+MUTANT_WALL_S ?= 3600
+MUTANT_105 = rtl/monazite_frame.sv:424:retry_level:n=5
+MUTANT_CONTROL = rtl/monazite_frame.sv:421:retry_begin:n=5
+MUTANT_INPUTS = $(RTL_LIST) $(RTL_FILES) tools/mutant_proof.sh tools/synth_unit.tcl tools/synth_setup.tcl tools/tools.mk
+
+mutant_proof = tools/mutant_proof.sh $(RTL_LIST) $(MUTANT_PROOF_DIR)/$(1) $(2) $(THREADS) $(MUTANT_WALL_S) \
+  $(MUTANT_UNIT_PARAMETERS) > $(MUTANT_PROOF_DIR)/$(1).log 2>&1
+
+.PHONY: mutant-proof
+mutant-proof: $(MUTANT_PROOF_DIR)/unit/passed $(MUTANT_PROOF_DIR)/control/passed $(MUTANT_PROOF_DIR)/mutant_105/passed
+
+$(MUTANT_PROOF_DIR)/inputs.sha: $(MUTANT_INPUTS) stamp_check
+	$(call write_stamp,$(SYNTH) --version; $(EQ) --version; echo $(MUTANT_WALL_S) $(MUTANT_105) $(MUTANT_CONTROL); \
+		cat $(MUTANT_INPUTS))
+
+$(MUTANT_PROOF_DIR)/unit/passed: $(MUTANT_PROOF_DIR)/inputs.sha
+	rm -f $@
+	$(call mutant_proof,unit,none) || { tail -n 3 $(MUTANT_PROOF_DIR)/unit.log; exit 1; }
+	@tail -n 1 $(MUTANT_PROOF_DIR)/unit.log
+	touch $@
+
+# Only a difference passes the control. An equal verdict or none would mean the job cannot see a mutant.
+$(MUTANT_PROOF_DIR)/control/passed: $(MUTANT_PROOF_DIR)/inputs.sha
+	rm -f $@
+	status=0; $(call mutant_proof,control,$(MUTANT_CONTROL)) || status=$$?; \
+		tail -n 1 $(MUTANT_PROOF_DIR)/control.log; test $$status -eq 1
+	touch $@
+
+$(MUTANT_PROOF_DIR)/mutant_105/passed: $(MUTANT_PROOF_DIR)/inputs.sha
+	rm -f $@
+	$(call mutant_proof,mutant_105,$(MUTANT_105)) || { tail -n 3 $(MUTANT_PROOF_DIR)/mutant_105.log; exit 1; }
+	@tail -n 1 $(MUTANT_PROOF_DIR)/mutant_105.log
+	touch $@
