@@ -1,0 +1,134 @@
+Mutant 105: proof attempt on the frame unit
+===========================================
+
+The retry pass of the frame unit runs eight decoders side by side. Decoder n
+takes the level stream with the pairs of mask n flipped, and at two states
+decoder 5 flips only by its late mask (``retry_late_hit[2]``). The sign-off
+mutation test left this mutant alive::
+
+    survivor 105 (control): rtl/monazite_frame.sv:424:
+    u_frame.g_decoder[0].u_decoder.level inverted in 'retry_level ^
+    (^(EARLY_MASKS[3*n +: 3] & retry_hit)) ^ (^(LATE_MASKS[3*n +: 3] &
+    retry_late_hit))', in the logic of u_frame.g_decoder[5].u_decoder.level
+
+Decoder 0 has no flips at two states, so its ``level`` is ``retry_level``
+itself and the note names that operand by decoder 0's port. The mutant
+inverts ``retry_level`` in the level of decoder 5 alone. Our documents say,
+on reasoning only, that no output can see this because NRZI decoding ignores
+an inversion of every level. We set out to prove or refute that with the
+equivalence checker.
+
+What was run
+------------
+
+The mutation is made on a copy of ``rtl/monazite_frame.sv`` in the build
+folder. On line 424 the operand ``retry_level`` becomes
+``((n == 5) ? ~retry_level : retry_level)``, which changes generate
+iteration 5 and no other. The design RTL is untouched.
+
+The unit is ``monazite_frame`` with its submodules, with ``NUM_STATES=2`` and
+``FIFO_DEPTH=8`` as the top sets them. It has no macros, and its clock gates
+are the kit's cells. The checker takes only a netlist as its second design, so
+the mutated copy is synthesized and its netlist is proved against the
+unchanged RTL. The job has the one clock ``clk``, the reset ``rst_n`` low for
+two clock ticks, free registers, ``test_enable`` left free and an x of the RTL
+taken as any value. Each job also gets the synthesis stages as hints.
+
+::
+
+    make mutant-proof
+
+The target runs three jobs under ``build/mutant_proof/``. The unmutated unit
+must be equal, the control mutant must differ, and mutant 105 must be equal.
+The tool versions are those of the Tools document (section Versions), and its
+section Mutant proof holds the checker's own lines from these runs. The machine was
+shared with other proofs at a load of about 14 on 15 cores, so the times are
+long.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - mutation
+     - reset named
+     - budget (s)
+     - run time
+     - result
+   * - unit
+     - none
+     - yes
+     - 3600
+     - 9 s
+     - equal (exit 0)
+   * - control
+     - line 421, ``retry_begin`` inverted into decoder 5's ``start``
+     - yes
+     - 3600
+     - 22 s
+     - differs (exit 1) at ``cnt_frm_failed``, frame 42 after reset
+   * - mutant 105, first try
+     - line 424, ``retry_level`` inverted for decoder 5
+     - no
+     - 1200
+     - 12 min 31 s
+     - no verdict (exit 2), no relation between the registers found
+   * - mutant 105
+     - as above
+     - yes
+     - 2400
+     - 31 min 44 s
+     - no verdict (exit 2), budget used up at 1904 s
+   * - mutant 105, both designs from reset
+     - as above
+     - yes
+     - 2400
+     - 32 min 3 s
+     - no verdict (exit 2), budget used up at 1922 s
+
+Mutant 105 is neither proved nor refuted. In every try the checker's bounded
+search found no run in which the outputs part, and it found no relation
+between the registers that would prove them equal. It named decoder 5's level
+logic as the place where the two designs disagree, a net that "should be the
+complement" of the unmutated one. The first try ran without a reset, and the
+checker then asked for the reset to be named. The two later tries were the job
+of the committed script run by hand with 6 threads and a budget of 2400 s,
+the second one with both designs started from reset. The make target itself
+has not been run to its end for mutant 105. With its default budget of 3600 s
+it would end as no verdict or a pass, and a no verdict fails the target.
+
+The control shows that the job sees a change in decoder 5. By the RTL, decoder
+5 is then held in its start state and never ends, so a pass waits for symbol
+255 where the unchanged unit ends it early. The checker reported the first
+difference on ``cnt_frm_failed``, and we did not read its trace further. The
+unmutated run shows that synthesis of the unit and the job itself pass.
+
+Why no register relation exists
+-------------------------------
+
+This part is reasoning and was not checked by a run. In the mutant, decoder
+5's ``prev_q`` holds the complement of the unmutated ``prev_q`` from its first
+load on, so every decoded bit is the same. Both registers reset to 0, though,
+so before the first load they are equal. No pairing, straight or inverted,
+holds from reset, which matches the checker's finding. Equality rests on a
+load always coming before a step in each pass. The stream starts at position
+``4 * start[7:2]``, which is at most ``retry_start_q``, and it counts up by one
+for each level taken. The level at ``retry_start_q`` is therefore always a
+load before any position beyond it is a step. A proof needs this as an
+invariant, for example that decoder 5's ``prev_q`` registers are complements
+whenever the retry stream runs past ``retry_start_q``, with the retry stream's
+``run_q`` equal to ``retry_run_q``.
+
+Not checked
+-----------
+
+- No counterexample exists to write up as a case, because the checker found
+  none. The bench cases are unchanged.
+- The claim in our documents is still reasoning only.
+- The proof goes through synthesis of the mutant, so a pass would also have
+  rested on the synthesized netlist.
+- Only two states were checked, the parameter at which the survivor was drawn.
+- A longer budget than 2400 s, a proof with the invariant above given to the
+  checker, and a model checker of the open tools on the unit were not tried.
