@@ -111,8 +111,8 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha
 MUTANT_PROOF_DIR = $(BUILD_DIR)/mutant_proof
 MUTANT_UNIT_PARAMETERS = NUM_STATES=2 FIFO_DEPTH=8
 MUTANT_WALL_S ?= 3600
-MUTANT_105 = rtl/monazite_frame.sv:424:retry_level:n=5
-MUTANT_CONTROL = rtl/monazite_frame.sv:421:retry_begin:n=5
+MUTANT_105 = rtl/monazite_frame.sv:441:retry_level:n=5
+MUTANT_CONTROL = rtl/monazite_frame.sv:438:retry_begin:n=5
 MUTANT_INPUTS = $(RTL_LIST) $(RTL_FILES) tools/mutant_proof.sh tools/synth_unit.tcl tools/synth_setup.tcl tools/tools.mk
 
 mutant_proof = tools/mutant_proof.sh $(RTL_LIST) $(MUTANT_PROOF_DIR)/$(1) $(2) $(THREADS) $(MUTANT_WALL_S) \
