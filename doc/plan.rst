@@ -709,8 +709,8 @@ pipeline, the traceback engines' tags, counters and packing registers, the
 SRAM and burst-buffer write data, the track writer, the output FIFO's read
 pointer and the frame unit's job, output and stream registers. With all
 slots idle only the root gates, the slot counter, the gate enables, the
-synchronizers, the input valid flag and the register slave's handshake
-registers are clocked.
+synchronizers, the loader's input valid, ready and load flags and the
+register slave's handshake and counter copy are clocked.
 
 The targets are standard-cell power at idle at most 12% of full load and with
 one slot busy at most 35%, at the typical corner and from testbench activity,

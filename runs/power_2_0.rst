@@ -1,0 +1,137 @@
+Release 2.0 power
+=================
+
+Release 1.1 met every power limit, but at idle half of its standard-cell power
+was in the clock tree, and at full load half was in flops. Release 2.0 is a new
+layout of release 1.1's RTL with lower power and the same function. We first
+found where the power goes on a layout of the folded RTL, then gave the
+registers that load on a condition their own clock gates.
+
+Analysis
+--------
+
+Run A is ``make layout`` and ``make power`` on commit 72dc632, which holds
+release 1.1's RTL, model, cases and bench as its sources and the flow of
+release 1.0 with the ports placed from release 1.1's DEF. The unit tables are
+from the power step of commit b6369a9 on the same measurement. Standard cells
+at the typical corner, from the bench's activity:
+
+==========  ==========  ===========  =========  =========  ========  ======
+Run A       Clock tree  Clock gates  Flops      Logic      Total     SRAMs
+==========  ==========  ===========  =========  =========  ========  ======
+idle        1.543       0.080        1.632      0.253      3.507     0.001
+one slot    6.166       0.767        10.352     2.913      20.199    4.099
+four slots  14.545      1.533        31.711     14.993     62.782    16.728
+==========  ==========  ===========  =========  =========  ========  ======
+
+The figures are in mW and lie within 2.2% of release 1.1's layout (3.543,
+20.647 and 63.764 mW). Three things stand out in the tables by unit and class
+(``measure/units_by_class.rpt``, ``clock_root.rpt``, ``idle_clocked.rpt``):
+
+- 3,212 of the 10,760 flops load through a multiplexer in front of the flop.
+  They are clocked on every cycle of their branch whether they load or not,
+  at 5 to 7 uW a bit, and draw 17.7 of the 31.7 mW of flops at four slots,
+  6.8 mW at one slot and 1.4 mW at idle. The largest groups are the survivor
+  memories' write data (256 bits), the seed estimator's angle store (240), the
+  traceback engines' packing registers (448), the frame decoders' CRC
+  registers (128) and the burst buffers' write data (128).
+- At idle 363 flops are clocked and draw 1.608 mW. The 267 ungated ones are
+  the scheduler's turn, issue and look-ahead registers (150 flops, 0.915 mW of
+  flops), the loader's input, tag and sample registers (76, 0.458 mW), the root
+  gates' enable registers, the synchronizers and the register slave on
+  ``hclk``. The scheduler and loader also hold most of the idle clock tree
+  (0.546 and 0.225 mW), because their leaf buffers run on the free clock.
+- The tree above the root gates is 11 buffers (two ``sg13g2_buf_16``, eight
+  ``sg13g2_buf_8``, one ``sg13g2_buf_4``) and 6,579 um of routed wire from
+  ``clk`` on the south edge to the root gates near the centre, with 0.29 to
+  0.61 ns of typical insertion delay (rise, min to max). It draws 0.295 mW,
+  8% of idle power.
+
+Changes weighed
+---------------
+
+=========================================  ===========================================
+Change                                     Decision, from run A
+=========================================  ===========================================
+a clock gate for every register group of   made: 17.7 mW of flops at four slots and
+8 bits or more that loads on a condition,  most of the idle flops and tree
+enabled by exactly that condition
+root gating nearer the clock's entry       not made: the tree above the root gates
+                                           draws 0.295 mW, and the free-running
+                                           registers below it must keep their clock
+SRAM selects and read enables              not made: every macro is already enabled
+                                           only on an access
+the SRAM clock latency and its hold cells  not made: the survivor memories' logic,
+(review row DR-5)                          hold cells included, draws about 0.26 mW
+                                           each at four slots
+clock tree construction                    not changed: the tree follows the gates,
+                                           and it fell with them (below)
+the register slave on ``hclk``             not made: its counter copy and handshake
+                                           run at idle by design (0.528 mW); to stop
+                                           them would change the function
+=========================================  ===========================================
+
+The change
+----------
+
+Every register group of about 8 bits or more that loads on a condition got
+its own ``monazite_clock_gate``, with its test enable on ``scan_en`` and its
+enable exactly the old load condition, clear and restart terms included. The
+multiplexer goes, and registers keep their names, widths and resets. The
+groups are in the scheduler and loader (17 gates), the seed estimator and
+angle unit (17), the frame unit (11) and the traceback engines, survivor
+memories, burst buffers, track writer and output FIFO (54). The slot counter,
+which must keep the slot phase, single bits, the survivor memories' address
+(it loads on three of four cycles at full load) and the frame decoders (they
+load on about nine of ten cycles of a pass) are left as they were. Synthesis
+infers no gates: it only considers registers on ungated clocks, 358 bits in
+all, so it could not do this.
+
+The change touched the clock plan, so it was reviewed first against the
+requirements and the specification (review table, rows P-1 to P-6).
+
+Result
+------
+
+Run B is ``make layout`` and ``make power`` on commit 1f31667 (the RTL of
+release 2.0 with the flow of run A), measured again with the power step of
+commit 5de8e00:
+
+==========  ==========  ===========  =========  =========  ========  ======
+Run B       Clock tree  Clock gates  Flops      Logic      Total     SRAMs
+==========  ==========  ===========  =========  =========  ========  ======
+idle        1.234       0.111        0.394      0.268      2.008     0.001
+one slot    4.595       0.913        5.992      2.747      14.247    4.099
+four slots  11.012      1.910        22.717     14.440     50.079    16.728
+==========  ==========  ===========  =========  =========  ========  ======
+
+======================================  ===========  ===========  ==========
+Figure                                  Run A        Run B        Target
+======================================  ===========  ===========  ==========
+four slots, standard cells              62.782 mW    50.079 mW    57.4 mW
+idle, standard cells                    3.507 mW     2.008 mW     2.5 mW
+idle of four slots                      5.6%         4.0%         12%
+one slot of four slots                  32.2%        28.4%        35%
+flops behind a clock gate               97.5%        99.6%        90%
+flops with a load multiplexer           3,212        718
+flops clocked at idle                   363          142
+clock gates                             666          765
+cells after synthesis                   50,734       45,440
+standard cells placed (no fill, taps)   63,804       57,974
+hold cells                              1,008        1,231
+clock tree cells                        3,176        3,342
+starting utilization                    52.0%        50.6%
+setup, slow corner (flow's report)      +0.780 ns    +0.794 ns
+hold, fast corner (flow's report)       +0.079 ns    +0.081 ns
+======================================  ===========  ===========  ==========
+
+At idle, 142 flops still clock: the register slave's 125 (its handshake and
+counter copy on ``hclk``), the root gates' enable registers, the synchronizers,
+the slot counter and the input valid flag. The gates add 223 hold cells, on
+direct paths between gated subtrees that lost their multiplexer (review P-4).
+
+In the sign-off's own timing of run B's layout, the worst setup slack of the
+new enables at the slow corner is +1.403 ns, at ``u_loader.u_tag_gate`` from
+``smp_valid``, and the worst of any path is +0.870 ns, in the gain unit (review
+P-1). The worst hold slack at a gate's enable at the fast corner is +0.195 ns,
+at the register slave's read gate from ``ahb_hwrite``.
