@@ -9,6 +9,9 @@ R2-5. Cases found while writing the specification are listed as S-1 onwards,
 and those found by reading the first full layout and its checks as L-1
 onwards. The retry change of release 1.1 was reviewed in the same way, from
 the specification and the model's measurements, and added E-1 to E-3.
+The clock gates of release 2.0 were reviewed from the requirements, the
+specification and the change's plan while the RTL was written, and the review
+read each unit's change before it was merged. It added P-1 to P-6.
 
 The "status" column says what has been run on the frozen RTL. "passed" names
 a bench run or check that passed; "open" means the covering test or run has
@@ -353,3 +356,65 @@ not passed, or the finding is kept as a known limit.
      - passed: equiv 6 of 6, rtl 7 of 7 (431 of 34,177 points on random
        cycles), gatesim 24 of 24 (sign-off run of release 1.1); the
        equivalence job proved the ECO's final netlist equal to the changed RTL
+   * - P-1
+     - A new gate sees its clock one subtree before its registers, so its
+       enable has less than a period. Some enables start at ports
+       (``smp_valid``, ``smp_first``, ``trk_tready``), come from another unit
+       (the survivor write bus) or pass through compares and adders (the
+       frame unit's output). Synthesis and the landing checks use ideal
+       clocks, so only the full sign-off times them.
+     - minor
+     - None needed: the lighter load on an enable (one gate pin in place of
+       up to 64 multiplexer selects) pays for the earlier clock.
+     - sign-off ``slack`` at the slow corner, at every gate's enable pin
+     - passed: worst enable +1.403 ns (``smp_valid`` to
+       ``u_loader.u_tag_gate``), worst path +0.870 ns in the gain unit
+       (sign-off timing of the layout of commit 1f31667, release 2.0 RTL)
+   * - P-2
+     - The change must keep release 1.1's function bit for bit, but the bench
+       sees only its runs, and the proof against the RTL proves the netlist
+       against the new RTL only.
+     - serious
+     - An equivalence job proves the synthesized netlist of the new RTL equal
+       to release 1.1's RTL, with a control whose gate takes a wider enable.
+     - ``make equivalence-release``, ``make equivalence-release-fails``
+     - open: see the release 2.0 record
+   * - P-3
+     - The scan step joins a clock gate whose test enable is tied low to
+       ``scan_en``, as inferred gates need. A new RTL gate whose test enable
+       were left low would then shift in the netlist and pass the scan shift
+       check, while the RTL stops shift behind it.
+     - minor
+     - ``make test-enables`` requires every gate of the synthesized netlist to
+       take ``scan_en``; ``make test-enables-fails`` ties one low.
+     - ``make test-enables`` in the landing checks
+     - passed: 765 gates on ``scan_en``, and the tied-low copy fails
+   * - P-4
+     - Paths between two stages that lost their multiplexer now run between
+       two gated subtrees with nothing between them, so fast-corner hold
+       falls.
+     - minor
+     - None needed: hold repair buffers them.
+     - sign-off ``slack`` at the fast corner, both modes
+     - passed: these paths keep 0.138 to 0.150 ns, the worst hold is
+       +0.077 ns; hold cells rose from 1,008 to 1,231 (release 2.0 record)
+   * - P-5
+     - The scheduler's issue and wake registers, which start the slot-enable
+       fan-out and the lanes' first stage, now launch from gated subtrees.
+     - minor
+     - None needed.
+     - sign-off ``slack`` at the slow corner
+     - passed: worst path from them to the lanes' first stage +1.012 ns
+       (1.027 ns in release 1.0)
+   * - P-6
+     - The specification said that at idle only the root gates, the slot
+       counter, the gate enables, the synchronizers and the input register
+       are clocked, and held the starting utilization at 52%, while the
+       change gates more registers and frees cells in the fixed outline.
+     - minor
+     - The specification lists the new gates and what still clocks at idle,
+       and says that 52% is the figure at RTL freeze; the floorplan check
+       bars more than 53% and reports the figure.
+     - floorplan check; power check's idle table
+     - passed: 142 flops clocked at idle, as the specification lists (power
+       run of the layout of commit 1f31667)
