@@ -8,6 +8,7 @@ include eco/eco.mk
 include scripts/scan.mk
 include scripts/power.mk
 include scripts/ir.mk
+include scripts/formal.mk
 include flow/handoff.mk
 
 PYTHON ?= python3
