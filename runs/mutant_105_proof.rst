@@ -132,3 +132,100 @@ Not checked
 - Only two states were checked, the parameter at which the survivor was drawn.
 - A longer budget than 2400 s, a proof with the invariant above given to the
   checker, and a model checker of the open tools on the unit were not tried.
+
+Open model checker on the frame unit
+------------------------------------
+
+Because the equivalence checker gave no verdict, we built a miter of the unit
+against its mutant with Yosys and gave it to ABC. The flow is
+``tests/formal/mutant_105.sh``, and ``make formal-105`` runs the unmutated
+unit and mutant 105 under ``build/formal_105/``. The control is
+``make formal-105-fails``, which passes only on a counterexample.
+
+The miter is built as follows:
+
+- Both copies are ``monazite_frame`` with its submodules from the RTL, with
+  ``NUM_STATES=2`` and ``FIFO_DEPTH=8`` as the top sets them. The mutant is
+  made on a copy in the build folder. Line 441 becomes
+  ``((n == 5) ? ~retry_level : retry_level)`` and the control's line 438
+  becomes ``((n == 5) ? ~retry_begin : retry_begin)``.
+- A harness holds ``rst_n`` low for the first two cycles and leaves it free
+  after them. ``test_enable`` is tied to 0, and every other input is free in
+  every cycle. Both copies share the inputs, and all outputs are compared in
+  every cycle.
+- The kit's clock gate is kept as a box, and each flop behind it is moved to
+  ``clk`` with the gate's ``GATE | SCE`` as its enable
+  (``tests/formal/gate_enables.py``). Gates behind gates give the AND of the
+  enables. This is what the latch gate does on a clean clock whose enable
+  settles before the rising edge.
+- The asynchronous resets go through ``async2sync``.
+- A flop without a reset takes one free value in the first cycle, and the
+  same value in both copies (``tests/formal/powerup_pairs.py``, 2549 bits per
+  copy). Without this the two copies could start with different bank
+  contents and differ for that reason alone.
+- ABC first merges the flops that agree (``&scorr``). A bounded search
+  (``bmc3``, at most 40 cycles or 180 s) follows, and then PDR (``pdr``)
+  takes what is left.
+
+Results
+~~~~~~~
+
+The runs were made with Yosys 0.69 and the ABC built into it, on the shared
+machine at a load of 15 to 21 on 15 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flops after merging
+     - run time
+     - result
+   * - unit, no mutation
+     - 0 of 6767
+     - 38 s
+     - proved, all outputs equal
+   * - control, line 438
+     - 4153 of 6767
+     - 48 s
+     - differs, counterexample at cycle 19
+   * - mutant 105, line 441
+     - 4192 of 6767
+     - PDR stopped after 10 min
+     - no verdict
+
+The result lines of the unit and the control were::
+
+    miter : i/o = 2919/    2  lat =    0  and =      0  lev =  0
+    UNSATISFIABLE  Time =     0.02 sec
+    Output 0 of miter "reduced" was asserted in frame 19. Time =     4.08 sec
+
+For mutant 105 the bounded search found no difference up to cycle 22, where
+its 180 s ran out. This bound is past cycle 19, where the control was seen to
+differ. The PDR runs were made with an earlier form of the script that had no
+bounded search, and a second PDR run with progress output was made alongside
+it on the same reduced miter. That run reached frame 14 after about 2.5 min of
+CPU time and frame 15 after about 6 min, and it was still in frame 15 at 9 min
+with the clause counts of the last frames rising. Both PDR runs were stopped
+after about 10 min. This is no verdict and not a pass. The target ``make
+formal-105-mutant`` was not run to its end, and with its timeout of 1800 s it
+would fail on no verdict unless PDR converged in time. PDR on the control, run
+alongside, had not found the difference after 10 min either, which is why the
+bounded search now comes first. One copy holds 3383 flops, so about 800 flops
+of the mutant stay apart from their copy after merging. We expect these to be
+decoder 5 and the state that follows its result, because the merging step
+takes only equalities and decoder 5's ``prev_q`` is equal to its copy only
+until the first load. We did not list them.
+
+Also not checked
+~~~~~~~~~~~~~~~~
+
+- Mutant 105 is still neither proved nor refuted.
+- The invariant named above was not given to the model checker, neither as
+  an assertion proven alongside nor for k-induction.
+- The clock gates were modelled as enables on ``clk``. A run with the latch
+  model and ``clk2fflogic`` was started and had twice the flops. PDR on that
+  model was at frame 22 after about 5 min when we stopped it.
+- The control's counterexample was not read further.
+- ``make formal-105-unit`` and ``make formal-105-fails`` were run with the
+  committed script. The mutant's results above come from the earlier form of
+  the script and from ABC run by hand on its reduced miter.
