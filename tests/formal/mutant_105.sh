@@ -3,6 +3,7 @@ set -euo pipefail
 out=$1
 mutation=$2
 timeout_s=$3
+inverted=${4:-}
 here=$(cd "$(dirname "$0")" && pwd)
 rtl=$(pwd)/rtl
 mkdir -p "$out"
@@ -126,6 +127,43 @@ yosys -q -l aiger.log -p "read_rtlil miter_powerup.il; hierarchy -top miter;
     setundef -undriven -expose; setundef -zero -init; delete t:\$scopeinfo; opt -fast; aigmap; opt_clean;
     stat; write_aiger -zinit -map miter.aim miter.aig" > /dev/null 2>&1
 grep -E '^ +[0-9]+ +\$_(DFF|FF|AND)' aiger.log || true
+
+# STRENGTHENED PROOF
+# The invariants are asserted with the outputs, and 1-induction proves them all
+# together. The base case is a bounded search from power-up, the step a
+# SAT check on a free state.
+if [ -n "$inverted" ]; then
+    python3 "$here/retry_invariants.py" miter_powerup.il miter_strong.il "$inverted"
+    yosys -q -l strong.log -p "read_rtlil miter_strong.il; hierarchy -top miter; delete -port miter/trigger;
+        setundef -undriven -expose; setundef -zero -init; delete t:\$scopeinfo; opt -fast; aigmap; opt_clean;
+        stat; write_aiger -zinit -map strong.aim strong.aig" > /dev/null 2>&1
+    status=0
+    : > step.log
+    timeout $timeout_s yosys-abc -c "read_aiger strong.aig; strash; print_stats; bmc3 -F 2; print_status;
+        write_cex -n cex.txt" > base.log 2>&1 || status=$?
+    grep -E 'i/o =|asserted|Status =' base.log || true
+    base=$(grep -o 'Status = -\?[0-9]' base.log | tail -n 1 || true)
+    if [ $status -eq 0 ] && [ "$base" = "Status = -1" ] && grep -q 'No output asserted in 2 frames' base.log; then
+        timeout $timeout_s yosys-abc -c "read_aiger strong.aig; strash; ind -F 2 -v; print_status" \
+            > step.log 2>&1 || status=$?
+        grep -E 'Frame|Networks|Status =' step.log || true
+    fi
+    elapsed=$(( $(date +%s) - started ))
+    if [ $status -ne 0 ]; then
+        echo "mutant_105: mutation $mutation, the model checker ended with exit $status after $elapsed s, no verdict"
+        exit 2
+    fi
+    if [ "$base" = "Status = 0" ]; then
+        echo "mutant_105: mutation $mutation, outputs or invariants fail from power-up, counterexample in cex.txt, $elapsed s"
+        exit 1
+    fi
+    if grep -q 'Networks are equivalent' step.log && grep -q 'Status = 1' step.log; then
+        echo "mutant_105: mutation $mutation, outputs equal for all time by 1-induction, $elapsed s"
+        exit 0
+    fi
+    echo "mutant_105: mutation $mutation, invariants not inductive, no verdict after $elapsed s"
+    exit 2
+fi
 
 # PROOF
 # Signal correspondence merges the flops that agree, and PDR takes what is left.
