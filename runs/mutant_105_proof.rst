@@ -206,9 +206,8 @@ bounded search, and a second PDR run with progress output was made alongside
 it on the same reduced miter. That run reached frame 14 after about 2.5 min of
 CPU time and frame 15 after about 6 min, and it was still in frame 15 at 9 min
 with the clause counts of the last frames rising. Both PDR runs were stopped
-after about 10 min. This is no verdict and not a pass. The target ``make
-formal-105-mutant`` was not run to its end, and with its timeout of 1800 s it
-would fail on no verdict unless PDR converged in time. PDR on the control, run
+after about 10 min. This is no verdict and not a pass. The mutant target no
+longer runs this flow, and the strengthened proof below replaced it. PDR on the control, run
 alongside, had not found the difference after 10 min either, which is why the
 bounded search now comes first. One copy holds 3383 flops, so about 800 flops
 of the mutant stay apart from their copy after merging. We expect these to be
@@ -216,16 +215,91 @@ decoder 5 and the state that follows its result, because the merging step
 takes only equalities and decoder 5's ``prev_q`` is equal to its copy only
 until the first load. We did not list them.
 
+Strengthened proof
+~~~~~~~~~~~~~~~~~~
+
+Merging finds only equal flops, and decoder 5's ``prev_q`` is equal to its
+copy before the first load and inverted after it. We therefore wrote the
+relation down and proved it together with the outputs. The step
+``tests/formal/retry_invariants.py`` works on the same miter as
+``powerup_pairs.py`` and adds these invariants:
+
+- Every flop of the unit except decoder 5's ``prev_q`` holds the same value in
+  both copies (3382 pairs, matched by name).
+- In the unmutated copy, the retry stream's ``run_q`` equals ``retry_run_q``.
+- While the retry stream runs and ``retry_position`` is above
+  ``retry_start_q``, decoder 5's ``prev_q`` in the mutant is the complement of
+  the one in the unmutated copy. Otherwise nothing is said about it.
+
+The invariants and the output equality are ANDed into the miter's single
+assertion, so nothing is assumed and each of them is proved. The flops are
+compared at their named nets, which show the reset value while the reset is
+asserted. The proof is 1-induction in ABC. A bounded search (``bmc3 -F 2``)
+from power-up is the base case, and ``ind -F 2`` is the step, which holds the
+assertion in one cycle of a free state and asks for a failure in the next.
+
+The third invariant is inductive for the following reasons. A pass can only
+begin while ``retry_run_q`` is low, and it loads ``retry_start_q`` and the
+stream's start position ``4 * start[7:2]`` from the same queue entry, so
+the stream never starts above ``retry_start_q``. The position then counts up by
+one for each level taken, so it goes above ``retry_start_q`` only by taking
+the level at ``retry_start_q``. That level is a load, and decoder 5 stores it
+inverted in the mutant. A step needs the position above ``retry_start_q``, so
+every use of ``prev_q`` sees the complement and decodes the same bit. The
+second invariant is needed because the decoders' clock gate follows
+``retry_run_q`` and the position follows the stream's own ``run_q``.
+
+::
+
+    make formal-105-mutant
+
+The run took 187 s on the shared machine at a load of about 19 on 15 cores. The
+step took 117 s of it. The result lines were::
+
+    strong : i/o = 2919/    1  lat = 6767  and =  93678  lev =3389
+    No output asserted in 2 frames. Resource limit reached (conf limit 0). Time =     1.04 sec
+    Frame    1 : PI = 9517. PO = 6768. AIG =93678. Var =  67065. Clau = 203497. Conf = 366491. Time =   116.75 sec
+    Networks are equivalent.  Time =   116.99 sec
+    mutant_105: mutation rtl/monazite_frame.sv:441:retry_level:n=5, outputs equal for all time by 1-induction, 187 s
+
+The strengthened flow must also be able to fail, so we ran its step with one
+invariant weakened at a time, and the control with the full set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - base case
+     - step
+   * - mutant 105, all invariants
+     - holds for 2 cycles
+     - proved (117 s)
+   * - mutant 105, without the ``run_q`` invariant
+     - not run
+     - undecided (57 s)
+   * - mutant 105, no relation on ``prev_q``
+     - not run
+     - undecided (2 s)
+   * - control, line 438, all invariants
+     - holds for 2 cycles
+     - undecided (17 s), exit 2
+
+We then ran ``make formal-105-unit`` and ``make formal-105-fails`` again on
+the changed script. The unit was proved in 40 s, and the control's
+counterexample was again at cycle 19 (48 s).
+
 Also not checked
 ~~~~~~~~~~~~~~~~
 
-- Mutant 105 is still neither proved nor refuted.
-- The invariant named above was not given to the model checker, neither as
-  an assertion proven alongside nor for k-induction.
-- The clock gates were modelled as enables on ``clk``. A run with the latch
-  model and ``clk2fflogic`` was started and had twice the flops. PDR on that
-  model was at frame 22 after about 5 min when we stopped it.
+- The proof holds for this model of the unit. The clock gates are enables on
+  ``clk``, ``test_enable`` is tied to 0, and the reset is held low for the
+  first two cycles. A run with the latch model and ``clk2fflogic`` was started
+  and had twice the flops. PDR on that model was at frame 22 after about
+  5 min when we stopped it, and we did not try the strengthened proof on it.
+- Only two states were checked, the parameter at which the survivor was drawn.
+- The proof was not repeated with a second engine. PDR on the strengthened
+  miter took 468 s for its first frame and ended undecided in frame 12 at its
+  limit of 800 s.
+- The equivalence checker's job on the synthesized mutant is unchanged and
+  still gives no verdict.
 - The control's counterexample was not read further.
-- ``make formal-105-unit`` and ``make formal-105-fails`` were run with the
-  committed script. The mutant's results above come from the earlier form of
-  the script and from ABC run by hand on its reduced miter.
