@@ -27,13 +27,16 @@ Item                   Value
 Core area              3,159,779 um2
 Core                   2,182.56 x 1,447.74 um
 Die                    2,205.60 x 1,470.42 um
-Utilization            52.0% at the floorplan, 55.9% placed
+Utilization            52.0% at the floorplan at RTL freeze
 =====================  ==================================
 
 The height is whole rows (383 rows of 3.78 um) and the width whole sites
 (4,547 sites of 0.48 um), which keeps the aspect within 0.1% of 3:2. These
 sizes are fixed in the floorplan settings since RTL freeze; the floorplan
 derives them again from the netlist only where the settings leave them out.
+The clock gates of release 2.0 free cells inside the same outline: its
+floorplan starts at 50.6% and its placement holds 54.5% (floorplan check of
+the layout of commit 1f31667).
 
 Macros
 ------
