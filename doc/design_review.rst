@@ -282,7 +282,10 @@ not passed, or the finding is kept as a known limit.
        two states). Release 1.1: 30 of 30 and 18 of 20. Its draw adds mutant
        105, which inverts every level into retry decoder 5; NRZI decoding
        reads only level changes and the decoder loads its first level from
-       the same stream, so no output can show it (reasoning, not a proof).
+       the same stream, so no output can show it. Release 2.0: that mutant is
+       proved to change no output of the frame unit by 1-induction on a miter
+       with the retry invariants asserted alongside (``make formal-105``, run
+       record of mutant 105), where the equivalence checker gave no verdict.
        Its rehearsal left mutant 29 alive (a rank miscount in slot 2's kept
        list), which the ``flips`` bursts in slot 2 fixed only through entries
        1 and 2 now catch.
