@@ -4,7 +4,7 @@ FORMAL_105_DIR ?= $(BUILD_DIR)/formal_105
 FORMAL_105_TIMEOUT_S ?= 1800
 FORMAL_105_MUTANT := rtl/monazite_frame.sv:441:retry_level:n=5
 FORMAL_105_CONTROL := rtl/monazite_frame.sv:438:retry_begin:n=5
-FORMAL_105_INVERTED := u_frame.g_decoder[5].u_decoder.prev_q
+FORMAL_105_INVERTED := inverted:u_frame.g_decoder[5].u_decoder.prev_q
 FORMAL_105_RUN = tests/formal/mutant_105.sh
 
 .PHONY: formal-105 formal-105-unit formal-105-mutant formal-105-fails
@@ -29,3 +29,25 @@ formal-105-fails:
 	status=0; $(FORMAL_105_RUN) $(FORMAL_105_DIR)/control $(FORMAL_105_CONTROL) $(FORMAL_105_TIMEOUT_S) \
 	  > $(FORMAL_105_DIR)/control.log 2>&1 || status=$$?; \
 	  tail -n 1 $(FORMAL_105_DIR)/control.log; test $$status -eq 1
+
+# MUTANT 92, A LOST RESET
+FORMAL_92_MUTANT := noreset:rtl/monazite_frame_stream.sv:102:u_frame.u_output_stream.position_q
+FORMAL_92_IDLE := idle:u_frame.u_output_stream.run_q
+FORMAL_92_CONTROL := noreset:rtl/monazite_frame_stream.sv:46:u_frame.u_output_stream.run_q
+
+.PHONY: formal-92 formal-92-fails formal-mutants
+
+formal-mutants: formal-105-unit formal-105-mutant formal-105-fails formal-92 formal-92-fails
+
+formal-92:
+	@mkdir -p $(FORMAL_105_DIR)
+	$(FORMAL_105_RUN) $(FORMAL_105_DIR)/mutant_92 $(FORMAL_92_MUTANT) $(FORMAL_105_TIMEOUT_S) \
+	  '$(FORMAL_92_IDLE)' > $(FORMAL_105_DIR)/mutant_92.log 2>&1 || { tail -n 5 $(FORMAL_105_DIR)/mutant_92.log; exit 1; }
+	@tail -n 1 $(FORMAL_105_DIR)/mutant_92.log
+
+# The stream's run flag without its reset can start a pass at power-up, so only a counterexample passes.
+formal-92-fails:
+	@mkdir -p $(FORMAL_105_DIR)
+	status=0; $(FORMAL_105_RUN) $(FORMAL_105_DIR)/control_92 $(FORMAL_92_CONTROL) $(FORMAL_105_TIMEOUT_S) \
+	  > $(FORMAL_105_DIR)/control_92.log 2>&1 || status=$$?; \
+	  tail -n 1 $(FORMAL_105_DIR)/control_92.log; test $$status -eq 1

@@ -1,9 +1,11 @@
 #!/bin/bash
 set -euo pipefail
+# A step that fails ends the run as no verdict, so that no crash passes a control.
+trap 'exit 2' ERR
 out=$1
 mutation=$2
 timeout_s=$3
-inverted=${4:-}
+invariant=${4:-}
 here=$(cd "$(dirname "$0")" && pwd)
 rtl=$(pwd)/rtl
 mkdir -p "$out"
@@ -83,11 +85,15 @@ VERILOG
 
 # MUTANT
 # A mutation is FILE:LINE:OPERAND:GENVAR=VALUE and inverts the operand on that line in one generate iteration.
+# The form noreset:FILE:LINE:REGISTER takes the reset off the flop of one register instance in the mutant's netlist.
 units="monazite_clock_gate.sv monazite_frame_live.sv monazite_frame_stream.sv monazite_frame_decoder.sv monazite_frame.sv"
 gold_files=""
 for unit in $units; do gold_files="$gold_files $rtl/$unit"; done
 gate_files=$gold_files
-if [ "$mutation" != none ]; then
+lost_reset=""
+if [ "${mutation%%:*}" = noreset ]; then
+    IFS=: read -r _ lost_file lost_line lost_register <<< "$mutation"
+elif [ "$mutation" != none ]; then
     IFS=: read -r source line operand selector <<< "$mutation"
     mkdir -p mutant
     copy=mutant/$(basename "$source")
@@ -115,6 +121,11 @@ for copy in gold gate; do
     yosys -q -l $copy.log -p "read_slang --top frame_harness $files sg13g2_slgcp_1.v frame_harness.sv;
         hierarchy -top frame_harness; proc; flatten; opt_clean -purge; rename frame_harness $copy;
         write_rtlil $copy.il" > /dev/null 2>&1
+    if [ $copy = gate ] && [ -n "${lost_register:-}" ]; then
+        mv gate.il gate_reset.il
+        lost_reset=$(python3 "$here/drop_reset.py" gate_reset.il gate.il "$lost_file" "$lost_line" "$lost_register")
+        echo "mutant_105: $lost_file:$lost_line: $lost_register has no reset, its flop drives $lost_reset"
+    fi
     python3 "$here/gate_enables.py" $copy.il ${copy}_enables.il $copy
 done
 
@@ -122,7 +133,7 @@ done
 yosys -q -l miter.log -p "read_rtlil gold_enables.il; read_rtlil gate_enables.il;
     miter -equiv -flatten -make_assert gold gate miter; hierarchy -top miter;
     async2sync; dffunmap; formalff -clk2ff; techmap; opt_clean; write_rtlil miter.il" > /dev/null 2>&1
-python3 "$here/powerup_pairs.py" miter.il miter_powerup.il
+python3 "$here/powerup_pairs.py" miter.il miter_powerup.il $lost_reset
 yosys -q -l aiger.log -p "read_rtlil miter_powerup.il; hierarchy -top miter;
     setundef -undriven -expose; setundef -zero -init; delete t:\$scopeinfo; opt -fast; aigmap; opt_clean;
     stat; write_aiger -zinit -map miter.aim miter.aig" > /dev/null 2>&1
@@ -131,9 +142,19 @@ grep -E '^ +[0-9]+ +\$_(DFF|FF|AND)' aiger.log || true
 # STRENGTHENED PROOF
 # The invariants are asserted with the outputs, and 1-induction proves them all
 # together. The base case is a bounded search from power-up, the step a
-# SAT check on a free state.
-if [ -n "$inverted" ]; then
-    python3 "$here/retry_invariants.py" miter_powerup.il miter_strong.il "$inverted"
+# SAT check on a free state. With inverted:FLOP that flop is the complement
+# once the retry pass has loaded it, and with idle:RUN the register that lost
+# its reset is equal while RUN is set.
+if [ -n "$invariant" ]; then
+    case $invariant in
+        inverted:*)
+            python3 "$here/retry_invariants.py" miter_powerup.il miter_strong.il "${invariant#inverted:}" ;;
+        idle:*)
+            python3 "$here/idle_invariants.py" miter_powerup.il miter_strong.il "$lost_reset" "${invariant#idle:}" ;;
+        *)
+            echo "mutant_105: unknown invariant $invariant"
+            exit 2 ;;
+    esac
     yosys -q -l strong.log -p "read_rtlil miter_strong.il; hierarchy -top miter; delete -port miter/trigger;
         setundef -undriven -expose; setundef -zero -init; delete t:\$scopeinfo; opt -fast; aigmap; opt_clean;
         stat; write_aiger -zinit -map strong.aim strong.aig" > /dev/null 2>&1
