@@ -303,3 +303,151 @@ Also not checked
 - The equivalence checker's job on the synthesized mutant is unchanged and
   still gives no verdict.
 - The control's counterexample was not read further.
+
+Mutant 92
+---------
+
+The sign-off mutation check on the release 2.0 RTL left a second survivor in
+the frame unit::
+
+    survivor 92 (control): rtl/monazite_frame_stream.sv:102:
+    u_frame.u_output_stream.position_q is never reset
+
+The output stream counts its level position in ``position_q``. The register
+sits on the stream's gated clock, whose enable is ``start | run_q``. A pass
+loads it with ``{start_group, 2'b00}`` on ``start``, which also sets
+``run_q``, and it then counts up by one for each level taken. Every reader of
+``out_position`` in the unit feeds the output decoder, as its ``load``,
+``step``, ``last`` and ``level`` inputs, and ``last`` and ``level`` count only
+under ``load`` or ``step``. Both are gated by ``out_level_valid``, which holds
+only while the stream's ``run_q`` is set. So the value left by the reset is overwritten before it can
+be read, and no output should see the mutant.
+
+What was run
+~~~~~~~~~~~~
+
+The flow takes a new kind of mutation, ``noreset:FILE:LINE:REGISTER``. It
+reads the mutant copy as the unmutated one, then finds the flop that the
+frontend names after the register and checks that it comes from that line
+(``tests/formal/drop_reset.py``). The flop loses its reset pin and reset value
+and keeps its clock, enable and data, so it is clocked as usual while
+``rst_n`` is low. The change is made in the netlist rather than in a copy of
+the source file, because the file holds both streams and only the output
+stream's instance is mutated. The retry stream's ``position_q`` keeps its
+reset.
+
+The register then has no reset in the mutant alone, so ``powerup_pairs.py``
+gives each of its 8 bits a free power-up value of its own. Every other flop
+without a reset still shares one power-up value between the two copies, as
+before. ``tests/formal/idle_invariants.py`` adds these invariants to the
+miter's assertion:
+
+- Every other flop of the unit holds the same value in both copies (3375
+  pairs).
+- While the unmutated copy's output stream has ``run_q`` set, the two
+  ``position_q`` are equal. Otherwise nothing is said about them.
+
+The proof is the same 1-induction as for mutant 105. The invariant is
+inductive because ``run_q`` can only rise on ``start``, which loads both
+copies from the same ``retry_start_q``. While ``run_q`` stays set, both copies
+add the same ``consume``. While it is low, nothing else reads the position.
+The reset's visible value of 0 in the unmutated copy comes with ``run_q`` at
+0, so the free value of the mutant is allowed then.
+
+::
+
+    make formal-92
+    make formal-92-fails
+    make formal-mutants
+
+``formal-92`` is the proof and ``formal-92-fails`` is its control. The
+control takes the reset off the output stream's ``run_q`` (line 46), which
+can then start a pass at power-up, and it passes only on a counterexample.
+``formal-mutants`` runs the three targets of mutant 105 and both of mutant
+92, and the own checks now run it in place of ``formal-105`` and
+``formal-105-fails``.
+
+A failing step of the script (a missing register, a crash of a helper) used
+to end it with the exit code of that step, which could be 1 and so pass a
+control. It now ends with exit 2, which is no verdict. A run with a register
+name that does not exist was seen to end with exit 2.
+
+Results
+~~~~~~~
+
+The runs were made with Yosys 0.69 and its ABC, on the shared machine at a
+load of 11 to 19 on 15 cores. The weakened runs were made by hand on the
+miter of ``formal-92``, with a changed copy of the invariant step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - base case
+     - step
+     - result
+   * - mutant 92, line 102
+     - holds for 2 cycles
+     - proved (109 s)
+     - equal for all time, 165 s in all
+   * - mutant 92, ``position_q`` equal in every cycle
+     - fails at cycle 0
+     - not run
+     - differs from power-up, as it must
+   * - mutant 92, no relation on ``position_q``
+     - not run
+     - undecided (6 s)
+     - no verdict
+   * - control, line 46, plain flow
+     - not used
+     - not used
+     - differs at cycle 4, 41 s
+
+The result lines of mutant 92 were::
+
+    strong : i/o = 2927/    1  lat = 6767  and =  93666  lev =3381
+    No output asserted in 2 frames. Resource limit reached (conf limit 0). Time =     0.92 sec
+    Frame    1 : PI = 9525. PO = 6768. AIG =93666. Var =  67120. Clau = 203553. Conf = 353800. Time =   109.04 sec
+    Networks are equivalent.  Time =   109.25 sec
+    mutant_105: mutation noreset:rtl/monazite_frame_stream.sv:102:u_frame.u_output_stream.position_q, outputs equal for all time by 1-induction, 165 s
+
+The run with the position compared in every cycle shows that the miter holds
+the mutant's free power-up value. The control shows that a lost reset is seen
+at the outputs when it matters. Its result lines were::
+
+    miter : i/o = 2920/    2  lat = 4237  and =  51598  lev = 35
+    Output 0 of miter "reduced" was asserted in frame 4. Time =     0.19 sec
+
+After the change, the targets of mutant 105 were run again with their
+results unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - run time
+     - result
+   * - ``formal-105-unit``
+     - 39 s
+     - proved, all outputs equal
+   * - ``formal-105-mutant``
+     - 188 s
+     - equal for all time by 1-induction
+   * - ``formal-105-fails``
+     - 45 s
+     - differs, as the control must
+
+``make formal-mutants`` then ran all five targets in one go and passed in
+7 min 40 s, with mutant 92 proved in 160 s and its control differing in 35 s.
+
+Not checked for mutant 92
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The model is the one of mutant 105. The clock gates are enables on
+  ``clk``, ``test_enable`` is tied to 0, and the reset is held low for the
+  first two cycles.
+- The mutant takes the sign-off's wording of a lost reset as a flop without
+  its reset that is clocked as usual. A mutant that holds its value while
+  ``rst_n`` is low was not run.
+- Only two states and a FIFO depth of 8 were checked.
+- The control's counterexample was not read further.
