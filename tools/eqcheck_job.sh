@@ -6,7 +6,12 @@ synth_dir=$3
 job=$4
 threads=$5
 wall=$6
+hints=${7:-yes}
 top=monazite_dem
+if [ "$hints" != yes ] && [ "$hints" != no ]; then
+    echo "eqcheck_job: hints must be yes or no, not $hints"
+    exit 4
+fi
 
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real job folder with the inputs below it.
 mkdir -p "$job"
@@ -48,7 +53,10 @@ open(target, "w").write(text)
 PYTHON
 
 # HINTS
-cp -r "$synth_dir/hints" "$job/in/hints"
+# Hints follow the synthesis of the netlist's own RTL, so a job against other RTL can leave them out.
+if [ "$hints" = yes ]; then
+    cp -r "$synth_dir/hints" "$job/in/hints"
+fi
 
 # JOB
 # An x of the RTL may take any value in the netlist only where the reference findings show one.
@@ -72,8 +80,10 @@ library_list=$(printf "'%s', " "${libraries[@]}")
     # With two clocks the pulse guards can't be kept, so glitches and crossings rest on the timing checks.
     echo "control_rule: off"
     echo "constants: {scan_en: 0}"
-    echo "hints: ['in/hints']"
-    sed -n 's/^# the job needs //p' "$job/in/hints/hints.lec"
+    if [ "$hints" = yes ]; then
+        echo "hints: ['in/hints']"
+    fi
+    sed -n 's/^# the job needs //p' "$synth_dir/hints/hints.lec"
     echo "threads: $threads"
     echo "budget_wall_s: $wall"
     echo "report_json: report.json"
@@ -85,8 +95,8 @@ cd "$job"
 status=0
 eqcheck --config job.yaml || status=$?
 case $status in
-    0) echo "eqcheck_job: $netlist equals the RTL" ;;
-    1) echo "eqcheck_job: $netlist differs from the RTL (report.json)" ;;
+    0) echo "eqcheck_job: $netlist equals the RTL of $rtl_list" ;;
+    1) echo "eqcheck_job: $netlist differs from the RTL of $rtl_list (report.json)" ;;
     *) echo "eqcheck_job: no verdict on $netlist (exit $status, eqcheck.log)" ;;
 esac
 exit $status

@@ -143,3 +143,67 @@ $(MUTANT_PROOF_DIR)/mutant_105/passed: $(MUTANT_PROOF_DIR)/inputs.sha
 	$(call mutant_proof,mutant_105,$(MUTANT_105)) || { tail -n 3 $(MUTANT_PROOF_DIR)/mutant_105.log; exit 1; }
 	@tail -n 1 $(MUTANT_PROOF_DIR)/mutant_105.log
 	touch $@
+# EQUIVALENCE TO A RELEASE
+# Proves the synthesized netlist equal to the RTL of release 1.1, read from git at RELEASE_REF.
+RELEASE_REF ?= dd548a4
+RELEASE_RTL_LIST ?= rtl/files.f
+RELEASE_HINTS ?= no
+# A netlist whose registers moved onto their own gates took 40 minutes on a trial, so the budget is the checker's default.
+RELEASE_WALL_S ?= 7200
+RELEASE_DIR = $(BUILD_DIR)/equivalence_release
+RELEASE_RTL = $(RELEASE_DIR)/ref
+RELEASE_LIST = $(RELEASE_DIR)/ref_files.f
+
+.PHONY: equivalence-release equivalence-release-fails
+equivalence-release: $(RELEASE_DIR)/job/passed
+
+# RELEASE RTL
+$(RELEASE_DIR)/ref.sha: stamp_check
+	$(call write_stamp,git rev-parse --verify $(RELEASE_REF)^{commit}:rtl)
+
+# The release's list names its files from the repository root, so every path gets the folder of the copy.
+$(RELEASE_LIST): $(RELEASE_DIR)/ref.sha
+	rm -rf $(RELEASE_RTL) $@
+	mkdir -p $(RELEASE_RTL)
+	git archive -o $(RELEASE_DIR)/ref.tar $(RELEASE_REF) rtl
+	tar -xf $(RELEASE_DIR)/ref.tar -C $(RELEASE_RTL)
+	sed -e 's/#.*//' -e 's/[[:space:]]*$$//' -e '/^$$/d' -e 's#^[[:space:]]*#$(RELEASE_RTL)/#' \
+		$(RELEASE_RTL)/$(RELEASE_RTL_LIST) > $@.new
+	@for file in $$(cat $@.new); do test -f $$file || { echo "$$file is not in the release's rtl/"; exit 1; }; done
+	mv $@.new $@
+
+# PROOF
+$(RELEASE_DIR)/job/inputs.sha: $(SYNTH_NETLIST) $(RELEASE_LIST) tools/eqcheck_job.sh stamp_check
+	$(call write_stamp,$(EQ) --version; echo $(RELEASE_WALL_S) $(RELEASE_HINTS); \
+		cat $(RELEASE_DIR)/ref.sha $(SYNTH_DIR)/inputs.sha $(SYNTH_NETLIST) tools/eqcheck_job.sh)
+
+$(RELEASE_DIR)/job/passed: $(RELEASE_DIR)/job/inputs.sha
+	rm -f $@
+	tools/eqcheck_job.sh $(SYNTH_NETLIST) $(RELEASE_LIST) $(SYNTH_DIR) $(@D) $(THREADS) $(RELEASE_WALL_S) $(RELEASE_HINTS)
+	touch $@
+
+# FAULT CASE
+# The checkout's RTL with one register loading on one more term, synthesized on its own. The proof must
+# end with a difference, and a time-out or any other end without a verdict fails the target.
+MUTANT_FILE ?= rtl/monazite_smem.sv
+MUTANT_REGISTER ?= write_data_q
+MUTANT_TERM ?= rd_en
+MUTANT_DIR = $(RELEASE_DIR)/mutant
+
+equivalence-release-fails: $(RELEASE_LIST)
+	@mkdir -p $(MUTANT_DIR)/rtl
+	python3 tests/equivalence/widen_enable.py $(MUTANT_FILE) $(MUTANT_REGISTER) $(MUTANT_TERM) \
+		$(MUTANT_DIR)/rtl/$(notdir $(MUTANT_FILE))
+	@awk -v file=$(MUTANT_FILE) -v copy=$(MUTANT_DIR)/rtl/$(notdir $(MUTANT_FILE)) \
+		'$$1 == file { $$0 = copy; count++ } { print } END { exit count != 1 }' $(RTL_LIST) > $(MUTANT_DIR)/files.f || \
+		{ echo "$(RTL_LIST) does not list $(MUTANT_FILE) exactly once"; exit 1; }
+	+$(MAKE) --no-print-directory synth SYNTH_DIR=$(MUTANT_DIR)/synth RTL_LIST=$(MUTANT_DIR)/files.f
+	@status=0; tools/eqcheck_job.sh $(MUTANT_DIR)/synth/$(TOP).v $(RELEASE_LIST) $(MUTANT_DIR)/synth $(MUTANT_DIR)/job \
+		$(THREADS) $(RELEASE_WALL_S) $(RELEASE_HINTS) > $(MUTANT_DIR)/job.log 2>&1 || status=$$?; \
+	case $$status in \
+		0) echo "the release proof passed a netlist whose $(MUTANT_REGISTER) also loads on $(MUTANT_TERM)"; exit 1 ;; \
+		1) ;; \
+		*) tail -n 5 $(MUTANT_DIR)/job.log; echo "the release proof ended without a verdict (exit $$status)"; exit 1 ;; \
+	esac
+	@grep -E "Found difference for PO: " $(MUTANT_DIR)/job.log
+	@grep -E "^eqcheck_job: .* differs from the RTL of " $(MUTANT_DIR)/job.log
