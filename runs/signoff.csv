@@ -1,22 +1,23 @@
 name,figure,value
-monazite_dem,bench_cycles,14602
+monazite_dem,bench_cycles,14606
+monazite_dem,bench_late_pair_frames,7
 monazite_dem,bench_latency_max_cycles,1816
 monazite_dem,bench_symbols_per_cycle,1
-monazite_dem,bench_window_end_ns,88353.7
-monazite_dem,bench_window_start_ns,7913.34
-monazite_dem,cell_area_um2,1.20492e+06
+monazite_dem,bench_window_end_ns,88382.3
+monazite_dem,bench_window_start_ns,7941.9
+monazite_dem,cell_area_um2,1.15168e+06
 monazite_dem,core_area_um2,3.15978e+06
 monazite_dem,die_area_um2,3.24316e+06
 monazite_dem,excepted_endpoints,334
 monazite_dem,exceptions,10
-monazite_dem,hold_slack_ns,0.076126
+monazite_dem,hold_slack_ns,0.07705
 monazite_dem,max_delays_ns,7.142
 monazite_dem,period_ns,7.142
-monazite_dem,power_mw,65.8411
-monazite_dem,setup_slack_ns,0.832353
-monazite_dem,synth_cells,50720
-monazite_dem,timed_endpoints,49115
-monazite_dem,wire_length_um,3.53059e+06
+monazite_dem,power_mw,53.9541
+monazite_dem,setup_slack_ns,0.869919
+monazite_dem,synth_cells,45432
+monazite_dem,timed_endpoints,49313
+monazite_dem,wire_length_um,3.30703e+06
 monazite_dem_eco,bench_cycles,14606
 monazite_dem_eco,bench_late_pair_frames,7
 monazite_dem_eco,bench_latency_max_cycles,1816
