@@ -16,17 +16,18 @@ Chains
 
 The stitching step writes a chain report (``build/place/scan_chains.rpt``) with
 each chain's length, lockup latches, clock domains and end flops, and logs the
-same lengths. The placement of the frozen RTL (two states) gives eight chains of
-1,345 flops each, 10,760 scan flops in all. Chains 0 to 6 hold ``clk`` flops
-only. Chain 7 holds all the ``hclk`` flops:
+same lengths. The placement of release 2.0 gives eight chains of 1,345 flops
+each, 10,760 scan flops in all, as every placement of the frozen RTL has.
+Chains 0 to 6 hold ``clk`` flops only. Chain 7 holds all the ``hclk`` flops
+(chain report of the release 2.0 build):
 
 =========================  ==================================================
 Position on chain 7        Element
 =========================  ==================================================
-first                      ``u_regs.u_sync_cnt_req.stage1_q`` (``hclk``)
+first                      ``u_regs.u_sync_cnt_req.stage0_q`` (``hclk``)
 end of the ``hclk`` run    ``u_regs.read_data_q[14]``
 lockup latch               ``scan_lockup_7_0``, open while ``hclk`` is low
-last                       ``u_frame.g_decoder[7].u_decoder.crc_q[7]`` (``clk``)
+last                       ``u_frame.g_decoder[1].u_decoder.fill_q[1]`` (``clk``)
 =========================  ==================================================
 
 The ``clk`` run of chain 7 is taken in reverse serpentine order, because that
