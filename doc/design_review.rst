@@ -286,6 +286,12 @@ not passed, or the finding is kept as a known limit.
        proved to change no output of the frame unit by 1-induction on a miter
        with the retry invariants asserted alongside (``make formal-105``, run
        record of mutant 105), where the equivalence checker gave no verdict.
+       Release 2.0: 30 of 30 and 17 of 20. The survivors are the counter bit
+       (now mutant 91), the decoder-5 levels (now 104) and mutant 92, the lost
+       reset of the output stream's ``position_q``, which every run loads
+       before it is read; the model checker proves 92 harmless the same way
+       (``make formal-92``). The bench is locked for release 2.0, so the
+       counter bit keeps no test.
        Its rehearsal left mutant 29 alive (a rank miscount in slot 2's kept
        list), which the ``flips`` bursts in slot 2 fixed only through entries
        1 and 2 now catch.

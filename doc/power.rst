@@ -177,6 +177,41 @@ File                            Content
 Results
 -------
 
+Release 2.0
+~~~~~~~~~~~
+
+These figures come from ``make power`` in the release build of release 2.0
+(run record of the release 2.0 build), with the RTL's own clock gates on every
+register group that loads on a condition (45,432 cells and 10,760 registers
+after synthesis). The bench passed all three runs on the final netlist, and
+every pin carried activity.
+
+==========  =========================  ======  ==============  ============  =====  =========
+Run         Window                     Cycles  Standard cells  Of full load  Limit  SRAMs
+==========  =========================  ======  ==============  ============  =====  =========
+idle        3,301.4 to 46,153.4 ns      6,000  2.008 mW        4.0%          12%    0.001 mW
+one slot    2,499.7 to 62,828.2 ns      8,447  14.247 mW       28.4%         35%    4.099 mW
+four slots  7,941.9 to 88,382.3 ns     11,263  50.079 mW       100%                 16.728 mW
+==========  =========================  ======  ==============  ============  =====  =========
+
+==========  ==========  =========  =========  ===========
+Run         Clock tree  Flops      Logic      Clock gates
+==========  ==========  =========  =========  ===========
+idle        1.234 mW    0.394 mW   0.268 mW   0.111 mW
+one slot    4.595 mW    5.992 mW   2.747 mW   0.913 mW
+four slots  11.012 mW   22.717 mW  14.440 mW  1.910 mW
+==========  ==========  =========  =========  ===========
+
+The milliwatt targets hold: 2.008 mW at idle against 2.5, and 50.079 mW at
+four slots against 57.4. 10,714 of 10,760 flops (99.6%) are behind a clock
+gate. The 46 ungated ones are the root gates' enable registers, the
+synchronizers, the slot counter, the loader's ready and valid flags and the
+register slave's handshake, settle and write-select flops. The tables by unit and the analysis that led
+to the change are in the run record of release 2.0's power.
+
+Release 1.0
+~~~~~~~~~~~
+
 These figures come from ``make power`` on the final layout of the flow with
 the scan chain order of commit 8bdb1b2 (two states, 50,728 cells and 10,760
 registers after synthesis, RTL unchanged since c0f5d15). The bench passed all three runs on the final

@@ -111,6 +111,26 @@ give cause and fix for the runs that decided something.
      - not run (incremental routing)
      - 0
      - 1,206,282
+   * - release 2.0 power analysis, release 1.1's RTL as the main line's
+       sources (run A of the power record)
+     - 72dc632
+     - GDS, flow's final report
+     - +0.780
+     - 0
+     - +0.079
+     - not recorded
+     - 0
+     - not recorded
+   * - release 2.0 RTL, whole sign-off run before the record was written
+       (SIGNOFF FAIL on record alone; run B of the power record)
+     - 1f31667
+     - GDS, sign-off
+     - +0.870
+     - 0
+     - +0.077
+     - not recorded
+     - 0
+     - 1,151,685
 
 Records
 -------
@@ -141,3 +161,9 @@ Records
 - ``release_1_1.rst``: the release build of 1.1, ``make signoff-eco`` and
   ``make handoff RELEASE=1.1``, with the sign-off report and the hand-off
   list, and the rebuild of release 1.0.
+- ``power_2_0.rst``: where the power of the folded RTL goes, by unit and
+  class, the changes weighed, the clock gates of release 2.0 and the figures
+  before and after.
+- ``mutant_105_proof.rst``: mutants 105 and 92 against the frame unit, with
+  the equivalence checker (no verdict) and the open model checker (proved by
+  1-induction on a strengthened miter), with their controls.
