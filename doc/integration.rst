@@ -9,23 +9,29 @@ These notes are for the chip team that places it. The ports, stream formats
 and registers are specified in the interface notes, and the floorplan is
 derived in the floorplan notes.
 
-These notes describe release 1.1, the current release. Unless a figure names
-another run, it comes from ``make handoff RELEASE=1.1`` on a clean checkout of
-commit a19bd4a (run record of the release 1.1 build). Its layout equals that
-of the release's sign-off run. The tables that these notes call generated are
-written by ``make handoff-tables RELEASE=1.1`` from the files of that run, and
-are refreshed the same way after a new layout. Release 1.1 differs from
-release 1.0 only inside the frame unit: the outline, pins, grid and clock
-tree of release 1.0 are kept.
+These notes describe release 2.0, the current candidate. Release 1.1 (commit
+a19bd4a) stays the signed-off release until release 2.0 passes its release
+sign-off. Unless a figure names another run, it comes from the release 2.0
+hand-off build, in which ``make handoff THREADS=4`` and then ``make
+handoff-tables handoff-check-fails`` ran on a clean clone of commit 3dfcf3c in
+17 min 5 s. The tables that these notes call generated are written by ``make
+handoff-tables`` from the files of that build, and are refreshed the same way
+after a new layout.
+
+Release 2.0 is a new layout of release 1.1's function, not an ECO. Every
+register group of about 8 bits or more that loads on a condition now has a
+clock gate of its own. The outline, pins, macros and power grid are those of
+release 1.1, and the clock tree is new, with more gates.
 
 Hand-off views
 --------------
 
-At commit a19bd4a, ``make handoff RELEASE=1.1`` builds every view from the
-routed layout of release 1.1 into ``build/eco/handoff/``. On the main line,
-``make handoff`` builds those of its own layout into ``build/handoff/``. Each writes ``MANIFEST.txt`` with the
-size, SHA-256 and origin of each file and the results of the checks below.
-Nothing of it is committed.
+On the main line, ``make handoff`` builds every view from the routed layout of
+release 2.0 into ``build/handoff/``. The views of release 1.1 come from commit
+a19bd4a with ``make handoff RELEASE=1.1``, which builds them into
+``build/eco/handoff/``. Each writes ``MANIFEST.txt`` with the size, SHA-256 and
+origin of each file and the results of the checks below. Nothing of it is
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -193,11 +199,10 @@ Static IR drop
 
 The static IR-drop limit of 3% per rail (36 mV) is the block's own share. The
 chip's grid adds its own drop above the supply pins, and that is the chip's
-budget. A chip grid feeds the block's TopMetal1 straps only where its
-TopMetal2 crosses them, so release 1.1 is signed off with the block fed at
-those crossings alone, spaced as the requirement above allows. We also
-measured each strap fed at its two ends only, as for a chip that runs no
-TopMetal2 over the block.
+budget. A chip grid feeds the block's TopMetal1 straps only where its TopMetal2
+crosses them, so the sign-off feeds the block at those crossings alone, spaced
+as the requirement above allows. We also measured each strap fed at its two
+ends only, as for a chip that runs no TopMetal2 over the block.
 
 The feed points are read from the final layout's TopMetal1 straps (``make
 ir-sources``). The crossings lie one pitch in from each end of the straps and
@@ -206,28 +211,42 @@ whole 200 um that the requirement allows, which bounds every grid that meets
 it. The pitch is coarser than that of the OpenROAD flow's grid for the kit
 (TopMetal2 every 75.6 um), so a usual chip grid meets it.
 
-==========================  ==================  ==================  ======================================
+==========================  ==================  ==================  ==================================================
 Feed                        VDD                 VSS                 run
-==========================  ==================  ==================  ======================================
+==========================  ==================  ==================  ==================================================
 every pin, whole length     0.165% (1.98 mV)    0.048%              sign-off of release 1.0 (5976dcb)
 TopMetal2 every 200 um      0.171% (2.05 mV)    0.053% (0.64 mV)    sign-off of release 1.1
 each strap at its two ends  0.351% (4.21 mV)    0.256% (3.07 mV)    partial run on release 1.1 (``make ir-ends``)
-==========================  ==================  ==================  ======================================
+TopMetal2 every 200 um      0.072% (0.86 mV)    0.065% (0.78 mV)    sign-off run on the layout of 1f31667 (release 2.0)
+each strap at its two ends  0.239% (2.87 mV)    0.226% (2.71 mV)    partial run on that layout (``make ir-ends``)
+==========================  ==================  ==================  ==================================================
 
 The first row holds every strap at the supply along its whole length, which
-no chip grid gives. The layouts of the two releases share the grid and differ
-only in the frame unit's patch. At 200 um the crossings add 0.07 mV on
-``VDD``, and the worst cell is an input buffer near the west edge in both
-cases, so at this pitch the drop is set by the grid below TopMetal1. Fed at
-the strap ends only, the drop at that buffer doubles and stays near a tenth
-of the limit. The partial run, on commit a19bd4a, was::
+no chip grid gives. Release 2.0's rows come from the layout of commit 1f31667,
+whose final DEF is identical to that of the release 2.0 hand-off build
+(SHA-256 beginning 611de259). Its sign-off run passed the IR check and failed
+only the record check, whose figures were still those of the earlier layout.
+Release 2.0's record was written after it (commit 3dfcf3c).
 
-    signoff run signoff/monazite_dem_eco.toml -D feed=ir_sources_ends -j 4 --only power,ir --out build/signoff_ir_ends
+All three releases share the grid. In release 1.1 the worst ``VDD`` cell was an
+input buffer near the west edge with every feed, and the crossings added only
+0.07 mV to its drop, so at this pitch the drop was set by the grid below
+TopMetal1. Release 2.0 draws less power (53.95 mW in the sign-off's power run
+against 65.94 mW for release 1.1), and its worst ``VDD`` cell lies inside the
+block: a clock buffer at (742.32, 1051.35) um with the crossings, and a lane
+register at (771.41, 566.51) um with the strap ends. Fed at the strap ends
+only, release 2.0's drop stays under a tenth of the limit. The partial run on
+release 2.0's layout was::
+
+    signoff run signoff/monazite_dem.toml -D feed=ir_sources_ends -j 4 --only power,ir --out build/signoff_ir_ends
+
+On release 1.1 the same run read ``signoff/monazite_dem_eco.toml`` at commit
+a19bd4a.
 
 All figures rest on the kit's SRAM power models, so they are estimates. The
 grid was sized for 100 mW (83 mA at 1.2 V), of which about 49 mW are the
 SRAMs' datasheet power, also an estimate. The run record IR drop with the
-chip's TopMetal2 feeds gives the report lines.
+chip's TopMetal2 feeds gives the report lines of the release 1.1 runs.
 
 Keep-outs
 ---------
@@ -289,50 +308,50 @@ The table is generated from the clock report of the SDC step.
    * - ``clk``
      - slow
      - 10,493
-     - 1.888
-     - 2.132
-     - 2.458
-     - 0.353
-     - 0.492 to 0.697
+     - 1.813
+     - 2.068
+     - 2.315
+     - 0.296
+     - 0.641 to 0.696
    * - ``clk``
      - typ
      - 10,493
-     - 1.205
-     - 1.374
-     - 1.589
-     - 0.245
-     - 0.303 to 0.428
+     - 1.133
+     - 1.307
+     - 1.458
+     - 0.195
+     - 0.393 to 0.442
    * - ``clk``
      - fast
      - 10,493
-     - 0.818
-     - 0.933
-     - 1.079
-     - 0.167
-     - 0.198 to 0.278
+     - 0.745
+     - 0.865
+     - 0.973
+     - 0.142
+     - 0.253 to 0.293
    * - ``hclk``
      - slow
      - 267
-     - 2.228
-     - 2.360
-     - 2.501
-     - 0.036
+     - 2.081
+     - 2.199
+     - 2.315
+     - 0.015
      - none
    * - ``hclk``
      - typ
      - 267
-     - 1.389
-     - 1.479
-     - 1.569
-     - 0.033
+     - 1.297
+     - 1.377
+     - 1.451
+     - 0.016
      - none
    * - ``hclk``
      - fast
      - 267
-     - 0.934
-     - 0.997
-     - 1.058
-     - 0.025
+     - 0.870
+     - 0.927
+     - 0.976
+     - 0.014
      - none
 
 .. generated clocks end
@@ -391,75 +410,75 @@ the header of each file and are generated into this table.
    * - func
      - slow
      - ``clk``
-     - 2.0256
-     - 2.2388
-     - ``u_sched.set_f0_q[12]$_DFF_P_/CLK``
+     - 1.9642
+     - 2.1709
+     - ``u_trk_out.g_entry[49].entry_q[15]$_DFF_P_/CLK``
    * - func
      - slow
      - ``hclk``
-     - 2.2425
-     - 2.4785
-     - ``u_regs.count_copy_q[9]$_DFF_PN0_/CLK``
+     - 2.0889
+     - 2.3088
+     - ``u_regs.count_copy_q[7]$_DFF_PN0_/CLK``
    * - func
      - typ
      - ``clk``
-     - 1.3054
-     - 1.4428
-     - ``u_trace2.tr_tag_q[7]$_DFFE_PP_/CLK``
+     - 1.2415
+     - 1.3722
+     - ``u_frame.g_bank_slot[2].g_bank[1].g_word[60].levels_q[1]$_DFF_P_/CLK``
    * - func
      - typ
      - ``hclk``
-     - 1.4048
-     - 1.5527
-     - ``u_regs.slot_en_q[3]$_DFF_PN1_/CLK``
+     - 1.3083
+     - 1.4460
+     - ``u_regs.read_data_q[30]$_DFF_PN0_/CLK``
    * - func
      - fast
      - ``clk``
-     - 0.8866
-     - 0.9799
-     - ``u_smem3.capture_q$_DFF_PP0_/CLK``
+     - 0.8216
+     - 0.9081
+     - ``u_seed.u_angle.side2_q[0]$_DFF_P_/CLK``
    * - func
      - fast
      - ``hclk``
-     - 0.9472
-     - 1.0469
-     - ``u_regs.count_copy_q[84]$_DFF_PN0_/CLK``
+     - 0.8803
+     - 0.9729
+     - ``u_regs.read_data_q[1]$_DFF_PN0_/CLK``
    * - shift
      - slow
      - ``clk``
-     - 2.0256
-     - 2.2388
-     - ``u_sched.set_f0_q[12]$_DFF_P_/CLK``
+     - 1.9642
+     - 2.1709
+     - ``u_trk_out.g_entry[49].entry_q[15]$_DFF_P_/CLK``
    * - shift
      - slow
      - ``hclk``
-     - 2.2425
-     - 2.4785
-     - ``u_regs.count_copy_q[9]$_DFF_PN0_/CLK``
+     - 2.0889
+     - 2.3088
+     - ``u_regs.count_copy_q[7]$_DFF_PN0_/CLK``
    * - shift
      - typ
      - ``clk``
-     - 1.3054
-     - 1.4428
-     - ``u_trace2.tr_tag_q[7]$_DFFE_PP_/CLK``
+     - 1.2415
+     - 1.3722
+     - ``u_frame.g_bank_slot[2].g_bank[1].g_word[60].levels_q[1]$_DFF_P_/CLK``
    * - shift
      - typ
      - ``hclk``
-     - 1.4048
-     - 1.5527
-     - ``u_regs.slot_en_q[3]$_DFF_PN1_/CLK``
+     - 1.3083
+     - 1.4460
+     - ``u_regs.read_data_q[30]$_DFF_PN0_/CLK``
    * - shift
      - fast
      - ``clk``
-     - 0.8866
-     - 0.9799
-     - ``u_smem3.capture_q$_DFF_PP0_/CLK``
+     - 0.8216
+     - 0.9081
+     - ``u_seed.u_angle.side2_q[0]$_DFF_P_/CLK``
    * - shift
      - fast
      - ``hclk``
-     - 0.9472
-     - 1.0469
-     - ``u_regs.count_copy_q[84]$_DFF_PN0_/CLK``
+     - 0.8803
+     - 0.9729
+     - ``u_regs.read_data_q[1]$_DFF_PN0_/CLK``
 
 .. generated references end
 
@@ -490,69 +509,69 @@ models.
      - check
    * - func
      - slow
-     - 0.419
-     - 0.419
-     - 0.418
-     - 0.297
-     - 0.221
-     - 0.221
-     - 0.236
-     - 0.236
+     - 0.795
+     - 0.795
+     - 0.794
+     - 0.252
+     - 0.220
+     - 0.220
+     - 0.220
+     - 0.220
      - pass
    * - func
      - typ
-     - 2.086
-     - 2.086
-     - 2.087
-     - 0.168
-     - 0.118
-     - 0.118
-     - 0.148
-     - 0.148
+     - 2.140
+     - 2.140
+     - 2.140
+     - 0.149
+     - 0.117
+     - 0.117
+     - 0.138
+     - 0.138
      - pass
    * - func
      - fast
-     - 2.524
-     - 2.523
-     - 2.523
-     - 0.090
-     - 0.059
-     - 0.058
-     - 0.100
-     - 0.100
+     - 2.569
+     - 2.569
+     - 2.568
+     - 0.080
+     - 0.056
+     - 0.056
+     - 0.093
+     - 0.093
      - pass
    * - shift
      - slow
-     - 17.573
-     - 17.573
-     - 17.573
-     - 0.195
-     - 0.195
-     - 0.196
-     - 0.236
-     - 0.236
+     - 17.660
+     - 17.660
+     - 17.660
+     - 0.252
+     - 0.220
+     - 0.220
+     - 0.220
+     - 0.220
      - pass
    * - shift
      - typ
-     - 18.052
-     - 18.052
-     - 18.052
-     - 0.134
-     - 0.118
-     - 0.118
-     - 0.148
-     - 0.148
+     - 18.085
+     - 18.085
+     - 18.085
+     - 0.149
+     - 0.117
+     - 0.117
+     - 0.138
+     - 0.138
      - pass
    * - shift
      - fast
-     - 18.324
-     - 18.324
-     - 18.324
-     - 0.073
-     - 0.059
-     - 0.058
-     - 0.100
-     - 0.100
+     - 18.321
+     - 18.321
+     - 18.321
+     - 0.081
+     - 0.056
+     - 0.056
+     - 0.093
+     - 0.093
      - pass
 
 .. generated sdc end
@@ -614,195 +633,195 @@ those constraints. The table is generated from that comparison
    * - ``smp_valid``
      - ``clk``
      - setup
-     - -0.218
-     - -0.212
-     - -0.006
+     - -0.227
+     - -0.225
+     - -0.002
    * - ``smp_valid``
      - ``clk``
      - hold
-     - 1.487
-     - 1.480
-     - +0.007
+     - 1.457
+     - 1.454
+     - +0.003
    * - ``smp_i[0]``
      - ``clk``
      - setup
-     - -1.124
-     - -1.118
-     - -0.006
-   * - ``smp_i[0]``
-     - ``clk``
-     - hold
-     - 1.541
-     - 1.534
-     - +0.007
-   * - ``smp_first``
-     - ``clk``
-     - setup
-     - -0.430
-     - -0.424
-     - -0.006
-   * - ``smp_first``
-     - ``clk``
-     - hold
-     - 1.314
-     - 1.307
-     - +0.007
-   * - ``frm_tready``
-     - ``clk``
-     - setup
-     - -0.069
-     - -0.063
-     - -0.006
-   * - ``frm_tready``
-     - ``clk``
-     - hold
-     - 1.506
-     - 1.499
-     - +0.007
-   * - ``trk_tready``
-     - ``clk``
-     - setup
-     - 0.652
-     - 0.655
+     - -0.951
+     - -0.947
      - -0.003
+   * - ``smp_i[0]``
+     - ``clk``
+     - hold
+     - 1.335
+     - 1.331
+     - +0.004
+   * - ``smp_first``
+     - ``clk``
+     - setup
+     - -0.405
+     - -0.402
+     - -0.002
+   * - ``smp_first``
+     - ``clk``
+     - hold
+     - 1.307
+     - 1.304
+     - +0.003
+   * - ``frm_tready``
+     - ``clk``
+     - setup
+     - -0.035
+     - -0.034
+     - -0.001
+   * - ``frm_tready``
+     - ``clk``
+     - hold
+     - 1.434
+     - 1.433
+     - +0.001
+   * - ``trk_tready``
+     - ``clk``
+     - setup
+     - 0.799
+     - 0.801
+     - -0.002
    * - ``trk_tready``
      - ``clk``
      - hold
-     - 1.429
-     - 1.425
-     - +0.004
+     - 1.226
+     - 1.223
+     - +0.003
    * - ``ahb_hsel``
      - ``hclk``
      - setup
-     - -1.005
-     - -1.008
+     - -0.948
+     - -0.951
      - +0.003
    * - ``ahb_hsel``
      - ``hclk``
      - hold
-     - 1.766
-     - 1.766
+     - 1.604
+     - 1.604
      - +0.000
    * - ``ahb_hwdata[0]``
      - ``hclk``
      - setup
-     - -0.904
-     - -0.904
-     - +0.001
+     - -0.815
+     - -0.817
+     - +0.002
    * - ``ahb_hwdata[0]``
      - ``hclk``
      - hold
-     - 1.792
-     - 1.793
-     - -0.000
+     - 1.597
+     - 1.598
+     - -0.001
    * - ``hresetn``
      - ``hclk``
      - setup
-     - 0.501
-     - 0.499
-     - +0.002
+     - 1.024
+     - 1.024
+     - +0.000
    * - ``hresetn``
      - ``hclk``
      - hold
-     - 1.741
-     - 1.743
-     - -0.001
+     - 1.559
+     - 1.559
+     - +0.000
    * - ``smp_ready``
      - ``clk``
      - clock to output, max
-     - 3.022
-     - 3.014
-     - +0.008
+     - 3.083
+     - 3.079
+     - +0.004
    * - ``smp_ready``
      - ``clk``
      - clock to output, min
-     - 2.711
-     - 2.704
-     - +0.006
+     - 2.743
+     - 2.739
+     - +0.003
    * - ``frm_tvalid``
      - ``clk``
      - clock to output, max
-     - 3.536
-     - 3.528
-     - +0.008
+     - 3.316
+     - 3.312
+     - +0.004
    * - ``frm_tvalid``
      - ``clk``
      - clock to output, min
-     - 3.099
-     - 3.095
+     - 2.923
+     - 2.923
+     - +0.001
+   * - ``frm_tdata[0]``
+     - ``clk``
+     - clock to output, max
+     - 3.312
+     - 3.308
      - +0.004
    * - ``frm_tdata[0]``
      - ``clk``
-     - clock to output, max
-     - 3.264
-     - 3.255
-     - +0.008
-   * - ``frm_tdata[0]``
-     - ``clk``
      - clock to output, min
-     - 2.890
-     - 2.884
-     - +0.006
+     - 2.920
+     - 2.916
+     - +0.003
    * - ``trk_tvalid``
      - ``clk``
      - clock to output, max
-     - 3.257
-     - 3.249
-     - +0.008
+     - 3.237
+     - 3.233
+     - +0.004
    * - ``trk_tvalid``
      - ``clk``
      - clock to output, min
-     - 2.910
-     - 2.904
-     - +0.006
+     - 2.866
+     - 2.865
+     - +0.001
    * - ``trk_tdata[0]``
      - ``clk``
      - clock to output, max
-     - 2.905
-     - 2.897
-     - +0.008
+     - 2.845
+     - 2.841
+     - +0.004
    * - ``trk_tdata[0]``
      - ``clk``
      - clock to output, min
-     - 2.619
-     - 2.613
-     - +0.006
+     - 2.566
+     - 2.563
+     - +0.003
    * - ``ahb_hrdata[0]``
      - ``hclk``
      - clock to output, max
-     - 3.086
-     - 3.085
+     - 2.957
+     - 2.957
      - +0.000
    * - ``ahb_hrdata[0]``
      - ``hclk``
      - clock to output, min
-     - 2.780
-     - 2.780
+     - 2.661
+     - 2.660
      - +0.000
    * - ``clk``
      - ``clk``
      - insertion, earliest
-     - 1.439
-     - 1.363
-     - +0.076
+     - 1.373
+     - 1.302
+     - +0.071
    * - ``clk``
      - ``clk``
      - insertion, latest
-     - 2.351
-     - 2.458
-     - -0.107
+     - 2.209
+     - 2.314
+     - -0.105
    * - ``hclk``
      - ``hclk``
      - insertion, earliest
-     - 2.346
-     - 2.228
-     - +0.117
+     - 2.184
+     - 2.075
+     - +0.109
    * - ``hclk``
      - ``hclk``
      - insertion, latest
-     - 2.398
-     - 2.517
-     - -0.119
+     - 2.206
+     - 2.316
+     - -0.109
 
 .. generated model end
 
@@ -817,22 +836,24 @@ Netlists
 
 Both netlists are flat and written from the routed database.
 
-- ``monazite_dem_physical.v`` holds every placed cell: 121,283 fill cells
-  (``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``), 1,273 tie cells and six antenna
-  diodes. Its instances are exactly those of the parasitics, so it is the
-  netlist to time with the SPEF.
+- ``monazite_dem_physical.v`` holds every placed cell: 120,924 fill cells
+  (``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``), 1,273 tie cells and five
+  antenna diodes. Its instances are exactly those of the parasitics, so it is
+  the netlist to time with the SPEF.
 - ``monazite_dem.v`` leaves out the cell masters ``sg13g2_fill_1``,
   ``sg13g2_fill_2``, ``sg13g2_fill_4``, ``sg13g2_fill_8``, ``sg13g2_antennanp``,
   ``sg13g2_tiehi`` and ``sg13g2_tielo``. The tie cells carry logic constants, so
   each of their 1,273 nets becomes an assign: 399 to ``1'b1`` and 874 to
-  ``1'b0``. Of these nets 1,264 hold the SRAMs' tie-offs, five the reset pins of
-  four flops without a reset and of the lockup latch, and four the buffers and
-  inverters behind the two constant outputs. The equivalence check proves this netlist
-  equal to the RTL (``make handoff-eqcheck``), with ``scan_en`` held at 0 and
-  ``scan_out`` left out, as for the placed netlist.
+  ``1'b0``. Of these nets 1,264 hold the SRAMs' tie-offs, two the reset pins
+  of one flop without a reset and of the lockup latch, and seven the buffers
+  and inverters that pass constants on to the reset and data pins of other
+  flops and to the two constant outputs. ``make handoff-eqcheck`` checks this
+  netlist against the RTL with the equivalence checker, with ``scan_en`` held
+  at 0 and ``scan_out`` left out, as for the placed netlist. It is not part of
+  ``make handoff``, and the release 2.0 hand-off build did not run it.
 
 The SPEF names the tie cells and diodes, so timing the logic netlist with it
-gives a warning for each of those 1,279 instances.
+gives a warning for each of those 1,278 instances.
 
 Resets
 ------
@@ -898,64 +919,64 @@ generated from the stitching step's chain report.
      - 1345
      - 0
      - clk
-     - ``u_trace2.pack_q[32]$_DFFE_PP_``
-     - ``u_frame.g_bank_slot[0].g_bank[1].g_word[15].levels_q[0]$_DFF_P_``
+     - ``u_rst_sync.u_sync.stage1_q$_DFF_PN0_``
+     - ``g_lane[1].u_lane.s1_metric_q[5]$_DFF_P_``
      - ``scan_out[0]``
    * - 1
      - ``scan_in[1]``
      - 1345
      - 0
      - clk
-     - ``u_frame.g_bank_slot[0].g_bank[1].g_word[14].levels_q[0]$_DFF_P_``
-     - ``u_frame.g_bank_slot[3].g_bank[1].g_word[36].levels_q[3]$_DFF_P_``
+     - ``g_lane[1].u_lane.s1_metric_q[2]$_DFF_P_``
+     - ``u_trk_out.g_entry[35].entry_q[10]$_DFF_P_``
      - ``scan_out[1]``
    * - 2
      - ``scan_in[2]``
      - 1345
      - 0
      - clk
-     - ``u_frame.g_bank_slot[3].g_bank[1].g_word[37].levels_q[3]$_DFF_P_``
-     - ``u_trace3.ro_sym_q[5]$_DFFE_PP0P_``
+     - ``u_trk_out.g_entry[42].entry_q[29]$_DFF_P_``
+     - ``u_frame.g_bank_slot[0].g_bank[1].g_word[7].levels_q[1]$_DFF_P_``
      - ``scan_out[2]``
    * - 3
      - ``scan_in[3]``
      - 1345
      - 0
      - clk
-     - ``u_trace3.ro_sym_q[3]$_DFFE_PP0P_``
-     - ``u_loader.ld_tag[5]$_DFFE_PP_``
+     - ``u_frame.g_bank_slot[0].g_bank[1].g_word[2].levels_q[2]$_DFF_P_``
+     - ``u_sched.set_f0_q[81]$_DFF_P_``
      - ``scan_out[3]``
    * - 4
      - ``scan_in[4]``
      - 1345
      - 0
      - clk
-     - ``u_loader.ld_tag[12]$_DFFE_PP_``
-     - ``u_trk_out.g_entry[44].entry_q[22]$_DFF_P_``
+     - ``u_sched.set_f0_q[57]$_DFF_P_``
+     - ``u_frm_out.m_tdata[17]$_DFF_PP0_``
      - ``scan_out[4]``
    * - 5
      - ``scan_in[5]``
      - 1345
      - 0
      - clk
-     - ``u_trk_out.g_entry[46].entry_q[32]$_DFF_P_``
-     - ``u_trk_out.g_entry[18].entry_q[12]$_DFF_P_``
+     - ``u_frm_out.m_tdata[28]$_DFF_PP0_``
+     - ``u_frame.g_decoder[3].u_decoder.delay_q[5]$_DFFE_PP0P_``
      - ``scan_out[5]``
    * - 6
      - ``scan_in[6]``
      - 1345
      - 0
      - clk
-     - ``u_trk_out.g_entry[21].entry_q[12]$_DFF_P_``
-     - ``u_frame.g_decoder[7].u_decoder.crc_q[6]$_DFFE_PP1P_``
+     - ``u_frame.g_decoder[3].u_decoder.delay_q[4]$_DFFE_PP0P_``
+     - ``u_frame.g_decoder[7].u_decoder.delay_q[5]$_DFFE_PP0P_``
      - ``scan_out[6]``
    * - 7
      - ``scan_in[7]``
      - 1345
      - 1
      - hclk, clk
-     - ``u_regs.u_sync_cnt_req.stage1_q$_DFF_PN0_``
-     - ``u_frame.g_decoder[7].u_decoder.crc_q[7]$_DFFE_PP1P_``
+     - ``u_regs.u_sync_cnt_req.stage0_q$_DFF_PN0_``
+     - ``u_frame.g_decoder[1].u_decoder.fill_q[1]$_DFFE_PP0P_``
      - ``scan_out[7]``
 
 8 chains hold 10,760 scan flops and 1 lockup latch. The lockup latch ``scan_lockup_7_0`` sits in chain 7 after ``u_regs.read_data_q[14]$_DFF_PN0_``, where the chain passes from hclk to clk.
@@ -1005,13 +1026,14 @@ Pin               Tie-off
 ``A_DLY``         1, as the datasheet asks
 ================  ===================================
 
-Each SRAM is clocked early on purpose, ahead of the registers that drive it,
-so that its input hold time (up to about 1.1 ns at the slow corner) is met and
-the read path gets the same time back. The leads in the clock table above are
+Each SRAM is clocked early on purpose, ahead of the registers that drive it, so
+that its input hold time (up to about 1.1 ns at the slow corner) is met and the
+read path gets the same time back. The leads in the clock table above are
 measured on the routed tree against the mean of all ``clk`` registers. Against
-the registers that launch each SRAM's inputs the lead is 0.67 to 0.89 ns at
-the slow corner (``make sram-clocks``), as planned, but only 0.27 to 0.34 ns at
-the fast corner, so 281 SRAM inputs carry one hold cell each, never a chain.
+the registers that launch each SRAM's inputs, ``make sram-clocks`` measured a
+lead of 0.67 to 0.89 ns at the slow corner on release 1.1's layout, as planned,
+but only 0.27 to 0.34 ns at the fast corner, so 281 SRAM inputs carried one
+hold cell each, never a chain. It has not been run on release 2.0's clock tree.
 All SRAM timing rests on the kit's SRAM Liberty models, and the SRAM power in
 the power reports on the kit's power figures, so both are estimates.
 
@@ -1029,12 +1051,20 @@ Known limits
 These stand in the review table (Design review) or in the status of the
 project, and none of them is closed by the hand-off:
 
-- The block has about 50,700 cells against the 32,000 of the plan, and two
-  trellis states, which decode worse than four at 6 to 8 dB (S-4).
-- At the fast corner the SRAMs lead their registers by only 0.27 to 0.34 ns,
-  so 281 SRAM inputs carry one hold cell each (DR-5).
+- The block has about 45,400 cells after synthesis against the 32,000 of the
+  plan, and two trellis states, which decode worse than four at 6 to 8 dB
+  (S-4).
+- On release 1.1's layout the SRAMs led their registers at the fast corner by
+  only 0.27 to 0.34 ns, so 281 SRAM inputs carried one hold cell each (DR-5).
+  Release 2.0's clock tree has not been measured this way.
+- Power comes from testbench activity at the typical corner, and the SRAMs'
+  share rests on the kit's power models, so every figure is an estimate.
+  ``make power`` gives 50.079 mW of standard cells at four slots, 14.247 mW
+  with one slot and 2.008 mW idle, and 16.728 mW of SRAMs at four slots. The
+  sign-off's power run, over its own workload window, gives 53.95 mW with the
+  SRAMs included.
 - A pair error that turns a stuffed 0 into a sixth 1 stops the live decoder at
   a false flag, and no retry mask can repair it (S-3).
 - Scan capture and test patterns are not checked.
 - The hand-off constraints read output checks worse than the project's, by
-  up to 0.236 ns at the slow corner (see Port budgets and constraints).
+  up to 0.220 ns at the slow corner (see Port budgets and constraints).
