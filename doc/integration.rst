@@ -1031,9 +1031,11 @@ that its input hold time (up to about 1.1 ns at the slow corner) is met and the
 read path gets the same time back. The leads in the clock table above are
 measured on the routed tree against the mean of all ``clk`` registers. Against
 the registers that launch each SRAM's inputs, ``make sram-clocks`` measured a
-lead of 0.67 to 0.89 ns at the slow corner on release 1.1's layout, as planned,
-but only 0.27 to 0.34 ns at the fast corner, so 281 SRAM inputs carried one
-hold cell each, never a chain. It has not been run on release 2.0's clock tree.
+lead of 0.67 to 0.80 ns at the slow corner on release 2.0's layout, as planned,
+but only 0.28 to 0.33 ns at the fast corner, so 360 SRAM inputs carry 510 hold
+cells, some of them in chains (release 2.0 hand-off build). On release 1.1's
+layout the leads were 0.67 to 0.89 and 0.27 to 0.34 ns, and 281 SRAM inputs
+carried one hold cell each.
 All SRAM timing rests on the kit's SRAM Liberty models, and the SRAM power in
 the power reports on the kit's power figures, so both are estimates.
 
@@ -1054,9 +1056,9 @@ project, and none of them is closed by the hand-off:
 - The block has about 45,400 cells after synthesis against the 32,000 of the
   plan, and two trellis states, which decode worse than four at 6 to 8 dB
   (S-4).
-- On release 1.1's layout the SRAMs led their registers at the fast corner by
-  only 0.27 to 0.34 ns, so 281 SRAM inputs carried one hold cell each (DR-5).
-  Release 2.0's clock tree has not been measured this way.
+- The SRAMs lead their registers at the fast corner by only 0.28 to 0.33 ns,
+  so 360 SRAM inputs carry 510 hold cells in release 2.0, against 281 single
+  cells in release 1.1 (DR-5).
 - Power comes from testbench activity at the typical corner, and the SRAMs'
   share rests on the kit's power models, so every figure is an estimate.
   ``make power`` gives 50.079 mW of standard cells at four slots, 14.247 mW
