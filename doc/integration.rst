@@ -850,7 +850,8 @@ Both netlists are flat and written from the routed database.
   flops and to the two constant outputs. ``make handoff-eqcheck`` checks this
   netlist against the RTL with the equivalence checker, with ``scan_en`` held
   at 0 and ``scan_out`` left out, as for the placed netlist. It is not part of
-  ``make handoff``, and the release 2.0 hand-off build did not run it.
+  ``make handoff``; run after the release 2.0 hand-off build in the same clone,
+  it found the netlist equal to the RTL.
 
 The SPEF names the tie cells and diodes, so timing the logic netlist with it
 gives a warning for each of those 1,278 instances.
