@@ -78,7 +78,10 @@ not passed, or the finding is kept as a known limit.
        their launching registers at the slow corner. At the fast corner the
        lead is only 0.27 to 0.34 ns against hold times of 0.39 to 0.61 ns, so
        281 macro inputs carry one hold cell each (4,111 um2, 0.063 mW), never
-       a chain (run record DR-5: SRAM clock advance)
+       a chain (run record DR-5: SRAM clock advance). Open in release 2.0: the
+       leads are 0.67 to 0.80 ns and 0.28 to 0.33 ns, and 360 macro inputs
+       carry 510 hold cells, some in chains (``make sram-clocks`` in the
+       release 2.0 hand-off build); hold is met at both corners
    * - DR-6
      - CRC-syndrome retries cannot undo a channel-bit error next to a stuffed
        bit, because the flip shifts the rest of the frame.
