@@ -127,8 +127,11 @@ hold, fast corner (flow's report)       +0.079 ns    +0.081 ns
 
 At idle, 142 flops still clock: the register slave's 125 (its handshake and
 counter copy on ``hclk``), the root gates' enable registers, the synchronizers,
-the slot counter and the input valid flag. The gates add 223 hold cells, on
-direct paths between gated subtrees that lost their multiplexer (review P-4).
+the slot counter and the loader's ready and valid flags. The gates add 223 hold
+cells, on direct paths between gated subtrees that lost their multiplexer
+(review P-4). At the SRAM inputs, ``make sram-clocks`` in the release 2.0
+hand-off build counts 510 hold cells on 360 pins, some in chains, against 281
+single cells in release 1.1, so review row DR-5 is open again.
 
 In the sign-off's own timing of run B's layout, the worst setup slack of the
 new enables at the slow corner is +1.403 ns, at ``u_loader.u_tag_gate`` from
