@@ -131,6 +131,15 @@ give cause and fix for the runs that decided something.
      - not recorded
      - 0
      - 1,151,685
+   * - release 2.0, whole sign-off run with the release bars, SIGNOFF PASS
+     - 3dfcf3c
+     - GDS, sign-off
+     - +0.870
+     - 0
+     - +0.077
+     - not recorded
+     - 0
+     - 1,151,685
 
 Records
 -------
@@ -161,6 +170,9 @@ Records
 - ``release_1_1.rst``: the release build of 1.1, ``make signoff-eco`` and
   ``make handoff RELEASE=1.1``, with the sign-off report and the hand-off
   list, and the rebuild of release 1.0.
+- ``release_2_0.rst``: the release build of 2.0, ``make signoff`` with the
+  release bars and ``make handoff``, with the sign-off report and the own
+  checks.
 - ``power_2_0.rst``: where the power of the folded RTL goes, by unit and
   class, the changes weighed, the clock gates of release 2.0 and the figures
   before and after.

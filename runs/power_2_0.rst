@@ -95,7 +95,8 @@ Result
 
 Run B is ``make layout`` and ``make power`` on commit 1f31667 (the RTL of
 release 2.0 with the flow of run A), measured again with the power step of
-commit 5de8e00:
+commit 5de8e00. The release build of release 2.0 (commit 3dfcf3c) made the same
+final DEF and gave the same reports and tables:
 
 ==========  ==========  ===========  =========  =========  ========  ======
 Run B       Clock tree  Clock gates  Flops      Logic      Total     SRAMs
