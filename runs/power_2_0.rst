@@ -126,6 +126,37 @@ setup, slow corner (flow's report)      +0.780 ns    +0.794 ns
 hold, fast corner (flow's report)       +0.079 ns    +0.081 ns
 ======================================  ===========  ===========  ==========
 
+By unit, standard cells and SRAMs together in mW (the per-slot units summed;
+``measure/units_by_class.rpt`` of runs A and B):
+
+============================  ======  ======  ======  ======  ======  ======
+Unit                          Idle A  Idle B  One A   One B   Four A  Four B
+============================  ======  ======  ======  ======  ======  ======
+survivor memories (4)         0.000   0.000   5.110   4.827   20.806  19.709
+lanes (2)                     0.002   0.002   3.322   3.277   14.301  14.156
+frame unit                    0.004   0.004   3.423   2.702   9.312   8.164
+gain unit                     0.010   0.015   1.107   1.079   8.026   7.918
+traceback engines (4)         0.056   0.088   1.831   0.688   7.219   2.534
+seed estimator                0.001   0.001   1.602   0.547   5.681   1.969
+track FIFO                    0.002   0.002   1.118   1.008   4.139   3.866
+burst buffers (4)             0.000   0.000   2.091   1.015   3.304   2.610
+scheduler                     1.635   0.416   1.702   0.953   1.916   1.505
+loader                        0.770   0.256   1.311   0.476   1.795   1.457
+track writer                  0.000   0.000   0.281   0.207   0.987   0.774
+lane control                  0.009   0.009   0.251   0.257   0.611   0.622
+register slave                0.528   0.563   0.534   0.567   0.540   0.576
+tree above the root gates     0.295   0.329   0.295   0.329   0.295   0.329
+frame FIFO                    0.000   0.000   0.082   0.052   0.274   0.182
+root gates and enables        0.153   0.245   0.193   0.278   0.235   0.321
+reset synchronizer            0.039   0.077   0.039   0.077   0.039   0.077
+cells that drive only ports   0.000   0.000   0.007   0.009   0.030   0.035
+total                         3.509   2.009   24.298  18.346  79.510  66.807
+============================  ======  ======  ======  ======  ======  ======
+
+The traceback engines, the seed estimator, the scheduler and the loader gain
+most. A few units gain a little, because their leaf buffers now feed gates
+on the free clock, which the attribution gives to the unit of their sinks.
+
 At idle, 142 flops still clock: the register slave's 125 (its handshake and
 counter copy on ``hclk``), the root gates' enable registers, the synchronizers,
 the slot counter and the loader's ready and valid flags. The gates add 223 hold
