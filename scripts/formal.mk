@@ -51,3 +51,44 @@ formal-92-fails:
 	status=0; $(FORMAL_105_RUN) $(FORMAL_105_DIR)/control_92 $(FORMAL_92_CONTROL) $(FORMAL_105_TIMEOUT_S) \
 	  > $(FORMAL_105_DIR)/control_92.log 2>&1 || status=$$?; \
 	  tail -n 1 $(FORMAL_105_DIR)/control_92.log; test $$status -eq 1
+
+# LOADER AND SCHEDULER AGAINST RELEASE 1.1
+# The loader's clk is the chip's gated loader clock, so the harness gates clk_free with a free enable to drive it.
+FORMAL_UNITS_DIR ?= $(BUILD_DIR)/formal_units
+FORMAL_UNITS_REF ?= dd548a4
+FORMAL_UNITS_TIMEOUT_S ?= 600
+FORMAL_UNITS_RUN = tests/formal/unit_equivalence.sh -t $(FORMAL_UNITS_TIMEOUT_S)
+FORMAL_LOADER_CLOCKS := -c clk_free -g clk
+FORMAL_LOADER_CONTROL := 90:accept & smp_first:accept
+FORMAL_SCHED_CONTROL := 241:decide_valid && !decide_sym[0]:decide_valid
+
+.PHONY: formal-units formal-units-fails formal-loader formal-sched formal-loader-fails formal-sched-fails
+
+formal-units: formal-loader formal-sched
+
+formal-loader:
+	@mkdir -p $(FORMAL_UNITS_DIR)
+	$(FORMAL_UNITS_RUN) $(FORMAL_LOADER_CLOCKS) monazite_loader $(FORMAL_UNITS_REF) $(FORMAL_UNITS_DIR)/loader \
+	  > $(FORMAL_UNITS_DIR)/loader.log 2>&1 || { tail -n 5 $(FORMAL_UNITS_DIR)/loader.log; exit 1; }
+	@tail -n 1 $(FORMAL_UNITS_DIR)/loader.log
+
+formal-sched:
+	@mkdir -p $(FORMAL_UNITS_DIR)
+	$(FORMAL_UNITS_RUN) monazite_sched $(FORMAL_UNITS_REF) $(FORMAL_UNITS_DIR)/sched \
+	  > $(FORMAL_UNITS_DIR)/sched.log 2>&1 || { tail -n 5 $(FORMAL_UNITS_DIR)/sched.log; exit 1; }
+	@tail -n 1 $(FORMAL_UNITS_DIR)/sched.log
+
+# Each control widens one gate enable of the new unit, so only a counterexample passes.
+formal-units-fails: formal-loader-fails formal-sched-fails
+
+formal-loader-fails:
+	@mkdir -p $(FORMAL_UNITS_DIR)
+	status=0; $(FORMAL_UNITS_RUN) $(FORMAL_LOADER_CLOCKS) -m '$(FORMAL_LOADER_CONTROL)' monazite_loader \
+	  $(FORMAL_UNITS_REF) $(FORMAL_UNITS_DIR)/loader_control > $(FORMAL_UNITS_DIR)/loader_control.log 2>&1 \
+	  || status=$$?; tail -n 1 $(FORMAL_UNITS_DIR)/loader_control.log; test $$status -eq 1
+
+formal-sched-fails:
+	@mkdir -p $(FORMAL_UNITS_DIR)
+	status=0; $(FORMAL_UNITS_RUN) -m '$(FORMAL_SCHED_CONTROL)' monazite_sched \
+	  $(FORMAL_UNITS_REF) $(FORMAL_UNITS_DIR)/sched_control > $(FORMAL_UNITS_DIR)/sched_control.log 2>&1 \
+	  || status=$$?; tail -n 1 $(FORMAL_UNITS_DIR)/sched_control.log; test $$status -eq 1
