@@ -170,3 +170,77 @@ new enables at the slow corner is +1.403 ns, at ``u_loader.u_tag_gate`` from
 ``smp_valid``, and the worst of any path is +0.870 ns, in the gain unit (review
 P-1). The worst hold slack at a gate's enable at the fast corner is +0.195 ns,
 at the register slave's read gate from ``ahb_hwrite``.
+
+Equivalence of the loader and scheduler
+---------------------------------------
+
+The equivalence checker's step with the loader and scheduler against release
+1.1's RTL had no verdict after 40 min, so we proved these two units with the
+open model checker flow of the frame unit (Open model checker on the frame
+unit, in Mutant 105). ``tests/formal/unit_equivalence.sh`` takes a unit, an old
+commit, parameters and an output folder. It builds a miter of the unit in the
+old commit (dd548a4, release 1.1) against the unit in the checkout:
+
+- Each copy is the unit as its own top with a harness. The instances in
+  ``monazite_dem`` set no parameters, so none are given. The harness holds
+  ``rst_n`` low for the first two cycles and leaves it free after them, ties
+  ``test_enable`` to 0 where the unit has it (release 1.1's loader has no such
+  port), and leaves every other input free in every cycle. All outputs are
+  compared in every cycle.
+- The loader has two clocks. ``clk_free`` is the root clock, and ``clk`` is
+  driven from it through a clock gate in the harness with a free enable, as
+  the chip drives it from the loader's root gate.
+- Both copies read the checkout's ``monazite_clock_gate`` and a box for
+  ``sg13g2_slgcp_1``. Each flop behind a gate becomes a flop on the root clock
+  with the gate's enable, and registers without a reset take the same free
+  value in both copies at power-up, as in the frame unit's flow.
+- ABC merges the register pairs with ``&scorr``. With no flop left, a SAT
+  proof (``iprove``) closes the miter. Otherwise a bounded search and then PDR
+  run, and a counterexample, a time-out or no verdict fails the check.
+
+We ran ``make formal-units formal-units-fails`` on commit 826cc57 with Yosys
+0.69 and its ABC, on the shared machine at a load of about 15 on 15 cores. All
+four runs took 13.7 s together. The results are in ``build/formal_units/``.
+
+====================  ==========  ==========  ===========  ==============  ======
+Run                   Gates       Shared      Flops in     Flops after     Time
+                      (old, new)  power-up    the miter    ``&scorr``
+====================  ==========  ==========  ===========  ==============  ======
+loader                1, 7        119         277          0               3 s
+scheduler             8, 19       482         1105         0               3 s
+loader control        1, 7        119         277          47              3 s
+scheduler control     8, 19       482         1105         65              5 s
+====================  ==========  ==========  ===========  ==============  ======
+
+The gate counts include the harness's gate on the loader's ``clk``, so the
+change added 6 gates in the loader and 11 in the scheduler. Every register
+pair merged, as expected with registers that keep their value in every cycle,
+and the pairwise register assertions with 1-induction were not needed::
+
+    miter : i/o =  214/    2  lat =    0  and =      0  lev =  0
+    UNSATISFIABLE  Time =     0.02 sec
+    unit_equivalence: monazite_loader against dd548a4, outputs equal for all time, 3 s
+    miter : i/o =  672/    2  lat =    0  and =      0  lev =  0
+    UNSATISFIABLE  Time =     0.01 sec
+    unit_equivalence: monazite_sched against dd548a4, outputs equal for all time, 3 s
+
+The controls widen one gate enable in a copy of the new unit. In the loader,
+``u_tag_gate`` loads on ``accept`` alone (line 90, ``smp_first`` dropped), and
+in the scheduler ``u_read_gate`` loads on ``decide_valid`` alone (line 241,
+``!decide_sym[0]`` dropped). Both must give a counterexample, and both did::
+
+    Output 0 of miter "reduced" was asserted in frame 4. Time =     0.02 sec
+    unit_equivalence: monazite_loader against dd548a4, new copy edited, outputs differ, counterexample in cex.txt, 3 s
+    Output 0 of miter "reduced" was asserted in frame 13. Time =     0.05 sec
+    unit_equivalence: monazite_sched against dd548a4, new copy edited, outputs differ, counterexample in cex.txt, 5 s
+
+The following is not checked:
+
+- The clock gates are modelled as enables on a clean clock. The latch timing of
+  ``sg13g2_slgcp_1`` and glitches on its enable are for timing sign-off.
+- ``test_enable`` is 0 only, so scan mode is not compared.
+- Only the loader and scheduler were proved here, on their RTL. The other
+  changed units rest on the equivalence checker's steps, and the netlist on
+  the release's own equivalence run.
+- The loader's ``clk`` may be gated in any pattern, which covers what the chip
+  does, but the chip's own enable for it is not part of this check.
