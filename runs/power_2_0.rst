@@ -177,9 +177,10 @@ Equivalence of the loader and scheduler
 The equivalence checker's step with the loader and scheduler against release
 1.1's RTL had no verdict after 40 min, so we proved these two units with the
 open model checker flow of the frame unit (Open model checker on the frame
-unit, in Mutant 105). ``tests/formal/unit_equivalence.sh`` takes a unit, an old
-commit, parameters and an output folder. It builds a miter of the unit in the
-old commit (dd548a4, release 1.1) against the unit in the checkout:
+unit, in Mutant 105: proof attempt on the frame unit).
+``tests/formal/unit_equivalence.sh`` takes a unit, an old commit, parameters
+and an output folder. It builds a miter of the unit in the old commit
+(dd548a4, release 1.1) against the unit in the checkout:
 
 - Each copy is the unit as its own top with a harness. The instances in
   ``monazite_dem`` set no parameters, so none are given. The harness holds
