@@ -63,7 +63,7 @@ test: check-cases model-test function place equivalence early floorplan-check fl
 # SIGN-OFF
 .PHONY: own-checks signoff
 own-checks: layout scan-shift scan-shift-fails test-enables test-enables-fails xprop xprop-fails power power-check-fails \
-  formal-mutants
+  formal-mutants formal-units formal-units-fails
 	$(MAKE) floorplan-check floorplan-reference-fails CHECK_STAGE=route
 
 # The sign-off run and the own checks read the same layout and run side by side.

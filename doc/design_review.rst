@@ -389,8 +389,13 @@ not passed, or the finding is kept as a known limit.
      - serious
      - An equivalence job proves the synthesized netlist of the new RTL equal
        to release 1.1's RTL, with a control whose gate takes a wider enable.
-     - ``make equivalence-release``, ``make equivalence-release-fails``
-     - open: see the release 2.0 record
+     - ``make equivalence-release``, ``make equivalence-release-fails``;
+       ``make formal-units``, ``make formal-units-fails``
+     - passed in steps: the seed, angle and frame change and the traceback,
+       memory, buffer and FIFO change each proved equal to the RTL before
+       it, the loader and scheduler proved equal to release 1.1 by the model
+       checker, and each control differs; the single job on the whole
+       netlist had no verdict (release 2.0 power record)
    * - P-3
      - The scan step joins a clock gate whose test enable is tied low to
        ``scan_en``, as inferred gates need. A new RTL gate whose test enable

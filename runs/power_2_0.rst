@@ -171,6 +171,43 @@ new enables at the slow corner is +1.403 ns, at ``u_loader.u_tag_gate`` from
 P-1). The worst hold slack at a gate's enable at the fast corner is +0.195 ns,
 at the register slave's read gate from ``ahb_hwrite``.
 
+Equivalence with release 1.1
+----------------------------
+
+The change must keep release 1.1's function bit for bit. ``make
+equivalence-release`` proves the synthesized netlist of the checkout against
+release 1.1's RTL (commit dd548a4). On the whole release 2.0 netlist the
+equivalence checker was still searching after 100 minutes, so the change was
+proved in the three steps in which it was written, each against the RTL
+before it. For steps 2 and 3, a working copy of commit 7c9ac5a took the step's
+RTL (``git checkout COMMIT -- rtl/``) and ran::
+
+    make equivalence-release RELEASE_REF=REFERENCE THREADS=3 RELEASE_WALL_S=10800
+    tools/eqcheck_job.sh build/synth/monazite_dem.v rtl/files.f build/synth build/eq_own 3 3600
+
+The first line proves the step's netlist equal to the RTL before the step,
+the second the same netlist equal to the step's own RTL, so the two RTLs are
+equal (with ``scan_en`` held at 0, as both jobs hold it).
+
+======  ===========================================  =========  =========  ==================
+Step    Change                                       RTL        Reference  Result
+======  ===========================================  =========  =========  ==================
+1       loader and scheduler                         c56d4da    dd548a4    model checker
+                                                                           (below); the
+                                                                           equivalence checker
+                                                                           had no verdict
+2       seed estimator, angle unit, frame unit       a5258f8    c56d4da    equal, both jobs
+3       traceback engines, survivor memories,        1f31667    a5258f8    equal, both jobs
+        burst buffers, track writer, output FIFO
+======  ===========================================  =========  =========  ==================
+
+Commit 1f31667 holds release 2.0's RTL. Steps 2 and 3 each finished within
+11 minutes, run side by side on the loaded machine. Step 1's proof with the
+equivalence checker had no verdict when this record was written, so the loader
+and scheduler were proved with the open model checker, unit by unit, as
+below. The top's only change in step 1 ties the loader's new test enable to
+``scan_en``, which both proofs hold at 0.
+
 Equivalence of the loader and scheduler
 ---------------------------------------
 
