@@ -177,9 +177,9 @@ Equivalence with release 1.1
 The change must keep release 1.1's function bit for bit. ``make
 equivalence-release`` proves the synthesized netlist of the checkout against
 release 1.1's RTL (commit dd548a4). On the whole release 2.0 netlist the
-equivalence checker was still searching after 100 minutes, so the change was
-proved in the three steps in which it was written, each against the RTL
-before it. For steps 2 and 3, a working copy of commit 7c9ac5a took the step's
+equivalence checker was stopped with no verdict after 127 minutes of a
+180-minute budget, so the change was proved in the three steps in which it was
+written, each against the RTL before it. For steps 2 and 3, a working copy of commit 7c9ac5a took the step's
 RTL (``git checkout COMMIT -- rtl/``) and ran::
 
     make equivalence-release RELEASE_REF=REFERENCE THREADS=3 RELEASE_WALL_S=10800
@@ -202,8 +202,9 @@ Step    Change                                       RTL        Reference  Resul
 ======  ===========================================  =========  =========  ==================
 
 Commit 1f31667 holds release 2.0's RTL. Steps 2 and 3 each finished within
-11 minutes, run side by side on the loaded machine. Step 1's proof with the
-equivalence checker had no verdict when this record was written, so the loader
+11 minutes, run side by side on the loaded machine. Step 1's job was stopped
+with no verdict after 68 minutes, and the same step split into the loader
+(fce6bf5) and the scheduler (c56d4da) after 45 minutes each, so the loader
 and scheduler were proved with the open model checker, unit by unit, as
 below. The top's only change in step 1 ties the loader's new test enable to
 ``scan_en``, which both proofs hold at 0.
