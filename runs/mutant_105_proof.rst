@@ -367,7 +367,7 @@ can then start a pass at power-up, and it passes only on a counterexample.
 92, and the own checks now run it in place of ``formal-105`` and
 ``formal-105-fails``.
 
-A failing step of the script (a missing register, a crash of a helper) used
+A failing step of the script (a missing register, a crash of one of its scripts) used
 to end it with the exit code of that step, which could be 1 and so pass a
 control. It now ends with exit 2, which is no verdict. A run with a register
 name that does not exist was seen to end with exit 2.
