@@ -179,15 +179,17 @@ equivalence-release`` proves the synthesized netlist of the checkout against
 release 1.1's RTL (commit dd548a4). On the whole release 2.0 netlist the
 equivalence checker was stopped with no verdict after 127 minutes of a
 180-minute budget, so the change was proved in the three steps in which it was
-written, each against the RTL before it. For steps 2 and 3, a working copy of commit 7c9ac5a took the step's
-RTL (``git checkout COMMIT -- rtl/``) and ran::
+written, each against the RTL before it. For steps 2 and 3, a working copy
+of commit 7c9ac5a took the step's RTL (``git checkout COMMIT -- rtl/``) and
+ran::
 
     make equivalence-release RELEASE_REF=REFERENCE THREADS=3 RELEASE_WALL_S=10800
-    tools/eqcheck_job.sh build/synth/monazite_dem.v rtl/files.f build/synth build/eq_own 3 3600
 
-The first line proves the step's netlist equal to the RTL before the step,
-the second the same netlist equal to the step's own RTL, so the two RTLs are
-equal (with ``scan_en`` held at 0, as both jobs hold it).
+and then the equivalence job of ``make equivalence`` on the same synthesized
+netlist against the step's own RTL, with its hints and a budget of 3,600 s.
+The first proves the step's netlist equal to the RTL before the step, the
+second the same netlist equal to the step's own RTL, so the two RTLs are equal
+(with ``scan_en`` held at 0, as both jobs hold it).
 
 ======  ===========================================  =========  =========  ==================
 Step    Change                                       RTL        Reference  Result
