@@ -90,12 +90,13 @@ sim_window = $(1) --activity $(2) --activity-scope $(3) --activity-from $(4) -ti
 # EQUIVALENCE
 # Proves EQ_NETLIST equal to the RTL. The default is the last netlist of the flow through global placement.
 EQ_NETLIST ?= $(BUILD_DIR)/place/$(TOP)_place.v
-EQ_DIR = $(BUILD_DIR)/eqcheck/$(basename $(notdir $(EQ_NETLIST)))
+EQ_DIR = $(BUILD_DIR)/equivalence/$(basename $(notdir $(EQ_NETLIST)))
+# The job script, which other make files call by this name.
+EQ_JOB = tools/eqcheck_job.sh
 EQ_WALL_S ?= 3600
 
-.PHONY: eqcheck equivalence
-eqcheck: $(EQ_DIR)/passed
-equivalence: eqcheck
+.PHONY: equivalence
+equivalence: $(EQ_DIR)/passed
 
 $(EQ_DIR)/inputs.sha: $(EQ_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_job.sh stamp_check
 	$(call write_stamp,$(EQ) --version; echo $(EQ_WALL_S); cat $(SYNTH_DIR)/inputs.sha $(EQ_NETLIST) tools/eqcheck_job.sh)
