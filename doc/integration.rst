@@ -847,7 +847,7 @@ Both netlists are flat and written from the routed database.
   ``1'b0``. Of these nets 1,264 hold the SRAMs' tie-offs, two the reset pins
   of one flop without a reset and of the lockup latch, and seven the buffers
   and inverters that pass constants on to the reset and data pins of other
-  flops and to the two constant outputs. ``make handoff-eqcheck`` checks this
+  flops and to the two constant outputs. ``make handoff-equivalence`` checks this
   netlist against the RTL with the equivalence checker, with ``scan_en`` held
   at 0 and ``scan_out`` left out, as for the placed netlist. It is not part of
   ``make handoff``; run after the release 2.0 hand-off build in the same clone,

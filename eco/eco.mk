@@ -104,7 +104,7 @@ $(ECO_VIEWS_DIR)/$(LAYOUT_TOP)_%.lib: $(ECO_VIEWS_DIR)/inputs.sha256
 # CHECKS OF AN ECO
 # The ECO's final netlist against the checkout's RTL.
 eco-equivalence: $(ECO_FINAL_DB) $(ECO_NETLIST)
-	tools/eqcheck_job.sh $(ECO_FINAL_DIR)/$(LAYOUT_TOP).v $(RTL_LIST) $(SYNTH_DIR) $(ECO_DIR)/eqcheck/final \
+	$(EQ_JOB) $(ECO_FINAL_DIR)/$(LAYOUT_TOP).v $(RTL_LIST) $(SYNTH_DIR) $(ECO_DIR)/equivalence/final \
 	  $(THREADS) $(EQ_WALL_S)
 
 # The scan, four-state, power and floorplan checks on the ECO's layout. A patch adds no flop,
@@ -117,5 +117,5 @@ eco-own-checks: eco-layout
 	+$(MAKE) --no-print-directory power power-check-fails POWER_DIR=$(ECO_DIR)/power \
 	  POWER_DEF=$(ECO_FINAL_DIR)/$(LAYOUT_TOP).def POWER_NETLIST=$(ECO_FINAL_DIR)/$(LAYOUT_TOP).v \
 	  POWER_SPEF=$(ECO_FINAL_DIR)/$(LAYOUT_TOP)_typ.spef
-	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --limits signoff/$(LAYOUT_TOP).limits.toml \
+	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --limits $(FLOORPLAN_LIMITS) --period-ns $(CORE_PERIOD_NS) \
 	  --floorplan $(ECO_START_DEF) --reference $(FLOORPLAN_REFERENCE) --placed $(ECO_DIR)/route/$(LAYOUT_TOP)_route.def

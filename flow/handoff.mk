@@ -23,7 +23,7 @@ HANDOFF_CHECKS := $(HANDOFF_CHECK_DIR)/lef.log \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/sdc_$(mode)_$(corner).log)) \
   $(HANDOFF_CHECK_DIR)/model_slow.tsv $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/clocks_$(corner).tsv)
 
-.PHONY: handoff handoff-check-fails handoff-eqcheck handoff-tables
+.PHONY: handoff handoff-check-fails handoff-equivalence handoff-tables
 
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
 
@@ -165,8 +165,8 @@ handoff-check-fails: $(HANDOFF_LEF) $(HANDOFF_DIR)/$(LAYOUT_TOP)_func_slow.sdc $
 	@grep "FLW-0031" $(HANDOFF_CASE_DIR)/unknown_port.log
 
 # EQUIVALENCE OF THE LOGIC NETLIST
-handoff-eqcheck: $(HANDOFF_DIR)/$(LAYOUT_TOP).v
-	$(MAKE) eqcheck EQ_NETLIST=$<
+handoff-equivalence: $(HANDOFF_DIR)/$(LAYOUT_TOP).v
+	$(MAKE) equivalence EQ_NETLIST=$<
 
 # TABLES OF THE INTEGRATION NOTES
 # Rewrites the generated tables between their markers in the notes.

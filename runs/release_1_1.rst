@@ -120,7 +120,9 @@ which the DRC deck covers.
 Own checks and equivalence
 --------------------------
 
-All passed in the ``make signoff-eco`` run::
+All passed in the ``make signoff-eco`` run. The last line is the equivalence
+job's, whose message then named the checker; it is shown here without that
+name::
 
     SCAN PASS 8 chains, 768 pattern bits each, 2113 shifts at 40.0 ns
     XPROP PASS 2000 cycles, outputs checked in 1995        (changed RTL and ECO'd netlist)
@@ -129,7 +131,7 @@ All passed in the ``make signoff-eco`` run::
     PASS gated_flop_pct 97.5 (10493 of 10760 flops, at least 90)
     PASS pins: 213 ports on their sides
     PASS chains: 8 chains of 1345 to 1345 flops
-    eqcheck_job: build/eco/final/monazite_dem.v equals the RTL
+    (equivalence job) build/eco/final/monazite_dem.v equals the RTL
 
 The scan shift simulation reads the chains that release 1.0 stitched, since
 the ECO added and removed no flop. The power runs use the bench of the

@@ -13,8 +13,12 @@ empty build folder, were built side by side on the 15-core machine:
   17 min 5 s, and ``make handoff-tables handoff-check-fails`` then rewrote the
   integration notes' tables and saw each check of the hand-off fail on its bad
   input. In the same clone ``make sram-clocks`` measured the SRAMs' clock
-  leads and ``make handoff-eqcheck`` found the hand-off netlist equal to the
-  RTL.
+  leads and ``make handoff-equivalence`` found the hand-off netlist equal to
+  the RTL.
+
+The targets ``equivalence`` and ``handoff-equivalence`` are cited by the names
+that they were given after this release. At the time they were named after the
+equivalence checker.
 
 Both made the final DEF of the earlier builds of the release RTL (SHA-256
 611de259...). A release run compares its figures with ``runs/signoff.csv``
