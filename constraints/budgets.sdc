@@ -1,7 +1,18 @@
 # CORE CLOCK
+# The core period is a variable, so that the crossing, reset and scan bounds below follow it. A speed grade sets
+# the Tcl variables CORE_PERIOD_NS and CORE_SETUP_UNCERTAINTY_NS (3% of the period) before these constraints are
+# read; without them they give the 140 MHz grade. The environment is not read, so that a grade's checks never
+# change the layout flow's constraints.
 set core_period 7.142
+set core_setup_uncertainty 0.2143
+if {[info exists ::CORE_PERIOD_NS]} {
+  set core_period $::CORE_PERIOD_NS
+}
+if {[info exists ::CORE_SETUP_UNCERTAINTY_NS]} {
+  set core_setup_uncertainty $::CORE_SETUP_UNCERTAINTY_NS
+}
 create_clock -name clk -period $core_period [get_ports clk]
-set_clock_uncertainty -setup 0.2143 [get_clocks clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # FABRIC CLOCK

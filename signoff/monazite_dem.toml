@@ -1,14 +1,12 @@
-include = ["signoff/monazite_dem.limits.toml", "signoff/$feed.toml"]
+# The 140 MHz grade. The 160 MHz grade (signoff/monazite_dem_160.toml) judges the same layout.
+include = ["signoff/monazite_dem.limits.toml", "signoff/monazite_dem_project.toml", "signoff/$feed.toml"]
 design = "design.json"
 
 [vars]
 feed = "ir_sources"                # IR feeds at the chip's TopMetal2 crossings; ir_sources_ends: strap ends only
 
-[files]
-synth = "build/synth/monazite_dem.v"
-def = "build/final/monazite_dem.def"
-gds = "build/final/monazite_dem.gds"
-
+# The constraints take the core period from CORE_PERIOD_NS and its setup uncertainty from
+# CORE_SETUP_UNCERTAINTY_NS; without them they give the 140 MHz grade.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -16,63 +14,6 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after the first global placement"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "the core reset is released through a two-flop synchronizer"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from the hclk flops to the clk flops"
-
-[[allow]]
-what = "constant_output"
-names = ["ahb_hreadyout", "ahb_hresp"]
-reason = "the register slave has no wait states and always answers OKAY (interface notes, Registers)"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
-reason = "registers are whole 32-bit words: a write of any size writes the whole word, and SEQ and NONSEQ transfers are served alike"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.cfg_ack_q", "u_regs.cfg_req_q", "u_regs.cnt_ack_q", "u_regs.cnt_req_q", "u_regs.cfg_valid_q"]
-reason = "the levels of the two four-phase handshakes and the core's set-held flag, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.cfg_hold_q"]
-to = ["u_regs.cfg_set_q"]
-reason = "the configuration set is held stable under the request and captured only after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.count_hold_q"]
-to = ["u_regs.count_copy_q"]
-reason = "the counter set is held stable under the request and captured only after the synchronized request"
-
-# TARGETS OF THE RETRY RULE
-# The flips run prints how many of its frames pass only on a late pair, which the masks of
-# release 1.0 cannot fix.
-[[goal]]
-figure = "bench_late_pair_frames"
-min = 7
 
 # TARGETS OF RELEASE 2.0
 # Power of the sign-off's own workload run, 10% below release 1.1's 65.94 mW.
