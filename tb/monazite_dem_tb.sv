@@ -164,6 +164,14 @@ module monazite_dem_tb;
     return state;
   endfunction
 
+  // The time in ns. $realtime goes through a real variable: inside an expression the bench's simulator gives
+  // it in whole nanoseconds.
+  function automatic real now_ns();
+    real now;
+    now = $realtime;
+    return now;
+  endfunction
+
   task automatic clk_tick();
     @(posedge clk);
     #(clk_skew_ns);
@@ -574,13 +582,13 @@ module monazite_dem_tb;
     if (source_sample == 0) begin
       first_taken[source_burst] = 1'b1;
       first_cycle[source_burst] = cycle + 1;
-      if (power_window && source_burst == window_burst) window_start_ns = $realtime - clk_skew_ns + period_ns;
+      if (power_window && source_burst == window_burst) window_start_ns = now_ns() - clk_skew_ns + period_ns;
     end
     source_sample++;
     if (source_sample == BURST_LENGTH) begin
       last_taken[source_burst] = 1'b1;
       last_cycle[source_burst] = cycle + 1;
-      if (power_window && source_burst == burst_count - 1) window_end_ns = $realtime - clk_skew_ns + period_ns;
+      if (power_window && source_burst == burst_count - 1) window_end_ns = now_ns() - clk_skew_ns + period_ns;
       source_burst++;
       source_sample = 0;
       if (random_pauses) begin
@@ -1287,7 +1295,7 @@ module monazite_dem_tb;
 
   // CLOCK EDGES
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    return longint'(now_ns() * 1000.0);
   endfunction
 
   function automatic longint clk_period_ps();
@@ -1298,14 +1306,73 @@ module monazite_dem_tb;
     return HCLK_START_PS + ((t - HCLK_START_PS) / HCLK_PERIOD_PS) * HCLK_PERIOD_PS;
   endfunction
 
+  function automatic bit on_clk_edge(input longint t);
+    return t % clk_period_ps() == 0;
+  endfunction
+
+  function automatic bit on_hclk_edge(input longint t);
+    return (t - HCLK_START_PS) % HCLK_PERIOD_PS == 0;
+  endfunction
+
   // A handshake signal that changes at edge t is acted on at the third edge of the other clock after t.
-  function automatic longint crossing(input longint t, input bit into_core);
+  function automatic longint third_edge_after(input longint t, input bit into_core);
     longint period;
     longint phase;
     period = into_core ? clk_period_ps() : HCLK_PERIOD_PS;
     phase = into_core ? t % period : (t - HCLK_START_PS) % period;
-    if (phase == 0) fail($sformatf("a handshake edge at %0d ps falls on an edge of the other clock, which the simulator may order either way", t));
     return t - phase + 3 * period;
+  endfunction
+
+  function automatic longint crossing(input longint t, input bit into_core);
+    if (into_core ? on_clk_edge(t) : on_hclk_edge(t))
+      fail($sformatf("a handshake edge at %0d ps falls on an edge of the other clock, which the simulator may order either way", t));
+    return third_edge_after(t, into_core);
+  endfunction
+
+  // The hclk edge that the next hclk_tick() waits for. At a time on an hclk edge the simulator may or may not
+  // have passed that edge, so the bench first steps 1 ps off it.
+  task automatic next_hclk_edge(output longint t);
+    if (on_hclk_edge(now_ps())) #(0.001);
+    t = last_hclk_edge(now_ps()) + HCLK_PERIOD_PS;
+  endtask
+
+  // The sweep points of a step are offsets from the edges at which the two handshakes are captured. Before the
+  // KALMAN_P write and before the fabric's release, the bench waits whole hclk periods until every handshake
+  // edge of the step and its sweep point lie clear of the other clock's edges, so that each point tests the
+  // same offset at any core period.
+  function automatic longint fabric_point(input longint capture, input int step);
+    return capture + longint'(2 * step - 27) * clk_period_ps() / 8;
+  endfunction
+
+  function automatic longint core_point(input longint copied, input int step);
+    return copied + longint'(2 * step - 25) * HCLK_PERIOD_PS / 8;
+  endfunction
+
+  // first_edge is the hclk edge at which the write's address phase begins: its data are taken two hclk edges
+  // later, and the request rises one hclk after that.
+  function automatic bit write_clear(input longint first_edge, input int step);
+    longint launch;
+    launch = first_edge + 3 * HCLK_PERIOD_PS;
+    if (on_clk_edge(launch)) return 1'b0;
+    return !on_hclk_edge(fabric_point(third_edge_after(launch, 1'b1), step));
+  endfunction
+
+  // release_edge is the hclk edge at which hresetn rises: the fabric copies the held count set 16 hclk edges
+  // later, and the acknowledge, the core's new set and the fabric's copy follow through the handshake.
+  function automatic bit release_clear(input longint release_edge, input int step);
+    longint copied_old;
+    longint dropped;
+    longint ack_low;
+    longint relaunch;
+    copied_old = release_edge + 16 * HCLK_PERIOD_PS;
+    if (on_clk_edge(copied_old)) return 1'b0;
+    dropped = third_edge_after(copied_old, 1'b1);
+    if (on_hclk_edge(dropped)) return 1'b0;
+    ack_low = third_edge_after(dropped, 1'b0);
+    if (on_clk_edge(ack_low)) return 1'b0;
+    relaunch = third_edge_after(ack_low, 1'b1);
+    if (on_hclk_edge(relaunch)) return 1'b0;
+    return !on_clk_edge(core_point(third_edge_after(relaunch, 1'b0), step));
   endfunction
 
   task automatic wait_until_ps(input longint t);
@@ -1351,6 +1418,9 @@ module monazite_dem_tb;
   task automatic reset_capture_step(input int step);
     int probe;
     int cut;
+    longint first_edge;
+    int     write_waits;
+    int     release_waits;
     longint data_edge;
     longint launch;
     longint capture;
@@ -1374,17 +1444,27 @@ module monazite_dem_tb;
 
     probe = 2 * step;
     cut = probe + 1;
+    write_waits = 0;
+    release_waits = 0;
 
     // FABRIC RESET ACROSS THE CONFIGURATION CAPTURE
     // The write's data are taken at data_edge; the request rises one hclk later and the core captures the
     // set at the third clk edge after that.
     allowed_burst = probe + 1;
     wait_source_at(probe, 200);
+    next_hclk_edge(first_edge);
+    while (!write_clear(first_edge, step)) begin
+      hclk_tick();
+      next_hclk_edge(first_edge);
+      write_waits++;
+    end
     ahb_write(ADDR_KALMAN_P, set_word(1, 2));
     data_edge = last_hclk_edge(now_ps());
+    if (data_edge != first_edge + 2 * HCLK_PERIOD_PS)
+      fail($sformatf("the KALMAN_P write took its data at %0d ps, not two hclk edges after %0d ps", data_edge, first_edge));
     launch = data_edge + HCLK_PERIOD_PS;
     capture = crossing(launch, 1'b1);
-    fabric_at = capture + longint'(2 * step - 27) * clk_period_ps() / 8;
+    fabric_at = fabric_point(capture, step);
     wait_until_ps(fabric_at);
     hresetn = 1'b0;
     shadow_reset();
@@ -1411,9 +1491,17 @@ module monazite_dem_tb;
 
     // The fabric copies the held count set 16 hclk edges after release, and the core sends the new set after
     // the acknowledge has risen and fallen.
+    next_hclk_edge(first_edge);
+    while (!release_clear(first_edge, step)) begin
+      hclk_tick();
+      next_hclk_edge(first_edge);
+      release_waits++;
+    end
     hclk_tick();
     hresetn = 1'b1;
     release_edge = last_hclk_edge(now_ps());
+    if (release_edge != first_edge)
+      fail($sformatf("hresetn rose after the hclk edge at %0d ps, not after the one at %0d ps", release_edge, first_edge));
     seq_clear();
     for (int index = 0; index < 4; index++) seq_add(1'b1, config_address(index), set_word(0, index), 3'b010);
     ahb_sequence(1'b0);
@@ -1425,7 +1513,7 @@ module monazite_dem_tb;
     ack_low = crossing(dropped, 1'b0);
     relaunch = crossing(ack_low, 1'b1);
     copied = crossing(relaunch, 1'b0);
-    core_at = copied + longint'(2 * step - 25) * HCLK_PERIOD_PS / 8;
+    core_at = core_point(copied, step);
     core_reset_at(core_at);
     epoch_start = cut + 1;
 
@@ -1454,9 +1542,10 @@ module monazite_dem_tb;
 
     held_new = held_set[probe] == 1;
     new_copies += int'(is_new);
-    sweep_lines.push_back($sformatf("  step %2d: hresetn %6.3f clk periods from capture, core holds the %s set; rst_n %6.3f hclk periods from copy, fabric holds the %s counts",
+    sweep_lines.push_back($sformatf("  step %2d: hresetn %6.3f clk periods from capture, core holds the %s set; rst_n %6.3f hclk periods from copy, fabric holds the %s counts; %0d and %0d hclk periods waited for clear edges",
                                     step, real'(fabric_at - capture) / real'(clk_period_ps()), held_new ? "new" : "old",
-                                    real'(core_at - copied) / real'(HCLK_PERIOD_PS), is_new ? "new" : "old"));
+                                    real'(core_at - copied) / real'(HCLK_PERIOD_PS), is_new ? "new" : "old",
+                                    write_waits, release_waits));
   endtask
 
   task automatic run_reset_capture();
