@@ -2,6 +2,10 @@
 
 .DEFAULT_GOAL := help
 
+# SPEED GRADE
+# The own checks run at CORE_PERIOD_NS: 7.142 ns for the 140 MHz grade, 6.25 ns for the 160 MHz grade.
+CORE_PERIOD_NS ?= 7.142
+
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
@@ -9,11 +13,14 @@ include scripts/scan.mk
 include scripts/power.mk
 include scripts/ir.mk
 include scripts/formal.mk
+include scripts/bench.mk
+include scripts/paths.mk
 include flow/handoff.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG = signoff/monazite_dem.toml
+CONFIG_160 = signoff/monazite_dem_160.toml
 SIGNOFF_JOBS ?= 4
 
 .PHONY: help
@@ -41,6 +48,24 @@ check-cases:
 model-test:
 	$(PYTHON) -m model.test_model
 
+# DESIGN FILES OF THE SPEED GRADES
+# design_160.json is design.json with the core clock at 6.25 ns, written by the script and committed.
+.PHONY: design-grades check-design-grades check-design-grades-fails
+design-grades:
+	$(PYTHON) scripts/design_grade.py --period-ns 6.25 --output design_160.json
+
+check-design-grades:
+	$(PYTHON) scripts/design_grade.py --period-ns 6.25 --output design_160.json --check
+
+# The check must reject the committed file against another period.
+check-design-grades-fails:
+	@if $(PYTHON) scripts/design_grade.py --period-ns 6.3 --output design_160.json --check \
+	    > $(BUILD_DIR)/check-design-grades-fails.log 2>&1; then \
+	  echo "design_grade passed design_160.json against a period of 6.3 ns"; exit 1; \
+	else \
+	  grep "^FAIL design_160.json differs" $(BUILD_DIR)/check-design-grades-fails.log; \
+	fi
+
 # FUNCTION
 # Each partial run gets its own folder, because a run empties the folder it writes.
 .PHONY: bench function
@@ -57,8 +82,8 @@ early: place
 
 # LANDING CHECKS
 .PHONY: test
-test: check-cases model-test function place equivalence early floorplan-check floorplan-check-fails floorplan-reference-fails \
-  test-enables test-enables-fails
+test: check-cases model-test check-design-grades check-design-grades-fails function bench-160 bench-period-sweep-fails \
+  place equivalence early floorplan-check floorplan-check-fails floorplan-reference-fails test-enables test-enables-fails
 
 # SIGN-OFF
 .PHONY: own-checks signoff
@@ -74,6 +99,21 @@ signoff-run: layout
 
 signoff: layout
 	$(MAKE) -j 4 signoff-run own-checks
+
+# The 160 MHz grade judges the same layout with its own configuration and output folder, and its own checks
+# run at 6.25 ns in folders of their own.
+GRADE_160 = CORE_PERIOD_NS=6.25 POWER_DIR=$(BUILD_DIR)/power_160 DFT_DIR=$(BUILD_DIR)/dft_160 \
+  FLOORPLAN_LIMITS=signoff/$(TOP)_160.limits.toml
+.PHONY: signoff-160 signoff-160-run own-checks-160
+signoff-160-run: layout
+	$(SIGNOFF) run $(CONFIG_160) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(TOP)_160
+
+own-checks-160: layout
+	$(MAKE) $(GRADE_160) scan-shift test-enables xprop power
+	$(MAKE) $(GRADE_160) floorplan-check CHECK_STAGE=route
+
+signoff-160: layout
+	$(MAKE) -j 2 signoff-160-run own-checks-160
 
 # DOCUMENT PICTURE
 # The README's picture of the final layout, committed with this rule as its generator.

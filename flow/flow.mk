@@ -154,9 +154,10 @@ $(FINAL_DIR)/sram_clocks_%.rpt: $(FINAL_DB) $(FLOW_DIR)/sram_clocks.tcl
 # CHECKS
 # CHECK_STAGE picks the layout that is held to the targets: place in CI, route later.
 CHECK_STAGE ?= place
+FLOORPLAN_LIMITS ?= signoff/$(LAYOUT_TOP).limits.toml
 floorplan-check: $(BUILD_DIR)/$(CHECK_STAGE)/$(LAYOUT_TOP)_$(CHECK_STAGE).odb
-	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) \
-	  --limits signoff/$(LAYOUT_TOP).limits.toml \
+	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --period-ns $(CORE_PERIOD_NS) \
+	  --limits $(FLOORPLAN_LIMITS) \
 	  --floorplan $(BUILD_DIR)/scan/$(LAYOUT_TOP)_scan.def --reference $(FLOORPLAN_REFERENCE) \
 	  --placed $(BUILD_DIR)/$(CHECK_STAGE)/$(LAYOUT_TOP)_$(CHECK_STAGE).def
 

@@ -440,8 +440,11 @@ def main():
     parser.add_argument("--placed", help="placed or routed DEF")
     parser.add_argument("--reference", help="die, ports and macros that the layout must keep")
     parser.add_argument("--only", help="comma-separated subset of " + ",".join(CHECKS))
+    parser.add_argument("--period-ns", type=float, help="core period of the grade, for the report")
     args = parser.parse_args()
     selected = args.only.split(",") if args.only else CHECKS
+    if args.period_ns:
+        print(f"core period {args.period_ns} ns: no floorplan or scan target depends on it")
 
     # INPUTS
     sizes = {}

@@ -11,7 +11,10 @@ def main():
     parser = argparse.ArgumentParser(description="Every clock gate of a netlist must take its test enable from scan_en.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--net", default="scan_en")
+    parser.add_argument("--period-ns", type=float, help="core period of the grade, for the report")
     args = parser.parse_args()
+    if args.period_ns:
+        print(f"core period {args.period_ns} ns: the check reads the netlist's connections alone")
 
     try:
         text = open(args.netlist).read()

@@ -11,7 +11,7 @@ POWER_NETLIST ?= $(BUILD_DIR)/final/$(POWER_TOP).v
 POWER_SPEF ?= $(BUILD_DIR)/final/$(POWER_TOP)_typ.spef
 POWER_SDC ?= constraints/func.sdc
 POWER_RUNS := idle one_slot workload
-POWER_PERIOD_NS := 7.142
+POWER_PERIOD_NS = $(CORE_PERIOD_NS)
 POWER_JOBS ?= 3
 POWER_CASE := tests/cases/power_gates_bypassed.v
 
@@ -125,6 +125,23 @@ power-check-fails: power-activity
 	  echo "power_ratios passed a layout with three times its wire capacitance"; exit 1; \
 	else \
 	  grep "^FAIL workload_cells_mw" $(POWER_DIR)/fails/heavy.log; \
+	fi
+	@if $(PYTHON) $(POWER_SCRIPT) measure --def $(POWER_DEF) --sdc $(POWER_SDC) --period-ns 9.0 $(POWER_MEASURE_RUNS) \
+	    --openroad $(OPENROAD) --out $(POWER_DIR)/fails/period --reports $(POWER_DIR)/fails/period/reports \
+	    > $(POWER_DIR)/fails/period.log 2>&1; then \
+	  echo "power_ratios passed bench runs of another core period"; exit 1; \
+	else \
+	  grep "^FAIL unmeasurable: .*the bench ran at $(POWER_PERIOD_NS) ns, not at 9.0 ns" $(POWER_DIR)/fails/period.log; \
+	fi
+	@printf 'set ::CORE_PERIOD_NS 9.0\nsource %s\n' $(abspath $(POWER_SDC)) > $(POWER_DIR)/fails/fixed_period.sdc
+	@if $(PYTHON) $(POWER_SCRIPT) measure --def $(POWER_DEF) --sdc $(POWER_DIR)/fails/fixed_period.sdc \
+	    --period-ns $(POWER_PERIOD_NS) $(POWER_MEASURE_RUNS) \
+	    --openroad $(OPENROAD) --out $(POWER_DIR)/fails/sdc --reports $(POWER_DIR)/fails/sdc/reports \
+	    > $(POWER_DIR)/fails/sdc.log 2>&1; then \
+	  echo "power_ratios passed constraints that fix the core period at 9 ns"; exit 1; \
+	else \
+	  grep "^FAIL unmeasurable: the constraints give clk 9.0 ns, but the bench ran at $(POWER_PERIOD_NS) ns" \
+	    $(POWER_DIR)/fails/sdc.log; \
 	fi
 	@rm -rf $(POWER_DIR)/fails/units && mkdir -p $(POWER_DIR)/fails/units
 	@for file in $(abspath $(POWER_DIR))/measure/*.tsv $(abspath $(POWER_DIR))/measure/*.json \

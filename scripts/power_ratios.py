@@ -10,9 +10,10 @@ from pathlib import Path
 IDLE_MAX_PCT = 12.0
 ONE_SLOT_MAX_PCT = 35.0
 GATED_MIN_PCT = 90.0
-# Release 2.0 targets, in standard-cell mW at the typical corner.
-IDLE_MAX_MW = 2.5
-FOUR_SLOT_MAX_MW = 57.4
+# Targets in standard-cell mW at the typical corner, by core period: release 2.0's at 140 MHz, and the idle
+# target alone at 160 MHz.
+POWER_TARGETS_MW = {7.142: (("idle", 2.5), ("workload", 57.4)), 6.25: (("idle", 2.5),)}
+PERIOD_TOLERANCE_PCT = 0.1
 ANNOTATED_MIN_PCT = 95.0
 SPLIT_TOLERANCE_PCT = 0.1
 WINDOW_TOLERANCE_PS = 2
@@ -21,7 +22,6 @@ RUNS = ("idle", "one_slot", "workload")
 REPORTS = {"idle": "idle.rpt", "one_slot": "one_slot.rpt", "workload": "four_slots.rpt"}
 TITLES = {"idle": "idle", "one_slot": "one slot", "workload": "four slots (workload)"}
 LIMITS = (("idle", IDLE_MAX_PCT), ("one_slot", ONE_SLOT_MAX_PCT))
-POWER_LIMITS = (("idle", IDLE_MAX_MW), ("workload", FOUR_SLOT_MAX_MW))
 CLASSES = ("clock tree", "flops", "logic", "clock gates")
 SCOPE = "monazite_dem_tb/dut"
 TCL = Path(__file__).with_suffix(".tcl")
@@ -123,6 +123,8 @@ def run_openroad(args, runs):
         env["POWER_TOP"] = args.top
     if args.sdc:
         env["POWER_SDC"] = str(require_file(args.sdc))
+    if args.period_ns:
+        env["CORE_PERIOD_NS"] = str(args.period_ns)
     if args.spef:
         env["POWER_SPEF"] = str(require_file(args.spef))
     if args.gated_only:
@@ -210,6 +212,13 @@ def run_power(run, json_path, annotation_path, instances_path, classes):
     }
 
 
+def power_limits(period_ns):
+    for period, limits in POWER_TARGETS_MW.items():
+        if abs(period - period_ns) <= PERIOD_TOLERANCE_PCT / 100.0 * period:
+            return limits
+    raise Unmeasurable(f"no power targets for a core period of {period_ns} ns")
+
+
 # REPORTS
 def figure(value, unit=""):
     text = f"{value:,.0f}" if abs(value - round(value)) < 0.05 else f"{value:,.1f}"
@@ -224,7 +233,7 @@ def write_report(path, run, args, window, figures, ratios, gated, libraries, pow
         "",
         f"Layout        {args.def_file}",
         f"Parasitics    {args.spef or 'extracted from the layout'}",
-        f"Constraints   {args.sdc}, clocks propagated",
+        f"Constraints   {args.sdc}, clocks propagated, clk at {args.period_ns} ns",
         f"Liberty       {', '.join(libraries)}",
         f"Bench run     {window['plusargs']}, BENCH PASS after {window['cycles']:,} cycles",
         f"Window        {start:,.3f} ns to {end:,.3f} ns: {length:,.3f} ns, "
@@ -262,6 +271,10 @@ def measure(args):
         for run in RUNS:
             log_path, saif = getattr(args, run)
             window = bench_run(run, log_path)
+            ran_at = re.search(r"\+period_ns=(\S+)", window["plusargs"])
+            if not ran_at or abs(float(ran_at.group(1)) - args.period_ns) > PERIOD_TOLERANCE_PCT / 100.0 * args.period_ns:
+                stated = f"{ran_at.group(1)} ns" if ran_at else "no stated period"
+                raise Unmeasurable(f"{log_path}: the bench ran at {stated}, not at {args.period_ns} ns")
             duration = saif_duration_ps(saif)
             if abs(duration - (window["end"] - window["start"])) > WINDOW_TOLERANCE_PS:
                 raise Unmeasurable(f"{saif}: a window of {duration / 1000.0:.3f} ns, but the {run} run's window is "
@@ -275,6 +288,12 @@ def measure(args):
             (reports / name).unlink(missing_ok=True)
 
     results = run_openroad(args, runs)
+    if args.sdc:
+        periods = [float(fields[1]) for fields in results if fields[0] == "clock_period"]
+        if len(periods) != 1:
+            raise Unmeasurable("no period of clk from the constraints")
+        if abs(periods[0] - args.period_ns) > PERIOD_TOLERANCE_PCT / 100.0 * args.period_ns:
+            raise Unmeasurable(f"the constraints give clk {periods[0]} ns, but the bench ran at {args.period_ns} ns")
     gated = [fields for fields in results if fields[0] == "gated"]
     if not gated:
         raise Unmeasurable("no gated-flop count")
@@ -311,7 +330,7 @@ def measure(args):
             if verdict == "FAIL":
                 failures.append(f"{run} standard-cell power is {ratio:.1f}% of full load, above {limit:.0f}%")
         powers = []
-        for run, limit in POWER_LIMITS:
+        for run, limit in power_limits(args.period_ns):
             milliwatts = power[run]["cells"] * 1e3
             verdict = "PASS" if milliwatts <= limit else "FAIL"
             powers.append((run, milliwatts, limit, verdict))

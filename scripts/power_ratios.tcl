@@ -103,8 +103,13 @@ close $connection_file
 result connections $out_dir/connections.tsv
 
 # CONSTRAINTS AND PARASITICS
+# The constraints take the core period from a Tcl variable.
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set ::CORE_PERIOD_NS $::env(CORE_PERIOD_NS)
+}
 read_sdc $::env(POWER_SDC)
 set_propagated_clock [all_clocks]
+result clock_period [get_property [get_clocks clk] period]
 if {[info exists ::env(POWER_SPEF)]} {
   read_spef $::env(POWER_SPEF)
 } else {

@@ -25,12 +25,13 @@ XPROP_CASE := $(DFT_DIR)/cases/xprop_fifo_no_reset
 
 DFT_ENV = PYTHON=$(PYTHON) THREADS=$(THREADS)
 XPROP_RUN = $(DFT_ENV) tests/xprop/run_xprop.sh $(if $(XPROP_SAMPLES),--samples $(XPROP_SAMPLES)) \
-  --cycles $(XPROP_CYCLES) --seed $(XPROP_SEED) --timeout $(XPROP_TIMEOUT_S)
+  --cycles $(XPROP_CYCLES) --seed $(XPROP_SEED) --timeout $(XPROP_TIMEOUT_S) --period-ns $(CORE_PERIOD_NS)
 
 .PHONY: scan-shift scan-shift-fails xprop xprop-rtl xprop-netlist xprop-fails
 
 # SCAN SHIFT
 scan-shift:
+	@echo "core period $(CORE_PERIOD_NS) ns: the chains shift at the 25 MHz shift clock in every grade"
 	$(DFT_ENV) tests/scan/run_scan.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(DFT_DIR)/scan/$(SCAN_STAGE) \
 	  $(SCAN_SEED) $(SCAN_TIMEOUT_S)
 
@@ -71,7 +72,7 @@ xprop-fails:
 TEST_ENABLE_NETLIST ?= $(BUILD_DIR)/synth/$(TOP).v
 .PHONY: test-enables test-enables-fails
 test-enables: $(TEST_ENABLE_NETLIST)
-	$(PYTHON) scripts/check_test_enables.py --netlist $(TEST_ENABLE_NETLIST)
+	$(PYTHON) scripts/check_test_enables.py --netlist $(TEST_ENABLE_NETLIST) --period-ns $(CORE_PERIOD_NS)
 
 # The check must reject the netlist with the first gate's test enable tied low.
 test-enables-fails: $(TEST_ENABLE_NETLIST)

@@ -13,6 +13,7 @@ seed=1
 cycles=2000
 samples=""
 timeout_s=600
+period_ns=7.142
 
 while [ $# -gt 0 ]; do
   case $1 in
@@ -24,9 +25,10 @@ while [ $# -gt 0 ]; do
     --cycles) cycles=$2; shift 2 ;;
     --samples) samples=$2; shift 2 ;;
     --timeout) timeout_s=$2; shift 2 ;;
+    --period-ns) period_ns=$2; shift 2 ;;
     *)
       echo "usage: $0 --out FOLDER (--rtl LIST [--replace FILE ...] | --netlist FILE)" \
-        "[--seed N] [--cycles N] [--samples FILE] [--timeout S]" >&2
+        "[--seed N] [--cycles N] [--samples FILE] [--timeout S] [--period-ns NS]" >&2
       exit 2
       ;;
   esac
@@ -78,7 +80,7 @@ $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 EOF
 
 # RUN
-set -- "+cycles=$cycles"
+set -- "+cycles=$cycles" "+period_ns=$period_ns"
 [ -n "$samples" ] && { [ -f "$samples" ] || fail "no samples file $samples"; set -- "$@" "+samples=$samples"; }
 start=$(date +%s)
 "$simulate" xprop_tb "$seed" "$timeout_s" "$folder/sim.log" "$folder/sources.f" "$folder/libraries.f" "$@"

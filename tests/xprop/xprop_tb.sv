@@ -11,7 +11,6 @@ module xprop_tb;
   localparam logic [31:0] CTRL_RUN    = 32'h0000_00F1;
 
   // TIMING
-  localparam real CLK_PERIOD_NS  = 7.142;
   localparam real HCLK_PERIOD_NS = 14.285;
   localparam real HCLK_START_NS  = 3.3;
   localparam int  RESET_CYCLES   = 16;         // clk cycles with both resets asserted
@@ -20,7 +19,8 @@ module xprop_tb;
   localparam int  BURST_LENGTH   = 256;
 
   // RUN SETTINGS
-  int cycles = 1600;
+  int  cycles = 1600;
+  real period_ns = 7.142;                        // core clock, +period_ns=
 
   // CLOCKS AND RESETS
   // Both resets are low from the start, as at power-up, so no edge applies them.
@@ -33,7 +33,10 @@ module xprop_tb;
   bit   core_released = 1'b0;
   bit   fabric_released = 1'b0;
 
-  always #(CLK_PERIOD_NS / 2.0) clk = ~clk;
+  initial begin : core_clock
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
 
   initial begin
     #(HCLK_START_NS);
@@ -254,7 +257,7 @@ module xprop_tb;
       @(posedge clk);
       if (smp_valid && smp_ready === 1'b1) accepted++;
       if (smp_ready === 1'b1 && first_ready < 0) first_ready = cycle;
-      #(CLK_PERIOD_NS / 4.0);
+      #(period_ns / 4.0);
       smp_valid = (accepted < BURST_LENGTH);
       smp_first = (accepted == 0);
       smp_tag = (accepted == 0) ? 16'h5A31 : 16'($urandom);
@@ -289,7 +292,7 @@ module xprop_tb;
     if (!core_ready_seen) fail("STATUS", "STATUS.core_ready never read as 1");
     if (accepted < BURST_LENGTH) fail("samples", $sformatf("only %0d of %0d samples accepted", accepted, BURST_LENGTH));
     if (errors == 0) begin
-      $display("XPROP PASS %0d cycles, outputs checked in %0d", cycles, checked);
+      $display("XPROP PASS %0d cycles of %0.3f ns, outputs checked in %0d", cycles, period_ns, checked);
     end else begin
       foreach (failures[kind]) $display("XPROP FAIL %s: %0d failures", kind, failures[kind]);
       $error("XPROP FAIL %0d errors", errors);
