@@ -59,6 +59,7 @@ check-design-grades:
 
 # The check must reject the committed file against another period.
 check-design-grades-fails:
+	@mkdir -p $(BUILD_DIR)
 	@if $(PYTHON) scripts/design_grade.py --period-ns 6.3 --output design_160.json --check \
 	    > $(BUILD_DIR)/check-design-grades-fails.log 2>&1; then \
 	  echo "design_grade passed design_160.json against a period of 6.3 ns"; exit 1; \
