@@ -11,7 +11,10 @@ onwards. The retry change of release 1.1 was reviewed in the same way, from
 the specification and the model's measurements, and added E-1 to E-3.
 The clock gates of release 2.0 were reviewed from the requirements, the
 specification and the change's plan while the RTL was written, and the review
-read each unit's change before it was merged. It added P-1 to P-6.
+read each unit's change before it was merged. It added P-1 to P-6. The plan
+of the 160 MHz speed grade (the same layout signed off at 6.25 ns and at
+7.142 ns) was reviewed before its bench and configuration were written, and
+added G-1 to G-4.
 
 The "status" column says what has been run on the frozen RTL. "passed" names
 a bench run or check that passed; "open" means the covering test or run has
@@ -435,3 +438,56 @@ not passed, or the finding is kept as a known limit.
      - floorplan check; power check's idle table
      - passed: 142 flops clocked at idle, as the specification lists (power
        run of the layout of commit 1f31667)
+   * - G-1
+     - The bench fails at 6.25 ns. Its ``reset_capture`` run stops at cycle
+       10,536 because a handshake edge at 66,000,000 ps falls on a ``clk``
+       edge, which the simulator may order either way. The bench predicts
+       each crossing from exact edge times, and the guard fails the run
+       rather than guess.
+     - serious
+     - Before the ``KALMAN_P`` write and before the fabric's release, the
+       bench waits whole ``hclk`` periods until every handshake edge of the
+       step and its sweep point lie clear of the other clock's edges. No
+       point, run or check was dropped, and the guard stays.
+     - every bench run at 7.142 ns and 6.25 ns (the two configurations'
+       ``bench`` check); ``make bench-period-sweep`` from 5.50 to 7.50 ns;
+       ``make bench-period-sweep-fails``
+     - passed: 16 of 16 bench items at each period, 41 of 41 sweep periods
+       (release 2.0's bench failed at 6.20 and 6.25 ns); record of the bench
+       at any core period
+   * - G-2
+     - Sharing the design description makes the 160 MHz bench and power run
+       at 140 MHz. The design file gives ``clk`` 7.142 ns, the bench takes
+       the first clock's period, and the power check fixed 7.142 ns in its
+       make file.
+     - serious
+     - The 160 MHz configuration names its own design file, generated from
+       ``design.json`` with ``clk`` at 6.25 ns (``make design-grades``). The
+       own checks take ``CORE_PERIOD_NS``, and each report states it.
+     - the 160 MHz configuration's ``bench`` check; the own power reports
+     - passed: the bench ran with ``+period_ns=6.25``, and the power
+       reports give ``clk at 6.25 ns``, checked against the constraints and
+       each bench run (160 MHz grade record)
+   * - G-3
+     - The crossing and reset bounds could stay at 7.142 ns under the 160 MHz
+       clock, since the constraints fixed the core period in one variable
+       that bounds both crossings and ``rst_n``.
+     - serious
+     - The constraints take the core period and its setup uncertainty from
+       ``CORE_PERIOD_NS`` and ``CORE_SETUP_UNCERTAINTY_NS``, which the 160 MHz
+       configuration's modes set, so every bound follows the period.
+     - the 160 MHz configuration's ``sdc`` check (``max_delay_ns`` 6.25)
+     - passed: 23 of 23 items; the effective constraints give ``clk``
+       6.25 ns, 0.1875 ns of setup uncertainty and every ``set_max_delay`` at
+       6.25 ns (160 MHz run on release 2.0's layout, 160 MHz grade record)
+   * - G-4
+     - A power goal of 61.7 mW at 160 MHz (release 2.0's 53.95 mW scaled by
+       160/140) leaves about 0.1 mW for the closure, since release 2.0's
+       layout would measure about 61.6 mW at 160 MHz.
+     - serious
+     - The goal is 64.7 mW, release 2.0's energy per symbol with 5% for the
+       closure's upsizing and copied registers, written before any 160 MHz
+       run.
+     - sign-off ``power_mw`` of the 160 MHz configuration, as a goal
+     - passed on release 2.0's layout: 61.59 mW (160 MHz grade record); to
+       be judged again on the closed layout

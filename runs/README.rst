@@ -140,6 +140,16 @@ give cause and fix for the runs that decided something.
      - not recorded
      - 0
      - 1,151,685
+   * - release 2.0's layout judged at 160 MHz (6.25 ns), whole run of the
+       160 MHz configuration (SIGNOFF FAIL on record alone)
+     - 239968d
+     - GDS, sign-off
+     - +0.005
+     - 0
+     - +0.077
+     - not recorded
+     - 0
+     - 1,151,685
 
 Records
 -------
@@ -179,3 +189,8 @@ Records
 - ``mutant_105_proof.rst``: mutants 105 and 92 against the frame unit, with
   the equivalence checker (no verdict) and the open model checker (proved by
   1-induction on a strengthened miter), with their controls.
+- ``bench_periods.rst``: the bench at any core period, the sweep of
+  ``reset_capture`` from 5.50 to 7.50 ns and the bench's changes, each with
+  its reason.
+- ``grade_160.rst``: release 2.0's layout judged at 160 MHz, the path record by
+  class at 6.25 ns, the power at both periods and the plan for the closure.
