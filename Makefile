@@ -31,6 +31,8 @@ help:
 	@echo "make layout     synthesis to GDS and the hand-off views"
 	@echo "make handoff    every view for the chip team in build/handoff, checked, with a manifest"
 	@echo "make signoff    layout, the full sign-off run and the project's own checks"
+	@echo "make signoff-160  the same for the 160 MHz grade on the same layout, in folders of its own"
+	@echo "make paths-160  setup by path class, worst paths, hold and SRAM hold cells at 6.25 ns"
 	@echo "make eco ECO_START_DIR=DIR  the checkout's RTL as an ECO on the final layout in DIR, to GDS"
 	@echo "make ir-sources the chip's feed points for the IR check, from the final DEF; ir-crossings and"
 	@echo "                ir-ends run power and ir with them"

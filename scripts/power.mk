@@ -95,8 +95,10 @@ $(POWER_DIR)/%/window.saif: $(POWER_SOURCES) $(POWER_SCRIPT) tools/tools.mk $$(w
 power-case:
 	$(PYTHON) $(POWER_SCRIPT) case --output $(POWER_CASE)
 
-# The script must reject a netlist whose clock gates are bypassed, and activity of another
-# run given as the full-load activity. The unit tables must reject a class file without the
+# The script must reject a netlist whose clock gates are bypassed, activity of another run
+# given as the full-load activity, a layout with three times its wire capacitance (over the
+# four-slot target at 140 MHz, the idle one at 160 MHz), bench runs of another period and
+# constraints that fix another period. The unit tables must reject a class file without the
 # scheduler's cells, which reads the folder of the last measurement.
 power-check-fails: power-activity
 	@mkdir -p $(POWER_DIR)/fails
@@ -124,7 +126,7 @@ power-check-fails: power-activity
 	    > $(POWER_DIR)/fails/heavy.log 2>&1; then \
 	  echo "power_ratios passed a layout with three times its wire capacitance"; exit 1; \
 	else \
-	  grep "^FAIL workload_cells_mw" $(POWER_DIR)/fails/heavy.log; \
+	  grep -E "^FAIL (workload|idle)_cells_mw" $(POWER_DIR)/fails/heavy.log; \
 	fi
 	@if $(PYTHON) $(POWER_SCRIPT) measure --def $(POWER_DEF) --sdc $(POWER_SDC) --period-ns 9.0 $(POWER_MEASURE_RUNS) \
 	    --openroad $(OPENROAD) --out $(POWER_DIR)/fails/period --reports $(POWER_DIR)/fails/period/reports \
