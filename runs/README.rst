@@ -140,6 +140,16 @@ give cause and fix for the runs that decided something.
      - not recorded
      - 0
      - 1,151,685
+   * - release 2.0 RTL with the bench for any core period, ``make
+       signoff`` (whole 140 MHz run and own checks), SIGNOFF PASS
+     - e8cf4e2
+     - GDS, sign-off
+     - +0.870
+     - 0
+     - +0.077
+     - not recorded
+     - 0
+     - 1,151,685
    * - release 2.0's layout judged at 160 MHz (6.25 ns), whole run of the
        160 MHz configuration (SIGNOFF FAIL on record alone)
      - 239968d

@@ -298,6 +298,16 @@ before their RTL or scripts. Item 1 is needed in any case, and the layout of
 item 1 alone is judged at placement and global route before items 2 to 5
 start.
 
+The 140 MHz grade
+-----------------
+
+``make signoff`` on the working copy of commit e8cf4e2 (documents aside), with
+the same layout, ran the 140 MHz configuration's whole run and every own check
+after the bench change: ``SIGNOFF PASS monazite_dem: 30 passed; not
+applicable: frozen, rebuilt, levels, faults`` in 81 min 16 s, with setup
++0.870 ns, hold +0.077 ns, ``power_mw`` 53.95 mW and IR 0.072%, the figures
+of release 2.0. Every own check passed and each bad input failed.
+
 Not run
 -------
 
