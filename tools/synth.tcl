@@ -3,6 +3,8 @@ source [file join [file dirname [info script]] synth_setup.tcl]
 
 # DESIGN
 read_rtl -top $top {*}$sources
+# The layout's speed grade sets the core period before the constraints are read.
+source [file join [file dirname [info script]] .. flow grade.tcl]
 read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS

@@ -33,7 +33,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-SYNTH_SCRIPTS = tools/synth_setup.tcl tools/synth.tcl
+SYNTH_SCRIPTS = tools/synth_setup.tcl tools/synth.tcl flow/grade.tcl
 
 $(SYNTH_DIR)/inputs.sha: $(RTL_LIST) $(RTL_FILES) $(SYNTH_SCRIPTS) $(SDC_FILES) tools/tools.mk stamp_check
 	$(call write_stamp,$(SYNTH) --version; echo $(PDK_ROOT) $(FLOW_HOME) $(RTL_FILES); \
