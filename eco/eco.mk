@@ -51,7 +51,7 @@ $(ECO_PATCH_TCL): $(ECO_PATCH_DIR)/inputs.sha256
 
 # PATCH, PLACEMENT AND REPAIR ON THE START DATABASE
 $(ECO_STAGE_DIR)/inputs.sha256: $(ECO_PATCH_TCL) FORCE
-	$(call stamp,$(ECO_PATCH_TCL) $(ECO_START_DB) eco/eco.tcl $(FLOW_SETTINGS) $(LAYOUT_SDC))
+	$(call stamp,$(ECO_PATCH_TCL) $(ECO_START_DB) eco/eco.tcl $(FLOW_SETTINGS) $(FLOW_GRADE) $(LAYOUT_SDC))
 
 $(ECO_PLACED_DB): $(ECO_STAGE_DIR)/inputs.sha256
 	@echo "eco: $(LAYOUT_TOP)"
@@ -61,7 +61,7 @@ $(ECO_PLACED_DB): $(ECO_STAGE_DIR)/inputs.sha256
 
 # ROUTING OF THE CHANGED NETS
 $(ECO_DIR)/route/inputs.sha256: $(ECO_PLACED_DB) FORCE
-	$(call stamp,$(ECO_PLACED_DB) eco/eco_route.tcl $(FLOW_SETTINGS))
+	$(call stamp,$(ECO_PLACED_DB) eco/eco_route.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
 
 $(ECO_ROUTE_DB): $(ECO_DIR)/route/inputs.sha256
 	@echo "eco route: $(LAYOUT_TOP)"
@@ -72,7 +72,7 @@ $(ECO_ROUTE_DB): $(ECO_DIR)/route/inputs.sha256
 # FILL AND FINAL VIEWS
 # The flow's finishing, GDS and view scripts run unchanged on the ECO's folder.
 $(ECO_FINAL_DIR)/inputs.sha256: $(ECO_ROUTE_DB) FORCE
-	$(call stamp,$(ECO_ROUTE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/finish.tcl $(FLOW_SETTINGS))
+	$(call stamp,$(ECO_ROUTE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/finish.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
 
 $(ECO_FINAL_DB): $(ECO_FINAL_DIR)/inputs.sha256
 	@echo "eco finish: $(LAYOUT_TOP)"
@@ -89,7 +89,7 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DIR)/gds.sha256
 	  --out $@ > $(ECO_FINAL_DIR)/gds.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/gds.log; exit 1; }
 
 $(ECO_VIEWS_DIR)/inputs.sha256: $(ECO_FINAL_DB) FORCE
-	$(call stamp,$(ECO_FINAL_DB) $(LAYOUT_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/timing_model.tcl $(FLOW_SETTINGS))
+	$(call stamp,$(ECO_FINAL_DB) $(LAYOUT_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/timing_model.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
 
 $(ECO_VIEWS_DIR)/$(LAYOUT_TOP).lef: $(ECO_VIEWS_DIR)/inputs.sha256
 	@echo "eco abstract: $(LAYOUT_TOP)"

@@ -34,6 +34,8 @@ define run_stage
 endef
 
 FLOW_SETTINGS := $(FLOW_DIR)/settings.tcl
+# The layout's speed grade, which settings.tcl reads; stamps count it as a setting.
+FLOW_GRADE := $(FLOW_DIR)/grade.tcl
 FLOORPLAN_REFERENCE := $(FLOW_DIR)/floorplan_release_1_1.txt
 PLATFORM_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
@@ -65,28 +67,28 @@ layout: $(FINAL_GDS) $(VIEWS)
 
 # FLOORPLAN
 $(BUILD_DIR)/floorplan/inputs.sha256: $(NETLIST) $(LAYOUT_SDC) FORCE
-	$(call stamp,$(NETLIST) $(LAYOUT_SDC) $(FLOW_DIR)/floorplan.tcl $(FLOW_SETTINGS) $(FLOORPLAN_REFERENCE),$(PLATFORM_VIEWS))
+	$(call stamp,$(NETLIST) $(LAYOUT_SDC) $(FLOW_DIR)/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_GRADE) $(FLOORPLAN_REFERENCE),$(PLATFORM_VIEWS))
 
 $(FLOORPLAN_DB): $(BUILD_DIR)/floorplan/inputs.sha256
 	$(call run_stage,floorplan,floorplan)
 
 # SCAN FLOPS
 $(BUILD_DIR)/scan/inputs.sha256: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_DB) $(FLOW_DIR)/scan_swap.tcl $(FLOW_SETTINGS))
+	$(call stamp,$(FLOORPLAN_DB) $(FLOW_DIR)/scan_swap.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
 
 $(SCAN_DB): $(BUILD_DIR)/scan/inputs.sha256
 	$(call run_stage,scan,scan_swap)
 
 # POWER GRID
 $(BUILD_DIR)/pdn/inputs.sha256: $(SCAN_DB) FORCE
-	$(call stamp,$(SCAN_DB) $(FLOW_DIR)/pdn.tcl $(FLOW_SETTINGS))
+	$(call stamp,$(SCAN_DB) $(FLOW_DIR)/pdn.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
 
 $(PDN_DB): $(BUILD_DIR)/pdn/inputs.sha256
 	$(call run_stage,pdn,pdn)
 
 # PLACEMENT AND SCAN CHAINS
 $(BUILD_DIR)/place/inputs.sha256: $(PDN_DB) FORCE
-	$(call stamp,$(PDN_DB) $(LAYOUT_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_SETTINGS))
+	$(call stamp,$(PDN_DB) $(LAYOUT_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
 
 $(PLACE_DB): $(BUILD_DIR)/place/inputs.sha256
 	@mkdir -p $(BUILD_DIR)/gplace
@@ -94,21 +96,21 @@ $(PLACE_DB): $(BUILD_DIR)/place/inputs.sha256
 
 # CLOCK TREE
 $(BUILD_DIR)/cts/inputs.sha256: $(PLACE_DB) FORCE
-	$(call stamp,$(PLACE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/cts.tcl $(FLOW_SETTINGS))
+	$(call stamp,$(PLACE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/cts.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
 
 $(CTS_DB): $(BUILD_DIR)/cts/inputs.sha256
 	$(call run_stage,cts,cts)
 
 # ROUTING
 $(BUILD_DIR)/route/inputs.sha256: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(LAYOUT_SDC) $(FLOW_DIR)/route.tcl $(FLOW_SETTINGS))
+	$(call stamp,$(CTS_DB) $(LAYOUT_SDC) $(FLOW_DIR)/route.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
 
 $(ROUTE_DB): $(BUILD_DIR)/route/inputs.sha256
 	$(call run_stage,route,route)
 
 # FILL AND FINAL VIEWS
 $(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/finish.tcl $(FLOW_SETTINGS))
+	$(call stamp,$(ROUTE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/finish.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha256
 	$(call run_stage,finish,finish)
@@ -129,7 +131,7 @@ $(FINAL_GDS): $(FINAL_DIR)/gds.sha256
 # Each corner's timing model is written in a session of its own, because with several
 # corners loaded the fast model takes the slow corner's clock-to-output delays.
 $(VIEWS_DIR)/inputs.sha256: $(FINAL_DB) FORCE
-	$(call stamp,$(FINAL_DB) $(LAYOUT_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/timing_model.tcl $(FLOW_SETTINGS))
+	$(call stamp,$(FINAL_DB) $(LAYOUT_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/timing_model.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
 
 $(VIEWS_DIR)/$(LAYOUT_TOP).lef: $(VIEWS_DIR)/inputs.sha256
 	$(call run_stage,abstract,abstract)

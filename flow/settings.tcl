@@ -4,6 +4,7 @@ set netlist $::env(NETLIST)
 set sdc_file $::env(SDC)
 set shift_sdc_file $::env(SHIFT_SDC)
 set build_dir $::env(BUILD_DIR)
+source [file join [file dirname [info script]] grade.tcl]
 
 # VIEWS
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
