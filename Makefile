@@ -30,8 +30,9 @@ help:
 	@echo "make cases      regenerate tests/cases from the model"
 	@echo "make layout     synthesis to GDS and the hand-off views"
 	@echo "make handoff    every view for the chip team in build/handoff, checked, with a manifest"
-	@echo "make signoff    layout, the full sign-off run and the project's own checks"
-	@echo "make signoff-160  the same for the 160 MHz grade on the same layout, in folders of its own"
+	@echo "make signoff    layout, the whole sign-off runs of both speed grades with the release bars, and the"
+	@echo "                project's own checks at 7.142 ns and 6.25 ns"
+	@echo "make signoff-160  the 160 MHz grade alone on the same layout, in folders of its own"
 	@echo "make paths-160  setup by path class, worst paths, hold and SRAM hold cells at 6.25 ns"
 	@echo "make eco ECO_START_DIR=DIR  the checkout's RTL as an ECO on the final layout in DIR, to GDS"
 	@echo "make ir-sources the chip's feed points for the IR check, from the final DEF; ir-crossings and"
@@ -94,17 +95,26 @@ own-checks: layout scan-shift scan-shift-fails test-enables test-enables-fails x
   formal-mutants formal-units formal-units-fails
 	$(MAKE) floorplan-check floorplan-reference-fails CHECK_STAGE=route
 
-# The sign-off run and the own checks read the same layout and run side by side.
-SIGNOFF_FLAGS ?=
-.PHONY: signoff-run
+# Both speed grades judge the same layout. Their whole runs go one after the other, with the release bars unless
+# SIGNOFF_FLAGS says otherwise, while the own checks run beside them, first at 7.142 ns and then at 6.25 ns in
+# folders of their own.
+SIGNOFF_FLAGS ?= --release
+.PHONY: signoff-run signoff-runs own-checks-grades
 signoff-run: layout
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(TOP)
 
-signoff: layout
-	$(MAKE) -j 4 signoff-run own-checks
+signoff-runs: layout
+	@status=0; $(MAKE) signoff-run || status=1; $(MAKE) signoff-160-run || status=1; exit $$status
 
-# The 160 MHz grade judges the same layout with its own configuration and output folder, and its own checks
-# run at 6.25 ns in folders of their own.
+own-checks-grades: layout
+	$(MAKE) -j 4 own-checks
+	$(MAKE) -j 2 own-checks-160
+
+signoff: layout
+	$(MAKE) -j 2 signoff-runs own-checks-grades
+
+# The 160 MHz grade alone, on the same layout, with its own configuration and output folder, and its own checks
+# at 6.25 ns in folders of their own.
 GRADE_160 = CORE_PERIOD_NS=6.25 POWER_DIR=$(BUILD_DIR)/power_160 DFT_DIR=$(BUILD_DIR)/dft_160 \
   FLOORPLAN_LIMITS=signoff/$(TOP)_160.limits.toml
 .PHONY: signoff-160 signoff-160-run own-checks-160
