@@ -5,6 +5,9 @@ monazite-dem is one flat hard block of 2,205.60 x 1,470.42 um in IHP SG13G2,
 with eight SRAM macros inside. It runs on two asynchronous clocks (``clk`` at
 140 MHz for the detector and both streams, ``hclk`` at 70 MHz for the AHB-Lite
 registers), has one supply pair, and routes its signals on Metal1 to Metal5.
+A 160 MHz grade of the same layout (``clk`` at 6.25 ns) is in preparation,
+and the hand-off carries its constraints and power reports beside those of
+the 140 MHz grade. ``hclk`` and scan shift are the same in both grades.
 These notes are for the chip team that places it. The ports, stream formats
 and registers are specified in the interface notes, and the floorplan is
 derived in the floorplan notes.
@@ -58,12 +61,13 @@ committed.
    * - ``monazite_dem_{slow,typ,fast}.spef``
      - one a file
      - parasitics of the routed wires
-   * - ``monazite_dem_{func,shift}_{slow,typ,fast}.sdc``
+   * - ``monazite_dem_{func,shift}_{140,160}_{slow,typ,fast}.sdc``
      - one a file
-     - standalone constraints of each mode
-   * - ``power/{idle,one_slot,four_slots}.rpt``
+     - standalone constraints of each mode and speed grade
+   * - ``power/{140,160}/{idle,one_slot,four_slots}.rpt``
      - typical
-     - the three power reports of ``make power``
+     - the three power reports of ``make power`` at each grade's ``clk``
+       period
 
 The corners are the kit's: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
 fast (1.32 V, -40 C). The kit ships the SRAMs' fast view at -55 C only, so the
@@ -74,6 +78,25 @@ platform's rules and the technology LEF's via resistances. Capacitance is
 scaled by 1.12 at the slow corner and by 0.88 at the fast one, resistance is
 kept, and the typical file is the extraction itself. Sign-off scales the same
 way.
+
+The constraints and the power reports carry the speed grade in MHz in their
+names, and the other views serve both grades. The grades differ in the
+``clk`` period and its setup uncertainty alone:
+
+=====  ==========  ==================  ==================================
+Grade  ``clk``     setup uncertainty   power reports
+=====  ==========  ==================  ==================================
+140    7.142 ns    0.2143 ns           ``make power``
+160    6.25 ns     0.1875 ns           ``make power`` with
+                                       ``CORE_PERIOD_NS=6.25``
+=====  ==========  ==================  ==================================
+
+The functional files of the two grades differ in that period, its setup
+uncertainty and every bound derived from it (see Port budgets and
+constraints). Scan shift runs at 25 MHz in both grades, so the two shift files
+of a corner hold the same constraints and differ only in their title line.
+Each power report states the period it was measured at, and the manifest
+fails if that is not the period of its folder's grade.
 
 Outline and pins
 ----------------
@@ -380,21 +403,30 @@ Ports                         Input delay     Output delay
 ``smp_*``                     3.6 ns          3.6 ns
 ``frm_*``, ``trk_*``          2.9 ns          2.9 ns
 ``ahb_*``, ``hresetn``        6.4 ns          6.4 ns
-``scan_*``, func mode         25% of 7.142    25% of 7.142
+``scan_*``, func mode         25% of clk      25% of clk
 every port, shift mode        10.0 ns         10.0 ns
 ============================  ==============  ===============
 
 Minimum delays are 0 ns. ``rst_n`` is bounded to one ``clk`` period with no
 hold requirement in func mode, and is timed as a shift input in shift mode.
+The crossings between ``clk`` and ``hclk`` are also bounded to one ``clk``
+period, so in func mode the scan budgets, the ``rst_n`` bound and the crossing
+bounds follow the grade (a scan budget of 1.7855 ns at 140 MHz and of
+1.5625 ns at 160 MHz).
 
 The project's constraints source each other and the sign-off helper that
 finds the registers' mean arrival. The hand-off constraints stand alone
-instead: one file for each mode and corner, written after the clock tree from
-the constraints as sign-off reads them (OpenROAD with the physical netlist and
-the corner's parasitics). Each budget counts from a number: the clock arrival
+instead: one file for each mode, grade and corner, written after the clock
+tree from the constraints as sign-off reads them (OpenROAD with the physical
+netlist and the corner's parasitics). The layout flow's settings set the
+160 MHz grade, at which the layout is built, so the session that writes a
+file sets the period and setup uncertainty of the file's grade after reading
+them. Each budget counts from a number: the clock arrival
 at the register that the helper picks near the mean, late for a launch and
 early for a capture, as the timer takes a reference pin. The numbers stand in
-the header of each file and are generated into this table.
+the header of each file and are generated into this table. The release 2.0
+hand-off build wrote the 140 MHz files alone, so this table and the check
+table below hold that grade.
 
 .. generated references begin
 
@@ -402,78 +434,91 @@ the header of each file and are generated into this table.
    :header-rows: 1
 
    * - mode
+     - grade
      - corner
      - clock
      - early (ns)
      - late (ns)
      - reference register pin
    * - func
+     - 140 MHz
      - slow
      - ``clk``
      - 1.9642
      - 2.1709
      - ``u_trk_out.g_entry[49].entry_q[15]$_DFF_P_/CLK``
    * - func
+     - 140 MHz
      - slow
      - ``hclk``
      - 2.0889
      - 2.3088
      - ``u_regs.count_copy_q[7]$_DFF_PN0_/CLK``
    * - func
+     - 140 MHz
      - typ
      - ``clk``
      - 1.2415
      - 1.3722
      - ``u_frame.g_bank_slot[2].g_bank[1].g_word[60].levels_q[1]$_DFF_P_/CLK``
    * - func
+     - 140 MHz
      - typ
      - ``hclk``
      - 1.3083
      - 1.4460
      - ``u_regs.read_data_q[30]$_DFF_PN0_/CLK``
    * - func
+     - 140 MHz
      - fast
      - ``clk``
      - 0.8216
      - 0.9081
      - ``u_seed.u_angle.side2_q[0]$_DFF_P_/CLK``
    * - func
+     - 140 MHz
      - fast
      - ``hclk``
      - 0.8803
      - 0.9729
      - ``u_regs.read_data_q[1]$_DFF_PN0_/CLK``
    * - shift
+     - 140 MHz
      - slow
      - ``clk``
      - 1.9642
      - 2.1709
      - ``u_trk_out.g_entry[49].entry_q[15]$_DFF_P_/CLK``
    * - shift
+     - 140 MHz
      - slow
      - ``hclk``
      - 2.0889
      - 2.3088
      - ``u_regs.count_copy_q[7]$_DFF_PN0_/CLK``
    * - shift
+     - 140 MHz
      - typ
      - ``clk``
      - 1.2415
      - 1.3722
      - ``u_frame.g_bank_slot[2].g_bank[1].g_word[60].levels_q[1]$_DFF_P_/CLK``
    * - shift
+     - 140 MHz
      - typ
      - ``hclk``
      - 1.3083
      - 1.4460
      - ``u_regs.read_data_q[30]$_DFF_PN0_/CLK``
    * - shift
+     - 140 MHz
      - fast
      - ``clk``
      - 0.8216
      - 0.9081
      - ``u_seed.u_angle.side2_q[0]$_DFF_P_/CLK``
    * - shift
+     - 140 MHz
      - fast
      - ``hclk``
      - 0.8803
@@ -484,7 +529,9 @@ the header of each file and are generated into this table.
 
 Each file is read alone by OpenROAD with the physical netlist, the parasitics
 and the kit's Liberty, and must give no warning, no error, no unmatched object
-and no unconstrained endpoint other than the unread inputs. Its slack at every
+and no unconstrained endpoint other than the unread inputs. The timer must
+also find the ``clk`` period of the file's grade (7.142 or 6.25 ns), or 40 ns
+in a shift file. Its slack at every
 port is then compared with the project's constraints in the session that wrote
 it, and no port may read better. The router's reading of the same file is
 recorded beside it. The comparison is generated from the check logs. Its
@@ -497,6 +544,7 @@ models.
    :header-rows: 1
 
    * - mode
+     - grade
      - corner
      - setup, project
      - setup, standalone
@@ -508,6 +556,7 @@ models.
      - worst port loss, hold
      - check
    * - func
+     - 140 MHz
      - slow
      - 0.795
      - 0.795
@@ -519,6 +568,7 @@ models.
      - 0.220
      - pass
    * - func
+     - 140 MHz
      - typ
      - 2.140
      - 2.140
@@ -530,6 +580,7 @@ models.
      - 0.138
      - pass
    * - func
+     - 140 MHz
      - fast
      - 2.569
      - 2.569
@@ -541,6 +592,7 @@ models.
      - 0.093
      - pass
    * - shift
+     - 140 MHz
      - slow
      - 17.660
      - 17.660
@@ -552,6 +604,7 @@ models.
      - 0.220
      - pass
    * - shift
+     - 140 MHz
      - typ
      - 18.085
      - 18.085
@@ -563,6 +616,7 @@ models.
      - 0.138
      - pass
    * - shift
+     - 140 MHz
      - fast
      - 18.321
      - 18.321
@@ -583,8 +637,10 @@ standalone files, most on the AHB read data, whose registers share the
 ``hclk`` root and its balance chain with the reference register. The worst
 port loss in the table is that credit. The check takes no exemption.
 
-``make handoff-check-fails`` also feeds the check a copy of the functional
-slow-corner file that names a port the block lacks, which must fail.
+``make handoff-check-fails`` also feeds the check a copy of the 140 MHz
+functional slow-corner file that names a port the block lacks, and the same
+file as a 160 MHz file, which must both fail. It also hands the manifest a
+140 MHz power report in the 160 MHz folder, which must fail.
 
 Timing model
 ------------
@@ -597,6 +653,26 @@ flow's constraints with propagated clocks. The flow's constraints are the
 functional budgets with ``scan_en`` and ``scan_mode`` left free, so every port
 has its arcs, and they are read from copies without ``set_driving_cell``,
 which would add the port driver's delay to every arc.
+
+The flow's settings set the 160 MHz grade, so on the main line the models are
+written with ``clk`` at 6.25 ns. Release 2.0's hand-off build predates that
+setting and wrote them at 7.142 ns. The grade reaches only the minimum period
+of ``clk``. On the main line's layout built at 6.25 ns (commit 40f8689) we
+wrote each corner's model once more with the 140 MHz grade set, and every
+arc, capacitance and pulse width came out identical. The minimum period
+differs by 0.027 ns, the gap between the two setup uncertainties, because the
+writer adds the setup uncertainty to the worst path between registers:
+
+======  ====================  ====================
+Corner  written at 7.142 ns   written at 6.25 ns
+======  ====================  ====================
+slow    6.016 ns              5.989 ns
+typ     3.778 ns              3.752 ns
+fast    2.525 ns              2.499 ns
+======  ====================  ====================
+
+Both grades' periods lie above the minimum period at every corner, so one set
+of models serves both grades.
 
 The model holds, for each corner: setup and hold arcs of every timed input
 against its clock, clock-to-output arcs of every registered output, the clock
@@ -617,7 +693,9 @@ the model. We compared the model with flat timing of the routed block at the
 slow corner: the same standalone functional constraints, the model in a wrapper
 that passes each port through, and every figure taken from the slack under
 those constraints. The table is generated from that comparison
-(``flow/model_compare.tcl``).
+(``flow/model_compare.tcl``) with the 140 MHz constraints. ``make handoff``
+repeats it with the 160 MHz constraints, and on the main line's layout built
+at 6.25 ns the two comparisons gave the same table.
 
 .. generated model begin
 
@@ -1062,10 +1140,10 @@ project, and none of them is closed by the hand-off:
   cells in release 1.1 (DR-5).
 - Power comes from testbench activity at the typical corner, and the SRAMs'
   share rests on the kit's power models, so every figure is an estimate.
-  ``make power`` gives 50.079 mW of standard cells at four slots, 14.247 mW
-  with one slot and 2.008 mW idle, and 16.728 mW of SRAMs at four slots. The
-  sign-off's power run, over its own workload window, gives 53.95 mW with the
-  SRAMs included.
+  At 140 MHz ``make power`` gives 50.079 mW of standard cells at four slots,
+  14.247 mW with one slot and 2.008 mW idle, and 16.728 mW of SRAMs at four
+  slots. The sign-off's power run, over its own workload window, gives
+  53.95 mW with the SRAMs included.
 - A pair error that turns a stuffed 0 into a sixth 1 stops the live decoder at
   a false flag, and no retry mask can repair it (S-3).
 - Scan capture and test patterns are not checked.

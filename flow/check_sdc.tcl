@@ -5,6 +5,7 @@ set sdc $::env(CHECK_SDC)
 set netlist_file $::env(CHECK_NETLIST)
 set spef $::env(CHECK_SPEF)
 set result $::env(CHECK_RESULT)
+set expected_period $::env(CHECK_PERIOD_NS)
 
 # DESIGN
 foreach lef $lef_files {
@@ -30,6 +31,14 @@ set complaints [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $text]
 if {[llength $complaints]} {
   utl::error FLW 31 "$sdc: [llength $complaints] warnings while reading, first: [lindex $complaints 0]"
 }
+
+# CORE CLOCK PERIOD
+# The file must give clk the period of its grade, or the shift period in shift mode.
+set period [get_property [get_clocks clk] period]
+if {abs($period - $expected_period) > 0.0005} {
+  utl::error FLW 33 "$sdc: clk period $period ns, but $expected_period ns is required"
+}
+puts [format "clk period %.4f ns, required %s ns" $period $expected_period]
 
 # An input that the block never reads is no endpoint that a constraint could reach.
 utl::teeStringBegin

@@ -2,10 +2,28 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
+set grade $::env(VIEW_GRADE)
 set mode_sdc $::env(VIEW_SDC)
 set handoff_dir $::env(HANDOFF_DIR)
 set check_dir $::env(HANDOFF_CHECK_DIR)
 file mkdir $check_dir
+
+# SPEED GRADE
+# settings.tcl leaves the layout's grade set, so each session sets the grade of the file it writes. The shift
+# constraints read neither variable, and their files are the same in both grades.
+switch -- $grade {
+  140 {
+    set ::CORE_PERIOD_NS 7.142
+    set ::CORE_SETUP_UNCERTAINTY_NS 0.2143
+  }
+  160 {
+    set ::CORE_PERIOD_NS 6.25
+    set ::CORE_SETUP_UNCERTAINTY_NS 0.1875
+  }
+  default {
+    utl::error FLW 22 "no speed grade $grade"
+  }
+}
 
 # DESIGN
 # The block is read as sign-off reads it, so that the sign-off helper in the constraints
@@ -24,7 +42,7 @@ read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 
 # CONSTRAINTS AS READ
-set written $check_dir/${mode}_${corner}.written.sdc
+set written $check_dir/${mode}_${grade}_${corner}.written.sdc
 write_sdc -digits 6 $written
 set source [open $written]
 set lines [split [read $source] "\n"]
@@ -61,9 +79,14 @@ foreach line $lines {
   lappend body $line
 }
 
-set sdc $handoff_dir/${top}_${mode}_${corner}.sdc
+set sdc $handoff_dir/${top}_${mode}_${grade}_${corner}.sdc
 set target [open $sdc w]
-puts $target "# $top, mode $mode, corner $corner, routed layout"
+if {$mode eq "func"} {
+  puts $target "# $top, mode $mode, $grade MHz grade (clk $::CORE_PERIOD_NS ns), corner $corner, routed layout"
+} else {
+  puts $target "# $top, mode $mode, $grade MHz grade, corner $corner, routed layout"
+  puts $target "# Shift runs at 25 MHz in both grades, so the constraints below are the same in either grade's file."
+}
 puts $target "# Port budgets count from the clock arrival at one register near the mean of each clock:"
 dict for {name reference} $references {
   lassign $reference clock early late
@@ -74,7 +97,7 @@ close $target
 
 # SLACK BY PORT
 # The check of the standalone file compares with these figures.
-set table [open $check_dir/sdc_${mode}_${corner}.project.tsv w]
+set table [open $check_dir/sdc_${mode}_${grade}_${corner}.project.tsv w]
 puts $table [format "all\t%.6f\t%.6f" [worst_slack -max] [worst_slack -min]]
 foreach port [lsort -dictionary [lmap port [concat [all_inputs] [all_outputs]] {get_full_name $port}]] {
   set object [get_ports $port]
@@ -90,7 +113,7 @@ close $table
 # midway between its early and late arrival. Clock gates are no sinks. The SRAMs are
 # clocked early on purpose, so their lead on the registers' mean is reported apart.
 if {$mode eq "func"} {
-  set table [open $check_dir/clocks_$corner.tsv w]
+  set table [open $check_dir/clocks_${grade}_$corner.tsv w]
   puts $table "clock\tcorner\tsinks\tearliest\tmean\tlatest\tspread\tsram_lead_least\tsram_lead_most"
   foreach clock {clk hclk} {
     set middles {}

@@ -4,6 +4,7 @@ import argparse
 import fnmatch
 import hashlib
 import os
+import re
 import sys
 
 # What made each file, by name. A file that matches no entry fails the manifest, so that
@@ -19,11 +20,17 @@ ORIGINS = [
     ("*.v", "router, write_verilog without fill, tie cells and antenna diodes, tie nets as assigns "
             "(flow/handoff_netlist.tcl)"),
     ("*.spef", "extraction of the finishing stage, capacitance scaled for the corner (scripts/scale_spef.py)"),
-    ("*_func_*.sdc", "OpenROAD, write_sdc of the functional constraints with numeric budget references "
-                     "(flow/handoff_sdc.tcl); checked by flow/check_sdc.tcl and scripts/compare_slack.py"),
-    ("*_shift_*.sdc", "OpenROAD, write_sdc of the scan shift constraints with numeric budget references "
-                      "(flow/handoff_sdc.tcl); checked by flow/check_sdc.tcl and scripts/compare_slack.py"),
-    ("power/*.rpt", "copy of the power report of make power"),
+    ("*_func_140_*.sdc", "OpenROAD, write_sdc of the functional constraints at the 140 MHz grade (clk 7.142 ns) "
+                         "with numeric budget references (flow/handoff_sdc.tcl); checked by flow/check_sdc.tcl "
+                         "and scripts/compare_slack.py"),
+    ("*_func_160_*.sdc", "OpenROAD, write_sdc of the functional constraints at the 160 MHz grade (clk 6.25 ns) "
+                         "with numeric budget references (flow/handoff_sdc.tcl); checked by flow/check_sdc.tcl "
+                         "and scripts/compare_slack.py"),
+    ("*_shift_1[46]0_*.sdc", "OpenROAD, write_sdc of the scan shift constraints with numeric budget references, "
+                             "the same in both grades (flow/handoff_sdc.tcl); checked by flow/check_sdc.tcl and "
+                             "scripts/compare_slack.py"),
+    ("power/140/*.rpt", "copy of the power report of make power at 7.142 ns (140 MHz grade)"),
+    ("power/160/*.rpt", "copy of the power report of make power at 6.25 ns (160 MHz grade)"),
 ]
 
 
@@ -31,6 +38,15 @@ def origin(name):
     for pattern, text in ORIGINS:
         if fnmatch.fnmatch(name, pattern):
             return text
+    return None
+
+
+def power_period(path):
+    """The core period that a power report states for its constraints, or None."""
+    for line in open(path, errors="replace"):
+        match = re.match(r"Constraints\s.*, clk at (\S+) ns$", line.rstrip())
+        if match:
+            return float(match.group(1))
     return None
 
 
@@ -45,9 +61,15 @@ def digest(path):
 def main():
     parser = argparse.ArgumentParser(description="Lists the hand-off files with size, digest and origin.")
     parser.add_argument("--folder", required=True)
-    parser.add_argument("--checks", required=True, help="folder of the check logs, whose first lines are quoted")
+    parser.add_argument("--checks", required=True, help="folder of the check logs, whose results are quoted")
     parser.add_argument("--commit", required=True)
+    parser.add_argument("--grade", action="append", default=[], metavar="MHZ:NS",
+                        help="a speed grade and its core period, which its power reports must state")
     args = parser.parse_args()
+    periods = {}
+    for item in args.grade:
+        grade, _, period = item.partition(":")
+        periods[grade] = float(period)
 
     names = []
     for root, folders, files in os.walk(args.folder):
@@ -60,6 +82,19 @@ def main():
         sys.exit(f"no origin for {', '.join(sorted(unknown))}")
     if not names:
         sys.exit(f"{args.folder} is empty")
+    wrong = []
+    for name in names:
+        if name.startswith("power/"):
+            grade = name.split("/")[1]
+            stated = power_period(os.path.join(args.folder, name))
+            if grade not in periods:
+                wrong.append(f"{name}: no period given for grade {grade}")
+            elif stated is None:
+                wrong.append(f"{name}: no core period in the report")
+            elif abs(stated - periods[grade]) > 0.0005:
+                wrong.append(f"{name}: measured at {stated} ns, not at the {periods[grade]} ns of its grade")
+    if wrong:
+        sys.exit("\n".join(f"FAIL power period: {item}" for item in sorted(wrong)))
 
     print(f"monazite-dem hand-off, commit {args.commit}")
     print()
@@ -67,6 +102,10 @@ def main():
     for name in sorted(names):
         path = os.path.join(args.folder, name)
         print(f"{name:<34} {os.path.getsize(path):>12}  {digest(path)}")
+    print()
+    print("Speed grades")
+    for grade in sorted(periods):
+        print(f"  {grade} MHz: clk {periods[grade]} ns in the functional SDC and the power reports of power/{grade}")
     print()
     print("Origins")
     for name in sorted(names):
@@ -76,10 +115,14 @@ def main():
     for name in sorted(os.listdir(args.checks)):
         if name == "lef.log" or (name.startswith("sdc_") and name.endswith(".log") and name.count(".") == 1):
             lines = open(os.path.join(args.checks, name)).read().splitlines()
-            print(f"  {lines[-1] if name == 'lef.log' else lines[0]}")
-    if not any(name.startswith("power/") for name in names):
+            results = lines[-1:] if name == "lef.log" else [line for line in lines if re.match(r"(PASS|FAIL) ", line)]
+            for line in results:
+                print(f"  {line}")
+    missing = [grade for grade in sorted(periods) if not any(name.startswith(f"power/{grade}/") for name in names)]
+    if missing:
         print()
-        print("No power reports: make power had not written them when this hand-off was built.")
+        print(f"No power reports of the {' and '.join(missing)} MHz grade: make power had not written them when "
+              f"this hand-off was built.")
     return 0
 
 

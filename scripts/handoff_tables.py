@@ -192,14 +192,15 @@ def sdc_table(paths):
     rows = []
     for path in paths:
         line = open(path).read().splitlines()[0]
-        match = re.match(r"(PASS|FAIL) (\w+)_(\w+): worst setup (\S+) / (\S+) ns, hold (\S+) / (\S+) ns .*?"
+        match = re.match(r"(PASS|FAIL) ([a-z]+)_(\d+)_([a-z]+): worst setup (\S+) / (\S+) ns, hold (\S+) / (\S+) ns .*?"
                          r"lower by at most (\S+) ns setup, (\S+) ns hold; other timer standalone setup (\S+), hold (\S+) ns", line)
         if not match:
             sys.exit(f"{path}: unreadable result: {line}")
-        verdict, mode, corner, setup_p, setup_s, hold_p, hold_s, lower_setup, lower_hold, setup_o, hold_o = match.groups()
-        rows.append([mode, corner, setup_p, setup_s, setup_o, hold_p, hold_s, hold_o, lower_setup, lower_hold,
-                     verdict.lower()])
-    return list_table(["mode", "corner", "setup, project", "setup, standalone", "setup, router",
+        verdict, mode, grade, corner, setup_p, setup_s, hold_p, hold_s, lower_setup, lower_hold, setup_o, hold_o = \
+            match.groups()
+        rows.append([mode, f"{grade} MHz", corner, setup_p, setup_s, setup_o, hold_p, hold_s, hold_o, lower_setup,
+                     lower_hold, verdict.lower()])
+    return list_table(["mode", "grade", "corner", "setup, project", "setup, standalone", "setup, router",
                        "hold, project", "hold, standalone", "hold, router", "worst port loss, setup",
                        "worst port loss, hold", "check"], rows)
 
@@ -207,19 +208,20 @@ def sdc_table(paths):
 def reference_table(paths):
     rows = []
     for path in paths:
-        match = re.search(r"_(func|shift)_(slow|typ|fast)\.sdc$", path)
+        match = re.search(r"_(func|shift)_(\d+)_(slow|typ|fast)\.sdc$", path)
         if not match:
-            sys.exit(f"{path}: no mode and corner in the name")
+            sys.exit(f"{path}: no mode, grade and corner in the name")
+        mode, grade, corner = match.groups()
         for line in open(path):
             found = re.match(r"#   (\w+): (\S+) ns early, (\S+) ns late, at (\S+)", line)
             if found:
                 clock, early, late, pin = found.groups()
-                rows.append([match.group(1), match.group(2), f"``{clock}``", early, late, f"``{pin}``"])
+                rows.append([mode, f"{grade} MHz", corner, f"``{clock}``", early, late, f"``{pin}``"])
     if not rows:
         sys.exit("no budget references in the SDC files")
     order = {"slow": 0, "typ": 1, "fast": 2}
-    rows.sort(key=lambda row: (row[0], order[row[1]], row[2]))
-    return list_table(["mode", "corner", "clock", "early (ns)", "late (ns)", "reference register pin"], rows)
+    rows.sort(key=lambda row: (row[0], row[1], order[row[2]], row[3]))
+    return list_table(["mode", "grade", "corner", "clock", "early (ns)", "late (ns)", "reference register pin"], rows)
 
 
 # UPDATE
