@@ -89,3 +89,25 @@ paths-160:
 	  PATHS_SPEF_SLOW=$(SIGNOFF_160_PARASITICS)/slow_1p08V_125C.spef \
 	  PATHS_SPEF_FAST=$(SIGNOFF_160_PARASITICS)/fast_1p32V_m40C.spef
 	+$(MAKE) --no-print-directory paths PATHS_TAG=160_flow $(GRADE_160_TIMING)
+
+# SIGN-OFF FORECAST
+# The flow's final report extracts in the router, which reads more capacitance on short nets than the sign-off's
+# extraction (runs/extraction_correlation.rst). This extracts the final DEF as the sign-off does and times it at
+# 6.25 ns, beside the flow's figures, without a sign-off run.
+FORECAST_DIR = $(BUILD_DIR)/forecast
+FORECAST_SPEF = $(FORECAST_DIR)/monazite_dem.spef
+
+.PHONY: paths-forecast extraction-compare
+paths-forecast:
+	@mkdir -p $(FORECAST_DIR)
+	EXTRACT_DEF=$(PATHS_DEF) EXTRACT_SPEF=$(FORECAST_SPEF) \
+	  $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/extract_final.tcl > $(FORECAST_DIR)/extract.log 2>&1 || \
+	  { tail -5 $(FORECAST_DIR)/extract.log; exit 1; }
+	@tail -1 $(FORECAST_DIR)/extract.log
+	+$(MAKE) --no-print-directory paths PATHS_TAG=160_forecast $(GRADE_160_TIMING) \
+	  PATHS_SPEF_SLOW=$(basename $(FORECAST_SPEF))_slow.spef PATHS_SPEF_FAST=$(basename $(FORECAST_SPEF))_fast.spef
+
+# The flow's extraction against the sign-off's, net by net, with the nets of both files at 1 PF.
+extraction-compare: paths-forecast
+	$(PYTHON) scripts/spef_compare.py $(BUILD_DIR)/final/monazite_dem.spef $(basename $(FORECAST_SPEF))_typ.spef \
+	  --def $(PATHS_DEF) --out $(FORECAST_DIR)
