@@ -489,5 +489,6 @@ not passed, or the finding is kept as a known limit.
        closure's upsizing and copied registers, written before any 160 MHz
        run.
      - sign-off ``power_mw`` of the 160 MHz configuration, as a goal
-     - passed on release 2.0's layout: 61.59 mW (160 MHz grade record); to
-       be judged again on the closed layout
+     - passed on release 2.0's layout: 61.59 mW (160 MHz grade record);
+       passed on the layout built at 6.25 ns: 62.76 mW (record run of the
+       160 MHz configuration, closure record)

@@ -160,6 +160,16 @@ give cause and fix for the runs that decided something.
      - not recorded
      - 0
      - 1,151,685
+   * - layout built at 6.25 ns, 160 MHz configuration, ``--only
+       slack,electrical`` and the record runs (figures at 6.25 ns)
+     - 40f8689
+     - GDS, sign-off timing
+     - +0.289
+     - 0
+     - +0.080
+     - not recorded
+     - 0
+     - 1,171,040
 
 Records
 -------
@@ -204,3 +214,9 @@ Records
   its reason.
 - ``grade_160.rst``: release 2.0's layout judged at 160 MHz, the path record by
   class at 6.25 ns, the power at both periods and the plan for the closure.
+- ``grade_160_closure.rst``: the layout built at 6.25 ns, the path classes
+  before and after, the steps of the plan that were not needed, power at both
+  periods and how each configuration's record was written.
+- ``extraction_correlation.rst``: where the flow's extraction reads more
+  capacitance than the sign-off's, net by net, and why the difference stays
+  as margin.
