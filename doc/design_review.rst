@@ -84,7 +84,15 @@ not passed, or the finding is kept as a known limit.
        a chain (run record DR-5: SRAM clock advance). Open in release 2.0: the
        leads are 0.67 to 0.80 ns and 0.28 to 0.33 ns, and 360 macro inputs
        carry 510 hold cells, some in chains (``make sram-clocks`` in the
-       release 2.0 hand-off build); hold is met at both corners
+       release 2.0 hand-off build); hold is met at both corners. Kept with
+       a cost in release 3.0: the leads are 0.74 to 0.91 ns and 0.31 to
+       0.37 ns, and 316 macro inputs carry 377 hold cells (4,665 um2,
+       0.092 mW at full load), none with two delay cells in series. Only the
+       survivor memories' write data misses hold without them (by up to
+       0.039 ns at the fast corner, 147 inputs); the other 228 cells come
+       from the repair margin of 0.13 ns. No tree setting tried removes them
+       without losing setup or slew (``make sram-hold``, record DR-5: SRAM
+       input hold cells on the 6.25 ns layout)
    * - DR-6
      - CRC-syndrome retries cannot undo a channel-bit error next to a stuffed
        bit, because the flip shifts the rest of the frame.

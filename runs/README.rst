@@ -220,3 +220,6 @@ Records
 - ``extraction_correlation.rst``: where the flow's extraction reads more
   capacitance than the sign-off's, net by net, and why the difference stays
   as margin.
+- ``dr5_hold_cells_3_0.rst``: the SRAM inputs' hold budget on the 6.25 ns
+  layout, split into clock advance, hold time and launch path at both
+  corners, the cost of the hold cells, and the tree settings tried.

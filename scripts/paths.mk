@@ -111,3 +111,67 @@ paths-forecast:
 extraction-compare: paths-forecast
 	$(PYTHON) scripts/spef_compare.py $(BUILD_DIR)/final/monazite_dem.spef $(basename $(FORECAST_SPEF))_typ.spef \
 	  --def $(PATHS_DEF) --out $(FORECAST_DIR)
+
+# SRAM INPUT HOLD
+# The hold check of every SRAM input split into clock advance, hold time and launch path, at both corners with
+# the path record's views and parasitics and the 160 MHz grade's timing. The hold cells are priced from the
+# typical Liberty and from the power check of the same layout at that grade.
+SRAM_HOLD_DIR = $(BUILD_DIR)/sram_hold
+SRAM_HOLD_POWER_DIR ?= $(BUILD_DIR)/power_160
+SRAM_HOLD_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# The routing stage's hold margin in the flow settings.
+SRAM_HOLD_MARGIN_NS ?= 0.13
+SRAM_HOLD_CASES := tests/cases/paths
+
+.PHONY: sram-hold sram-hold-slow sram-hold-fast sram-hold-fails
+
+sram-hold:
+	@rm -f $(SRAM_HOLD_DIR)/sram_hold.rpt
+	+@$(MAKE) --no-print-directory -j 2 sram-hold-slow sram-hold-fast $(GRADE_160_TIMING)
+	$(PYTHON) scripts/sram_hold.py --slow $(SRAM_HOLD_DIR)/slow.tsv --fast $(SRAM_HOLD_DIR)/fast.tsv \
+	  --def $(PATHS_DEF) --liberty $(SRAM_HOLD_LIBERTY) --power $(SRAM_HOLD_POWER_DIR)/measure \
+	  --margin-ns $(SRAM_HOLD_MARGIN_NS) --out $(SRAM_HOLD_DIR)/sram_hold.rpt
+
+# $(call sram_hold_session,CORNER,SPEF,DUMP,LOG) runs one corner's session. A time-out ends it with status 124.
+sram_hold_session = SRAM_HOLD_CORNER=$(1) SRAM_HOLD_SPEF=$(2) SRAM_HOLD_DUMP=$(3) SRAM_HOLD_DEF=$(PATHS_DEF) \
+  SRAM_HOLD_NETLIST=$(PATHS_NETLIST) SRAM_HOLD_SDC=$(PATHS_SDC) SRAM_HOLD_PERIOD_NS=$(CORE_PERIOD_NS) \
+  SRAM_HOLD_SETUP_UNCERTAINTY_NS=$(CORE_SETUP_UNCERTAINTY_NS) \
+  timeout $(PATHS_TIMEOUT_S) $(PATHS_TIMER) -no_init -no_splash -threads $(PATHS_THREADS) -exit scripts/sram_hold.tcl \
+  > $(4) 2>&1
+
+sram-hold-slow sram-hold-fast: sram-hold-%:
+	@mkdir -p $(SRAM_HOLD_DIR)
+	@rm -f $(SRAM_HOLD_DIR)/$*.tsv
+	@echo "SRAM input hold, $* corner: $(CORE_PERIOD_NS) ns, $(PATHS_DEF)"
+	@$(call sram_hold_session,$*,$(PATHS_SPEF_$(if $(filter slow,$*),SLOW,FAST)),$(SRAM_HOLD_DIR)/$*.tsv,$(SRAM_HOLD_DIR)/$*.log) || \
+	  { grep -v '^\[INFO' $(SRAM_HOLD_DIR)/$*.log | tail -5; echo "FAIL $* session, see $(SRAM_HOLD_DIR)/$*.log"; exit 1; }
+
+# BAD INPUTS
+# The session must stop at a missing parasitics file. The summary must reject an input whose dump row lacks its
+# library hold time, and a cost without the power check's figures.
+SRAM_HOLD_FAILS_DIR = $(BUILD_DIR)/sram_hold_fails
+
+sram-hold-fails:
+	@mkdir -p $(SRAM_HOLD_FAILS_DIR)
+	@if $(call sram_hold_session,fast,$(SRAM_HOLD_CASES)/missing.spef,$(SRAM_HOLD_FAILS_DIR)/fast.tsv,$(SRAM_HOLD_FAILS_DIR)/session.log); then \
+	  echo "the SRAM hold session ran without its parasitics"; exit 1; \
+	else \
+	  grep "^FAIL input: spef $(SRAM_HOLD_CASES)/missing.spef is missing" $(SRAM_HOLD_FAILS_DIR)/session.log; \
+	fi
+	@test -f $(SRAM_HOLD_DIR)/fast.tsv || { echo "FAIL $(SRAM_HOLD_DIR)/fast.tsv is missing: run make sram-hold first"; exit 1; }
+	@awk -F '\t' -v OFS='\t' '$$1 == "input" && !done { $$10 = "-"; done = 1 } { print }' $(SRAM_HOLD_DIR)/fast.tsv \
+	  > $(SRAM_HOLD_FAILS_DIR)/field_missing.tsv
+	@if $(PYTHON) scripts/sram_hold.py --slow $(SRAM_HOLD_DIR)/slow.tsv --fast $(SRAM_HOLD_FAILS_DIR)/field_missing.tsv \
+	    --def $(PATHS_DEF) --liberty $(SRAM_HOLD_LIBERTY) --power $(SRAM_HOLD_POWER_DIR)/measure \
+	    --margin-ns $(SRAM_HOLD_MARGIN_NS) --out $(SRAM_HOLD_FAILS_DIR)/field.rpt > $(SRAM_HOLD_FAILS_DIR)/field.log 2>&1; then \
+	  echo "sram_hold passed an input without its library hold time"; exit 1; \
+	else \
+	  grep "^FAIL input: .*library hold time" $(SRAM_HOLD_FAILS_DIR)/field.log; \
+	fi
+	@if $(PYTHON) scripts/sram_hold.py --slow $(SRAM_HOLD_DIR)/slow.tsv --fast $(SRAM_HOLD_DIR)/fast.tsv \
+	    --def $(PATHS_DEF) --liberty $(SRAM_HOLD_LIBERTY) --power $(SRAM_HOLD_FAILS_DIR)/no_power \
+	    --margin-ns $(SRAM_HOLD_MARGIN_NS) --out $(SRAM_HOLD_FAILS_DIR)/power.rpt > $(SRAM_HOLD_FAILS_DIR)/power.log 2>&1; then \
+	  echo "sram_hold priced the hold cells without the power check"; exit 1; \
+	else \
+	  grep "^FAIL power: " $(SRAM_HOLD_FAILS_DIR)/power.log; \
+	fi
