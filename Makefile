@@ -105,8 +105,13 @@ SIGNOFF_FLAGS ?= --release
 signoff-run: layout
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(TOP)
 
+# The runs call the command directly: a sub-make would check the layout's stamps at the same time as the own
+# checks' sub-make, and two writers of one stamp collide.
 signoff-runs: layout
-	@status=0; $(MAKE) signoff-run || status=1; $(MAKE) signoff-160-run || status=1; exit $$status
+	@status=0; \
+	  $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(TOP) || status=1; \
+	  $(SIGNOFF) run $(CONFIG_160) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(TOP)_160 || status=1; \
+	  exit $$status
 
 own-checks-grades: layout
 	$(MAKE) -j 4 own-checks
