@@ -2,39 +2,43 @@ Integration notes
 =================
 
 monazite-dem is one flat hard block of 2,205.60 x 1,470.42 um in IHP SG13G2,
-with eight SRAM macros inside. It runs on two asynchronous clocks (``clk`` at
-140 MHz for the detector and both streams, ``hclk`` at 70 MHz for the AHB-Lite
+with eight SRAM macros inside. It runs on two asynchronous clocks (``clk`` for
+the detector and both streams, ``hclk`` at 70 MHz for the AHB-Lite
 registers), has one supply pair, and routes its signals on Metal1 to Metal5.
-A 160 MHz grade of the same layout (``clk`` at 6.25 ns) is in preparation,
-and the hand-off carries its constraints and power reports beside those of
-the 140 MHz grade. ``hclk`` and scan shift are the same in both grades.
-These notes are for the chip team that places it. The ports, stream formats
-and registers are specified in the interface notes, and the floorplan is
-derived in the floorplan notes.
+One layout serves two speed grades, which differ only in the ``clk`` period:
+160 MHz (6.25 ns) and 140 MHz (7.142 ns). The layout is built at the 160 MHz
+grade's period, and the hand-off carries the constraints and power reports of
+both grades. ``hclk`` and scan shift are the same in both grades. These notes
+are for the chip team that places it. The ports, stream formats and registers
+are specified in the interface notes, and the floorplan is derived in the
+floorplan notes.
 
-These notes describe release 2.0, the current candidate. Release 1.1 (commit
-a19bd4a) stays the signed-off release until release 2.0 passes its release
-sign-off. Unless a figure names another run, it comes from the release 2.0
-hand-off build, in which ``make handoff THREADS=4`` and then ``make
-handoff-tables handoff-check-fails`` ran on a clean clone of commit 3dfcf3c in
-17 min 5 s. The tables that these notes call generated are written by ``make
-handoff-tables`` from the files of that build, and are refreshed the same way
-after a new layout.
+These notes describe release 3.0. Release 3.0 (commit 8c29704) is release
+2.0's RTL with the layout built at 6.25 ns, signed off at 160 MHz and 140 MHz
+by its release run (run record Release 3.0 build). Unless a figure names another run,
+it comes from the release 3.0 hand-off build, in which ``make handoff`` ran
+with four threads on a clean clone of commit 0436c8c in 33 min 2 s. The layout
+and hand-off scripts of 0436c8c and 8c29704 are identical. The tables that
+these notes call generated are written by ``make handoff-tables`` from the
+files of that build, and are refreshed the same way after a new layout.
 
-Release 2.0 is a new layout of release 1.1's function, not an ECO. Every
-register group of about 8 bits or more that loads on a condition now has a
-clock gate of its own. The outline, pins, macros and power grid are those of
-release 1.1, and the clock tree is new, with more gates.
+Release 3.0 is a new layout of release 2.0's RTL, not an ECO. Synthesis and
+every layout stage work against 6.25 ns instead of 7.142 ns, which gives
+46,364 cells after synthesis against release 2.0's 45,432. The outline, pins,
+macros, power grid and clock plan are those of release 2.0, and the clock tree
+is built anew (run record 160 MHz grade: closure at 6.25 ns).
 
 Hand-off views
 --------------
 
 On the main line, ``make handoff`` builds every view from the routed layout of
-release 2.0 into ``build/handoff/``. The views of release 1.1 come from commit
-a19bd4a with ``make handoff RELEASE=1.1``, which builds them into
-``build/eco/handoff/``. Each writes ``MANIFEST.txt`` with the size, SHA-256 and
-origin of each file and the results of the checks below. Nothing of it is
-committed.
+release 3.0 into ``build/handoff/``. The views of an earlier release come from
+a clean checkout of its release commit: release 2.0 from 3dfcf3c with ``make
+handoff``, and release 1.1 from a19bd4a with ``make handoff RELEASE=1.1``,
+which builds them into ``build/eco/handoff/``. Release 2.0's hand-off holds
+the 140 MHz constraints only. Each writes ``MANIFEST.txt`` with the size,
+SHA-256 and origin of each file and the results of the checks below. Nothing
+of it is committed.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +82,15 @@ platform's rules and the technology LEF's via resistances. Capacitance is
 scaled by 1.12 at the slow corner and by 0.88 at the fast one, resistance is
 kept, and the typical file is the extraction itself. Sign-off scales the same
 way.
+
+This is the router's extraction, which reads a median of 7.5% more
+capacitance a net than the sign-off's, mostly on nets under 50 um, and nearly
+the same resistance (median ratio 0.996). On release 3.0's layout, timed at
+6.25 ns at the slow corner, it gives a setup WNS of +0.262 ns against the
+sign-off extraction's +0.289 ns, and fast-corner hold slacks up to 5 ps better
+(run record Extraction: the flow against sign-off). Timing with the hand-off
+SPEF is therefore slightly pessimistic for setup and slightly optimistic for
+hold.
 
 The constraints and the power reports carry the speed grade in MHz in their
 names, and the other views serve both grades. The grades differ in the
@@ -234,32 +247,39 @@ whole 200 um that the requirement allows, which bounds every grid that meets
 it. The pitch is coarser than that of the OpenROAD flow's grid for the kit
 (TopMetal2 every 75.6 um), so a usual chip grid meets it.
 
-==========================  ==================  ==================  ==================================================
+==========================  ==================  ==================  ==========================================================
 Feed                        VDD                 VSS                 run
-==========================  ==================  ==================  ==================================================
+==========================  ==================  ==================  ==========================================================
 every pin, whole length     0.165% (1.98 mV)    0.048%              sign-off of release 1.0 (5976dcb)
 TopMetal2 every 200 um      0.171% (2.05 mV)    0.053% (0.64 mV)    sign-off of release 1.1
 each strap at its two ends  0.351% (4.21 mV)    0.256% (3.07 mV)    partial run on release 1.1 (``make ir-ends``)
 TopMetal2 every 200 um      0.072% (0.86 mV)    0.065% (0.78 mV)    sign-off run on the layout of 1f31667 (release 2.0)
 each strap at its two ends  0.239% (2.87 mV)    0.226% (2.71 mV)    partial run on that layout (``make ir-ends``)
-==========================  ==================  ==================  ==================================================
+TopMetal2 every 200 um      0.076% (0.91 mV)    0.063% (0.76 mV)    whole run of the 160 MHz configuration on release 3.0
+TopMetal2 every 200 um      0.066% (0.79 mV)    0.055% (0.67 mV)    release run of the 140 MHz configuration on release 3.0
+==========================  ==================  ==================  ==========================================================
 
 The first row holds every strap at the supply along its whole length, which
-no chip grid gives. Release 2.0's rows come from the layout of commit 1f31667,
-whose final DEF is identical to that of the release 2.0 hand-off build
-(SHA-256 beginning 611de259). Its sign-off run passed the IR check and failed
-only the record check, whose figures were still those of the earlier layout.
-Release 2.0's record was written after it (commit 3dfcf3c).
+no chip grid gives. Release 3.0's row comes from a whole run of the 160 MHz
+configuration without the release bars on release 3.0's final DEF (SHA-256
+beginning 389cc503), which passed. It is the grade that draws the more
+power. The 140 MHz row comes from the release run of release 3.0 on the same
+DEF. The strap ends alone were not measured on release 3.0's layout.
+Release 2.0's rows come from the layout of commit 1f31667, whose final DEF is
+identical to that of the release 2.0 hand-off build (SHA-256 beginning
+611de259). Its sign-off run passed the IR check and failed only the record
+check, whose figures were still those of the earlier layout.
 
-All three releases share the grid. In release 1.1 the worst ``VDD`` cell was an
+All four releases share the grid. In release 1.1 the worst ``VDD`` cell was an
 input buffer near the west edge with every feed, and the crossings added only
 0.07 mV to its drop, so at this pitch the drop was set by the grid below
-TopMetal1. Release 2.0 draws less power (53.95 mW in the sign-off's power run
-against 65.94 mW for release 1.1), and its worst ``VDD`` cell lies inside the
-block: a clock buffer at (742.32, 1051.35) um with the crossings, and a lane
-register at (771.41, 566.51) um with the strap ends. Fed at the strap ends
-only, release 2.0's drop stays under a tenth of the limit. The partial run on
-release 2.0's layout was::
+TopMetal1. In release 3.0 the worst ``VDD`` cell is again near the west edge,
+a scan enable buffer at (36.51, 778.85) um, and the worst ``VSS`` cell is a
+clock buffer at (894.96, 563.61) um. In the sign-off's power run release 3.0
+draws 62.76 mW at 160 MHz and 54.97 mW at 140 MHz, against 53.95 mW for
+release 2.0 and 65.94 mW for release 1.1 at 140 MHz. Fed at the strap ends
+only, release 2.0's drop stayed under a tenth of the limit. The partial run
+on release 2.0's layout was::
 
     signoff run signoff/monazite_dem.toml -D feed=ir_sources_ends -j 4 --only power,ir --out build/signoff_ir_ends
 
@@ -331,53 +351,66 @@ The table is generated from the clock report of the SDC step.
    * - ``clk``
      - slow
      - 10,493
-     - 1.813
-     - 2.068
-     - 2.315
-     - 0.296
-     - 0.641 to 0.696
+     - 1.942
+     - 2.209
+     - 2.892
+     - 0.711
+     - 0.374 to 0.709
    * - ``clk``
      - typ
      - 10,493
-     - 1.133
-     - 1.307
-     - 1.458
-     - 0.195
-     - 0.393 to 0.442
+     - 1.203
+     - 1.391
+     - 1.856
+     - 0.501
+     - 0.211 to 0.448
    * - ``clk``
      - fast
      - 10,493
-     - 0.745
-     - 0.865
-     - 0.973
-     - 0.142
-     - 0.253 to 0.293
+     - 0.783
+     - 0.913
+     - 1.242
+     - 0.359
+     - 0.124 to 0.298
    * - ``hclk``
      - slow
      - 267
-     - 2.081
-     - 2.199
-     - 2.315
-     - 0.015
+     - 2.094
+     - 2.254
+     - 2.393
+     - 0.074
      - none
    * - ``hclk``
      - typ
      - 267
-     - 1.297
-     - 1.377
-     - 1.451
-     - 0.016
+     - 1.305
+     - 1.414
+     - 1.501
+     - 0.055
      - none
    * - ``hclk``
      - fast
      - 267
-     - 0.870
-     - 0.927
-     - 0.976
-     - 0.014
+     - 0.881
+     - 0.954
+     - 1.012
+     - 0.037
      - none
 
 .. generated clocks end
+
+The ``clk`` registers' arrivals spread much wider than in release 2.0. At the
+slow corner their midway arrivals span 0.711 ns around a mean of 2.209 ns,
+where release 2.0's spanned 0.296 ns around 2.068 ns. At the typical and fast
+corners the spread is 0.501 and 0.359 ns (release 2.0: 0.195 and 0.142 ns).
+With the derates, the earliest early and latest late arrival at the slow
+corner lie 0.950 ns apart (1.942 to 2.892 ns, release 2.0: 1.813 to
+2.315 ns). The port budgets count from the mean, and the block meets them
+with each register's own arrival (see Port budgets and constraints), so a
+chip that balances its registers against the mean keeps to the budgets as
+before. Where the chip bounds the block's insertion delay itself, it must
+take the earliest and latest arrivals above, not the mean alone. ``hclk``
+spreads 0.074 ns at the slow corner (release 2.0: 0.015 ns).
 
 - ``clk`` and ``hclk`` are asynchronous in function. Every crossing inside the
   block is synchronized or held under a synchronized request, and bounded to one
@@ -386,7 +419,7 @@ The table is generated from the clock report of the SDC step.
   because each side waits a fixed number of its own cycles (15 ``hclk`` or 31
   ``clk`` cycles) after its own reset before it moves a handshake.
 - In scan shift both clocks come from one tester source at 25 MHz. A chain of
-  13 buffers at the ``hclk`` root (``hclk_balance*``, marked ``dont_touch``)
+  14 buffers at the ``hclk`` root (``hclk_balance*``, marked ``dont_touch``)
   brings the ``hclk`` registers' mean close to that of ``clk``, so that shift
   paths between the domains keep their hold.
 
@@ -394,8 +427,9 @@ Port budgets and constraints
 ----------------------------
 
 Port budgets count from the mean clock arrival at the block's registers
-(interface notes, Port budgets). Every port is driven by ``sg13g2_buf_4`` and
-loaded with 20 fF.
+(interface notes, Port budgets). In release 3.0 that mean has a wider spread
+of ``clk`` registers around it, 0.711 ns at the slow corner (see Clocks).
+Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF.
 
 ============================  ==============  ===============
 Ports                         Input delay     Output delay
@@ -424,9 +458,9 @@ file sets the period and setup uncertainty of the file's grade after reading
 them. Each budget counts from a number: the clock arrival
 at the register that the helper picks near the mean, late for a launch and
 early for a capture, as the timer takes a reference pin. The numbers stand in
-the header of each file and are generated into this table. The release 2.0
-hand-off build wrote the 140 MHz files alone, so this table and the check
-table below hold that grade.
+the header of each file and are generated into this table. They are the
+same in both grades, since the grade changes only the period and its setup
+uncertainty.
 
 .. generated references begin
 
@@ -444,86 +478,170 @@ table below hold that grade.
      - 140 MHz
      - slow
      - ``clk``
-     - 1.9642
-     - 2.1709
-     - ``u_trk_out.g_entry[49].entry_q[15]$_DFF_P_/CLK``
+     - 2.0982
+     - 2.3191
+     - ``u_sched.set_phi0_q[10]$_DFF_P_/CLK``
    * - func
      - 140 MHz
      - slow
      - ``hclk``
-     - 2.0889
-     - 2.3088
-     - ``u_regs.count_copy_q[7]$_DFF_PN0_/CLK``
+     - 2.1410
+     - 2.3663
+     - ``u_regs.count_copy_q[2]$_DFF_PN0_/CLK``
    * - func
      - 140 MHz
      - typ
      - ``clk``
-     - 1.2415
-     - 1.3722
-     - ``u_frame.g_bank_slot[2].g_bank[1].g_word[60].levels_q[1]$_DFF_P_/CLK``
+     - 1.3212
+     - 1.4603
+     - ``u_frame.g_bank_slot[1].g_bank[0].g_word[0].levels_q[0]$_DFF_P_/CLK``
    * - func
      - 140 MHz
      - typ
      - ``hclk``
-     - 1.3083
-     - 1.4460
-     - ``u_regs.read_data_q[30]$_DFF_PN0_/CLK``
+     - 1.3430
+     - 1.4843
+     - ``u_regs.count_copy_q[50]$_DFF_PN0_/CLK``
    * - func
      - 140 MHz
      - fast
      - ``clk``
-     - 0.8216
-     - 0.9081
-     - ``u_seed.u_angle.side2_q[0]$_DFF_P_/CLK``
+     - 0.8676
+     - 0.9589
+     - ``u_seed.store_q[186]$_DFF_P_/CLK``
    * - func
      - 140 MHz
      - fast
      - ``hclk``
-     - 0.8803
-     - 0.9729
-     - ``u_regs.read_data_q[1]$_DFF_PN0_/CLK``
+     - 0.9061
+     - 1.0015
+     - ``u_regs.count_copy_q[68]$_DFF_PN0_/CLK``
+   * - func
+     - 160 MHz
+     - slow
+     - ``clk``
+     - 2.0982
+     - 2.3191
+     - ``u_sched.set_phi0_q[10]$_DFF_P_/CLK``
+   * - func
+     - 160 MHz
+     - slow
+     - ``hclk``
+     - 2.1410
+     - 2.3663
+     - ``u_regs.count_copy_q[2]$_DFF_PN0_/CLK``
+   * - func
+     - 160 MHz
+     - typ
+     - ``clk``
+     - 1.3212
+     - 1.4603
+     - ``u_frame.g_bank_slot[1].g_bank[0].g_word[0].levels_q[0]$_DFF_P_/CLK``
+   * - func
+     - 160 MHz
+     - typ
+     - ``hclk``
+     - 1.3430
+     - 1.4843
+     - ``u_regs.count_copy_q[50]$_DFF_PN0_/CLK``
+   * - func
+     - 160 MHz
+     - fast
+     - ``clk``
+     - 0.8676
+     - 0.9589
+     - ``u_seed.store_q[186]$_DFF_P_/CLK``
+   * - func
+     - 160 MHz
+     - fast
+     - ``hclk``
+     - 0.9061
+     - 1.0015
+     - ``u_regs.count_copy_q[68]$_DFF_PN0_/CLK``
    * - shift
      - 140 MHz
      - slow
      - ``clk``
-     - 1.9642
-     - 2.1709
-     - ``u_trk_out.g_entry[49].entry_q[15]$_DFF_P_/CLK``
+     - 2.0982
+     - 2.3191
+     - ``u_sched.set_phi0_q[10]$_DFF_P_/CLK``
    * - shift
      - 140 MHz
      - slow
      - ``hclk``
-     - 2.0889
-     - 2.3088
-     - ``u_regs.count_copy_q[7]$_DFF_PN0_/CLK``
+     - 2.1410
+     - 2.3663
+     - ``u_regs.count_copy_q[2]$_DFF_PN0_/CLK``
    * - shift
      - 140 MHz
      - typ
      - ``clk``
-     - 1.2415
-     - 1.3722
-     - ``u_frame.g_bank_slot[2].g_bank[1].g_word[60].levels_q[1]$_DFF_P_/CLK``
+     - 1.3212
+     - 1.4603
+     - ``u_frame.g_bank_slot[1].g_bank[0].g_word[0].levels_q[0]$_DFF_P_/CLK``
    * - shift
      - 140 MHz
      - typ
      - ``hclk``
-     - 1.3083
-     - 1.4460
-     - ``u_regs.read_data_q[30]$_DFF_PN0_/CLK``
+     - 1.3430
+     - 1.4843
+     - ``u_regs.count_copy_q[50]$_DFF_PN0_/CLK``
    * - shift
      - 140 MHz
      - fast
      - ``clk``
-     - 0.8216
-     - 0.9081
-     - ``u_seed.u_angle.side2_q[0]$_DFF_P_/CLK``
+     - 0.8676
+     - 0.9589
+     - ``u_seed.store_q[186]$_DFF_P_/CLK``
    * - shift
      - 140 MHz
      - fast
      - ``hclk``
-     - 0.8803
-     - 0.9729
-     - ``u_regs.read_data_q[1]$_DFF_PN0_/CLK``
+     - 0.9061
+     - 1.0015
+     - ``u_regs.count_copy_q[68]$_DFF_PN0_/CLK``
+   * - shift
+     - 160 MHz
+     - slow
+     - ``clk``
+     - 2.0982
+     - 2.3191
+     - ``u_sched.set_phi0_q[10]$_DFF_P_/CLK``
+   * - shift
+     - 160 MHz
+     - slow
+     - ``hclk``
+     - 2.1410
+     - 2.3663
+     - ``u_regs.count_copy_q[2]$_DFF_PN0_/CLK``
+   * - shift
+     - 160 MHz
+     - typ
+     - ``clk``
+     - 1.3212
+     - 1.4603
+     - ``u_frame.g_bank_slot[1].g_bank[0].g_word[0].levels_q[0]$_DFF_P_/CLK``
+   * - shift
+     - 160 MHz
+     - typ
+     - ``hclk``
+     - 1.3430
+     - 1.4843
+     - ``u_regs.count_copy_q[50]$_DFF_PN0_/CLK``
+   * - shift
+     - 160 MHz
+     - fast
+     - ``clk``
+     - 0.8676
+     - 0.9589
+     - ``u_seed.store_q[186]$_DFF_P_/CLK``
+   * - shift
+     - 160 MHz
+     - fast
+     - ``hclk``
+     - 0.9061
+     - 1.0015
+     - ``u_regs.count_copy_q[68]$_DFF_PN0_/CLK``
 
 .. generated references end
 
@@ -558,74 +676,146 @@ models.
    * - func
      - 140 MHz
      - slow
-     - 0.795
-     - 0.795
-     - 0.794
-     - 0.252
-     - 0.220
-     - 0.220
-     - 0.220
-     - 0.220
+     - 1.128
+     - 1.128
+     - 1.126
+     - 0.259
+     - 0.221
+     - 0.222
+     - 0.225
+     - 0.225
      - pass
    * - func
      - 140 MHz
      - typ
-     - 2.140
-     - 2.140
-     - 2.140
-     - 0.149
-     - 0.117
-     - 0.117
-     - 0.138
-     - 0.138
+     - 2.364
+     - 2.364
+     - 2.365
+     - 0.155
+     - 0.119
+     - 0.119
+     - 0.141
+     - 0.141
      - pass
    * - func
      - 140 MHz
      - fast
-     - 2.569
-     - 2.569
-     - 2.568
-     - 0.080
-     - 0.056
-     - 0.056
-     - 0.093
-     - 0.093
+     - 2.714
+     - 2.714
+     - 2.715
+     - 0.085
+     - 0.060
+     - 0.060
+     - 0.095
+     - 0.095
+     - pass
+   * - func
+     - 160 MHz
+     - slow
+     - 0.262
+     - 0.262
+     - 0.261
+     - 0.259
+     - 0.221
+     - 0.222
+     - 0.225
+     - 0.225
+     - pass
+   * - func
+     - 160 MHz
+     - typ
+     - 1.499
+     - 1.499
+     - 1.499
+     - 0.155
+     - 0.119
+     - 0.119
+     - 0.141
+     - 0.141
+     - pass
+   * - func
+     - 160 MHz
+     - fast
+     - 1.849
+     - 1.849
+     - 1.849
+     - 0.085
+     - 0.060
+     - 0.060
+     - 0.095
+     - 0.095
      - pass
    * - shift
      - 140 MHz
      - slow
-     - 17.660
-     - 17.660
-     - 17.660
-     - 0.252
-     - 0.220
-     - 0.220
-     - 0.220
-     - 0.220
+     - 17.743
+     - 17.743
+     - 17.742
+     - 0.259
+     - 0.221
+     - 0.222
+     - 0.225
+     - 0.225
      - pass
    * - shift
      - 140 MHz
      - typ
-     - 18.085
-     - 18.085
-     - 18.085
-     - 0.149
-     - 0.117
-     - 0.117
-     - 0.138
-     - 0.138
+     - 18.143
+     - 18.143
+     - 18.143
+     - 0.155
+     - 0.119
+     - 0.119
+     - 0.141
+     - 0.141
      - pass
    * - shift
      - 140 MHz
      - fast
-     - 18.321
-     - 18.321
-     - 18.321
-     - 0.081
-     - 0.056
-     - 0.056
-     - 0.093
-     - 0.093
+     - 18.368
+     - 18.368
+     - 18.368
+     - 0.085
+     - 0.060
+     - 0.060
+     - 0.095
+     - 0.095
+     - pass
+   * - shift
+     - 160 MHz
+     - slow
+     - 17.743
+     - 17.743
+     - 17.742
+     - 0.259
+     - 0.221
+     - 0.222
+     - 0.225
+     - 0.225
+     - pass
+   * - shift
+     - 160 MHz
+     - typ
+     - 18.143
+     - 18.143
+     - 18.143
+     - 0.155
+     - 0.119
+     - 0.119
+     - 0.141
+     - 0.141
+     - pass
+   * - shift
+     - 160 MHz
+     - fast
+     - 18.368
+     - 18.368
+     - 18.368
+     - 0.085
+     - 0.060
+     - 0.060
+     - 0.095
+     - 0.095
      - pass
 
 .. generated sdc end
@@ -654,14 +844,15 @@ functional budgets with ``scan_en`` and ``scan_mode`` left free, so every port
 has its arcs, and they are read from copies without ``set_driving_cell``,
 which would add the port driver's delay to every arc.
 
-The flow's settings set the 160 MHz grade, so on the main line the models are
-written with ``clk`` at 6.25 ns. Release 2.0's hand-off build predates that
-setting and wrote them at 7.142 ns. The grade reaches only the minimum period
-of ``clk``. On the main line's layout built at 6.25 ns (commit 40f8689) we
-wrote each corner's model once more with the 140 MHz grade set, and every
-arc, capacitance and pulse width came out identical. The minimum period
+The flow's settings set the 160 MHz grade, so the models are written with
+``clk`` at 6.25 ns (release 2.0's were written at 7.142 ns). The grade reaches
+only the minimum period of ``clk``. On the layout built at 6.25 ns at commit
+40f8689 we wrote each corner's model once more with the 140 MHz grade set, and
+every arc, capacitance and pulse width came out identical. The minimum period
 differs by 0.027 ns, the gap between the two setup uncertainties, because the
-writer adds the setup uncertainty to the worst path between registers:
+writer adds the setup uncertainty to the worst path between registers. The
+models of the release 3.0 hand-off build give the minimum periods of the
+right-hand column:
 
 ======  ====================  ====================
 Corner  written at 7.142 ns   written at 6.25 ns
@@ -694,8 +885,8 @@ slow corner: the same standalone functional constraints, the model in a wrapper
 that passes each port through, and every figure taken from the slack under
 those constraints. The table is generated from that comparison
 (``flow/model_compare.tcl``) with the 140 MHz constraints. ``make handoff``
-repeats it with the 160 MHz constraints, and on the main line's layout built
-at 6.25 ns the two comparisons gave the same table.
+repeats it with the 160 MHz constraints, and in the release 3.0 hand-off build
+the two comparisons gave the same table.
 
 .. generated model begin
 
@@ -711,159 +902,159 @@ at 6.25 ns the two comparisons gave the same table.
    * - ``smp_valid``
      - ``clk``
      - setup
-     - -0.227
-     - -0.225
-     - -0.002
+     - -0.754
+     - -0.742
+     - -0.012
    * - ``smp_valid``
      - ``clk``
      - hold
-     - 1.457
-     - 1.454
-     - +0.003
+     - 1.640
+     - 1.626
+     - +0.014
    * - ``smp_i[0]``
      - ``clk``
      - setup
-     - -0.951
-     - -0.947
-     - -0.003
+     - -1.141
+     - -1.128
+     - -0.013
    * - ``smp_i[0]``
      - ``clk``
      - hold
-     - 1.335
-     - 1.331
-     - +0.004
+     - 1.542
+     - 1.528
+     - +0.014
    * - ``smp_first``
      - ``clk``
      - setup
-     - -0.405
-     - -0.402
-     - -0.002
+     - -0.879
+     - -0.867
+     - -0.012
    * - ``smp_first``
      - ``clk``
      - hold
-     - 1.307
-     - 1.304
-     - +0.003
+     - 1.530
+     - 1.516
+     - +0.014
    * - ``frm_tready``
      - ``clk``
      - setup
-     - -0.035
-     - -0.034
-     - -0.001
+     - -0.134
+     - -0.124
+     - -0.010
    * - ``frm_tready``
      - ``clk``
      - hold
-     - 1.434
-     - 1.433
-     - +0.001
+     - 1.435
+     - 1.424
+     - +0.012
    * - ``trk_tready``
      - ``clk``
      - setup
-     - 0.799
-     - 0.801
-     - -0.002
+     - 0.211
+     - 0.218
+     - -0.007
    * - ``trk_tready``
      - ``clk``
      - hold
-     - 1.226
-     - 1.223
-     - +0.003
+     - 1.572
+     - 1.563
+     - +0.009
    * - ``ahb_hsel``
      - ``hclk``
      - setup
-     - -0.948
-     - -0.951
+     - -0.891
+     - -0.894
      - +0.003
    * - ``ahb_hsel``
      - ``hclk``
      - hold
-     - 1.604
-     - 1.604
+     - 1.607
+     - 1.607
      - +0.000
    * - ``ahb_hwdata[0]``
      - ``hclk``
      - setup
-     - -0.815
-     - -0.817
+     - -0.897
+     - -0.898
+     - +0.001
+   * - ``ahb_hwdata[0]``
+     - ``hclk``
+     - hold
+     - 1.650
+     - 1.650
+     - -0.000
+   * - ``hresetn``
+     - ``hclk``
+     - setup
+     - 0.189
+     - 0.187
      - +0.002
-   * - ``ahb_hwdata[0]``
-     - ``hclk``
-     - hold
-     - 1.597
-     - 1.598
-     - -0.001
-   * - ``hresetn``
-     - ``hclk``
-     - setup
-     - 1.024
-     - 1.024
-     - +0.000
    * - ``hresetn``
      - ``hclk``
      - hold
-     - 1.559
-     - 1.559
-     - +0.000
+     - 1.661
+     - 1.663
+     - -0.002
    * - ``smp_ready``
      - ``clk``
      - clock to output, max
-     - 3.083
-     - 3.079
-     - +0.004
+     - 3.204
+     - 3.187
+     - +0.016
    * - ``smp_ready``
      - ``clk``
      - clock to output, min
-     - 2.743
-     - 2.739
-     - +0.003
+     - 2.863
+     - 2.849
+     - +0.013
    * - ``frm_tvalid``
      - ``clk``
      - clock to output, max
-     - 3.316
-     - 3.312
-     - +0.004
+     - 3.494
+     - 3.478
+     - +0.016
    * - ``frm_tvalid``
      - ``clk``
      - clock to output, min
-     - 2.923
-     - 2.923
-     - +0.001
+     - 3.062
+     - 3.052
+     - +0.010
    * - ``frm_tdata[0]``
      - ``clk``
      - clock to output, max
-     - 3.312
-     - 3.308
-     - +0.004
+     - 3.232
+     - 3.215
+     - +0.018
    * - ``frm_tdata[0]``
      - ``clk``
      - clock to output, min
-     - 2.920
-     - 2.916
-     - +0.003
+     - 2.872
+     - 2.859
+     - +0.013
    * - ``trk_tvalid``
      - ``clk``
      - clock to output, max
-     - 3.237
-     - 3.233
-     - +0.004
+     - 3.232
+     - 3.216
+     - +0.016
    * - ``trk_tvalid``
      - ``clk``
      - clock to output, min
-     - 2.866
-     - 2.865
-     - +0.001
+     - 2.874
+     - 2.862
+     - +0.012
    * - ``trk_tdata[0]``
      - ``clk``
      - clock to output, max
-     - 2.845
-     - 2.841
-     - +0.004
+     - 2.975
+     - 2.959
+     - +0.016
    * - ``trk_tdata[0]``
      - ``clk``
      - clock to output, min
-     - 2.566
-     - 2.563
-     - +0.003
+     - 2.680
+     - 2.667
+     - +0.013
    * - ``ahb_hrdata[0]``
      - ``hclk``
      - clock to output, max
@@ -873,66 +1064,74 @@ at 6.25 ns the two comparisons gave the same table.
    * - ``ahb_hrdata[0]``
      - ``hclk``
      - clock to output, min
-     - 2.661
-     - 2.660
+     - 2.666
+     - 2.666
      - +0.000
    * - ``clk``
      - ``clk``
      - insertion, earliest
-     - 1.373
-     - 1.302
-     - +0.071
+     - 1.508
+     - 1.424
+     - +0.084
    * - ``clk``
      - ``clk``
      - insertion, latest
-     - 2.209
-     - 2.314
-     - -0.105
+     - 2.773
+     - 2.892
+     - -0.119
    * - ``hclk``
      - ``hclk``
      - insertion, earliest
-     - 2.184
-     - 2.075
-     - +0.109
+     - 2.205
+     - 2.095
+     - +0.110
    * - ``hclk``
      - ``hclk``
      - insertion, latest
-     - 2.206
-     - 2.316
-     - -0.109
+     - 2.288
+     - 2.401
+     - -0.114
 
 .. generated model end
 
-The setup, hold and clock-to-output arcs agree with flat timing within a few
-picoseconds. The insertion rows differ because the model's clock tree paths
-hold no derate, while the flat figures are the earliest early and latest late
-arrival at any clock pin, SRAMs included, with the 5% derates. Divided by
-0.95 and 1.05, the flat figures meet the model's.
+The ``hclk`` arcs agree with flat timing within 0.003 ns. The ``clk`` arcs
+differ by up to 0.018 ns, and always the same way: against flat timing the
+model reads input setup 0.007 to 0.013 ns worse, input hold 0.009 to
+0.014 ns better, and clock-to-output 0.010 to 0.018 ns later, both maximum
+and minimum. At the slow corner the model is thus pessimistic for setup and
+optimistic for hold at the ``clk`` ports, and a chip that times its hold there
+with the model must allow for up to 0.014 ns (release 2.0's model agreed
+within 0.004 ns). The insertion rows differ because the model's clock tree
+paths hold no derate, while the flat figures are the earliest early and
+latest late arrival at any clock pin, SRAMs included, with the 5% derates.
+Divided by 0.95 and 1.05, the flat figures meet the model's within 0.001 ns
+for ``hclk`` and 0.019 ns for ``clk``.
 
 Netlists
 --------
 
 Both netlists are flat and written from the routed database.
 
-- ``monazite_dem_physical.v`` holds every placed cell: 120,924 fill cells
-  (``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``), 1,273 tie cells and five
+- ``monazite_dem_physical.v`` holds every placed cell: 121,097 fill cells
+  (``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``), 1,271 tie cells and three
   antenna diodes. Its instances are exactly those of the parasitics, so it is
   the netlist to time with the SPEF.
 - ``monazite_dem.v`` leaves out the cell masters ``sg13g2_fill_1``,
   ``sg13g2_fill_2``, ``sg13g2_fill_4``, ``sg13g2_fill_8``, ``sg13g2_antennanp``,
   ``sg13g2_tiehi`` and ``sg13g2_tielo``. The tie cells carry logic constants, so
-  each of their 1,273 nets becomes an assign: 399 to ``1'b1`` and 874 to
-  ``1'b0``. Of these nets 1,264 hold the SRAMs' tie-offs, two the reset pins
-  of one flop without a reset and of the lockup latch, and seven the buffers
-  and inverters that pass constants on to the reset and data pins of other
-  flops and to the two constant outputs. ``make handoff-equivalence`` checks this
-  netlist against the RTL with the equivalence checker, with ``scan_en`` held
-  at 0 and ``scan_out`` left out, as for the placed netlist. It is not part of
-  ``make handoff``; run after the release 2.0 hand-off build in the same clone,
-  it found the netlist equal to the RTL.
+  each of their 1,271 nets becomes an assign: 397 to ``1'b1`` and 874 to
+  ``1'b0``. Of these nets 1,264 hold the SRAMs' tie-offs, three the reset pins
+  of two flops without a reset and of the lockup latch, and four the buffers
+  and inverters that pass constants on to other cells. ``make
+  handoff-equivalence`` checks this netlist against the RTL with the
+  equivalence checker, with ``scan_en`` held at 0 and ``scan_out`` left out,
+  as for the placed netlist. It is not part of ``make handoff``. Run after
+  the release 3.0 hand-off build in the same clone, it found that netlist
+  equal to the RTL, and ``make handoff-check-fails`` saw each of the
+  hand-off's checks fail on its bad input (13 min 20 s for both).
 
 The SPEF names the tie cells and diodes, so timing the logic netlist with it
-gives a warning for each of those 1,278 instances.
+gives a warning for each of those 1,274 instances.
 
 Resets
 ------
@@ -998,56 +1197,56 @@ generated from the stitching step's chain report.
      - 1345
      - 0
      - clk
-     - ``u_rst_sync.u_sync.stage1_q$_DFF_PN0_``
-     - ``g_lane[1].u_lane.s1_metric_q[5]$_DFF_P_``
+     - ``u_smem3.rd_data[31]$_DFF_P_``
+     - ``u_bbuf1.write_data_q[8]$_DFF_P_``
      - ``scan_out[0]``
    * - 1
      - ``scan_in[1]``
      - 1345
      - 0
      - clk
-     - ``g_lane[1].u_lane.s1_metric_q[2]$_DFF_P_``
-     - ``u_trk_out.g_entry[35].entry_q[10]$_DFF_P_``
+     - ``u_bbuf0.write_data_q[8]$_DFF_P_``
+     - ``u_frame.g_bank_slot[1].g_bank[1].g_word[50].levels_q[2]$_DFF_P_``
      - ``scan_out[1]``
    * - 2
      - ``scan_in[2]``
      - 1345
      - 0
      - clk
-     - ``u_trk_out.g_entry[42].entry_q[29]$_DFF_P_``
-     - ``u_frame.g_bank_slot[0].g_bank[1].g_word[7].levels_q[1]$_DFF_P_``
+     - ``u_frame.g_bank_slot[1].g_bank[1].g_word[50].levels_q[1]$_DFF_P_``
+     - ``u_trk_out.g_entry[33].entry_q[23]$_DFF_P_``
      - ``scan_out[2]``
    * - 3
      - ``scan_in[3]``
      - 1345
      - 0
      - clk
-     - ``u_frame.g_bank_slot[0].g_bank[1].g_word[2].levels_q[2]$_DFF_P_``
-     - ``u_sched.set_f0_q[81]$_DFF_P_``
+     - ``u_trk_out.g_entry[32].entry_q[23]$_DFF_P_``
+     - ``u_sched.start_tag[6]$_DFF_P_``
      - ``scan_out[3]``
    * - 4
      - ``scan_in[4]``
      - 1345
      - 0
      - clk
-     - ``u_sched.set_f0_q[57]$_DFF_P_``
-     - ``u_frm_out.m_tdata[17]$_DFF_PP0_``
+     - ``u_sched.start_tag[15]$_DFF_P_``
+     - ``u_frame.g_slot[0].u_live.track_from_q[5]$_DFF_PP0_``
      - ``scan_out[4]``
    * - 5
      - ``scan_in[5]``
      - 1345
      - 0
      - clk
-     - ``u_frm_out.m_tdata[28]$_DFF_PP0_``
-     - ``u_frame.g_decoder[3].u_decoder.delay_q[5]$_DFFE_PP0P_``
+     - ``u_frame.g_slot[0].u_live.track_from_q[4]$_DFF_PP0_``
+     - ``u_frame.g_decoder[0].u_decoder.crc_q[3]$_DFFE_PP1P_``
      - ``scan_out[5]``
    * - 6
      - ``scan_in[6]``
      - 1345
      - 0
      - clk
-     - ``u_frame.g_decoder[3].u_decoder.delay_q[4]$_DFFE_PP0P_``
-     - ``u_frame.g_decoder[7].u_decoder.delay_q[5]$_DFFE_PP0P_``
+     - ``u_frame.g_decoder[0].u_decoder.crc_q[14]$_DFFE_PP1P_``
+     - ``u_trk_out.g_entry[29].entry_q[6]$_DFF_P_``
      - ``scan_out[6]``
    * - 7
      - ``scan_in[7]``
@@ -1055,10 +1254,10 @@ generated from the stitching step's chain report.
      - 1
      - hclk, clk
      - ``u_regs.u_sync_cnt_req.stage0_q$_DFF_PN0_``
-     - ``u_frame.g_decoder[1].u_decoder.fill_q[1]$_DFFE_PP0P_``
+     - ``u_trk_out.g_entry[29].entry_q[7]$_DFF_P_``
      - ``scan_out[7]``
 
-8 chains hold 10,760 scan flops and 1 lockup latch. The lockup latch ``scan_lockup_7_0`` sits in chain 7 after ``u_regs.read_data_q[14]$_DFF_PN0_``, where the chain passes from hclk to clk.
+8 chains hold 10,760 scan flops and 1 lockup latch. The lockup latch ``scan_lockup_7_0`` sits in chain 7 after ``u_regs.read_data_q[8]$_DFF_PN0_``, where the chain passes from hclk to clk.
 
 .. generated chains end
 
@@ -1110,11 +1309,15 @@ that its input hold time (up to about 1.1 ns at the slow corner) is met and the
 read path gets the same time back. The leads in the clock table above are
 measured on the routed tree against the mean of all ``clk`` registers. Against
 the registers that launch each SRAM's inputs, ``make sram-clocks`` measured a
-lead of 0.67 to 0.80 ns at the slow corner on release 2.0's layout, as planned,
-but only 0.28 to 0.33 ns at the fast corner, so 360 SRAM inputs carry 510 hold
-cells, some of them in chains (release 2.0 hand-off build). On release 1.1's
-layout the leads were 0.67 to 0.89 and 0.27 to 0.34 ns, and 281 SRAM inputs
-carried one hold cell each.
+lead of 0.74 to 0.91 ns at the slow corner on release 3.0's layout, as planned,
+but only 0.31 to 0.37 ns at the fast corner. There the survivor memories'
+write data misses its hold time without delay on 147 inputs, and hold repair
+keeps 0.13 ns in hand at every macro input, so 316 of the 472 timed SRAM
+inputs carry 377 hold cells (4,665 um2). At most three cells stand in series
+at an input, and never two delay cells (run record DR-5: SRAM input hold cells
+on the 6.25 ns layout). Release 2.0's layout had leads of 0.67 to 0.80 and
+0.28 to 0.33 ns and 510 hold cells on 360 inputs, and release 1.1's had one
+hold cell on each of 281 inputs.
 All SRAM timing rests on the kit's SRAM Liberty models, and the SRAM power in
 the power reports on the kit's power figures, so both are estimates.
 
@@ -1132,20 +1335,23 @@ Known limits
 These stand in the review table (Design review) or in the status of the
 project, and none of them is closed by the hand-off:
 
-- The block has about 45,400 cells after synthesis against the 32,000 of the
+- The block has about 46,400 cells after synthesis against the 32,000 of the
   plan, and two trellis states, which decode worse than four at 6 to 8 dB
   (S-4).
-- The SRAMs lead their registers at the fast corner by only 0.28 to 0.33 ns,
-  so 360 SRAM inputs carry 510 hold cells in release 2.0, against 281 single
-  cells in release 1.1 (DR-5).
+- The SRAMs lead their registers at the fast corner by only 0.31 to 0.37 ns,
+  so 316 SRAM inputs carry 377 hold cells in release 3.0 (4,665 um2 and
+  0.092 mW at four slots and 160 MHz), against 510 cells on 360 inputs in
+  release 2.0. No clock tree setting tried removes them (DR-5).
 - Power comes from testbench activity at the typical corner, and the SRAMs'
   share rests on the kit's power models, so every figure is an estimate.
-  At 140 MHz ``make power`` gives 50.079 mW of standard cells at four slots,
-  14.247 mW with one slot and 2.008 mW idle, and 16.728 mW of SRAMs at four
-  slots. The sign-off's power run, over its own workload window, gives
-  53.95 mW with the SRAMs included.
+  At four slots ``make power`` gives 58.617 mW of standard cells and
+  19.115 mW of SRAMs at 160 MHz, and 51.316 and 16.728 mW at 140 MHz. With
+  one slot the standard cells draw 16.798 and 14.721 mW, and idle 2.257 and
+  1.995 mW. The sign-off's power run, over its own workload window and with
+  the SRAMs included, gives 62.76 mW at 160 MHz and 54.97 mW at 140 MHz, the
+  latter from the partial run that wrote the 140 MHz record.
 - A pair error that turns a stuffed 0 into a sixth 1 stops the live decoder at
   a false flag, and no retry mask can repair it (S-3).
 - Scan capture and test patterns are not checked.
 - The hand-off constraints read output checks worse than the project's, by
-  up to 0.220 ns at the slow corner (see Port budgets and constraints).
+  up to 0.225 ns at the slow corner (see Port budgets and constraints).

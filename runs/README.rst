@@ -170,6 +170,36 @@ give cause and fix for the runs that decided something.
      - not recorded
      - 0
      - 1,171,040
+   * - release 3.0 layout, 160 MHz configuration, whole run without the
+       release bars (extra DRC rules), SIGNOFF PASS
+     - 40f8689
+     - GDS, sign-off
+     - +0.289
+     - 0
+     - +0.080
+     - not recorded
+     - 0
+     - 1,171,040
+   * - release 3.0, ``make signoff`` with the release bars, lost its 140 MHz
+       run to a stamp race; 160 MHz SIGNOFF PASS
+     - 0436c8c
+     - GDS, sign-off
+     - +0.289
+     - 0
+     - +0.080
+     - not recorded
+     - 0
+     - 1,171,040
+   * - release 3.0, ``make signoff`` with the release bars, SIGNOFF PASS at
+       140 MHz (+1.154 ns) and 160 MHz (figures at 6.25 ns)
+     - 8c29704
+     - GDS, sign-off
+     - +0.289
+     - 0
+     - +0.080
+     - not recorded
+     - 0
+     - 1,171,040
 
 Records
 -------
@@ -223,3 +253,7 @@ Records
 - ``dr5_hold_cells_3_0.rst``: the SRAM inputs' hold budget on the 6.25 ns
   layout, split into clock advance, hold time and launch path at both
   corners, the cost of the hold cells, and the tree settings tried.
+- ``release_3_0.rst``: the release build of 3.0, both configurations' records,
+  the whole run without the bars, the first release run and its stamp race,
+  ``make signoff`` with both release runs and the own checks, and the
+  hand-off.
