@@ -202,6 +202,17 @@ Size and hold
    * - hold cells at SRAM inputs
      - 510 on 360 pins
      - 377 on 316 pins
+   * - static IR drop, worst rail, 160 MHz
+     - 0.082%
+     - 0.076%
+   * - static IR drop, worst rail, 140 MHz
+     - 0.072%
+     - 0.066%
+
+The IR figures of the new layout come from the release runs of release 3.0
+(record Release 3.0 build), those of release 2.0 from its release run and
+from the 160 MHz run on its layout (record 160 MHz grade: release 2.0's
+layout at 6.25 ns).
 
 The growth, 932 cells and 1.7% of cell area, comes with synthesis and repair
 at 6.25 ns; the same scripts at 7.142 ns gave release 2.0's figures. We did
