@@ -93,7 +93,7 @@ test: check-cases model-test check-design-grades check-design-grades-fails funct
 
 # SIGN-OFF
 .PHONY: own-checks signoff
-own-checks: layout scan-shift scan-shift-fails test-enables test-enables-fails xprop xprop-fails power power-check-fails \
+own-checks: layout scan-shift scan-shift-fails scan-capture scan-capture-fails test-enables test-enables-fails xprop xprop-fails power power-check-fails \
   formal-mutants formal-units formal-units-fails
 	$(MAKE) floorplan-check floorplan-reference-fails CHECK_STAGE=route
 

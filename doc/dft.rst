@@ -75,10 +75,10 @@ default) in two steps, and fails if either fails or the simulation does not end 
   log. A wrong bit, an unknown or floating bit once the chain is flushed, or a first
   known bit at another shift than the chain length fails the run.
 
-``make scan-shift-fails`` runs the same check on ``tests/cases/scan_chain_faults``, a copy
-of the placed netlist in which chain 0 has the scan input of its middle flop left open and
-chain 6 bypasses its middle flop. The target passes only if the run fails and names both
-chains. ``make dft-cases`` writes the case again from the current placement.
+``make scan-shift-fails`` runs the same check on a copy of the placed netlist, written
+under ``build/dft/cases/scan_chain_faults`` from the current placement, in which chain 0
+has the scan input of its middle flop left open and chain 6 bypasses its middle flop. The
+target passes only if the run fails and names both chains.
 
 The scan step joins to ``scan_en`` any clock gate whose test enable is tied low,
 which suits gates that synthesis infers, but it would also hide an RTL gate whose
@@ -87,6 +87,77 @@ no gates, so ``make test-enables`` requires every ``sg13g2_slgcp_1`` of the
 synthesized netlist to take its SCE pin from ``scan_en`` (765 gates in release
 2.0). ``make test-enables-fails`` ties the first gate's SCE low in a copy and must
 see the check fail.
+
+Capture mode
+------------
+
+=============  ============================================================
+Port           Value in capture
+=============  ============================================================
+``scan_mode``  1
+``scan_en``    0 from a quarter period after the last shift edge to a
+               quarter period after the capture edge
+``rst_n``      1, reaching the flops directly
+``hresetn``    1
+``clk``        one rising edge in the 40 ns waveform of shift
+``hclk``       the same edge, from the same source
+data inputs    held at the values of the pattern
+=============  ============================================================
+
+A clock gate's latch takes its enable while the clock is low, so after ``scan_en`` falls
+each gate passes the capture edge only if its enable, which the loaded state decides, is
+high. The two flops of the reset synchronizer are loaded and captured like any other.
+
+Scan capture check
+------------------
+
+``make scan-capture`` checks that every flop of the routed netlist
+(``CAPTURE_NETLIST``, ``build/final/monazite_dem.v``) captures what the netlist before
+scan insertion (``CAPTURE_REFERENCE``, ``build/synth/monazite_dem.v``) gives from the
+same state. It runs in four steps and fails if any of them fails.
+
+- A script traces the chains of the routed netlist as the shift check does and writes a
+  map from each chain position to its flop, with any inversion on the way. The map must
+  hold every scan flop once, agree with the chain lengths of the stitching log, and name
+  exactly the flops of the synthesized netlist. The script then draws 256 patterns
+  (``CAPTURE_PATTERNS``) from ``CAPTURE_SEED``. A pattern is a random state for every
+  flop, random values on the 88 data input bits and random words on the eight SRAM
+  outputs.
+- The synthesized netlist is simulated as the reference, with its flops replaced by
+  plain models whose state the testbench can set. Gates, clock gates and SRAMs keep the
+  kit's models. For each pattern the testbench sets every flop, the SRAM output registers
+  and the inputs while the clock is low, gives one rising edge and reads every flop back.
+- The routed netlist is simulated with the kit's models in four states and without
+  delays, as in the shift check. Each pattern is shifted in, the SRAM output registers
+  are set to the same words after the last shift edge, one capture edge follows with
+  ``scan_en`` low, and the result is shifted out while the next pattern is shifted in.
+- A script compares every unloaded bit with the reference's bit for the flop at that
+  position.
+
+A wrong bit, an unknown bit on either side, a missing or short result, a simulator error
+or a simulation longer than ``CAPTURE_TIMEOUT_S`` (900 s) fails the check. No flop is
+excluded, and the lockup latch holds no captured bit. Every failing flop is listed in
+``misses.txt`` of the run folder.
+
+The SRAM output registers are set in both simulations because the macros are clocked in
+shift too, so their outputs at the capture edge would otherwise depend on the shifted
+data. The paths from the SRAM outputs to the flops are checked in this way, but not the
+macros themselves.
+
+Random states leave many clock gates closed. The check reports how many flops the
+capture edge reached in at least one pattern and how many took a new value. A flop whose
+clock never passed is still compared, but only its hold is checked, so a fault at its D
+input would go unseen.
+
+``make scan-capture-fails`` writes two bad inputs under ``build/dft/capture/cases`` from
+the current routed netlist and passes only if the check rejects both.
+
+- In a copy of the netlist an inverter drives the D input of one flop. The flop is the
+  one nearest the middle of the lowest chain among the flops whose clock has no gate, so
+  it captures in every pattern. The check must find that flop alone wrong, in every
+  pattern.
+- In a copy of the chain map two neighbouring positions are swapped, one of them holding
+  a flop whose clock has no gate. The check must name both positions.
 
 Four-state reset check
 ----------------------
@@ -119,17 +190,21 @@ reset (made under ``build/dft/cases`` from the current RTL), and passes only if 
 Running
 -------
 
-=====================  ======================================================
-Target                 Result
-=====================  ======================================================
-``scan-shift``         ``build/dft/scan/STAGE/``: ``chains.log``, ``sim.log``
-``scan-shift-fails``   ``build/dft/scan-shift-fails.log``
-``xprop``              ``build/dft/xprop/rtl/`` and ``xprop/netlist/``
-``xprop-fails``        ``build/dft/xprop-fails.log``
-=====================  ======================================================
+======================  ======================================================
+Target                  Result
+======================  ======================================================
+``scan-shift``          ``build/dft/scan/STAGE/``: ``chains.log``, ``sim.log``
+``scan-shift-fails``    ``build/dft/scan-shift-fails.log``
+``scan-capture``        ``build/dft/capture/final/``: ``prepare.log``,
+                        ``reference.log``, ``sim.log``, ``misses.txt``
+``scan-capture-fails``  ``build/dft/capture/inverted.log`` and ``swapped.log``
+``xprop``               ``build/dft/xprop/rtl/`` and ``xprop/netlist/``
+``xprop-fails``         ``build/dft/xprop-fails.log``
+======================  ======================================================
 
-``SCAN_NETLIST``, ``SCAN_REPORT``, ``XPROP_NETLIST`` and ``RTL_LIST`` take other inputs,
-and ``SCAN_SEED`` and ``XPROP_SEED`` set the random bits. The simulator command line is
+``SCAN_NETLIST``, ``SCAN_REPORT``, ``CAPTURE_NETLIST``, ``CAPTURE_REFERENCE``,
+``XPROP_NETLIST`` and ``RTL_LIST`` take other inputs, and ``SCAN_SEED``,
+``CAPTURE_SEED`` and ``XPROP_SEED`` set the random bits. The simulator command line is
 in ``tools/``.
 
 Results
@@ -160,4 +235,30 @@ The failure cases give::
    SCAN FAIL chain 6: first known bit after 1344 shifts, the chain holds 1345 flops
    XPROP FAIL cycle 5: frm_tvalid is x
 
-Not checked: capture mode, test patterns (ATPG) and shift with real delays.
+The scan capture check came later and has been run on its own, on the routed netlist of
+the release 3.0 layout with the chain lengths of its placement log.
+
+==============================  ==============================================
+Run                             Result
+==============================  ==============================================
+``make scan-capture``           pass, 256 patterns, 10,760 flops compared in
+                                each (2,754,560 bits), none excluded,
+                                110 s and 111 s in two runs
+Flops reached by the capture    8,593 of 10,760 in at least one pattern,
+edge                            7,569 of them with a new value
+``make scan-capture-fails``     the run fails as required on both inputs,
+                                3 min 22 s and 4 min 24 s in two runs
+==============================  ==============================================
+
+With 16 patterns the capture edge reached 5,136 flops and with 64 patterns 6,919.
+The failure cases give::
+
+   CAPTURE FAIL chain 0 position 672 \u_clk_ctrl.enable_trace_q[3]$_DFF_PP1_: 256 of 256 patterns differ, ...
+   CAPTURE FAIL 256 bits differ from the reference in 1 of 10760 flops, ...
+   CAPTURE FAIL chain 0 position 661 \u_frame.g_slot[2].levels_q[3]$_DFF_P_: 133 of 256 patterns differ, ...
+   CAPTURE FAIL chain 0 position 662 \u_clk_ctrl.enable_trace_q[2]$_DFF_PP1_: 113 of 256 patterns differ, ...
+
+The swapped pair holds a clock enable, so 372 flops differ in that case.
+
+Not checked: test patterns and a stuck-at coverage figure, because the flow has no ATPG
+tool, the SRAM macros in capture, and shift and capture with real delays.

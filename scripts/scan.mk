@@ -1,4 +1,4 @@
-# SCAN SHIFT AND FOUR-STATE RESET CHECKS
+# SCAN SHIFT, SCAN CAPTURE AND FOUR-STATE RESET CHECKS
 PYTHON ?= python3
 BUILD_DIR ?= build
 TOP ?= monazite_dem
@@ -45,6 +45,46 @@ scan-shift-fails:
 	fi
 	@grep "^SCAN FAIL chain 0: no known bit" $(DFT_DIR)/scan-shift-fails.log
 	@grep -E "^SCAN FAIL chain 6: first known bit after [0-9]+ shifts" $(DFT_DIR)/scan-shift-fails.log
+
+# SCAN CAPTURE
+# The routed netlist captures from random loaded states, and the netlist before scan insertion,
+# with the same states set in its flops, gives the expected bits.
+CAPTURE_NETLIST ?= $(BUILD_DIR)/final/$(TOP).v
+CAPTURE_REFERENCE ?= $(BUILD_DIR)/synth/$(TOP).v
+CAPTURE_PATTERNS ?= 256
+CAPTURE_SEED ?= 1
+CAPTURE_TIMEOUT_S ?= 900
+CAPTURE_DIR = $(DFT_DIR)/capture
+CAPTURE_CASE = $(CAPTURE_DIR)/cases
+CAPTURE_RUN = $(DFT_ENV) tests/scan/run_capture.sh --reference $(CAPTURE_REFERENCE) --report $(SCAN_REPORT) \
+  --patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) --timeout $(CAPTURE_TIMEOUT_S)
+
+.PHONY: scan-capture scan-capture-fails
+scan-capture:
+	$(CAPTURE_RUN) --netlist $(CAPTURE_NETLIST) --out $(CAPTURE_DIR)/final
+
+# The run must reject a copy of the netlist with one flop's D input inverted, and must find that flop
+# alone wrong in every pattern. It must also reject the chain map with two neighbours swapped and name
+# both. The inverted flop and one of the swapped pair take a clock without a gate, so they capture in
+# every pattern.
+scan-capture-fails:
+	@mkdir -p $(CAPTURE_CASE)
+	$(PYTHON) tests/scan/capture_faults.py --netlist $(CAPTURE_NETLIST) --out $(CAPTURE_CASE)
+	@if $(CAPTURE_RUN) --netlist $(CAPTURE_CASE)/netlist.v --out $(CAPTURE_DIR)/inverted \
+	    > $(CAPTURE_DIR)/inverted.log 2>&1; then \
+	  echo "the scan capture run passed a netlist with an inverted flop input"; exit 1; \
+	fi
+	@grep -E "^CAPTURE FAIL $$(cat $(CAPTURE_CASE)/inverted.txt) [^ ]+: $(CAPTURE_PATTERNS) of $(CAPTURE_PATTERNS) patterns differ" \
+	  $(CAPTURE_DIR)/inverted/misses.txt
+	@grep -E "^CAPTURE FAIL [0-9]+ bits differ from the reference in 1 of [0-9]+ flops" $(CAPTURE_DIR)/inverted.log
+	@if $(CAPTURE_RUN) --netlist $(CAPTURE_NETLIST) --map $(CAPTURE_CASE)/swapped.map --out $(CAPTURE_DIR)/swapped \
+	    > $(CAPTURE_DIR)/swapped.log 2>&1; then \
+	  echo "the scan capture run passed a chain map with two neighbours swapped"; exit 1; \
+	fi
+	@while read -r where; do \
+	  grep "^CAPTURE FAIL $$where " $(CAPTURE_DIR)/swapped/misses.txt || exit 1; \
+	done < $(CAPTURE_CASE)/swapped.txt
+	@grep -E "^CAPTURE FAIL [0-9]+ bits differ from the reference" $(CAPTURE_DIR)/swapped.log
 
 # FOUR-STATE RESET
 xprop: xprop-rtl xprop-netlist

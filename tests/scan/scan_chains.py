@@ -159,6 +159,7 @@ def trace_chain(netlist, chain, problems):
     port_out = f"{PORT_OUT}[{chain}]"
     net = port_in
     flops = []
+    parities = []
     latches = 0
     parity = 0
     for _ in range(200000):
@@ -174,10 +175,11 @@ def trace_chain(netlist, chain, problems):
         kind, name, inversion = found[0]
         parity ^= inversion
         if kind == "port":
-            return {"flops": flops, "latches": latches, "parity": parity}
+            return {"flops": flops, "parities": parities, "latches": latches, "parity": parity}
         cell, pins = netlist.instances[name]
         if kind == "flop":
             flops.append(name)
+            parities.append(parity)
             net = pins.get("Q", "")
             if not net:
                 problems.append(f"chain {chain}: {name} has no Q net")
