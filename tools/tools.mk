@@ -5,6 +5,8 @@ SIM = poppy
 EQ = eqcheck
 OPENROAD = openroad
 THREADS ?= 4
+# Options of the router's own for the clock tree stage.
+export TREE_HOOK := tools/tree_options.tcl
 
 # DESIGN
 TOP ?= monazite_dem
