@@ -25,11 +25,134 @@ foreach inst [$block getInsts] {
 # Clusters up to 100 um across keep the tree shallow. Smaller clusters with a buffer every
 # 100 um doubled both its depth and its insertion delay on this design. Dummy loads are left
 # out because the tree builder finds no physical cell for them with two corners loaded.
+set tree_builder_options {}
+if {[info exists ::env(TREE_HOOK)]} {
+  source $::env(TREE_HOOK)
+}
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size $max_fanout -sink_clustering_max_diameter 100 \
-  -dont_use_dummy_load
+  -dont_use_dummy_load {*}$tree_builder_options
 propagate_clocks
 estimate_parasitics -placement
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# LEAF TRIM
+# The tree builder balances the branches behind the clock gates coarsely. Each leaf net's
+# registers are brought within a band of a target arrival: an early leaf gets a delay
+# buffer at its driver and a late one a stronger driver, pass by pass. Arrivals are the
+# slow corner's late ones. The trim buffers are kept from later repairs.
+proc leaf_groups {clock} {
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+    set cell [$pin instance]
+    if {[string match RM_* [get_property $cell ref_name]] || [get_pins -quiet [get_full_name $cell]/GCLK] ne ""} {
+      continue
+    }
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] [get_property $pin arrival_max_rise]
+  }
+  return $groups
+}
+
+proc arrival_quantile {clock quantile} {
+  set all [lsort -real [concat {*}[dict values [leaf_groups $clock]]]]
+  lindex $all [expr {int($quantile * ([llength $all] - 1))}]
+}
+
+proc add_trim_buffer {clock net_name driver} {
+  lassign [$driver getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set name [format "%s_trim_%d" $clock [incr ::trim_buffers]]
+  set buffer [insert_buffer -buffer_cell [lindex $::trim_sizes 0] -net [get_nets $net_name] \
+    -buffer_name $name -net_name $name -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+  lappend ::trim_cells $buffer
+  return $buffer
+}
+
+proc trim_leaves {clock band quantile} {
+  set block [ord::get_db_block]
+  set added 0
+  set upsized 0
+  for {set pass 1} {$pass <= $::trim_passes} {incr pass} {
+    set target [arrival_quantile $clock $quantile]
+    set changes 0
+    dict for {net_name arrivals} [leaf_groups $clock] {
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set driver [driver_of [$block findNet $net_name]]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set index [lsearch -exact $::trim_sizes [[$inst getMaster] getName]]
+      if {$mean < $target - $band} {
+        add_trim_buffer $clock $net_name $inst
+        incr added
+        incr changes
+      } elseif {$mean > $target + $band && $index >= 0 && $index < [llength $::trim_sizes] - 1} {
+        replace_cell [get_cells [$inst getName]] [lindex $::trim_sizes [expr {$index + 1}]]
+        incr upsized
+        incr changes
+      }
+    }
+    estimate_parasitics -placement
+    if {$changes == 0} {
+      break
+    }
+  }
+  utl::info FLW 58 [format "%s: %d trim buffers and %d stronger drivers in %d passes, registers %.3f to %.3f ns" \
+    $clock $added $upsized [expr {min($pass, $::trim_passes)}] [arrival_quantile $clock 0] [arrival_quantile $clock 1]]
+}
+
+# A clock with few leaves is trimmed a leaf at a time against a fixed target, and only by
+# buffers of its own: a resized tree driver moves its other leaves, and the passes above
+# then swing on a small tree.
+proc trim_leaves_fine {clock band quantile} {
+  set block [ord::get_db_block]
+  set target [arrival_quantile $clock $quantile]
+  set added 0
+  dict for {net_name arrivals} [leaf_groups $clock] {
+    set net $net_name
+    for {set step 0} {$step < $::trim_steps} {incr step} {
+      set arrivals [lmap pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+        get_property $pin arrival_max_rise
+      }]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      if {abs($mean - $target) <= $band} {
+        break
+      }
+      set driver [[driver_of [$block findNet $net]] getInst]
+      set index [lsearch -exact $::trim_sizes [[$driver getMaster] getName]]
+      if {$mean > $target + $band} {
+        if {![string match ${clock}_trim_* [$driver getName]] || $index < 0 || $index == [llength $::trim_sizes] - 1} {
+          break
+        }
+        replace_cell [get_cells [$driver getName]] [lindex $::trim_sizes [expr {$index + 1}]]
+      } else {
+        set buffer [add_trim_buffer $clock $net $driver]
+        set net [[[[$block findInst [get_full_name $buffer]] findITerm X] getNet] getName]
+        incr added
+      }
+      estimate_parasitics -placement
+    }
+  }
+  utl::info FLW 58 [format "%s: %d trim buffers for %.3f ns, registers %.3f to %.3f ns" \
+    $clock $added $target [arrival_quantile $clock 0] [arrival_quantile $clock 1]]
+}
+
+set trim_buffers 0
+set trim_cells {}
+trim_leaves clk $clock_trim_band(clk) $clock_trim_quantile(clk)
+trim_leaves_fine hclk $clock_trim_band(hclk) $clock_trim_quantile(hclk)
+foreach buffer $trim_cells {
+  set_dont_touch $buffer
+}
 
 # CLOCK BALANCE
 # Scan shift drives both clocks from the tester's one source and times them as one clock,
@@ -107,20 +230,13 @@ read_modes $repair_corners
 # Each SRAM is clocked about 0.7 ns (slow corner) ahead of the registers of its branch, so
 # most of its input hold (up to 1.1 ns there) is met without delay cells and its read path
 # gains the same time. At the fast corner the same tap leads by only about 0.3 ns, so hold
-# repair still adds single cells. An SRAM joins a net of the tree whose driver lies within
-# sram_clock_reach of its clock pin. A farther net would delay the tree's registers with its
-# long wire, so there the SRAM gets a buffer of its own at the net's driver (sram_clock_N):
-# a copy of that driver on the same input where it is a buffer, and so as early, or else a
-# buffer on the net. The flow tries the nets that arrive up to the target, latest first,
-# and keeps the one that brings the SRAM's clock pin nearest to the target.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
+# repair still adds single cells. Every SRAM hangs on a tree net through a small tap buffer:
+# on the driver's input where the driver is a buffer, and so about as early, or else on the
+# net. The tap drives the SRAM's clock pin where that lies within sram_clock_reach of the
+# driver, and otherwise the SRAM's own buffer and long wire. The tap keeps that load off the
+# tree, whose gates drive weakly: full-size copies of a buffer on a gate's output delayed
+# a whole gated branch by 0.4 ns. The flow tries the nets that arrive up to the target,
+# latest first, and keeps the one that brings the SRAM's clock pin nearest to the target.
 proc arrival {iterm} {
   get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
 }
@@ -133,46 +249,65 @@ proc attach_sram {inst net} {
   lassign [$pin getAvgXY] found pin_x pin_y
   lassign [$driver getLocation] x y
   set reach [expr {$::sram_clock_reach * [$::block getDbUnitsPerMicron]}]
-  if {[loads $net] < $::max_fanout && abs($x - $pin_x) + abs($y - $pin_y) <= $reach} {
-    $pin connect $net
-    estimate_parasitics -placement
-    return direct
-  }
-  set master [$driver getMaster]
+  set near [expr {abs($x - $pin_x) + abs($y - $pin_y) <= $reach}]
   set input NULL
-  if {[string match sg13g2_buf_* [$master getName]]} {
+  if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
     set input [[$driver findITerm A] getNet]
   }
   if {$input eq "NULL" || [loads $input] >= $::max_fanout} {
-    set master [$::db findMaster $::sram_clock_buffer]
     set input $net
   }
   if {[loads $input] >= $::max_fanout} {
     return NULL
   }
   set name sram_clock_[incr ::sram_clock_buffers]
-  set buffer [odb::dbInst_create $::block $master $name\_buffer]
+  set tap [place_clock_buffer $::sram_tap_buffer $name\_tap_buffer $driver]
+  set tap_net [odb::dbNet_create $::block $name\_tap]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $input
+  [$tap findITerm X] connect $tap_net
+  if {$near} {
+    $pin connect $tap_net
+  } else {
+    set buffer [place_clock_buffer $::sram_clock_buffer $name\_buffer $driver]
+    set clock_net [odb::dbNet_create $::block $name]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm X] connect $clock_net
+    $pin connect $clock_net
+  }
+  estimate_parasitics -placement
+  return $tap
+}
+proc place_clock_buffer {master_name name driver} {
+  set buffer [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
   $buffer setLocation {*}[$driver getLocation]
   $buffer setPlacementStatus PLACED
-  set clock_net [odb::dbNet_create $::block $name]
-  $clock_net setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm X] connect $clock_net
-  $pin connect $clock_net
-  estimate_parasitics -placement
   return $buffer
 }
-proc detach_sram {inst buffer} {
+proc detach_sram {inst tap} {
   [$inst findITerm A_CLK] disconnect
-  if {$buffer ne "direct"} {
-    set clock_net [[$buffer findITerm X] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $clock_net
+  set tap_net [[$tap findITerm X] getNet]
+  foreach iterm [$tap_net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sram_clock_*_buffer [$load getName]]} {
+      set clock_net [[$load findITerm X] getNet]
+      odb::dbInst_destroy $load
+      odb::dbNet_destroy $clock_net
+    }
   }
+  odb::dbInst_destroy $tap
+  odb::dbNet_destroy $tap_net
+}
+
+proc register_arrivals {clock} {
+  set all [lsort -real [concat {*}[dict values [leaf_groups $clock]]]]
+  list [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] [expr {[lindex $all end] - [lindex $all 0]}]
 }
 
 set db [ord::get_db]
 set sram_clock_buffers 0
+lassign [register_arrivals clk] tree_mean tree_spread
 foreach {inst root_name} $sram_roots {
   set nets [list [$block findNet $root_name]]
   set taps {}
@@ -213,12 +348,12 @@ foreach {inst root_name} $sram_roots {
   set best NULL
   set best_miss 1e30
   foreach net [lrange $candidates 0 [expr {$sram_clock_trials - 1}]] {
-    set buffer [attach_sram $inst $net]
-    if {$buffer eq "NULL"} {
+    set tap [attach_sram $inst $net]
+    if {$tap eq "NULL"} {
       continue
     }
     set miss [expr {abs([arrival [$inst findITerm A_CLK]] - $target)}]
-    detach_sram $inst $buffer
+    detach_sram $inst $tap
     if {$miss < $best_miss} {
       set best $net
       set best_miss $miss
@@ -235,6 +370,14 @@ foreach {inst root_name} $sram_roots {
     utl::warn FLW 51 [format "%s misses its early clock by %.2f ns" [$inst getName] \
       [expr {$clock_arrival - $target}]]
   }
+}
+
+# The SRAM taps must leave the registers' arrivals as the trim left them.
+lassign [register_arrivals clk] sram_mean sram_spread
+utl::info FLW 55 [format "clk registers: mean %.3f ns, spread %.3f ns before the SRAM taps, %.3f and %.3f ns after" \
+  $tree_mean $tree_spread $sram_mean $sram_spread]
+if {$sram_spread - $tree_spread > $sram_clock_spread_limit} {
+  utl::error FLW 56 [format "the SRAM taps widen the clk registers' spread by %.3f ns" [expr {$sram_spread - $tree_spread}]]
 }
 
 # REPAIR

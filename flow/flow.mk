@@ -96,7 +96,7 @@ $(PLACE_DB): $(BUILD_DIR)/place/inputs.sha256
 
 # CLOCK TREE
 $(BUILD_DIR)/cts/inputs.sha256: $(PLACE_DB) FORCE
-	$(call stamp,$(PLACE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/cts.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
+	$(call stamp,$(PLACE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/cts.tcl $(FLOW_SETTINGS) $(FLOW_GRADE) $(TREE_HOOK))
 
 $(CTS_DB): $(BUILD_DIR)/cts/inputs.sha256
 	$(call run_stage,cts,cts)

@@ -78,8 +78,17 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # CLOCK TREE
 set max_fanout 8                           ;# Liberty's limit, on clock nets too
+set clock_trim_band(clk) 0.05              ;# leaf mean within 50 ps of the median register
+set clock_trim_quantile(clk) 0.5
+set clock_trim_band(hclk) 0.01
+set clock_trim_quantile(hclk) 0.9
+set trim_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set trim_passes 8
+set trim_steps 8
 set sram_clock_advance 0.7
+set sram_tap_buffer sg13g2_buf_2
 set sram_clock_buffer sg13g2_buf_8
+set sram_clock_spread_limit 0.02            ;# widening of the clk registers' spread by the SRAM taps
 set sram_clock_reach 100.0
 set sram_clock_trials 5
 set clock_balance_buffer sg13g2_buf_2
@@ -89,11 +98,12 @@ set clock_balance_limit 40
 # TIMING REPAIR
 # Repair sees the slow and the fast corner. Hold into the SRAMs needs margin at the fast
 # corner to pass sign-off, whose extraction differs from the flow's estimate. Detailed
-# routing took up to 0.05 ns more off the estimate on global routes, so repair on global
-# routes keeps 0.13 ns in hand and the tree stage 0.1 ns.
+# routing and sign-off's extraction took 0.03 ns off the estimate on global routes with
+# the balanced tree, so repair on global routes keeps 0.08 ns in hand and the tree stage
+# 0.1 ns.
 set repair_corners {slow fast}
 set tree_hold_margin 0.1
-set hold_margin 0.13
+set hold_margin 0.08
 
 # ROUTING
 set min_routing_layer Metal2
@@ -108,7 +118,8 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Sign-off extracts with the same rules and scales capacitance by the spread of the kit's
 # other rule sets, 1.12 at the slow corner and 0.88 at the fast one. The flow's final
-# report does the same.
+# report uses the same rules and scales with the router's own extractor, which reads a
+# median 7.5% more capacitance a net, mostly on short nets.
 set capacitance_scale(slow) 1.12
 set capacitance_scale(typ) 1.0
 set capacitance_scale(fast) 0.88

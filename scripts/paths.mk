@@ -175,3 +175,26 @@ sram-hold-fails:
 	else \
 	  grep "^FAIL power: " $(SRAM_HOLD_FAILS_DIR)/power.log; \
 	fi
+
+# CLOCK TREE
+# Every register's clock arrival and path through the tree, one corner a session, read as the hand-off views read
+# the block, with the summary and a picture of the clk arrivals by location.
+CLOCK_TREE_DIR ?= $(BUILD_DIR)/clock_tree
+CLOCK_TREE_DEF ?= $(BUILD_DIR)/final/monazite_dem.def
+CLOCK_TREE_CORNERS := slow typ fast
+.PHONY: clock-tree $(addprefix clock-tree-,$(CLOCK_TREE_CORNERS))
+
+clock-tree:
+	+@$(MAKE) --no-print-directory -j 3 $(addprefix clock-tree-,$(CLOCK_TREE_CORNERS))
+	$(PYTHON) scripts/clock_tree.py --tables $(CLOCK_TREE_DIR) --corners $(CLOCK_TREE_CORNERS) \
+	  > $(CLOCK_TREE_DIR)/clock_tree.rpt
+	$(PYTHON) scripts/clock_picture.py --sinks $(CLOCK_TREE_DIR)/sinks_slow.tsv --out $(CLOCK_TREE_DIR)/clk_slow.png
+	@sed -n '/^ARRIVALS/,/^$$/p' $(CLOCK_TREE_DIR)/clock_tree.rpt
+
+$(addprefix clock-tree-,$(CLOCK_TREE_CORNERS)): clock-tree-%:
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@rm -f $(CLOCK_TREE_DIR)/sinks_$*.tsv
+	@TREE_CORNER=$* TREE_DIR=$(CLOCK_TREE_DIR) TREE_SETTINGS=flow/settings.tcl TREE_DEF=$(CLOCK_TREE_DEF) \
+	  TREE_SPEF=$(BUILD_DIR)/final/monazite_dem_$*.spef TREE_SDC=$(PATHS_SDC) TREE_PERIOD_NS=6.25 \
+	  timeout $(PATHS_TIMEOUT_S) $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/clock_tree.tcl \
+	  > $(CLOCK_TREE_DIR)/tree_$*.log 2>&1 || { tail -5 $(CLOCK_TREE_DIR)/tree_$*.log; exit 1; }
