@@ -1094,18 +1094,21 @@ the two comparisons gave the same table.
 
 .. generated model end
 
-The ``hclk`` arcs agree with flat timing within 0.003 ns. The ``clk`` arcs
-differ by up to 0.018 ns, and always the same way: against flat timing the
-model reads input setup 0.007 to 0.013 ns worse, input hold 0.009 to
-0.014 ns better, and clock-to-output 0.010 to 0.018 ns later, both maximum
-and minimum. At the slow corner the model is thus pessimistic for setup and
-optimistic for hold at the ``clk`` ports, and a chip that times its hold there
-with the model must allow for up to 0.014 ns (release 2.0's model agreed
-within 0.004 ns). The insertion rows differ because the model's clock tree
-paths hold no derate, while the flat figures are the earliest early and
-latest late arrival at any clock pin, SRAMs included, with the 5% derates.
-Divided by 0.95 and 1.05, the flat figures meet the model's within 0.001 ns
-for ``hclk`` and 0.019 ns for ``clk``.
+Each arc's figure is what the chip must meet or can count on: the setup or
+hold time at an input, and the latest or earliest clock-to-output delay. The
+model is optimistic where it asks less setup or hold, gives an earlier latest
+output or a later earliest output than flat timing. The table below takes the
+comparison of both grades at every corner, each corner in a session of its
+own, and gives for each clock and arc class the most optimistic and the most
+pessimistic difference (a negative optimism is pessimism).
+
+.. generated model classes begin
+
+.. generated model classes end
+
+The insertion rows differ because the model's clock tree paths hold no
+derate, while the flat figures are the earliest early and latest late arrival
+at any clock pin, SRAMs included, with the 5% derates.
 
 Netlists
 --------

@@ -35,7 +35,7 @@ HANDOFF_POWER := $(foreach grade,$(HANDOFF_GRADES),$(addprefix $(HANDOFF_DIR)/po
 HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_POWER)
 HANDOFF_CHECKS := $(HANDOFF_CHECK_DIR)/lef.log \
   $(foreach name,$(HANDOFF_SDC_NAMES),$(HANDOFF_CHECK_DIR)/sdc_$(name).log) \
-  $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_CHECK_DIR)/model_$(grade)_slow.tsv \
+  $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/model_$(grade)_$(corner).tsv) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/clocks_$(grade)_$(corner).tsv))
 
 .PHONY: handoff handoff-check-fails handoff-equivalence handoff-tables $(addprefix handoff-power-,$(HANDOFF_GRADES))
@@ -222,11 +222,13 @@ handoff-equivalence: $(HANDOFF_DIR)/$(LAYOUT_TOP).v
 
 # TABLES OF THE INTEGRATION NOTES
 # Rewrites the generated tables between their markers in the notes. The clock arrivals do not
-# depend on the grade, and the model table is that of the 140 MHz constraints.
+# depend on the grade. The model table is that of the 140 MHz constraints at the slow corner,
+# and the class table sums up the comparisons of both grades at every corner.
 handoff-tables: $(HANDOFF_CHECKS) $(HANDOFF_LEF)
 	$(PYTHON) scripts/handoff_tables.py update doc/integration.rst --lef $(HANDOFF_LEF) \
 	  --settings $(FLOW_SETTINGS) --chains $(BUILD_DIR)/place/scan_chains.rpt \
 	  --clocks $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/clocks_140_$(corner).tsv) \
 	  --model $(HANDOFF_CHECK_DIR)/model_140_slow.tsv \
+	  --model-corners $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/model_$(grade)_$(corner).tsv)) \
 	  --sdc $(foreach name,$(HANDOFF_SDC_NAMES),$(HANDOFF_CHECK_DIR)/sdc_$(name).log) \
 	  --references $(HANDOFF_SDCS)

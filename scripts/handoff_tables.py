@@ -188,6 +188,38 @@ def model_table(path):
                       [[f"``{row[0]}``", f"``{row[1]}``", names[row[2]], *row[3:]] for row in rows])
 
 
+# A model arc is optimistic where the chip would read the block as easier than flat timing does:
+# less setup or hold to meet at an input, an earlier latest output, a later earliest output.
+OPTIMISTIC_SIGN = {"setup": -1, "hold": -1, "clock_to_output_max": -1, "clock_to_output_min": 1}
+
+
+def model_class_table(paths):
+    rows = []
+    for path in paths:
+        match = re.search(r"model_(\d+)_([a-z]+)\.tsv$", path)
+        if not match:
+            sys.exit(f"{path} names no grade and corner")
+        grade, corner = match.groups()
+        worst = OrderedDict()
+        for words in read_tsv(path)[1:]:
+            kind = words[2]
+            if kind not in OPTIMISTIC_SIGN:
+                continue
+            clock = words[1]
+            difference = float(words[5])
+            optimism = OPTIMISTIC_SIGN[kind] * difference
+            key = (clock, kind)
+            low, high = worst.get(key, (optimism, optimism))
+            worst[key] = (min(low, optimism), max(high, optimism))
+        if not worst:
+            sys.exit(f"{path} holds no arcs")
+        for (clock, kind), (low, high) in worst.items():
+            verdict = "pessimistic" if high <= 0 else ("within 0.005 ns" if high <= 0.005 else "optimistic")
+            rows.append([grade, corner, f"``{clock}``", kind.replace("_", " "), f"{high:+.3f}", f"{low:+.3f}", verdict])
+    return list_table(["grade", "corner", "clock", "arc class", "most optimistic (ns)", "most pessimistic (ns)",
+                       "reading"], rows)
+
+
 def sdc_table(paths):
     rows = []
     for path in paths:
@@ -248,6 +280,7 @@ def main():
     refresh.add_argument("--chains", required=True)
     refresh.add_argument("--clocks", nargs="+", required=True)
     refresh.add_argument("--model", required=True)
+    refresh.add_argument("--model-corners", nargs="+", required=True, help="model comparisons of every corner")
     refresh.add_argument("--sdc", nargs="+", required=True, help="logs of the SDC checks")
     refresh.add_argument("--references", nargs="+", required=True, help="the hand-off SDC files")
     args = parser.parse_args()
@@ -260,6 +293,7 @@ def main():
     signal, supply = pin_table(args.lef)
     update(args.document, {"pins": signal, "supplies": supply, "chains": chain_table(args.chains),
                            "clocks": clock_table(args.clocks), "model": model_table(args.model),
+                           "model classes": model_class_table(args.model_corners),
                            "sdc": sdc_table(args.sdc), "references": reference_table(args.references)})
     return 0
 
