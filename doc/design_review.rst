@@ -14,7 +14,9 @@ specification and the change's plan while the RTL was written, and the review
 read each unit's change before it was merged. It added P-1 to P-6. The plan
 of the 160 MHz speed grade (the same layout signed off at 6.25 ns and at
 7.142 ns) was reviewed before its bench and configuration were written, and
-added G-1 to G-4.
+added G-1 to G-4. The clock plan of release 3.1 was reviewed from the
+requirements, the specification, the integration notes and its first layout
+before the scripts were final, and added C-1 to C-11.
 
 The "status" column says what has been run on the frozen RTL. "passed" names
 a bench run or check that passed; "open" means the covering test or run has
@@ -92,7 +94,9 @@ not passed, or the finding is kept as a known limit.
        0.039 ns at the fast corner, 147 inputs); the other 228 cells come
        from the repair margin of 0.13 ns. No tree setting tried removes them
        without losing setup or slew (``make sram-hold``, record DR-5: SRAM
-       input hold cells on the 6.25 ns layout)
+       input hold cells on the 6.25 ns layout). Open in release 3.1: with
+       light SRAM taps and no late branch, 333 inputs carry 392 hold cells
+       (see C-1)
    * - DR-6
      - CRC-syndrome retries cannot undo a channel-bit error next to a stuffed
        bit, because the flip shifts the rest of the frame.
@@ -500,3 +504,105 @@ not passed, or the finding is kept as a known limit.
      - passed on release 2.0's layout: 61.59 mW (160 MHz grade record);
        passed on the layout built at 6.25 ns: 62.76 mW (record run of the
        160 MHz configuration, closure record)
+   * - C-1
+     - The SRAM taps add a stage, so the SRAMs lead their launching registers
+       by less (survivor memories 0.41 to 0.47 ns at the slow corner against
+       0.53 to 0.56 ns in release 3.0), and the burst buffers' write data no
+       longer gains from a late branch: more hold cells at the SRAM inputs.
+     - serious
+     - Near SRAMs hang on the tap buffer alone, without the second buffer.
+       Repair on global routes keeps 0.08 ns of hold in hand instead of
+       0.13 ns, the margin that detailed routing and sign-off's extraction
+       were seen to use on the balanced tree (0.03 ns).
+     - ``make sram-hold`` and the forecast's SRAM hold report (count against
+       377 cells on 316 inputs); hold at the fast corner in sign-off
+     - open: 392 hold cells on 333 inputs (forecast of the 3.1 layout), 15
+       more than release 3.0; hold met with +0.041 ns (forecast). Four
+       settings tried (clock tree record)
+   * - C-2
+     - ``hclk`` misses its 0.03 ns spread: the fine trim adds whole buffer
+       delays, coarser than its band, and cannot speed up a late leaf that a
+       tree driver feeds.
+     - moderate
+     - Kept open with its best figure. The tree builder takes one slew aim
+       for both clocks, and the aim that keeps ``clk``'s insertion delay and
+       clock-pin slew leaves ``hclk`` at about 0.1 ns.
+     - ``make clock-tree``, ``hclk`` rows
+     - open: 0.096 ns slow, 0.043 ns fast (release 3.0: 0.074 and 0.037 ns)
+   * - C-3
+     - The ``hclk`` balance chain is sized on wire estimates, so after
+       routing ``hclk`` can lag ``clk`` in scan shift, where both come from
+       one source, and ``clk`` to ``hclk`` paths need hold cells.
+     - serious
+     - Shift-mode hold is repaired in the flow's shift scenes at both
+       corners, and judged by sign-off in the shift mode.
+     - sign-off hold in shift mode at the fast corner; ``make clock-tree``
+       (means of both clocks)
+     - passed in the flow: shift hold +0.060 ns at the fast corner (final
+       report). ``hclk`` lags by 0.395 ns slow and 0.120 ns fast (release
+       3.0: 0.045 and 0.041 ns); sign-off of the release run below
+   * - C-4
+     - A slew aim of 0.18 ns put root-gate clock pins at 0.154 to 0.162 ns
+       at the typical corner, over sign-off's 150 ps.
+     - serious
+     - The aim is 0.13 ns.
+     - sign-off ``clocks`` (``clock_slew_ps``); ``make clock-tree`` slew
+       table
+     - passed: ``clocks`` 16 of 16 items, 87.7 ps (partial run of the 160 MHz
+       configuration on the 3.1 layout); registers 0.090 ns, gates
+       0.110 ns, SRAMs 0.067 ns at the typical corner
+   * - C-5
+     - Clock-gate enables at 6.25 ns: the trim delays ungated enable
+       registers relative to the root gates.
+     - moderate
+     - None needed: the enable registers keep at least 3.5 ns of slack.
+     - sign-off ``slack`` gating items at both grades
+     - passed in the flow (setup +0.368 ns at 6.25 ns, final report); sign-off
+       of the release run below
+   * - C-6
+     - Reset release: the synchronizer's flops move to a trimmed leaf.
+     - minor
+     - None needed.
+     - sign-off recovery and removal items in both modes
+     - passed in the flow's final report; sign-off of the release run below
+   * - C-7
+     - A directly attached SRAM loads a tree leaf with its pin and wire, against
+       the plan's rule, and makes that leaf's registers late.
+     - moderate
+     - Every SRAM hangs on a tap buffer; near ones on the tap alone.
+     - the tree stage's spread check (FLW-55 and FLW-56)
+     - passed: the taps widen the spread by 0.002 ns (tree stage log)
+   * - C-8
+     - The 140 MHz grade on the same layout, and the 160 MHz setup margin
+       after the tree change.
+     - moderate
+     - None needed.
+     - sign-off of both configurations
+     - passed in the flow: setup +0.368 ns at 6.25 ns (release 3.0:
+       +0.262 ns); sign-off of the release run below
+   * - C-9
+     - The spread check of the tree stage sees the slow corner's estimates
+       only and has not been seen to fail on a bad input.
+     - moderate
+     - It failed on three trial layouts whose taps widened the spread by
+       0.029 to 0.075 ns, and stopped their stage. Routing and the fast
+       corner are judged by ``make clock-tree`` on the final layout.
+     - the tree stage's FLW-56; ``make clock-tree``
+     - seen to fail on trial layouts (clock tree record); not a test of its
+       own
+   * - C-10
+     - Routing adds about 0.1 ns to the spread that the trim left, so the
+       targets are met with thin margin.
+     - moderate
+     - Kept as margin; the trim works on estimates.
+     - ``make clock-tree``
+     - passed: 0.225 ns slow (limit 0.30), 0.101 ns fast (0.15), earliest to
+       latest 0.441 ns (0.55), mean 2.160 ns (2.209)
+   * - C-11
+     - Clock power: fewer but slower-edged tree buffers can draw more, and the
+       147 to 231 resized drivers are not protected from later repairs.
+     - moderate
+     - Power is judged at both grades; the clock cells were seen unchanged
+       from the tree stage to routing.
+     - own power checks at both periods, clock tree column
+     - see the release run below

@@ -1,0 +1,216 @@
+Clock tree of release 3.1
+=========================
+
+Release 3.0's ``clk`` registers arrived over 0.711 ns at the slow corner and
+0.359 ns at the fast corner, against 0.296 and 0.142 ns in release 2.0, built
+by the same scripts. We measured where the spread comes from before changing
+the tree, wrote the plan below from those figures, and then built the tree to
+it.
+
+The figures come from ``scripts/clock_tree.tcl``, which reads the final DEF,
+the extracted parasitics of one corner and the functional constraints in a
+session of its own, walks each clock from its port through every buffer and
+gate, and writes a row for every register, SRAM and tree cell.
+``scripts/clock_tree.py`` summarizes the rows (``make clock-tree``). A
+register's arrival is midway between its early and late arrival with the 5%
+derates, as in the integration notes' Clocks table, whose 3.0 figures the
+script reproduces to the picosecond.
+
+Cause, on release 3.0's final layout
+------------------------------------
+
+Run on the layout of commit 8c29704, rebuilt from an empty build folder (final
+DEF SHA-256 389cc503..., as released)::
+
+    clock  corner  registers  earliest  mean   latest  spread  earliest-to-latest
+    clk    slow       10,493     1.942  2.209   2.892   0.711   0.951
+    hclk   slow          267     2.094  2.254   2.393   0.074   0.299
+    clk    fast       10,493     0.783  0.913   1.242   0.359   0.459
+    hclk   fast          267     0.881  0.954   1.012   0.037   0.131
+
+The late end is one gated branch. The 440 registers behind the loader's root
+gate (``u_clk_ctrl.u_gate_loader``), the loader and the four burst buffers,
+arrive at 2.59 to 2.76 ns, while every other branch lies between 2.04 and
+2.35 ns::
+
+    gates  unit of the last gate  registers  earliest  mean   latest
+    0      ungated                       29     2.044  2.138   2.180
+    2      u_bbuf0 .. u_bbuf3        4 x 72     2.590  2.691   2.755
+    2      u_loader                      59     2.653  2.687   2.717
+    2      u_frame                    3,257     2.099  2.177   2.258
+    2      u_trk_out                  2,175     2.099  2.155   2.213
+    2      u_smem0 .. u_smem3       4 x 128     2.198  2.279   2.353
+    2      u_trace0 .. u_trace3     4 x 198     2.147  2.269   2.344
+
+The earliest registers are the ungated ones at the root gates
+(``u_clk_ctrl.enable_trace_q``, the reset synchronizer) at 2.04 to 2.06 ns,
+10 buffers from the port, and the frame unit's slot flags at 2.10 ns.
+
+The tree builder did not make this spread. We rebuilt 3.0's clock tree stage
+from its placement with a database written after each step, and measured each
+on the flow's wire estimates (slow corner)::
+
+    step of the clock tree stage            clk spread  mean
+    after the tree builder                       0.147  2.206
+    after the hclk balance and SRAM taps         0.561  2.228
+    after repair (end of the stage)              0.585  2.229
+    final layout, extracted                      0.711  2.209
+
+The SRAM taps of DR-5 added 0.41 ns. The loader's root gate, an
+``sg13g2_slgcp_1``, drove the branch's ``sg13g2_buf_16`` and, after the taps,
+four more copies of that buffer on the same output, one for each burst
+buffer's early clock: 80 fF on the weakest gate of the kit. The gate's delay
+to the branch went from about 0.25 ns, as at the other root gates, to 0.547 ns,
+and the whole branch with it. The other root gates with an SRAM tap carry one
+``sg13g2_buf_8`` and lose 0.03 to 0.06 ns.
+
+Neither did the tree spend skew on timing. Of the registers off the mean, only
+one needs its lateness at 6.25 ns: ``u_bbuf1.rd_data[0]``, 0.515 ns late, with
+0.424 ns of setup slack on its SRAM read, which would be -0.091 ns at the mean.
+No register needs its earliness. Those figures are first order: each register
+is moved to the mean with the other ends of its paths held. The late branch
+did buy hold: the burst buffers' write data registers sit in it, and their
+SRAMs' lead on them grew with it, so those inputs needed no hold cells.
+
+``hclk`` has 267 registers behind one buffer chain (the scan balance) and four
+gates, and spreads 0.074 ns at the slow corner, against 0.015 ns in release
+2.0. Its tree is built in the same call as ``clk``'s.
+
+Clock plan
+----------
+
+The plan keeps release 2.0's gates, enables and SRAM clock advance, and
+changes how the tree is built and balanced:
+
+- **SRAM taps.** An SRAM's early clock never loads a tree net with more than a
+  small buffer. Where the SRAM's clock pin lies beyond 100 um of the chosen
+  net's driver, an ``sg13g2_buf_2`` on that driver's input (or on the net)
+  drives an ``sg13g2_buf_8`` at the same place, which drives the SRAM's wire.
+  The stage fails if the taps widen the registers' spread by more than 20 ps.
+  The lead stays 0.7 ns at the slow corner, so the hold cells at the SRAM
+  inputs should not grow.
+- **Tree builder.** A skew limit of 0.2 ns, under which the builder reports
+  that it finds no skew worth spending on purpose, and a slew aim of 0.18 ns at
+  the registers in place of the stock 84 ps. The slower aim gives about 800
+  fewer clock buffers and 0.17 ns less insertion delay, and stays far under the
+  libraries' and sign-off's transition limits.
+- **Balance across the gating levels.** The builder balances the branches
+  behind root, unit and wrapper gates coarsely, so a leaf trim follows it: each
+  leaf net's registers are brought within 50 ps of the median register by a
+  delay buffer at an early leaf's driver or a stronger driver at a late one,
+  pass by pass. ``hclk``, with 42 leaves, is trimmed a leaf at a time with
+  buffers of its own against its 90th percentile, within 10 ps, because
+  resizing a driver of a small tree moves its other leaves. Trim buffers are
+  kept from later repairs.
+- **Gates.** Root gates stay in their row near the die's centre and unit gates
+  next to their registers, as placed. Their enables come from registers one
+  cycle ahead, so the tree's insertion delay ahead of a gate is the setup
+  budget of its enable, as before.
+- **Scan shift.** The ``hclk`` balance chain follows ``clk``'s new mean, since
+  the chain is sized after the trim from the registers' arrivals at both
+  corners.
+- **Order.** Tree, leaf trim, ``hclk`` balance chain, SRAM taps, repair.
+- **Skew targets after routing:** at most 0.30 ns at the slow corner and
+  0.15 ns at the fast corner for ``clk``, 0.55 ns from earliest early to
+  latest late, a mean no later than 3.0's 2.209 ns, and 0.03 ns for ``hclk``.
+
+Build
+-----
+
+Each trial below rebuilt the tree stage from the same placement in a build
+folder of its own and was judged on the stage's database with the flow's wire
+estimates (``scripts/clock_tree.tcl`` on the stage's database), and the
+promising ones after routing. Spread and mean are the slow corner's::
+
+    trial                                        stage spread  stage mean  routed spread slow / fast
+    release 3.0 (tree, then 3.0 taps)                   0.585       2.229   0.711 / 0.359
+    light taps, stock builder                    stage failed: taps widen the spread by 0.057
+    skew limit 0.08 ns, stock slew aim                  0.137       2.273   -
+    skew limit 0.1 ns, slew aim 0.18 ns                 0.214       2.061   0.324 / 0.183
+      + leaf trim of clk                                0.140       2.064   0.276 / 0.132
+      + fine trim of hclk (layout 3.1a)                 0.139       2.064   0.265 / 0.129
+    skew limit 0.2 ns, slew aim 0.13 ns, trims (3.1)        -           -   0.225 / 0.101
+    slew aim 0.13 ns without the skew limit      trim did not settle: 302 buffers, 0.186 at the stage
+    stock slew aim with the 0.2 ns limit         builder's latency 2.30 to 2.44 ns, 0.2 ns later than 3.0's
+
+The skew limit does not tighten the builder's balance: at 0.08, 0.1, 0.12 and
+0.2 ns it built the same tree for a given slew aim, and at 0.2 ns it reported
+that it found no skew worth spending on purpose. The slew aim decides the
+tree. At 0.18 ns it gave 800 fewer buffers and 0.17 ns less insertion delay
+than the stock 84 ps, but gate clock pins reached 0.154 to 0.162 ns at the
+typical corner, over sign-off's 150 ps (finding C-4), and the clock tree drew
+11.940 mW against release 3.0's 11.385 mW at 140 MHz, four slots, typical:
+fewer buffers, but each with slower edges. The release takes 0.13 ns.
+
+The leaf trim moved 127 early leaves of ``clk`` by a ``sg13g2_buf_1`` and
+gave 231 late leaves a stronger driver, in 7 passes, and the taps then widened
+the spread by 0.002 ns. Routing still adds about 0.1 ns to the spread, as in
+release 3.0, which the trim does not see.
+
+Results
+-------
+
+Measured by ``make clock-tree`` on the final layout of commit 122736e (final
+DEF SHA-256 47e1271c...), as the Clocks table measures::
+
+    clock  corner  registers  earliest  mean   latest  spread  earliest-to-latest
+    clk    slow       10,493     1.944  2.160   2.384   0.225   0.441
+    hclk   slow          267     2.367  2.555   2.717   0.096   0.350
+    clk    typ        10,493     1.248  1.404   1.536   0.149   0.287
+    hclk   typ           267     1.482  1.600   1.701   0.060   0.219
+    clk    fast       10,493     0.850  0.959   1.046   0.101   0.196
+    hclk   fast          267     0.998  1.079   1.148   0.043   0.150
+
+========================================  ============  ===========  ========
+Target                                    release 3.0   release 3.1  limit
+========================================  ============  ===========  ========
+``clk`` spread, slow                      0.711 ns      0.225 ns     0.30 ns
+``clk`` spread, fast                      0.359 ns      0.101 ns     0.15 ns
+earliest early to latest late, slow       0.951 ns      0.441 ns     0.55 ns
+mean ``clk`` insertion, slow              2.209 ns      2.160 ns     2.209 ns
+``hclk`` spread, slow                     0.074 ns      0.096 ns     0.03 ns
+clock-pin slew, typical (sign-off)        not recorded  87.7 ps      150 ps
+tree cells of both clocks, gates aside    3,363         2,942        none
+hold cells in all (named by hold repair)  1,329         928          not more
+hold cells at SRAM inputs                 377 on 316    392 on 333   not more
+setup at 6.25 ns, flow's final report     +0.262 ns     +0.368 ns    0
+========================================  ============  ===========  ========
+
+The SRAM hold count comes from the sign-off-like extraction of
+``make paths-forecast``. The ``clk`` arrivals by location, before and after,
+with blue early and red late at 0.35 ns either side of each layout's mean
+(``scripts/clock_picture.py``):
+
+.. image:: ../doc/images/clock_arrivals_3_0.png
+   :width: 440
+   :alt: clk register arrivals of release 3.0 by location
+
+.. image:: ../doc/images/clock_arrivals_3_1.png
+   :width: 440
+   :alt: clk register arrivals of release 3.1 by location
+
+Missed targets
+--------------
+
+- ``hclk`` spread, 0.096 ns against 0.03 ns. Tried: the builder's skew
+  limit (0.033 ns at the tree stage, but only with the stock slew aim, which
+  makes ``clk`` 0.2 ns later), a leaf trim with resized drivers (it swings on
+  a tree of 42 leaves: 0.223 ns), and trims by buffers of its own (0.090 ns at
+  the stage, 0.124 and 0.096 ns routed). A buffer's delay is coarser than the
+  band, the builder takes one slew aim for both clocks, and the trim does not
+  see routing.
+- Hold cells at the SRAM inputs, 392 on 333 against 377 on 316. Tried: light
+  taps with the 0.13 ns repair margin (471 on 365), an advance of 0.9 and
+  1.0 ns with an ``sg13g2_buf_16`` behind the tap (the SRAM clocks came no
+  earlier, 1.43 to 1.61 ns, and the stage failed its spread check), a margin
+  of 0.10 ns (393 on 327), and near SRAMs on the tap alone with a margin of
+  0.08 ns (392 on 333). The earliest point of a gated branch is its gate's
+  output, and any load there delays the whole branch, which is what made
+  release 3.0's burst-buffer branch late and its hold cheap.
+- ``hclk`` lags ``clk`` by 0.395 ns at the slow corner and 0.120 ns at the
+  fast corner after routing (release 3.0: 0.045 and 0.041 ns), because the
+  balance chain is sized on the tree stage's estimates. Shift hold is met in
+  the flow (+0.060 ns, fast).
+
+So the tree targets are not all met, and release 3.0 stays the signed-off
+release while 3.1 is a candidate.
