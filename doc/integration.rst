@@ -399,18 +399,19 @@ The table is generated from the clock report of the SDC step.
 
 .. generated clocks end
 
-The ``clk`` registers' arrivals spread much wider than in release 2.0. At the
-slow corner their midway arrivals span 0.711 ns around a mean of 2.209 ns,
-where release 2.0's spanned 0.296 ns around 2.068 ns. At the typical and fast
-corners the spread is 0.501 and 0.359 ns (release 2.0: 0.195 and 0.142 ns).
-With the derates, the earliest early and latest late arrival at the slow
-corner lie 0.950 ns apart (1.942 to 2.892 ns, release 2.0: 1.813 to
-2.315 ns). The port budgets count from the mean, and the block meets them
-with each register's own arrival (see Port budgets and constraints), so a
-chip that balances its registers against the mean keeps to the budgets as
-before. Where the chip bounds the block's insertion delay itself, it must
-take the earliest and latest arrivals above, not the mean alone. ``hclk``
-spreads 0.074 ns at the slow corner (release 2.0: 0.015 ns).
+Release 3.1 builds the tree to a clock plan of its own (run record Clock
+tree of release 3.1): every SRAM's early clock hangs on a small tap buffer,
+and a leaf trim brings each leaf net's registers within a band of their
+clock's target. At the slow corner the ``clk`` registers' midway arrivals span
+0.225 ns around a mean of 2.160 ns (release 3.0: 0.711 ns around 2.209 ns),
+and 0.101 ns at the fast corner (0.359 ns). With the derates, the earliest
+early and latest late arrival at the slow corner lie 0.441 ns apart (1.944 to
+2.384 ns). The port budgets count from the mean, and the block meets them with
+each register's own arrival (see Port budgets and constraints), so a chip that
+balances its registers against the mean keeps to the budgets. Where the chip
+bounds the block's insertion delay itself, it must take the earliest and
+latest arrivals above, not the mean alone. ``hclk`` spreads 0.096 ns at the
+slow corner (release 3.0: 0.074 ns), above the plan's 0.03 ns.
 
 - ``clk`` and ``hclk`` are asynchronous in function. Every crossing inside the
   block is synchronized or held under a synchronized request, and bounded to one
@@ -419,16 +420,18 @@ spreads 0.074 ns at the slow corner (release 2.0: 0.015 ns).
   because each side waits a fixed number of its own cycles (15 ``hclk`` or 31
   ``clk`` cycles) after its own reset before it moves a handshake.
 - In scan shift both clocks come from one tester source at 25 MHz. A chain of
-  14 buffers at the ``hclk`` root (``hclk_balance*``, marked ``dont_touch``)
-  brings the ``hclk`` registers' mean close to that of ``clk``, so that shift
-  paths between the domains keep their hold.
+  16 buffers at the ``hclk`` root (``hclk_balance*``, marked ``dont_touch``)
+  brings the ``hclk`` registers' mean near that of ``clk``. The chain is sized
+  on the tree stage's estimates, and after routing ``hclk`` lags ``clk`` by
+  0.395 ns at the slow corner and 0.120 ns at the fast corner. Shift paths
+  between the domains keep their hold through hold repair in the shift mode.
 
 Port budgets and constraints
 ----------------------------
 
 Port budgets count from the mean clock arrival at the block's registers
-(interface notes, Port budgets). In release 3.0 that mean has a wider spread
-of ``clk`` registers around it, 0.711 ns at the slow corner (see Clocks).
+(interface notes, Port budgets). In release 3.1 the ``clk`` registers spread
+0.225 ns around that mean at the slow corner (see Clocks).
 Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF.
 
 ============================  ==============  ===============
@@ -1312,15 +1315,16 @@ that its input hold time (up to about 1.1 ns at the slow corner) is met and the
 read path gets the same time back. The leads in the clock table above are
 measured on the routed tree against the mean of all ``clk`` registers. Against
 the registers that launch each SRAM's inputs, ``make sram-clocks`` measured a
-lead of 0.74 to 0.91 ns at the slow corner on release 3.0's layout, as planned,
-but only 0.31 to 0.37 ns at the fast corner. There the survivor memories'
-write data misses its hold time without delay on 147 inputs, and hold repair
-keeps 0.13 ns in hand at every macro input, so 316 of the 472 timed SRAM
-inputs carry 377 hold cells (4,665 um2). At most three cells stand in series
-at an input, and never two delay cells (run record DR-5: SRAM input hold cells
-on the 6.25 ns layout). Release 2.0's layout had leads of 0.67 to 0.80 and
-0.28 to 0.33 ns and 510 hold cells on 360 inputs, and release 1.1's had one
-hold cell on each of 281 inputs.
+lead of 0.58 to 0.73 ns at the slow corner on release 3.1's layout, and only
+0.24 to 0.31 ns at the fast corner. Each SRAM's clock comes from a small tap
+buffer on its branch, near its gate (release 3.1's clock plan). Without
+delay, the survivor memories' and burst buffers' write data miss hold at the
+fast corner, and hold repair keeps 0.08 ns in hand at every macro input, so
+333 of the 472 timed SRAM inputs carry 392 hold cells. Release 3.0's layout
+had leads of 0.74 to 0.91 and 0.31 to 0.37 ns and 377 hold cells on 316
+inputs, because its burst buffers' branch arrived 0.5 ns late (run record
+Clock tree of release 3.1), release 2.0's 510 cells on 360 inputs, and
+release 1.1's one hold cell on each of 281 inputs.
 All SRAM timing rests on the kit's SRAM Liberty models, and the SRAM power in
 the power reports on the kit's power figures, so both are estimates.
 
@@ -1341,10 +1345,10 @@ project, and none of them is closed by the hand-off:
 - The block has about 46,400 cells after synthesis against the 32,000 of the
   plan, and two trellis states, which decode worse than four at 6 to 8 dB
   (S-4).
-- The SRAMs lead their registers at the fast corner by only 0.31 to 0.37 ns,
-  so 316 SRAM inputs carry 377 hold cells in release 3.0 (4,665 um2 and
-  0.092 mW at four slots and 160 MHz), against 510 cells on 360 inputs in
-  release 2.0. No clock tree setting tried removes them (DR-5).
+- The SRAMs lead their registers at the fast corner by only 0.24 to 0.31 ns,
+  so 333 SRAM inputs carry 392 hold cells in release 3.1, against 377 cells
+  on 316 inputs in release 3.0 and 510 cells on 360 inputs in release 2.0.
+  No clock tree setting tried removes them (DR-5, C-1).
 - Power comes from testbench activity at the typical corner, and the SRAMs'
   share rests on the kit's power models, so every figure is an estimate.
   At four slots ``make power`` gives 58.617 mW of standard cells and
