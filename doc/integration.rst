@@ -13,26 +13,30 @@ are for the chip team that places it. The ports, stream formats and registers
 are specified in the interface notes, and the floorplan is derived in the
 floorplan notes.
 
-These notes describe release 3.0. Release 3.0 (commit 8c29704) is release
-2.0's RTL with the layout built at 6.25 ns, signed off at 160 MHz and 140 MHz
-by its release run (run record Release 3.0 build). Unless a figure names another run,
-it comes from the release 3.0 hand-off build, in which ``make handoff`` ran
-with four threads on a clean clone of commit 0436c8c in 33 min 2 s. The layout
-and hand-off scripts of 0436c8c and 8c29704 are identical. The tables that
-these notes call generated are written by ``make handoff-tables`` from the
-files of that build, and are refreshed the same way after a new layout.
+These notes describe the main line, the release 3.1 candidate: release 2.0's
+RTL with the layout built at 6.25 ns, as in release 3.0, and a clock tree
+built to a plan of its own (run record Clock tree of release 3.1). Both
+speed grades give SIGNOFF PASS on its layout (run record Release 3.1
+build), but two targets of its clock plan stay missed, so release 3.0 (commit
+8c29704) stays the signed-off release, and its notes are those of its commit.
+Unless a figure names another run, it comes from the release 3.1 hand-off
+build, in which ``make handoff`` ran with four threads on a clean clone of
+commit 068ef46 in 33 min 51 s. The layout of 068ef46 is that of the release
+run's commit. The tables that these notes call generated are written by
+``make handoff-tables`` from the files of that build, and are refreshed the
+same way after a new layout.
 
-Release 3.0 is a new layout of release 2.0's RTL, not an ECO. Synthesis and
-every layout stage work against 6.25 ns instead of 7.142 ns, which gives
-46,364 cells after synthesis against release 2.0's 45,432. The outline, pins,
-macros, power grid and clock plan are those of release 2.0, and the clock tree
-is built anew (run record 160 MHz grade: closure at 6.25 ns).
+The candidate is a new layout of release 2.0's RTL, not an ECO. Synthesis and
+every layout stage work against 6.25 ns, which gives 46,364 cells after
+synthesis. The outline, pins, macros, power grid, gates and SRAM clock advance
+are those of release 2.0, and the clock tree is built anew.
 
 Hand-off views
 --------------
 
 On the main line, ``make handoff`` builds every view from the routed layout of
-release 3.0 into ``build/handoff/``. The views of an earlier release come from
+the release 3.1 candidate into ``build/handoff/``. Release 3.0's views come
+from a clean checkout of 8c29704 with ``make handoff``. The views of an earlier release come from
 a clean checkout of its release commit: release 2.0 from 3dfcf3c with ``make
 handoff``, and release 1.1 from a19bd4a with ``make handoff RELEASE=1.1``,
 which builds them into ``build/eco/handoff/``. Release 2.0's hand-off holds
@@ -351,50 +355,50 @@ The table is generated from the clock report of the SDC step.
    * - ``clk``
      - slow
      - 10,493
-     - 1.942
-     - 2.209
-     - 2.892
-     - 0.711
-     - 0.374 to 0.709
+     - 1.943
+     - 2.160
+     - 2.384
+     - 0.225
+     - 0.536 to 0.681
    * - ``clk``
      - typ
      - 10,493
-     - 1.203
-     - 1.391
-     - 1.856
-     - 0.501
-     - 0.211 to 0.448
+     - 1.248
+     - 1.404
+     - 1.536
+     - 0.149
+     - 0.336 to 0.432
    * - ``clk``
      - fast
      - 10,493
-     - 0.783
-     - 0.913
-     - 1.242
-     - 0.359
-     - 0.124 to 0.298
+     - 0.850
+     - 0.959
+     - 1.046
+     - 0.101
+     - 0.221 to 0.290
    * - ``hclk``
      - slow
      - 267
-     - 2.094
-     - 2.254
-     - 2.393
-     - 0.074
+     - 2.367
+     - 2.555
+     - 2.717
+     - 0.096
      - none
    * - ``hclk``
      - typ
      - 267
-     - 1.305
-     - 1.414
-     - 1.501
-     - 0.055
+     - 1.482
+     - 1.600
+     - 1.701
+     - 0.060
      - none
    * - ``hclk``
      - fast
      - 267
-     - 0.881
-     - 0.954
-     - 1.012
-     - 0.037
+     - 0.998
+     - 1.079
+     - 1.148
+     - 0.043
      - none
 
 .. generated clocks end
@@ -481,170 +485,170 @@ uncertainty.
      - 140 MHz
      - slow
      - ``clk``
-     - 2.0982
-     - 2.3191
-     - ``u_sched.set_phi0_q[10]$_DFF_P_/CLK``
+     - 2.0519
+     - 2.2679
+     - ``u_frame.g_slot[2].tag_q[2]$_DFF_P_/CLK``
    * - func
      - 140 MHz
      - slow
      - ``hclk``
-     - 2.1410
-     - 2.3663
-     - ``u_regs.count_copy_q[2]$_DFF_PN0_/CLK``
+     - 2.4267
+     - 2.6821
+     - ``u_regs.fabric_settle_q[2]$_DFFE_PN0P_/CLK``
    * - func
      - 140 MHz
      - typ
      - ``clk``
-     - 1.3212
-     - 1.4603
-     - ``u_frame.g_bank_slot[1].g_bank[0].g_word[0].levels_q[0]$_DFF_P_/CLK``
+     - 1.3335
+     - 1.4739
+     - ``u_frame.g_decoder[6].u_decoder.ones_q[2]$_DFFE_PP0P_/CLK``
    * - func
      - 140 MHz
      - typ
      - ``hclk``
-     - 1.3430
-     - 1.4843
-     - ``u_regs.count_copy_q[50]$_DFF_PN0_/CLK``
+     - 1.5249
+     - 1.6854
+     - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
    * - func
      - 140 MHz
      - fast
      - ``clk``
-     - 0.8676
-     - 0.9589
-     - ``u_seed.store_q[186]$_DFF_P_/CLK``
+     - 0.9111
+     - 1.0071
+     - ``u_smem3.write_data_q[59]$_DFF_P_/CLK``
    * - func
      - 140 MHz
      - fast
      - ``hclk``
-     - 0.9061
-     - 1.0015
-     - ``u_regs.count_copy_q[68]$_DFF_PN0_/CLK``
+     - 1.0251
+     - 1.1331
+     - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
    * - func
      - 160 MHz
      - slow
      - ``clk``
-     - 2.0982
-     - 2.3191
-     - ``u_sched.set_phi0_q[10]$_DFF_P_/CLK``
+     - 2.0519
+     - 2.2679
+     - ``u_frame.g_slot[2].tag_q[2]$_DFF_P_/CLK``
    * - func
      - 160 MHz
      - slow
      - ``hclk``
-     - 2.1410
-     - 2.3663
-     - ``u_regs.count_copy_q[2]$_DFF_PN0_/CLK``
+     - 2.4267
+     - 2.6821
+     - ``u_regs.fabric_settle_q[2]$_DFFE_PN0P_/CLK``
    * - func
      - 160 MHz
      - typ
      - ``clk``
-     - 1.3212
-     - 1.4603
-     - ``u_frame.g_bank_slot[1].g_bank[0].g_word[0].levels_q[0]$_DFF_P_/CLK``
+     - 1.3335
+     - 1.4739
+     - ``u_frame.g_decoder[6].u_decoder.ones_q[2]$_DFFE_PP0P_/CLK``
    * - func
      - 160 MHz
      - typ
      - ``hclk``
-     - 1.3430
-     - 1.4843
-     - ``u_regs.count_copy_q[50]$_DFF_PN0_/CLK``
+     - 1.5249
+     - 1.6854
+     - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
    * - func
      - 160 MHz
      - fast
      - ``clk``
-     - 0.8676
-     - 0.9589
-     - ``u_seed.store_q[186]$_DFF_P_/CLK``
+     - 0.9111
+     - 1.0071
+     - ``u_smem3.write_data_q[59]$_DFF_P_/CLK``
    * - func
      - 160 MHz
      - fast
      - ``hclk``
-     - 0.9061
-     - 1.0015
-     - ``u_regs.count_copy_q[68]$_DFF_PN0_/CLK``
+     - 1.0251
+     - 1.1331
+     - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
    * - shift
      - 140 MHz
      - slow
      - ``clk``
-     - 2.0982
-     - 2.3191
-     - ``u_sched.set_phi0_q[10]$_DFF_P_/CLK``
+     - 2.0519
+     - 2.2679
+     - ``u_frame.g_slot[2].tag_q[2]$_DFF_P_/CLK``
    * - shift
      - 140 MHz
      - slow
      - ``hclk``
-     - 2.1410
-     - 2.3663
-     - ``u_regs.count_copy_q[2]$_DFF_PN0_/CLK``
+     - 2.4267
+     - 2.6821
+     - ``u_regs.fabric_settle_q[2]$_DFFE_PN0P_/CLK``
    * - shift
      - 140 MHz
      - typ
      - ``clk``
-     - 1.3212
-     - 1.4603
-     - ``u_frame.g_bank_slot[1].g_bank[0].g_word[0].levels_q[0]$_DFF_P_/CLK``
+     - 1.3335
+     - 1.4739
+     - ``u_frame.g_decoder[6].u_decoder.ones_q[2]$_DFFE_PP0P_/CLK``
    * - shift
      - 140 MHz
      - typ
      - ``hclk``
-     - 1.3430
-     - 1.4843
-     - ``u_regs.count_copy_q[50]$_DFF_PN0_/CLK``
+     - 1.5249
+     - 1.6854
+     - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
    * - shift
      - 140 MHz
      - fast
      - ``clk``
-     - 0.8676
-     - 0.9589
-     - ``u_seed.store_q[186]$_DFF_P_/CLK``
+     - 0.9111
+     - 1.0071
+     - ``u_smem3.write_data_q[59]$_DFF_P_/CLK``
    * - shift
      - 140 MHz
      - fast
      - ``hclk``
-     - 0.9061
-     - 1.0015
-     - ``u_regs.count_copy_q[68]$_DFF_PN0_/CLK``
+     - 1.0251
+     - 1.1331
+     - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
    * - shift
      - 160 MHz
      - slow
      - ``clk``
-     - 2.0982
-     - 2.3191
-     - ``u_sched.set_phi0_q[10]$_DFF_P_/CLK``
+     - 2.0519
+     - 2.2679
+     - ``u_frame.g_slot[2].tag_q[2]$_DFF_P_/CLK``
    * - shift
      - 160 MHz
      - slow
      - ``hclk``
-     - 2.1410
-     - 2.3663
-     - ``u_regs.count_copy_q[2]$_DFF_PN0_/CLK``
+     - 2.4267
+     - 2.6821
+     - ``u_regs.fabric_settle_q[2]$_DFFE_PN0P_/CLK``
    * - shift
      - 160 MHz
      - typ
      - ``clk``
-     - 1.3212
-     - 1.4603
-     - ``u_frame.g_bank_slot[1].g_bank[0].g_word[0].levels_q[0]$_DFF_P_/CLK``
+     - 1.3335
+     - 1.4739
+     - ``u_frame.g_decoder[6].u_decoder.ones_q[2]$_DFFE_PP0P_/CLK``
    * - shift
      - 160 MHz
      - typ
      - ``hclk``
-     - 1.3430
-     - 1.4843
-     - ``u_regs.count_copy_q[50]$_DFF_PN0_/CLK``
+     - 1.5249
+     - 1.6854
+     - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
    * - shift
      - 160 MHz
      - fast
      - ``clk``
-     - 0.8676
-     - 0.9589
-     - ``u_seed.store_q[186]$_DFF_P_/CLK``
+     - 0.9111
+     - 1.0071
+     - ``u_smem3.write_data_q[59]$_DFF_P_/CLK``
    * - shift
      - 160 MHz
      - fast
      - ``hclk``
-     - 0.9061
-     - 1.0015
-     - ``u_regs.count_copy_q[68]$_DFF_PN0_/CLK``
+     - 1.0251
+     - 1.1331
+     - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
 
 .. generated references end
 
@@ -679,146 +683,146 @@ models.
    * - func
      - 140 MHz
      - slow
-     - 1.128
-     - 1.128
-     - 1.126
-     - 0.259
-     - 0.221
-     - 0.222
-     - 0.225
-     - 0.225
+     - 1.234
+     - 1.234
+     - 1.233
+     - 0.209
+     - 0.109
+     - 0.109
+     - 0.255
+     - 0.255
      - pass
    * - func
      - 140 MHz
      - typ
-     - 2.364
-     - 2.364
-     - 2.365
-     - 0.155
-     - 0.119
-     - 0.119
-     - 0.141
-     - 0.141
+     - 2.311
+     - 2.311
+     - 2.311
+     - 0.111
+     - 0.043
+     - 0.043
+     - 0.160
+     - 0.161
      - pass
    * - func
      - 140 MHz
      - fast
-     - 2.714
-     - 2.714
-     - 2.715
-     - 0.085
-     - 0.060
-     - 0.060
-     - 0.095
-     - 0.095
+     - 2.668
+     - 2.668
+     - 2.668
+     - 0.043
+     - 0.012
+     - 0.011
+     - 0.108
+     - 0.108
      - pass
    * - func
      - 160 MHz
      - slow
-     - 0.262
-     - 0.262
-     - 0.261
-     - 0.259
-     - 0.221
-     - 0.222
-     - 0.225
-     - 0.225
+     - 0.369
+     - 0.369
+     - 0.368
+     - 0.209
+     - 0.109
+     - 0.109
+     - 0.255
+     - 0.255
      - pass
    * - func
      - 160 MHz
      - typ
-     - 1.499
-     - 1.499
-     - 1.499
-     - 0.155
-     - 0.119
-     - 0.119
-     - 0.141
-     - 0.141
+     - 1.446
+     - 1.446
+     - 1.446
+     - 0.111
+     - 0.043
+     - 0.043
+     - 0.160
+     - 0.161
      - pass
    * - func
      - 160 MHz
      - fast
-     - 1.849
-     - 1.849
-     - 1.849
-     - 0.085
-     - 0.060
-     - 0.060
-     - 0.095
-     - 0.095
+     - 1.803
+     - 1.803
+     - 1.803
+     - 0.043
+     - 0.012
+     - 0.011
+     - 0.108
+     - 0.108
      - pass
    * - shift
      - 140 MHz
      - slow
-     - 17.743
-     - 17.743
-     - 17.742
-     - 0.259
-     - 0.221
-     - 0.222
-     - 0.225
-     - 0.225
+     - 17.404
+     - 17.404
+     - 17.404
+     - 0.209
+     - 0.109
+     - 0.109
+     - 0.255
+     - 0.255
      - pass
    * - shift
      - 140 MHz
      - typ
-     - 18.143
-     - 18.143
-     - 18.143
-     - 0.155
-     - 0.119
-     - 0.119
-     - 0.141
-     - 0.141
+     - 17.962
+     - 17.962
+     - 17.962
+     - 0.111
+     - 0.042
+     - 0.043
+     - 0.160
+     - 0.161
      - pass
    * - shift
      - 140 MHz
      - fast
-     - 18.368
-     - 18.368
-     - 18.368
-     - 0.085
-     - 0.060
-     - 0.060
-     - 0.095
-     - 0.095
+     - 18.265
+     - 18.265
+     - 18.265
+     - 0.043
+     - 0.012
+     - 0.011
+     - 0.108
+     - 0.108
      - pass
    * - shift
      - 160 MHz
      - slow
-     - 17.743
-     - 17.743
-     - 17.742
-     - 0.259
-     - 0.221
-     - 0.222
-     - 0.225
-     - 0.225
+     - 17.404
+     - 17.404
+     - 17.404
+     - 0.209
+     - 0.109
+     - 0.109
+     - 0.255
+     - 0.255
      - pass
    * - shift
      - 160 MHz
      - typ
-     - 18.143
-     - 18.143
-     - 18.143
-     - 0.155
-     - 0.119
-     - 0.119
-     - 0.141
-     - 0.141
+     - 17.962
+     - 17.962
+     - 17.962
+     - 0.111
+     - 0.042
+     - 0.043
+     - 0.160
+     - 0.161
      - pass
    * - shift
      - 160 MHz
      - fast
-     - 18.368
-     - 18.368
-     - 18.368
-     - 0.085
-     - 0.060
-     - 0.060
-     - 0.095
-     - 0.095
+     - 18.265
+     - 18.265
+     - 18.265
+     - 0.043
+     - 0.012
+     - 0.011
+     - 0.108
+     - 0.108
      - pass
 
 .. generated sdc end
@@ -905,195 +909,195 @@ the two comparisons gave the same table.
    * - ``smp_valid``
      - ``clk``
      - setup
-     - -0.754
-     - -0.742
-     - -0.012
+     - -0.623
+     - -0.619
+     - -0.004
    * - ``smp_valid``
      - ``clk``
      - hold
-     - 1.640
-     - 1.626
-     - +0.014
+     - 1.620
+     - 1.614
+     - +0.006
    * - ``smp_i[0]``
      - ``clk``
      - setup
-     - -1.141
-     - -1.128
-     - -0.013
+     - -1.053
+     - -1.048
+     - -0.005
    * - ``smp_i[0]``
      - ``clk``
      - hold
-     - 1.542
-     - 1.528
-     - +0.014
+     - 1.450
+     - 1.444
+     - +0.006
    * - ``smp_first``
      - ``clk``
      - setup
-     - -0.879
-     - -0.867
-     - -0.012
+     - -0.738
+     - -0.734
+     - -0.004
    * - ``smp_first``
      - ``clk``
      - hold
-     - 1.530
-     - 1.516
-     - +0.014
+     - 1.653
+     - 1.648
+     - +0.005
    * - ``frm_tready``
      - ``clk``
      - setup
-     - -0.134
-     - -0.124
-     - -0.010
+     - -0.259
+     - -0.256
+     - -0.003
    * - ``frm_tready``
      - ``clk``
      - hold
-     - 1.435
-     - 1.424
-     - +0.012
+     - 1.515
+     - 1.511
+     - +0.004
    * - ``trk_tready``
      - ``clk``
      - setup
-     - 0.211
-     - 0.218
-     - -0.007
+     - 0.322
+     - 0.321
+     - +0.000
    * - ``trk_tready``
      - ``clk``
      - hold
-     - 1.572
-     - 1.563
-     - +0.009
+     - 1.682
+     - 1.682
+     - +0.001
    * - ``ahb_hsel``
      - ``hclk``
      - setup
-     - -0.891
-     - -0.894
+     - -1.220
+     - -1.223
      - +0.003
    * - ``ahb_hsel``
      - ``hclk``
      - hold
-     - 1.607
-     - 1.607
+     - 1.981
+     - 1.981
      - +0.000
    * - ``ahb_hwdata[0]``
      - ``hclk``
      - setup
-     - -0.897
-     - -0.898
-     - +0.001
+     - -1.155
+     - -1.156
+     - +0.000
    * - ``ahb_hwdata[0]``
      - ``hclk``
      - hold
-     - 1.650
-     - 1.650
+     - 1.943
+     - 1.943
      - -0.000
    * - ``hresetn``
      - ``hclk``
      - setup
-     - 0.189
-     - 0.187
+     - -0.081
+     - -0.082
      - +0.002
    * - ``hresetn``
      - ``hclk``
      - hold
-     - 1.661
-     - 1.663
+     - 2.048
+     - 2.049
      - -0.002
    * - ``smp_ready``
      - ``clk``
      - clock to output, max
-     - 3.204
-     - 3.187
-     - +0.016
+     - 3.188
+     - 3.182
+     - +0.006
    * - ``smp_ready``
      - ``clk``
      - clock to output, min
-     - 2.863
-     - 2.849
-     - +0.013
+     - 2.846
+     - 2.843
+     - +0.003
    * - ``frm_tvalid``
      - ``clk``
      - clock to output, max
-     - 3.494
-     - 3.478
-     - +0.016
+     - 3.475
+     - 3.467
+     - +0.009
    * - ``frm_tvalid``
      - ``clk``
      - clock to output, min
-     - 3.062
+     - 3.057
      - 3.052
-     - +0.010
+     - +0.005
    * - ``frm_tdata[0]``
      - ``clk``
      - clock to output, max
-     - 3.232
-     - 3.215
-     - +0.018
+     - 3.263
+     - 3.255
+     - +0.008
    * - ``frm_tdata[0]``
      - ``clk``
      - clock to output, min
-     - 2.872
-     - 2.859
-     - +0.013
+     - 2.895
+     - 2.890
+     - +0.004
    * - ``trk_tvalid``
      - ``clk``
      - clock to output, max
-     - 3.232
-     - 3.216
-     - +0.016
+     - 3.501
+     - 3.494
+     - +0.006
    * - ``trk_tvalid``
      - ``clk``
      - clock to output, min
-     - 2.874
-     - 2.862
-     - +0.012
+     - 3.086
+     - 3.083
+     - +0.003
    * - ``trk_tdata[0]``
      - ``clk``
      - clock to output, max
-     - 2.975
-     - 2.959
-     - +0.016
+     - 3.083
+     - 3.075
+     - +0.008
    * - ``trk_tdata[0]``
      - ``clk``
      - clock to output, min
-     - 2.680
-     - 2.667
-     - +0.013
+     - 2.759
+     - 2.754
+     - +0.005
    * - ``ahb_hrdata[0]``
      - ``hclk``
      - clock to output, max
-     - 2.957
-     - 2.957
+     - 3.183
+     - 3.182
      - +0.000
    * - ``ahb_hrdata[0]``
      - ``hclk``
      - clock to output, min
-     - 2.666
-     - 2.666
-     - +0.000
+     - 2.868
+     - 2.871
+     - -0.002
    * - ``clk``
      - ``clk``
      - insertion, earliest
-     - 1.508
-     - 1.424
-     - +0.084
+     - 1.482
+     - 1.405
+     - +0.077
    * - ``clk``
      - ``clk``
      - insertion, latest
-     - 2.773
-     - 2.892
-     - -0.119
+     - 2.279
+     - 2.384
+     - -0.105
    * - ``hclk``
      - ``hclk``
      - insertion, earliest
-     - 2.205
-     - 2.095
-     - +0.110
+     - 2.492
+     - 2.368
+     - +0.125
    * - ``hclk``
      - ``hclk``
      - insertion, latest
-     - 2.288
-     - 2.401
-     - -0.114
+     - 2.589
+     - 2.718
+     - -0.129
 
 .. generated model end
 
@@ -1107,7 +1111,362 @@ pessimistic difference (a negative optimism is pessimism).
 
 .. generated model classes begin
 
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - corner
+     - clock
+     - arc class
+     - most optimistic (ns)
+     - most pessimistic (ns)
+     - reading
+   * - 140
+     - slow
+     - ``clk``
+     - setup
+     - +0.005
+     - -0.000
+     - within 0.005 ns
+   * - 140
+     - slow
+     - ``clk``
+     - hold
+     - -0.001
+     - -0.006
+     - pessimistic
+   * - 140
+     - slow
+     - ``hclk``
+     - setup
+     - -0.000
+     - -0.003
+     - pessimistic
+   * - 140
+     - slow
+     - ``hclk``
+     - hold
+     - +0.002
+     - -0.000
+     - within 0.005 ns
+   * - 140
+     - slow
+     - ``clk``
+     - clock to output max
+     - -0.006
+     - -0.009
+     - pessimistic
+   * - 140
+     - slow
+     - ``clk``
+     - clock to output min
+     - +0.005
+     - +0.003
+     - within 0.005 ns
+   * - 140
+     - slow
+     - ``hclk``
+     - clock to output max
+     - -0.000
+     - -0.000
+     - pessimistic
+   * - 140
+     - slow
+     - ``hclk``
+     - clock to output min
+     - -0.002
+     - -0.002
+     - pessimistic
+   * - 140
+     - typ
+     - ``clk``
+     - setup
+     - +0.005
+     - -0.000
+     - within 0.005 ns
+   * - 140
+     - typ
+     - ``clk``
+     - hold
+     - -0.001
+     - -0.005
+     - pessimistic
+   * - 140
+     - typ
+     - ``hclk``
+     - setup
+     - -0.000
+     - -0.003
+     - pessimistic
+   * - 140
+     - typ
+     - ``hclk``
+     - hold
+     - +0.001
+     - -0.000
+     - within 0.005 ns
+   * - 140
+     - typ
+     - ``clk``
+     - clock to output max
+     - -0.006
+     - -0.007
+     - pessimistic
+   * - 140
+     - typ
+     - ``clk``
+     - clock to output min
+     - +0.004
+     - +0.004
+     - within 0.005 ns
+   * - 140
+     - typ
+     - ``hclk``
+     - clock to output max
+     - -0.000
+     - -0.000
+     - pessimistic
+   * - 140
+     - typ
+     - ``hclk``
+     - clock to output min
+     - +0.000
+     - +0.000
+     - pessimistic
+   * - 140
+     - fast
+     - ``clk``
+     - setup
+     - +0.004
+     - +0.000
+     - within 0.005 ns
+   * - 140
+     - fast
+     - ``clk``
+     - hold
+     - -0.001
+     - -0.004
+     - pessimistic
+   * - 140
+     - fast
+     - ``hclk``
+     - setup
+     - -0.000
+     - -0.002
+     - pessimistic
+   * - 140
+     - fast
+     - ``hclk``
+     - hold
+     - +0.001
+     - -0.000
+     - within 0.005 ns
+   * - 140
+     - fast
+     - ``clk``
+     - clock to output max
+     - -0.004
+     - -0.005
+     - pessimistic
+   * - 140
+     - fast
+     - ``clk``
+     - clock to output min
+     - +0.003
+     - +0.003
+     - within 0.005 ns
+   * - 140
+     - fast
+     - ``hclk``
+     - clock to output max
+     - -0.000
+     - -0.000
+     - pessimistic
+   * - 140
+     - fast
+     - ``hclk``
+     - clock to output min
+     - +0.000
+     - +0.000
+     - pessimistic
+   * - 160
+     - slow
+     - ``clk``
+     - setup
+     - +0.005
+     - -0.000
+     - within 0.005 ns
+   * - 160
+     - slow
+     - ``clk``
+     - hold
+     - -0.001
+     - -0.006
+     - pessimistic
+   * - 160
+     - slow
+     - ``hclk``
+     - setup
+     - -0.000
+     - -0.003
+     - pessimistic
+   * - 160
+     - slow
+     - ``hclk``
+     - hold
+     - +0.002
+     - -0.000
+     - within 0.005 ns
+   * - 160
+     - slow
+     - ``clk``
+     - clock to output max
+     - -0.006
+     - -0.009
+     - pessimistic
+   * - 160
+     - slow
+     - ``clk``
+     - clock to output min
+     - +0.005
+     - +0.003
+     - within 0.005 ns
+   * - 160
+     - slow
+     - ``hclk``
+     - clock to output max
+     - -0.000
+     - -0.000
+     - pessimistic
+   * - 160
+     - slow
+     - ``hclk``
+     - clock to output min
+     - -0.002
+     - -0.002
+     - pessimistic
+   * - 160
+     - typ
+     - ``clk``
+     - setup
+     - +0.005
+     - -0.000
+     - within 0.005 ns
+   * - 160
+     - typ
+     - ``clk``
+     - hold
+     - -0.001
+     - -0.005
+     - pessimistic
+   * - 160
+     - typ
+     - ``hclk``
+     - setup
+     - -0.000
+     - -0.003
+     - pessimistic
+   * - 160
+     - typ
+     - ``hclk``
+     - hold
+     - +0.001
+     - -0.000
+     - within 0.005 ns
+   * - 160
+     - typ
+     - ``clk``
+     - clock to output max
+     - -0.006
+     - -0.007
+     - pessimistic
+   * - 160
+     - typ
+     - ``clk``
+     - clock to output min
+     - +0.004
+     - +0.004
+     - within 0.005 ns
+   * - 160
+     - typ
+     - ``hclk``
+     - clock to output max
+     - -0.000
+     - -0.000
+     - pessimistic
+   * - 160
+     - typ
+     - ``hclk``
+     - clock to output min
+     - +0.000
+     - +0.000
+     - pessimistic
+   * - 160
+     - fast
+     - ``clk``
+     - setup
+     - +0.004
+     - +0.000
+     - within 0.005 ns
+   * - 160
+     - fast
+     - ``clk``
+     - hold
+     - -0.001
+     - -0.004
+     - pessimistic
+   * - 160
+     - fast
+     - ``hclk``
+     - setup
+     - -0.000
+     - -0.002
+     - pessimistic
+   * - 160
+     - fast
+     - ``hclk``
+     - hold
+     - +0.001
+     - -0.000
+     - within 0.005 ns
+   * - 160
+     - fast
+     - ``clk``
+     - clock to output max
+     - -0.004
+     - -0.005
+     - pessimistic
+   * - 160
+     - fast
+     - ``clk``
+     - clock to output min
+     - +0.003
+     - +0.003
+     - within 0.005 ns
+   * - 160
+     - fast
+     - ``hclk``
+     - clock to output max
+     - -0.000
+     - -0.000
+     - pessimistic
+   * - 160
+     - fast
+     - ``hclk``
+     - clock to output min
+     - +0.000
+     - +0.000
+     - pessimistic
+
 .. generated model classes end
+
+In the release 3.1 hand-off build every ``clk`` and ``hclk`` arc lies within
+0.005 ns of flat timing or is pessimistic, at every corner of both grades. In
+release 3.0's build, at the slow corner, the model asked up to 0.013 ns less
+setup at the ``clk`` inputs and gave earliest outputs up to 0.018 ns later
+than flat timing. Its notes read the input hold arcs as optimistic, but by
+the definitions above the model asked more hold than flat timing there, up to
+0.014 ns, so it was pessimistic for input hold.
 
 The insertion rows differ because the model's clock tree paths hold no
 derate, while the flat figures are the earliest early and latest late arrival
