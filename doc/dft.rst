@@ -235,8 +235,11 @@ The failure cases give::
    SCAN FAIL chain 6: first known bit after 1344 shifts, the chain holds 1345 flops
    XPROP FAIL cycle 5: frm_tvalid is x
 
-The scan capture check came later and has been run on its own, on the routed netlist of
-the release 3.0 layout with the chain lengths of its placement log.
+The scan capture check came later. It was first run on its own, on the routed netlist of
+the release 3.0 layout with the chain lengths of its placement log, as in the table
+below. In the release run of the 3.1 candidate it ran among the own checks and passed
+with the same figures of patterns and flops compared, and both bad inputs failed as
+required.
 
 ==============================  ==============================================
 Run                             Result
