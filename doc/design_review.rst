@@ -538,9 +538,9 @@ not passed, or the finding is kept as a known limit.
        corners, and judged by sign-off in the shift mode.
      - sign-off hold in shift mode at the fast corner; ``make clock-tree``
        (means of both clocks)
-     - passed in the flow: shift hold +0.060 ns at the fast corner (final
-       report). ``hclk`` lags by 0.395 ns slow and 0.120 ns fast (release
-       3.0: 0.045 and 0.041 ns); sign-off of the release run below
+     - passed: hold +0.041 ns in both modes at the fast corner (release run
+       of the 3.1 candidate, both configurations). ``hclk`` lags by 0.395 ns
+       slow and 0.120 ns fast (release 3.0: 0.045 and 0.041 ns), kept open
    * - C-4
      - A slew aim of 0.18 ns put root-gate clock pins at 0.154 to 0.162 ns
        at the typical corner, over sign-off's 150 ps.
@@ -557,14 +557,15 @@ not passed, or the finding is kept as a known limit.
      - moderate
      - None needed: the enable registers keep at least 3.5 ns of slack.
      - sign-off ``slack`` gating items at both grades
-     - passed in the flow (setup +0.368 ns at 6.25 ns, final report); sign-off
-       of the release run below
+     - passed: ``slack`` 42 of 42 items at both grades, gating included
+       (release run of the 3.1 candidate)
    * - C-6
      - Reset release: the synchronizer's flops move to a trimmed leaf.
      - minor
      - None needed.
      - sign-off recovery and removal items in both modes
-     - passed in the flow's final report; sign-off of the release run below
+     - passed: ``slack`` 42 of 42 items in both configurations, recovery and
+       removal in both modes (release run of the 3.1 candidate)
    * - C-7
      - A directly attached SRAM loads a tree leaf with its pin and wire, against
        the plan's rule, and makes that leaf's registers late.
@@ -578,8 +579,9 @@ not passed, or the finding is kept as a known limit.
      - moderate
      - None needed.
      - sign-off of both configurations
-     - passed in the flow: setup +0.368 ns at 6.25 ns (release 3.0:
-       +0.262 ns); sign-off of the release run below
+     - passed: SIGNOFF PASS at both grades on one DEF, setup +0.375 ns at
+       6.25 ns and +1.241 ns at 7.142 ns (release 3.0: +0.289 and +1.154 ns;
+       release run of the 3.1 candidate)
    * - C-9
      - The spread check of the tree stage sees the slow corner's estimates
        only and has not been seen to fail on a bad input.
@@ -605,4 +607,7 @@ not passed, or the finding is kept as a known limit.
      - Power is judged at both grades; the clock cells were seen unchanged
        from the tree stage to routing.
      - own power checks at both periods, clock tree column
-     - see the release run below
+     - open: the clock tree draws 12.569 mW at 140 MHz and 14.342 mW at
+       160 MHz against release 3.0's 11.385 and 12.997 mW (four slots,
+       typical, own checks of the release run); the cells between root and
+       unit gates grew from 589 to 793
