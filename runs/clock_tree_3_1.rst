@@ -207,6 +207,13 @@ Missed targets
   0.08 ns (392 on 333). The earliest point of a gated branch is its gate's
   output, and any load there delays the whole branch, which is what made
   release 3.0's burst-buffer branch late and its hold cheap.
+- Clock tree power, four slots, typical: 12.569 mW at 140 MHz and 14.342 mW
+  at 160 MHz against release 3.0's 11.385 and 12.997 mW (record Release 3.1
+  candidate build). Measured at two slew aims, 0.18 ns (11.940 mW at
+  140 MHz, but over sign-off's clock-pin slew) and 0.13 ns. The stock aim
+  with the skew limit put the tree 0.2 ns later at the tree stage and was not
+  routed or priced. The cells between the root and the unit gates grew from
+  589 to 793.
 - ``hclk`` lags ``clk`` by 0.395 ns at the slow corner and 0.120 ns at the
   fast corner after routing (release 3.0: 0.045 and 0.041 ns), because the
   balance chain is sized on the tree stage's estimates. Shift hold is met in
