@@ -17,7 +17,9 @@ These notes describe the main line, the release 3.1 candidate: release 2.0's
 RTL with the layout built at 6.25 ns, as in release 3.0, and a clock tree
 built to a plan of its own (run record Clock tree of release 3.1). Both
 speed grades give SIGNOFF PASS on its layout (run record Release 3.1
-build), but two targets of its clock plan stay missed, so release 3.0 (commit
+candidate build), but three of its targets stay missed (the ``hclk``
+spread, the clock tree's power and the hold cells at the SRAM inputs), so
+release 3.0 (commit
 8c29704) stays the signed-off release, and its notes are those of its commit.
 Unless a figure names another run, it comes from the release 3.1 hand-off
 build, in which ``make handoff`` ran with four threads on a clean clone of
