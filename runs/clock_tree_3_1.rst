@@ -221,3 +221,78 @@ Missed targets
 
 So the tree targets are not all met, and release 3.0 stays the signed-off
 release while 3.1 is a candidate.
+
+Clock power between the root and the unit gates
+-----------------------------------------------
+
+The candidate's tree draws more than release 3.0's: 12.569 against
+11.385 mW at 140 MHz with four slots busy (typical corner, ``make power``),
+and the whole rise is in the cells with one gate above them. We measured
+that level root gate by root gate on the candidate's final layout (commit
+122736e, final DEF SHA-256 47e1271c...) and on release 3.0's and 2.0's
+layouts, each rebuilt from an empty build folder by ``make layout`` at its
+own commit (8c29704, DEF 389cc503...; 3dfcf3c, DEF 611de259..., both as
+released). Each layout's instance power comes from ``make power`` at its own
+commit, whose clock tree columns reproduce the released 11.385 and
+11.012 mW. ``make clock-levels`` (``scripts/clock_levels.py``) joins that
+power with the tree tables of ``make clock-tree`` (typical corner) and the
+routed lengths in the DEF.
+
+For each root gate, the trunk is every tree cell between it and its unit
+gates, and the leaf cells are the tree cells below it that reach only
+registers and SRAMs. A trunk cell balances delay rather than drives load when
+it drives one load over less than 50 um of wire, or is a trim buffer. Power
+is split into the cells' internal power and the switching of the wire and
+pins that each cell drives::
+
+    candidate 3.1     unit   median  trunk  balancing  trunk    trunk mW             leaf   leaf
+    root gate         gates  um      cells  cells      wire mm  internal  switching  cells  mW
+    g_trace[0]           12     396      6          2     2.36     0.057      0.072     29  0.230
+    g_trace[1]           12     417      6          2     2.43     0.067      0.071     12  0.142
+    g_trace[2]           12     296      5          0     2.38     0.057      0.076     23  0.205
+    g_trace[3]           12     453      6          2     2.56     0.062      0.085     34  0.247
+    u_gate_frame        537     375    128         10    25.72     1.064      1.288     29  0.243
+    u_gate_gain          11     160      5          2     1.40     0.046      0.051      8  0.062
+    u_gate_lanes          4      96      5          2     0.28     0.030      0.012      6  0.046
+    u_gate_loader        14     371      9          3     4.25     0.088      0.132     25  0.190
+    u_gate_out           74     323     21          1     5.26     0.217      0.223     32  0.244
+    u_gate_seed          17     155     16         10     1.33     0.112      0.063     13  0.079
+    all                 705            207         34    47.97     1.799      2.073    211  1.686
+
+    all root gates    trunk  balancing  trunk    trunk mW             leaf   leaf    frame trunk
+                      cells  cells      wire mm  internal  switching  cells  mW      cells, mm, mW
+    release 2.0         163         19    40.33     1.265      1.800    114  1.159   102, 20.43, 1.758
+    release 3.0         158         16    39.83     1.379      1.807    123  1.356   101, 19.18, 1.877
+    candidate 3.1       207         34    47.97     1.799      2.073    211  1.686   128, 25.72, 2.352
+
+(The distance is from the root gate to its unit gates, median.) Against
+release 3.0, the candidate's trunks draw 0.686 mW more and its leaf cells
+0.330 mW more, and the tree above the root gates, which idle draws, is the
+same (85 cells and 1.047 mW against 87 and 1.107 mW). Three things stand
+out:
+
+- **The frame unit's trunk is half of it.** ``u_gate_frame`` drives 537 unit
+  gates, the per-write gates of the frame unit's stores and FIFO entries,
+  spread over 750 by 980 um. Its trunk is 25.7 mm of wire and 128 buffers,
+  and its last level alone, 101 buffers that each reach 5.3 gates over
+  19.1 mm, draws 1.890 mW. Release 3.0's last level was 87 buffers and
+  12.8 mm. The candidate's slower slew aim gave fewer and larger clusters.
+- **Wire above a unit gate costs five to seventeen times wire below it.**
+  The frame trunk draws 0.091 mW a millimetre, the 52.9 mm below the frame's
+  unit gates 0.016 mW, and below the output unit's gates 0.005 mW: most unit
+  gates open rarely, while a root gate's branch runs at nearly every cycle
+  with four slots busy. The lanes' and gain's stage gates are the exception
+  (0.10 and 0.08 mW a millimetre below them).
+- **Balancing is a small part of the trunk** (34 of 207 cells), but the leaf
+  trim is not: its 127 ``clk`` and 28 ``hclk`` delay buffers draw 0.631 mW in
+  all, and 231 drivers were upsized, which were not priced apart because the
+  builder's own size is not kept.
+
+Release 2.0 reached a spread of 0.296 ns with 163 trunk cells because its
+builder ran at the stock slew aim with nothing on the root gates' outputs but
+the tree: no trim, no tap on a gate's output, and repair at 7.142 ns. Its
+spread is what the builder's balance gives after routing. Release 3.0 kept
+that tree and hung four full-size buffers on the loader's root gate, which
+made its spread 0.711 ns, and the candidate bought the balance back with a
+slower slew aim, larger clusters and the leaf trim, which is where its
+power went.

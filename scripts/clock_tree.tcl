@@ -51,7 +51,7 @@ proc location {inst} {
 set sinks [open $out_dir/sinks_$corner.tsv w]
 puts $sinks "clock\tregister\tmaster\tunit\tgate\tgates\tbuffers\tdriver\tx\ty\tearly\tlate\td_slack\tq_slack\tslew"
 set cells [open $out_dir/cells_$corner.tsv w]
-puts $cells "clock\tcell\tmaster\tkind\tlevel\tgates\tfanout\tx\ty\tarrival\tparent\tslew"
+puts $cells "clock\tcell\tmaster\tkind\tlevel\tgates\tfanout\tx\ty\tarrival\tparent\tslew\tnet"
 
 foreach clock {clk hclk} {
   set port_net [[$block findBTerm $clock] getNet]
@@ -93,7 +93,7 @@ foreach clock {clk hclk} {
         set arrival [get_property [pin_of $iterm] arrival_max_rise]
         puts $cells [join [list $clock $name [$master getName] $kind [expr {$level + 1}] [llength $next_gates] \
           $fanout [format %.1f $x] [format %.1f $y] [format %.4f $arrival] $parent \
-          [format %.4f [get_property [pin_of $iterm] slew_max]]] "\t"]
+          [format %.4f [get_property [pin_of $iterm] slew_max]] [expr {$out_net eq "NULL" ? "-" : [$out_net getName]}]] "\t"]
         if {$out_net ne "NULL"} {
           lappend queue [list $out_net $next_gates $next_buffers [expr {$level + 1}]]
         }

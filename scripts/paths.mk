@@ -191,6 +191,14 @@ clock-tree:
 	$(PYTHON) scripts/clock_picture.py --sinks $(CLOCK_TREE_DIR)/sinks_slow.tsv --out $(CLOCK_TREE_DIR)/clk_slow.png
 	@sed -n '/^ARRIVALS/,/^$$/p' $(CLOCK_TREE_DIR)/clock_tree.rpt
 
+# The tree between the root gates and the unit gates, priced by the four-slot run of make power.
+.PHONY: clock-levels
+clock-levels:
+	$(PYTHON) scripts/clock_levels.py --tables $(CLOCK_TREE_DIR) --def $(CLOCK_TREE_DEF) \
+	  --power $(POWER_DIR)/measure/workload.instances.json --label "$(or $(CLOCK_LEVELS_LABEL),main line)" \
+	  > $(CLOCK_TREE_DIR)/clock_levels.rpt
+	@sed -n '/^ROOT GATES/,/^$$/p' $(CLOCK_TREE_DIR)/clock_levels.rpt
+
 $(addprefix clock-tree-,$(CLOCK_TREE_CORNERS)): clock-tree-%:
 	@mkdir -p $(CLOCK_TREE_DIR)
 	@rm -f $(CLOCK_TREE_DIR)/sinks_$*.tsv
