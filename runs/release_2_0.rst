@@ -124,5 +124,4 @@ fail:
 Not run in the release build: the ``--release`` DRC's extra rules and density
 (the extra rules passed in the earlier whole run on the same DEF), scan
 capture and ATPG, and the equivalence of the netlist with release 1.1's RTL,
-which runs apart (``make equivalence-release``, see the release 2.0 section of
-the README).
+which runs apart (``make equivalence-release``, see Releases, Release 2.0).

@@ -1,0 +1,335 @@
+Releases
+========
+
+monazite-dem has four signed-off releases and a candidate. Releases 1.0, 1.1
+and 2.0 were signed off at 140 MHz, and release 3.0 at 140 MHz and 160 MHz
+on one layout. The main line is the release 3.1 candidate, which passes
+sign-off at both grades but misses three of its clock tree targets, so
+release 3.0 stays the signed-off release. Each release rebuilds from a clean
+checkout of its commit, and its run records give the reports behind the
+figures below.
+
+Release 3.1 candidate
+---------------------
+
+=====================  ====================================================
+Candidate commit       30bcf64 (layout of 122736e)
+Change                 the clock tree is built to a plan: every SRAM's early
+                       clock hangs on a small tap buffer instead of four
+                       full-size buffers on a weak root gate, which had made
+                       the burst buffers' branch 0.5 ns late. The tree
+                       builder takes a 0.2 ns skew limit and a 0.13 ns slew
+                       aim, a leaf trim brings each leaf within a band of
+                       its clock's target, and repair on global routes keeps
+                       0.08 ns of hold in hand. RTL, outline, pins, macros,
+                       gates and SRAM advance are release 3.0's
+Clock tree             ``clk`` spread 0.225 ns slow and 0.101 ns fast
+                       (3.0: 0.711 and 0.359; limits 0.30 and 0.15),
+                       earliest to latest 0.441 ns (0.951; 0.55), mean
+                       2.160 ns (2.209; not later); ``hclk`` spread 0.096 ns
+                       (0.074; limit 0.03, missed); clock-pin slew 87.7 ps
+                       at typical (``make clock-tree``, run record Clock
+                       tree of release 3.1)
+Timing                 setup at 6.25 ns +0.375 ns by the sign-off's
+                       extraction and +0.368 ns by the flow's (3.0: +0.289
+                       and +0.262); at 7.142 ns +1.241 ns (+1.154); hold
+                       +0.041 ns in both modes (+0.080)
+Power                  ``power_mw`` 64.14 mW at 160 MHz (goal 64.7; 3.0:
+                       62.76) and 56.19 mW at 140 MHz (goal 59.3; 54.97);
+                       clock tree column, four slots, typical: 12.569 mW at
+                       140 MHz against 3.0's 11.385 and 14.342 mW at
+                       160 MHz against 12.997 (missed)
+Hold cells             928 placed by hold repair (3.0: 1,329); 392 on 333
+                       SRAM inputs (377 on 316, missed)
+Timing model           every ``clk`` and ``hclk`` arc within 0.005 ns of
+                       flat timing or pessimistic, at every corner of both
+                       grades (Integration notes, Timing model)
+Size                   46,364 cells after synthesis (as 3.0), 58,233 placed
+                       (59,880), cell area 1,168,069 um2 (1,171,041), 55.0%
+                       placed (55.1%)
+Sign-off runs          each configuration's record written first by a
+                       partial run with ``--record`` of its own, in two
+                       working copies side by side, then ``make signoff`` on
+                       a clean clone of 30bcf64: both configurations with
+                       the release bars on one final DEF (SHA-256
+                       47e1271c...)
+Verdicts               ``SIGNOFF PASS monazite_dem: 30 passed`` and
+                       ``SIGNOFF PASS monazite_dem_160: 30 passed``, with
+                       frozen, rebuilt, levels and faults not applicable
+                       in both
+Own checks             at 7.142 ns and at 6.25 ns: scan shift and capture,
+                       test enables, four-state reset, power reports with
+                       their targets, the model checker's proofs and the
+                       floorplan against release 1.1. All passed in the
+                       same run, and every bad input failed as required
+Time                   76 min 46 s for ``make signoff``
+Scan capture           ``make scan-capture``: 256 random states in the eight
+                       chains of the routed netlist, one capture edge, all
+                       10,760 flops compared with the synthesized netlist.
+                       It fails on an inverted flop input and on two swapped
+                       chain positions (Design for test, Scan capture check)
+Hand-off               ``make handoff`` on a clean clone of 068ef46 (the
+                       same layout) in 33 min 51 s with every check passed,
+                       and ``handoff-check-fails`` and ``handoff-equivalence``
+                       passed in 2 min 51 s
+Run records            Clock tree of release 3.1, Release 3.1 candidate
+                       build
+=====================  ====================================================
+
+.. image:: images/clock_arrivals_3_1.png
+   :width: 440
+   :alt: clk register arrivals of the release 3.1 candidate by location
+
+The picture shows the candidate's ``clk`` arrivals by location at the slow
+corner, blue early and red late at 0.35 ns either side of the mean (``make
+clock-tree`` on the layout of 122736e, run record Clock tree of release 3.1).
+
+The candidate rebuilds from a clean checkout of the main line. Its release run
+used commit 30bcf64::
+
+    git worktree add ../monazite-dem-3.1 30bcf64 && cd ../monazite-dem-3.1
+    make signoff    # layout, both release sign-off runs, own checks at both periods
+    make handoff    # views in build/handoff
+
+The candidate misses three targets (run record Clock tree of release 3.1).
+The ``hclk`` spread and the SRAM hold cells were each tried three ways or
+more, and the clock power at two slew aims only, because the stock aim missed
+the insertion delay target at the tree stage and was not priced.
+
+- ``hclk`` spread 0.096 ns against 0.03 ns. The builder takes one slew aim
+  for both clocks, and a trim buffer's delay is coarser than the band.
+- Clock tree power above release 3.0's. 793 tree cells sit between the root
+  gates and the unit gates, against 589 in 3.0, and those run at nearly
+  every cycle with four slots busy.
+- 392 hold cells on 333 SRAM inputs against 377 on 316. The earliest point of
+  a gated branch is its gate's output, and release 3.0's cheap hold at the
+  burst buffers came from their branch being late.
+
+Open items of the candidate, besides the block's known limits (monazite-dem,
+Known limits and open items):
+
+- ``hclk`` lags ``clk`` by 0.395 ns at the slow corner after routing, since
+  its balance chain is sized on estimates. Shift hold is met (C-3).
+- The whole 160 MHz run without the release bars, with the kit's extra DRC
+  rules, was not run on the candidate's layout.
+- DRC density, test patterns (ATPG) and a stuck-at coverage figure are not
+  produced, because the flow has no ATPG tool.
+- The ECO stage has not run on release 2.0's, 3.0's or the candidate's
+  database.
+- Mutant 91 survives.
+
+Release 3.0
+-----------
+
+=====================  ====================================================
+Release commit         8c29704
+Change                 the layout is built at the 160 MHz grade's core
+                       period. Synthesis and every layout stage read
+                       ``flow/grade.tcl`` (6.25 ns, 0.1875 ns of setup
+                       uncertainty) before the constraints. RTL, outline,
+                       pins, macros and clock plan are release 2.0's
+Timing at 6.25 ns      setup +0.289 ns by the sign-off's extraction and
+                       +0.262 ns by the flow's (release 2.0's layout: +0.005
+                       and -0.070 ns). No endpoint is below +0.25 ns, so the
+                       plan's steps 2 to 5 (gain K1/K2 rebalance, K3/K4,
+                       lane-pair placement, SRAM read registers) were not
+                       needed (run record 160 MHz grade: closure at 6.25 ns)
+Timing at 7.142 ns     setup +1.154 ns (release 2.0: +0.870 ns), hold
+                       +0.080 ns at either period (+0.077 ns)
+Power                  ``power_mw`` 62.76 mW at 160 MHz (goal 64.7), 54.97 mW
+                       at 140 MHz (goal 59.3); four slots 58.617 and
+                       51.316 mW of standard cells
+Size                   46,364 cells after synthesis (release 2.0: 45,432),
+                       cell area 1,171,041 um2 (1,151,685), 50.9% at the
+                       floorplan and 55.1% placed (50.6%, 54.5%)
+Sign-off runs          ``make signoff`` on a clean clone of 8c29704: both
+                       configurations with the release bars, one after the
+                       other, on the same final DEF (SHA-256 389cc503...),
+                       after each configuration's record was written by a
+                       partial run with ``--record`` of its own
+Verdicts               ``SIGNOFF PASS monazite_dem: 30 passed`` and
+                       ``SIGNOFF PASS monazite_dem_160: 30 passed``, with
+                       frozen, rebuilt, levels and faults not applicable
+                       in both
+Own checks             at 7.142 ns and at 6.25 ns: scan shift, test
+                       enables, four-state reset, power reports with their
+                       targets, the model checker's proofs of mutants 105
+                       and 92 and the floorplan against release 1.1, all
+                       passed in the same run
+Extra DRC rules        a whole run of the 160 MHz configuration without the
+                       release bars on the same DEF, with the kit's extra
+                       rules: ``SIGNOFF PASS monazite_dem_160: 30 passed``
+                       in 73 min 50 s (drc 3 of 3)
+Time                   85 min 3 s for ``make signoff`` (both runs, one
+                       after the other, and the own checks beside them),
+                       33 min 2 s for ``make handoff``
+Equivalence            release 3.0's RTL is release 2.0's. The netlist is
+                       proved equal to it by the equivalence job of ``make
+                       test`` and by the sign-off's ``equiv`` check in both
+                       runs
+Hand-off               ``make handoff`` on a clean clone of 0436c8c, whose
+                       layout and hand-off scripts are 8c29704's: GDS, LEF,
+                       netlists, SPEF and Liberty at three corners,
+                       stand-alone constraints for each mode, grade and
+                       corner (12 files) and power reports of both grades.
+                       Every check passed and failed on its bad input, and
+                       the hand-off netlist is equal to the RTL
+Run records            Release 3.0 build, 160 MHz grade: closure at
+                       6.25 ns, Extraction: the flow against sign-off,
+                       DR-5: SRAM input hold cells on the 6.25 ns layout
+=====================  ====================================================
+
+Release 3.0 rebuilds from a clean checkout of its release commit::
+
+    git worktree add ../monazite-dem-3.0 8c29704 && cd ../monazite-dem-3.0
+    make signoff    # layout, both release sign-off runs, own checks at both periods
+    make handoff    # views in build/handoff
+
+Open items of release 3.0, besides the block's known limits:
+
+- The release runs' DRC leaves out the kit's extra rules above 10,000 cells.
+  They passed in the whole run without the bars on the same DEF. Density was
+  checked in neither.
+- The sign-off's RTL check rests 429 of 34,177 compare points on random
+  cycles.
+- The flow's extraction reads a median 7.5% more capacitance a net than the
+  sign-off's, mostly on short nets. The difference is kept as setup margin
+  (27 ps of WNS on this layout, run record Extraction: the flow against
+  sign-off).
+- Mutant 91 (bit 13 of the ``FRAMES_FAILED`` counter) survives, since
+  reaching it takes about 8,192 counted bursts. Scan capture and test
+  patterns are not checked.
+- The ECO stage has not run on release 2.0's or 3.0's database.
+
+Release 2.0
+-----------
+
+=====================  ====================================================
+Release commit         3dfcf3c
+Change                 a clock gate of its own for every register group of
+                       about 8 bits or more that loads on a condition, with
+                       exactly that condition as its enable: 99 gates, 2,494
+                       flops freed of their load multiplexer. The outline,
+                       pins and macros of release 1.1 are kept
+Power, typical         four slots 62.782 to 50.079 mW, one slot 20.199 to
+                       14.247 mW, idle 3.507 to 2.008 mW (standard cells,
+                       against the folded RTL before, run record Release
+                       2.0 power), and sign-off ``power_mw`` 65.94
+                       (release 1.1) to 53.95
+Sign-off run           ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+                       clone of 3dfcf3c, after the record of its figures
+                       was written by a partial run with ``--record``
+Verdict                ``SIGNOFF PASS monazite_dem: 30 passed; not
+                       applicable: frozen, rebuilt, levels, faults``
+Own checks             scan shift, test enables, four-state reset, power
+                       reports with the release 2.0 targets, the model
+                       checker's proofs of mutants 105 and 92 and the
+                       floorplan against release 1.1, all passed in the
+                       same run
+Time                   39 min 52 s for ``make signoff``, 17 min 5 s for
+                       ``make handoff``
+Equivalence            release 2.0's RTL proved equal to release 1.1's in
+                       the three steps of the change, the loader and
+                       scheduler by the open model checker and the other
+                       units by the equivalence checker (``make
+                       equivalence-release`` in steps 2 and 3). One
+                       job on the whole netlist gave no verdict in time
+                       (run record Release 2.0 power)
+Hand-off               ``make handoff`` on a clean clone of 3dfcf3c: the
+                       views listed under release 1.0 below, with the three
+                       power reports of release 2.0, every check passed
+Run records            Release 2.0 power, Release 2.0 build, Mutant 105:
+                       proof attempt on the frame unit
+=====================  ====================================================
+
+Release 2.0 rebuilds from a clean checkout of its release commit::
+
+    git worktree add ../monazite-dem-2.0 3dfcf3c && cd ../monazite-dem-2.0
+    make signoff SIGNOFF_FLAGS=--release   # layout, release sign-off run and own checks
+    make handoff                           # views in build/handoff
+
+Open items of release 2.0, besides the block's known limits:
+
+- The release run's DRC leaves out the kit's extra rules above 10,000 cells
+  and checks no density. The extra rules passed in the earlier whole run on
+  the same final DEF, and density was not checked.
+- The sign-off's RTL check still rests 410 of 34,177 compare points on
+  random cycles.
+- The frame decoders and the survivor memories' addresses keep their load
+  multiplexers, since they load on most cycles, and the register slave's
+  handshakes and counter copy run at idle by design (0.563 mW in the
+  release build).
+- The ECO stage has not run on release 2.0's database.
+
+Release 1.1
+-----------
+
+=====================  ====================================================
+Release commit         a19bd4a
+Change                 at two states each of the three least reliable
+                       entries is tried on its late pair m - 1, m before its
+                       early pair (S-4). 50 instead of 21 frames are fixed
+                       at 6 dB in the model, with no loss at any SNR
+ECO                    on release 1.0's routed database: 1,072 cells added,
+                       934 removed, no start cell moved, 2,718 nets
+                       rerouted (run record Release 1.1: the retry ECO)
+Sign-off run           ``make signoff-eco SIGNOFF_FLAGS=--record`` on commit
+                       a19bd4a, configuration
+                       ``signoff/monazite_dem_eco.toml``
+Verdict                ``SIGNOFF PASS monazite_dem_eco: 30 passed; not
+                       applicable: rebuilt, levels, faults, record`` (the
+                       run wrote its figures to ``runs/signoff.csv``)
+Own checks             scan shift, four-state reset, power reports,
+                       floorplan and equivalence of the final netlist, all
+                       passed in the same run
+Time                   83 min 34 s for ``make signoff-eco``, 19 min 21 s
+                       for ``make handoff RELEASE=1.1``
+Run records            Release 1.1: the retry ECO, Release 1.1 build
+=====================  ====================================================
+
+The hand-off of release 1.1 holds the same views as that of release 1.0
+below, from the ECO's database. Its open items are the block's known limits.
+Release 1.1 rebuilds from a clean checkout of its release commit, where the
+change is still a patch applied to a copy of the sources::
+
+    git worktree add ../monazite-dem-1.1 a19bd4a && cd ../monazite-dem-1.1
+    make signoff-eco SIGNOFF_FLAGS=--record   # layout of 1.0, the ECO, sign-off and own checks
+    make handoff RELEASE=1.1                  # views in build/eco/handoff
+
+Release 1.0
+-----------
+
+=====================  ====================================================
+Release commit         5976dcb
+Sign-off run           ``make signoff`` on a clean checkout of 5976dcb, the
+                       release commit itself, with an empty build folder
+Verdict                ``SIGNOFF PASS monazite_dem: 29 passed; not
+                       applicable: frozen, rebuilt, levels, faults,
+                       record`` (the run wrote its figures to
+                       ``runs/signoff.csv`` instead of comparing them)
+Own checks             scan shift, four-state reset, power reports and
+                       floorplan, all passed in the same run
+Time                   94 min 36 s for ``make signoff``, 18 min 30 s for
+                       ``make handoff``
+Run record             Release 1.0 build
+=====================  ====================================================
+
+Release 1.0 rebuilds from a clean checkout of its release commit::
+
+    git worktree add ../monazite-dem-1.0 5976dcb && cd ../monazite-dem-1.0
+    make signoff      # layout, sign-off run and own checks
+    make handoff      # views in build/handoff
+
+The final DEF of such a rebuild was identical to that of the release build
+(SHA-256 30be0973...), on commit 8f4c911 with the same layout scripts. Its
+hand-off holds these views:
+
+- ``monazite_dem.gds``, merged with the kit's cell and SRAM layouts
+- ``monazite_dem.lef``, the abstract
+- ``monazite_dem_{slow,typ,fast}.lib``, the timing models
+- ``monazite_dem.v`` and ``monazite_dem_physical.v``, the netlists without and
+  with the physical-only cells
+- ``monazite_dem_{slow,typ,fast}.spef``, the parasitics
+- ``monazite_dem_{func,shift}_{slow,typ,fast}.sdc``, stand-alone constraints
+- ``power/{idle,one_slot,four_slots}.rpt``, the power reports
+- ``MANIFEST.txt``, with the size, SHA-256 and origin of each file
