@@ -95,7 +95,7 @@ test: check-cases model-test check-design-grades check-design-grades-fails funct
 # SIGN-OFF
 .PHONY: own-checks signoff
 own-checks: layout scan-shift scan-shift-fails scan-capture scan-capture-fails test-enables test-enables-fails xprop xprop-fails power power-check-fails \
-  formal-mutants formal-units formal-units-fails
+  formal-mutants formal-units formal-units-fails clock-balance-fails
 	$(MAKE) floorplan-check floorplan-reference-fails CHECK_STAGE=route
 
 # Both speed grades judge the same layout. Their whole runs go one after the other, with the release bars unless

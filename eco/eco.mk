@@ -23,7 +23,7 @@ ECO_VIEWS_DIR := $(ECO_FINAL_DIR)/views
 ECO_VIEWS := $(ECO_VIEWS_DIR)/$(LAYOUT_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(LAYOUT_TOP)_$(corner).lib)
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_ENV = NETLIST=$(ECO_NETLIST) BUILD_DIR=$(ECO_DIR) ECO_DIR=$(ECO_STAGE_DIR) ECO_PATCH=$(ECO_PATCH_TCL) \
-  ECO_START_DB=$(ECO_START_DB)
+  ECO_START_DB=$(ECO_START_DB) FINISH_DB=$(ECO_ROUTE_DB)
 
 .PHONY: eco-start eco-patch eco eco-layout eco-equivalence eco-own-checks
 
@@ -70,7 +70,8 @@ $(ECO_ROUTE_DB): $(ECO_DIR)/route/inputs.sha256
 	@grep -E '^antenna nets' $(ECO_DIR)/route/eco_route.log
 
 # FILL AND FINAL VIEWS
-# The flow's finishing, GDS and view scripts run unchanged on the ECO's folder.
+# The flow's finishing, GDS and view scripts run unchanged on the ECO's folder, and finishing reads the
+# ECO's routed database, which needs no clock balance of its own.
 $(ECO_FINAL_DIR)/inputs.sha256: $(ECO_ROUTE_DB) FORCE
 	$(call stamp,$(ECO_ROUTE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/finish.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
 

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $build_dir/route/$top\_route.odb
+read_db $::env(FINISH_DB)
 read_corners $repair_corners
 set ::clock_tree_built 1
 read_modes $repair_corners
@@ -32,25 +32,7 @@ foreach gds $gds_files {
 close $views
 
 # EXTRACTION
-# The wire estimates of earlier stages lowered the vias' resistance in the database. The
-# extraction rules hold none, so the technology LEF's values are put back, as sign-off does.
-set tech [ord::get_db_tech]
-set source [open [lindex $lef_files 0]]
-set layer ""
-foreach line [split [read $source] "\n"] {
-  if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
-    set layer [$tech findLayer $name]
-    if {$layer eq "NULL"} {
-      set layer ""
-    }
-  } elseif {[regexp {^END\s} $line]} {
-    set layer ""
-  } elseif {$layer ne "" && [$layer getType] eq "CUT" &&
-            [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-    $layer setResistance $ohms
-  }
-}
-close $source
+set_via_resistances [lef_via_resistances]
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $base.spef
 

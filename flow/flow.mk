@@ -45,6 +45,7 @@ PDN_DB := $(BUILD_DIR)/pdn/$(LAYOUT_TOP)_pdn.odb
 PLACE_DB := $(BUILD_DIR)/place/$(LAYOUT_TOP)_place.odb
 CTS_DB := $(BUILD_DIR)/cts/$(LAYOUT_TOP)_cts.odb
 ROUTE_DB := $(BUILD_DIR)/route/$(LAYOUT_TOP)_route.odb
+BALANCE_DB := $(BUILD_DIR)/balance/$(LAYOUT_TOP)_balance.odb
 FINAL_DIR := $(BUILD_DIR)/final
 FINAL_DB := $(FINAL_DIR)/$(LAYOUT_TOP).odb
 FINAL_GDS := $(FINAL_DIR)/$(LAYOUT_TOP).gds
@@ -52,7 +53,7 @@ VIEWS_DIR := $(FINAL_DIR)/views
 VIEW_CORNERS := slow typ fast
 VIEWS := $(VIEWS_DIR)/$(LAYOUT_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LAYOUT_TOP)_$(corner).lib)
 
-.PHONY: floorplan scan pdn place cts route finish gds views layout sram-clocks floorplan-check floorplan-check-fails floorplan-reference-fails picture FORCE
+.PHONY: floorplan scan pdn place cts route balance finish gds views layout sram-clocks clock-balance-fails floorplan-check floorplan-check-fails floorplan-reference-fails picture FORCE
 
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
@@ -60,6 +61,7 @@ pdn: $(PDN_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+balance: $(BALANCE_DB)
 finish: $(FINAL_DB)
 gds: $(FINAL_GDS)
 views: $(VIEWS)
@@ -108,10 +110,29 @@ $(BUILD_DIR)/route/inputs.sha256: $(CTS_DB) FORCE
 $(ROUTE_DB): $(BUILD_DIR)/route/inputs.sha256
 	$(call run_stage,route,route)
 
-# FILL AND FINAL VIEWS
-$(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/finish.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
+# CLOCK BALANCE
+$(BUILD_DIR)/balance/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/clock_balance.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
 
+$(BALANCE_DB): $(BUILD_DIR)/balance/inputs.sha256
+	$(call run_stage,balance,clock_balance)
+	@cat $(@D)/balance.rpt
+
+# The stage must fail when its result misses the target, here one of 1 ps at both corners.
+clock-balance-fails: $(ROUTE_DB)
+	@mkdir -p $(BUILD_DIR)/balance_fails
+	@if BALANCE_DIR=$(BUILD_DIR)/balance_fails BALANCE_GAP_NS=0.001 BALANCE_ROUNDS=1 \
+	    $(PNR_RUN) $(FLOW_DIR)/clock_balance.tcl > $(BUILD_DIR)/balance_fails/balance.log 2>&1; then \
+	  echo "the clock balance stage passed hclk against a target of 1 ps"; exit 1; \
+	else \
+	  grep "FLW-0084" $(BUILD_DIR)/balance_fails/balance.log; \
+	fi
+
+# FILL AND FINAL VIEWS
+$(FINAL_DIR)/inputs.sha256: $(BALANCE_DB) FORCE
+	$(call stamp,$(BALANCE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/finish.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
+
+$(FINAL_DB): export FINISH_DB = $(BALANCE_DB)
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha256
 	$(call run_stage,finish,finish)
 

@@ -112,6 +112,14 @@ set routing_adjustment 0.3
 set antenna_diode sg13g2_antennanp
 set antenna_rounds 3
 
+# CLOCK BALANCE AFTER ROUTING
+set routed_balance_clock hclk
+set routed_balance_reference clk
+set routed_balance_gap 0.05                 ;# largest gap of the mean arrivals at either corner
+set routed_balance_aim 0.03                 ;# a further round while the gap exceeds this
+set routed_balance_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} ;# of the last buffer
+set routed_balance_rounds 3
+
 # FINISH
 # Fill cells only: the kit's decap cells break rule M1.b.
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -227,6 +235,37 @@ proc read_scaled_spef {spef corner} {
     if {$scene in [list $corner shift_$corner]} {
       read_spef -corner $scene $scaled
     }
+  }
+}
+
+# The wire estimates of earlier stages lowered the vias' resistance in the database. The
+# extraction rules hold none, so extraction takes the technology LEF's values, as sign-off does.
+proc lef_via_resistances {} {
+  set tech [ord::get_db_tech]
+  set resistances [dict create]
+  set source [open [lindex $::lef_files 0]]
+  set layer ""
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL"} {
+        set layer ""
+      }
+    } elseif {[regexp {^END\s} $line]} {
+      set layer ""
+    } elseif {$layer ne "" && [$layer getType] eq "CUT" &&
+              [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set resistances [$layer getName] $ohms
+    }
+  }
+  close $source
+  return $resistances
+}
+
+proc set_via_resistances {resistances} {
+  set tech [ord::get_db_tech]
+  dict for {name ohms} $resistances {
+    [$tech findLayer $name] setResistance $ohms
   }
 }
 
