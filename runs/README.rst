@@ -259,7 +259,8 @@ Records
   hand-off.
 - ``clock_tree_3_1.rst``: the cause of release 3.0's clock spread on its own
   layout, the clock plan of release 3.1, the tree trials, the figures before
-  and after with pictures of the arrivals, and the targets that stay missed.
+  and after with pictures of the arrivals, the targets that stay missed, and
+  the ``hclk`` balance chain sized again after routing.
 - ``release_3_1.rst``: the release build of the 3.1 candidate, both
   configurations' records, ``make signoff`` with both release runs and the
   own checks, clock power before and after, and the hand-off.

@@ -221,3 +221,105 @@ Missed targets
 
 So the tree targets are not all met, and release 3.0 stays the signed-off
 release while 3.1 is a candidate.
+
+hclk after routing
+------------------
+
+The tree stage sizes the ``hclk`` balance chain on its wire estimates, and on
+the candidate's final layout ``hclk`` lagged ``clk`` by 0.395 ns at the slow
+corner and 0.120 ns at the fast corner (``make clock-tree``). A new stage
+after routing, ``flow/clock_balance.tcl`` (``make balance``, part of ``make
+layout``), sizes the chain again on the extracted routes.
+
+A chain buffer (``sg13g2_buf_2``) delays ``hclk`` by 0.101 ns at the slow
+corner and 0.043 ns at the fast corner, a ratio of 2.35, close to the 2.37 to
+2.40 by which ``hclk``'s arrival at every tree cell scales. ``clk``'s tree
+scales by only 2.25 (2.160 against 0.959 ns), so the gap scales by 3.3, and
+removing chain buffers alone meets the 0.05 ns limit at both corners only for
+3.4 to 4.0 buffers. Three whole buffers leave about +0.064 ns slow and -0.018 ns fast,
+four about -0.044 and -0.064 ns. The last chain buffer drives 163 um of wire
+to the tree's root (``clkbuf_0_hclk``, ``sg13g2_buf_16``), whose input slew was
+0.134 ns at the slow corner. A stronger last buffer takes more off the slow
+corner than off the fast one, by a ratio of 3 to 4, so a removal count and a
+size for the last buffer together fit both corners.
+
+The stage works as follows:
+
+- It extracts the routed database as the finishing stage does and takes the
+  mean register arrivals at both corners as the clock report takes them.
+- It prices removals at the port end by the chain's own stage delays,
+  additions by their mean, and each size of the last buffer by trying it on
+  the routed parasitics, and picks the plan with the smallest larger gap.
+- The changed buffers are legalised with every other cell locked, only their
+  nets are rerouted, and the stage measures again. It takes up to three rounds
+  while the larger gap exceeds 0.03 ns.
+- It fails if either gap exceeds 0.05 ns, if hold at the fast corner is
+  negative in either mode, if setup at the slow corner is negative at
+  6.25 ns, or if the router leaves a violation or an antenna net. Any figure
+  that it cannot read fails it too.
+
+On this layout it removed three buffers and made the last one an
+``sg13g2_buf_16``, with gaps of +0.011 and -0.029 ns foreseen and +0.020 and
+-0.027 ns measured. From the stage's report (``build/balance/balance.rpt``)::
+
+    ns                             before    after
+    hclk - clk slow                +0.396   +0.020
+    hclk - clk fast                +0.120   -0.027
+    shift hold hclk to clk         +0.287   +0.148
+    shift hold clk to hclk         +0.125   +0.279
+    cells removed 3, added 0, resized 1
+    nets rerouted 3: hclk hclk_balance11025 hclk_balance11024
+    hold worst 0.060 ns (fast), 0.060 ns (shift_fast); setup worst 0.368 ns (slow)
+    router violations 0, antenna nets 0
+
+The removed cells are ``hclk_balance11050``, ``hclk_balance11052`` and
+``hclk_balance11054``, and their output nets went with them.
+``hclk_balance11032`` became an ``sg13g2_buf_16`` and was legalised 28.6 um
+away, and no other cell moved. The stage took 41 s within ``make layout
+THREADS=4`` at commit 3240bb6, which rebuilt the layout from the floorplan in
+4 min 38 s because the settings changed. The routed DEF came out
+byte-identical to the candidate's.
+
+Measured by ``make clock-tree`` on the final layout of commit 3240bb6 (final
+DEF SHA-256 1d21fce8...), against the candidate (commit 122736e):
+
+============================================  ===========  ===========
+Figure                                        122736e      3240bb6
+============================================  ===========  ===========
+``hclk`` mean, slow                           2.555 ns     2.179 ns
+``hclk`` mean, fast                           1.079 ns     0.932 ns
+``hclk`` minus ``clk``, slow (limit 0.05)     +0.395 ns    +0.019 ns
+``hclk`` minus ``clk``, fast (limit 0.05)     +0.120 ns    -0.027 ns
+``hclk`` minus ``clk``, typical (no limit)    +0.196 ns    -0.032 ns
+``hclk`` spread, slow                         0.096 ns     0.096 ns
+``clk`` mean, slow                            2.160 ns     2.160 ns
+``clk`` spread, slow                          0.225 ns     0.225 ns
+hold at the fast corner, func and shift       +0.060 ns    +0.060 ns
+setup at 6.25 ns, flow's final report         +0.368 ns    +0.368 ns
+============================================  ===========  ===========
+
+``make paths-forecast`` on the same layout gave setup +0.375 ns at 6.25 ns,
+hold +0.041 ns at the fast corner and 392 hold cells on 333 SRAM inputs. It
+was not run on the candidate's layout in this build folder.
+
+``make clock-balance-fails`` holds the stage to a target of 1 ps and requires
+its failure::
+
+    [ERROR FLW-0084] hclk is off clk by more than 0.001 ns: +0.020 ns slow, -0.027 ns fast
+
+A trial copy of the stage that first removed eight chain buffers (not
+committed) checked the rounds and the additions. From -0.433 and -0.227 ns
+the first round added five buffers and made the last an ``sg13g2_buf_4``,
+foreseen +0.024 and -0.029 ns but measured +0.049 and -0.021 ns, since the
+added buffers came out slower than the chain's mean stage. The second round
+made the last buffer an ``sg13g2_buf_16`` and reached +0.024 and -0.025 ns,
+and the shift hold from ``hclk`` to ``clk`` went from -0.043 to +0.149 ns.
+
+Not run: sign-off, ``make paths-160`` (it reads the sign-off run's
+parasitics), the own checks, the hand-off and the ECO flow, whose finishing
+step now reads the database named by ``FINISH_DB`` (checked with ``make -n``
+only). The stage needs at least two chain buffers to price its plan, removes
+buffers only at the port end and sizes only the last one, and its best plan
+on this layout leaves 0.023 ns of the limit at the fast corner. The
+integration notes' Clocks table and their scan-shift paragraph still give the
+candidate's figures until the hand-off is written again.
