@@ -47,17 +47,19 @@ scan-shift-fails:
 	@grep -E "^SCAN FAIL chain 6: first known bit after [0-9]+ shifts" $(DFT_DIR)/scan-shift-fails.log
 
 # SCAN CAPTURE
-# The routed netlist captures from random loaded states, and the netlist before scan insertion,
-# with the same states set in its flops, gives the expected bits.
+# The routed netlist captures from random loaded states and from states that a search on the netlist
+# before scan insertion finds for the flops the random ones leave unchanged. That netlist, with the same
+# states set in its flops, gives the expected bits.
 CAPTURE_NETLIST ?= $(BUILD_DIR)/final/$(TOP).v
 CAPTURE_REFERENCE ?= $(BUILD_DIR)/synth/$(TOP).v
+CAPTURE_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CAPTURE_PATTERNS ?= 256
 CAPTURE_SEED ?= 1
 CAPTURE_TIMEOUT_S ?= 900
 CAPTURE_DIR = $(DFT_DIR)/capture
 CAPTURE_CASE = $(CAPTURE_DIR)/cases
 CAPTURE_RUN = $(DFT_ENV) tests/scan/run_capture.sh --reference $(CAPTURE_REFERENCE) --report $(SCAN_REPORT) \
-  --patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) --timeout $(CAPTURE_TIMEOUT_S)
+  --liberty $(CAPTURE_LIBERTY) --patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) --timeout $(CAPTURE_TIMEOUT_S)
 
 .PHONY: scan-capture scan-capture-fails
 scan-capture:
@@ -66,15 +68,17 @@ scan-capture:
 # The run must reject a copy of the netlist with one flop's D input inverted, and must find that flop
 # alone wrong in every pattern. It must also reject the chain map with two neighbours swapped and name
 # both. The inverted flop and one of the swapped pair take a clock without a gate, so they capture in
-# every pattern.
+# every pattern. Last, it must reject a copy with the enable of a clock gate tied low, a gate that no
+# random pattern opens, and name every flop behind it as never capturing a new value.
 scan-capture-fails:
 	@mkdir -p $(CAPTURE_CASE)
-	$(PYTHON) tests/scan/capture_faults.py --netlist $(CAPTURE_NETLIST) --out $(CAPTURE_CASE)
+	$(PYTHON) tests/scan/capture_faults.py --netlist $(CAPTURE_NETLIST) --reference $(CAPTURE_REFERENCE) \
+	  --liberty $(CAPTURE_LIBERTY) --seed $(CAPTURE_SEED) --patterns $(CAPTURE_PATTERNS) --out $(CAPTURE_CASE)
 	@if $(CAPTURE_RUN) --netlist $(CAPTURE_CASE)/netlist.v --out $(CAPTURE_DIR)/inverted \
 	    > $(CAPTURE_DIR)/inverted.log 2>&1; then \
 	  echo "the scan capture run passed a netlist with an inverted flop input"; exit 1; \
 	fi
-	@grep -E "^CAPTURE FAIL $$(cat $(CAPTURE_CASE)/inverted.txt) [^ ]+: $(CAPTURE_PATTERNS) of $(CAPTURE_PATTERNS) patterns differ" \
+	@grep -E "^CAPTURE FAIL $$(cat $(CAPTURE_CASE)/inverted.txt) [^ ]+: ([0-9]+) of \1 patterns differ" \
 	  $(CAPTURE_DIR)/inverted/misses.txt
 	@grep -E "^CAPTURE FAIL [0-9]+ bits differ from the reference in 1 of [0-9]+ flops" $(CAPTURE_DIR)/inverted.log
 	@if $(CAPTURE_RUN) --netlist $(CAPTURE_NETLIST) --map $(CAPTURE_CASE)/swapped.map --out $(CAPTURE_DIR)/swapped \
@@ -85,6 +89,16 @@ scan-capture-fails:
 	  grep "^CAPTURE FAIL $$where " $(CAPTURE_DIR)/swapped/misses.txt || exit 1; \
 	done < $(CAPTURE_CASE)/swapped.txt
 	@grep -E "^CAPTURE FAIL [0-9]+ bits differ from the reference" $(CAPTURE_DIR)/swapped.log
+	@if $(CAPTURE_RUN) --netlist $(CAPTURE_CASE)/closed_gate.v --out $(CAPTURE_DIR)/closed_gate \
+	    > $(CAPTURE_DIR)/closed_gate.log 2>&1; then \
+	  echo "the scan capture run passed a netlist with a clock gate held closed"; exit 1; \
+	fi
+	@while read -r where; do \
+	  grep "^CAPTURE FAIL $$where [^ ]*: never captured a new value" $(CAPTURE_DIR)/closed_gate/misses.txt \
+	    > /dev/null || { echo "no line for $$where in $(CAPTURE_DIR)/closed_gate/misses.txt"; exit 1; }; \
+	done < $(CAPTURE_CASE)/closed_gate.txt
+	@grep -E "^CAPTURE FAIL $$(wc -l < $(CAPTURE_CASE)/closed_gate.txt) flops never captured a new value" \
+	  $(CAPTURE_DIR)/closed_gate.log
 
 # FOUR-STATE RESET
 xprop: xprop-rtl xprop-netlist

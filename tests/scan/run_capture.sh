@@ -11,6 +11,7 @@ netlist=""
 reference=""
 report=""
 chain_map=""
+liberty=""
 seed=1
 patterns=64
 timeout_s=900
@@ -22,12 +23,13 @@ while [ $# -gt 0 ]; do
     --reference) reference=$2; shift 2 ;;
     --report) report=$2; shift 2 ;;
     --map) chain_map=$2; shift 2 ;;
+    --liberty) liberty=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     --patterns) patterns=$2; shift 2 ;;
     --timeout) timeout_s=$2; shift 2 ;;
     *)
       echo "usage: $0 --out FOLDER --netlist FILE --reference FILE --report FILE [--map FILE]" \
-        "[--seed N] [--patterns N] [--timeout S]" >&2
+        "[--liberty FILE] [--seed N] [--patterns N] [--timeout S]" >&2
       exit 2
       ;;
   esac
@@ -39,17 +41,19 @@ fail() {
 }
 
 [ -n "$folder" ] || fail "no --out folder"
-for file in "$netlist" "$reference" "$report" ${chain_map:+"$chain_map"}; do
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+liberty=${liberty:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib}
+for file in "$netlist" "$reference" "$report" "$liberty" ${chain_map:+"$chain_map"}; do
   [ -f "$file" ] || fail "no file '$file'"
 done
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 mkdir -p "$folder"
-rm -f "$folder/reference.txt" "$folder/unloaded.txt" "$folder/misses.txt"
+rm -f "$folder/reference.txt" "$folder/unloaded.txt" "$folder/misses.txt" "$folder/expected.txt" \
+  "$folder/patterns.txt" "$folder/unchanged.txt"
 start=$(date +%s)
 
 # MAP AND PATTERNS
 "$python" "$here/scan_capture.py" prepare --netlist "$netlist" --reference "$reference" --report "$report" \
-  ${chain_map:+--map "$chain_map"} --out "$folder" --seed "$seed" --patterns "$patterns" \
+  ${chain_map:+--map "$chain_map"} --liberty "$liberty" --out "$folder" --seed "$seed" --patterns "$patterns" \
   > "$folder/prepare.log" 2>&1
 prepare_status=$?
 cat "$folder/prepare.log"
@@ -84,7 +88,7 @@ grep "^CAPTURE" "$folder/sim.log"
 [ $status -eq 0 ] || fail "capture simulation exited with $status, see $folder/sim.log"
 
 # COMPARISON
-"$python" "$here/scan_capture.py" compare --out "$folder" --patterns "$patterns"
+"$python" "$here/scan_capture.py" compare --out "$folder"
 status=$?
 echo "capture check: $(( $(date +%s) - start )) s"
 [ $status -eq 0 ] || fail "captured bits differ from the reference"

@@ -6,12 +6,17 @@ import os
 import random
 import re
 import sys
+import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import capture_logic  # noqa: E402
 import scan_chains  # noqa: E402
 
 CHAINS = scan_chains.CHAINS
 INPUT_BITS = 88                  # the data inputs that scan_capture_tb.sv packs into one vector
+DATA_INPUTS = (("smp_valid", 1), ("smp_i", 8), ("smp_q", 8), ("smp_first", 1), ("smp_tag", 16), ("frm_tready", 1),
+               ("trk_tready", 1), ("ahb_hsel", 1), ("ahb_haddr", 12), ("ahb_htrans", 2), ("ahb_hwrite", 1),
+               ("ahb_hsize", 3), ("ahb_hwdata", 32), ("ahb_hready", 1))
 SRAM_BITS = 64                   # widest SRAM output
 REFERENCE_FLOPS = ("sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2")   # cells that reference_flops.v models
 SRAM_MODEL = "i_SRAM_1P_behavioral_bm_bist.dr_r"
@@ -168,6 +173,45 @@ def access_module(bench, folder, patterns, srams, longest=None, lengths=None, fl
     return "\n".join(lines) + "\n"
 
 
+def data_input_names():
+    """Input bits in the order of the testbench's data vector, most significant first."""
+    names = []
+    for port, width in DATA_INPUTS:
+        names += [port] if width == 1 else [f"{port}[{bit}]" for bit in reversed(range(width))]
+    return names
+
+
+def random_patterns(generator, entries, srams, count):
+    states = [[generator.getrandbits(1) for _ in entries] for _ in range(count)]
+    inputs = [format(generator.getrandbits(INPUT_BITS), f"0{INPUT_BITS}b") for _ in range(count)]
+    sram_rows = [format(generator.getrandbits(width), f"0{SRAM_BITS}b") for _ in range(count) for _, width in srams]
+    return states, inputs, sram_rows
+
+
+def capture_model(reference, liberty, srams):
+    if not os.path.isfile(liberty):
+        fail(f"no file {liberty}")
+    names = data_input_names()
+    if len(names) != INPUT_BITS:
+        fail(f"{len(names)} data input bits listed, {INPUT_BITS} in the testbench")
+    return capture_logic.CaptureLogic(reference, capture_logic.read_functions(liberty), srams, names)
+
+
+def model_values(logic, entries, srams, states, inputs, sram_rows):
+    """Every variable of the capture model over all patterns, bit k for pattern k."""
+    patterns = range(len(states) - 1, -1, -1)
+    given = {}
+    for index, entry in enumerate(entries):
+        given[logic.flop_q[entry[4]]] = int("".join(str(states[pattern][index]) for pattern in patterns), 2)
+    for bit, net_id in enumerate(logic.inputs):
+        given[net_id] = int("".join(inputs[pattern][bit] for pattern in patterns), 2)
+    for number, (name, width) in enumerate(srams):
+        for bit in range(width):
+            given[logic.sram_bits[name][bit]] = int(
+                "".join(sram_rows[pattern * len(srams) + number][SRAM_BITS - 1 - bit] for pattern in patterns), 2)
+    return given
+
+
 def prepare(args):
     for path in (args.netlist, args.reference, args.report):
         if not os.path.isfile(path):
@@ -219,18 +263,66 @@ def prepare(args):
         sys.exit(1)
     write_map(os.path.join(args.out, "chains.map"), entries, source)
 
-    # PATTERNS
-    # Each pattern loads a random state, random data inputs and random SRAM outputs. Bits shifted in
-    # before a shorter chain's first bit are random too.
+    # RANDOM PATTERNS
+    # Each pattern loads a random state, random data inputs and random SRAM outputs.
     generator = random.Random(args.seed)
+    states, inputs, sram_rows = random_patterns(generator, entries, srams, args.patterns)
+
+    # TARGETED PATTERNS
+    # The netlist before scan insertion is evaluated in capture mode, and every flop that no random
+    # pattern changes gets a state that opens its clock gates and sets its D against its loaded value.
+    started = time.time()
+    try:
+        logic = capture_model(reference, args.liberty, srams)
+        mask = (1 << args.patterns) - 1
+        values = logic.simulate(model_values(logic, entries, srams, states, inputs, sram_rows), mask)
+        changed = capture_logic.changes(logic, values, {logic.flop_q[name]: values[logic.flop_q[name]]
+                                                        for name in logic.flops}, logic.flops, mask)
+        base = logic.base_state()
+        logic.check_capture_mode(base)
+        search = capture_logic.Search(logic, base, *logic.controllability(base))
+        order = {entry[4]: index for index, entry in enumerate(entries)}
+        targets = sorted((name for name in logic.flops if name not in changed),
+                         key=lambda name: (logic.flop_path[name], order[name]))
+        targeted, missed = capture_logic.targeted_patterns(logic, search, targets, generator)
+        causes = {name: capture_logic.cause(logic, base, search, name, outcome) for name, outcome in missed.items()}
+    except capture_logic.LogicError as error:
+        fail(f"capture model: {error}")
+    for pattern in targeted:
+        states.append([pattern[logic.flop_q[entry[4]]] for entry in entries])
+        inputs.append("".join(str(pattern[net_id]) for net_id in logic.inputs))
+        sram_rows += ["".join(str(pattern[logic.sram_bits[name][bit]]) if bit < width else "0"
+                              for bit in reversed(range(SRAM_BITS))) for name, width in srams]
+    searched = time.time() - started
+
+    # EXPECTED CHANGES
+    count = len(states)
+    mask = (1 << count) - 1
+    given = model_values(logic, entries, srams, states, inputs, sram_rows)
+    values = logic.simulate(given, mask)
+    clocked = logic.clocked(values, mask)
+    expected = []
+    for index, (_, _, _, _, name) in enumerate(entries):
+        changes = clocked[name] & (values[logic.flop_d[name]] ^ given[logic.flop_q[name]])
+        first = (changes & -changes).bit_length() - 1 if changes else "-"
+        reason, detail = causes.get(name, ("-", "-"))
+        if not changes and name not in causes:
+            fail(f"capture model: {name} is neither changed nor explained")
+        expected.append(f"{index} {bin(clocked[name]).count('1')} {bin(changes).count('1')} {first} {reason} {detail}")
+    with open(os.path.join(args.out, "expected.txt"), "w") as out:
+        out.write(f"# Generated by tests/scan/scan_capture.py from {os.path.basename(args.reference)}: map index, "
+                  "patterns that clock the flop and that change it in the capture model, first pattern that "
+                  "changes it, and why no pattern can.\n")
+        out.writelines(f"{line}\n" for line in expected)
+    with open(os.path.join(args.out, "patterns.txt"), "w") as out:
+        out.write(f"random {args.patterns}\ntargeted {len(targeted)}\n")
+
+    # LOAD BITS
+    # Bits shifted in before a shorter chain's first bit are random.
     lengths = [reported[chain] for chain in range(CHAINS)]
     longest = max(lengths)
-    states = [[generator.getrandbits(1) for _ in entries] for _ in range(args.patterns)]
-    inputs = [format(generator.getrandbits(INPUT_BITS), f"0{INPUT_BITS}b") for _ in range(args.patterns)]
-    sram_rows = [format(generator.getrandbits(width), f"0{SRAM_BITS}b")
-                 for _ in range(args.patterns) for _, width in srams]
     load = []
-    for pattern in range(args.patterns):
+    for pattern in range(count):
         bits = {(chain, position): state ^ inversion
                 for (chain, position, inversion, _, _), state in zip(entries, states[pattern])}
         for chain in range(CHAINS):
@@ -244,13 +336,19 @@ def prepare(args):
     write_bits(os.path.join(args.out, "inputs.mem"), inputs)
     write_bits(os.path.join(args.out, "srams.mem"), sram_rows)
     with open(os.path.join(args.out, "final_access.sv"), "w") as out:
-        out.write(access_module(FINAL_BENCH, args.out, args.patterns, srams, longest=longest, lengths=lengths))
+        out.write(access_module(FINAL_BENCH, args.out, count, srams, longest=longest, lengths=lengths))
     with open(os.path.join(args.out, "reference_access.sv"), "w") as out:
-        out.write(access_module(REFERENCE_BENCH, args.out, args.patterns, srams, flops=[entry[4] for entry in entries]))
+        out.write(access_module(REFERENCE_BENCH, args.out, count, srams, flops=[entry[4] for entry in entries]))
 
+    reasons = {}
+    for reason, _ in causes.values():
+        reasons[reason] = reasons.get(reason, 0) + 1
     print(f"map from {source}: {len(entries)} flops in {CHAINS} chains, {chained_latches} lockup latches")
-    print(f"patterns: {args.patterns} from seed {args.seed}, {INPUT_BITS} data input bits, "
-          f"{len(srams)} SRAM outputs, {gates[0]} clock gates")
+    print(f"patterns: {args.patterns} random from seed {args.seed} and {len(targeted)} targeted, {INPUT_BITS} data "
+          f"input bits, {len(srams)} SRAM outputs, {gates[0]} clock gates")
+    print(f"capture model: the random patterns change {len(changed)} of {len(entries)} flops, the search "
+          f"targeted {len(targets)} in {searched:.0f} s and found no state for {len(missed)}"
+          + "".join(f", {number} {reason}" for reason, number in sorted(reasons.items())))
 
 
 # COMPARISON
@@ -262,23 +360,51 @@ def read_lines(path):
         return [line.split() for line in source if line.strip() and not line.startswith("#")]
 
 
+def read_patterns(path):
+    counts = {}
+    for row in read_lines(path):
+        if len(row) != 2 or not row[1].isdigit():
+            fail(f"{path}: unparsed line {' '.join(row)}")
+        counts[row[0]] = int(row[1])
+    if set(counts) != {"random", "targeted"}:
+        fail(f"{path} does not give the random and targeted pattern counts")
+    return counts["random"], counts["targeted"]
+
+
+def read_expected(path, flops):
+    rows = []
+    for row in read_lines(path):
+        try:
+            if len(row) < 6 or int(row[0]) != len(rows):
+                raise ValueError
+            rows.append((int(row[1]), int(row[2]), row[3], row[4], " ".join(row[5:])))
+        except ValueError:
+            fail(f"{path}: unparsed line {' '.join(row)}")
+    if len(rows) != flops:
+        fail(f"{path} holds {len(rows)} flops, {flops} on the map")
+    return rows
+
+
 def compare(args):
     entries = read_map(os.path.join(args.out, "chains.map"))
     if not entries:
         fail("no flops on the map")
     lengths = [sum(1 for entry in entries if entry[0] == chain) for chain in range(CHAINS)]
+    random_count, targeted_count = read_patterns(os.path.join(args.out, "patterns.txt"))
+    patterns = random_count + targeted_count
+    expected = read_expected(os.path.join(args.out, "expected.txt"), len(entries))
 
     # The reference writes one line a pattern: the next state and whether the clock rose, for each
     # flop in map order.
     reference = read_lines(os.path.join(args.out, "reference.txt"))
-    if len(reference) != args.patterns:
-        fail(f"the reference gives {len(reference)} patterns, {args.patterns} expected")
+    if len(reference) != patterns:
+        fail(f"the reference gives {len(reference)} patterns, {patterns} expected")
     for pattern, row in enumerate(reference):
         if len(row) != 3 or int(row[0]) != pattern or len(row[1]) != len(entries) or len(row[2]) != len(entries):
             fail(f"the reference line of pattern {pattern} does not hold {len(entries)} flops")
     states = read_lines(os.path.join(args.out, "state.mem"))
-    if len(states) != args.patterns * len(entries):
-        fail(f"state.mem holds {len(states)} bits, {args.patterns * len(entries)} expected")
+    if len(states) != patterns * len(entries):
+        fail(f"state.mem holds {len(states)} bits, {patterns * len(entries)} expected")
 
     # The final bench writes one line a pattern and chain, the bits in the order they left scan_out.
     unloaded = {}
@@ -286,57 +412,108 @@ def compare(args):
         if len(row) != 3:
             fail(f"unparsed unload line {' '.join(row)}")
         unloaded[(int(row[0]), int(row[1]))] = row[2]
-    for pattern in range(args.patterns):
+    for pattern in range(patterns):
         for chain in range(CHAINS):
             bits = unloaded.get((pattern, chain), "")
             if len(bits) != lengths[chain]:
                 fail(f"pattern {pattern} chain {chain}: {len(bits)} bits unloaded, {lengths[chain]} expected")
 
     # FLOP BY FLOP
+    # A flop is seen to capture when its unloaded bit equals the reference's and differs from the
+    # loaded one. Every flop that the capture model changes in some pattern must be seen to capture.
     wrong = [0] * CHAINS
     unknown = [0] * CHAINS
     failing = []
-    clocked = 0
-    changed = 0
+    unseen = []
+    unchanged = []
+    disagreeing = []
+    reached = [0, 0]
+    changed = [0, 0]
+    seen_count = 0
     for index, (chain, position, _, inversion, name) in enumerate(entries):
+        model_clocked, model_changed, first, reason, detail = expected[index]
         misses = []
-        clocked += any(reference[pattern][2][index] == "1" for pattern in range(args.patterns))
-        changed += any(reference[pattern][1][index] != states[pattern * len(entries) + index][0]
-                       for pattern in range(args.patterns))
-        for pattern in range(args.patterns):
+        clocked = [0, 0]
+        changes = [0, 0]
+        seen = False
+        for pattern in range(patterns):
+            targeted = int(pattern >= random_count)
+            loaded = states[pattern * len(entries) + index][0]
             got = unloaded[(pattern, chain)][lengths[chain] - 1 - position]
-            expected = reference[pattern][1][index]
+            reference_bit = reference[pattern][1][index]
+            clocked[targeted] += reference[pattern][2][index] == "1"
+            changes[targeted] += reference_bit != loaded
             if got in "01":
                 got = str(int(got) ^ inversion)
-            if got not in "01" or expected not in "01":
+            if got not in "01" or reference_bit not in "01":
                 unknown[chain] += 1
-                misses.append((pattern, got, expected))
-            elif got != expected:
+                misses.append((pattern, got, reference_bit))
+            elif got != reference_bit:
                 wrong[chain] += 1
-                misses.append((pattern, got, expected))
+                misses.append((pattern, got, reference_bit))
+            elif got != loaded:
+                seen = True
         if misses:
             failing.append((chain, position, name, misses))
+        reached[0] += clocked[0] > 0
+        reached[1] += sum(clocked) > 0
+        changed[0] += changes[0] > 0
+        changed[1] += sum(changes) > 0
+        seen_count += seen
+        if (model_clocked, model_changed) != (sum(clocked), sum(changes)):
+            disagreeing.append(name)
+        if not seen and first != "-":
+            unseen.append((chain, position, name, first, sum(changes)))
+            reason, detail = "expected_but_unseen", f"pattern {first}"
+        if not seen:
+            unchanged.append(f"{chain} {position} {name} {reason} {detail}")
 
     print(f"{'chain':>5} {'flops':>6} {'bits':>7} {'wrong':>6} {'unknown':>8}")
     for chain in range(CHAINS):
-        print(f"{chain:>5} {lengths[chain]:>6} {lengths[chain] * args.patterns:>7} {wrong[chain]:>6} {unknown[chain]:>8}")
-    print(f"{clocked} of {len(entries)} flops clocked by the capture edge in some pattern, {changed} took a new "
-          "value in some pattern")
+        print(f"{chain:>5} {lengths[chain]:>6} {lengths[chain] * patterns:>7} {wrong[chain]:>6} {unknown[chain]:>8}")
+    print(f"{random_count} random patterns: {reached[0]} of {len(entries)} flops clocked by the capture edge in some "
+          f"pattern, {changed[0]} took a new value in some pattern")
+    print(f"with {targeted_count} targeted patterns: {reached[1]} clocked, {changed[1]} took a new value, "
+          f"{seen_count} seen to capture a new value in the unloaded bits")
+    reasons = {}
+    for line in unchanged:
+        reason = line.split()[3]
+        reasons[reason] = reasons.get(reason, 0) + 1
+    with open(os.path.join(args.out, "unchanged.txt"), "w") as out:
+        out.write("# Generated by tests/scan/scan_capture.py: flops never seen to capture a new value, with the "
+                  "chain, position, flop, cause and the gates or pattern concerned.\n")
+        out.writelines(f"{line}\n" for line in unchanged)
+    print(f"{len(unchanged)} flops never seen to capture a new value"
+          + "".join(f", {number} {reason}" for reason, number in sorted(reasons.items()))
+          + f", listed in {os.path.join(args.out, 'unchanged.txt')}")
+    if disagreeing:
+        print(f"CAPTURE NOTE the capture model and the reference differ in how often {len(disagreeing)} flops are "
+              f"clocked or changed, such as {disagreeing[0]}")
+
     # Every failing flop goes to misses.txt, and the first ones to the log.
     lines = []
     for chain, position, name, misses in failing:
-        pattern, got, expected = misses[0]
-        lines.append(f"CAPTURE FAIL chain {chain} position {position} {name}: {len(misses)} of {args.patterns} "
-                     f"patterns differ, first pattern {pattern} unloaded {got} reference {expected}")
+        pattern, got, expected_bit = misses[0]
+        lines.append(f"CAPTURE FAIL chain {chain} position {position} {name}: {len(misses)} of {patterns} "
+                     f"patterns differ, first pattern {pattern} unloaded {got} reference {expected_bit}")
+    for chain, position, name, first, count in unseen:
+        lines.append(f"CAPTURE FAIL chain {chain} position {position} {name}: never captured a new value, "
+                     f"pattern {first} should change it and the reference changes it in {count} of {patterns} patterns")
     with open(os.path.join(args.out, "misses.txt"), "w") as out:
         out.writelines(f"{line}\n" for line in lines)
     for line in lines[:MAX_REPORTED]:
         print(line)
     if failing:
-        fail(f"{sum(wrong) + sum(unknown)} bits differ from the reference in {len(failing)} of {len(entries)} flops, "
-             f"{sum(unknown)} of them unknown, all listed in {os.path.join(args.out, 'misses.txt')}")
-    print(f"CAPTURE PASS {args.patterns} patterns, {len(entries)} flops compared in each, "
-          f"{len(entries) * args.patterns} bits, no flop excluded")
+        print(f"CAPTURE FAIL {sum(wrong) + sum(unknown)} bits differ from the reference in {len(failing)} of "
+              f"{len(entries)} flops, {sum(unknown)} of them unknown, all listed in "
+              f"{os.path.join(args.out, 'misses.txt')}")
+    if unseen:
+        print(f"CAPTURE FAIL {len(unseen)} flops never captured a new value that the capture model expects, "
+              f"all listed in {os.path.join(args.out, 'misses.txt')}")
+    if failing or unseen:
+        sys.exit(1)
+    print(f"CAPTURE PASS {patterns} patterns ({random_count} random, {targeted_count} targeted), {len(entries)} "
+          f"flops compared in each, {len(entries) * patterns} bits, no flop excluded")
 
 
 def main():
@@ -347,12 +524,12 @@ def main():
     first.add_argument("--reference", required=True, help="netlist before scan insertion")
     first.add_argument("--report", required=True, help="stitching report with 'chain N: M flops' lines")
     first.add_argument("--map", help="chain map to use instead of the one traced in the netlist")
+    first.add_argument("--liberty", required=True, help="cell library whose functions the capture model uses")
     first.add_argument("--out", required=True)
     first.add_argument("--seed", type=int, default=1)
     first.add_argument("--patterns", type=int, default=64)
     second = steps.add_parser("compare")
     second.add_argument("--out", required=True)
-    second.add_argument("--patterns", type=int, default=64)
     args = parser.parse_args()
     if args.step == "prepare":
         prepare(args)
