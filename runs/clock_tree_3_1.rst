@@ -398,3 +398,78 @@ buffers only at the port end and sizes only the last one, and its best plan
 on this layout leaves 0.023 ns of the limit at the fast corner. The
 integration notes' Clocks table and their scan-shift paragraph still give the
 candidate's figures until the hand-off is written again.
+
+Clock power plan
+----------------
+
+The figures above say where the candidate's extra milliwatt went: the slew
+aim of 0.13 ns made the builder's tree above the unit gates heavier (205
+``sg13g2_buf_8`` between the root gates and the unit gates straight from the
+builder, against 148 at the stock aim, on the candidate's placement), and the
+leaf trim then added 155 buffers and upsized 231 drivers, mostly on the same
+level. The fewer buffers of the slower aim are below the unit gates, where
+they cost little. On the candidate's placement the builder alone gives
+(late arrivals with the 5% derate, tree stage estimates, ``clk`` registers)::
+
+    slew aim        registers' mean  spread  sg13g2_buf_16 / _8 / _4 with one gate above
+    stock, 84 ps    2.316            0.154   37 / 148 / 396
+    0.10 ns         2.405            0.157   45 / 230 / 395
+    0.13 ns (3.1)   2.380            0.200   42 / 205 / 441
+
+The stock aim is also the earliest and the tightest. The builder's spread
+lies between the unit gates' groups of registers, not inside them: the
+registers' arrivals spread with a standard deviation of 0.025 ns, and the
+means of the groups behind each gate path account for 0.024 ns of it.
+
+The plan changes the tree's structure between the root and the unit gates,
+and puts the builder back to the aim of releases 2.0 and 3.0:
+
+- **Unit gates at their branch points.** After the builder, every gate below
+  a root gate moves next to the tree buffer that drives it, with the buffers
+  that it drives, so that the last level of each root gate's trunk is a short
+  net and the distance to the registers is wired below the gate, where it
+  runs only when the gate opens. On the candidate's tree this cut the frame
+  trunk's estimated length from 21.5 to 12.5 mm. Root gates stay where the
+  placer put them: a root gate moved next to its driver shifts its whole
+  branch, and in a trial that moved every gate the trim did not settle
+  (2,959 buffers) and the stage failed its spread check at 0.585 ns. A gate
+  moved without the buffers that it drives is slow on the longer wire (up
+  to 0.50 ns from clock to gated clock in a trial). Idle power: none moves,
+  since every root gate is closed at idle.
+- **The builder's stock slew aim** in place of 0.13 ns, which brings the
+  tree above the unit gates back to release 3.0's cells and leaves the
+  clock-pin slew at the stock 84 ps aim. Idle power: the tree above the root
+  gates is the builder's either way (85 to 87 cells).
+- **SRAM taps never on a gate's output.** A tap is not hung on a net that a
+  clock gate drives, nor on the input of a buffer that a gate drives. On the
+  stock tree, the four burst buffers' taps on the loader's gate output made
+  364 registers of the loader and burst buffers up to 0.082 ns late, and the
+  stage failed its spread check.
+- **The trim only where it pays.** The trim works on the tails: a band of
+  0.07 ns around the median in place of 0.05 ns, since the stock tree leaves
+  0.15 ns before the taps. Its buffers and resized drivers are counted in the
+  record, and the ``hclk`` fine trim stays (28 small buffers, 0.069 mW).
+- **``hclk`` after routing** by the balance stage above.
+
+Directions weighed and not taken, with the figures that decided them:
+
+- Unit gates near their root gate: the frame unit's 537 gates lie a median
+  375 um from it, which would put about 200 mm of wire below the gates at
+  0.016 mW a millimetre, 3.2 mW, against its trunk's 2.35 mW.
+- Groups of unit gates placed together before the builder: tried first, the
+  builder's clusters of eight did not follow the groups (their last-level
+  nets still spanned 138 um), the frame trunk kept 26.2 mm and the tree drew
+  13.193 mW, with idle at 2.529 mW.
+- Group buffers of the flow's own ahead of the builder: the builder builds a
+  tree on each group net too (443 frame trunk cells in a trial).
+- A slew aim of its own above the unit gates: the builder takes one aim for a
+  call, and a second call rebuilds the first tree.
+- Shared trunks above the root gates: they would lengthen the tree that runs
+  at idle, and the trunks below the root gates cannot be shared, since each
+  is gated apart.
+
+Targets after routing are those of the release: the clock tree column below
+11.385 mW at 140 MHz and 12.997 mW at 160 MHz, idle at most 2.5 mW and the
+one-slot ratio at most 35%, the ``clk`` spread at most 0.30 ns slow and
+0.15 ns fast, earliest to latest at most 0.55 ns, mean at most 2.209 ns, and
+``hclk``'s mean within 0.05 ns of ``clk``'s at both corners.
