@@ -16,7 +16,15 @@ of the 160 MHz speed grade (the same layout signed off at 6.25 ns and at
 7.142 ns) was reviewed before its bench and configuration were written, and
 added G-1 to G-4. The clock plan of release 3.1 was reviewed from the
 requirements, the specification, the integration notes and its first layout
-before the scripts were final, and added C-1 to C-11.
+before the scripts were final, and added C-1 to C-11. Its clock power plan
+(run record Clock tree of release 3.1, section Clock power plan) was reviewed
+from the same documents and a trial layout built to it, and added C-12 to
+C-16. The trial was built by ``make layout`` from commit 43f76cb with the
+plan's changes to the tree stage, its settings and the builder's options
+left uncommitted (final DEF SHA-256 0fb97a88...). It predates the balance
+stage after routing. Its figures come from ``make power`` and, at commit
+7fec87f, from ``make clock-tree``, ``make clock-levels`` and ``make
+paths-forecast`` on that layout.
 
 The "status" column says what has been run on the frozen RTL. "passed" names
 a bench run or check that passed; "open" means the covering test or run has
@@ -611,3 +619,100 @@ not passed, or the finding is kept as a known limit.
        160 MHz against release 3.0's 11.385 and 12.997 mW (four slots,
        typical, own checks of the release run); the cells between root and
        unit gates grew from 589 to 793
+   * - C-12
+     - The plan keeps SRAM taps off every gate's output and off the input of
+       any buffer that a gate drives, so the earliest net left in an SRAM's
+       branch is a buffer output below its root gate. On the trial the tree
+       stage clocked every SRAM 0.20 to 0.38 ns later than its 0.7 ns advance
+       (FLW-51, which only warns). After routing the SRAMs lead the
+       registers' mean by 0.38 to 0.49 ns at the slow corner and 0.16 to
+       0.21 ns at the fast corner (candidate: 0.54 to 0.68 and 0.22 to
+       0.29 ns), and the forecast puts 551 hold cells on 392 SRAM inputs,
+       against 392 on 333 for the candidate and 377 on 316 for release 3.0.
+     - serious
+     - One small tap on each gate output that feeds SRAMs, shared by the
+       SRAMs of that branch, hung before the leaf trim so that the trim
+       absorbs its load. The stage fails, rather than warns, when an SRAM
+       clock misses its advance by more than 0.1 ns.
+     - the tree stage's FLW-50 and FLW-51 lines; ``make paths-forecast``
+       (SRAM hold cells against 377 on 316); ``make sram-hold``; sign-off
+       hold at the fast corner
+     - open
+   * - C-13
+     - With the trim band at 0.07 ns and the unit gates moved, the trial's
+       ``clk`` registers spread 0.166 ns at the fast corner (limit 0.15 ns)
+       and 0.293 ns at the slow corner (limit 0.30 ns). At the tree stage
+       the trim stopped after 7 passes with 39 leaves outside its band and
+       the registers at 2.232 to 2.466 ns. The leaves below the moved stage
+       gates of the lanes (``u_lane_ctrl.u_gate_s1`` and ``u_gate_s4``) and
+       below ``u_sched.g_set[6]`` stay 0.14 to 0.16 ns late with drivers
+       already at ``sg13g2_buf_16``, the trim's largest size. After routing
+       the late end is the read data of ``u_bbuf3`` (+0.166 ns slow,
+       +0.088 ns fast against the mean), whose capture gate moved from
+       x = 204 um on the candidate to its branch point at x = 314 um while
+       its 32 registers span 414 um. The early end is the ungated registers
+       at the root gates (-0.128 and -0.079 ns), and the trim sees the slow
+       corner only. The mean (2.160 ns) and earliest to latest (0.511 ns)
+       are met.
+     - serious
+     - The band stays 0.05 ns. A gate stays at its registers when they span
+       more than the builder's cluster diameter of 100 um, and the stage
+       fails when a leaf is still outside the band after the last pass.
+     - ``make clock-tree``, ``clk`` rows at the slow and fast corners; the
+       tree stage's FLW-58 line
+     - open
+   * - C-14
+     - The trim places an early leaf's delay buffer at the leaf driver's
+       place, which the gate move has put at the branch point. On the trial
+       ``u_seed.u_noise_gate`` sits 103 um from its place on the candidate,
+       and the trim's ``sg13g2_buf_1`` beside it drives six
+       ``noise_sum_q`` registers 91 to 148 um away, whose clock pins reach
+       0.171 ns at the typical corner against sign-off's 150 ps. The
+       ``amp_sum_q`` and the angle pipeline's ``tag5_q`` registers behind
+       trim buffers of the same kind reach 0.161 and 0.159 ns, 18 register
+       pins in all. Trim buffers are ``dont_touch``, so no repair reaches
+       them.
+     - serious
+     - Each trim buffer is placed at the centre of the registers that it
+       drives, and the tree stage fails when a register clock pin exceeds
+       0.24 ns at the slow corner (0.273 ns there gave 0.171 ns at the
+       typical corner on the trial).
+     - sign-off ``clocks`` (``clock_slew_ps``); ``make clock-tree`` slew
+       table at the typical corner
+     - open
+   * - C-15
+     - The trial's clock tree draws 11.639 mW at 140 MHz (four slots,
+       typical) against release 3.0's 11.385 mW. The trunks between the
+       root and the unit gates are release 3.0's cells again (158, with
+       ``sg13g2_buf_16``, ``_8`` and ``_4`` at 10, 85 and 63), on 25.3 mm of
+       wire against 39.8 mm, and draw 2.873 mW against 3.186 mW. Below the
+       unit gates the tree draws 5.718 mW against 5.198 mW: 1.964 against
+       1.702 mW below the lanes' stage gates and 1.118 against 1.050 mW
+       below the gain unit's, whose branches run at every cycle with four
+       slots busy, and 0.881 against 0.829 mW below the frame unit's gates
+       over 89.7 mm of wire against 58.7 mm. The trim's 137 buffers draw
+       0.234 mW. Idle (2.053 mW) and the one-slot ratio (28.5%) are met.
+       The 160 MHz grade was not run.
+     - serious
+     - Only gates whose branches run rarely move (the frame unit's per-write
+       gates and the output unit's). The lanes', gain unit's and seed
+       estimator's gates stay at their registers, and the trim's buffers
+       and stronger drivers are priced against the trunk's saving before
+       the release.
+     - ``make power`` at both grades (clock tree column against 11.385 and
+       12.997 mW, idle and one-slot ratio); ``make clock-levels``
+     - open
+   * - C-16
+     - On the trial ``hclk`` spreads 0.118 ns at the slow corner (candidate
+       0.096 ns, release 3.0 0.074 ns, target 0.03 ns), and after routing it
+       lags ``clk`` by 0.163 ns at the slow corner and 0.093 ns at the fast
+       corner, where the tree stage foresaw 0.07 and 0.00 ns. Shift hold at
+       the fast corner is +0.058 ns in the flow's final report.
+     - minor
+     - None in the plan. C-2 stays open with the larger figure, and the
+       balance stage after routing must close the gaps on the plan's layout
+       (its chain has 14 buffers, and two fewer would give about -0.04 ns
+       slow and +0.01 ns fast at the candidate's stage delays).
+     - ``make clock-tree``, ``hclk`` rows; ``make balance`` (gaps and shift
+       hold in its report); sign-off hold in the shift mode
+     - open
