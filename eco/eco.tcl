@@ -217,9 +217,17 @@ foreach inst [$block getInsts] {
 
 utl::teeFileBegin $eco_dir/eco_timing.rpt
 report_slack $repair_corners
-foreach corner $repair_corners {
-  report_checks -through [get_pins -of_objects [get_cells eco11_*]] -corner $corner -path_delay max -format end -group_path_count 5
-  report_checks -through [get_pins -of_objects [get_cells eco11_*]] -corner $corner -path_delay min -format end -group_path_count 5
+# An empty patch has no paths of its own to report.
+set patch_cells [lmap cell $eco_cells {lindex $cell 0}]
+if {[llength $patch_cells]} {
+  foreach corner $repair_corners {
+    report_checks -through [get_pins -of_objects [get_cells $patch_cells]] -corner $corner -path_delay max \
+      -format end -group_path_count 5
+    report_checks -through [get_pins -of_objects [get_cells $patch_cells]] -corner $corner -path_delay min \
+      -format end -group_path_count 5
+  }
+} else {
+  puts "no cells from the patch"
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::teeFileEnd

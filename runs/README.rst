@@ -264,3 +264,5 @@ Records
 - ``release_3_1.rst``: the release build of the 3.1 candidate, both
   configurations' records, ``make signoff`` with both release runs and the
   own checks, clock power before and after, and the hand-off.
+- ``eco_3_1.rst``: the ECO stage run with the main line's RTL on the 3.1
+  layout: an empty patch, the layout unchanged, and a fix to its report.
