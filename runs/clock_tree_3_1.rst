@@ -473,3 +473,67 @@ Targets after routing are those of the release: the clock tree column below
 one-slot ratio at most 35%, the ``clk`` spread at most 0.30 ns slow and
 0.15 ns fast, earliest to latest at most 0.55 ns, mean at most 2.209 ns, and
 ``hclk``'s mean within 0.05 ns of ``clk``'s at both corners.
+
+Clock power, build
+------------------
+
+Each trial rebuilt the layout from the placement in a build folder of its
+own (``make layout``, six threads), with the changes of the trial as
+uncommitted edits of ``flow/cts.tcl``, ``flow/settings.tcl`` and the tree
+builder's options on commit 43f76cb (trials before H5) or e3ed085 (H5 on,
+with the ``hclk`` balance stage). Power is ``make power`` at 140 MHz on the
+trial's final layout (four slots, typical, clock tree column), and the
+spreads are ``make clock-tree`` after routing::
+
+    trial                                             clock tree  clk spread     mean   idle
+                                                      mW          slow / fast    slow   mW
+    candidate 3.1 (aim 0.13 ns, trim band 0.05)       12.569      0.225 / 0.101  2.160  2.001
+    A  unit gates grouped by eights before the tree   13.193      0.189 / 0.106  2.191  2.529
+    B  every gate next to its tree buffer             stage failed: trim did not settle, 0.585 ns
+    C  unit gates moved without their buffers         stopped: 2,166 trim buffers at the stage
+    D  only gates without a buffer below moved (305)  12.415      0.233 / 0.100  2.170  2.001
+    G  no clk trim                                    stage failed: taps widen the spread 0.036 ns
+    H1 stock aim, trim band 0.05                      stopped: the trim swung, 0.257 ns at the stage
+    H2 stock aim, band 0.07, candidate's taps         stage failed: taps widen the spread 0.073 ns
+    H3 stock aim, band 0.07, no tap on a gate's net   not priced  0.241 / 0.151  2.180  -
+    H4 H3 and unit gates moved with their buffers     11.639      0.293 / 0.166  2.160  2.053
+    H6 H4, a move kept within 15 ps of the registers  11.495      0.280 / 0.157  2.180  2.057
+    H7 H6 without the lanes' and gain's gates,
+       trim buffers at their registers, taps kept
+       only where they leave the spread               11.405      0.302 / 0.171  2.181  2.063
+    H8-H10 delay buffers only, no resized drivers     stopped: 790 to 6,134 trim buffers
+    T1 H7 on frame and output gates, band 0.06,
+       no hclk trim                                   11.573      0.305 / 0.184  2.169  1.986
+    T2 T1 without gate moves                          11.604      0.309 / 0.196  2.192  2.000
+
+H3's power was lost to a rebuild of its folder. The review (rows C-12 to
+C-16 of the review table) read H4.
+
+What the trials show:
+
+- **The gates at their branch points cut the trunk, not the power.** H7's
+  trunks are 34.6 mm against release 3.0's 39.8 mm and draw 3.072 against
+  3.186 mW, and the cells with one gate above them draw 4.798 against
+  4.969 mW. Below the moved gates the wire grows (72.5 against 58.7 mm below
+  the frame unit's gates) and the trim spends what is left: the cells with
+  two gates above draw 5.315 against 5.198 mW. Between T1 and T2 the moves
+  are worth 0.031 mW.
+- **A moved gate unbalances what the builder balanced.** Every trial with
+  moves widened the spread at the fast corner past 0.15 ns. Keeping a move
+  only when its registers stay within 15 ps did not hold the tree's balance,
+  since later moves on the same tree buffer change the earlier ones.
+- **The stock aim's tree cannot be trimmed tightly.** With a band under
+  0.07 ns the trim's resized drivers load their parents and the leaves swing
+  (H1, T1, T2), and delay buffers alone are too coarse: 790 of them left
+  the stage at 0.252 ns (H9).
+- **The taps cost SRAM hold cells.** Keeping the SRAM taps off the gates'
+  outputs clocked the SRAMs 0.20 to 0.38 ns later than their advance, and
+  the forecast of H4 put 551 hold cells on 392 SRAM inputs (C-12).
+
+The best power of the third attempt, H7's 11.405 mW, is still above release
+3.0's 11.385 mW, and it misses the ``clk`` spread at both corners. The trial
+that keeps every ``clk`` target, D, draws 12.415 mW. So the main line keeps
+the candidate's tree, adds the ``hclk`` balance stage after routing, and the
+clock tree column stays a listed miss after three attempts: the candidate's
+two slew aims, and the structural attempt recorded here, which also priced
+the stock aim with a lighter trim.
