@@ -5,7 +5,7 @@ monazite_dem,bench_latency_max_cycles,1816
 monazite_dem,bench_symbols_per_cycle,1
 monazite_dem,bench_window_end_ns,88382.3
 monazite_dem,bench_window_start_ns,7941.9
-monazite_dem,cell_area_um2,1.16807e+06
+monazite_dem,cell_area_um2,1.16808e+06
 monazite_dem,core_area_um2,3.15978e+06
 monazite_dem,die_area_um2,3.24316e+06
 monazite_dem,excepted_endpoints,334
@@ -13,11 +13,11 @@ monazite_dem,exceptions,10
 monazite_dem,hold_slack_ns,0.041235
 monazite_dem,max_delays_ns,7.142
 monazite_dem,period_ns,7.142
-monazite_dem,power_mw,56.1861
+monazite_dem,power_mw,56.1909
 monazite_dem,setup_slack_ns,1.24059
 monazite_dem,synth_cells,46364
 monazite_dem,timed_endpoints,49313
-monazite_dem,wire_length_um,3.3614e+06
+monazite_dem,wire_length_um,3.36134e+06
 monazite_dem_eco,bench_cycles,14606
 monazite_dem_eco,bench_late_pair_frames,7
 monazite_dem_eco,bench_latency_max_cycles,1816
@@ -43,7 +43,7 @@ monazite_dem_160,bench_latency_max_cycles,1816
 monazite_dem_160,bench_symbols_per_cycle,1
 monazite_dem_160,bench_window_end_ns,77362.5
 monazite_dem_160,bench_window_start_ns,6968.75
-monazite_dem_160,cell_area_um2,1.16807e+06
+monazite_dem_160,cell_area_um2,1.16808e+06
 monazite_dem_160,core_area_um2,3.15978e+06
 monazite_dem_160,die_area_um2,3.24316e+06
 monazite_dem_160,excepted_endpoints,334
@@ -51,8 +51,8 @@ monazite_dem_160,exceptions,10
 monazite_dem_160,hold_slack_ns,0.041235
 monazite_dem_160,max_delays_ns,6.25
 monazite_dem_160,period_ns,6.25
-monazite_dem_160,power_mw,64.1394
+monazite_dem_160,power_mw,64.1442
 monazite_dem_160,setup_slack_ns,0.375387
 monazite_dem_160,synth_cells,46364
 monazite_dem_160,timed_endpoints,49313
-monazite_dem_160,wire_length_um,3.3614e+06
+monazite_dem_160,wire_length_um,3.36134e+06
