@@ -15,18 +15,18 @@ floorplan notes.
 
 These notes describe the main line, the release 3.1 candidate: release 2.0's
 RTL with the layout built at 6.25 ns, as in release 3.0, and a clock tree
-built to a plan of its own (run record Clock tree of release 3.1). Both
-speed grades give SIGNOFF PASS on its layout (run record Release 3.1
-candidate build), but three of its targets stay missed (the ``hclk``
-spread, the clock tree's power and the hold cells at the SRAM inputs), so
-release 3.0 (commit
+built to a plan of its own, with the ``hclk`` balance chain sized again
+after routing (run record Clock tree of release 3.1). Both speed grades
+give SIGNOFF PASS on its layout (run record Release 3.1 candidate build),
+but three of its targets stay missed (the clock tree's power, the ``hclk``
+spread and the hold cells at the SRAM inputs), so release 3.0 (commit
 8c29704) stays the signed-off release, and its notes are those of its commit.
 Unless a figure names another run, it comes from the release 3.1 hand-off
 build, in which ``make handoff`` ran with four threads on a clean clone of
-commit 068ef46 in 33 min 51 s. The layout of 068ef46 is that of the release
-run's commit. The tables that these notes call generated are written by
-``make handoff-tables`` from the files of that build, and are refreshed the
-same way after a new layout.
+commit 42457ca in 34 min 6 s. The layout of 42457ca is that of the release
+run's commit (final DEF SHA-256 1d21fce8...). The tables that these notes
+call generated are written by ``make handoff-tables`` from the files of that
+build, and are refreshed the same way after a new layout.
 
 The candidate is a new layout of release 2.0's RTL, not an ECO. Synthesis and
 every layout stage work against 6.25 ns, which gives 46,364 cells after
@@ -381,25 +381,25 @@ The table is generated from the clock report of the SDC step.
    * - ``hclk``
      - slow
      - 267
-     - 2.367
-     - 2.555
-     - 2.717
+     - 2.010
+     - 2.179
+     - 2.322
      - 0.096
      - none
    * - ``hclk``
      - typ
      - 267
-     - 1.482
-     - 1.600
-     - 1.701
+     - 1.265
+     - 1.372
+     - 1.461
      - 0.060
      - none
    * - ``hclk``
      - fast
      - 267
-     - 0.998
-     - 1.079
-     - 1.148
+     - 0.859
+     - 0.932
+     - 0.994
      - 0.043
      - none
 
@@ -426,10 +426,11 @@ slow corner (release 3.0: 0.074 ns), above the plan's 0.03 ns.
   because each side waits a fixed number of its own cycles (15 ``hclk`` or 31
   ``clk`` cycles) after its own reset before it moves a handshake.
 - In scan shift both clocks come from one tester source at 25 MHz. A chain of
-  16 buffers at the ``hclk`` root (``hclk_balance*``, marked ``dont_touch``)
-  brings the ``hclk`` registers' mean near that of ``clk``. The chain is sized
-  on the tree stage's estimates, and after routing ``hclk`` lags ``clk`` by
-  0.395 ns at the slow corner and 0.120 ns at the fast corner. Shift paths
+  13 buffers at the ``hclk`` root (``hclk_balance*``, marked ``dont_touch``)
+  brings the ``hclk`` registers' mean near that of ``clk``. The tree stage
+  sizes it on its estimates, and a stage after routing sizes it again on the
+  extracted routes, so that ``hclk``'s mean is 0.019 ns after ``clk``'s at
+  the slow corner and 0.027 ns before it at the fast corner. Shift paths
   between the domains keep their hold through hold repair in the shift mode.
 
 Port budgets and constraints
@@ -494,8 +495,8 @@ uncertainty.
      - 140 MHz
      - slow
      - ``hclk``
-     - 2.4267
-     - 2.6821
+     - 2.0692
+     - 2.2870
      - ``u_regs.fabric_settle_q[2]$_DFFE_PN0P_/CLK``
    * - func
      - 140 MHz
@@ -508,8 +509,8 @@ uncertainty.
      - 140 MHz
      - typ
      - ``hclk``
-     - 1.5249
-     - 1.6854
+     - 1.3078
+     - 1.4454
      - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
    * - func
      - 140 MHz
@@ -522,8 +523,8 @@ uncertainty.
      - 140 MHz
      - fast
      - ``hclk``
-     - 1.0251
-     - 1.1331
+     - 0.8859
+     - 0.9791
      - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
    * - func
      - 160 MHz
@@ -536,8 +537,8 @@ uncertainty.
      - 160 MHz
      - slow
      - ``hclk``
-     - 2.4267
-     - 2.6821
+     - 2.0692
+     - 2.2870
      - ``u_regs.fabric_settle_q[2]$_DFFE_PN0P_/CLK``
    * - func
      - 160 MHz
@@ -550,8 +551,8 @@ uncertainty.
      - 160 MHz
      - typ
      - ``hclk``
-     - 1.5249
-     - 1.6854
+     - 1.3078
+     - 1.4454
      - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
    * - func
      - 160 MHz
@@ -564,8 +565,8 @@ uncertainty.
      - 160 MHz
      - fast
      - ``hclk``
-     - 1.0251
-     - 1.1331
+     - 0.8859
+     - 0.9791
      - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
    * - shift
      - 140 MHz
@@ -578,8 +579,8 @@ uncertainty.
      - 140 MHz
      - slow
      - ``hclk``
-     - 2.4267
-     - 2.6821
+     - 2.0692
+     - 2.2870
      - ``u_regs.fabric_settle_q[2]$_DFFE_PN0P_/CLK``
    * - shift
      - 140 MHz
@@ -592,8 +593,8 @@ uncertainty.
      - 140 MHz
      - typ
      - ``hclk``
-     - 1.5249
-     - 1.6854
+     - 1.3078
+     - 1.4454
      - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
    * - shift
      - 140 MHz
@@ -606,8 +607,8 @@ uncertainty.
      - 140 MHz
      - fast
      - ``hclk``
-     - 1.0251
-     - 1.1331
+     - 0.8859
+     - 0.9791
      - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
    * - shift
      - 160 MHz
@@ -620,8 +621,8 @@ uncertainty.
      - 160 MHz
      - slow
      - ``hclk``
-     - 2.4267
-     - 2.6821
+     - 2.0692
+     - 2.2870
      - ``u_regs.fabric_settle_q[2]$_DFFE_PN0P_/CLK``
    * - shift
      - 160 MHz
@@ -634,8 +635,8 @@ uncertainty.
      - 160 MHz
      - typ
      - ``hclk``
-     - 1.5249
-     - 1.6854
+     - 1.3078
+     - 1.4454
      - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
    * - shift
      - 160 MHz
@@ -648,8 +649,8 @@ uncertainty.
      - 160 MHz
      - fast
      - ``hclk``
-     - 1.0251
-     - 1.1331
+     - 0.8859
+     - 0.9791
      - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
 
 .. generated references end
@@ -689,10 +690,10 @@ models.
      - 1.234
      - 1.233
      - 0.209
-     - 0.109
-     - 0.109
-     - 0.255
-     - 0.255
+     - 0.147
+     - 0.147
+     - 0.218
+     - 0.218
      - pass
    * - func
      - 140 MHz
@@ -701,10 +702,10 @@ models.
      - 2.311
      - 2.311
      - 0.111
-     - 0.043
-     - 0.043
-     - 0.160
-     - 0.161
+     - 0.065
+     - 0.066
+     - 0.140
+     - 0.140
      - pass
    * - func
      - 140 MHz
@@ -713,10 +714,10 @@ models.
      - 2.668
      - 2.668
      - 0.043
-     - 0.012
-     - 0.011
-     - 0.108
-     - 0.108
+     - 0.026
+     - 0.026
+     - 0.096
+     - 0.096
      - pass
    * - func
      - 160 MHz
@@ -725,10 +726,10 @@ models.
      - 0.369
      - 0.368
      - 0.209
-     - 0.109
-     - 0.109
-     - 0.255
-     - 0.255
+     - 0.147
+     - 0.147
+     - 0.218
+     - 0.218
      - pass
    * - func
      - 160 MHz
@@ -737,10 +738,10 @@ models.
      - 1.446
      - 1.446
      - 0.111
-     - 0.043
-     - 0.043
-     - 0.160
-     - 0.161
+     - 0.065
+     - 0.066
+     - 0.140
+     - 0.140
      - pass
    * - func
      - 160 MHz
@@ -749,82 +750,82 @@ models.
      - 1.803
      - 1.803
      - 0.043
-     - 0.012
-     - 0.011
-     - 0.108
-     - 0.108
+     - 0.026
+     - 0.026
+     - 0.096
+     - 0.096
      - pass
    * - shift
      - 140 MHz
      - slow
-     - 17.404
-     - 17.404
-     - 17.404
+     - 17.798
+     - 17.798
+     - 17.798
      - 0.209
-     - 0.109
-     - 0.109
-     - 0.255
-     - 0.255
+     - 0.147
+     - 0.147
+     - 0.218
+     - 0.218
      - pass
    * - shift
      - 140 MHz
      - typ
-     - 17.962
-     - 17.962
-     - 17.962
+     - 18.203
+     - 18.203
+     - 18.203
      - 0.111
-     - 0.042
-     - 0.043
-     - 0.160
-     - 0.161
+     - 0.065
+     - 0.065
+     - 0.140
+     - 0.140
      - pass
    * - shift
      - 140 MHz
      - fast
-     - 18.265
-     - 18.265
-     - 18.265
+     - 18.419
+     - 18.419
+     - 18.420
      - 0.043
-     - 0.012
-     - 0.011
-     - 0.108
-     - 0.108
+     - 0.026
+     - 0.026
+     - 0.096
+     - 0.096
      - pass
    * - shift
      - 160 MHz
      - slow
-     - 17.404
-     - 17.404
-     - 17.404
+     - 17.798
+     - 17.798
+     - 17.798
      - 0.209
-     - 0.109
-     - 0.109
-     - 0.255
-     - 0.255
+     - 0.147
+     - 0.147
+     - 0.218
+     - 0.218
      - pass
    * - shift
      - 160 MHz
      - typ
-     - 17.962
-     - 17.962
-     - 17.962
+     - 18.203
+     - 18.203
+     - 18.203
      - 0.111
-     - 0.042
-     - 0.043
-     - 0.160
-     - 0.161
+     - 0.065
+     - 0.065
+     - 0.140
+     - 0.140
      - pass
    * - shift
      - 160 MHz
      - fast
-     - 18.265
-     - 18.265
-     - 18.265
+     - 18.419
+     - 18.419
+     - 18.420
      - 0.043
-     - 0.012
-     - 0.011
-     - 0.108
-     - 0.108
+     - 0.026
+     - 0.026
+     - 0.096
+     - 0.096
      - pass
 
 .. generated sdc end
@@ -971,38 +972,38 @@ the two comparisons gave the same table.
    * - ``ahb_hsel``
      - ``hclk``
      - setup
-     - -1.220
-     - -1.223
+     - -0.863
+     - -0.866
      - +0.003
    * - ``ahb_hsel``
      - ``hclk``
      - hold
-     - 1.981
-     - 1.981
+     - 1.586
+     - 1.586
      - +0.000
    * - ``ahb_hwdata[0]``
      - ``hclk``
      - setup
-     - -1.155
-     - -1.156
+     - -0.798
+     - -0.798
      - +0.000
    * - ``ahb_hwdata[0]``
      - ``hclk``
      - hold
-     - 1.943
-     - 1.943
+     - 1.548
+     - 1.548
      - -0.000
    * - ``hresetn``
      - ``hclk``
      - setup
-     - -0.081
-     - -0.082
+     - 0.277
+     - 0.275
      - +0.002
    * - ``hresetn``
      - ``hclk``
      - hold
-     - 2.048
-     - 2.049
+     - 1.653
+     - 1.654
      - -0.002
    * - ``smp_ready``
      - ``clk``
@@ -1067,15 +1068,15 @@ the two comparisons gave the same table.
    * - ``ahb_hrdata[0]``
      - ``hclk``
      - clock to output, max
-     - 3.183
-     - 3.182
+     - 2.788
+     - 2.787
      - +0.000
    * - ``ahb_hrdata[0]``
      - ``hclk``
      - clock to output, min
-     - 2.868
-     - 2.871
-     - -0.002
+     - 2.513
+     - 2.513
+     - +0.000
    * - ``clk``
      - ``clk``
      - insertion, earliest
@@ -1091,15 +1092,15 @@ the two comparisons gave the same table.
    * - ``hclk``
      - ``hclk``
      - insertion, earliest
-     - 2.492
-     - 2.368
-     - +0.125
+     - 2.116
+     - 2.010
+     - +0.106
    * - ``hclk``
      - ``hclk``
      - insertion, latest
-     - 2.589
-     - 2.718
-     - -0.129
+     - 2.213
+     - 2.323
+     - -0.110
 
 .. generated model end
 
@@ -1176,8 +1177,8 @@ pessimistic difference (a negative optimism is pessimism).
      - slow
      - ``hclk``
      - clock to output min
-     - -0.002
-     - -0.002
+     - +0.000
+     - +0.000
      - pessimistic
    * - 140
      - typ
@@ -1344,8 +1345,8 @@ pessimistic difference (a negative optimism is pessimism).
      - slow
      - ``hclk``
      - clock to output min
-     - -0.002
-     - -0.002
+     - +0.000
+     - +0.000
      - pessimistic
    * - 160
      - typ
