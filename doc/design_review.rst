@@ -546,9 +546,12 @@ not passed, or the finding is kept as a known limit.
        corners, and judged by sign-off in the shift mode.
      - sign-off hold in shift mode at the fast corner; ``make clock-tree``
        (means of both clocks)
-     - passed: hold +0.041 ns in both modes at the fast corner (release run
-       of the 3.1 candidate, both configurations). ``hclk`` lags by 0.395 ns
-       slow and 0.120 ns fast (release 3.0: 0.045 and 0.041 ns), kept open
+     - passed: the balance stage after routing (``make balance``) sizes the
+       chain on the extracted routes; ``hclk`` is +0.019 ns from ``clk`` slow
+       and -0.027 ns fast (``make clock-tree`` on the layout of 9dcf0c5),
+       shift hold in the stage's report +0.148 and +0.279 ns; sign-off hold
+       +0.041 ns in both modes at the fast corner (release run of 9dcf0c5,
+       both configurations)
    * - C-4
      - A slew aim of 0.18 ns put root-gate clock pins at 0.154 to 0.162 ns
        at the typical corner, over sign-off's 150 ps.
@@ -615,10 +618,11 @@ not passed, or the finding is kept as a known limit.
      - Power is judged at both grades; the clock cells were seen unchanged
        from the tree stage to routing.
      - own power checks at both periods, clock tree column
-     - open: the clock tree draws 12.569 mW at 140 MHz and 14.342 mW at
-       160 MHz against release 3.0's 11.385 and 12.997 mW (four slots,
-       typical, own checks of the release run); the cells between root and
-       unit gates grew from 589 to 793
+     - open after three attempts: the main line draws 12.574 mW at 140 MHz and
+       14.347 mW at 160 MHz against 11.385 and 12.997 mW (``make power`` on
+       the layout of 9dcf0c5); the third attempt's best, 11.405 mW at 140 MHz
+       (trial H7), misses the ``clk`` spread (run record Clock tree of release
+       3.1, Clock power, build)
    * - C-12
      - The plan keeps SRAM taps off every gate's output and off the input of
        any buffer that a gate drives, so the earliest net left in an SRAM's
@@ -637,7 +641,11 @@ not passed, or the finding is kept as a known limit.
      - the tree stage's FLW-50 and FLW-51 lines; ``make paths-forecast``
        (SRAM hold cells against 377 on 316); ``make sram-hold``; sign-off
        hold at the fast corner
-     - open
+     - passed on the main line, whose taps stay the candidate's: 392 hold
+       cells on 333 SRAM inputs (``make paths-forecast`` on the layout of
+       9dcf0c5), sign-off hold +0.041 ns in both modes at the fast corner
+       (release run of 9dcf0c5, both configurations). The plan's tap rule was
+       not kept, and the suggested fix was not built
    * - C-13
      - With the trim band at 0.07 ns and the unit gates moved, the trial's
        ``clk`` registers spread 0.166 ns at the fast corner (limit 0.15 ns)
@@ -660,7 +668,10 @@ not passed, or the finding is kept as a known limit.
        fails when a leaf is still outside the band after the last pass.
      - ``make clock-tree``, ``clk`` rows at the slow and fast corners; the
        tree stage's FLW-58 line
-     - open
+     - passed on the main line, which keeps the candidate's tree: 0.225 ns
+       slow and 0.101 ns fast (``make clock-tree`` on the layout of 9dcf0c5).
+       The finding held on every later trial with gate moves (0.157 to 0.184
+       ns fast), so the moves were not kept
    * - C-14
      - The trim places an early leaf's delay buffer at the leaf driver's
        place, which the gate move has put at the branch point. On the trial
@@ -679,7 +690,11 @@ not passed, or the finding is kept as a known limit.
        typical corner on the trial).
      - sign-off ``clocks`` (``clock_slew_ps``); ``make clock-tree`` slew
        table at the typical corner
-     - open
+     - passed: trial H7 placed trim buffers at their registers' centre and its
+       worst register clock pin was 0.080 ns at the typical corner; the main
+       line keeps the candidate's trim (worst 0.090 ns, ``make clock-tree`` on
+       the layout of 9dcf0c5; sign-off ``clocks`` 16 of 16 with 87.7 ps in the
+       release run of 9dcf0c5)
    * - C-15
      - The trial's clock tree draws 11.639 mW at 140 MHz (four slots,
        typical) against release 3.0's 11.385 mW. The trunks between the
@@ -701,7 +716,8 @@ not passed, or the finding is kept as a known limit.
        the release.
      - ``make power`` at both grades (clock tree column against 11.385 and
        12.997 mW, idle and one-slot ratio); ``make clock-levels``
-     - open
+     - open, as C-11: the restricted moves of trials H7 and T1 drew 11.405 and
+       11.573 mW at 140 MHz; the 160 MHz grade was not priced on a trial
    * - C-16
      - On the trial ``hclk`` spreads 0.118 ns at the slow corner (candidate
        0.096 ns, release 3.0 0.074 ns, target 0.03 ns), and after routing it
@@ -715,4 +731,6 @@ not passed, or the finding is kept as a known limit.
        slow and +0.01 ns fast at the candidate's stage delays).
      - ``make clock-tree``, ``hclk`` rows; ``make balance`` (gaps and shift
        hold in its report); sign-off hold in the shift mode
-     - open
+     - passed on the main line: ``hclk`` within 0.05 ns of ``clk`` at both
+       corners after the balance stage (+0.019 and -0.027 ns); its spread
+       stays C-2's 0.096 ns

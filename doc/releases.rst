@@ -4,13 +4,106 @@ Releases
 monazite-dem has four signed-off releases and a candidate. Releases 1.0, 1.1
 and 2.0 were signed off at 140 MHz, and release 3.0 at 140 MHz and 160 MHz
 on one layout. The main line is the release 3.1 candidate, which passes
-sign-off at both grades but misses three of its clock tree targets, so
-release 3.0 stays the signed-off release. Each release rebuilds from a clean
+sign-off at both grades but draws more clock tree power than release 3.0
+after three attempts, so release 3.0 stays the signed-off release. Each release rebuilds from a clean
 checkout of its commit, and its run records give the reports behind the
 figures below.
 
 Release 3.1 candidate
 ---------------------
+
+=====================  ====================================================
+Candidate commit       9dcf0c5
+Change                 the first build's clock tree, with the ``hclk``
+                       balance chain sized again after routing by a stage
+                       of its own (``make balance``). RTL, outline, pins,
+                       macros, gates and SRAM advance are release 3.0's
+Clock tree             ``clk`` spread 0.225 ns slow and 0.101 ns fast
+                       (limits 0.30 and 0.15), earliest to latest 0.441 ns
+                       (0.55), mean 2.160 ns (2.209); ``hclk`` mean
+                       +0.019 ns from ``clk``'s slow and -0.027 ns fast
+                       (limit 0.05; first build +0.395 and +0.120);
+                       ``hclk`` spread 0.096 ns (limit 0.03, missed);
+                       clock-pin slew at typical 0.090 ns at registers and
+                       0.110 ns at gates (``make clock-tree``)
+Clock power            clock tree column, four slots, typical: 12.574 mW at
+                       140 MHz and 14.347 mW at 160 MHz against release
+                       3.0's 11.385 and 12.997 mW (missed after three
+                       attempts); idle 2.006 and 2.260 mW (3.0: 1.995 and
+                       2.257; limit 2.5); one slot 28.8% at both periods
+                       (3.0: 28.7%; limit 35%)
+Timing                 setup at 6.25 ns +0.375 ns (flow's own +0.368 ns),
+                       at 7.142 ns +1.241 ns; hold +0.041 ns in both modes
+Power                  ``power_mw`` 64.14 mW at 160 MHz (goal 64.7; 3.0:
+                       62.76) and 56.19 mW at 140 MHz (goal 59.3; 54.97)
+Hold cells             928 in all (3.0: 1,329); 392 on 333 SRAM inputs
+                       (377 on 316, missed; ``make paths-forecast``)
+Size                   58,230 cells without fill (first build 58,233, 3.0:
+                       59,880); cell area 1.1681e6 um2 in the sign-off's
+                       record (3.0: 1.1710e6)
+Sign-off runs          each configuration's record written first by a
+                       partial run with ``--record`` of its own (15 min
+                       35 s and 16 min 9 s, side by side), then ``make
+                       signoff`` on a clean clone of 9dcf0c5: both
+                       configurations with the release bars on one final
+                       DEF (SHA-256 1d21fce8...), in 87 min 38 s
+Verdicts               ``SIGNOFF PASS monazite_dem: 30 passed`` and
+                       ``SIGNOFF PASS monazite_dem_160: 30 passed``, with
+                       frozen, rebuilt, levels and faults not applicable;
+                       static IR drop 0.085% and 0.097%, clock-pin slew
+                       87.7 ps at typical
+Own checks             at 7.142 ns and at 6.25 ns, in the same run: every
+                       check passed and every bad input failed as required,
+                       the ``hclk`` balance stage's included
+Scan capture           256 random states and 124 targeted ones that open
+                       every clock gate: all 10,760 flops captured a new
+                       value that matches the synthesized netlist
+                       (first build: 7,569). Three bad inputs fail (Design
+                       for test, Scan capture check)
+ECO stage              ``make eco`` with the main line's RTL on this
+                       layout: an empty patch, and DEF and netlist come
+                       back byte for byte (run record ECO stage on the
+                       release 3.1 layout)
+Hand-off               ``make handoff`` on a clean clone of 42457ca (the
+                       same layout) in 34 min 6 s with every check passed,
+                       the timing model within 0.005 ns of flat timing or
+                       pessimistic at every corner of both grades.
+                       ``handoff-check-fails`` passed. ``handoff-equivalence``
+                       ran out of its 3,600 s with 63 compare points
+                       undecided at four threads beside the release run,
+                       and proved the netlist equal to the RTL in 1 min
+                       52 s at eight threads
+Run records            Clock tree of release 3.1 (sections from Clock
+                       power between the root and the unit gates), Release
+                       3.1 candidate build, ECO stage on the release 3.1
+                       layout
+=====================  ====================================================
+
+The candidate rebuilds from a clean checkout of commit 9dcf0c5::
+
+    git worktree add ../monazite-dem-3.1 9dcf0c5 && cd ../monazite-dem-3.1
+    make signoff    # layout, both release sign-off runs, own checks at both periods
+    make handoff    # views in build/handoff
+
+The clock tree's power was the reason for a third attempt, which changed the
+tree's structure between the root gates and the unit gates: unit gates
+placed next to the tree buffers that drive them, the builder's stock slew aim
+with a lighter trim, and SRAM taps kept off the gates' outputs. Its best
+trial drew 11.405 mW at 140 MHz but missed the ``clk`` spread at both
+corners, and the trial that kept every ``clk`` target drew 12.415 mW (run
+record Clock tree of release 3.1, Clock power, build). The main line keeps
+the first build's tree, so 3.1 stays a candidate.
+
+Open items of the candidate, besides the block's known limits:
+
+- Clock tree power above release 3.0's at both grades (C-11, C-15).
+- ``hclk`` spread 0.096 ns against 0.03 ns (C-2).
+- 392 hold cells on 333 SRAM inputs against 377 on 316 (DR-5).
+- DRC density, test patterns (ATPG) and a stuck-at coverage figure are not
+  produced. Mutant 91 survives.
+
+Release 3.1 candidate, first build
+----------------------------------
 
 =====================  ====================================================
 Candidate commit       30bcf64 (layout of 122736e)

@@ -200,6 +200,39 @@ give cause and fix for the runs that decided something.
      - not recorded
      - 0
      - 1,171,040
+   * - release 3.1 candidate, first build, ``make signoff`` with the
+       release bars, SIGNOFF PASS at 140 MHz (+1.241 ns) and 160 MHz
+       (figures at 6.25 ns)
+     - 30bcf64
+     - GDS, sign-off
+     - +0.375
+     - 0
+     - +0.041
+     - not recorded
+     - 0
+     - 1,168,069
+   * - clock power trial H7 (gate moves, stock slew aim, taps kept off the
+       spread), flow's final report at 6.25 ns; clock tree 11.405 mW,
+       ``clk`` spread missed
+     - e3ed085 with the trial's edits
+     - GDS
+     - +0.138
+     - 0
+     - +0.051
+     - not recorded
+     - 0
+     - not recorded
+   * - release 3.1 candidate, second build (``hclk`` balanced after
+       routing), ``make signoff`` with the release bars, SIGNOFF PASS at
+       140 MHz (+1.241 ns) and 160 MHz (figures at 6.25 ns)
+     - 9dcf0c5
+     - GDS, sign-off
+     - +0.375
+     - 0
+     - +0.041
+     - not recorded
+     - 0
+     - 1.16808e6 (record)
 
 Records
 -------

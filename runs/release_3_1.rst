@@ -113,3 +113,58 @@ Not run
 
 The whole 160 MHz run without the release bars, with the kit's extra DRC
 rules, was not run on the candidate's layout. DRC density was not checked.
+
+Second build
+------------
+
+The main line then kept the candidate's tree, after the clock power attempt
+of the record Clock tree of release 3.1 (section Clock power, build) did not
+bring the tree below release 3.0's, and added the ``hclk`` balance stage
+after routing. Its layout, final DEF SHA-256 1d21fce8..., came out the same
+from four threads in the main build, in the hand-off clone and in the
+release run. Against the first build it removes three ``hclk`` balance
+buffers and upsizes one, and reroutes three nets.
+
+The records were written first, by partial ``--record`` runs of commit
+e3ed085 in two working copies side by side, ``SIGNOFF PARTIAL ... 10
+passed`` in 16 min 9 s (140 MHz) and 15 min 35 s (160 MHz), and committed
+as 9dcf0c5. Against the first build's rows ``power_mw`` moved by 0.005 mW
+and the wire length by 0.02%.
+
+``make signoff`` on a clean clone of 9dcf0c5 with four threads took 87 min
+38 s and ended with status 0::
+
+    SIGNOFF PASS monazite_dem: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS monazite_dem_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The figures are the first build's: setup +1.241 ns at 140 MHz and
++0.375 ns at 160 MHz, hold +0.041 ns, ``power_mw`` 56.19 and 64.14 mW
+(clock 12.68 and 14.47 mW in the sign-off's own split), IR drop 0.085% and
+0.097%, clock-pin slew 87.7 ps. The run took 11 minutes longer than the
+first build's because a hand-off build and its equivalence job ran beside
+it. Every own check passed at both periods, and every bad input failed as
+required. The capture check ran 380 patterns, 256 random and 124 targeted,
+and all 10,760 flops captured a new value. The power reports, four slots,
+typical, standard cells:
+
+======================  ===========  ===========  ===========  ===========
+mW                      3.0 140 MHz  3.1 140 MHz  3.0 160 MHz  3.1 160 MHz
+======================  ===========  ===========  ===========  ===========
+clock tree              11.385       12.574       12.997       14.347
+total                   51.316       52.724       58.617       60.217
+idle                    1.995        2.006        2.257        2.260
+one slot                28.7%        28.8%        28.7%        28.8%
+======================  ===========  ===========  ===========  ===========
+
+``make clock-tree`` on the layout: ``clk`` 0.225 ns slow and 0.101 ns fast,
+0.441 ns earliest to latest, mean 2.160 ns; ``hclk`` mean 2.179 ns slow
+(+0.019 ns from ``clk``) and 0.932 ns fast (-0.027 ns), spread 0.096 ns.
+``make paths-forecast``: hold +0.041 ns, 392 hold cells on 333 SRAM inputs.
+
+``make handoff`` on a clean clone of 42457ca (same layout) took 34 min 6 s
+with every check passed, and ``make handoff-check-fails`` passed. Its
+``handoff-equivalence`` at four threads, beside the release run, ended
+without a verdict after its 3,600 s budget, with 63 compare points
+undecided. Run again alone with eight threads it proved the hand-off
+netlist equal to the RTL in 1 min 52 s. Both runs are kept in this record;
+the first is a failed check, not a pass.
