@@ -52,6 +52,12 @@ Verdicts               ``SIGNOFF PASS monazite_dem: 30 passed`` and
                        frozen, rebuilt, levels and faults not applicable;
                        static IR drop 0.085% and 0.097%, clock-pin slew
                        87.7 ps at typical
+Extra DRC rules        a whole 160 MHz run without the release bars on the
+                       same DEF, with the kit's extra DRC rules: ``SIGNOFF
+                       PASS monazite_dem_160: 30 passed``, drc 3 of 3
+                       (density not checked), in 75 min 10 s
+CI                     ``.ci/run`` on a clean clone of 0b5c980 passed in
+                       10 min 8 s
 Own checks             at 7.142 ns and at 6.25 ns, in the same run: every
                        check passed and every bad input failed as required,
                        the ``hclk`` balance stage's included

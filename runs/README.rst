@@ -233,6 +233,16 @@ give cause and fix for the runs that decided something.
      - not recorded
      - 0
      - 1.16808e6 (record)
+   * - release 3.1 candidate, second build, 160 MHz configuration, whole
+       run without the release bars (extra DRC rules), SIGNOFF PASS
+     - 9dcf0c5
+     - GDS, sign-off
+     - +0.375
+     - 0
+     - +0.041
+     - not recorded
+     - 0
+     - 1.16808e6 (record)
 
 Records
 -------

@@ -168,3 +168,10 @@ without a verdict after its 3,600 s budget, with 63 compare points
 undecided. Run again alone with eight threads it proved the hand-off
 netlist equal to the RTL in 1 min 52 s. Both runs are kept in this record;
 the first is a failed check, not a pass.
+
+After the release run, a whole run of the 160 MHz configuration without the
+release bars, so with the kit's extra DRC rules, on the same DEF in the same
+clone (``signoff run signoff/monazite_dem_160.toml -j 4``, output folder of
+its own) gave ``SIGNOFF PASS monazite_dem_160: 30 passed`` in 75 min 10 s,
+drc 3 of 3 with density not checked. ``.ci/run`` on a clean clone of 0b5c980
+passed in 10 min 8 s.
