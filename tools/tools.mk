@@ -95,6 +95,8 @@ EQ_NETLIST ?= $(BUILD_DIR)/place/$(TOP)_place.v
 EQ_DIR = $(BUILD_DIR)/equivalence/$(basename $(notdir $(EQ_NETLIST)))
 # The job script, which other make files call by this name.
 EQ_JOB = tools/eqcheck_job.sh
+# Proves a netlist equal to another netlist of the flow, register by register.
+EQ_NETLISTS_JOB = tools/eqcheck_netlists.sh
 EQ_WALL_S ?= 3600
 
 .PHONY: equivalence
