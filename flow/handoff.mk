@@ -36,7 +36,8 @@ HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLIST
 HANDOFF_CHECKS := $(HANDOFF_CHECK_DIR)/lef.log \
   $(foreach name,$(HANDOFF_SDC_NAMES),$(HANDOFF_CHECK_DIR)/sdc_$(name).log) \
   $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/model_$(grade)_$(corner).tsv) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/clocks_$(grade)_$(corner).tsv))
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/clocks_$(grade)_$(corner).tsv)) \
+  $(HANDOFF_CHECK_DIR)/equivalence.log
 
 .PHONY: handoff handoff-check-fails handoff-equivalence handoff-tables $(addprefix handoff-power-,$(HANDOFF_GRADES))
 
@@ -185,7 +186,7 @@ HANDOFF_CASE_DIR := $(HANDOFF_CHECK_DIR)/cases
 CASE_SDC := $(HANDOFF_DIR)/$(LAYOUT_TOP)_func_140_slow.sdc
 CASE_CHECK_ENV = VIEW_CORNER=slow CHECK_NETLIST=$(HANDOFF_DIR)/$(LAYOUT_TOP)_physical.v \
   CHECK_SPEF=$(HANDOFF_DIR)/$(LAYOUT_TOP)_slow.spef
-handoff-check-fails: $(HANDOFF_LEF) $(CASE_SDC) $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/$(LAYOUT_TOP)_slow.spef
+handoff-check-fails: $(HANDOFF_LEF) $(CASE_SDC) $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/$(LAYOUT_TOP)_slow.spef handoff-equivalence-fails
 	@mkdir -p $(HANDOFF_CASE_DIR)
 	$(PYTHON) scripts/check_lef.py --lef $(HANDOFF_LEF) --drop-supplies $(HANDOFF_CASE_DIR)/no_supply_pins.lef
 	@if $(PYTHON) scripts/check_lef.py --lef $(HANDOFF_CASE_DIR)/no_supply_pins.lef --def $(FINAL_DIR)/$(LAYOUT_TOP).def \
@@ -217,8 +218,43 @@ handoff-check-fails: $(HANDOFF_LEF) $(CASE_SDC) $(HANDOFF_NETLISTS) $(HANDOFF_DI
 	@grep "power/160/idle.rpt" $(HANDOFF_CASE_DIR)/swapped_power.log
 
 # EQUIVALENCE OF THE LOGIC NETLIST
-handoff-equivalence: $(HANDOFF_DIR)/$(LAYOUT_TOP).v
-	$(MAKE) equivalence EQ_NETLIST=$<
+# Two steps at a pinned thread count. The RTL is proved against the netlist after scan stitching, as make test
+# does, and that netlist against the hand-off netlist register by register. One proof from the RTL to the final
+# netlist leaves lane 1's stage-3 cones to the checker's open search, whose time went with the thread count
+# and the machine's load, from under two minutes to over an hour (runs/equivalence_3_1.rst).
+HANDOFF_EQ_THREADS := 4
+HANDOFF_EQ_WALL_S := 1800
+HANDOFF_EQ_DIR := $(HANDOFF_CHECK_DIR)/equivalence_netlists
+PLACED_NETLIST := $(BUILD_DIR)/place/$(LAYOUT_TOP)_place.v
+
+handoff-equivalence: $(HANDOFF_CHECK_DIR)/equivalence.log
+
+$(HANDOFF_CHECK_DIR)/equivalence.log: $(HANDOFF_DIR)/$(LAYOUT_TOP).v $(PLACE_DB) $(EQ_JOB) $(EQ_NETLISTS_JOB)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PLACED_NETLIST) THREADS=$(HANDOFF_EQ_THREADS) || exit 1; \
+	  middle=$$(date +%s); \
+	  $(EQ_NETLISTS_JOB) $(PLACED_NETLIST) $< $(SYNTH_DIR) $(HANDOFF_EQ_DIR) $(HANDOFF_EQ_THREADS) $(HANDOFF_EQ_WALL_S) \
+	    > $(HANDOFF_EQ_DIR).log 2>&1 || { tail -n 3 $(HANDOFF_EQ_DIR).log; exit 1; }; \
+	  end=$$(date +%s); \
+	  { echo "PASS equivalence: $(PLACED_NETLIST) equals the RTL ($(HANDOFF_EQ_THREADS) threads, $$((middle - start)) s)"; \
+	    echo "PASS equivalence: $(notdir $<) equals $(notdir $(PLACED_NETLIST)) register by register ($(HANDOFF_EQ_THREADS) threads, $$((end - middle)) s)"; \
+	  } > $@
+	@cat $@
+
+# The second step must reject a hand-off netlist in which one NAND gate is turned into an AND gate.
+.PHONY: handoff-equivalence-fails
+handoff-equivalence-fails: $(HANDOFF_DIR)/$(LAYOUT_TOP).v $(PLACE_DB)
+	@mkdir -p $(HANDOFF_CASE_DIR)
+	$(PYTHON) tests/equivalence/invert_gate.py $< $(HANDOFF_CASE_DIR)/inverted_gate.v
+	@status=0; $(EQ_NETLISTS_JOB) $(PLACED_NETLIST) $(HANDOFF_CASE_DIR)/inverted_gate.v $(SYNTH_DIR) \
+	    $(HANDOFF_CASE_DIR)/inverted_gate $(HANDOFF_EQ_THREADS) $(HANDOFF_EQ_WALL_S) \
+	    > $(HANDOFF_CASE_DIR)/inverted_gate.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "the netlist proof did not find the inverted gate (exit $$status)"; tail -n 3 $(HANDOFF_CASE_DIR)/inverted_gate.log; exit 1; \
+	  fi
+	@tail -n 1 $(HANDOFF_CASE_DIR)/inverted_gate.log
 
 # TABLES OF THE INTEGRATION NOTES
 # Rewrites the generated tables between their markers in the notes. The clock arrivals do not

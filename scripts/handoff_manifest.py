@@ -113,7 +113,8 @@ def main():
     print()
     print("Checks")
     for name in sorted(os.listdir(args.checks)):
-        if name == "lef.log" or (name.startswith("sdc_") and name.endswith(".log") and name.count(".") == 1):
+        if name in ("lef.log", "equivalence.log") or \
+                (name.startswith("sdc_") and name.endswith(".log") and name.count(".") == 1):
             lines = open(os.path.join(args.checks, name)).read().splitlines()
             results = lines[-1:] if name == "lef.log" else [line for line in lines if re.match(r"(PASS|FAIL) ", line)]
             for line in results:
