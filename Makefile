@@ -37,6 +37,7 @@ help:
 	@echo "make paths-forecast  the final DEF extracted as the sign-off does, timed at 6.25 ns"
 	@echo "make sram-hold  the SRAM inputs' hold budget at both corners and the cost of their hold cells"
 	@echo "make clock-tree every register's clock arrival and tree path at each corner, with a picture"
+	@echo "make clock-picture  the slow corner's clk picture again from those tables, to CLOCK_PICTURE"
 	@echo "make eco ECO_START_DIR=DIR  the checkout's RTL as an ECO on the final layout in DIR, to GDS"
 	@echo "make ir-sources the chip's feed points for the IR check, from the final DEF; ir-crossings and"
 	@echo "                ir-ends run power and ir with them"

@@ -188,8 +188,17 @@ clock-tree:
 	+@$(MAKE) --no-print-directory -j 3 $(addprefix clock-tree-,$(CLOCK_TREE_CORNERS))
 	$(PYTHON) scripts/clock_tree.py --tables $(CLOCK_TREE_DIR) --corners $(CLOCK_TREE_CORNERS) \
 	  > $(CLOCK_TREE_DIR)/clock_tree.rpt
-	$(PYTHON) scripts/clock_picture.py --sinks $(CLOCK_TREE_DIR)/sinks_slow.tsv --out $(CLOCK_TREE_DIR)/clk_slow.png
+	+@$(MAKE) --no-print-directory clock-picture
 	@sed -n '/^ARRIVALS/,/^$$/p' $(CLOCK_TREE_DIR)/clock_tree.rpt
+
+# The title names the layout by the first eight digits of the final DEF's SHA-256.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+CLOCK_PICTURE ?= $(CLOCK_TREE_DIR)/clk_slow.png
+.PHONY: clock-picture
+clock-picture:
+	digest=$$(sha256sum $(CLOCK_TREE_DEF) | cut -c1-8) && test -n "$$digest" && \
+	$(KLAYOUT_PYTHON) scripts/clock_picture.py --sinks $(CLOCK_TREE_DIR)/sinks_slow.tsv --out $(CLOCK_PICTURE) \
+	  --title "clk arrivals at the slow corner" "$(or $(CLOCK_TREE_LABEL),main line) layout (final DEF $$digest)"
 
 # The tree between the root gates and the unit gates, priced by the four-slot run of make power.
 .PHONY: clock-levels
