@@ -13,22 +13,24 @@ are for the chip team that places it. The ports, stream formats and registers
 are specified in the interface notes, and the floorplan is derived in the
 floorplan notes.
 
-These notes describe the main line, the release 3.1 candidate: release 2.0's
-RTL with the layout built at 6.25 ns, as in release 3.0, and a clock tree
-built to a plan of its own, with the ``hclk`` balance chain sized again
-after routing (run record Clock tree of release 3.1). Both speed grades
-give SIGNOFF PASS on its layout (run record Release 3.1 candidate build),
-but three of its targets stay missed (the clock tree's power, the ``hclk``
-spread and the hold cells at the SRAM inputs), so release 3.0 (commit
-8c29704) stays the signed-off release, and its notes are those of its commit.
-Unless a figure names another run, it comes from the release 3.1 hand-off
-build, in which ``make handoff`` ran with four threads on a clean clone of
-commit 42457ca in 34 min 6 s. The layout of 42457ca is that of the release
-run's commit (final DEF SHA-256 1d21fce8...). The tables that these notes
-call generated are written by ``make handoff-tables`` from the files of that
-build, and are refreshed the same way after a new layout.
+These notes describe release 3.1: release 2.0's RTL with the layout built at
+6.25 ns, as in release 3.0, and a clock tree built to a plan of its own, with
+the ``hclk`` balance chain sized again after routing (run record Clock tree
+of release 3.1). Both speed grades give SIGNOFF PASS on its layout (run
+record Release 3.1 candidate build, Release run of 3.1). Its clock tree draws
+more than release 3.0's at full load, which stays a listed miss, as do the
+``hclk`` spread and the hold cells at the SRAM inputs (Releases, Release 3.1).
+Release 3.0 (commit 8c29704) stays signed off, and its notes are those of its
+commit. Unless a figure names another run, it comes from the release 3.1
+hand-off build, in which ``make handoff handoff-check-fails`` ran with four
+threads on a clean clone of the release commit e5bda94 in 33 min 33 s, beside
+the release run. Its final DEF is that of the release (SHA-256 1d21fce8...).
+The tables that these notes call generated are written by ``make
+handoff-tables`` from the files of that build, and came out unchanged from
+those of the candidate's hand-off build of 42457ca. They are refreshed the
+same way after a new layout.
 
-The candidate is a new layout of release 2.0's RTL, not an ECO. Synthesis and
+Release 3.1 is a new layout of release 2.0's RTL, not an ECO. Synthesis and
 every layout stage work against 6.25 ns, which gives 46,364 cells after
 synthesis. The outline, pins, macros, power grid, gates and SRAM clock advance
 are those of release 2.0, and the clock tree is built anew.
@@ -37,7 +39,7 @@ Hand-off views
 --------------
 
 On the main line, ``make handoff`` builds every view from the routed layout of
-the release 3.1 candidate into ``build/handoff/``. Release 3.0's views come
+release 3.1 into ``build/handoff/``. Release 3.0's views come
 from a clean checkout of 8c29704 with ``make handoff``. The views of an earlier release come from
 a clean checkout of its release commit: release 2.0 from 3dfcf3c with ``make
 handoff``, and release 1.1 from a19bd4a with ``make handoff RELEASE=1.1``,
@@ -1491,12 +1493,16 @@ Both netlists are flat and written from the routed database.
   ``1'b0``. Of these nets 1,264 hold the SRAMs' tie-offs, three the reset pins
   of two flops without a reset and of the lockup latch, and four the buffers
   and inverters that pass constants on to other cells. ``make
-  handoff-equivalence`` checks this netlist against the RTL with the
-  equivalence checker, with ``scan_en`` held at 0 and ``scan_out`` left out,
-  as for the placed netlist. It is not part of ``make handoff``. Run after
-  the release 3.0 hand-off build in the same clone, it found that netlist
-  equal to the RTL, and ``make handoff-check-fails`` saw each of the
-  hand-off's checks fail on its bad input (13 min 20 s for both).
+  handoff-equivalence``, part of ``make handoff``, proves it in two steps at
+  four threads: the RTL against the netlist after scan stitching, with
+  ``scan_en`` held at 0 and ``scan_out`` left out (23 s in the release 3.1
+  hand-off build), and that netlist against this one register by register,
+  with every port compared (1 s). The manifest quotes both verdicts. A copy
+  of this netlist with one NAND gate turned into an AND gate fails the
+  second step (``make handoff-equivalence-fails``, part of ``make
+  handoff-check-fails``). A single proof from the RTL gave no verdict at
+  four threads on the stage-3 cones of one lane (run record Hand-off
+  equivalence of release 3.1).
 
 The SPEF names the tie cells and diodes, so timing the logic netlist with it
 gives a warning for each of those 1,274 instances.

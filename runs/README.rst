@@ -309,3 +309,6 @@ Records
   own checks, clock power before and after, and the hand-off.
 - ``eco_3_1.rst``: the ECO stage run with the main line's RTL on the 3.1
   layout: an empty patch, the layout unchanged, and a fix to its report.
+- ``equivalence_3_1.rst``: the hand-off equivalence proof whose verdict
+  followed the thread count, the 63 stage-3 points it left open and why,
+  and the proof in two steps with its bad input.
