@@ -618,11 +618,13 @@ not passed, or the finding is kept as a known limit.
      - Power is judged at both grades; the clock cells were seen unchanged
        from the tree stage to routing.
      - own power checks at both periods, clock tree column
-     - open after three attempts: the main line draws 12.574 mW at 140 MHz and
-       14.347 mW at 160 MHz against 11.385 and 12.997 mW (``make power`` on
-       the layout of 9dcf0c5); the third attempt's best, 11.405 mW at 140 MHz
-       (trial H7), misses the ``clk`` spread (run record Clock tree of release
-       3.1, Clock power, build)
+     - closed as a listed miss of release 3.1 after three attempts: the
+       release draws 12.574 mW at 140 MHz and 14.347 mW at 160 MHz against
+       11.385 and 12.997 mW (``make power`` on the release layout, final DEF
+       1d21fce8...); the third attempt's best, 11.405 mW at 140 MHz (trial
+       H7), misses the ``clk`` spread, and the trial that kept every ``clk``
+       target drew 12.415 mW (run record Clock tree of release 3.1, Clock
+       power, build). The README and Releases, Release 3.1 list it
    * - C-12
      - The plan keeps SRAM taps off every gate's output and off the input of
        any buffer that a gate drives, so the earliest net left in an SRAM's
@@ -716,8 +718,10 @@ not passed, or the finding is kept as a known limit.
        the release.
      - ``make power`` at both grades (clock tree column against 11.385 and
        12.997 mW, idle and one-slot ratio); ``make clock-levels``
-     - open, as C-11: the restricted moves of trials H7 and T1 drew 11.405 and
-       11.573 mW at 140 MHz; the 160 MHz grade was not priced on a trial
+     - closed as a listed miss of release 3.1, with C-11: the restricted
+       moves of trials H7 and T1 drew 11.405 and 11.573 mW at 140 MHz
+       against 11.385 mW, and missed the ``clk`` spread; the 160 MHz grade
+       was not priced on a trial
    * - C-16
      - On the trial ``hclk`` spreads 0.118 ns at the slow corner (candidate
        0.096 ns, release 3.0 0.074 ns, target 0.03 ns), and after routing it

@@ -1,19 +1,87 @@
 Releases
 ========
 
-monazite-dem has four signed-off releases and a candidate. Releases 1.0, 1.1
-and 2.0 were signed off at 140 MHz, and release 3.0 at 140 MHz and 160 MHz
-on one layout. The main line is the release 3.1 candidate, which passes
-sign-off at both grades but draws more clock tree power than release 3.0
-after three attempts, so release 3.0 stays the signed-off release. Each release rebuilds from a clean
-checkout of its commit, and its run records give the reports behind the
-figures below.
+monazite-dem has five signed-off releases. Releases 1.0, 1.1 and 2.0 were
+signed off at 140 MHz, and releases 3.0 and 3.1 at 140 MHz and 160 MHz on one
+layout each. Release 3.1 is the current release. Its clock tree draws more
+than release 3.0's at full load, a listed miss, so release 3.0 stays signed
+off at its own commit. Each release rebuilds from a clean checkout of its
+commit, and its run records give the reports behind the figures below.
 
-Release 3.1 candidate
----------------------
+Release 3.1
+-----------
 
 =====================  ====================================================
-Candidate commit       9dcf0c5
+Release commit         e5bda94
+Layout                 the second candidate build's, unchanged: final DEF
+                       SHA-256 1d21fce8..., final netlist 91b60a8c...
+Change from 3.0        the clock tree built to a plan of its own, with the
+                       ``hclk`` balance chain sized again after routing.
+                       RTL, outline, pins, macros, gates and SRAM advance
+                       are release 3.0's
+Change from the        the hand-off netlist is proved against the RTL in
+candidate              two steps at four threads (run record Hand-off
+                       equivalence of release 3.1), and the lock holds the
+                       limits of the compact derivative, which no
+                       configuration of the release includes
+Sign-off runs          ``make signoff`` on a clean clone of e5bda94, four
+                       threads: both configurations with the release bars
+                       on one final DEF (SHA-256 1d21fce8...), in 80 min 30 s
+Verdicts               ``SIGNOFF PASS monazite_dem: 30 passed`` and
+                       ``SIGNOFF PASS monazite_dem_160: 30 passed``
+Figures                as the second candidate build's below: setup
+                       +0.375 ns at 6.25 ns and +1.241 ns at 7.142 ns, hold
+                       +0.041 ns, ``power_mw`` 64.14 and 56.19 mW, static
+                       IR drop 0.097% and 0.085%
+Own checks             at 7.142 ns and at 6.25 ns, in the same run: every
+                       check passed and every bad input failed as required
+Hand-off               ``make handoff handoff-check-fails`` on a clean clone
+                       of e5bda94 in 33 min 33 s, beside the release run:
+                       every check passed, with both equivalence steps
+                       (23 s and 1 s) and the inverted gate failing the
+                       second. The integration notes' tables come from this
+                       build
+Listed misses          clock tree power (C-11, C-15), ``hclk`` spread
+                       (C-2), hold cells at the SRAM inputs (DR-5)
+Run records            Release 3.1 candidate build (Release run of 3.1),
+                       Hand-off equivalence of release 3.1, Clock tree of
+                       release 3.1
+=====================  ====================================================
+
+Release 3.1 rebuilds from a clean checkout of its commit::
+
+    git worktree add ../monazite-dem-3.1 e5bda94 && cd ../monazite-dem-3.1
+    make signoff    # layout, both release sign-off runs, own checks at both periods
+    make handoff    # views in build/handoff, with the equivalence proof
+
+Release 3.1 is signed off with its clock power listed. Its clock tree column
+draws 12.574 mW at 140 MHz and 14.347 mW at 160 MHz (four slots, typical)
+against release 3.0's 11.385 and 12.997 mW. Three attempts, each on its own
+cause, did not bring it below release 3.0's while keeping the ``clk``
+targets: the best trial drew 11.405 mW with the ``clk`` spread missed, and the
+trial that kept every ``clk`` target 12.415 mW (run record Clock tree of
+release 3.1). The cost falls at full load only. Idle standard-cell power is
+2.006 and 2.260 mW against release 3.0's 1.995 and 2.257 mW, one slot is
+28.8% of four against 28.7%, and ``power_mw`` is within both goals. In return
+the tree has a bounded spread (0.225 and 0.101 ns against 0.711 and
+0.359 ns), 928 hold cells against 1,329, +0.375 ns of setup at 6.25 ns
+against +0.289 ns, ``hclk`` aligned with ``clk`` after routing, and a
+timing model within 5 ps of flat timing or pessimistic. Release 3.0 is the
+build to use where full-load power matters more than the tree's balance.
+
+Open items of release 3.1, besides the block's known limits:
+
+- Clock tree power above release 3.0's at both grades (C-11, C-15).
+- ``hclk`` spread 0.096 ns against 0.03 ns (C-2).
+- 392 hold cells on 333 SRAM inputs against 377 on 316 (DR-5).
+- DRC density, test patterns (ATPG) and a stuck-at coverage figure are not
+  produced. Mutant 91 survives.
+
+Release 3.1 candidate, second build
+-----------------------------------
+
+=====================  ====================================================
+Candidate commit       9dcf0c5 (released as 3.1 at e5bda94)
 Change                 the first build's clock tree, with the ``hclk``
                        balance chain sized again after routing by a stage
                        of its own (``make balance``). RTL, outline, pins,
@@ -97,16 +165,9 @@ placed next to the tree buffers that drive them, the builder's stock slew aim
 with a lighter trim, and SRAM taps kept off the gates' outputs. Its best
 trial drew 11.405 mW at 140 MHz but missed the ``clk`` spread at both
 corners, and the trial that kept every ``clk`` target drew 12.415 mW (run
-record Clock tree of release 3.1, Clock power, build). The main line keeps
-the first build's tree, so 3.1 stays a candidate.
-
-Open items of the candidate, besides the block's known limits:
-
-- Clock tree power above release 3.0's at both grades (C-11, C-15).
-- ``hclk`` spread 0.096 ns against 0.03 ns (C-2).
-- 392 hold cells on 333 SRAM inputs against 377 on 316 (DR-5).
-- DRC density, test patterns (ATPG) and a stuck-at coverage figure are not
-  produced. Mutant 91 survives.
+record Clock tree of release 3.1, Clock power, build). The main line kept
+the first build's tree, and this build became release 3.1 with the clock
+power listed.
 
 Release 3.1 candidate, first build
 ----------------------------------

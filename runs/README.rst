@@ -243,6 +243,17 @@ give cause and fix for the runs that decided something.
      - not recorded
      - 0
      - 1.16808e6 (record)
+   * - release 3.1, ``make signoff`` on the release commit with the release
+       bars, SIGNOFF PASS at 140 MHz (+1.241 ns) and 160 MHz (figures at
+       6.25 ns), same final DEF as 9dcf0c5
+     - e5bda94
+     - GDS, sign-off
+     - +0.375
+     - 0
+     - +0.041
+     - not recorded
+     - 0
+     - 1.16808e6 (record)
 
 Records
 -------
@@ -304,9 +315,10 @@ Records
   layout, the clock plan of release 3.1, the tree trials, the figures before
   and after with pictures of the arrivals, the targets that stay missed, and
   the ``hclk`` balance chain sized again after routing.
-- ``release_3_1.rst``: the release build of the 3.1 candidate, both
-  configurations' records, ``make signoff`` with both release runs and the
-  own checks, clock power before and after, and the hand-off.
+- ``release_3_1.rst``: the release builds of the 3.1 candidate and the
+  release run of 3.1, both configurations' records, ``make signoff`` with
+  both release runs and the own checks, clock power before and after, and
+  the hand-off.
 - ``eco_3_1.rst``: the ECO stage run with the main line's RTL on the 3.1
   layout: an empty patch, the layout unchanged, and a fix to its report.
 - ``equivalence_3_1.rst``: the hand-off equivalence proof whose verdict

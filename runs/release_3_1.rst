@@ -175,3 +175,39 @@ clone (``signoff run signoff/monazite_dem_160.toml -j 4``, output folder of
 its own) gave ``SIGNOFF PASS monazite_dem_160: 30 passed`` in 75 min 10 s,
 drc 3 of 3 with density not checked. ``.ci/run`` on a clean clone of 0b5c980
 passed in 10 min 8 s.
+
+Release run of 3.1
+------------------
+
+The release commit e5bda94 adds the hand-off equivalence in two steps (run
+record Hand-off equivalence of release 3.1) and the compact derivative's
+locked limits, which no configuration of the release includes, to the second
+build. Its layout scripts, constraints and RTL are the second build's.
+``make signoff`` on a clean clone of e5bda94 with four threads took
+80 min 30 s and exited 0, with ``make handoff handoff-check-fails`` running
+on another clean clone of the same commit beside it for its first 34 minutes.
+The final DEF is the second build's, SHA-256 1d21fce8..., and the final
+netlist 91b60a8c...::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS monazite_dem: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  ir           2 of 2 items passed, 1964 s
+    PASS  lvs          11 of 11 items passed, 2030 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS monazite_dem_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The figures are the second build's to the last digit: setup +1.241 ns at
+7.142 ns and +0.375 ns at 6.25 ns, hold +0.041 ns in both modes,
+``power_mw`` 56.19 and 64.14 mW, static IR drop 0.085% and 0.097%, 58,230
+placed cells. The own checks passed at both periods, and every bad input
+failed as required, the balance stage's included (``hclk`` +0.020 ns slow
+and -0.027 ns fast against a target of 1 ps). From ``make power`` in the
+same run::
+
+    idle_cells_mw 2.006 / 2.260      one_slot_of_full_pct 28.8 / 28.8
+    clock tree    12.574 / 14.347 mW (four slots, typical, 140 / 160 MHz)
+
+The hand-off build took 33 min 33 s and passed every check, with both
+equivalence steps (23 s and 1 s) quoted in its manifest and the inverted gate
+failing the second step. ``make handoff-tables`` on it left the integration
+notes' tables unchanged.
