@@ -2,6 +2,13 @@
 
 .DEFAULT_GOAL := help
 
+# LAYOUT VARIANT
+# The release, or VARIANT=compact for the second chip's slot. Each variant has its own
+# layout settings in flow/VARIANT/ and its own build folder, and lays out the same
+# synthesized netlist. Its make settings come first, so that they hold in every include.
+VARIANT ?= release
+include flow/$(VARIANT)/variant.mk
+
 # SPEED GRADE
 # The own checks run at CORE_PERIOD_NS: 7.142 ns for the 140 MHz grade, 6.25 ns for the 160 MHz grade.
 CORE_PERIOD_NS ?= 7.142
@@ -19,7 +26,7 @@ include flow/handoff.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG = signoff/monazite_dem.toml
+CONFIG ?= signoff/monazite_dem.toml
 CONFIG_160 = signoff/monazite_dem_160.toml
 SIGNOFF_JOBS ?= 4
 
@@ -141,6 +148,6 @@ signoff-160: layout
 .PHONY: readme-picture
 readme-picture: $(FINAL_DB)
 	$(KLAYOUT_PYTHON) $(FLOW_DIR)/readme_picture.py --def $(FINAL_DIR)/$(TOP).def \
-	  --views $(FINAL_DIR)/layout_views.txt --settings $(FLOW_SETTINGS) --out doc/images/$(TOP).png \
+	  --views $(FINAL_DIR)/layout_views.txt --settings $(call stage_settings,floorplan) --out doc/images/$(TOP).png \
 	  > $(BUILD_DIR)/readme-picture.log 2>&1 || { tail -20 $(BUILD_DIR)/readme-picture.log; exit 1; }
 	@cat $(BUILD_DIR)/readme-picture.log

@@ -51,7 +51,7 @@ $(ECO_PATCH_TCL): $(ECO_PATCH_DIR)/inputs.sha256
 
 # PATCH, PLACEMENT AND REPAIR ON THE START DATABASE
 $(ECO_STAGE_DIR)/inputs.sha256: $(ECO_PATCH_TCL) FORCE
-	$(call stamp,$(ECO_PATCH_TCL) $(ECO_START_DB) eco/eco.tcl $(FLOW_SETTINGS) $(FLOW_GRADE) $(LAYOUT_SDC))
+	$(call stamp,$(ECO_PATCH_TCL) $(ECO_START_DB) eco/eco.tcl $(call script_settings,eco/eco.tcl) $(LAYOUT_SDC))
 
 $(ECO_PLACED_DB): $(ECO_STAGE_DIR)/inputs.sha256
 	@echo "eco: $(LAYOUT_TOP)"
@@ -61,7 +61,7 @@ $(ECO_PLACED_DB): $(ECO_STAGE_DIR)/inputs.sha256
 
 # ROUTING OF THE CHANGED NETS
 $(ECO_DIR)/route/inputs.sha256: $(ECO_PLACED_DB) FORCE
-	$(call stamp,$(ECO_PLACED_DB) eco/eco_route.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
+	$(call stamp,$(ECO_PLACED_DB) eco/eco_route.tcl $(call script_settings,eco/eco_route.tcl))
 
 $(ECO_ROUTE_DB): $(ECO_DIR)/route/inputs.sha256
 	@echo "eco route: $(LAYOUT_TOP)"
@@ -73,7 +73,7 @@ $(ECO_ROUTE_DB): $(ECO_DIR)/route/inputs.sha256
 # The flow's finishing, GDS and view scripts run unchanged on the ECO's folder, and finishing reads the
 # ECO's routed database, which needs no clock balance of its own.
 $(ECO_FINAL_DIR)/inputs.sha256: $(ECO_ROUTE_DB) FORCE
-	$(call stamp,$(ECO_ROUTE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/finish.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
+	$(call stamp,$(ECO_ROUTE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/finish.tcl $(call script_settings,$(FLOW_DIR)/finish.tcl))
 
 $(ECO_FINAL_DB): $(ECO_FINAL_DIR)/inputs.sha256
 	@echo "eco finish: $(LAYOUT_TOP)"
@@ -90,7 +90,8 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DIR)/gds.sha256
 	  --out $@ > $(ECO_FINAL_DIR)/gds.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/gds.log; exit 1; }
 
 $(ECO_VIEWS_DIR)/inputs.sha256: $(ECO_FINAL_DB) FORCE
-	$(call stamp,$(ECO_FINAL_DB) $(LAYOUT_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/timing_model.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
+	$(call stamp,$(ECO_FINAL_DB) $(LAYOUT_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/timing_model.tcl \
+	  $(call script_settings,$(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/timing_model.tcl))
 
 $(ECO_VIEWS_DIR)/$(LAYOUT_TOP).lef: $(ECO_VIEWS_DIR)/inputs.sha256
 	@echo "eco abstract: $(LAYOUT_TOP)"
@@ -118,5 +119,6 @@ eco-own-checks: eco-layout
 	+$(MAKE) --no-print-directory power power-check-fails POWER_DIR=$(ECO_DIR)/power \
 	  POWER_DEF=$(ECO_FINAL_DIR)/$(LAYOUT_TOP).def POWER_NETLIST=$(ECO_FINAL_DIR)/$(LAYOUT_TOP).v \
 	  POWER_SPEF=$(ECO_FINAL_DIR)/$(LAYOUT_TOP)_typ.spef
-	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --limits $(FLOORPLAN_LIMITS) --period-ns $(CORE_PERIOD_NS) \
+	$(PYTHON) scripts/check_floorplan.py --settings $(FLOORPLAN_CHECK_SETTINGS) --limits $(FLOORPLAN_LIMITS) \
+	  --period-ns $(CORE_PERIOD_NS) $(FLOORPLAN_CHECK_OPTIONS) \
 	  --floorplan $(ECO_START_DEF) --reference $(FLOORPLAN_REFERENCE) --placed $(ECO_DIR)/route/$(LAYOUT_TOP)_route.def

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+read_settings place repair
 
 set eco_dir $::env(ECO_DIR)
 set patch_file $::env(ECO_PATCH)

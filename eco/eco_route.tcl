@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+read_settings place route
 
 set eco_dir $::env(ECO_DIR)
 

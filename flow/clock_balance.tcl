@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+read_settings place cts route balance
 
 set start_time [clock seconds]
 

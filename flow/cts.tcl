@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+read_settings place cts repair
 
 read_db $build_dir/place/$top\_place.odb
 read_corners $repair_corners

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+read_settings finish
 
 read_db $::env(FINISH_DB)
 read_corners $repair_corners

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+read_settings floorplan scan
 
 # NETLIST AND CONSTRAINTS
 foreach lef $lef_files {
@@ -52,8 +53,8 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die is 3:2. Three rows between die and core give every port wire room to turn
-# into the first row, outside the macros that sit flush with the core edge.
+# Three rows between die and core give every port wire room to turn into the first row,
+# outside the macros that sit flush with the core edge.
 foreach lib [$db getLibs] {
   if {[$lib findSite $site] ne "NULL"} {
     set site_master [$lib findSite $site]
@@ -63,13 +64,12 @@ set site_width [to_um [$site_master getWidth]]
 set row_height [to_um [$site_master getHeight]]
 set margin_y [expr {3 * $row_height}]
 set margin_x [expr {ceil($margin_y / $site_width) * $site_width}]
-# The outline is fixed at RTL freeze (settings, frozen_core_rows and frozen_core_sites).
-# Without those settings it is derived from the netlist at the starting utilization.
-if {[info exists frozen_core_rows]} {
-  set core_rows $frozen_core_rows
+
+# The core is fixed in whole rows and sites by the variant's settings. Without them it is
+# derived from the netlist at the starting utilization, with a 3:2 die.
+if {[info exists core_rows]} {
   set core_height [expr {$core_rows * $row_height}]
   set die_height [expr {$core_height + 2 * $margin_y}]
-  set core_sites $frozen_core_sites
 } else {
   set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
   set margin [expr {($margin_x + $margin_y) / 2}]
@@ -81,6 +81,15 @@ if {[info exists frozen_core_rows]} {
 }
 set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
+
+# A die given by the chip's slot keeps the core at the same origin and takes the leftover
+# in the east and north margins, so rows and sites stay on the track grid.
+if {[info exists die_size]} {
+  lassign $die_size die_width die_height
+  if {$margin_x + $core_width > $die_width - $margin_x || $margin_y + $core_height > $die_height - $margin_y} {
+    utl::error FLW 18 "core of $core_sites sites by $core_rows rows leaves less than three rows to the die's edge"
+  }
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -130,13 +139,10 @@ foreach inst $survivor_memories corner $corners {
 }
 
 # The halo is two rows on every side, so that no cell sits where the macro's own Metal1 to
-# Metal4 obstruction ends and each macro pin keeps a clear Metal2 landing. Stacked SRAMs
-# with 40 um pin channels have failed global routing on this kit where 80 um passed, so
-# every pin channel is 80 um deep. The channel in front of a survivor memory holds its
-# traceback engine and capture registers, and two facing burst buffers share one channel.
+# Metal4 obstruction ends and each macro pin keeps a clear Metal2 landing. The channel in
+# front of a survivor memory holds its traceback engine and capture registers, and two
+# facing burst buffers share one channel. The variant sets the channels' depth.
 set halo [expr {2 * $row_height}]
-set survivor_channel 80.0
-set buffer_channel 80.0
 set column_bottom [expr {$core_lly + $survivor_height + $survivor_channel}]
 set column_top [expr {$core_ury - $survivor_height - $survivor_channel}]
 set pair_gap [expr {$column_top - $column_bottom - 4 * $buffer_height - 2 * $buffer_channel}]
@@ -180,11 +186,10 @@ foreach inst $macros {
 # ROWS AND CHANNELS
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# The pins stand about 2 um apart along a macro's edge. A soft blockage of 20 um beyond the
-# halo keeps the global placer out of the band where they leave on Metal2 and turn onto
-# Metal3, while buffers may still be legalized there. The capture registers go just
-# beyond it, because a read data pin drives at most 0.06 pF.
-set pin_escape 20.0
+# The pins stand about 2 um apart along a macro's edge. A soft blockage beyond the halo
+# (pin_escape deep) keeps the global placer out of the band where they leave on Metal2 and
+# turn onto Metal3, while buffers may still be legalized there. The capture registers go
+# just beyond it, because a read data pin drives at most 0.06 pF.
 proc soft_blockage {x1 y1 x2 y2} {
   set blockage [odb::dbBlockage_create $::block [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]]
   $blockage setSoft
@@ -238,20 +243,92 @@ set_io_pin_constraint -pin_names [ports_matching $north_pins] \
 set_io_pin_constraint -pin_names [ports_matching $south_pins] \
   -region [format "bottom:%.2f-%.2f" $gap_west $gap_east]
 
-# Each port takes the layer and place that the reference gives, so that the pin placer's
-# choice follows no netlist change. A port missing from the reference stops the stage.
-set pin_places [dict create]
-set reference [open $pin_reference]
-foreach line [split [read $reference] "\n"] {
-  if {[lindex $line 0] eq "pin"} {
-    dict set pin_places [lindex $line 1] [lrange $line 2 4]
+# PORT PLACES
+# Ports are placed by rule, not by the pin placer, so that their places follow no netlist
+# change.
+proc read_pin_places {path} {
+  set places [dict create]
+  set source [open $path]
+  foreach line [split [read $source] "\n"] {
+    if {[lindex $line 0] eq "pin"} {
+      dict set places [lindex $line 1] [lrange $line 2 4]
+    }
+  }
+  close $source
+  return $places
+}
+
+# A side keeps the order and spacing of the release's ports, centred on its band. Where the
+# release's span does not fit in the band, the spacing is scaled down until it does. Every
+# pin stands on a track of its layer, at least two tracks after the one before.
+proc spread_ports {names release_places along low high pitch} {
+  set keyed {}
+  foreach name $names {
+    if {![dict exists $release_places $name]} {
+      utl::error FLW 19 "port $name has no place in the release's reference"
+    }
+    lappend keyed [list [lindex [dict get $release_places $name] $along] $name]
+  }
+  set keyed [lsort -real -index 0 $keyed]
+  set first [lindex $keyed 0 0]
+  set span [expr {[lindex $keyed end 0] - $first}]
+  set first_track [expr {int(ceil($low / $pitch - 1e-6))}]
+  set tracks [expr {int(floor($high / $pitch + 1e-6)) - $first_track}]
+  if {2 * ([llength $keyed] - 1) > $tracks} {
+    utl::error FLW 26 [format "%d ports do not fit between %.2f and %.2f um" [llength $keyed] $low $high]
+  }
+  set scale [expr {$span > $tracks * $pitch ? $tracks * $pitch / $span : 1.0}]
+  while 1 {
+    set offsets {}
+    set last -2
+    foreach entry $keyed {
+      set last [expr {max($last + 2, round(([lindex $entry 0] - $first) * $scale / $pitch))}]
+      lappend offsets $last
+    }
+    if {$last <= $tracks} {
+      break
+    }
+    set scale [expr {$scale * 0.99}]
+  }
+  set start [expr {$first_track + ($tracks - $last) / 2}]
+  set places {}
+  foreach entry $keyed offset $offsets {
+    lappend places [lindex $entry 1] [format %.3f [expr {($start + $offset) * $pitch}]]
+  }
+  return $places
+}
+
+# The release takes every port's layer and place from its reference. Another variant keeps
+# the release's order along each edge, in its own bands, with each pin's centre half its
+# depth (0.36 um) inside the die.
+if {[info exists pin_reference]} {
+  set pin_places [read_pin_places $pin_reference]
+  set places_from $pin_reference
+} else {
+  set release_places [read_pin_places $pin_order_reference]
+  set places_from $pin_order_reference
+  set pin_places [dict create]
+  set inset 0.36
+  set track_y [expr {$row_height / 9}]
+  foreach {name y} [spread_ports [ports_matching $west_pins] $release_places 2 $gap_bottom $gap_top $track_y] {
+    dict set pin_places $name [list $pin_layer_horizontal $inset $y]
+  }
+  foreach {name y} [spread_ports [ports_matching $east_pins] $release_places 2 \
+      [expr {$middle_y - $east_band}] [expr {$middle_y + $east_band}] $track_y] {
+    dict set pin_places $name [list $pin_layer_horizontal [expr {$die_width - $inset}] $y]
+  }
+  foreach {name x} [spread_ports [ports_matching $north_pins] $release_places 1 $gap_west $gap_east $site_width] {
+    dict set pin_places $name [list $pin_layer_vertical $x [expr {$die_height - $inset}]]
+  }
+  foreach {name x} [spread_ports [ports_matching $south_pins] $release_places 1 $gap_west $gap_east $site_width] {
+    dict set pin_places $name [list $pin_layer_vertical $x $inset]
   }
 }
-close $reference
+
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![dict exists $pin_places $name]} {
-    utl::error FLW 17 "port $name has no place in $pin_reference"
+    utl::error FLW 17 "port $name has no place in $places_from"
   }
   lassign [dict get $pin_places $name] layer x y
   set size [expr {$layer eq $pin_layer_vertical ? {0.2 0.72} : {0.72 0.2}}]

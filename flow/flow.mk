@@ -3,14 +3,14 @@ THREADS ?= 4
 PYTHON ?= python3
 BUILD_DIR ?= build
 LAYOUT_TOP := monazite_dem
-NETLIST ?= $(BUILD_DIR)/synth/$(LAYOUT_TOP).v
+NETLIST ?= $(SYNTH_DIR)/$(LAYOUT_TOP).v
 SDC ?= constraints/flow.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 FLOW_DIR := flow
 # The constraints source each other and the sign-off helper, so all of them count as inputs.
 LAYOUT_SDC := $(sort $(SDC) $(SHIFT_SDC) $(wildcard $(dir $(SDC))*.sdc)) $(wildcard /opt/signoff/sdc.tcl)
 
-export NETLIST SDC SHIFT_SDC BUILD_DIR
+export NETLIST SDC SHIFT_SDC BUILD_DIR VARIANT
 
 # PNR and OPENROAD come from the tools make include.
 PNR_RUN = $(PNR) -threads $(THREADS) -exit -no_splash
@@ -33,10 +33,18 @@ define run_stage
 	@$(PNR_RUN) $(FLOW_DIR)/$(2).tcl > $(@D)/$(1).log 2>&1 || { tail -20 $(@D)/$(1).log; exit 1; }
 endef
 
+# SETTINGS
+# Every script reads the shared settings and the speed grade, then, for each stage named on
+# its read_settings line, the stage's shared file and the variant's own where they exist.
+# A stage's stamp counts the same files, so a setting reruns only the stages that read it.
 FLOW_SETTINGS := $(FLOW_DIR)/settings.tcl
-# The layout's speed grade, which settings.tcl reads; stamps count it as a setting.
 FLOW_GRADE := $(FLOW_DIR)/grade.tcl
-FLOORPLAN_REFERENCE := $(FLOW_DIR)/floorplan_release_1_1.txt
+settings_stages = $(sort $(shell sed -n 's/^read_settings //p' $(1)))
+stage_settings = $(FLOW_SETTINGS) $(FLOW_GRADE) $(wildcard $(foreach stage,$(1),\
+  $(FLOW_DIR)/settings/$(stage).tcl $(FLOW_DIR)/$(VARIANT)/$(stage).tcl))
+script_settings = $(call stage_settings,$(call settings_stages,$(1)))
+# The ports of release 1.1, which the release's floorplan places from and the others order by.
+PIN_REFERENCE := $(FLOW_DIR)/floorplan_release_1_1.txt
 PLATFORM_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 FLOORPLAN_DB := $(BUILD_DIR)/floorplan/$(LAYOUT_TOP)_floorplan.odb
@@ -53,7 +61,8 @@ VIEWS_DIR := $(FINAL_DIR)/views
 VIEW_CORNERS := slow typ fast
 VIEWS := $(VIEWS_DIR)/$(LAYOUT_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LAYOUT_TOP)_$(corner).lib)
 
-.PHONY: floorplan scan pdn place cts route balance finish gds views layout sram-clocks clock-balance-fails floorplan-check floorplan-check-fails floorplan-reference-fails picture FORCE
+.PHONY: floorplan scan pdn place cts route balance finish gds views layout sram-clocks clock-balance-fails floorplan-check \
+  floorplan-check-fails floorplan-reference-fails picture FORCE
 
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
@@ -69,28 +78,29 @@ layout: $(FINAL_GDS) $(VIEWS)
 
 # FLOORPLAN
 $(BUILD_DIR)/floorplan/inputs.sha256: $(NETLIST) $(LAYOUT_SDC) FORCE
-	$(call stamp,$(NETLIST) $(LAYOUT_SDC) $(FLOW_DIR)/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_GRADE) $(FLOORPLAN_REFERENCE),$(PLATFORM_VIEWS))
+	$(call stamp,$(NETLIST) $(LAYOUT_SDC) $(FLOW_DIR)/floorplan.tcl $(call script_settings,$(FLOW_DIR)/floorplan.tcl) $(PIN_REFERENCE),$(PLATFORM_VIEWS))
 
 $(FLOORPLAN_DB): $(BUILD_DIR)/floorplan/inputs.sha256
 	$(call run_stage,floorplan,floorplan)
 
 # SCAN FLOPS
 $(BUILD_DIR)/scan/inputs.sha256: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_DB) $(FLOW_DIR)/scan_swap.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
+	$(call stamp,$(FLOORPLAN_DB) $(FLOW_DIR)/scan_swap.tcl $(call script_settings,$(FLOW_DIR)/scan_swap.tcl))
 
 $(SCAN_DB): $(BUILD_DIR)/scan/inputs.sha256
 	$(call run_stage,scan,scan_swap)
 
 # POWER GRID
 $(BUILD_DIR)/pdn/inputs.sha256: $(SCAN_DB) FORCE
-	$(call stamp,$(SCAN_DB) $(FLOW_DIR)/pdn.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
+	$(call stamp,$(SCAN_DB) $(FLOW_DIR)/pdn.tcl $(call script_settings,$(FLOW_DIR)/pdn.tcl))
 
 $(PDN_DB): $(BUILD_DIR)/pdn/inputs.sha256
 	$(call run_stage,pdn,pdn)
 
 # PLACEMENT AND SCAN CHAINS
 $(BUILD_DIR)/place/inputs.sha256: $(PDN_DB) FORCE
-	$(call stamp,$(PDN_DB) $(LAYOUT_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
+	$(call stamp,$(PDN_DB) $(LAYOUT_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl \
+	  $(call script_settings,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl))
 
 $(PLACE_DB): $(BUILD_DIR)/place/inputs.sha256
 	@mkdir -p $(BUILD_DIR)/gplace
@@ -98,21 +108,21 @@ $(PLACE_DB): $(BUILD_DIR)/place/inputs.sha256
 
 # CLOCK TREE
 $(BUILD_DIR)/cts/inputs.sha256: $(PLACE_DB) FORCE
-	$(call stamp,$(PLACE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/cts.tcl $(FLOW_SETTINGS) $(FLOW_GRADE) $(TREE_HOOK))
+	$(call stamp,$(PLACE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/cts.tcl $(call script_settings,$(FLOW_DIR)/cts.tcl) $(TREE_HOOK))
 
 $(CTS_DB): $(BUILD_DIR)/cts/inputs.sha256
 	$(call run_stage,cts,cts)
 
 # ROUTING
 $(BUILD_DIR)/route/inputs.sha256: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(LAYOUT_SDC) $(FLOW_DIR)/route.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
+	$(call stamp,$(CTS_DB) $(LAYOUT_SDC) $(FLOW_DIR)/route.tcl $(call script_settings,$(FLOW_DIR)/route.tcl))
 
 $(ROUTE_DB): $(BUILD_DIR)/route/inputs.sha256
 	$(call run_stage,route,route)
 
 # CLOCK BALANCE
 $(BUILD_DIR)/balance/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/clock_balance.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
+	$(call stamp,$(ROUTE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/clock_balance.tcl $(call script_settings,$(FLOW_DIR)/clock_balance.tcl))
 
 $(BALANCE_DB): $(BUILD_DIR)/balance/inputs.sha256
 	$(call run_stage,balance,clock_balance)
@@ -130,7 +140,7 @@ clock-balance-fails: $(ROUTE_DB)
 
 # FILL AND FINAL VIEWS
 $(FINAL_DIR)/inputs.sha256: $(BALANCE_DB) FORCE
-	$(call stamp,$(BALANCE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/finish.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
+	$(call stamp,$(BALANCE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/finish.tcl $(call script_settings,$(FLOW_DIR)/finish.tcl))
 
 $(FINAL_DB): export FINISH_DB = $(BALANCE_DB)
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha256
@@ -152,7 +162,8 @@ $(FINAL_GDS): $(FINAL_DIR)/gds.sha256
 # Each corner's timing model is written in a session of its own, because with several
 # corners loaded the fast model takes the slow corner's clock-to-output delays.
 $(VIEWS_DIR)/inputs.sha256: $(FINAL_DB) FORCE
-	$(call stamp,$(FINAL_DB) $(LAYOUT_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/timing_model.tcl $(FLOW_SETTINGS) $(FLOW_GRADE))
+	$(call stamp,$(FINAL_DB) $(LAYOUT_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/timing_model.tcl \
+	  $(call script_settings,$(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/timing_model.tcl))
 
 $(VIEWS_DIR)/$(LAYOUT_TOP).lef: $(VIEWS_DIR)/inputs.sha256
 	$(call run_stage,abstract,abstract)
@@ -175,12 +186,15 @@ $(FINAL_DIR)/sram_clocks_%.rpt: $(FINAL_DB) $(FLOW_DIR)/sram_clocks.tcl
 	  { tail -20 $(FINAL_DIR)/sram_clocks_$*.log; exit 1; }
 
 # CHECKS
-# CHECK_STAGE picks the layout that is held to the targets: place in CI, route later.
+# CHECK_STAGE picks the layout that is held to the targets: place in CI, route later. The
+# variant's make settings give the reference, the limits and any options of its own, such as
+# the slot of a die fixed by the chip.
 CHECK_STAGE ?= place
 FLOORPLAN_LIMITS ?= signoff/$(LAYOUT_TOP).limits.toml
+FLOORPLAN_CHECK_SETTINGS = $(call stage_settings,floorplan scan grid)
 floorplan-check: $(BUILD_DIR)/$(CHECK_STAGE)/$(LAYOUT_TOP)_$(CHECK_STAGE).odb
-	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --period-ns $(CORE_PERIOD_NS) \
-	  --limits $(FLOORPLAN_LIMITS) \
+	$(PYTHON) scripts/check_floorplan.py --settings $(FLOORPLAN_CHECK_SETTINGS) --period-ns $(CORE_PERIOD_NS) \
+	  --limits $(FLOORPLAN_LIMITS) $(FLOORPLAN_CHECK_OPTIONS) \
 	  --floorplan $(BUILD_DIR)/scan/$(LAYOUT_TOP)_scan.def --reference $(FLOORPLAN_REFERENCE) \
 	  --placed $(BUILD_DIR)/$(CHECK_STAGE)/$(LAYOUT_TOP)_$(CHECK_STAGE).def
 
@@ -207,14 +221,14 @@ floorplan-reference-fails: $(BUILD_DIR)/$(CHECK_STAGE)/$(LAYOUT_TOP)_$(CHECK_STA
 	fi
 
 # REFERENCE FLOORPLAN
-# The die, ports and macros of release 1.1, which the chip's floorplan holds. The committed file
-# was written from that release's final DEF, and the floorplan stage places the ports from it.
-REFERENCE_DEF ?= $(FINAL_DIR)/$(LAYOUT_TOP).def
+# The die, ports and macros that the chip's floorplan holds. The release's file was written
+# from the final DEF of release 1.1, and its floorplan stage places the ports from it. The
+# variant's make settings name the file, the layout it is written from and its title.
 .PHONY: floorplan-reference
 floorplan-reference:
-	$(PYTHON) scripts/floorplan_reference.py --def $(REFERENCE_DEF) \
+	$(PYTHON) scripts/floorplan_reference.py --def $(REFERENCE_DEF) --source "$(REFERENCE_SOURCE)" \
 	  --macros RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
-	  --title "release 1.1 (commit a19bd4a)" --out $(FLOORPLAN_REFERENCE)
+	  --title "$(REFERENCE_TITLE)" --out $(FLOORPLAN_REFERENCE)
 
 # PICTURE
 PICTURE_STAGE ?= place

@@ -7,6 +7,8 @@ HANDOFF_GRADES := 140 160
 HANDOFF_SDC_func := constraints/func.sdc
 HANDOFF_SDC_shift := constraints/shift.sdc
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+# Port sides and layers, and the supply pins' layer, which the abstract check holds the LEF to.
+PORT_SETTINGS = $(call stage_settings,floorplan grid)
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR)
 
 # SPEED GRADES
@@ -53,10 +55,10 @@ $(HANDOFF_DIR)/$(LAYOUT_TOP)_%.lib: $(VIEWS_DIR)/$(LAYOUT_TOP)_%.lib
 
 # ABSTRACT
 # The abstract is copied only once the check passes.
-$(HANDOFF_CHECK_DIR)/lef.log: $(VIEWS_DIR)/$(LAYOUT_TOP).lef $(FINAL_DB) scripts/check_lef.py $(FLOW_SETTINGS)
+$(HANDOFF_CHECK_DIR)/lef.log: $(VIEWS_DIR)/$(LAYOUT_TOP).lef $(FINAL_DB) scripts/check_lef.py $(PORT_SETTINGS)
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/check_lef.py --lef $< --def $(FINAL_DIR)/$(LAYOUT_TOP).def --tech $(TECH_LEF) \
-	  --settings $(FLOW_SETTINGS) > $@.new || { cat $@.new; exit 1; }
+	  --settings $(PORT_SETTINGS) > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@tail -1 $@
 
@@ -65,7 +67,7 @@ $(HANDOFF_LEF): $(VIEWS_DIR)/$(LAYOUT_TOP).lef $(HANDOFF_CHECK_DIR)/lef.log
 	cp $< $@
 
 # NETLISTS
-$(HANDOFF_NETLISTS) &: $(FINAL_DB) $(FLOW_DIR)/handoff_netlist.tcl $(FLOW_SETTINGS)
+$(HANDOFF_NETLISTS) &: $(FINAL_DB) $(FLOW_DIR)/handoff_netlist.tcl $(call script_settings,$(FLOW_DIR)/handoff_netlist.tcl)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)
 	@echo "handoff netlists: $(LAYOUT_TOP)"
 	@$(HANDOFF_ENV) $(PNR_RUN) $(FLOW_DIR)/handoff_netlist.tcl > $(HANDOFF_CHECK_DIR)/netlist.log 2>&1 || \
@@ -189,7 +191,7 @@ handoff-check-fails: $(HANDOFF_LEF) $(CASE_SDC) $(HANDOFF_NETLISTS) $(HANDOFF_DI
 	@mkdir -p $(HANDOFF_CASE_DIR)
 	$(PYTHON) scripts/check_lef.py --lef $(HANDOFF_LEF) --drop-supplies $(HANDOFF_CASE_DIR)/no_supply_pins.lef
 	@if $(PYTHON) scripts/check_lef.py --lef $(HANDOFF_CASE_DIR)/no_supply_pins.lef --def $(FINAL_DIR)/$(LAYOUT_TOP).def \
-	    --tech $(TECH_LEF) --settings $(FLOW_SETTINGS) > $(HANDOFF_CASE_DIR)/no_supply_pins.log 2>&1; then \
+	    --tech $(TECH_LEF) --settings $(PORT_SETTINGS) > $(HANDOFF_CASE_DIR)/no_supply_pins.log 2>&1; then \
 	  echo "the abstract check passed a LEF without supply pins"; exit 1; \
 	fi
 	@grep "^FAIL supply: VDD has no pin" $(HANDOFF_CASE_DIR)/no_supply_pins.log
@@ -226,7 +228,7 @@ handoff-equivalence: $(HANDOFF_DIR)/$(LAYOUT_TOP).v
 # and the class table sums up the comparisons of both grades at every corner.
 handoff-tables: $(HANDOFF_CHECKS) $(HANDOFF_LEF)
 	$(PYTHON) scripts/handoff_tables.py update doc/integration.rst --lef $(HANDOFF_LEF) \
-	  --settings $(FLOW_SETTINGS) --chains $(BUILD_DIR)/place/scan_chains.rpt \
+	  --settings $(PORT_SETTINGS) --chains $(BUILD_DIR)/place/scan_chains.rpt \
 	  --clocks $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/clocks_140_$(corner).tsv) \
 	  --model $(HANDOFF_CHECK_DIR)/model_140_slow.tsv \
 	  --model-corners $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/model_$(grade)_$(corner).tsv)) \

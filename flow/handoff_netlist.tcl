@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+read_settings route finish
 
 set handoff_dir $::env(HANDOFF_DIR)
 set check_dir $::env(HANDOFF_CHECK_DIR)

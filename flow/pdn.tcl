@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+read_settings grid
 
 read_db $build_dir/scan/$top\_scan.odb
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+read_settings place scan
 
 read_db $build_dir/pdn/$top\_pdn.odb
 read_corners $repair_corners

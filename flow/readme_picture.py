@@ -51,13 +51,14 @@ def read_def(path):
 
 def read_pin_sides(settings):
     sides = {}
-    with open(settings) as source:
-        for line in source:
-            match = re.match(r"^set (north|south|west|east)_pins \{(.*)\}", line)
-            if match:
-                sides[match.group(1)] = match.group(2).split()
+    for path in settings:
+        with open(path) as source:
+            for line in source:
+                match = re.match(r"^set (north|south|west|east)_pins \{(.*)\}", line)
+                if match:
+                    sides[match.group(1)] = match.group(2).split()
     if set(sides) != set(SIDES):
-        sys.exit(f"{settings} gives pin patterns for {sorted(sides)}, not every side")
+        sys.exit(f"{' '.join(settings)} give pin patterns for {sorted(sides)}, not every side")
     return sides
 
 
@@ -65,7 +66,7 @@ def main():
     parser = argparse.ArgumentParser(description="Draw the placed block for the README.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--views", required=True, help="lines 'lef PATH' and 'gds PATH'")
-    parser.add_argument("--settings", required=True, help="flow settings with the pin patterns of each side")
+    parser.add_argument("--settings", nargs="+", required=True, help="flow settings with the pin patterns of each side")
     parser.add_argument("--width", type=int, default=960)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+read_settings place repair route
 
 read_db $build_dir/cts/$top\_cts.odb
 read_corners $repair_corners

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+read_settings scan
 
 read_db $build_dir/floorplan/$top\_floorplan.odb
 

@@ -4,7 +4,19 @@ set netlist $::env(NETLIST)
 set sdc_file $::env(SDC)
 set shift_sdc_file $::env(SHIFT_SDC)
 set build_dir $::env(BUILD_DIR)
-source [file join [file dirname [info script]] grade.tcl]
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir grade.tcl]
+
+# LAYOUT VARIANT
+# The release, or the compact derivative for the second chip's slot. A variant keeps the
+# settings in which it differs in a folder of its own (flow/release, flow/compact).
+set variant release
+if {[info exists ::env(VARIANT)]} {
+  set variant $::env(VARIANT)
+}
+if {![file isdirectory [file join $flow_dir $variant]]} {
+  utl::error FLW 6 "layout variant $variant has no settings folder in $flow_dir"
+}
 
 # VIEWS
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -35,94 +47,9 @@ set gds_files [list \
 set extraction_rules $platform_dir/rcx_patterns.rules
 set site CoreSite
 
-# FLOORPLAN
-set core_utilization 0.52
-set core_aspect 1.5
-# Outline at RTL freeze: 1,071,015 um2 of cells (flops counted as scan flops) and
-# 570,676 um2 of macros at 52% give a core of 2,182.56 x 1,447.74 um in a die of
-# 2,205.60 x 1,470.42 um.
-set frozen_core_rows 383
-set frozen_core_sites 4547
-set west_pins {smp_*}
-set east_pins {frm_* trk_*}
-set north_pins {ahb_* hclk hresetn}
-set south_pins {scan_* clk rst_n}
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal2
-# The chip's floorplan holds every port where release 1.1 has it (written from its final DEF).
-set pin_reference [file join [file dirname [info script]] floorplan_release_1_1.txt]
-
-# SCAN
-set scan_twins {
-  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
-  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-}
-set scan_chains 8
-set scan_in_port scan_in
-set scan_out_port scan_out
-set scan_enable_port scan_en
-set scan_out_domain clk                     ;# domain that launches every scan output
-set lockup_latch sg13g2_dllrq_1
-set sync_first_stage {*sync*stage0*}
-set scan_enable_buffer sg13g2_buf_4
-set scan_enable_fanout 8
-
-# GRID
-set grid_pin_layer TopMetal1
-
-# PLACEMENT
-set place_density 0.60
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-
-# CLOCK TREE
-set max_fanout 8                           ;# Liberty's limit, on clock nets too
-set clock_trim_band(clk) 0.05              ;# leaf mean within 50 ps of the median register
-set clock_trim_quantile(clk) 0.5
-set clock_trim_band(hclk) 0.01
-set clock_trim_quantile(hclk) 0.9
-set trim_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set trim_passes 8
-set trim_steps 8
-set sram_clock_advance 0.7
-set sram_tap_buffer sg13g2_buf_2
-set sram_clock_buffer sg13g2_buf_8
-set sram_clock_spread_limit 0.02            ;# widening of the clk registers' spread by the SRAM taps
-set sram_clock_reach 100.0
-set sram_clock_trials 5
-set clock_balance_buffer sg13g2_buf_2
-set clock_balance_tolerance 0.05            ;# gap as a share of the latest clock's arrival
-set clock_balance_limit 40
-
-# TIMING REPAIR
-# Repair sees the slow and the fast corner. Hold into the SRAMs needs margin at the fast
-# corner to pass sign-off, whose extraction differs from the flow's estimate. Detailed
-# routing and sign-off's extraction took 0.03 ns off the estimate on global routes with
-# the balanced tree, so repair on global routes keeps 0.08 ns in hand and the tree stage
-# 0.1 ns.
+# CORNERS
+# Placement and every repair see the slow and the fast corner.
 set repair_corners {slow fast}
-set tree_hold_margin 0.1
-set hold_margin 0.08
-
-# ROUTING
-set min_routing_layer Metal2
-set max_routing_layer Metal5
-set routing_adjustment 0.3
-set antenna_diode sg13g2_antennanp
-set antenna_rounds 3
-
-# CLOCK BALANCE AFTER ROUTING
-set routed_balance_clock hclk
-set routed_balance_reference clk
-set routed_balance_gap 0.05                 ;# largest gap of the mean arrivals at either corner
-set routed_balance_aim 0.03                 ;# a further round while the gap exceeds this
-set routed_balance_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} ;# of the last buffer
-set routed_balance_rounds 3
-
-# FINISH
-# Fill cells only: the kit's decap cells break rule M1.b.
-set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Sign-off extracts with the same rules and scales capacitance by the spread of the kit's
 # other rule sets, 1.12 at the slow corner and 0.88 at the fast one. The flow's final
@@ -131,6 +58,30 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set capacitance_scale(slow) 1.12
 set capacitance_scale(typ) 1.0
 set capacitance_scale(fast) 0.88
+
+# ROUTING LAYERS
+# Metal2 to Metal5 give up 30% of their tracks in the router's estimate, so that the
+# detailed router finds room on tracks that follow the cells' grid. Placement's congestion
+# estimate uses the same figure.
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set routing_adjustment 0.3
+
+# STAGE SETTINGS
+# A stage reads the settings of the stages that it names: the shared file of each
+# (flow/settings/STAGE.tcl), then the variant's own (flow/VARIANT/STAGE.tcl), where they
+# exist. The make file counts the same files in the stage's stamp, reading the names from
+# the script's read_settings line.
+proc read_settings {args} {
+  foreach stage $args {
+    foreach folder [list settings $::variant] {
+      set file [file join $::flow_dir $folder $stage.tcl]
+      if {[file exists $file]} {
+        uplevel #0 [list source $file]
+      }
+    }
+  }
+}
 
 # SHARED STEPS
 proc read_libraries {corner} {

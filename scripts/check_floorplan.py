@@ -2,6 +2,7 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -29,6 +30,9 @@ FILL = "sg13g2_fill_*"
 BUFFERS = {"sg13g2_buf_*": ("A", "X", 0), "sg13g2_dlygate*": ("A", "X", 0), "sg13g2_inv_*": ("A", "Y", 1)}
 CHECKS = ["settings", "outline", "utilization", "pins", "macros", "reference", "chains", "layers"]
 REFERENCE_TOLERANCE_UM = 0.001
+SITE_WIDTH = 0.48
+TRACK_Y = 0.42
+MARGIN_ROWS = 3
 
 failures = []
 
@@ -40,12 +44,13 @@ def report(ok, name, detail):
 
 
 # SETTINGS
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    text = open(path).read()
-    for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\S+)", text, re.M):
-        value = match.group(2)
-        settings[match.group(1)] = value[1:-1].split() if value.startswith("{") else [value]
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\S+)", text, re.M):
+            value = match.group(2)
+            settings[match.group(1)] = value[1:-1].split() if value.startswith("{") else [value]
     return settings
 
 
@@ -141,18 +146,24 @@ def matches(name, patterns):
 
 
 # CHECKS
-def check_settings(settings, limits):
-    targets = {
-        "core_utilization": str(UTILIZATION),
-        "core_aspect": str(ASPECT),
+# The release's outline follows from its starting utilization at 3:2. A die fixed by the
+# chip's slot replaces that rule.
+def check_settings(settings, limits, slot):
+    targets = {"core_utilization": str(UTILIZATION), "core_aspect": str(ASPECT)}
+    if slot:
+        targets = {}
+    targets.update({
         "scan_chains": str(SCAN_CHAINS),
         "max_routing_layer": limits["routing"]["top_layer"],
         "grid_pin_layer": limits["routing"]["top_supply_layer"],
-    }
+    })
     for name, target in targets.items():
         value = " ".join(settings.get(name, []))
         report(float_or_text(value) == float_or_text(target),
                f"settings {name}", f"{value} against {target}")
+    if slot:
+        value = [float_or_text(size) for size in settings.get("die_size", [])]
+        report(value == [round(size, 6) for size in slot], "settings die_size", f"{value} against {slot}")
     for side, patterns in SIDES.items():
         value = settings.get(f"{side}_pins")
         report(value is not None and sorted(value) == sorted(patterns), f"settings {side}_pins",
@@ -174,7 +185,52 @@ def check_outline(layout):
            f"{width:.2f} x {height:.2f} um, {aspect:.4f} against {ASPECT}")
 
 
-def check_utilization(layout, sizes, stage):
+def on_grid(value, pitch):
+    return abs(value / pitch - round(value / pitch)) * pitch < 1e-4
+
+
+# The die is the slot exactly, within the limits' die area. The core starts three rows in
+# from the die's corner, at the next whole site across, and is the largest whole number of
+# rows and sites that leaves at least that margin on the far sides, so rows and sites stay
+# on the track grid and the leftover goes to the east and north margins.
+def check_slot(layout, slot, limits):
+    problems = []
+    die = layout.die
+    if not (near(die[0], 0) and near(die[1], 0) and near(die[2], slot[0]) and near(die[3], slot[1])):
+        problems.append(f"die {die} against the slot of {slot[0]:.2f} x {slot[1]:.2f} um")
+    area = (die[2] - die[0]) * (die[3] - die[1])
+    window = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if not window:
+        problems.append("the limits set no die_area_um2 goal")
+    elif not window[0].get("min", 0) <= area <= window[0].get("max", float("inf")):
+        problems.append(f"die area {area:.0f} um2 outside {window[0].get('min')} to {window[0].get('max')}")
+    core = layout.core()
+    if core is None:
+        report(False, "outline slot", "no rows")
+        return
+    margin_y = MARGIN_ROWS * ROW_HEIGHT
+    margin_x = math.ceil(round(margin_y / SITE_WIDTH, 6)) * SITE_WIDTH
+    if not (abs(core[0] - margin_x) < 1e-4 and abs(core[1] - margin_y) < 1e-4):
+        problems.append(f"core origin ({core[0]:.3f}, {core[1]:.3f}) against ({margin_x:.2f}, {margin_y:.2f}) um")
+    east = die[2] - core[2]
+    north = die[3] - core[3]
+    if not (margin_x - 1e-4 <= east < margin_x + SITE_WIDTH - 1e-4):
+        problems.append(f"east margin {east:.3f} um is not the three rows' margin plus less than one site")
+    if not (margin_y - 1e-4 <= north < margin_y + ROW_HEIGHT - 1e-4):
+        problems.append(f"north margin {north:.3f} um is not three rows plus less than one row")
+    off_grid = [row for row in layout.rows if not (on_grid(row[0], SITE_WIDTH) and on_grid(row[1], TRACK_Y)
+                                                   and on_grid(row[1] - core[1], ROW_HEIGHT))]
+    if off_grid:
+        problems.append(f"{len(off_grid)} of {len(layout.rows)} rows off the grid, the first at "
+                        f"({off_grid[0][0]:.3f}, {off_grid[0][1]:.3f}) um")
+    sites = round((core[2] - core[0]) / SITE_WIDTH)
+    rows = round((core[3] - core[1]) / ROW_HEIGHT)
+    report(not problems, "outline slot", f"die {slot[0]:.2f} x {slot[1]:.2f} um, core {sites} sites by {rows} rows "
+           f"from ({core[0]:.2f}, {core[1]:.2f}) um, margins east {east:.2f} and north {north:.2f} um"
+           if not problems else "; ".join(problems[:10]))
+
+
+def check_utilization(layout, sizes, stage, rule=True):
     core = layout.core()
     if core is None:
         report(False, f"utilization {stage}", "no rows")
@@ -192,7 +248,7 @@ def check_utilization(layout, sizes, stage):
     utilization = area / core_area
     if unknown or not layout.components:
         report(False, f"utilization {stage}", f"masters without a size: {sorted(unknown)[:5]}")
-    elif stage == "floorplan":
+    elif stage == "floorplan" and rule:
         report(utilization <= UTILIZATION + UTILIZATION_TOLERANCE, "utilization floorplan",
                f"{100 * utilization:.1f}% against at most {100 * (UTILIZATION + UTILIZATION_TOLERANCE):.0f}%")
     else:
@@ -434,13 +490,15 @@ def check_layers(layout, settings, limits):
 def main():
     parser = argparse.ArgumentParser(
         description="Holds a placed layout and the flow settings to the floorplan and scan targets.")
-    parser.add_argument("--settings", help="the flow's settings (flow/settings.tcl)")
+    parser.add_argument("--settings", nargs="+", help="the flow's settings files, read in order")
     parser.add_argument("--limits", help="the sign-off limits (signoff/NAME.limits.toml)")
     parser.add_argument("--floorplan", help="DEF after the scan swap, before placement")
     parser.add_argument("--placed", help="placed or routed DEF")
     parser.add_argument("--reference", help="die, ports and macros that the layout must keep")
     parser.add_argument("--only", help="comma-separated subset of " + ",".join(CHECKS))
     parser.add_argument("--period-ns", type=float, help="core period of the grade, for the report")
+    parser.add_argument("--slot", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="die fixed by the chip's slot, in um, in place of the utilization rule")
     args = parser.parse_args()
     selected = args.only.split(",") if args.only else CHECKS
     if args.period_ns:
@@ -461,9 +519,13 @@ def main():
     if {"settings", "chains", "layers"} & set(selected):
         try:
             settings = read_settings(args.settings)
+        except (OSError, TypeError) as error:
+            report(False, "settings", f"cannot read the settings: {error}")
+    if {"settings", "chains", "layers"} & set(selected) or args.slot and "outline" in selected:
+        try:
             limits = tomllib.load(open(args.limits, "rb"))
         except (OSError, TypeError) as error:
-            report(False, "settings", f"cannot read the settings or limits: {error}")
+            report(False, "settings", f"cannot read the limits: {error}")
     placed = floorplan = None
     try:
         placed = Layout(args.placed) if args.placed else None
@@ -481,10 +543,11 @@ def main():
     # CHECKS
     # A check whose inputs are missing fails rather than being skipped.
     runs = {
-        "settings": (settings and limits, lambda: check_settings(settings, limits)),
-        "outline": (placed, lambda: check_outline(placed)),
+        "settings": (settings and limits, lambda: check_settings(settings, limits, args.slot)),
+        "outline": (placed and (limits or not args.slot), lambda: (
+            check_outline(placed), args.slot and check_slot(placed, args.slot, limits))),
         "utilization": (placed and floorplan and sizes, lambda: (
-            check_utilization(floorplan, sizes, "floorplan"), check_utilization(placed, sizes, "placed"))),
+            check_utilization(floorplan, sizes, "floorplan", not args.slot), check_utilization(placed, sizes, "placed"))),
         "pins": (placed, lambda: check_pins(placed)),
         "macros": (placed and sizes, lambda: check_macros(placed, sizes)),
         "reference": (placed and reference, lambda: check_reference(placed, reference)),

@@ -20,11 +20,12 @@ def report(ok, name, detail):
 
 
 # SETTINGS
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\S+)", open(path).read(), re.M):
-        value = match.group(2)
-        settings[match.group(1)] = value[1:-1].split() if value.startswith("{") else [value]
+    for path in paths:
+        for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\S+)", open(path).read(), re.M):
+            value = match.group(2)
+            settings[match.group(1)] = value[1:-1].split() if value.startswith("{") else [value]
     return settings
 
 
@@ -258,7 +259,7 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="layout", help="final DEF of the block")
     parser.add_argument("--tech", help="technology LEF")
-    parser.add_argument("--settings", help="flow settings with the pin sides and layers")
+    parser.add_argument("--settings", nargs="+", help="flow settings with the pin sides and layers, read in order")
     parser.add_argument("--top", default="monazite_dem")
     parser.add_argument("--drop-supplies", metavar="OUT", help="write a copy of the LEF without its supply pins and stop")
     args = parser.parse_args()

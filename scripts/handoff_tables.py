@@ -276,7 +276,7 @@ def main():
     refresh = commands.add_parser("update", help="rewrite the generated tables of a document")
     refresh.add_argument("document")
     refresh.add_argument("--lef", required=True)
-    refresh.add_argument("--settings")
+    refresh.add_argument("--settings", nargs="+")
     refresh.add_argument("--chains", required=True)
     refresh.add_argument("--clocks", nargs="+", required=True)
     refresh.add_argument("--model", required=True)

@@ -11,13 +11,14 @@ IR_SOURCES = $(OPENROAD) -python -exit scripts/ir_sources.py $(addprefix --lef ,
 
 .PHONY: ir-sources ir-crossings ir-ends
 
+# The variant's make settings name its feed files (IR_FEEDS).
 ir-sources:
-	$(IR_SOURCES) --feed crossings --pitch $(IR_PITCH) --output signoff/ir_sources.toml
-	$(IR_SOURCES) --feed ends --output signoff/ir_sources_ends.toml
+	$(IR_SOURCES) --feed crossings --pitch $(IR_PITCH) --output signoff/$(IR_FEEDS).toml
+	$(IR_SOURCES) --feed ends --output signoff/$(IR_FEEDS)_ends.toml
 
 # Partial runs on the final layout: power and ir only, since power runs the workload itself.
 ir-crossings:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only power,ir --out $(BUILD_DIR)/signoff_ir_cross
 
 ir-ends:
-	$(SIGNOFF) run $(CONFIG) -D feed=ir_sources_ends -j $(SIGNOFF_JOBS) --only power,ir --out $(BUILD_DIR)/signoff_ir_ends
+	$(SIGNOFF) run $(CONFIG) -D feed=$(IR_FEEDS)_ends -j $(SIGNOFF_JOBS) --only power,ir --out $(BUILD_DIR)/signoff_ir_ends

@@ -1,0 +1,2 @@
+# DENSITY
+set place_density 0.60

@@ -1,0 +1,2 @@
+# SUPPLY PINS
+set grid_pin_layer TopMetal1

@@ -1,0 +1,3 @@
+# ANTENNAS
+set antenna_diode sg13g2_antennanp
+set antenna_rounds 3
