@@ -309,3 +309,7 @@ Records
   own checks, clock power before and after, and the hand-off.
 - ``eco_3_1.rst``: the ECO stage run with the main line's RTL on the 3.1
   layout: an empty patch, the layout unchanged, and a fix to its report.
+- ``flow_variants.rst``: the layout settings split by stage with a folder for
+  each variant, the files that each stage's stamp counts, and the release
+  rebuilt from them with its final DEF, netlist, views and hand-off
+  constraints byte for byte as before.
