@@ -62,7 +62,7 @@ VIEW_CORNERS := slow typ fast
 VIEWS := $(VIEWS_DIR)/$(LAYOUT_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LAYOUT_TOP)_$(corner).lib)
 
 .PHONY: floorplan scan pdn place cts route balance finish gds views layout sram-clocks clock-balance-fails floorplan-check \
-  floorplan-check-fails floorplan-reference-fails picture FORCE
+  floorplan-check-fails floorplan-reference-fails floorplan-slot-fails picture FORCE
 
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
@@ -218,6 +218,18 @@ floorplan-reference-fails: $(BUILD_DIR)/$(CHECK_STAGE)/$(LAYOUT_TOP)_$(CHECK_STA
 	  echo "check_floorplan passed a port away from its reference place"; exit 1; \
 	else \
 	  grep -o "^FAIL reference: port smp_valid at [^;]*" $(BUILD_DIR)/floorplan-reference-fails.log; \
+	fi
+
+# A variant whose die is the chip's slot must reject that die with the leftover split evenly
+# between the margins, which puts the rows 0.05 um and the sites 0.12 um off the track grid.
+floorplan-slot-fails:
+	@test -n "$(FLOORPLAN_CHECK_OPTIONS)" || { echo "variant $(VARIANT) has no slot to check"; exit 1; }
+	@mkdir -p $(BUILD_DIR)
+	@if $(PYTHON) scripts/check_floorplan.py --only outline --limits $(FLOORPLAN_LIMITS) $(FLOORPLAN_CHECK_OPTIONS) \
+	    --placed tests/cases/floorplan_slot_even_margins.def > $(BUILD_DIR)/floorplan-slot-fails.log 2>&1; then \
+	  echo "check_floorplan passed a core off the track grid"; exit 1; \
+	else \
+	  grep "^FAIL outline" $(BUILD_DIR)/floorplan-slot-fails.log; \
 	fi
 
 # REFERENCE FLOORPLAN

@@ -1,11 +1,8 @@
-# What the two speed grades share: the same final layout and netlist, macros, inserted ports, crossings and
-# allowed items. signoff/monazite_dem.toml (140 MHz) and signoff/monazite_dem_160.toml (160 MHz) include this
-# file beside their own limits, so that nothing here can differ between them.
-
-[files]
-synth = "build/synth/monazite_dem.v"
-def = "build/final/monazite_dem.def"
-gds = "build/final/monazite_dem.gds"
+# What every configuration of the block shares: macros, inserted ports, crossings and allowed items of the one
+# netlist. The two speed grades of the release (signoff/monazite_dem.toml at 140 MHz, signoff/monazite_dem_160.toml
+# at 160 MHz) and the compact derivative (signoff/monazite_dem_compact.toml) include this file beside their own
+# limits, so that nothing here can differ between them. The layout files stand apart, because the derivative has
+# a layout of its own: the release's in signoff/monazite_dem_release_files.toml.
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

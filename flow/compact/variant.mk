@@ -1,0 +1,13 @@
+# COMPACT DERIVATIVE
+# The release's synthesized netlist in the second chip's slot, judged at 160 MHz only.
+BUILD_DIR ?= build/compact
+SYNTH_DIR ?= build/synth
+CORE_PERIOD_NS ?= 6.25
+CONFIG ?= signoff/monazite_dem_compact.toml
+FLOORPLAN_LIMITS ?= signoff/monazite_dem_compact.limits.toml
+FLOORPLAN_CHECK_OPTIONS := --slot 1950.00 1300.00
+FLOORPLAN_REFERENCE := flow/floorplan_compact.txt
+REFERENCE_DEF ?= $(BUILD_DIR)/floorplan/monazite_dem_floorplan.def
+REFERENCE_SOURCE := floorplan DEF
+REFERENCE_TITLE ?= the compact derivative, written from its own settings
+IR_FEEDS := ir_sources_compact
