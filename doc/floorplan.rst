@@ -283,3 +283,151 @@ and each macro's place and orientation with ``flow/floorplan_release_1_1.txt``,
 written by ``make floorplan-reference`` from the final DEF of release 1.1 (commit
 a19bd4a), within 1 nm. ``make floorplan-reference-fails`` shows it failing on a reference
 with ``smp_valid`` moved by 10 um.
+
+Compact derivative
+------------------
+
+A second chip places the same block in a slot of exactly 1,950.00 x 1,300.00 um,
+with the same pin sides and order, at 160 MHz. The derivative lays out the
+release's synthesized netlist unchanged with the same scripts and settings of
+its own (``flow/compact/``, ``make layout VARIANT=compact``, built in
+``build/compact``). Its outline comes from the second chip's slot, not from the
+52% rule of the release. The figures below come from the floorplan and grid
+stages of commit 15c78ef unless a run is named.
+
+Outline
+~~~~~~~
+
+The die is the slot. The core keeps the release's origin, three rows (11.34 um)
+up and the next whole site (11.52 um) across, and takes the largest whole
+number of sites and rows that leaves at least that margin on the far sides:
+
+=====================  ============================================
+Item                   Value
+=====================  ============================================
+Die                    1,950.00 x 1,300.00 um (2,535,000 um2)
+Core                   4,014 sites by 337 rows from (11.52, 11.34) um,
+                       1,926.72 x 1,273.86 um (2,454,372 um2)
+Margins                west 11.52, south 11.34, east 11.76, north 14.80 um
+Utilization            65.6% at the floorplan (50.9% in the release)
+=====================  ============================================
+
+The slot less two release margins is 1,926.96 x 1,277.32 um, which is 4,014.5
+sites and 337.92 rows. A die built as whole rows and sites with equal margins
+therefore misses the slot, and splitting the leftover evenly would put the
+rows 0.05 um and the sites 0.12 um off the track grid. We give the leftover
+0.24 um to the east margin and 3.46 um to the north margin, so rows and sites
+stay on the 0.48 x 0.42 um grid of the tracks.
+
+The cells count 1,039,000 um2 with every flop at the size of its scan twin, and
+the macros 570,676 um2, the same as in the release.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The release's arrangement fits the smaller core, and the floorplan script
+derives it again from the core's corners and height:
+
+=========  ====================  ===========  ===========
+Instance   Place (um)            Corner       Orientation
+=========  ====================  ===========  ===========
+u_smem0    (11.52, 1,166.42)     north-west   R0
+u_smem1    (1,153.76, 1,166.42)  north-east   R0
+u_smem2    (11.52, 11.34)        south-west   MX
+u_smem3    (1,153.76, 11.34)     south-east   MX
+u_bbuf0    (11.52, 211.68)       west column  MX
+u_bbuf1    (11.52, 408.24)       west column  R0
+u_bbuf2    (11.52, 767.34)       west column  MX
+u_bbuf3    (11.52, 967.68)       west column  R0
+=========  ====================  ===========  ===========
+
+The column sum is the core height less two survivor memories with their
+80 um channels, four burst buffers and two shared 80 um channels:
+1,273.86 - 2 x 198.78 - 4 x 118.78 - 160 = 241.18 um between the pairs, against
+415.06 um in the release. After each macro is snapped to the row grid, 240.32 um
+stand between the upper edge of u_bbuf1 and the lower edge of u_bbuf2. The gap
+between the survivor memories falls from 613.60 to 357.76 um.
+
+The channels come out as in the release, because the same snapping applies:
+81.56 um in front of the south survivor memories, 77.78 and 81.56 um shared by
+the two burst-buffer pairs, and 79.96 um in front of the north survivor
+memories. Halos (7.56 um) and the 20 um soft blockages in front of the pins
+are the release's. The first global route judges them.
+
+Pins
+~~~~
+
+Each edge keeps the order of the release's ports along it, read from
+``flow/floorplan_release_1_1.txt``. The bands are those of the release rule,
+measured on this outline. Within its band a side keeps the release's spacing,
+centred. Where the release's span does not fit, as on the north and south
+edges between the closer survivor memories, the spacing is scaled down
+until it does. Every pin stands on a track of its layer, at least two tracks
+from the one before, with its centre 0.36 um inside the die:
+
+=======================  =====  ======  =====================  ======================
+Ports                    Edge   Layer   Band (um)              Placed (um)
+=======================  =====  ======  =====================  ======================
+35 ``smp_*``             west   Metal3  y 527.02 to 767.34     y 596.82 to 697.62
+70 ``frm_*``, ``trk_*``  east   Metal3  y 490.77 to 809.23     y 572.04 to 727.44
+88 ``ahb_*``, ``hclk``,  north  Metal2  x 803.56 to 1,146.20   x 804.96 to 1,144.32
+``hresetn``
+20 ``scan_*``, ``clk``,  south  Metal2  x 803.56 to 1,146.20   x 804.00 to 1,145.76
+``rst_n``
+=======================  =====  ======  =====================  ======================
+
+The west and east sets keep the release's spans of 100.80 and 155.40 um. The
+north span of 597.12 um is scaled to 339.36 um and the south span to 341.76 um,
+and neighbours on those edges stand 0.96 um apart or more. ``clk`` enters at
+x = 804.00 um and ``hclk`` at x = 920.64 um. Every port's place is in
+``flow/floorplan_compact.txt``, which ``make floorplan-reference VARIANT=compact``
+writes from the floorplan DEF.
+
+Power grid and IR feeds
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the release's, with the same layers, widths and pitches. The
+outline holds 19 TopMetal1 straps of each net, from x = 59.42 to 1,929.22 um and
+y = 10.71 to 1,285.83 um. The chip feeds them at its TopMetal2 crossings every
+200 um, one pitch in from each strap end, at y = 210.71, 410.71, 610.71, 810.71,
+1,010.71 and 1,085.83 um: 114 points on each net
+(``signoff/ir_sources_compact.toml``). The fragment with the strap ends alone
+holds 38 points on each net (``signoff/ir_sources_compact_ends.toml``). Both are
+written by ``make ir-sources VARIANT=compact`` from the grid stage's DEF. The
+straps do not move after that stage: in the release, the grid stage's DEF gives
+the same feed points as the final DEF.
+
+At the release's sizing of 100 mW (83 mA), the smaller core draws
+33.8 nA/um2. Fed at the two ends of a 1,275 um strap only, the middle of a strap
+drops J x pitch x Rsq / width x H^2 / 8, which is 2.9 mV, against 36 mV (3%)
+allowed. The crossings cut that further.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The placer's free area is the rows left after the macros and their halos cut
+them, 1,816,008 um2 (638,364 um2 cut from 2,454,372 um2), less the soft
+blockages of about 91,000 um2 that it counts as blocked. The cells then fill
+about 0.60 of it, against 0.43 in the release, so the release's density of 0.60
+does not fit. We chose 0.65 for the derivative: it lets global placement
+spread the cells nearly evenly, with room in each bin for the tree and repair
+cells. Those took the release from 1,039,000 um2 to about 1,171,000 um2, which
+would fill about 68% of this free area. Routability is judged at the first
+global route, before any detailed routing.
+
+Checks
+~~~~~~
+
+``make floorplan-check VARIANT=compact`` holds the derivative to
+``signoff/monazite_dem_compact.limits.toml`` and its own reference. In place of
+the 52% rule and the aspect setting, the outline check holds the die to the
+slot within 1 nm and to the limits' die area, the core origin to (11.52,
+11.34) um, each far margin to three rows plus less than one row or site, and
+every row to the site and track grid. Utilization is reported for
+information. ``make floorplan-slot-fails VARIANT=compact`` requires the check
+to fail on ``tests/cases/floorplan_slot_even_margins.def``, the same die with
+the leftover split evenly (written by ``scripts/make_floorplan_case.py --case
+even_margins``), and ``make floorplan-reference-fails VARIANT=compact`` on its
+reference with ``smp_valid`` moved by 10 um. The release's check, run on the
+derivative's grid stage, fails it on the 52% rule (65.6% against at most 53%)
+and on the die and the ports that moved from release 1.1's places.
