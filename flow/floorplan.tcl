@@ -187,15 +187,20 @@ foreach inst $macros {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # The pins stand about 2 um apart along a macro's edge. A soft blockage beyond the halo
-# (pin_escape deep) keeps the global placer out of the band where they leave on Metal2 and
-# turn onto Metal3, while buffers may still be legalized there. The capture registers go
-# just beyond it, because a read data pin drives at most 0.06 pF.
+# keeps the global placer out of the band where they leave on Metal2 and turn onto Metal3,
+# while buffers may still be legalized there. The capture registers go just beyond it,
+# because a read data pin drives at most 0.06 pF. The variant sets the band's depth for
+# each kind of macro.
 proc soft_blockage {x1 y1 x2 y2} {
   set blockage [odb::dbBlockage_create $::block [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]]
   $blockage setSoft
 }
 foreach inst $macros {
   set box [$inst getBBox]
+  set pin_escape $survivor_pin_escape
+  if {[lsearch -exact $burst_buffers $inst] >= 0} {
+    set pin_escape $buffer_pin_escape
+  }
   if {[$inst getOrient] eq "MX"} {
     set y1 [expr {[to_um [$box yMax]] + $halo}]
     set y2 [expr {$y1 + $pin_escape}]

@@ -53,6 +53,7 @@ PDN_DB := $(BUILD_DIR)/pdn/$(LAYOUT_TOP)_pdn.odb
 PLACE_DB := $(BUILD_DIR)/place/$(LAYOUT_TOP)_place.odb
 CTS_DB := $(BUILD_DIR)/cts/$(LAYOUT_TOP)_cts.odb
 ROUTE_DB := $(BUILD_DIR)/route/$(LAYOUT_TOP)_route.odb
+GROUTE_DB := $(BUILD_DIR)/groute/$(LAYOUT_TOP)_groute.odb
 BALANCE_DB := $(BUILD_DIR)/balance/$(LAYOUT_TOP)_balance.odb
 FINAL_DIR := $(BUILD_DIR)/final
 FINAL_DB := $(FINAL_DIR)/$(LAYOUT_TOP).odb
@@ -61,7 +62,7 @@ VIEWS_DIR := $(FINAL_DIR)/views
 VIEW_CORNERS := slow typ fast
 VIEWS := $(VIEWS_DIR)/$(LAYOUT_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LAYOUT_TOP)_$(corner).lib)
 
-.PHONY: floorplan scan pdn place cts route balance finish gds views layout sram-clocks clock-balance-fails floorplan-check \
+.PHONY: floorplan scan pdn place cts route groute balance finish gds views layout sram-clocks clock-balance-fails floorplan-check \
   floorplan-check-fails floorplan-reference-fails floorplan-slot-fails picture FORCE
 
 floorplan: $(FLOORPLAN_DB)
@@ -70,6 +71,7 @@ pdn: $(PDN_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+groute: $(GROUTE_DB)
 balance: $(BALANCE_DB)
 finish: $(FINAL_DB)
 gds: $(FINAL_GDS)
@@ -119,6 +121,17 @@ $(BUILD_DIR)/route/inputs.sha256: $(CTS_DB) FORCE
 
 $(ROUTE_DB): $(BUILD_DIR)/route/inputs.sha256
 	$(call run_stage,route,route)
+
+# GLOBAL ROUTE TRIAL
+# The routing stage up to its repair on global routes, to judge a floorplan by its global
+# routes before any detailed routing.
+$(BUILD_DIR)/groute/inputs.sha256: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) $(LAYOUT_SDC) $(FLOW_DIR)/route.tcl $(call script_settings,$(FLOW_DIR)/route.tcl))
+
+$(GROUTE_DB): export ROUTE_GLOBAL_ONLY = 1
+$(GROUTE_DB): $(BUILD_DIR)/groute/inputs.sha256
+	$(call run_stage,groute,route)
+	@grep -E "^(slow|fast|shift_slow|shift_fast):" $(@D)/groute.rpt
 
 # CLOCK BALANCE
 $(BUILD_DIR)/balance/inputs.sha256: $(ROUTE_DB) FORCE

@@ -38,7 +38,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -offset $top_offset
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} {*}$rail_stack_options
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # MACRO GRID

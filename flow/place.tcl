@@ -11,7 +11,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # FIRST GLOBAL PLACEMENT
 # Not timing driven: the scan flops' data inputs are still open here, and the chains are
 # stitched from these places.
-global_placement -density $place_density
+global_placement -density $place_density {*}$place_options
 write_stage gplace
 
 # SCAN CHAINS
@@ -19,7 +19,7 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 check_endpoints
 
 # SECOND GLOBAL PLACEMENT
-global_placement -density $place_density -incremental -timing_driven
+global_placement -density $place_density -incremental -timing_driven {*}$place_options
 
 # PORT BUFFERS AND REPAIR
 estimate_parasitics -placement

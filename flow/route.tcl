@@ -10,11 +10,16 @@ set_dont_use $dont_use_cells
 propagate_clocks
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# A floorplan trial (make groute) ends after the repair on global routes, before any
+# detailed routing, with its layout and reports in a folder of its own.
+set global_only [expr {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)}]
+set route_dir $build_dir/[expr {$global_only ? "groute" : "route"}]
+
 # GLOBAL ROUTE
 # Metal2 to Metal5 give up 30% of their tracks in the router's estimate, so that the
 # detailed router finds room on tracks that follow the cells' grid.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-global_route -verbose -congestion_report_file $build_dir/route/congestion.rpt
+global_route -verbose -congestion_report_file $route_dir/congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
@@ -29,6 +34,19 @@ repair_antennas $antenna_diode
 check_placement -verbose
 global_connect
 check_supply_pins 0
+
+if {$global_only} {
+  write_stage groute
+  utl::teeFileBegin $route_dir/groute.rpt
+  report_slack $repair_corners
+  report_design_area
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -corner [lindex $repair_corners 0] -group_path_count 20 -format end
+  report_checks -path_delay min -corner [lindex $repair_corners end] -group_path_count 20 -format end
+  report_checks -path_delay max -corner [lindex $repair_corners 0] -fields {slew cap fanout} -digits 3
+  utl::teeFileEnd
+  exit
+}
 
 # DETAILED ROUTE
 # Diodes that the detailed routes still need cost another route each time, so the rounds

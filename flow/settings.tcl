@@ -60,9 +60,8 @@ set capacitance_scale(typ) 1.0
 set capacitance_scale(fast) 0.88
 
 # ROUTING LAYERS
-# Metal2 to Metal5 give up 30% of their tracks in the router's estimate, so that the
-# detailed router finds room on tracks that follow the cells' grid. Placement's congestion
-# estimate uses the same figure.
+# The adjustment holds back a share of the tracks from global routing, in placement's
+# congestion estimate as in the routing stages.
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set routing_adjustment 0.3

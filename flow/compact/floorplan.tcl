@@ -7,9 +7,13 @@ set core_rows 337
 set core_sites 4014
 
 # MACRO CHANNELS
+# The first global route overflowed where the burst buffers' own registers, with no room
+# between the 20 um bands of a shared channel, were placed across the column and wired round
+# it. Bands of 10 um there leave 42.7 um of rows between the facing buffers, against 22.7 um.
 set survivor_channel 80.0
 set buffer_channel 80.0
-set pin_escape 20.0
+set survivor_pin_escape 20.0
+set buffer_pin_escape 10.0
 
 # PORTS
 # Each edge keeps the order of release 1.1's ports, in the bands of this outline.

@@ -13,7 +13,8 @@ set core_sites 4547
 # pins reaches 20 um beyond its halo.
 set survivor_channel 80.0
 set buffer_channel 80.0
-set pin_escape 20.0
+set survivor_pin_escape 20.0
+set buffer_pin_escape 20.0
 
 # PORTS
 # The chip's floorplan holds every port where release 1.1 has it (written from its final DEF).

@@ -1,0 +1,2 @@
+# RAIL STACKS
+set rail_stack_options {}
