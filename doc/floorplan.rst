@@ -351,8 +351,14 @@ between the survivor memories falls from 613.60 to 357.76 um.
 The channels come out as in the release, because the same snapping applies:
 81.56 um in front of the south survivor memories, 77.78 and 81.56 um shared by
 the two burst-buffer pairs, and 79.96 um in front of the north survivor
-memories. Halos (7.56 um) and the 20 um soft blockages in front of the pins
-are the release's. The first global route judges them.
+memories. Halos are the release's 7.56 um, and the soft blockages in front of
+the survivor memories' pins reach 20 um beyond them, as in the release. In the
+burst buffers' shared channels the blockages reach 10 um, which leaves 42.66
+and 46.44 um of rows between the facing buffers, against 22.66 and 26.44 um
+with 20 um bands. With 20 um bands the first global route overflowed where the
+buffers' own registers, finding no room between the bands, were placed across
+the column and wired round it (run record Compact derivative, trial to global
+route).
 
 Pins
 ~~~~
@@ -386,8 +392,13 @@ writes from the floorplan DEF.
 Power grid and IR feeds
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The grid is the release's, with the same layers, widths and pitches. The
-outline holds 19 TopMetal1 straps of each net, from x = 59.42 to 1,929.22 um and
+The grid has the release's layers, widths and pitches. Only the via stacks
+from the rails to the TopMetal1 straps differ: the release's fill the 5 um
+strap with 12 cuts on every layer at every row, which leaves about 4 vertical
+tracks a gcell under each strap, and in the derivative's trials most of the
+global route's overflow stood in those strap columns. The derivative's stacks
+are two cuts wide. With 20 ohm a cut on Via1 to Via4, a stack then has about
+42 ohm, 0.7 mV at the 17 uA that a rail brings it. The outline holds 19 TopMetal1 straps of each net, from x = 59.42 to 1,929.22 um and
 y = 10.71 to 1,285.83 um. The chip feeds them at its TopMetal2 crossings every
 200 um, one pitch in from each strap end, at y = 210.71, 410.71, 610.71, 810.71,
 1,010.71 and 1,085.83 um: 114 points on each net
@@ -413,7 +424,10 @@ does not fit. We chose 0.65 for the derivative: it lets global placement
 spread the cells nearly evenly, with room in each bin for the tree and repair
 cells. Those took the release from 1,039,000 um2 to about 1,171,000 um2, which
 would fill about 68% of this free area. Routability is judged at the first
-global route, before any detailed routing.
+global route, before any detailed routing. Global placement also runs
+routability-driven in the derivative, so that cells swell where the global
+routes are congested, because the first global route overflowed at the mouths
+of the south survivor memories' pin channels.
 
 Checks
 ~~~~~~
