@@ -36,6 +36,8 @@ help:
 	@echo "                equivalence, early sign-off and the floorplan check"
 	@echo "make cases      regenerate tests/cases from the model"
 	@echo "make layout     synthesis to GDS and the hand-off views"
+	@echo "make groute     the routing stage up to its repair on global routes, to judge a floorplan"
+	@echo "VARIANT=compact the compact derivative in build/compact, from the same netlist"
 	@echo "make handoff    every view for the chip team in build/handoff, checked, with a manifest"
 	@echo "make signoff    layout, the whole sign-off runs of both speed grades with the release bars, and the"
 	@echo "                project's own checks at 7.142 ns and 6.25 ns"

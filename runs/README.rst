@@ -243,6 +243,17 @@ give cause and fix for the runs that decided something.
      - not recorded
      - 0
      - 1.16808e6 (record)
+   * - compact derivative, trial to global route with the SRAM tap check
+       relaxed (settings of 1781e9f, uncommitted limit 0.06 ns; see its
+       record)
+     - 1781e9f
+     - global route
+     - +0.385 (global routes)
+     - 0
+     - +0.084 (global routes)
+     - 6 gcell edges
+     - not routed
+     - 1,165,823
 
 Records
 -------
@@ -313,3 +324,7 @@ Records
   each variant, the files that each stage's stamp counts, and the release
   rebuilt from them with its final DEF, netlist, views and hand-off
   constraints byte for byte as before.
+- ``compact_trial.rst``: the compact derivative laid out to its first global
+  route and three attempts at the causes of its overflow, the tree stage's
+  check of the SRAM taps that stops it, and the global route, timing and
+  clock figures reached with that check relaxed.

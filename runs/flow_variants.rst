@@ -89,7 +89,10 @@ equal to its counterpart before:
 Before means the main line's build of commit c4911cc for the layout files,
 compared with ``cmp`` (the database and the SPEF too), and the manifest for
 the hand-off files. The DEF of every stage from the floorplan to routing also
-came out equal to the main line's.
+came out equal to the main line's. The shared scripts changed again for the
+derivative's trial (commit 1781e9f), and the release built from them was
+again equal in all these files (run record Compact derivative, trial to global
+route).
 
 ``make floorplan-check CHECK_STAGE=route`` printed the same lines as the check
 of commit c4911cc on the main line's routed DEF, ending in ``all passed``
