@@ -20,25 +20,21 @@ First global route
 
 With the settings of commit 15c78ef (density 0.65, the release's channels,
 bands and grid) and the routing stage's stop of commit 1781e9f, placement and
-the tree took 2 min 47 s and the global route 41 s. The placer read:
-
-::
-
-    [INFO GPL-1003] Available Free Area       1722053.1416
-    [INFO GPL-1004] Minimum Feasible Density        0.6033 (cell_area / free_area)
-
-which is the 0.60 of the floorplan notes, so the release's density of 0.60
-would not have fitted. Timing met at the global route:
+the tree took 2 min 47 s and the global route 41 s. The placer's log gave a
+free area of 1,722,053 um2 for 1,039,000 um2 of cells, a least density of
+0.6033, which is the 0.60 of the floorplan notes, so the release's density of
+0.60 would not have fitted. Timing met at the global route, as the stage's
+report gives it:
 
 ::
 
     slow: setup worst 0.187 ns, total 0.000 ns; hold worst 0.226 ns, total 0.000 ns
     fast: setup worst 1.791 ns, total 0.000 ns; hold worst 0.088 ns, total 0.000 ns
-    [INFO GRT-9010] 13 gcell edges exceed the adjusted capacity by 14 tracks; all have free tracks.
-    [INFO GRT-9010] 11 gcell edges exceed the adjusted capacity by 11 tracks; all have free tracks.
 
-The second line of overflow is that of the incremental route after the
-repair. The congestion report placed the overflow at three kinds of places:
+The global route left 13 gcell edges over their adjusted capacity, by 14
+tracks in all, and the incremental route after the repair 11 edges by 11
+tracks. Every such edge still had free tracks beyond the 30% held back. The
+congestion report placed the overflow at three kinds of places:
 at the south-east corner of the burst-buffer column and the mouth of the
 south-west survivor memory's pin channel under it (x = 410 to 432 um,
 y = 158 to 209 um), in the die's west margin at the column's south-west corner
@@ -137,11 +133,11 @@ From the copy of commit 1781e9f's settings with ``sram_clock_spread_limit
 
     slow: setup worst 0.385 ns, total 0.000 ns; hold worst 0.199 ns, total 0.000 ns
     fast: setup worst 1.808 ns, total 0.000 ns; hold worst 0.084 ns, total 0.000 ns
-    Design area 1736499 um^2 71% utilization.
-    [INFO GRT-9010] 10 gcell edges exceed the adjusted capacity by 10 tracks; all have free tracks.
-    [INFO GRT-9010] 6 gcell edges exceed the adjusted capacity by 6 tracks; all have free tracks.
 
-The cells, 1,165,823 um2 at this stage, fill 67.7% of the placer's free area.
+The global route left 10 gcell edges over their adjusted capacity by one track
+each, and the incremental route after the repair 6. The design area was
+1,736,499 um2 with the macros, so the cells, 1,165,823 um2 at this stage, fill
+67.7% of the placer's free area.
 The worst setup paths end in lanes 0 and 1 and the gain unit
 (``g_lane[1].u_lane.s4_phase_q[9]``, ``u_gain.k4_lane_f_q[0]``, +0.39 ns), and
 the worst hold paths at SRAM inputs (``u_smem3.u_mem/A_DIN[62]``, +0.08 ns).
