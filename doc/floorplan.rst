@@ -424,7 +424,10 @@ does not fit. We chose 0.65 for the derivative: it lets global placement
 spread the cells nearly evenly, with room in each bin for the tree and repair
 cells. Those took the release from 1,039,000 um2 to about 1,171,000 um2, which
 would fill about 68% of this free area. Routability is judged at the first
-global route, before any detailed routing. Global placement also runs
+global route, before any detailed routing. The placer's own figures agree: a
+free area of 1,722,053 um2 and a least density of 0.603 with 20 um bands
+everywhere, and 1,737,802 um2 and 0.598 with the 10 um bands of the burst
+buffers (placement stage of commits 15c78ef and 1781e9f). Global placement also runs
 routability-driven in the derivative, so that cells swell where the global
 routes are congested, because the first global route overflowed at the mouths
 of the south survivor memories' pin channels.
