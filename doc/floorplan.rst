@@ -398,8 +398,10 @@ strap with 12 cuts on every layer at every row, which leaves about 4 vertical
 tracks a gcell under each strap, and in the derivative's trials most of the
 global route's overflow stood in those strap columns. The derivative's stacks
 are two cuts wide. With 20 ohm a cut on Via1 to Via4, a stack then has about
-42 ohm, 0.7 mV at the 17 uA that a rail brings it. The outline holds 19 TopMetal1 straps of each net, from x = 59.42 to 1,929.22 um and
-y = 10.71 to 1,285.83 um. The chip feeds them at its TopMetal2 crossings every
+42 ohm, 0.7 mV at the 17 uA that a rail brings it.
+
+The outline holds 19 TopMetal1 straps of each net, from x = 59.42 to
+1,929.22 um and y = 10.71 to 1,285.83 um. The chip feeds them at its TopMetal2 crossings every
 200 um, one pitch in from each strap end, at y = 210.71, 410.71, 610.71, 810.71,
 1,010.71 and 1,085.83 um: 114 points on each net
 (``signoff/ir_sources_compact.toml``). The fragment with the strap ends alone
@@ -418,8 +420,8 @@ Placement density
 
 The placer's free area is the rows left after the macros and their halos cut
 them, 1,816,008 um2 (638,364 um2 cut from 2,454,372 um2), less the soft
-blockages of about 91,000 um2 that it counts as blocked. The cells then fill
-about 0.60 of it, against 0.43 in the release, so the release's density of 0.60
+blockages that it counts as blocked, about 94,000 um2 with 20 um bands. The
+cells then fill about 0.60 of it, against 0.43 in the release, so the release's density of 0.60
 does not fit. We chose 0.65 for the derivative: it lets global placement
 spread the cells nearly evenly, with room in each bin for the tree and repair
 cells. Those took the release from 1,039,000 um2 to about 1,171,000 um2, which
@@ -427,8 +429,8 @@ would fill about 68% of this free area. Routability is judged at the first
 global route, before any detailed routing. The placer's own figures agree: a
 free area of 1,722,053 um2 and a least density of 0.603 with 20 um bands
 everywhere, and 1,737,802 um2 and 0.598 with the 10 um bands of the burst
-buffers (placement stage of commits 15c78ef and 1781e9f). Global placement also runs
-routability-driven in the derivative, so that cells swell where the global
+buffers (placement stage of commits 15c78ef and 1781e9f). Global placement
+also runs routability-driven in the derivative, so that cells swell where the global
 routes are congested, because the first global route overflowed at the mouths
 of the south survivor memories' pin channels.
 
