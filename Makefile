@@ -2,6 +2,13 @@
 
 .DEFAULT_GOAL := help
 
+# LAYOUT VARIANT
+# The release, or VARIANT=compact for the second chip's slot. Each variant has its own
+# layout settings in flow/VARIANT/ and its own build folder, and lays out the same
+# synthesized netlist. Its make settings come first, so that they hold in every include.
+VARIANT ?= release
+include flow/$(VARIANT)/variant.mk
+
 # SPEED GRADE
 # The own checks run at CORE_PERIOD_NS: 7.142 ns for the 140 MHz grade, 6.25 ns for the 160 MHz grade.
 CORE_PERIOD_NS ?= 7.142
@@ -19,7 +26,7 @@ include flow/handoff.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG = signoff/monazite_dem.toml
+CONFIG ?= signoff/monazite_dem.toml
 CONFIG_160 = signoff/monazite_dem_160.toml
 SIGNOFF_JOBS ?= 4
 
@@ -29,6 +36,8 @@ help:
 	@echo "                equivalence, early sign-off and the floorplan check"
 	@echo "make cases      regenerate tests/cases from the model"
 	@echo "make layout     synthesis to GDS and the hand-off views"
+	@echo "make groute     the routing stage up to its repair on global routes, to judge a floorplan"
+	@echo "VARIANT=compact the compact derivative in build/compact, from the same netlist"
 	@echo "make handoff    every view for the chip team in build/handoff, checked, with a manifest"
 	@echo "make signoff    layout, the whole sign-off runs of both speed grades with the release bars, and the"
 	@echo "                project's own checks at 7.142 ns and 6.25 ns"
@@ -142,6 +151,6 @@ signoff-160: layout
 .PHONY: readme-picture
 readme-picture: $(FINAL_DB)
 	$(KLAYOUT_PYTHON) $(FLOW_DIR)/readme_picture.py --def $(FINAL_DIR)/$(TOP).def \
-	  --views $(FINAL_DIR)/layout_views.txt --settings $(FLOW_SETTINGS) --out doc/images/$(TOP).png \
+	  --views $(FINAL_DIR)/layout_views.txt --settings $(call stage_settings,floorplan) --out doc/images/$(TOP).png \
 	  > $(BUILD_DIR)/readme-picture.log 2>&1 || { tail -20 $(BUILD_DIR)/readme-picture.log; exit 1; }
 	@cat $(BUILD_DIR)/readme-picture.log
