@@ -3,7 +3,7 @@ HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_CHECK_DIR ?= $(BUILD_DIR)/handoff_checks
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_GRADES := 140 160
+HANDOFF_GRADES ?= 140 160
 HANDOFF_SDC_func := constraints/func.sdc
 HANDOFF_SDC_shift := constraints/shift.sdc
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -21,8 +21,8 @@ HANDOFF_PERIOD_shift = $(SHIFT_PERIOD)
 HANDOFF_GRADE_OPTIONS := $(foreach grade,$(HANDOFF_GRADES),--grade $(grade):$(GRADE_PERIOD_$(grade)))
 
 # make power writes these at each grade's period, in the folders of the grade's own checks.
-HANDOFF_POWER_DIR_140 := $(BUILD_DIR)/power
-HANDOFF_POWER_DIR_160 := $(BUILD_DIR)/power_160
+HANDOFF_POWER_DIR_140 ?= $(BUILD_DIR)/power
+HANDOFF_POWER_DIR_160 ?= $(BUILD_DIR)/power_160
 HANDOFF_POWER_NAMES := idle.rpt one_slot.rpt four_slots.rpt
 
 HANDOFF_GDS := $(HANDOFF_DIR)/$(LAYOUT_TOP).gds

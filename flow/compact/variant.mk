@@ -11,3 +11,6 @@ REFERENCE_DEF ?= $(BUILD_DIR)/floorplan/monazite_dem_floorplan.def
 REFERENCE_SOURCE := floorplan DEF
 REFERENCE_TITLE ?= the compact derivative, written from its own settings
 IR_FEEDS := ir_sources_compact
+# The hand-off carries the 160 MHz grade alone, with the power reports of the own checks at 6.25 ns.
+HANDOFF_GRADES := 160
+HANDOFF_POWER_DIR_160 := $(BUILD_DIR)/power
