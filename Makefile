@@ -98,9 +98,15 @@ early: place
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/place/$(TOP)_place.def --out $(BUILD_DIR)/signoff_early
 
 # LANDING CHECKS
-.PHONY: test
+# The compact derivative is taken through placement, with its own floorplan check, the slot's bad input and
+# early sign-off, after the release's checks, since it places the release's synthesized netlist.
+.PHONY: test compact-test
 test: check-cases model-test check-design-grades check-design-grades-fails function bench-160 bench-period-sweep-fails \
   place equivalence early floorplan-check floorplan-check-fails floorplan-reference-fails test-enables test-enables-fails
+	$(MAKE) compact-test
+
+compact-test:
+	$(MAKE) VARIANT=compact place early floorplan-check floorplan-slot-fails floorplan-reference-fails
 
 # SIGN-OFF
 .PHONY: own-checks signoff
