@@ -1,6 +1,9 @@
 # COMPACT DERIVATIVE
 # The release's synthesized netlist in the second chip's slot, judged at 160 MHz only.
-BUILD_DIR ?= build/compact
+# A sub-make inherits the release's folder through the environment, so only the command line overrides this one.
+ifneq ($(origin BUILD_DIR),command line)
+BUILD_DIR := build/compact
+endif
 SYNTH_DIR ?= build/synth
 CORE_PERIOD_NS ?= 6.25
 CONFIG ?= signoff/monazite_dem_compact.toml
