@@ -17,3 +17,4 @@ IR_FEEDS := ir_sources_compact
 # The hand-off carries the 160 MHz grade alone, with the power reports of the own checks at 6.25 ns.
 HANDOFF_GRADES := 160
 HANDOFF_POWER_DIR_160 := $(BUILD_DIR)/power
+CLOCK_TREE_LABEL := compact derivative
