@@ -154,9 +154,10 @@ signoff-160: layout
 
 # DOCUMENT PICTURE
 # The README's picture of the final layout, committed with this rule as its generator.
+README_PICTURE ?= doc/images/$(TOP).png
 .PHONY: readme-picture
 readme-picture: $(FINAL_DB)
 	$(KLAYOUT_PYTHON) $(FLOW_DIR)/readme_picture.py --def $(FINAL_DIR)/$(TOP).def \
-	  --views $(FINAL_DIR)/layout_views.txt --settings $(call stage_settings,floorplan) --out doc/images/$(TOP).png \
+	  --views $(FINAL_DIR)/layout_views.txt --settings $(call stage_settings,floorplan) --out $(README_PICTURE) \
 	  > $(BUILD_DIR)/readme-picture.log 2>&1 || { tail -20 $(BUILD_DIR)/readme-picture.log; exit 1; }
 	@cat $(BUILD_DIR)/readme-picture.log

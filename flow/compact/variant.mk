@@ -18,3 +18,4 @@ IR_FEEDS := ir_sources_compact
 HANDOFF_GRADES := 160
 HANDOFF_POWER_DIR_160 := $(BUILD_DIR)/power
 CLOCK_TREE_LABEL := compact derivative
+README_PICTURE := doc/images/monazite_dem_compact.png
