@@ -244,33 +244,71 @@ proc arrival {iterm} {
 proc loads {net} {
   expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}
 }
+# A variant may keep the taps off the clock gates' outputs and let SRAMs of one branch share
+# a tap. The gates drive weakly, and a tap on a gate's output delays its whole branch by about
+# 0.02 ns. A tap then hangs on the output of the branch's first buffer at the earliest.
+set sram_tap_sharing [expr {[info exists sram_tap_sharing] && $sram_tap_sharing}]
+set sram_taps_off_gates [expr {[info exists sram_taps_off_gates] && $sram_taps_off_gates}]
+proc driven_by_gate {net} {
+  set driver [driver_of $net]
+  expr {$driver ne "NULL" && [[[$driver getInst] getMaster] findMTerm GCLK] ne "NULL"}
+}
+proc shared_tap {nets} {
+  foreach net $nets {
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match sram_clock_*_tap_buffer [[$iterm getInst] getName]]} {
+        return [$iterm getInst]
+      }
+    }
+  }
+  return NULL
+}
 proc attach_sram {inst net} {
   set pin [$inst findITerm A_CLK]
   set driver [[driver_of $net] getInst]
   lassign [$pin getAvgXY] found pin_x pin_y
-  lassign [$driver getLocation] x y
-  set reach [expr {$::sram_clock_reach * [$::block getDbUnitsPerMicron]}]
-  set near [expr {abs($x - $pin_x) + abs($y - $pin_y) <= $reach}]
   set input NULL
   if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
     set input [[$driver findITerm A] getNet]
+    if {$::sram_taps_off_gates && [driven_by_gate $input]} {
+      set input NULL
+    }
   }
-  if {$input eq "NULL" || [loads $input] >= $::max_fanout} {
-    set input $net
+  set tap NULL
+  if {$::sram_tap_sharing} {
+    set tap [shared_tap [list $input $net]]
   }
-  if {[loads $input] >= $::max_fanout} {
-    return NULL
+  if {$tap ne "NULL"} {
+    set name sram_clock_[incr ::sram_clock_buffers]
+    set tap_net [[$tap findITerm X] getNet]
+    if {[loads $tap_net] >= $::max_fanout} {
+      return NULL
+    }
+    set origin $tap
+  } else {
+    if {$input eq "NULL" || [loads $input] >= $::max_fanout} {
+      set input $net
+    }
+    if {[loads $input] >= $::max_fanout} {
+      return NULL
+    }
+    set name sram_clock_[incr ::sram_clock_buffers]
+    set tap [place_clock_buffer $::sram_tap_buffer $name\_tap_buffer $driver]
+    set tap_net [odb::dbNet_create $::block $name\_tap]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $input
+    [$tap findITerm X] connect $tap_net
+    set origin $driver
   }
-  set name sram_clock_[incr ::sram_clock_buffers]
-  set tap [place_clock_buffer $::sram_tap_buffer $name\_tap_buffer $driver]
-  set tap_net [odb::dbNet_create $::block $name\_tap]
-  $tap_net setSigType CLOCK
-  [$tap findITerm A] connect $input
-  [$tap findITerm X] connect $tap_net
-  if {$near} {
+  lassign [$origin getLocation] x y
+  set reach [expr {$::sram_clock_reach * [$::block getDbUnitsPerMicron]}]
+  if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} {
     $pin connect $tap_net
   } else {
-    set buffer [place_clock_buffer $::sram_clock_buffer $name\_buffer $driver]
+    set buffer [place_clock_buffer $::sram_clock_buffer $name\_buffer $origin]
     set clock_net [odb::dbNet_create $::block $name]
     $clock_net setSigType CLOCK
     [$buffer findITerm A] connect $tap_net
@@ -286,19 +324,20 @@ proc place_clock_buffer {master_name name driver} {
   $buffer setPlacementStatus PLACED
   return $buffer
 }
+# A shared tap stays while another SRAM still hangs on it.
 proc detach_sram {inst tap} {
-  [$inst findITerm A_CLK] disconnect
+  set pin [$inst findITerm A_CLK]
+  set clock_net [$pin getNet]
+  $pin disconnect
   set tap_net [[$tap findITerm X] getNet]
-  foreach iterm [$tap_net getITerms] {
-    set load [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sram_clock_*_buffer [$load getName]]} {
-      set clock_net [[$load findITerm X] getNet]
-      odb::dbInst_destroy $load
-      odb::dbNet_destroy $clock_net
-    }
+  if {$clock_net ne $tap_net} {
+    odb::dbInst_destroy [[driver_of $clock_net] getInst]
+    odb::dbNet_destroy $clock_net
   }
-  odb::dbInst_destroy $tap
-  odb::dbNet_destroy $tap_net
+  if {[loads $tap_net] == 0} {
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $tap_net
+  }
 }
 
 proc register_arrivals {clock} {
@@ -335,6 +374,9 @@ foreach {inst root_name} $sram_roots {
   }
   set target [expr {$register_sum / max($registers, 1) - $sram_clock_advance}]
 
+  if {$sram_taps_off_gates} {
+    set taps [lmap net $taps {expr {[driven_by_gate $net] ? [continue] : $net}}]
+  }
   set early {}
   foreach net $taps {
     set driver_arrival [arrival [driver_of $net]]
@@ -345,6 +387,9 @@ foreach {inst root_name} $sram_roots {
   set candidates [lmap entry [lsort -real -decreasing -index 0 $early] {lindex $entry 1}]
   if {![llength $candidates]} {
     set candidates [list [$block findNet $root_name]]
+    if {$sram_taps_off_gates && [llength $taps]} {
+      set candidates [lrange $taps 0 0]
+    }
   }
   set best NULL
   set best_miss 1e30
@@ -363,7 +408,10 @@ foreach {inst root_name} $sram_roots {
   if {$best eq "NULL"} {
     utl::error FLW 52 "[$inst getName] finds no clock net of its branch below the fanout limit"
   }
-  attach_sram $inst $best
+  set tap [attach_sram $inst $best]
+  if {[$tap getName] ne "sram_clock_${sram_clock_buffers}_tap_buffer"} {
+    utl::info FLW 59 "[$inst getName] shares the tap [$tap getName] on [[[$tap findITerm A] getNet] getName]"
+  }
   set clock_arrival [arrival [$inst findITerm A_CLK]]
   utl::info FLW 50 [format "%s: clock at %.2f ns, registers of its branch at %.2f ns" \
     [$inst getName] $clock_arrival [expr {$target + $sram_clock_advance}]]
