@@ -10,7 +10,9 @@ set core_sites 4014
 # The first global route overflowed where the burst buffers' own registers, with no room
 # between the 20 um bands of a shared channel, were placed across the column and wired round
 # it. Bands of 10 um there leave 42.7 um of rows between the facing buffers, against 22.7 um.
-set survivor_channel 80.0
+# The column's end channels carry about twice the release's nets through their mouths, so
+# each takes 20 um from the gap between the pairs, which keeps 200 um for the west ports.
+set survivor_channel 100.0
 set buffer_channel 80.0
 set survivor_pin_escape 20.0
 set buffer_pin_escape 10.0
