@@ -62,7 +62,7 @@ VIEWS_DIR := $(FINAL_DIR)/views
 VIEW_CORNERS := slow typ fast
 VIEWS := $(VIEWS_DIR)/$(LAYOUT_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LAYOUT_TOP)_$(corner).lib)
 
-.PHONY: floorplan scan pdn place cts route groute balance finish gds views layout sram-clocks clock-balance-fails floorplan-check \
+.PHONY: floorplan scan pdn place cts route groute groute-sram-pins-fails balance finish gds views layout sram-clocks clock-balance-fails floorplan-check \
   floorplan-check-fails floorplan-reference-fails floorplan-slot-fails picture FORCE
 
 floorplan: $(FLOORPLAN_DB)
@@ -132,6 +132,17 @@ $(GROUTE_DB): export ROUTE_GLOBAL_ONLY = 1
 $(GROUTE_DB): $(BUILD_DIR)/groute/inputs.sha256
 	$(call run_stage,groute,route)
 	@grep -E "^(slow|fast|shift_slow|shift_fast):" $(@D)/groute.rpt
+
+# The stage must stop on a slew violation at an SRAM pin, here with the design's slew limit
+# lowered to 0.05 ns after the repair, in a folder of its own.
+groute-sram-pins-fails: $(CTS_DB)
+	@mkdir -p $(BUILD_DIR)/groute_fails
+	@if ROUTE_GLOBAL_ONLY=1 ROUTE_DIR=$(BUILD_DIR)/groute_fails SRAM_PIN_SLEW_NS=0.05 \
+	    $(PNR_RUN) $(FLOW_DIR)/route.tcl > $(BUILD_DIR)/groute_fails/groute.log 2>&1; then \
+	  echo "the routing stage passed slew violations at SRAM pins"; exit 1; \
+	else \
+	  grep "FLW-0088" $(BUILD_DIR)/groute_fails/groute.log; \
+	fi
 
 # CLOCK BALANCE
 $(BUILD_DIR)/balance/inputs.sha256: $(ROUTE_DB) FORCE

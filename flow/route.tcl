@@ -14,11 +14,16 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # detailed routing, with its layout and reports in a folder of its own.
 set global_only [expr {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)}]
 set route_dir $build_dir/[expr {$global_only ? "groute" : "route"}]
+if {[info exists ::env(ROUTE_DIR)]} {
+  set route_dir $::env(ROUTE_DIR)
+}
 
 # GLOBAL ROUTE
 # Metal2 to Metal5 give up 30% of their tracks in the router's estimate, so that the
-# detailed router finds room on tracks that follow the cells' grid.
+# detailed router finds room on tracks that follow the cells' grid. The router writes its
+# congestion report only where edges overflow, so an earlier run's report is removed.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+file delete -force $route_dir/congestion.rpt
 global_route -verbose -congestion_report_file $route_dir/congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
@@ -35,8 +40,33 @@ check_placement -verbose
 global_connect
 check_supply_pins 0
 
+# SRAM PINS
+# A slew or capacitance violation at an SRAM pin stops the stage after the repair on global
+# routes, since the detailed route only lengthens such a wire and sign-off holds the pin to
+# the macro's own limit. The bad-input target lowers the design's slew limit first.
+proc check_sram_pins {} {
+  if {[info exists ::env(SRAM_PIN_SLEW_NS)]} {
+    set_max_transition $::env(SRAM_PIN_SLEW_NS) [current_design]
+  }
+  set block [ord::get_db_block]
+  with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators}
+  set sram_pins {}
+  foreach line [split $violators "\n"] {
+    if {![regexp {^((\S+)/\S+)\s.*VIOLATED} $line -> pin name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      lappend sram_pins $pin
+    }
+  }
+  if {[llength $sram_pins]} {
+    utl::error FLW 88 "[llength $sram_pins] slew or capacitance violations at SRAM pins on global routes,\
+      such as [lindex $sram_pins 0]"
+  }
+}
+
 if {$global_only} {
-  write_stage groute
   utl::teeFileBegin $route_dir/groute.rpt
   report_slack $repair_corners
   report_design_area
@@ -45,8 +75,11 @@ if {$global_only} {
   report_checks -path_delay min -corner [lindex $repair_corners end] -group_path_count 20 -format end
   report_checks -path_delay max -corner [lindex $repair_corners 0] -fields {slew cap fanout} -digits 3
   utl::teeFileEnd
+  check_sram_pins
+  write_stage groute
   exit
 }
+check_sram_pins
 
 # DETAILED ROUTE
 # Diodes that the detailed routes still need cost another route each time, so the rounds
