@@ -103,9 +103,11 @@ test: check-cases model-test check-design-grades check-design-grades-fails funct
   place equivalence early floorplan-check floorplan-check-fails floorplan-reference-fails test-enables test-enables-fails
 
 # SIGN-OFF
+# A variant's make settings may list its own checks, which then run in its build folder.
+OWN_CHECKS ?= scan-shift scan-shift-fails scan-capture scan-capture-fails test-enables test-enables-fails xprop xprop-fails \
+  power power-check-fails formal-mutants formal-units formal-units-fails clock-balance-fails
 .PHONY: own-checks signoff
-own-checks: layout scan-shift scan-shift-fails scan-capture scan-capture-fails test-enables test-enables-fails xprop xprop-fails power power-check-fails \
-  formal-mutants formal-units formal-units-fails clock-balance-fails
+own-checks: layout $(OWN_CHECKS)
 	$(MAKE) floorplan-check floorplan-reference-fails CHECK_STAGE=route
 
 # Both speed grades judge the same layout. Their whole runs go one after the other, with the release bars unless

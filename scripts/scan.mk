@@ -51,7 +51,7 @@ scan-shift-fails:
 # before scan insertion finds for the flops the random ones leave unchanged. That netlist, with the same
 # states set in its flops, gives the expected bits.
 CAPTURE_NETLIST ?= $(BUILD_DIR)/final/$(TOP).v
-CAPTURE_REFERENCE ?= $(BUILD_DIR)/synth/$(TOP).v
+CAPTURE_REFERENCE ?= $(SYNTH_DIR)/$(TOP).v
 CAPTURE_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CAPTURE_PATTERNS ?= 256
 CAPTURE_SEED ?= 1
@@ -123,7 +123,7 @@ xprop-fails:
 # The scan step joins a clock gate whose test enable is tied low to scan_en, which would hide
 # an RTL gate that stops shift. Synthesis infers no gates, so every gate of its netlist must
 # already take scan_en.
-TEST_ENABLE_NETLIST ?= $(BUILD_DIR)/synth/$(TOP).v
+TEST_ENABLE_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 .PHONY: test-enables test-enables-fails
 test-enables: $(TEST_ENABLE_NETLIST)
 	$(PYTHON) scripts/check_test_enables.py --netlist $(TEST_ENABLE_NETLIST) --period-ns $(CORE_PERIOD_NS)

@@ -11,3 +11,10 @@ REFERENCE_DEF ?= $(BUILD_DIR)/floorplan/monazite_dem_floorplan.def
 REFERENCE_SOURCE := floorplan DEF
 REFERENCE_TITLE ?= the compact derivative, written from its own settings
 IR_FEEDS := ir_sources_compact
+CLOCK_TREE_LABEL ?= compact derivative
+
+# OWN CHECKS
+# The layout's checks at 6.25 ns, in this build folder. The RTL's formal checks are the
+# release's, since the netlist is the same.
+OWN_CHECKS := scan-shift scan-shift-fails scan-capture scan-capture-fails test-enables test-enables-fails xprop xprop-fails \
+  power power-check-fails clock-balance-fails clock-tree floorplan-slot-fails
