@@ -293,7 +293,8 @@ release's synthesized netlist unchanged with the same scripts and settings of
 its own (``flow/compact/``, ``make layout VARIANT=compact``, built in
 ``build/compact``). Its outline comes from the second chip's slot, not from the
 52% rule of the release. The figures below come from the floorplan and grid
-stages of commit 15c78ef unless a run is named.
+stages of commit 15c78ef, and those of the column and the channels from commit
+6a5d49f, unless a run is named.
 
 Outline
 ~~~~~~~
@@ -335,30 +336,58 @@ u_smem0    (11.52, 1,166.42)     north-west   R0
 u_smem1    (1,153.76, 1,166.42)  north-east   R0
 u_smem2    (11.52, 11.34)        south-west   MX
 u_smem3    (1,153.76, 11.34)     south-east   MX
-u_bbuf0    (11.52, 211.68)       west column  MX
-u_bbuf1    (11.52, 408.24)       west column  R0
-u_bbuf2    (11.52, 767.34)       west column  MX
-u_bbuf3    (11.52, 967.68)       west column  R0
+u_bbuf0    (11.52, 230.58)       west column  MX
+u_bbuf1    (11.52, 427.14)       west column  R0
+u_bbuf2    (11.52, 748.44)       west column  MX
+u_bbuf3    (11.52, 948.78)       west column  R0
 =========  ====================  ===========  ===========
 
-The column sum is the core height less two survivor memories with their
-80 um channels, four burst buffers and two shared 80 um channels:
-1,273.86 - 2 x 198.78 - 4 x 118.78 - 160 = 241.18 um between the pairs, against
-415.06 um in the release. After each macro is snapped to the row grid, 240.32 um
-stand between the upper edge of u_bbuf1 and the lower edge of u_bbuf2. The gap
-between the survivor memories falls from 613.60 to 357.76 um.
+The channels at the two ends of the column are 100 um deep, against the
+release's 80 um, because in the trials their mouths carried about twice the
+release's nets. The column sum is the core height less two survivor memories
+with their 100 um channels, four burst buffers and two shared 80 um channels:
+1,273.86 - 2 x 218.78 - 4 x 118.78 - 160 = 201.18 um between the pairs, against
+415.06 um in the release. After each macro is snapped to the row grid, 202.52 um
+stand between the upper edge of u_bbuf1 and the lower edge of u_bbuf2, which
+still holds the 100.80 um span of the west ports and two halos. The gap between
+the survivor memories falls from 613.60 to 357.76 um.
 
-The channels come out as in the release, because the same snapping applies:
-81.56 um in front of the south survivor memories, 77.78 and 81.56 um shared by
-the two burst-buffer pairs, and 79.96 um in front of the north survivor
-memories. Halos are the release's 7.56 um, and the soft blockages in front of
-the survivor memories' pins reach 20 um beyond them, as in the release. In the
-burst buffers' shared channels the blockages reach 10 um, which leaves 42.66
-and 46.44 um of rows between the facing buffers, against 22.66 and 26.44 um
-with 20 um bands. With 20 um bands the first global route overflowed where the
-buffers' own registers, finding no room between the bands, were placed across
-the column and wired round it (run record Compact derivative, trial to global
-route).
+After snapping, the channels are 100.46 um in front of the south survivor
+memories, 77.78 and 81.56 um shared by the two burst-buffer pairs, and 98.86 um
+in front of the north-west survivor memory. Halos are the release's 7.56 um,
+and the soft blockages in front of the survivor memories' pins reach 20 um
+beyond them, as in the release. In the burst buffers' shared channels the
+blockages reach 10 um, which leaves 42.66 and 46.44 um of rows between the
+facing buffers, against 22.66 and 26.44 um with 20 um bands. With 20 um bands
+the first global route overflowed where the buffers' own registers, finding no
+room between the bands, were placed across the column and wired round it (run
+record Compact derivative, trial to global route).
+
+Pin registers and channel density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers that drive an SRAM's inputs or capture its outputs, with the
+clock gates that clock only them, are placed in a region just beyond the soft
+blockage in front of the SRAM's pins. The placement script finds them from the
+macro's pins and finds the side from its orientation. A region is as deep as
+its cells need at half density, in whole rows, and two facing burst buffers
+split their channel at the row nearest its middle. The placer keeps other cells
+out of a region, so the regions are kept small:
+
+=====================  ==============  ==============  ==========  ======
+Macros                 Cells (each)    Area (um2)      Depth (um)  Fill
+=====================  ==============  ==============  ==========  ======
+u_bbuf0 to u_bbuf2     78              4,855           18.90       62%
+u_bbuf3                78              4,855           22.68       51%
+u_smem0 to u_smem3     141             8,889           22.68       50%
+=====================  ==============  ==============  ==========  ======
+
+The rest of the two end channels, from the core edge to the column's east halo,
+is held to 50% density by a partial blockage, so that mainly the traceback
+engines and the buffers of the macros' own nets are placed there. In the first
+trial the south channel held 329 synthesized logic cells, lane and scheduler
+cells among them, and 47 SRAM inputs were driven from registers behind their
+macro, through the die's west margin (design review, K-7 and K-8).
 
 Pins
 ~~~~
@@ -374,7 +403,7 @@ from the one before, with its centre 0.36 um inside the die:
 =======================  =====  ======  =====================  ======================
 Ports                    Edge   Layer   Band (um)              Placed (um)
 =======================  =====  ======  =====================  ======================
-35 ``smp_*``             west   Metal3  y 527.02 to 767.34     y 596.82 to 697.62
+35 ``smp_*``             west   Metal3  y 545.92 to 748.44     y 596.82 to 697.62
 70 ``frm_*``, ``trk_*``  east   Metal3  y 490.77 to 809.23     y 572.04 to 727.44
 88 ``ahb_*``, ``hclk``,  north  Metal2  x 803.56 to 1,146.20   x 804.96 to 1,144.32
 ``hresetn``
@@ -420,19 +449,72 @@ Placement density
 
 The placer's free area is the rows left after the macros and their halos cut
 them, 1,816,008 um2 (638,364 um2 cut from 2,454,372 um2), less the soft
-blockages that it counts as blocked, about 94,000 um2 with 20 um bands. The
-cells then fill about 0.60 of it, against 0.43 in the release, so the release's density of 0.60
-does not fit. We chose 0.65 for the derivative: it lets global placement
-spread the cells nearly evenly, with room in each bin for the tree and repair
-cells. Those took the release from 1,039,000 um2 to about 1,171,000 um2, which
-would fill about 68% of this free area. Routability is judged at the first
-global route, before any detailed routing. The placer's own figures agree: a
-free area of 1,722,053 um2 and a least density of 0.603 with 20 um bands
-everywhere, and 1,737,802 um2 and 0.598 with the 10 um bands of the burst
-buffers (placement stage of commits 15c78ef and 1781e9f). Global placement
-also runs routability-driven in the derivative, so that cells swell where the global
-routes are congested, because the first global route overflowed at the mouths
-of the south survivor memories' pin channels.
+blockages that it counts as blocked. Those are drawn as 96,090 um2 with 20 um
+bands, and the placer counts 93,955 um2 of them: its free area was 1,722,053 um2
+with a least density of 0.603 (placement stage of commit 15c78ef), and
+1,737,802 um2 and 0.598 with the 10 um bands of the burst buffers (commit
+1781e9f). The cells thus fill about 0.60 of it, against 0.43 in the release, so
+the release's density of 0.60 does not fit.
+
+The density is derived from the final fill, not from the placed cells. The
+tree, hold and repair cells took release 3.1 from 1,039,000 um2 to 1,168,069 um2
+of cells (its sign-off record), and the derivative's first trial ended its
+global route with 1,166,661 um2, about 67% of the free area. Global placement
+therefore pads every cell by one site on its right, about 8% of the cell area
+at a mean cell width of 5.9 um, at a target density of 0.70, so that the room
+kept by the padding is there for the cells that come later. The regions of the
+pin registers take another 104,000 um2 of rows from the other cells and the
+half-density caps about 17,000 um2, which leaves 1,616,725 um2 and a least
+density of 0.660 with the padding (placement stage of commit 6a5d49f).
+
+Global placement is not routability-driven in the derivative. In the trials
+that setting moved the registers enough to fail the tree stage's check of the
+SRAM taps, and the padding and the channels' regions and caps now keep the
+mouths free.
+
+Routability is judged at the global route stage (``make groute
+VARIANT=compact``) before any detailed routing. After that stage no gcell edge
+may exceed the router's adjusted capacity, its report may show no slew or
+capacitance violation, and the stage stops on a violation at an SRAM pin. The
+detailed route must then end with no router violation.
+
+Clocks
+~~~~~~
+
+The derivative takes over the clock plan of release 3.1 (section Clock entry
+and SRAM clocks above, and the integration notes, section Clocks) with its
+targets at the slow corner: a ``clk`` spread of at most 0.30 ns (0.15 ns at
+the fast corner), at most 0.55 ns from the earliest early to the latest late
+arrival, and a mean no later than release 3.1's 2.160 ns. The ``hclk`` mean
+stays within 0.05 ns of ``clk``'s at both corners after the balance stage. The
+``hclk`` spread and the tree's power stay listed as missed in release 3.1.
+
+Every SRAM hangs on its own branch through a tap. In the trials most taps went
+onto a clock gate's output, the earliest net of a branch, and each tap there
+delayed the whole branch by about 0.02 ns, because the gate drives weakly. The four burst buffers sit behind the loader's one gate, 339 to 438 um
+from their clock pins, and their four taps widened the ``clk`` registers'
+spread by 0.050 ns against the tree stage's limit of 0.02 ns. The derivative
+therefore keeps the taps off the gates' outputs, on the first buffer after a
+gate at the earliest, and lets SRAMs of one branch share a tap where the
+buffer's fanout allows no more. The tap is an ``sg13g2_buf_8``, since it loads a
+strong buffer and drives up to four SRAM buffers. The tree stage of commit
+c471af4 on the placement of commit 6a5d49f gave:
+
+=====================  ==========  ============  =========  ============
+SRAM                   Clock (ns)  Branch (ns)   Lead (ns)  Gate (um)
+=====================  ==========  ============  =========  ============
+u_bbuf0 to u_bbuf3     1.72-1.75   2.17          0.42-0.45  279-357
+u_smem0                1.64        2.17          0.53       317
+u_smem1                1.68        2.16          0.48       350
+u_smem2                1.73        2.17          0.44       354
+u_smem3                1.69        2.15          0.46       303
+=====================  ==========  ============  =========  ============
+
+The gate column gives the distance from the branch's clock gate to the SRAM's
+clock pin. The registers' spread was 0.137 ns before the taps and 0.142 ns
+after, so the tree stage's limit of 0.02 ns stays as in the release. The SRAMs
+now lead their branches by 0.42 to 0.53 ns against the release's aim of 0.7 ns,
+and hold repair adds the difference at their inputs.
 
 Checks
 ~~~~~~
@@ -450,3 +532,10 @@ even_margins``), and ``make floorplan-reference-fails VARIANT=compact`` on its
 reference with ``smp_valid`` moved by 10 um. The release's check, run on the
 derivative's grid stage, fails it on the 52% rule (65.6% against at most 53%)
 and on the die and the ports that moved from release 1.1's places.
+
+``make own-checks VARIANT=compact`` runs the derivative's checks at 6.25 ns in
+``build/compact``: scan shift and capture, the four-state reset, test enables,
+power, the balance stage's bad input, the clock tree report and these
+floorplan checks on the routed layout. ``make groute-sram-pins-fails
+VARIANT=compact`` requires the routing stage to stop on a slew violation at an
+SRAM pin.
