@@ -24,7 +24,11 @@ plan's changes to the tree stage, its settings and the builder's options
 left uncommitted (final DEF SHA-256 0fb97a88...). It predates the balance
 stage after routing. Its figures come from ``make power`` and, at commit
 7fec87f, from ``make clock-tree``, ``make clock-levels`` and ``make
-paths-forecast`` on that layout.
+paths-forecast`` on that layout. The plan of the compact derivative
+(floorplan notes, section Compact derivative) was reviewed while it was
+written, which added K-1 to K-5, and again on two trial layouts built to the
+global route at 6.25 ns, which added K-6 to K-10. The fixes of K-6 to K-10
+were built at commit 0270d8a (run record Compact derivative, closure).
 
 The "status" column says what has been run on the frozen RTL. "passed" names
 a bench run or check that passed; "open" means the covering test or run has
@@ -738,3 +742,156 @@ not passed, or the finding is kept as a known limit.
      - passed on the main line: ``hclk`` within 0.05 ns of ``clk`` at both
        corners after the balance stage (+0.019 and -0.027 ns); its spread
        stays C-2's 0.096 ns
+   * - K-1
+     - The shared placement density of 0.60 does not fit the derivative. Its
+       cells, with the scan twins counted, fill about 0.60 of the rows that
+       the macros, halos and pin bands leave, so the first global placement
+       stops, and a density raised without thought leaves the final cells at
+       about 68% of that area, where a four-layer block was seen to stop
+       routing clean.
+     - serious
+     - The derivative has a density of its own, derived from the placer's
+       free area, and its routability is judged at the first global route,
+       with the overflow and the router's congestion report, before any
+       detailed route.
+     - placement and global route of the derivative, with the placer's free
+       area and least density, in a run record
+     - passed: density 0.70 with one site of padding over a free area of
+       1,616,725 um2 (least density 0.660); global route with no edge over
+       its adjusted capacity (commit 0270d8a)
+   * - K-2
+     - A die built as whole rows and sites with equal margins cannot be the
+       slot: the slot less two release margins is 337.92 rows and 4,014.5
+       sites, so such a die misses the slot's window or overruns it, and a
+       leftover split evenly puts the rows 0.05 um and the sites 0.12 um off
+       the track grid.
+     - serious
+     - The die is exactly the slot. The core is 4,014 sites by 337 rows from
+       (11.52, 11.34) um, and the leftover goes to the east (0.24 um) and
+       north (3.46 um) margins.
+     - the derivative's floorplan check (die, core origin, rows on the grid)
+       with its bad input of even margins; the sign-off's die area
+     - passed: ``make floorplan-check VARIANT=compact CHECK_STAGE=route`` and
+       ``floorplan-slot-fails``; sign-off ``size`` (quick run)
+   * - K-3
+     - The first plan placed the burst-buffer pairs about 75 um apart, a
+       figure taken from an outline that was not the derivative's. The
+       floorplan script's own sum of the column gives about 241 um, above
+       the two halos that the script needs and the 101 um span of the west
+       ports, so a change of the arrangement resting on 75 um had no basis.
+     - moderate
+     - The figure is derived from the script's sum and the release's
+       arrangement is kept where it fits. With the end channels 20 um deeper
+       (K-7) the gap is 201.18 um, 202.52 um after snapping.
+     - the floorplan notes' column sum; the derivative's floorplan check
+       (macros, halos and pin channels)
+     - passed: floorplan check of the routed layout of commit 0270d8a
+   * - K-4
+     - The derivative took over release 3.1's clock targets that were
+       missed there after three attempts (``hclk`` spread 0.096 against
+       0.03 ns, tree power above release 3.0's), and expected shorter trunks
+       to draw less, which no trial of release 3.1 showed.
+     - moderate
+     - The derivative lists release 3.1's two misses from the start and
+       reports its tree power beside 3.1's without a claim. ``power_mw``
+       stays held to 64.7 mW.
+     - ``make clock-tree VARIANT=compact``; ``make power VARIANT=compact``;
+       sign-off ``power_mw``
+     - closed as the listed misses of release 3.1: ``hclk`` spread 0.113 ns
+       (3.1: 0.096 ns, target 0.03 ns); tree 13.374 mW at 160 MHz, four
+       slots, typical, against 3.0's 12.997 mW and 3.1's 14.347 mW.
+       ``power_mw`` 62.646 mW against 64.7 mW (quick sign-off)
+   * - K-5
+     - The release's floorplan check cannot judge the derivative: it holds the
+       core to 52% utilization and every port and macro to release 1.1's
+       places, which lie outside the derivative's die, and the release's
+       floorplan script places the ports there.
+     - minor
+     - The derivative has its own floorplan settings, port placement in the
+       release's order, reference and check. The release's settings and
+       check stay as they were.
+     - the release's check unchanged and its final DEF rebuilt byte for byte
+       after each change of a shared script; the derivative's own check and
+       its bad inputs
+     - passed: release rebuilt at commit 0270d8a with final DEF
+       1d21fce8...; ``floorplan-check``, ``floorplan-reference-fails`` and
+       ``floorplan-slot-fails`` with ``VARIANT=compact``
+   * - K-6
+     - At 0.65 the plan leaves no room for the cells added after placement.
+       The first trial's global route ends with 1,166,661 um2 of cells, 67.7%
+       of the placer's free area and above its target, 12.8% of the bins
+       above 80% full, and 14 tracks on 13 gcell edges over the adjusted
+       capacity, while the plan gives no bar for routability.
+     - serious
+     - The notes give the bar: after the global route stage no gcell edge over
+       its adjusted capacity and no slew or capacitance violation, and no
+       router violation after the detailed route. The density comes from the
+       final fill: one site of padding at a target of 0.70.
+     - ``make groute VARIANT=compact`` (overflow lines, report); the detailed
+       route's violation count
+     - passed: no overflowing edge after the global route or the repair, no
+       violation in the report, 0 router violations and 0 antenna nets after
+       the detailed route. The bins are as full as in the trial (by our own
+       count 16.8% above 80% on global routes, the trial 17.3%), since the
+       final cell area is the same.
+   * - K-7
+     - The mouths of the west column's end channels carry about twice the
+       release's nets (215 and 164 nets with a pin in the channel and one east
+       of its mouth, release 106 and 94), because the even spread at 0.65
+       places 329 synthesized logic cells, lane and scheduler cells among
+       them, in the south channel. The first global route overflows at that
+       mouth.
+     - serious
+     - The channels at the column's ends are 20 um deeper, and the rest of
+       each, outside the pin registers' regions (K-8), is held to 50%
+       density by a partial blockage up to the column's east halo.
+     - global route of the fixed plan, with the cells in each channel and the
+       nets across each mouth counted from its DEF
+     - passed: no overflow at the mouths. By our own count the south channel
+       holds the cells of ``u_smem2``, ``u_trace2`` and their buffers and 66
+       synthesized cells, no lane or scheduler cell, and 141 nets cross its
+       mouth (the first trial 339 cells and 219 nets by the same count)
+   * - K-8
+     - 47 SRAM inputs are driven from registers behind their own macro, such
+       as 19 data inputs of ``u_bbuf0`` from write registers in the south
+       survivor memory's channel. Their nets run round the macro through the
+       die's west margin, which overflows, and two ``A_DIN`` pins end the
+       global route with slew violations that sign-off fails.
+     - serious
+     - The registers on each SRAM's pins, with the gates that clock only
+       them, are held in a region just beyond the band in front of its pins,
+       found by query from the macro's pins and orientation. The routing
+       stage stops on a slew or capacitance violation at an SRAM pin after
+       the repair on global routes.
+     - global route of the fixed plan; ``make groute-sram-pins-fails``;
+       sign-off slack and electrical items
+     - passed: no SRAM input driven from behind its macro, no violation at an
+       SRAM pin, and the bad input stops the stage with FLW-88
+   * - K-9
+     - The clock plan holds on the first trial with no margin, and the first
+       change of placement breaks it: the tree stage stops because the SRAM
+       taps widen the ``clk`` registers' spread by 0.026 ns against 0.02 ns,
+       and ``u_smem3`` leads its branch by only 0.52 ns with its gate 573 um
+       away. Nothing in the plan shows that a fix of K-6 or K-7 keeps the
+       tree stage passing.
+     - serious
+     - The cause was found: every tap went onto a weak clock gate's output,
+       four of them onto the loader's gate in front of the burst buffers, and
+       each delayed the gate's whole branch by about 0.02 ns. The derivative
+       keeps the taps off the gates and shares one tap among SRAMs of a
+       branch, with the release's limit of 0.02 ns. The notes give the tree
+       stage's leads, spreads and gate distances.
+     - the tree stage's FLW-50, FLW-55 and FLW-56 lines on the fixed plan;
+       ``make clock-tree VARIANT=compact``
+     - passed: spread 0.137 ns before the taps and 0.142 ns after; leads
+       0.42 to 0.53 ns, short of the 0.7 ns aim and met by hold cells
+       (FLW-51 warnings)
+   * - K-10
+     - Two figures of the notes were off: the placer counts 93,955 um2 of
+       soft blockages (drawn 96,090 um2), not about 91,000 um2, and release
+       3.1's final cells are 1,168,069 um2, while 1,171,000 um2 is release
+       3.0's figure. Neither changes a conclusion.
+     - minor
+     - Both figures corrected in the notes, each with the run that gives it.
+     - the placement stage's free area; release 3.1's sign-off record
+     - passed
