@@ -265,6 +265,25 @@ give cause and fix for the runs that decided something.
      - 6 gcell edges
      - not routed
      - 1,165,823
+   * - compact derivative, global route with its committed settings
+     - 0270d8a
+     - global route
+     - +0.415 (global routes)
+     - 0
+     - +0.083 (global routes)
+     - 0
+     - not routed
+     - 1,165,050
+   * - compact derivative, ``make layout VARIANT=compact`` (final DEF
+       8d517d64...), quick sign-off read PARTIAL with 7 groups passed
+     - 0270d8a
+     - GDS, quick sign-off
+     - +0.253 (flow), +0.319 (sign-off)
+     - 0
+     - +0.074 (flow), +0.071 (sign-off)
+     - 0
+     - 0
+     - 1,165,030
 
 Records
 -------
@@ -343,3 +362,7 @@ Records
   route and three attempts at the causes of its overflow, the tree stage's
   check of the SRAM taps that stops it, and the global route, timing and
   clock figures reached with that check relaxed.
+- ``compact_closure.rst``: the compact derivative's taps kept off the clock
+  gates, its pin registers held in front of their SRAMs and its west channels
+  capped, the global route with no overflow, the routed layout with its clock
+  figures, its own checks at 6.25 ns and a quick sign-off read.
