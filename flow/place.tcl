@@ -12,9 +12,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # A variant may hold the registers on each SRAM's data pins, with the clock gates that drive
 # only them, in a region just beyond the soft blockage in front of those pins, so that no SRAM
 # input is driven from behind its macro. A gate of a whole branch stays free, or it would pull
-# the branch's tree into the channel. The placer keeps other cells out of a region, so
-# each is only as deep as its cells need at pin_register_fill, and two facing macros split
-# their channel.
+# the branch's tree into the channel. The placer keeps other cells out of a region, so each
+# is only as deep as its cells need at pin_register_fill, and two facing macros split their
+# channel.
 set block [ord::get_db_block]
 proc pin_band_edge {inst} {
   set box [$inst getBBox]
@@ -125,10 +125,10 @@ if {[info exists pin_register_fill]} {
 
 # CHANNEL DENSITY
 # A variant may cap the cell density in the channels of the west column, from the core edge
-# to the column's east halo, where no pin registers' region or soft blockage covers them. Mainly the logic of
-# the macros that face a channel is then placed there, and its mouth is left to their nets.
-# A channel counts where at least one of its two macros has its pins towards it, and slivers
-# of less than a row are left out.
+# to the column's east halo, where no pin registers' region or soft blockage covers them.
+# Mainly the logic of the macros that face a channel is then placed there, and its mouth is
+# left to their nets. A channel counts where at least one of its two macros has its pins
+# towards it, and slivers of less than a row are left out.
 if {[info exists channel_max_density]} {
   set microns [expr {double([$block getDbUnitsPerMicron])}]
   set halo [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
