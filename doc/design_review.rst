@@ -747,8 +747,7 @@ not passed, or the finding is kept as a known limit.
        cells, with the scan twins counted, fill about 0.60 of the rows that
        the macros, halos and pin bands leave, so the first global placement
        stops, and a density raised without thought leaves the final cells at
-       about 68% of that area, where a four-layer block was seen to stop
-       routing clean.
+       about 68% of that area with no judgement of routability.
      - serious
      - The derivative has a density of its own, derived from the placer's
        free area, and its routability is judged at the first global route,
@@ -813,8 +812,8 @@ not passed, or the finding is kept as a known limit.
      - the release's check unchanged and its final DEF rebuilt byte for byte
        after each change of a shared script; the derivative's own check and
        its bad inputs
-     - passed: release rebuilt at commit 0270d8a with final DEF
-       1d21fce8...; ``floorplan-check``, ``floorplan-reference-fails`` and
+     - passed: release rebuilt at commits 0270d8a and 19812df with final
+       DEF 1d21fce8...; ``floorplan-check``, ``floorplan-reference-fails`` and
        ``floorplan-slot-fails`` with ``VARIANT=compact``
    * - K-6
      - At 0.65 the plan leaves no room for the cells added after placement.
@@ -866,7 +865,8 @@ not passed, or the finding is kept as a known limit.
      - global route of the fixed plan; ``make groute-sram-pins-fails``;
        sign-off slack and electrical items
      - passed: no SRAM input driven from behind its macro, no violation at an
-       SRAM pin, and the bad input stops the stage with FLW-88
+       SRAM pin, the bad input stops the stage with FLW-88, and sign-off's
+       ``slack`` and ``electrical`` groups pass (partial reads)
    * - K-9
      - The clock plan holds on the first trial with no margin, and the first
        change of placement breaks it: the tree stage stops because the SRAM

@@ -270,7 +270,14 @@ beside the own checks::
       wire_length_um=3.1012e+06 power_mw=62.646 period_ns=6.25 setup_slack_ns=0.31861 hold_slack_ns=0.070991
     SIGNOFF PARTIAL monazite_dem_compact (not signed off): 7 passed
 
-``power_mw`` is 62.646 mW against the goal of 64.7 mW (release 3.1: 64.14 mW).
+A second partial read, ``--only electrical,clocks --out
+build/compact/signoff_electrical`` (3 min 48 s), passed too::
+
+    PASS  electrical   19 of 19 items passed, 108 s
+    PASS  clocks       16 of 16 items passed, 227 s
+
+``power_mw`` is 62.646 mW against the goal of 64.7 mW (release 3.1: 64.14 mW),
+and the clock-pin slew at the typical corner is 94.2 ps against 150 ps.
 The power check notes that its activity comes from a run without cell delays,
 and the routing check that the router's checker skips some enclosure rules of
 the LEF.
@@ -284,7 +291,10 @@ the first build (5 min 23 s) and once on those of commit 0270d8a (3 min 15 s).
 Its placement, tree and routing stages reran, and their databases and DEFs
 came out equal to the main line's build (route DEF SHA-256 8244e45f...). The
 balance, finishing, GDS and view stages did not rerun, because their inputs
-were equal byte for byte. The final files are unchanged::
+were equal byte for byte. At commit 19812df, which only rewrapped comments of
+the placement script, both layouts were built again (22 s and 25 s): each
+placement database came out equal to the one before, so no later stage reran.
+The release's final files are unchanged::
 
     1d21fce8a7aee63e95a29847e0d5488e977b24895d60b791bbde521604ab724d  final/monazite_dem.def
     91b60a8c092eceaa6e7973d223ad5c407e25696ece0a2f65cd690a98c7271fa4  final/monazite_dem.v
@@ -293,8 +303,8 @@ Not done
 --------
 
 - No whole sign-off was run. The static IR drop, the kit's DRC and LVS decks,
-  antennas in the GDS, the grid, the SDC, the clocks' pin slew and the other
-  groups that the quick read leaves out were not judged on the derivative.
+  antennas in the GDS, the grid, the SDC, the exceptions and the other groups
+  that the two partial reads leave out were not judged on the derivative.
 - ``make paths-forecast``, ``make sram-hold`` and ``make sram-clocks`` were not
   run, so the SRAM hold cells are only our own count from the DEF.
 - The SRAMs lead their branches by 0.42 to 0.53 ns at the tree stage, short
