@@ -1,5 +1,12 @@
-# SRAM CLOCK TAPS
-# The taps may widen the clk registers' spread by 0.06 ns here, against 0.02 ns in the release. On the
-# derivative's placement they widen it from 0.131 to 0.181 ns at the tree stage, and after routing the
-# spread is 0.263 ns slow and 0.144 ns fast, within the clock plan's 0.30 and 0.15 ns.
-set sram_clock_spread_limit 0.06
+# SRAM CLOCKS
+# The burst buffers sit behind the loader's one clock gate, and each survivor memory behind
+# the gate of its traceback branch. In the trials every tap went onto a gate's output, the
+# only net of a branch early enough, and each delayed the whole branch by about 0.02 ns:
+# four taps on the loader's gate widened the registers' spread by 0.050 ns, and one on the
+# south-west survivor memory's gate by 0.023 ns. The taps hang on the first buffer after a
+# gate instead, and share one where the buffer's fanout allows no more.
+set sram_taps_off_gates 1
+set sram_tap_sharing 1
+# Off the gates a tap loads a strong buffer, and a shared tap drives up to four SRAM buffers,
+# so it is as strong as they are.
+set sram_tap_buffer sg13g2_buf_8

@@ -17,5 +17,11 @@ IR_FEEDS := ir_sources_compact
 # The hand-off carries the 160 MHz grade alone, with the power reports of the own checks at 6.25 ns.
 HANDOFF_GRADES := 160
 HANDOFF_POWER_DIR_160 := $(BUILD_DIR)/power
-CLOCK_TREE_LABEL := compact derivative
 README_PICTURE := doc/images/monazite_dem_compact.png
+CLOCK_TREE_LABEL ?= compact derivative
+
+# OWN CHECKS
+# The layout's checks at 6.25 ns, in this build folder. The RTL's formal checks are the
+# release's, since the netlist is the same.
+OWN_CHECKS := scan-shift scan-shift-fails scan-capture scan-capture-fails test-enables test-enables-fails xprop xprop-fails \
+  power power-check-fails clock-balance-fails clock-tree floorplan-slot-fails
