@@ -182,9 +182,11 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_CHECKS) scripts/handoff_
 # BAD INPUTS
 # The abstract check must reject a copy of the abstract without its TopMetal1 supply pins, the
 # SDC check a copy of the functional constraints with a port that the block lacks and the
-# 140 MHz functional file checked as a 160 MHz one, and the manifest a 140 MHz power report
-# in the 160 MHz folder.
+# 140 MHz functional file checked as a 160 MHz one, and the manifest a power report of the
+# hand-off's first grade in the other grade's folder.
 HANDOFF_CASE_DIR := $(HANDOFF_CHECK_DIR)/cases
+SWAP_FROM := $(firstword $(HANDOFF_GRADES))
+SWAP_TO := $(if $(filter 140,$(SWAP_FROM)),160,140)
 CASE_SDC := $(HANDOFF_DIR)/$(LAYOUT_TOP)_func_140_slow.sdc
 CASE_CHECK_ENV = VIEW_CORNER=slow CHECK_NETLIST=$(HANDOFF_DIR)/$(LAYOUT_TOP)_physical.v \
   CHECK_SPEF=$(HANDOFF_DIR)/$(LAYOUT_TOP)_slow.spef
@@ -210,14 +212,14 @@ handoff-check-fails: $(HANDOFF_LEF) $(CASE_SDC) $(HANDOFF_NETLISTS) $(HANDOFF_DI
 	  echo "the SDC check passed a 140 MHz file as a 160 MHz one"; exit 1; \
 	fi
 	@grep "FLW-0033" $(HANDOFF_CASE_DIR)/wrong_grade.log
-	@rm -rf $(HANDOFF_CASE_DIR)/swapped_power && mkdir -p $(HANDOFF_CASE_DIR)/swapped_power/power/160
-	@cp $(HANDOFF_DIR)/power/140/idle.rpt $(HANDOFF_CASE_DIR)/swapped_power/power/160/
+	@rm -rf $(HANDOFF_CASE_DIR)/swapped_power && mkdir -p $(HANDOFF_CASE_DIR)/swapped_power/power/$(SWAP_TO)
+	@cp $(HANDOFF_DIR)/power/$(SWAP_FROM)/idle.rpt $(HANDOFF_CASE_DIR)/swapped_power/power/$(SWAP_TO)/
 	@if $(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_CASE_DIR)/swapped_power \
-	    --checks $(HANDOFF_CASE_DIR)/swapped_power $(HANDOFF_GRADE_OPTIONS) \
+	    --checks $(HANDOFF_CASE_DIR)/swapped_power --grade 140:$(GRADE_PERIOD_140) --grade 160:$(GRADE_PERIOD_160) \
 	    --commit case > $(HANDOFF_CASE_DIR)/swapped_power.log 2>&1; then \
-	  echo "the manifest passed a 140 MHz power report in the 160 MHz folder"; exit 1; \
+	  echo "the manifest passed a $(SWAP_FROM) MHz power report in the $(SWAP_TO) MHz folder"; exit 1; \
 	fi
-	@grep "power/160/idle.rpt" $(HANDOFF_CASE_DIR)/swapped_power.log
+	@grep "power/$(SWAP_TO)/idle.rpt" $(HANDOFF_CASE_DIR)/swapped_power.log
 
 # EQUIVALENCE OF THE LOGIC NETLIST
 # Two steps at a pinned thread count. The RTL is proved against the netlist after scan stitching, as make test

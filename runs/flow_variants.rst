@@ -103,6 +103,17 @@ reference (0.36, 825.22) on Metal3``, as before. The abstract check of the
 hand-off passed (``LEF PASS``), and the README picture drawn from the new
 settings files was byte for byte the committed one.
 
+After the merge
+---------------
+
+Once the variants were merged into the main line (commit 6543358), ``make
+layout`` in the main line's build folder reran every stage from synthesis,
+because the stamps now count other settings files, and gave the release's
+final DEF (SHA-256 1d21fce8...) and final netlist (91b60a8c...) again, in
+5 min 52 s with four threads. ``.ci/run`` had passed on the commit before the
+merge (c3013f3), and is run again on the main line with the derivative's
+checks (README, Building and testing).
+
 Not run
 -------
 
