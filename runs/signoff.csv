@@ -62,16 +62,16 @@ monazite_dem_compact,bench_latency_max_cycles,1816
 monazite_dem_compact,bench_symbols_per_cycle,1
 monazite_dem_compact,bench_window_end_ns,77362.5
 monazite_dem_compact,bench_window_start_ns,6968.75
-monazite_dem_compact,cell_area_um2,1.16583e+06
+monazite_dem_compact,cell_area_um2,1.16503e+06
 monazite_dem_compact,core_area_um2,2.45437e+06
 monazite_dem_compact,die_area_um2,2.535e+06
 monazite_dem_compact,excepted_endpoints,334
 monazite_dem_compact,exceptions,10
-monazite_dem_compact,hold_slack_ns,0.050266
+monazite_dem_compact,hold_slack_ns,0.070991
 monazite_dem_compact,max_delays_ns,6.25
 monazite_dem_compact,period_ns,6.25
-monazite_dem_compact,power_mw,63.6593
-monazite_dem_compact,setup_slack_ns,0.312631
+monazite_dem_compact,power_mw,62.646
+monazite_dem_compact,setup_slack_ns,0.318606
 monazite_dem_compact,synth_cells,46364
 monazite_dem_compact,timed_endpoints,49313
-monazite_dem_compact,wire_length_um,3.20061e+06
+monazite_dem_compact,wire_length_um,3.1012e+06
