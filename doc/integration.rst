@@ -1704,6 +1704,56 @@ block holds no decap cells, because the kit's decap cells break rule M1.b, so
 the supply's decoupling is the cells' own and the chip's. No metal fill is
 drawn inside the block.
 
+Compact derivative
+------------------
+
+A second chip places the block in a slot of exactly 1,950.00 x 1,300.00 um at
+160 MHz. The compact derivative lays out release 3.1's synthesized netlist in
+that slot with the same scripts and settings of its own (``make layout
+VARIANT=compact``, floorplan notes, Compact derivative). Its ports keep the
+release's sides and order, and its function, registers, streams, constraints
+and scan are the release's. It is judged at 160 MHz only, with the 160 MHz
+grade's constraints and the locked limits of ``monazite_dem_compact``. ``make
+handoff VARIANT=compact`` builds its views into ``build/compact/handoff/``,
+with the constraints and power reports of the 160 MHz grade alone.
+
+================  ==========================================================
+Item              Value
+================  ==========================================================
+Die               (0, 0) to (1,950.00, 1,300.00) um
+Core              4,014 sites by 337 rows from (11.52, 11.34) um
+Macros            survivor memories in the corners, burst buffers in a
+                  column on the west edge, as in the release
+Signals           Metal1 to Metal5
+Supply pins       TopMetal1 straps, 19 of each net
+================  ==========================================================
+
+The ports stand on these edges, in the release's order along each edge, with
+their centres 0.36 um inside the die. Every port's place is in
+``flow/floorplan_compact.txt``, which is written from the derivative's
+floorplan, and the floorplan check holds the routed layout to it.
+
+==========================  =====  ======  ======================
+Ports                       Edge   Layer   Span (um)
+==========================  =====  ======  ======================
+35 ``smp_*``                west   Metal3  y 596.82 to 697.62
+35 ``trk_*``, 35 ``frm_*``  east   Metal3  y 572.04 to 727.44
+86 ``ahb_*``, ``hclk``,     north  Metal2  x 804.96 to 1,144.32
+``hresetn``                                (``hclk`` at 920.64)
+18 ``scan_*``, ``clk``,     south  Metal2  x 804.00 to 1,145.76
+``rst_n``                                  (``clk`` at 804.00)
+==========================  =====  ======  ======================
+
+The grid has the release's layers, widths and pitches. Its 19 VDD straps run
+from x = 109.82 to 1,929.22 um and its 19 VSS straps from x = 59.42 to
+1,878.82 um. The chip feeds them at its TopMetal2 crossings 200 um apart,
+one pitch in from each strap end, at y = 210.71, 410.71, 610.71, 810.71,
+1,010.71 and 1,085.83 um: 114 points on each net
+(``signoff/ir_sources_compact.toml``, written by ``make ir-sources
+VARIANT=compact``). The sign-off's static drop with these feeds is 0.283%
+(3.39 mV) on the derivative's layout (run record Compact derivative,
+sign-off).
+
 Known limits
 ------------
 

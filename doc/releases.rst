@@ -8,6 +8,26 @@ than release 3.0's at full load, a listed miss, so release 3.0 stays signed
 off at its own commit. Each release rebuilds from a clean checkout of its
 commit, and its run records give the reports behind the figures below.
 
+Compact derivative (release 4.0, not yet released)
+--------------------------------------------------
+
+The compact derivative lays out release 3.1's synthesized netlist in a second
+chip's slot of 1,950.00 x 1,300.00 um at 160 MHz (``VARIANT=compact``). Its
+closure layout (commit be3d5e9, final DEF SHA-256 8d517d64...) gives
+``SIGNOFF PASS monazite_dem_compact: 30 passed`` with the release bars (setup
++0.319 ns, hold +0.071 ns, ``power_mw`` 62.65 mW, IR drop 0.283%), passes its
+own checks at 6.25 ns and its hand-off checks (run records Compact
+derivative, closure and Compact derivative, sign-off). Release 3.1's layout
+came out of the same scripts byte for byte. Release 4.0 still needs its
+release runs on a release commit: ``make signoff`` for the release and the
+derivative's whole run from a clean checkout, then the derivative's
+hand-off. Until then it rebuilds from the main line with::
+
+    make layout VARIANT=compact
+    make signoff-run VARIANT=compact   # whole sign-off, release bars
+    make -j 4 own-checks VARIANT=compact
+    make handoff VARIANT=compact       # views in build/compact/handoff
+
 Release 3.1
 -----------
 

@@ -366,3 +366,6 @@ Records
   gates, its pin registers held in front of their SRAMs and its west channels
   capped, the global route with no overflow, the routed layout with its clock
   figures, its own checks at 6.25 ns and a quick sign-off read.
+- ``compact_signoff.rst``: the whole sign-off runs of the compact
+  derivative's first routed layout and of its closure layout, their records,
+  hand-off builds and figures against release 3.1.

@@ -302,11 +302,9 @@ The release's final files are unchanged::
 Not done
 --------
 
-- No whole sign-off was run. The static IR drop, the kit's DRC and LVS decks,
-  antennas in the GDS, the grid, the SDC, the exceptions and the other groups
-  that the two partial reads leave out were not judged on the derivative.
-- ``make paths-forecast``, ``make sram-hold`` and ``make sram-clocks`` were not
-  run, so the SRAM hold cells are only our own count from the DEF.
+- The whole sign-off run, the hand-off, ``make paths-forecast`` and ``make
+  sram-clocks`` on this layout came after this record (run record Compact
+  derivative, sign-off). ``make sram-hold`` was not run.
 - The SRAMs lead their branches by 0.42 to 0.53 ns at the tree stage, short
   of the 0.7 ns aim, and the tree stage warns (FLW-51) for seven of them. Hold
   repair puts 481 cells on 427 SRAM inputs, against 383 on 329 in release 3.1
