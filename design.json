@@ -75,7 +75,8 @@
       "+test=pauses",
       "+test=noise_mix",
       "+test=config_mid",
-      "+test=reset_capture"
+      "+test=reset_capture",
+      "+test=run_race"
     ],
     "timescale": "1ns/1ps"
   },

@@ -158,10 +158,12 @@ and ``smp_tag`` is read only with it. Samples between bursts (without
 ``smp_first`` after a complete burst) are accepted and discarded. The source
 may pause anywhere.
 
-A burst whose sample 0 is accepted in the cycle in which a new configuration
-set takes away the last free slot is accepted and discarded whole, and
-``BURSTS`` does not count it. Software that narrows ``slot_en`` during traffic
-must expect one such loss.
+A set that the core captures at ``clk`` edge C decides each sample 0 accepted
+at C or later. When it clears ``CTRL.run`` or leaves no enabled slot with a
+free half, ``smp_ready`` is low at a burst boundary from edge C + 1 on, and a
+burst whose sample 0 is accepted at C or C + 1 is accepted and discarded
+whole, and ``BURSTS`` does not count it. Software that clears ``run`` or
+narrows ``slot_en`` during traffic must expect one such loss.
 
 ``smp_ready`` is low while the core is in reset or has no configuration set,
 and low at a burst boundary while ``CTRL.run`` is 0 or no enabled slot has a

@@ -65,5 +65,8 @@ class Case:
     def config_index(self, burst):
         return self.meta[burst] >> 24
 
+    def discarded(self, burst):
+        return (self.meta[burst] >> 23) & 1 == 1
+
     def slot(self, burst):
         return (self.tracks[burst][0] >> 14) & 3

@@ -39,6 +39,24 @@ HELD = Config(ctrl=0x000000F1, kalman_q=0x00000220, kalman_p=0x00804000, noise=0
 SENT = replace(HELD, kalman_p=0x02001000)
 SWEEP_STEPS = 16
 
+# The run_race sets differ only in CTRL. In each trial a burst P is loaded under a set with CTRL.run = 1 and a
+# write of CTRL = 0xF0 (CTRL.run = 0) is captured by the core at clk edge C. The next burst X takes its sample 0
+# at C + offset, back to back behind P's sample 255 or behind one sample between bursts. A sample 0 accepted at
+# C or later is decided by the captured set, so X is accepted and discarded whole; one accepted before C is
+# taken under the old set.
+RACE_RUN = Config(ctrl=0x000000F1)
+RACE_SLOTS_0_3 = Config(ctrl=0x00000091)
+RACE_STOP = Config(ctrl=0x000000F0)
+RACE_TRIALS = (   # (set of P, offset of X's sample 0 from C, one sample between bursts at C + offset - 1)
+    (0, -1, False),
+    (0, 0, False),
+    (0, 1, False),
+    (0, 1, True),
+    (1, 1, False),
+    (1, 0, False),
+    (1, -1, False),
+)
+
 
 @dataclass
 class Burst:
@@ -47,6 +65,7 @@ class Burst:
     source: gmsk.Burst
     kind: str = ""
     recoverable: bool = True
+    discarded: bool = False          # accepted and discarded whole: no output, not counted in BURSTS
 
 
 @dataclass
@@ -402,6 +421,17 @@ def build_runs(num_states):
         probe.config_index = 1
         run.bursts += [probe] + mixed_bursts(rng, 1)
     runs.append(run)
+
+    rng = np.random.default_rng(113)
+    run = Run("run_race", [RACE_RUN, RACE_SLOTS_0_3, RACE_STOP])
+    for old_set, offset, _ in RACE_TRIALS:
+        loaded, behind = mixed_bursts(rng, 2, snr=(15.0, 25.0), config_index=old_set)
+        if offset >= 0:
+            behind.config_index = 2
+            behind.discarded = True
+        behind.kind = f"sample 0 at C{offset:+d}"
+        run.bursts += [loaded, behind]
+    runs.append(run)
     return runs
 
 
@@ -427,7 +457,7 @@ def write_run(run, folder, number, num_states):
         result = decode_burst(*split_words(burst.samples), run.configs[burst.config_index], tag, slot, num_states)
         results.append(result)
 
-        meta.append((burst.config_index << 24) | tag)
+        meta.append((burst.config_index << 24) | (int(burst.discarded) << 23) | tag)
         samples += burst.samples
         frames.append(len(result.frame.words))
         frames += result.frame.words
@@ -438,7 +468,8 @@ def write_run(run, folder, number, num_states):
             for packet in decode_burst(*split_words(burst.samples), other, tag, slot, num_states).packets:
                 other_tracks += packet
 
-    ok, fixed, failed = count_frames(results)
+    ok, fixed, failed = count_frames([result for burst, result in zip(run.bursts, results) if not burst.discarded])
+    taken = sum(1 for burst in run.bursts if not burst.discarded)
     configs = [len(run.configs)]
     for config in run.configs:
         configs += config.words()
@@ -450,7 +481,7 @@ def write_run(run, folder, number, num_states):
     write_hex(folder / "tracks.hex", tracks, 8, num_states)
     if run.other_tracks:
         write_hex(folder / "tracks_other.hex", other_tracks, 8, num_states)
-    write_hex(folder / "counts.hex", [ok, fixed, failed, len(run.bursts)], 8, num_states)
+    write_hex(folder / "counts.hex", [ok, fixed, failed, taken], 8, num_states)
     return results
 
 
@@ -463,6 +494,8 @@ def split_words(words):
 def summary(run, results):
     ok = fixed = failed = wrong = 0
     for burst, result in zip(run.bursts, results):
+        if burst.discarded:
+            continue
         frame = result.frame
         if frame.mask_index < 0:
             failed += 1

@@ -537,9 +537,13 @@ def test_case_files():
         case = Case(committed / run.name)
         assert case.num_states == STATES, (run.name, case.num_states)
         assert len(case.frames) == len(case.meta) == len(case.tracks)
-        ok = sum(1 for frame in case.frames if frame and (frame[0] >> 11) & 7 == 0)
-        fixed = sum(1 for frame in case.frames if frame and (frame[0] >> 11) & 7 != 0)
-        assert case.counts == [ok, fixed, len(case.meta) - ok - fixed, len(case.meta)], run.name
+        taken = [frame for n, frame in enumerate(case.frames) if not case.discarded(n)]
+        ok = sum(1 for frame in taken if frame and (frame[0] >> 11) & 7 == 0)
+        fixed = sum(1 for frame in taken if frame and (frame[0] >> 11) & 7 != 0)
+        assert case.counts == [ok, fixed, len(taken) - ok - fixed, len(taken)], run.name
+        for n in range(len(case.meta)):
+            if case.discarded(n):
+                assert run.name == "run_race" and case.configs[case.config_index(n)].ctrl & 1 == 0, (run.name, n)
         tags = [case.tag(n) for n in range(len(case.meta))]
         assert len(set(tags)) == len(tags), run.name
 

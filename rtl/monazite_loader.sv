@@ -97,6 +97,8 @@ module monazite_loader (
     end
 
     // SLOT CHOICE
+    // One set decides a sample 0: CTRL.run and CTRL.slot_en both enter the candidates, which are read in the
+    // cycle after the acceptance, so a set captured at that acceptance edge decides both.
     // Rank by the end of the running burst: an idle slot ranks first, then remaining symbols, then turn order.
     logic [3:0]       candidate;
     logic [3:0][10:0] rank;
@@ -110,7 +112,7 @@ module monazite_loader (
 
     always_comb begin
         for (int s = 0; s < 4; s++) begin
-            candidate[s] = cfg_slot_en[s] & next_free[s];
+            candidate[s] = cfg_run & cfg_slot_en[s] & next_free[s];
             if (slot_active[s]) begin
                 rank[s] = {1'b1, ~slot_sym[s], 2'(s) - slot_cnt - 2'd1};
             end else begin
@@ -189,7 +191,7 @@ module monazite_loader (
     logic ready_first;
 
     always_comb begin
-        boundary_ok = cfg_valid & cfg_run & choice_ok;
+        boundary_ok = cfg_valid & choice_ok;
         ready_idle = post_active | boundary_ok;
         ready_other = post_active ? (~post_last | boundary_ok) : boundary_ok;
         ready_first = ~post_active | ready_other;

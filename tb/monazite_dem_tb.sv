@@ -120,6 +120,10 @@ module monazite_dem_tb;
   int          burst_slot   [MAX_BURSTS];
   int          long_pause_at     [MAX_BURSTS];
   int          long_pause_length [MAX_BURSTS];
+  bit          discarded    [MAX_BURSTS];   // accepted and discarded whole: no output, not counted in BURSTS
+  bit          left_anyway  [MAX_BURSTS];   // a discarded burst of which a frame or track packet left
+  longint      first_ps     [MAX_BURSTS];   // clk edge that took sample 0
+  longint      last_ps      [MAX_BURSTS];   // clk edge that took sample 255
 
   int last_frame_burst [4];
   int last_track_key   [4];
@@ -212,6 +216,7 @@ module monazite_dem_tb;
   endfunction
 
   function automatic bit burst_complete(input int b);
+    if (discarded[b]) return 1'b1;
     return (frame_offset[b] < 0 || frame_seen[b]) && window_seen[b] == 4'hF;
   endfunction
 
@@ -242,6 +247,7 @@ module monazite_dem_tb;
     int ok;
     int fixed;
     int failed;
+    int taken;
 
     for (int n = 0; n <= MAX_BURSTS + 1; n++) meta_mem[n] = {1'b1, 32'd0};
     for (int n = 0; n < (MAX_BURSTS + 1) * BURST_LENGTH; n++) sample_mem[n] = {1'b1, 16'd0};
@@ -274,8 +280,12 @@ module monazite_dem_tb;
       if (meta_mem[1 + b][32]) fail("meta.hex is shorter than its burst count");
       burst_tag[b] = meta_mem[1 + b][15:0];
       burst_set[b] = int'(meta_mem[1 + b][31:24]);
+      discarded[b] = meta_mem[1 + b][23];
+      if (meta_mem[1 + b][22:16] != 7'd0) fail($sformatf("meta.hex line 0x%08h has bits 22:16 set", meta_mem[1 + b][31:0]));
       if (burst_set[b] >= set_count) fail($sformatf("%s names configuration set %0d", burst_name(b), burst_set[b]));
-      if (set_word(burst_set[b], 0) % 2 == 0) fail($sformatf("%s uses a set with CTRL.run = 0", burst_name(b)));
+      // a discarded burst names the set that discards it
+      if (set_word(burst_set[b], 0) % 2 != int'(!discarded[b]))
+        fail($sformatf("%s uses a set with CTRL.run = %0d", burst_name(b), set_word(burst_set[b], 0) % 2));
       if (tag_burst.exists(int'(burst_tag[b]))) fail($sformatf("tag 0x%04h appears twice in meta.hex", burst_tag[b]));
       tag_burst[int'(burst_tag[b])] = b;
     end
@@ -329,16 +339,19 @@ module monazite_dem_tb;
     ok = 0;
     fixed = 0;
     failed = 0;
+    taken = 0;
     for (int b = 0; b < burst_count; b++) begin
+      if (discarded[b]) continue;
+      taken++;
       if (frame_offset[b] < 0) failed++;
       else if (frame_mem[frame_offset[b]][13:11] == 3'd0) ok++;
       else fixed++;
       if (frame_offset[b] >= 0 && late_pair_retry(frame_mem[frame_offset[b]][13:11])) expected_late_frames++;
     end
-    if (ok != expected_counts[0] || fixed != expected_counts[1] || failed != expected_counts[2] || burst_count != expected_counts[3])
+    if (ok != expected_counts[0] || fixed != expected_counts[1] || failed != expected_counts[2] || taken != expected_counts[3])
       fail($sformatf("counts.hex (%0d %0d %0d %0d) disagrees with frames.hex and meta.hex (%0d %0d %0d %0d)",
                      expected_counts[0], expected_counts[1], expected_counts[2], expected_counts[3],
-                     ok, fixed, failed, burst_count));
+                     ok, fixed, failed, taken));
   endfunction
 
   // AHB MASTER
@@ -499,6 +512,10 @@ module monazite_dem_tb;
   int source_pause = 0;
   int source_junk = 0;
   bit source_fresh = 1'b1;
+  int     hold_burst = -1;                  // the source holds this burst's sample hold_sample, or the
+  int     hold_sample = 0;                  // samples between bursts before it, until hold_release_ps
+  longint hold_release_ps = 0;
+  longint junk_ps = 0;                      // clk edge that took the last sample between bursts
 
   function automatic void source_idle();
     smp_valid = 1'b0;
@@ -542,11 +559,19 @@ module monazite_dem_tb;
       return;
     end
 
+    if (source_burst == hold_burst && source_sample == hold_sample && now_ps() < hold_release_ps) begin
+      source_idle();
+      return;
+    end
+
     // samples between bursts, to be discarded
     if (source_junk > 0) begin
       source_idle();
       smp_valid = 1'b1;
-      if (smp_ready === 1'b1) source_junk--;
+      if (smp_ready === 1'b1) begin
+        source_junk--;
+        junk_ps = next_clk_edge_ps();
+      end
       return;
     end
 
@@ -582,12 +607,14 @@ module monazite_dem_tb;
     if (source_sample == 0) begin
       first_taken[source_burst] = 1'b1;
       first_cycle[source_burst] = cycle + 1;
+      first_ps[source_burst] = next_clk_edge_ps();
       if (power_window && source_burst == window_burst) window_start_ns = now_ns() - clk_skew_ns + period_ns;
     end
     source_sample++;
     if (source_sample == BURST_LENGTH) begin
       last_taken[source_burst] = 1'b1;
       last_cycle[source_burst] = cycle + 1;
+      last_ps[source_burst] = next_clk_edge_ps();
       if (power_window && source_burst == burst_count - 1) window_end_ns = now_ns() - clk_skew_ns + period_ns;
       source_burst++;
       source_sample = 0;
@@ -641,6 +668,15 @@ module monazite_dem_tb;
       fail($sformatf("%s of %s names slot %0d, an earlier packet named slot %0d", what, burst_name(b), slot, burst_slot[b]));
   endfunction
 
+  // A discarded burst's output is compared as usual and listed at the end of the run, so that every trial of
+  // run_race is judged.
+  string left_anyway_lines [$];
+
+  function automatic void note_left_anyway(input int b, input int slot, input string what);
+    left_anyway[b] = 1'b1;
+    left_anyway_lines.push_back($sformatf("%s of %s left in slot %0d at cycle %0d", what, burst_name(b), slot, cycle));
+  endfunction
+
   function automatic void check_latency_of(input int b, input int edge_cycle, input string what);
     int latency;
     latency = edge_cycle - last_cycle[b];
@@ -656,6 +692,7 @@ module monazite_dem_tb;
     if (frame_words == 0) begin
       if (!tag_burst.exists(int'(word[31:16]))) fail($sformatf("unexpected frame, header 0x%08h names no burst of the run", word));
       b = tag_burst[int'(word[31:16])];
+      if (discarded[b]) note_left_anyway(b, int'(word[15:14]), "frame");
       if (lost[b]) fail($sformatf("frame of %s, which a core reset cut off", burst_name(b)));
       if (!last_taken[b]) fail($sformatf("frame of %s before its last sample was taken", burst_name(b)));
       if (frame_offset[b] < 0) fail($sformatf("unexpected frame, header 0x%08h, for %s, whose decode fails in the model", word, burst_name(b)));
@@ -785,6 +822,7 @@ module monazite_dem_tb;
       if (!tag_burst.exists(int'(word[31:16]))) fail($sformatf("unexpected track packet, header 0x%08h names no burst of the run", word));
       b = tag_burst[int'(word[31:16])];
       p = int'(word[7:0]) / 64;
+      if (discarded[b]) note_left_anyway(b, int'(word[15:14]), $sformatf("track packet %0d", 64 * p));
       if (word[13:8] != 6'd0 || word[5:0] != 6'd0)
         fail($sformatf("track mismatch, %s, word 0 (header): got 0x%08h, not a first symbol of 0, 64, 128 or 192", burst_name(b), word));
       if (lost[b]) fail($sformatf("track packet of %s, which a core reset cut off", burst_name(b)));
@@ -1310,6 +1348,11 @@ module monazite_dem_tb;
     return t % clk_period_ps() == 0;
   endfunction
 
+  // The clk edge that takes what the source drives now: clk rises at every whole period from time 0.
+  function automatic longint next_clk_edge_ps();
+    return (now_ps() / clk_period_ps() + 1) * clk_period_ps();
+  endfunction
+
   function automatic bit on_hclk_edge(input longint t);
     return (t - HCLK_START_PS) % HCLK_PERIOD_PS == 0;
   endfunction
@@ -1566,6 +1609,112 @@ module monazite_dem_tb;
              old_sets, SWEEP_STEPS - old_sets, SWEEP_STEPS - new_copies, new_copies);
   endtask
 
+  // RUN AND SLOT ENABLES FROM ONE SET
+  // Specification, Configuration of a burst: CTRL.run and CTRL.slot_en decide a sample 0 from the set that
+  // the core holds when it is accepted. Interface notes, Sample input: a set captured at clk edge C decides
+  // each sample 0 accepted at C or later. In trial t, burst 2t loads under a set with CTRL.run = 1, and a
+  // write of the case files' set 2 (CTRL.run = 0) is captured at C. The source holds burst 2t's sample 255,
+  // or one sample between bursts, and releases it so that it is taken at C + offset - 1 and sample 0 of
+  // burst 2t + 1 at C + offset. The case files mark that burst discarded exactly when the offset is 0 or more.
+  localparam int RACE_TRIALS = 7;
+  localparam int RACE_STOP_SET = 2;
+
+  function automatic int race_offset(input int trial);
+    case (trial)
+      0, 6: return -1;
+      1, 5: return 0;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic bit race_junk(input int trial);
+    return trial == 3;
+  endfunction
+
+  string race_lines [$];
+
+  task automatic race_trial(input int trial);
+    int     p;
+    int     x;
+    int     offset;
+    bit     junk;
+    int     waits;
+    longint first_edge;
+    longint data_edge;
+    longint launch;
+    longint capture;
+    longint held_at;
+    logic [31:0] old_ctrl;
+
+    p = 2 * trial;
+    x = p + 1;
+    offset = race_offset(trial);
+    junk = race_junk(trial);
+    if (discarded[p] || burst_set[x] != (offset >= 0 ? RACE_STOP_SET : burst_set[p]) || discarded[x] != (offset >= 0))
+      fail($sformatf("run_race trial %0d: the case files do not mark %s as the rule decides it", trial, burst_name(x)));
+
+    // every earlier burst has left, so the enabled slots have a free half
+    for (int b = 0; b < p; b++) while (!burst_complete(b)) clk_tick();
+    program_set(burst_set[p]);
+    old_ctrl = shadow[0];
+    hold_burst = junk ? x : p;
+    hold_sample = junk ? 0 : BURST_LENGTH - 1;
+    hold_release_ps = 64'h7FFF_FFFF_FFFF_FFFF;
+    allowed_burst = x + 1;
+    wait_source_at(hold_burst, hold_sample);
+    if (junk) source_junk = 1;
+
+    // The write's data are taken two hclk edges after its address phase begins, the request rises one hclk
+    // later, and the core captures the set at the third clk edge after that.
+    waits = 0;
+    next_hclk_edge(first_edge);
+    while (on_clk_edge(first_edge + 3 * HCLK_PERIOD_PS)) begin
+      hclk_tick();
+      next_hclk_edge(first_edge);
+      waits++;
+    end
+    launch = first_edge + 3 * HCLK_PERIOD_PS;
+    capture = crossing(launch, 1'b1);
+    held_at = capture + longint'(offset - 1) * clk_period_ps();
+    hold_release_ps = held_at - clk_period_ps();
+    if (hold_release_ps <= now_ps() + clk_period_ps())
+      fail($sformatf("run_race trial %0d: the release point at %0d ps is too close to %0d ps", trial, hold_release_ps, now_ps()));
+    ahb_write(ADDR_CTRL, set_word(RACE_STOP_SET, 0));
+    shadow[0] = set_word(RACE_STOP_SET, 0);
+    config_writes++;
+    data_edge = last_hclk_edge(now_ps());
+    if (data_edge != first_edge + 2 * HCLK_PERIOD_PS)
+      fail($sformatf("the CTRL write took its data at %0d ps, not two hclk edges after %0d ps", data_edge, first_edge));
+
+    while (!last_taken[x]) clk_tick();
+    hold_burst = -1;
+    if ((junk ? junk_ps : last_ps[p]) != held_at)
+      fail($sformatf("run_race trial %0d: the held sample was taken at %0d ps, not at %0d ps", trial, junk ? junk_ps : last_ps[p], held_at));
+    if (first_ps[x] != capture + longint'(offset) * clk_period_ps())
+      fail($sformatf("run_race trial %0d: sample 0 of %s was taken at %0d ps, C is at %0d ps", trial, burst_name(x), first_ps[x], capture));
+
+    // after the captured set, smp_ready is low at the burst boundary
+    repeat (2) clk_tick();
+    if (smp_ready !== 1'b0) fail($sformatf("run_race trial %0d: smp_ready is high at a burst boundary under CTRL 0x%02h", trial, shadow[0][7:0]));
+    wait_config_current($sformatf("run_race trial %0d", trial));
+    check_shadow($sformatf("run_race trial %0d", trial));
+    race_lines.push_back($sformatf("  trial %0d: CTRL 0x%02h to 0x%02h captured at clk edge C = %0d ps; %s at C%0s, sample 0 at C%0s: %s; %0d hclk periods waited for a clear edge",
+                                   trial, old_ctrl[7:0], shadow[0][7:0], capture, junk ? "a sample between bursts" : "sample 255",
+                                   offset == 0 ? "-1" : offset > 0 ? "" : "-2", offset == 0 ? "" : offset > 0 ? "+1" : "-1",
+                                   discarded[x] ? "to be discarded" : "to be taken under the old set", waits));
+  endtask
+
+  task automatic run_race();
+    if (set_count != 3 || burst_count != 2 * RACE_TRIALS)
+      fail($sformatf("run_race needs three sets and %0d bursts", 2 * RACE_TRIALS));
+    for (int set = 0; set < 3; set++)
+      for (int index = 1; index < 4; index++)
+        if (set_word(set, index) != set_word(0, index)) fail("the run_race sets must differ in CTRL alone");
+    if (set_word(RACE_STOP_SET, 0) % 2 != 0) fail("the run_race stop set must clear CTRL.run");
+    for (int trial = 0; trial < RACE_TRIALS; trial++) race_trial(trial);
+    foreach (race_lines[n]) $display("%s", race_lines[n]);
+  endtask
+
   // ENDING A RUN
   task automatic check_counters();
     int bursts;
@@ -1585,7 +1734,7 @@ module monazite_dem_tb;
     frames_missing = 0;
     tracks_missing = 0;
     for (int b = epoch_start; b < burst_count; b++) begin
-      if (!first_taken[b]) continue;
+      if (!first_taken[b] || discarded[b]) continue;
       bursts++;
       if (frame_offset[b] < 0) failed++;
       else if (frame_mem[frame_offset[b]][13:11] == 3'd0) ok++;
@@ -1632,6 +1781,14 @@ module monazite_dem_tb;
         while (!lost[b] && !burst_complete(b)) clk_tick();
     end
     repeat (500) clk_tick();
+
+    if (left_anyway_lines.size() > 0) begin
+      foreach (left_anyway_lines[n]) $display("  %s", left_anyway_lines[n]);
+      for (int b = 0; b < burst_count; b++)
+        if (left_anyway[b])
+          $display("  %s was to be accepted and discarded whole under set %0d, but was decoded", burst_name(b), burst_set[b]);
+      fail($sformatf("%0d frames and track packets of bursts that the captured set discards, listed above", left_anyway_lines.size()));
+    end
 
     check_counters();
 
@@ -1686,7 +1843,7 @@ module monazite_dem_tb;
         slot_exact = 1'b1;
       end
       "pauses": random_pauses = 1'b1;
-      "idle", "core_reset", "fabric_reset", "config_mid", "reset_capture": ;
+      "idle", "core_reset", "fabric_reset", "config_mid", "reset_capture", "run_race": ;
       default: fail({"unknown or missing +test=NAME: '", test_name, "'"});
     endcase
     power_window = test_name == "workload" || test_name == "one_slot" || test_name == "idle";
@@ -1715,6 +1872,10 @@ module monazite_dem_tb;
       burst_slot[b] = -1;
       long_pause_at[b] = -1;
       long_pause_length[b] = 0;
+      discarded[b] = 1'b0;
+      left_anyway[b] = 1'b0;
+      first_ps[b] = 0;
+      last_ps[b] = 0;
     end
     shadow_reset();
 
@@ -1775,6 +1936,7 @@ module monazite_dem_tb;
       "fabric_reset": run_fabric_reset();
       "config_mid": run_config_mid();
       "reset_capture": run_reset_capture();
+      "run_race": run_race();
       default: run_traffic();
     endcase
     finish_run();
