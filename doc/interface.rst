@@ -170,8 +170,8 @@ and low at a burst boundary while ``CTRL.run`` is 0 or no enabled slot has a
 free buffer half. Once sample 0 of a burst has been accepted, ``smp_ready``
 stays high until sample 255 has been accepted, unless the core is reset.
 With one slot enabled, each burst fills the slot's free half, so
-``smp_ready`` falls after its sample 255 and rises again when the slot starts
-that burst.
+``smp_ready`` falls after its sample 255 and rises again at the ``clk`` edge
+that ends the cycle in which the slot starts that burst.
 
 Frame stream
 ------------
@@ -279,6 +279,7 @@ A write of any size writes the whole register from ``ahb_hwdata``. Reads of
 unmapped addresses return zero, and writes to them or to read-only registers
 are ignored. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` are high; a write's data are taken in the next cycle.
+Bits outside the fields of a RW register are not stored and read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -314,12 +315,16 @@ are ignored. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and
      - RO
      - 0x00000000
      - bit 0 ``core_ready``: the core is out of reset and holds a set;
-       bit 1 ``cfg_current``: the core holds the set now in the registers
+       bit 1 ``cfg_current``: the core is out of reset and holds the set now
+       in the registers. Both bits pass a two-flop synchronizer, so
+       ``core_ready`` follows the core within three ``hclk`` cycles.
+       ``cfg_current`` reads 0 from a write's data phase until the ``hclk``
+       side sees the acknowledge of the transfer that carries the write fall.
    * - 0x020
      - ``BURSTS``
      - RO
      - 0
-     - bursts accepted, 16 bits, wrapping
+     - bursts taken, counted when sample 0 is accepted, 16 bits, wrapping
    * - 0x024
      - ``FRAMES_OK``
      - RO
@@ -339,7 +344,7 @@ are ignored. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and
      - ``FRAMES_DROPPED``
      - RO
      - 0
-     - frames dropped for want of FIFO room
+     - frames dropped for want of FIFO room, which also count as passed
    * - 0x034
      - ``TRACKS_DROPPED``
      - RO

@@ -4,7 +4,8 @@ monazite-dem specification
 monazite-dem is the per-survivor GMSK burst detector of the AIS/VDES satellite
 receiver. It takes AIS bursts that the beamformer and channelizer have already
 isolated (GMSK, BT 0.4, 9,600 baud, one complex sample per symbol), estimates
-each burst's carrier from its training sequence, runs a four-state trellis with
+each burst's carrier from its training sequence, runs a trellis of
+``NUM_STATES`` states (two in the delivered block) with
 a second-order phase and frequency tracker in every survivor, and returns
 checked frames on one AXI4-Stream port and the winning phase track, with the
 decided channel bits and their reliabilities, on another. Configuration and
@@ -338,7 +339,8 @@ f (12-bit). :math:`\phi` is the phase predicted for the coming sample, less its
 modulation step.
 
 At a burst's first symbol every survivor of the slot starts with PM = 0,
-:math:`\phi = \phi_0` and :math:`f = f_0` from the seed set.
+:math:`\phi = \phi_0` and :math:`f = f_0` from the seed set and, at two
+states, a path-history bit of 0.
 
 The recursion of one slot is exactly four cycles:
 
@@ -393,7 +395,7 @@ Gain unit
 
 The covariance recursion does not depend on the data, so one unit runs it for
 every slot, interleaved like the lanes, and broadcasts each slot's phase and
-frequency gains to all four lanes. Each lane registers them one stage before
+frequency gains to every lane. Each lane registers them one stage before
 S4. The parameters are latched per slot at the burst's start from the
 configuration set (``KALMAN_Q``, ``KALMAN_P``, ``NOISE``) and the seed set.
 
@@ -481,7 +483,7 @@ runs a live decoder:
 * the start flag is the first k_s ≥ 8 with d_{k_s-7} to d_{k_s} equal to
   0, 1, 1, 1, 1, 1, 1, 0; the frame's channel bits start at k_s + 1
 * from k_s + L + 2 (k_s + 3 at two states) the three least reliable
-  positions are kept, ordered by
+  positions are kept in a list that starts empty, ordered by
   reliability and then position; a new symbol replaces the last of the three
   only when its reliability is strictly lower
 * tracking stops after the first later k with d_{k-7..k} equal to the flag,
@@ -539,8 +541,8 @@ so every decoder redoes NRZI, de-stuffing and the CRC:
   five 1s) are removed
 * CRC-16 as in HDLC: register 0xFFFF; for each kept bit x,
   ``fb = (crc ^ x) & 1; crc >>= 1; if fb: crc ^= 0x8408``
-* a decoder passes when it ends on a flag before symbol 255, with
-  24 to 184 kept bits, and its register holds 0xF0B8
+* a decoder passes when the sixth 1 of its end flag is at symbol 254 or
+  earlier, with 24 to 184 kept bits, and its register holds 0xF0B8
 
 The passing decoder of lowest retry index gives the frame. If none passes the
 burst yields no frame and ``FRAMES_FAILED`` counts it. A pass takes at most
@@ -582,8 +584,9 @@ copies apart. ``STATUS.cfg_current`` reads whether the core holds the current
 set.
 
 The counters cross back as one set under a second handshake of the same kind,
-which the core repeats whenever it is idle. At each request it copies the
-counters into its held set if one of them has moved since the last copy.
+which the core repeats whenever that handshake is idle, busy or not. At each
+request it copies the counters into its held set if one of them has moved
+since the last copy.
 
 Each request and acknowledge passes a two-flop synchronizer, and the
 receiving side acts on it at the third edge of its own clock after it
