@@ -75,8 +75,7 @@
       "+test=pauses",
       "+test=noise_mix",
       "+test=config_mid",
-      "+test=reset_capture",
-      "+test=run_race"
+      "+test=reset_capture"
     ],
     "timescale": "1ns/1ps"
   },

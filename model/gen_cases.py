@@ -39,8 +39,8 @@ HELD = Config(ctrl=0x000000F1, kalman_q=0x00000220, kalman_p=0x00804000, noise=0
 SENT = replace(HELD, kalman_p=0x02001000)
 SWEEP_STEPS = 16
 
-# The run_race sets differ only in CTRL. In each trial a burst P is loaded under a set with CTRL.run = 1 and a
-# write of CTRL = 0xF0 (CTRL.run = 0) is captured by the core at clk edge C. The next burst X takes its sample 0
+# config_mid ends with seven trials on sets that differ only in CTRL. In each a burst P is loaded under a set
+# with CTRL.run = 1 and a write of CTRL = 0xF0 (CTRL.run = 0) is captured by the core at clk edge C. The next burst X takes its sample 0
 # at C + offset, back to back behind P's sample 255 or behind one sample between bursts. A sample 0 accepted at
 # C or later is decided by the captured set, so X is accepted and discarded whole; one accepted before C is
 # taken under the old set.
@@ -407,9 +407,17 @@ def build_runs(num_states):
     runs.append(run)
 
     rng = np.random.default_rng(111)
-    run = Run("config_mid", [DEFAULT, SLOT_ZERO] + PROGRAMMED[1:3] + [CLAMPED])
+    run = Run("config_mid", [DEFAULT, SLOT_ZERO] + PROGRAMMED[1:3] + [CLAMPED, RACE_RUN, RACE_SLOTS_0_3, RACE_STOP])
     for index in range(5):
         run.bursts += mixed_bursts(rng, 5, config_index=index)
+    rng = np.random.default_rng(113)
+    for old_set, offset, _ in RACE_TRIALS:
+        loaded, behind = mixed_bursts(rng, 2, snr=(15.0, 25.0), config_index=5 + old_set)
+        if offset >= 0:
+            behind.config_index = 7
+            behind.discarded = True
+        behind.kind = f"sample 0 at C{offset:+d}"
+        run.bursts += [loaded, behind]
     runs.append(run)
 
     # Each probe decodes under the set that the core holds after a fabric reset, and the burst behind it is
@@ -422,16 +430,6 @@ def build_runs(num_states):
         run.bursts += [probe] + mixed_bursts(rng, 1)
     runs.append(run)
 
-    rng = np.random.default_rng(113)
-    run = Run("run_race", [RACE_RUN, RACE_SLOTS_0_3, RACE_STOP])
-    for old_set, offset, _ in RACE_TRIALS:
-        loaded, behind = mixed_bursts(rng, 2, snr=(15.0, 25.0), config_index=old_set)
-        if offset >= 0:
-            behind.config_index = 2
-            behind.discarded = True
-        behind.kind = f"sample 0 at C{offset:+d}"
-        run.bursts += [loaded, behind]
-    runs.append(run)
     return runs
 
 

@@ -543,7 +543,7 @@ def test_case_files():
         assert case.counts == [ok, fixed, len(taken) - ok - fixed, len(taken)], run.name
         for n in range(len(case.meta)):
             if case.discarded(n):
-                assert run.name == "run_race" and case.configs[case.config_index(n)].ctrl & 1 == 0, (run.name, n)
+                assert run.name == "config_mid" and case.configs[case.config_index(n)].ctrl & 1 == 0, (run.name, n)
         tags = [case.tag(n) for n in range(len(case.meta))]
         assert len(set(tags)) == len(tags), run.name
 

@@ -35,6 +35,7 @@ module monazite_dem_tb;
   localparam logic [31:0] HEADER_NO_SLOT = 32'hFFFF_3FFF;
   localparam int NUM_STATES     = 2;       // the delivered block, for which the case files are written
   localparam real HCLK_PERIOD_NS = 14.285;
+  localparam int RACE_TRIALS    = 7;       // config_mid's trials of CTRL.run cleared at a sample 0
 
   // RUN SETTINGS
   string test_name = "";
@@ -669,7 +670,7 @@ module monazite_dem_tb;
   endfunction
 
   // A discarded burst's output is compared as usual and listed at the end of the run, so that every trial of
-  // run_race is judged.
+  // config_mid's race is judged.
   string left_anyway_lines [$];
 
   function automatic void note_left_anyway(input int b, input int slot, input string what);
@@ -989,24 +990,25 @@ module monazite_dem_tb;
 
   // Offers the bursts from start on. Before a burst that needs another set, every earlier burst must have
   // started, which its first track packet shows, and the new set must be current.
-  task automatic play_from(input int start);
+  task automatic play_from(input int start, input int stop);
     int b;
     b = start;
-    while (b < burst_count) begin
+    while (b < stop) begin
       if (b > 0 && burst_set[b] != burst_set[b - 1]) begin
         wait_bursts_started(b);
         program_set(burst_set[b]);
       end
       b = group_end(b);
+      if (b > stop) b = stop;
       allowed_burst = b;
     end
-    wait_source_at(burst_count, 0);
+    wait_source_at(stop, 0);
   endtask
 
   // RUNS
   task automatic run_traffic();
     program_set(burst_set[0]);
-    play_from(0);
+    play_from(0, burst_count);
   endtask
 
   task automatic run_idle();
@@ -1136,7 +1138,7 @@ module monazite_dem_tb;
       wait_config_current($sformatf("core reset %0d", r + 1));
     end
 
-    play_from(boundary[1] + 1);
+    play_from(boundary[1] + 1, burst_count);
 
     // SCAN-MODE RELEASE
     // rst_n bypasses the synchronizer with scan_mode high, so smp_ready must rise two clk edges sooner
@@ -1210,7 +1212,7 @@ module monazite_dem_tb;
 
     program_set(burst_set[release_at]);
     wait_config_current("after hresetn");
-    play_from(release_at);
+    play_from(release_at, burst_count);
   endtask
 
   // R2-4. The first burst of the set after the slot-zero group is accepted into the other half of slot 0
@@ -1223,8 +1225,11 @@ module monazite_dem_tb;
     int accepted_at;
     int written_at;
     int current_at;
+    int race_base;
 
-    for (int b = 1; b < burst_count; b++)
+    race_base = burst_count - 2 * RACE_TRIALS;
+    if (race_base < 1 || set_count < 4) fail($sformatf("config_mid needs more than %0d bursts and four sets", 2 * RACE_TRIALS));
+    for (int b = 1; b < race_base; b++)
       if (burst_set[b] != burst_set[b - 1]) boundary.push_back(b);
     if (boundary.size() < 2) fail("config_mid needs at least three groups of bursts");
     waiting = boundary[1];
@@ -1247,7 +1252,7 @@ module monazite_dem_tb;
     current_at = cycle;
     if (last_taken[waiting])
       fail($sformatf("%s took its last sample before STATUS.cfg_current read 1 for set %0d", burst_name(waiting), burst_set[waiting]));
-    play_from(waiting + 1);
+    play_from(waiting + 1, race_base);
 
     while (!burst_complete(running) || !burst_complete(waiting)) clk_tick();
     if (burst_slot[running] != 0 || burst_slot[waiting] != 0)
@@ -1256,6 +1261,7 @@ module monazite_dem_tb;
     $display("R2-4: %s runs in slot 0 under set %0d; %s sample 0 taken at cycle %0d, set %0d written from cycle %0d and current by cycle %0d, last sample at cycle %0d",
              burst_name(running), burst_set[running], burst_name(waiting), accepted_at, burst_set[waiting], written_at,
              current_at, last_cycle[waiting]);
+    run_race(race_base);
   endtask
 
   // RESET CAPTURE
@@ -1612,12 +1618,13 @@ module monazite_dem_tb;
   // RUN AND SLOT ENABLES FROM ONE SET
   // Specification, Configuration of a burst: CTRL.run and CTRL.slot_en decide a sample 0 from the set that
   // the core holds when it is accepted. Interface notes, Sample input: a set captured at clk edge C decides
-  // each sample 0 accepted at C or later. In trial t, burst 2t loads under a set with CTRL.run = 1, and a
-  // write of the case files' set 2 (CTRL.run = 0) is captured at C. The source holds burst 2t's sample 255,
-  // or one sample between bursts, and releases it so that it is taken at C + offset - 1 and sample 0 of
-  // burst 2t + 1 at C + offset. The case files mark that burst discarded exactly when the offset is 0 or more.
-  localparam int RACE_TRIALS = 7;
-  localparam int RACE_STOP_SET = 2;
+  // each sample 0 accepted at C or later. config_mid ends with these trials on its last 14 bursts and last
+  // three sets, which differ in CTRL alone. In trial t, burst base + 2t loads under a set with CTRL.run = 1,
+  // and a write of the last set's CTRL (CTRL.run = 0) is captured at C. The source holds that burst's sample
+  // 255, or one sample between bursts, and releases it so that it is taken at C + offset - 1 and sample 0 of
+  // the next burst at C + offset. The case files mark that burst discarded exactly when the offset is 0 or
+  // more.
+  int race_stop_set = 0;
 
   function automatic int race_offset(input int trial);
     case (trial)
@@ -1633,7 +1640,7 @@ module monazite_dem_tb;
 
   string race_lines [$];
 
-  task automatic race_trial(input int trial);
+  task automatic race_trial(input int base, input int trial);
     int     p;
     int     x;
     int     offset;
@@ -1646,12 +1653,12 @@ module monazite_dem_tb;
     longint held_at;
     logic [31:0] old_ctrl;
 
-    p = 2 * trial;
+    p = base + 2 * trial;
     x = p + 1;
     offset = race_offset(trial);
     junk = race_junk(trial);
-    if (discarded[p] || burst_set[x] != (offset >= 0 ? RACE_STOP_SET : burst_set[p]) || discarded[x] != (offset >= 0))
-      fail($sformatf("run_race trial %0d: the case files do not mark %s as the rule decides it", trial, burst_name(x)));
+    if (discarded[p] || burst_set[x] != (offset >= 0 ? race_stop_set : burst_set[p]) || discarded[x] != (offset >= 0))
+      fail($sformatf("race trial %0d: the case files do not mark %s as the rule decides it", trial, burst_name(x)));
 
     // every earlier burst has left, so the enabled slots have a free half
     for (int b = 0; b < p; b++) while (!burst_complete(b)) clk_tick();
@@ -1678,9 +1685,9 @@ module monazite_dem_tb;
     held_at = capture + longint'(offset - 1) * clk_period_ps();
     hold_release_ps = held_at - clk_period_ps();
     if (hold_release_ps <= now_ps() + clk_period_ps())
-      fail($sformatf("run_race trial %0d: the release point at %0d ps is too close to %0d ps", trial, hold_release_ps, now_ps()));
-    ahb_write(ADDR_CTRL, set_word(RACE_STOP_SET, 0));
-    shadow[0] = set_word(RACE_STOP_SET, 0);
+      fail($sformatf("race trial %0d: the release point at %0d ps is too close to %0d ps", trial, hold_release_ps, now_ps()));
+    ahb_write(ADDR_CTRL, set_word(race_stop_set, 0));
+    shadow[0] = set_word(race_stop_set, 0);
     config_writes++;
     data_edge = last_hclk_edge(now_ps());
     if (data_edge != first_edge + 2 * HCLK_PERIOD_PS)
@@ -1689,29 +1696,29 @@ module monazite_dem_tb;
     while (!last_taken[x]) clk_tick();
     hold_burst = -1;
     if ((junk ? junk_ps : last_ps[p]) != held_at)
-      fail($sformatf("run_race trial %0d: the held sample was taken at %0d ps, not at %0d ps", trial, junk ? junk_ps : last_ps[p], held_at));
+      fail($sformatf("race trial %0d: the held sample was taken at %0d ps, not at %0d ps", trial, junk ? junk_ps : last_ps[p], held_at));
     if (first_ps[x] != capture + longint'(offset) * clk_period_ps())
-      fail($sformatf("run_race trial %0d: sample 0 of %s was taken at %0d ps, C is at %0d ps", trial, burst_name(x), first_ps[x], capture));
+      fail($sformatf("race trial %0d: sample 0 of %s was taken at %0d ps, C is at %0d ps", trial, burst_name(x), first_ps[x], capture));
 
     // after the captured set, smp_ready is low at the burst boundary
     repeat (2) clk_tick();
-    if (smp_ready !== 1'b0) fail($sformatf("run_race trial %0d: smp_ready is high at a burst boundary under CTRL 0x%02h", trial, shadow[0][7:0]));
-    wait_config_current($sformatf("run_race trial %0d", trial));
-    check_shadow($sformatf("run_race trial %0d", trial));
+    if (smp_ready !== 1'b0) fail($sformatf("race trial %0d: smp_ready is high at a burst boundary under CTRL 0x%02h", trial, shadow[0][7:0]));
+    wait_config_current($sformatf("race trial %0d", trial));
+    check_shadow($sformatf("race trial %0d", trial));
     race_lines.push_back($sformatf("  trial %0d: CTRL 0x%02h to 0x%02h captured at clk edge C = %0d ps; %s at C%0s, sample 0 at C%0s: %s; %0d hclk periods waited for a clear edge",
                                    trial, old_ctrl[7:0], shadow[0][7:0], capture, junk ? "a sample between bursts" : "sample 255",
                                    offset == 0 ? "-1" : offset > 0 ? "" : "-2", offset == 0 ? "" : offset > 0 ? "+1" : "-1",
                                    discarded[x] ? "to be discarded" : "to be taken under the old set", waits));
   endtask
 
-  task automatic run_race();
-    if (set_count != 3 || burst_count != 2 * RACE_TRIALS)
-      fail($sformatf("run_race needs three sets and %0d bursts", 2 * RACE_TRIALS));
-    for (int set = 0; set < 3; set++)
+  task automatic run_race(input int base);
+    race_stop_set = set_count - 1;
+    for (int set = set_count - 3; set < set_count; set++)
       for (int index = 1; index < 4; index++)
-        if (set_word(set, index) != set_word(0, index)) fail("the run_race sets must differ in CTRL alone");
-    if (set_word(RACE_STOP_SET, 0) % 2 != 0) fail("the run_race stop set must clear CTRL.run");
-    for (int trial = 0; trial < RACE_TRIALS; trial++) race_trial(trial);
+        if (set_word(set, index) != set_word(race_stop_set, index)) fail("the last three config_mid sets must differ in CTRL alone");
+    if (set_word(race_stop_set, 0) % 2 != 0) fail("the last config_mid set must clear CTRL.run");
+    for (int trial = 0; trial < RACE_TRIALS; trial++) race_trial(base, trial);
+    $display("run and slot enables from one set:");
     foreach (race_lines[n]) $display("%s", race_lines[n]);
   endtask
 
@@ -1843,7 +1850,7 @@ module monazite_dem_tb;
         slot_exact = 1'b1;
       end
       "pauses": random_pauses = 1'b1;
-      "idle", "core_reset", "fabric_reset", "config_mid", "reset_capture", "run_race": ;
+      "idle", "core_reset", "fabric_reset", "config_mid", "reset_capture": ;
       default: fail({"unknown or missing +test=NAME: '", test_name, "'"});
     endcase
     power_window = test_name == "workload" || test_name == "one_slot" || test_name == "idle";
@@ -1936,7 +1943,6 @@ module monazite_dem_tb;
       "fabric_reset": run_fabric_reset();
       "config_mid": run_config_mid();
       "reset_capture": run_reset_capture();
-      "run_race": run_race();
       default: run_traffic();
     endcase
     finish_run();
