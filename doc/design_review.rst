@@ -422,7 +422,10 @@ not passed, or the finding is kept as a known limit.
        memory, buffer and FIFO change each proved equal to the RTL before
        it, the loader and scheduler proved equal to release 1.1 by the model
        checker, and each control differs; the single job on the whole
-       netlist had no verdict (release 2.0 power record)
+       netlist had no verdict (release 2.0 power record). Since the loader
+       takes ``CTRL.run`` into its slot candidates, ``make formal-units``
+       proves it equal to release 1.1's loader with that one change, and
+       ``make equivalence-release`` no longer applies to the whole netlist.
    * - P-3
      - The scan step joins a clock gate whose test enable is tied low to
        ``scan_en``, as inferred gates need. A new RTL gate whose test enable

@@ -54,11 +54,14 @@ formal-92-fails:
 
 # LOADER AND SCHEDULER AGAINST RELEASE 1.1
 # The loader's clk is the chip's gated loader clock, so the harness gates clk_free with a free enable to drive it.
+# Release 1.1's loader gets the one functional change made since, CTRL.run in the slot candidates, so that the
+# proof still shows every other change of the loader to keep its function.
 FORMAL_UNITS_DIR ?= $(BUILD_DIR)/formal_units
 FORMAL_UNITS_REF ?= dd548a4
 FORMAL_UNITS_TIMEOUT_S ?= 600
 FORMAL_UNITS_RUN = tests/formal/unit_equivalence.sh -t $(FORMAL_UNITS_TIMEOUT_S)
-FORMAL_LOADER_CLOCKS := -c clk_free -g clk
+FORMAL_LOADER_MEND := 100:cfg_slot_en[s] & next_free[s]:cfg_run & cfg_slot_en[s] & next_free[s]
+FORMAL_LOADER_CLOCKS := -c clk_free -g clk -r '$(FORMAL_LOADER_MEND)'
 FORMAL_LOADER_CONTROL := 90:accept & smp_first:accept
 FORMAL_SCHED_CONTROL := 241:decide_valid && !decide_sym[0]:decide_valid
 

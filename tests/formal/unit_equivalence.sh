@@ -6,18 +6,21 @@ trap 'exit 2' ERR
 # OPTIONS
 # -c names the unit's free clock, -g a clock port that the chip drives through a
 # clock gate of its own (the harness gates the free clock with a free enable),
-# -p overrides a parameter in both copies and -m edits one line of the new copy.
+# -p overrides a parameter in both copies, -m edits one line of the new copy and
+# -r one line of the reference copy (LINE:BEFORE:AFTER each).
 root=clk
 gated=""
 parameters=()
 mutation=""
+reference_edit=""
 timeout_s=600
-while getopts "c:g:p:m:t:" option; do
+while getopts "c:g:p:m:r:t:" option; do
     case $option in
         c) root=$OPTARG ;;
         g) gated="$gated${gated:+,}$OPTARG" ;;
         p) parameters+=("$OPTARG") ;;
         m) mutation=$OPTARG ;;
+        r) reference_edit=$OPTARG ;;
         t) timeout_s=$OPTARG ;;
         *) exit 2 ;;
     esac
@@ -28,7 +31,7 @@ old_ref=$2
 out=$3
 here=$(cd "$(dirname "$0")" && pwd)
 rtl=$(pwd)/rtl
-label="unit_equivalence: $unit against $old_ref${mutation:+, new copy edited}"
+label="unit_equivalence: $unit against $old_ref${reference_edit:+ edited}${mutation:+, new copy edited}"
 mkdir -p "$out"
 out=$(realpath "$out")
 rm -rf "$out/work"
@@ -52,9 +55,9 @@ VERILOG
 mkdir -p old new
 git -C "$rtl" show "$old_ref:rtl/$unit.sv" > old/$unit.sv
 cp "$rtl/$unit.sv" new/$unit.sv
-if [ -n "$mutation" ]; then
-    IFS=: read -r line before after <<< "$mutation"
-    python3 - new/$unit.sv "$line" "$before" "$after" <<'PYTHON'
+edit_line() {
+    IFS=: read -r line before after <<< "$2"
+    python3 - "$1" "$line" "$before" "$after" <<'PYTHON'
 import sys
 
 source, line, before, after = sys.argv[1:]
@@ -63,9 +66,15 @@ index = int(line) - 1
 if lines[index].count(before) != 1:
     sys.exit(f"{source}:{line}: {before} does not occur exactly once")
 lines[index] = lines[index].replace(before, after)
-print(f"unit_equivalence: {line}: {lines[index].strip()}")
+print(f"unit_equivalence: {source}:{line}: {lines[index].strip()}")
 open(source, "w").write("\n".join(lines))
 PYTHON
+}
+if [ -n "$reference_edit" ]; then
+    edit_line old/$unit.sv "$reference_edit"
+fi
+if [ -n "$mutation" ]; then
+    edit_line new/$unit.sv "$mutation"
 fi
 
 # ONE COPY EACH
