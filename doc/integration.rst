@@ -1768,9 +1768,9 @@ from x = 109.82 to 1,929.22 um and its 19 VSS straps from x = 59.42 to
 one pitch in from each strap end, at y = 210.71, 410.71, 610.71, 810.71,
 1,010.71 and 1,085.83 um: 114 points on each net
 (``signoff/ir_sources_compact.toml``, written by ``make ir-sources
-VARIANT=compact``). The sign-off's static drop with these feeds is 0.283%
-(3.39 mV) on the derivative's layout (run record Compact derivative,
-sign-off).
+VARIANT=compact``). The sign-off's static drop with these feeds is 0.266%
+(3.19 mV) on the derivative's layout of release 3.2's netlist (run record
+Release 3.2, Compact derivative).
 
 Known limits
 ------------

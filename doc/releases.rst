@@ -1,35 +1,116 @@
 Releases
 ========
 
-monazite-dem has five signed-off releases. Releases 1.0, 1.1 and 2.0 were
-signed off at 140 MHz, and releases 3.0 and 3.1 at 140 MHz and 160 MHz on one
-layout each. Release 3.1 is the current release. Its clock tree draws more
-than release 3.0's at full load, a listed miss, so release 3.0 stays signed
-off at its own commit. Each release rebuilds from a clean checkout of its
-commit, and its run records give the reports behind the figures below.
+monazite-dem has six signed-off releases. Releases 1.0, 1.1 and 2.0 were
+signed off at 140 MHz, and releases 3.0, 3.1 and 3.2 at 140 MHz and 160 MHz
+on one layout each. Release 3.2 is the current release: it mends the sample
+loader, so that a set that clears ``CTRL.run`` stops the next sample 0 from
+the edge that captures it, which every earlier release misses by one burst.
+Its clock tree draws more than release 3.0's at full load, a listed miss, so
+release 3.0 stays signed off at its own commit. Each release rebuilds from a
+clean checkout of its commit, and its run records give the reports behind
+the figures below.
 
-Compact derivative (release 4.0, not yet released)
---------------------------------------------------
+Compact derivative
+------------------
 
-The compact derivative lays out release 3.1's synthesized netlist in a second
-chip's slot of 1,950.00 x 1,300.00 um at 160 MHz (``VARIANT=compact``). Its
-closure layout (commit be3d5e9, final DEF SHA-256 8d517d64...) gives
-``SIGNOFF PASS monazite_dem_compact: 30 passed`` with the release bars (setup
-+0.319 ns, hold +0.071 ns, ``power_mw`` 62.65 mW, IR drop 0.283%), passes its
-own checks at 6.25 ns and its hand-off checks (run records Compact
-derivative, closure and Compact derivative, sign-off). Release 3.1's layout
-came out of the same scripts byte for byte. Release 4.0 still needs its
-release runs on a release commit: ``make signoff`` for the release and the
-derivative's whole run from a clean checkout, then the derivative's
-hand-off. Until then it rebuilds from the main line with::
+The compact derivative lays out the release's synthesized netlist in a second
+chip's slot of 1,950.00 x 1,300.00 um at 160 MHz (``VARIANT=compact``). It is
+not a release. At commit b296d96 it lays out release 3.2's netlist, with the
+loader's mend (final DEF SHA-256 a594f15c...), and gives ``SIGNOFF PASS
+monazite_dem_compact: 30 passed`` with the release bars (setup +0.377 ns,
+hold +0.069 ns, ``power_mw`` 62.99 mW, IR drop 0.266%); it passes its own
+checks at 6.25 ns and its hand-off checks (run record Release 3.2, Compact
+derivative). Its earlier layout of release 3.1's netlist
+(commit be3d5e9, final DEF 8d517d64...) is in the run records Compact
+derivative, closure and Compact derivative, sign-off. It rebuilds from the
+main line with::
 
     make layout VARIANT=compact
     make signoff-run VARIANT=compact   # whole sign-off, release bars
     make -j 4 own-checks VARIANT=compact
     make handoff VARIANT=compact       # views in build/compact/handoff
 
+Release 3.2
+-----------
+
+=====================  ====================================================
+Release commit         b296d96
+Layout                 final DEF SHA-256 62cdb9ee..., final netlist
+                       aea3f7c9..., the same in the working copy and in
+                       both clean clones of the release commit
+Change from 3.1        the sample loader's slot candidates take
+                       ``CTRL.run``, so that ``run`` and ``slot_en`` come
+                       from one set for each sample 0 (interface notes,
+                       Sample input); a new layout of that netlist, with
+                       the SRAM clock taps kept off the clock gates as in
+                       the compact derivative, since the tap check stopped
+                       the tree stage otherwise. Outline, pins, macros,
+                       grid and gates are release 3.1's
+Bench                  ``config_mid`` ends with seven race trials of
+                       ``CTRL.run`` cleared at a capture edge; they fail on
+                       release 3.1's loader and pass on the mend
+Sign-off runs          ``make signoff`` on a clean clone of b296d96, four
+                       threads: both configurations with the release bars
+                       on one final DEF (SHA-256 62cdb9ee...), in 44 min 18 s
+Verdicts               ``SIGNOFF PASS monazite_dem: 30 passed`` and
+                       ``SIGNOFF PASS monazite_dem_160: 30 passed``
+Figures                setup +0.292 ns at 6.25 ns and +1.157 ns at
+                       7.142 ns, hold +0.041 ns, ``power_mw`` 63.59 and
+                       55.70 mW, static IR drop 0.073% and 0.064%,
+                       clock-pin slew 87.2 ps
+Own checks             at 7.142 ns and at 6.25 ns, in the same run: every
+                       check passed and every bad input failed as required
+Hand-off               ``make handoff handoff-check-fails`` on a clean clone
+                       of b296d96 in 18 min 35 s, beside the release run:
+                       every check passed, with both equivalence steps
+                       (15 s and 1 s) and the inverted gate failing the
+                       second. The integration notes' tables come from this
+                       build. The timing model reads two ``clk`` arc
+                       classes at the slow corner 0.006 ns optimistic
+                       against flat timing (integration notes, Timing
+                       model)
+Listed misses          clock tree power (C-11, C-15), ``clk`` spread at the
+                       fast corner 0.151 ns against 0.15 ns, ``hclk``
+                       spread (C-2), hold cells at the SRAM inputs (DR-5)
+Run records            Release 3.2
+=====================  ====================================================
+
+Release 3.2 rebuilds from a clean checkout of its commit::
+
+    git worktree add ../monazite-dem-3.2 b296d96 && cd ../monazite-dem-3.2
+    make signoff    # layout, both release sign-off runs, own checks at both periods
+    make handoff    # views in build/handoff, with the equivalence proof
+
+Against release 3.1, four slots at typical draw 52.182 and 59.596 mW of
+standard cells at 140 and 160 MHz (3.1: 52.724 and 60.217 mW), of which the
+clock tree 12.322 and 14.057 mW (12.574 and 14.347 mW); idle 1.870 and
+2.103 mW (2.006 and 2.260 mW); one slot 28.6% of four at both grades
+(28.8%). The
+``clk`` registers spread 0.185 ns at the slow corner and 0.151 ns at the fast
+one (0.225 and 0.101 ns), around a mean of 2.077 ns (2.160 ns). The SRAMs
+lead their registers by 0.47 to 0.64 ns slow and 0.21 to 0.26 ns fast, so
+480 hold cells sit on 423 SRAM inputs (392 on 333), of 892 hold cells in all
+(928).
+
+Open items of release 3.2, besides the block's known limits:
+
+- Clock tree power above release 3.0's at both grades (C-11, C-15).
+- ``clk`` spread 0.151 ns at the fast corner against the plan's 0.15 ns.
+- ``hclk`` spread 0.111 ns against 0.03 ns (C-2).
+- 480 hold cells on 423 SRAM inputs against 392 on 333 in release 3.1 (DR-5).
+- The timing model asks up to 0.006 ns less setup at the ``clk`` inputs and
+  gives earliest outputs up to 0.006 ns later than flat timing at the slow
+  corner (release 3.1: within 0.005 ns).
+- DRC density, test patterns (ATPG) and a stuck-at coverage figure are not
+  produced. Mutant 91 survives.
+
 Release 3.1
 -----------
+
+Release 3.1 and every earlier release take one more burst when a set that
+clears ``CTRL.run`` is captured at the edge that accepts a sample 0 or one
+edge before it (Release 3.2).
 
 =====================  ====================================================
 Release commit         e5bda94

@@ -284,6 +284,48 @@ give cause and fix for the runs that decided something.
      - 0
      - 0
      - 1,165,030
+   * - release layout with the loader's mend and release 3.1's settings:
+       the tree stage stopped, SRAM taps widen the ``clk`` spread by
+       0.047 ns (limit 0.02 ns)
+     - 5b49b5f
+     - clock tree
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+   * - release layout with the SRAM taps off the clock gates (final DEF
+       62cdb9ee...)
+     - 364c704
+     - GDS
+     - +0.226 (flow, 6.25 ns)
+     - 0
+     - +0.046 (flow)
+     - 5 gcell edges over the adjusted capacity, with free tracks
+     - 0
+     - 1.16399e6 (record)
+   * - release 3.2, ``make signoff`` on the release commit with the release
+       bars, SIGNOFF PASS at 140 MHz (+1.157 ns) and 160 MHz (figures at
+       6.25 ns)
+     - b296d96
+     - GDS, sign-off
+     - +0.292
+     - 0
+     - +0.041
+     - as above
+     - 0
+     - 1.16399e6 (record)
+   * - compact derivative with the loader's mend (final DEF a594f15c...),
+       whole sign-off run with the release bars
+     - b296d96
+     - GDS, sign-off
+     - +0.377 (sign-off)
+     - 0
+     - +0.069 (sign-off)
+     - 0
+     - 0
+     - 1.15896e6 (record)
 
 Records
 -------
@@ -369,3 +411,8 @@ Records
 - ``compact_signoff.rst``: the whole sign-off runs of the compact
   derivative's first routed layout and of its closure layout, their records,
   hand-off builds and figures against release 3.1.
+- ``release_3_2.rst``: the loader's mend of ``CTRL.run`` at a set's capture
+  edge, the bench's race trials before and after it, the release layout's
+  stopped tree stage and the SRAM taps moved off the gates, the records, the
+  release run of 3.2, its own checks and hand-off, and the compact derivative
+  laid out again with the mended netlist.

@@ -205,3 +205,47 @@ slow corner in both grades (setup at the inputs, earliest outputs); every
 other class lies within 0.005 ns or is pessimistic. In release 3.1's build
 every class did. ``make handoff-tables`` in the same clone rewrote the
 integration notes' generated tables from this build.
+
+Compact derivative
+------------------
+
+The compact derivative lays out the same synthesized netlist, so it was laid
+out again with the mend (``make layout VARIANT=compact``, 2 min 54 s in the
+working copy): the tree stage passed its tap check, the route had no router
+violation, and the flow read setup +0.311 ns at 6.25 ns and hold +0.070 ns.
+Its final DEF (SHA-256 a594f15c...) came out the same in the working copy
+and in two clean clones of b296d96.
+
+- Whole run, ``make signoff-run VARIANT=compact`` on a clean clone of b296d96
+  after the release run, 16 min 18 s to its last check::
+
+      PASS  slack        42 of 42 items passed, 374 s
+      PASS  lvs          11 of 11 items passed, 445 s
+      PASS  drc          3 of 3 items passed, 733 s
+      PASS  clocks       16 of 16 items passed, 737 s
+      PASS  ir           2 of 2 items passed, 825 s
+      PASS  mutants      2 of 2 items passed, 978 s
+      PASS  record       21 of 21 items passed, 0 s
+      SIGNOFF PASS monazite_dem_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  Setup +0.377 ns, hold +0.069 ns, ``power_mw`` 62.99 mW (clock 13.86 mW),
+  static IR drop 0.252% on ``VDD`` and 0.266% (3.19 mV) on ``VSS``,
+  clock-pin slew 85.2 ps, 57,954 cells, 70.5% utilization.
+- Own checks at 6.25 ns (``make -j 2 own-checks VARIANT=compact`` in the
+  working copy, on the same DEF): all passed and every bad input failed.
+  Idle 2.007 mW, 3.4% of four slots idle and 28.4% with one slot, 99.6% of
+  flops gated; ``clk`` spread 0.180 ns slow and 0.148 ns fast, 0.388 ns from
+  earliest to latest, mean 2.073 ns; ``hclk`` mean 0.007 ns after ``clk``'s
+  slow and 0.019 ns fast, spread 0.100 ns; clock tree 13.710 mW at four
+  slots. The same checks started in the clone beside the whole run stopped
+  at once: two makes in one build folder wrote the synthesis stamp together
+  (``mv: cannot stat 'build/synth/inputs.sha.new'``), the collision that
+  ``make signoff-runs`` avoids by calling the command directly. Run again
+  alone in the clone after the whole run (``make -j 4 own-checks
+  VARIANT=compact``, 4 min 38 s), they passed with the same figures.
+- ``make sram-clocks paths-forecast VARIANT=compact``: the SRAMs lead their
+  launching registers by 0.46 to 0.69 ns slow and 0.22 to 0.28 ns fast, 498
+  hold cells sit on 436 SRAM inputs, 900 hold cells in all.
+- ``make handoff handoff-check-fails VARIANT=compact`` on a third clean clone
+  of b296d96, beside the whole run: passed in 9 min 23 s, with both
+  equivalence steps (13 s and 1 s) and every bad input failing.
