@@ -78,7 +78,13 @@ def main():
     parser.add_argument("--tables", required=True, help="folder of clock_tree.tcl's tables")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--ends", type=int, default=10)
+    parser.add_argument("--limit", nargs="+", default=[], metavar="CLOCK/CORNER/FIGURE=NS",
+                        help="a bound of the clock plan, such as clk/fast/spread=0.15; hclk-clk/slow/mean=0.05 "
+                             "bounds the distance between the two clocks' means")
+    parser.add_argument("--plan-only", action="store_true", help="judge the limits and print nothing else")
     args = parser.parse_args()
+    if args.plan_only:
+        return plan(args)
 
     lines = []
     for corner in args.corners:
@@ -152,5 +158,52 @@ def main():
                 ["kind", "register", "from_mean", "slack", "slack_at_mean"], lines)
 
 
+# CLOCK PLAN
+# Each limit is an upper bound on one figure of the ARRIVALS table, compared unrounded. A limit that names
+# a clock, corner or figure that the tables lack fails, as does an unreadable limit.
+FIGURES = ("earliest", "mean", "latest", "spread", "earliest_to_latest")
+
+
+def plan(args):
+    if not args.limit:
+        sys.exit("FAIL plan: no limits given")
+    figures = {}
+    for corner in args.corners:
+        rows = read_sinks(args.tables, corner)
+        for clock in ("clk", "hclk"):
+            found = summary(registers(rows, clock), clock)
+            found["earliest_to_latest"] = found["latest"] - found["earliest"]
+            figures[(clock, corner)] = found
+    failed = 0
+    print("CLOCK PLAN")
+    print("\t".join(["clock", "corner", "figure", "value", "limit", "verdict"]))
+    for text in args.limit:
+        try:
+            name, bound = text.split("=")
+            clock, corner, figure = name.split("/")
+            bound = float(bound)
+        except ValueError:
+            sys.exit(f"FAIL plan: unreadable limit {text}")
+        if figure not in FIGURES:
+            sys.exit(f"FAIL plan: unknown figure in {text}")
+        if clock == "hclk-clk":
+            if ("clk", corner) not in figures:
+                sys.exit(f"FAIL plan: no {corner} corner for {text}")
+            value = abs(figures[("hclk", corner)][figure] - figures[("clk", corner)][figure])
+        elif (clock, corner) in figures:
+            value = figures[(clock, corner)][figure]
+        else:
+            sys.exit(f"FAIL plan: no {clock} at the {corner} corner for {text}")
+        verdict = "pass" if value <= bound else "FAIL"
+        failed += verdict == "FAIL"
+        print("\t".join([clock, corner, figure, f"{value:.4f}", f"{bound:.3f}", verdict]))
+    print()
+    if failed:
+        print(f"FAIL plan: {failed} of {len(args.limit)} limits missed")
+        return 1
+    print(f"PASS plan: {len(args.limit)} limits met")
+    return 0
+
+
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -273,6 +273,9 @@ def main():
     model = commands.add_parser("model", help="join the flat and model arcs")
     model.add_argument("--flat", required=True)
     model.add_argument("--model", required=True)
+    model.add_argument("--limit-ns", type=float,
+                       help="fail where a setup, hold or clock to output arc of the model is more optimistic than "
+                            "flat timing by more than this, as the table rounds it")
     refresh = commands.add_parser("update", help="rewrite the generated tables of a document")
     refresh.add_argument("document")
     refresh.add_argument("--lef", required=True)
@@ -287,9 +290,21 @@ def main():
 
     if args.command == "model":
         print("path\tclock\tarc\tmodel\tflat\tdifference")
-        for row in model_rows(args.flat, args.model):
+        rows = model_rows(args.flat, args.model)
+        for row in rows:
             print("\t".join(row))
-        return 0
+        if args.limit_ns is None:
+            return 0
+        judged = [row for row in rows if row[2] in OPTIMISTIC_SIGN]
+        if not judged:
+            print(f"FAIL model: {args.model} holds no setup, hold or clock to output arc", file=sys.stderr)
+            return 1
+        missed = [row for row in judged if OPTIMISTIC_SIGN[row[2]] * float(row[5]) > args.limit_ns + 1e-9]
+        for row in missed:
+            print(f"FAIL model: {row[0]} {row[1]} {row[2]} model {row[3]} ns, flat {row[4]} ns: "
+                  f"{OPTIMISTIC_SIGN[row[2]] * float(row[5]):.3f} ns optimistic, limit {args.limit_ns:.3f} ns",
+                  file=sys.stderr)
+        return 1 if missed else 0
     signal, supply = pin_table(args.lef)
     update(args.document, {"pins": signal, "supplies": supply, "chains": chain_table(args.chains),
                            "clocks": clock_table(args.clocks), "model": model_table(args.model),
