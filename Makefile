@@ -35,7 +35,8 @@ help:
 	@echo "make test       landing checks: model, lock, design, bench, mutants, flow to placement,"
 	@echo "                equivalence, early sign-off and the floorplan check"
 	@echo "make cases      regenerate tests/cases from the model"
-	@echo "make layout     synthesis to GDS and the hand-off views"
+	@echo "make layout     synthesis to GDS and the hand-off views; the release and the compact derivative are"
+	@echo "                ECOs on the start layout that their variant names (eco/eco.mk)"
 	@echo "make groute     the routing stage up to its repair on global routes, to judge a floorplan"
 	@echo "VARIANT=compact the compact derivative in build/compact, from the same netlist"
 	@echo "make handoff    every view for the chip team in build/handoff, checked, with a manifest"
@@ -46,8 +47,11 @@ help:
 	@echo "make paths-forecast  the final DEF extracted as the sign-off does, timed at 6.25 ns"
 	@echo "make sram-hold  the SRAM inputs' hold budget at both corners and the cost of their hold cells"
 	@echo "make clock-tree every register's clock arrival and tree path at each corner, with a picture"
+	@echo "make clock-plan the clock plan's limits on those arrivals (CLOCK_PLAN_LIMITS)"
 	@echo "make clock-picture  the slow corner's clk picture again from those tables, to CLOCK_PICTURE"
-	@echo "make eco ECO_START_DIR=DIR  the checkout's RTL as an ECO on the final layout in DIR, to GDS"
+	@echo "make eco-frozen the sign-off [frozen] table of the ECO's patch, to signoff/"
+	@echo "make eco ECO_START_PATCH= ECO_START_DIR=DIR  the checkout's RTL as an ECO on the final layout in DIR,"
+	@echo "                to the ECO's routed database"
 	@echo "make ir-sources the chip's feed points for the IR check, from the final DEF; ir-crossings and"
 	@echo "                ir-ends run power and ir with them"
 
@@ -99,19 +103,24 @@ early: place
 
 # LANDING CHECKS
 # The compact derivative is taken through placement, with its own floorplan check, the slot's bad input and
-# early sign-off, after the release's checks, since it places the release's synthesized netlist.
+# early sign-off, after the release's checks, since it places the release's synthesized netlist. Both build
+# their ECO's start layout and patch, whose [frozen] tables sign-off reads and the test-enable check reads the
+# release's patched netlist; placement and early sign-off judge the flow on the checkout's netlist.
 .PHONY: test compact-test
 test: check-cases model-test check-design-grades check-design-grades-fails function bench-160 bench-period-sweep-fails \
-  place equivalence early floorplan-check floorplan-check-fails floorplan-reference-fails test-enables test-enables-fails
+  place equivalence early floorplan-check floorplan-check-fails floorplan-reference-fails test-enables test-enables-fails \
+  eco-frozen-check eco-start-fails
 	$(MAKE) compact-test
 
 compact-test:
-	$(MAKE) VARIANT=compact place early floorplan-check floorplan-slot-fails floorplan-reference-fails
+	$(MAKE) VARIANT=compact place early floorplan-check floorplan-slot-fails floorplan-reference-fails eco-frozen-check \
+	  eco-start-fails
 
 # SIGN-OFF
 # A variant's make settings may list its own checks, which then run in its build folder.
 OWN_CHECKS ?= scan-shift scan-shift-fails scan-capture scan-capture-fails test-enables test-enables-fails xprop xprop-fails \
-  power power-check-fails formal-mutants formal-units formal-units-fails clock-balance-fails
+  power power-check-fails formal-mutants formal-units formal-units-fails clock-balance-fails clock-plan clock-plan-fails \
+  eco-frozen-check eco-start-fails
 .PHONY: own-checks signoff
 own-checks: layout $(OWN_CHECKS)
 	$(MAKE) floorplan-check floorplan-reference-fails CHECK_STAGE=route

@@ -3,11 +3,23 @@
 # as usual, and the start is the final folder of an earlier layout of this flow, with its
 # database, netlist and DEF. The patch copies the changed registers' cones into that database,
 # places the new cells beside them with every start cell fixed, repairs the touched nets and
-# reroutes them. Example: make eco ECO_START_DIR=/path/to/release/build/final
-ECO_START_DIR ?=
+# reroutes them.
+#
+# A variant whose make settings name ECO_START_PATCH lays out as an ECO: the start layout is
+# built from a copy of the checkout with that patch applied, in build/.../eco/start, and must
+# have the DEF digest ECO_START_DEF_SHA256. The flow's finishing stage then reads the ECO's
+# routed database in place of the clock balance stage's, so build/.../final, the hand-off and
+# every check that reads the final folder take the ECO's layout. Without ECO_START_PATCH,
+# make eco ECO_START_DIR=/path/to/final runs the stages up to the ECO's routed database.
+ECO_START_PATCH ?=
+ECO_START_DEF_SHA256 ?=
 ECO_NETLIST ?= $(SYNTH_NETLIST)
 ECO_PREFIX ?= eco_
-ECO_DIR := $(BUILD_DIR)/eco
+ECO_START_SRC := $(ECO_DIR)/start/src
+ifneq ($(ECO_START_PATCH),)
+ECO_START_DIR ?= $(ECO_START_BUILD)/final
+endif
+ECO_START_DIR ?=
 ECO_START_DB = $(ECO_START_DIR)/$(LAYOUT_TOP).odb
 ECO_START_NETLIST = $(ECO_START_DIR)/$(LAYOUT_TOP).v
 ECO_START_DEF = $(ECO_START_DIR)/$(LAYOUT_TOP).def
@@ -15,39 +27,115 @@ ECO_PATCH_DIR := $(ECO_DIR)/patch
 ECO_PATCH_TCL := $(ECO_PATCH_DIR)/netlist_patch.tcl
 ECO_STAGE_DIR := $(ECO_DIR)/eco
 ECO_PLACED_DB := $(ECO_STAGE_DIR)/eco_placed.odb
-ECO_ROUTE_DB := $(ECO_DIR)/route/$(LAYOUT_TOP)_route.odb
-ECO_FINAL_DIR := $(ECO_DIR)/final
-ECO_FINAL_DB := $(ECO_FINAL_DIR)/$(LAYOUT_TOP).odb
-ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(LAYOUT_TOP).gds
-ECO_VIEWS_DIR := $(ECO_FINAL_DIR)/views
-ECO_VIEWS := $(ECO_VIEWS_DIR)/$(LAYOUT_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(LAYOUT_TOP)_$(corner).lib)
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_ENV = NETLIST=$(ECO_NETLIST) BUILD_DIR=$(ECO_DIR) ECO_DIR=$(ECO_STAGE_DIR) ECO_PATCH=$(ECO_PATCH_TCL) \
-  ECO_START_DB=$(ECO_START_DB) FINISH_DB=$(ECO_ROUTE_DB)
+  ECO_START_DB=$(ECO_START_DB)
 
-.PHONY: eco-start eco-patch eco eco-layout eco-equivalence eco-own-checks
+# The start's netlists after synthesis and after placement (scan stitched), each with the same patch:
+# the layout's netlist after synthesis, which sign-off reads, and the netlist that the hand-off's
+# equivalence proof and the scan and four-state checks read in place of the netlist after placement.
+ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/$(LAYOUT_TOP).v
+ECO_PLACED_NETLIST := $(ECO_DIR)/place/$(LAYOUT_TOP)_place.v
+
+.PHONY: eco-start eco-patch eco eco-frozen eco-frozen-check eco-start-fails
 
 eco-patch: $(ECO_PATCH_TCL)
-eco: $(ECO_FINAL_GDS)
-eco-layout: $(ECO_FINAL_GDS) $(ECO_VIEWS)
+eco: $(ECO_ROUTE_DB)
 
+# START LAYOUT
+# The copy holds the checkout's tracked files with the patch applied. Run records and documents are
+# left out: no stage reads them. The copy's own rules build its layout with the flow's settings of
+# the variant, in a folder of their own, and the sub-make gets none of this make's variables.
+ifneq ($(ECO_START_PATCH),)
+ECO_COPY_FILES = git ls-files -z -- . ':!runs' ':!doc' ':!README.rst'
+ECO_START_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u NETLIST -u SDC -u SHIFT_SDC \
+  -u BUILD_DIR -u VARIANT -u FINISH_DB $(MAKE) --no-print-directory -C $(ECO_START_SRC) VARIANT=$(VARIANT) ECO_START_PATCH= \
+  BUILD_DIR=$(abspath $(ECO_START_BUILD)) SYNTH_DIR=$(abspath $(ECO_START_BUILD))/synth \
+  NETLIST=$(abspath $(ECO_START_BUILD))/synth/$(LAYOUT_TOP).v THREADS=$(THREADS)
+
+$(ECO_DIR)/start/src.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ $(ECO_COPY_FILES) | xargs -0 sha256sum; sha256sum $(ECO_START_PATCH); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/start/src.applied: $(ECO_DIR)/start/src.sha256
+	@rm -rf $(ECO_START_SRC) $@
+	@mkdir -p $(ECO_START_SRC)
+	@$(ECO_COPY_FILES) | xargs -0 cp --parents -t $(ECO_START_SRC)
+	patch -p1 --no-backup-if-mismatch --quiet -d $(ECO_START_SRC) < $(ECO_START_PATCH)
+	@touch $@
+
+# The start is rebuilt only where its inputs changed, and it must be the layout that the digest names.
+# $(call eco_start_digest,SHA256) compares the start's final DEF with a digest.
+define eco_start_digest
+	@digest=$$(sha256sum $(ECO_START_DEF) | cut -d' ' -f1); \
+	  if [ "$$digest" != "$(1)" ]; then \
+	    echo "FAIL eco start: $(ECO_START_DEF) has SHA-256 $$digest, not $(1)"; exit 1; \
+	  else echo "eco start: final DEF SHA-256 $$digest as required"; fi
+endef
+
+eco-start: $(ECO_DIR)/start/src.applied
+	@echo "eco start: $(LAYOUT_TOP), $(ECO_START_PATCH) on the checkout"
+	@$(ECO_START_MAKE) finish > $(ECO_DIR)/start/start.log 2>&1 || { tail -20 $(ECO_DIR)/start/start.log; exit 1; }
+	$(call eco_start_digest,$(ECO_START_DEF_SHA256))
+
+# The comparison must refuse the start against another digest. It reads the start and builds nothing.
+ECO_START_BAD_SHA256 := 0000000000000000000000000000000000000000000000000000000000000000
+eco-start-fails: $(ECO_PATCH_TCL)
+	@test -f $(ECO_START_DEF) || { echo "$(ECO_START_DEF) is missing: make eco-start builds it"; exit 1; }
+	@if $(MAKE) --no-print-directory eco-start-digest-bad > $(ECO_DIR)/start/start-fails.log 2>&1; then \
+	  echo "the start check passed a layout with another digest"; exit 1; \
+	else \
+	  grep "^FAIL eco start" $(ECO_DIR)/start/start-fails.log; \
+	fi
+
+.PHONY: eco-start-digest-bad
+eco-start-digest-bad:
+	$(call eco_start_digest,$(ECO_START_BAD_SHA256))
+else
 eco-start:
 	@test -n "$(ECO_START_DIR)" || { echo "ECO_START_DIR must name the final folder of the layout to change"; exit 1; }
 	@for file in $(ECO_START_DB) $(ECO_START_NETLIST) $(ECO_START_DEF); do \
 	  test -f $$file || { echo "$$file is missing"; exit 1; }; done
+endif
 
 # NETLIST PATCH
-# The patch also writes the removed cells as exceptions to a sign-off [frozen] table.
+# The patch also writes the removed cells as exceptions to a sign-off [frozen] table, which is
+# committed (ECO_FROZEN) and must equal the one written here.
+ECO_START_SYNTH = $(ECO_START_BUILD)/synth/$(LAYOUT_TOP).v
+ECO_START_PLACED = $(ECO_START_BUILD)/place/$(LAYOUT_TOP)_place.v
+ECO_PATCH_RUN = $(PYTHON) eco/netlist_patch.py --new $(ECO_NETLIST) --liberty $(ECO_LIBERTY) --prefix $(ECO_PREFIX)
 $(ECO_PATCH_DIR)/inputs.sha256: eco-start $(ECO_NETLIST) FORCE
-	$(call stamp,$(ECO_NETLIST) $(ECO_START_NETLIST) $(ECO_START_DEF) eco/netlist_patch.py $(ECO_LIBERTY),$(ECO_PREFIX))
+	$(call stamp,$(ECO_NETLIST) $(ECO_START_NETLIST) $(ECO_START_DEF) eco/netlist_patch.py $(ECO_LIBERTY) \
+	  $(if $(ECO_START_PATCH),$(ECO_START_SYNTH) $(ECO_START_PLACED)),$(ECO_PREFIX))
 
 $(ECO_PATCH_TCL): $(ECO_PATCH_DIR)/inputs.sha256
 	@echo "netlist patch: $(LAYOUT_TOP)"
-	@$(PYTHON) eco/netlist_patch.py --old $(ECO_START_NETLIST) --new $(ECO_NETLIST) --liberty $(ECO_LIBERTY) \
-	  --prefix $(ECO_PREFIX) --out $@ --report $(ECO_PATCH_DIR)/netlist_patch.rpt \
+	@$(ECO_PATCH_RUN) --old $(ECO_START_NETLIST) --out $@.new --report $(ECO_PATCH_DIR)/netlist_patch.rpt \
 	  --frozen $(ECO_PATCH_DIR)/frozen.toml --start $(ECO_START_DEF) > $(ECO_PATCH_DIR)/netlist_patch.log 2>&1 || \
 	  { tail -20 $(ECO_PATCH_DIR)/netlist_patch.log; exit 1; }
+ifneq ($(ECO_START_PATCH),)
+	@mkdir -p $(dir $(ECO_SYNTH_NETLIST)) $(dir $(ECO_PLACED_NETLIST))
+	@$(ECO_PATCH_RUN) --old $(ECO_START_SYNTH) --out $(ECO_PATCH_DIR)/synth_patch.tcl \
+	  --report $(ECO_PATCH_DIR)/synth_patch.rpt --verilog $(ECO_SYNTH_NETLIST) \
+	  > $(ECO_PATCH_DIR)/synth_patch.log 2>&1 || { tail -20 $(ECO_PATCH_DIR)/synth_patch.log; exit 1; }
+	@$(ECO_PATCH_RUN) --old $(ECO_START_PLACED) --out $(ECO_PATCH_DIR)/place_patch.tcl \
+	  --report $(ECO_PATCH_DIR)/place_patch.rpt --verilog $(ECO_PLACED_NETLIST) \
+	  > $(ECO_PATCH_DIR)/place_patch.log 2>&1 || { tail -20 $(ECO_PATCH_DIR)/place_patch.log; exit 1; }
+	@echo "netlist after synthesis with the patch: $$(grep -cE '^  (sg13g2_|RM_)' $(ECO_SYNTH_NETLIST)) cells"
+endif
+	@mv $@.new $@
 	@head -6 $(ECO_PATCH_DIR)/netlist_patch.rpt
+
+$(ECO_SYNTH_NETLIST) $(ECO_PLACED_NETLIST): $(ECO_PATCH_TCL)
+
+eco-frozen: $(ECO_PATCH_TCL)
+	cp $(ECO_PATCH_DIR)/frozen.toml $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO_PATCH_TCL)
+	@cmp -s $(ECO_PATCH_DIR)/frozen.toml $(ECO_FROZEN) || \
+	  { echo "FAIL eco frozen: $(ECO_FROZEN) differs from the patch's removed cells; make eco-frozen rewrites it"; exit 1; }
+	@echo "eco frozen: $(ECO_FROZEN) lists the patch's $$(grep -c '^    "' $(ECO_FROZEN)) removed cells"
 
 # PATCH, PLACEMENT AND REPAIR ON THE START DATABASE
 $(ECO_STAGE_DIR)/inputs.sha256: $(ECO_PATCH_TCL) FORCE
@@ -60,6 +148,7 @@ $(ECO_PLACED_DB): $(ECO_STAGE_DIR)/inputs.sha256
 	@cat $(ECO_STAGE_DIR)/eco.log
 
 # ROUTING OF THE CHANGED NETS
+# The flow's finishing stage reads this database (flow/flow.mk); the start's clock balance stays.
 $(ECO_DIR)/route/inputs.sha256: $(ECO_PLACED_DB) FORCE
 	$(call stamp,$(ECO_PLACED_DB) eco/eco_route.tcl $(call script_settings,eco/eco_route.tcl))
 
@@ -69,56 +158,14 @@ $(ECO_ROUTE_DB): $(ECO_DIR)/route/inputs.sha256
 	  { tail -20 $(ECO_DIR)/route/eco_route.log; exit 1; }
 	@grep -E '^antenna nets' $(ECO_DIR)/route/eco_route.log
 
-# FILL AND FINAL VIEWS
-# The flow's finishing, GDS and view scripts run unchanged on the ECO's folder, and finishing reads the
-# ECO's routed database, which needs no clock balance of its own.
-$(ECO_FINAL_DIR)/inputs.sha256: $(ECO_ROUTE_DB) FORCE
-	$(call stamp,$(ECO_ROUTE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/finish.tcl $(call script_settings,$(FLOW_DIR)/finish.tcl))
-
-$(ECO_FINAL_DB): $(ECO_FINAL_DIR)/inputs.sha256
-	@echo "eco finish: $(LAYOUT_TOP)"
-	@$(ECO_ENV) $(PNR_RUN) $(FLOW_DIR)/finish.tcl > $(ECO_FINAL_DIR)/finish.log 2>&1 || \
-	  { tail -20 $(ECO_FINAL_DIR)/finish.log; exit 1; }
-
-$(ECO_FINAL_DIR)/gds.sha256: $(ECO_FINAL_DB) FORCE
-	$(call stamp,$(ECO_FINAL_DIR)/$(LAYOUT_TOP).def $(ECO_FINAL_DIR)/layout_views.txt $(FLOW_DIR)/merge_gds.py)
-
-$(ECO_FINAL_GDS): $(ECO_FINAL_DIR)/gds.sha256
-	@echo "eco gds: $(LAYOUT_TOP)"
-	@$(KLAYOUT_PYTHON) $(FLOW_DIR)/merge_gds.py --def $(ECO_FINAL_DIR)/$(LAYOUT_TOP).def \
-	  --views $(ECO_FINAL_DIR)/layout_views.txt --tech $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
-	  --out $@ > $(ECO_FINAL_DIR)/gds.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/gds.log; exit 1; }
-
-$(ECO_VIEWS_DIR)/inputs.sha256: $(ECO_FINAL_DB) FORCE
-	$(call stamp,$(ECO_FINAL_DB) $(LAYOUT_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/timing_model.tcl \
-	  $(call script_settings,$(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/timing_model.tcl))
-
-$(ECO_VIEWS_DIR)/$(LAYOUT_TOP).lef: $(ECO_VIEWS_DIR)/inputs.sha256
-	@echo "eco abstract: $(LAYOUT_TOP)"
-	@$(ECO_ENV) $(PNR_RUN) $(FLOW_DIR)/abstract.tcl > $(ECO_VIEWS_DIR)/abstract.log 2>&1 || \
-	  { tail -20 $(ECO_VIEWS_DIR)/abstract.log; exit 1; }
-
-$(ECO_VIEWS_DIR)/$(LAYOUT_TOP)_%.lib: $(ECO_VIEWS_DIR)/inputs.sha256
-	@echo "eco timing model $*: $(LAYOUT_TOP)"
-	@$(ECO_ENV) VIEW_CORNER=$* $(PNR_RUN) $(FLOW_DIR)/timing_model.tcl > $(ECO_VIEWS_DIR)/timing_$*.log 2>&1 || \
-	  { tail -20 $(ECO_VIEWS_DIR)/timing_$*.log; exit 1; }
-
-# CHECKS OF AN ECO
-# The ECO's final netlist against the checkout's RTL.
-eco-equivalence: $(ECO_FINAL_DB) $(ECO_NETLIST)
-	$(EQ_JOB) $(ECO_FINAL_DIR)/$(LAYOUT_TOP).v $(RTL_LIST) $(SYNTH_DIR) $(ECO_DIR)/equivalence/final \
-	  $(THREADS) $(EQ_WALL_S)
-
-# The scan, four-state, power and floorplan checks on the ECO's layout. A patch adds no flop,
-# so the chains are those of the start layout.
-eco-own-checks: eco-layout
-	+$(MAKE) --no-print-directory scan-shift scan-shift-fails SCAN_NETLIST=$(ECO_FINAL_DIR)/$(LAYOUT_TOP).v \
-	  DFT_DIR=$(ECO_DIR)/dft
-	+$(MAKE) --no-print-directory xprop xprop-fails XPROP_NETLIST=$(ECO_FINAL_DIR)/$(LAYOUT_TOP).v \
-	  DFT_DIR=$(ECO_DIR)/dft
-	+$(MAKE) --no-print-directory power power-check-fails POWER_DIR=$(ECO_DIR)/power \
-	  POWER_DEF=$(ECO_FINAL_DIR)/$(LAYOUT_TOP).def POWER_NETLIST=$(ECO_FINAL_DIR)/$(LAYOUT_TOP).v \
-	  POWER_SPEF=$(ECO_FINAL_DIR)/$(LAYOUT_TOP)_typ.spef
-	$(PYTHON) scripts/check_floorplan.py --settings $(FLOORPLAN_CHECK_SETTINGS) --limits $(FLOORPLAN_LIMITS) \
-	  --period-ns $(CORE_PERIOD_NS) $(FLOORPLAN_CHECK_OPTIONS) \
-	  --floorplan $(ECO_START_DEF) --reference $(FLOORPLAN_REFERENCE) --placed $(ECO_DIR)/route/$(LAYOUT_TOP)_route.def
+# CHECKS THAT READ THE LAYOUT'S STAGES
+# With an ECO the layout's netlist after synthesis, its netlist after placement, its floorplan and
+# placement stages and its routed database are those above, and its chains are the start's.
+ifneq ($(ECO_START_PATCH),)
+TEST_ENABLE_NETLIST ?= $(ECO_SYNTH_NETLIST)
+SCAN_NETLIST ?= $(ECO_PLACED_NETLIST)
+SCAN_REPORT ?= $(ECO_START_BUILD)/place/place.log
+XPROP_NETLIST ?= $(ECO_PLACED_NETLIST)
+HANDOFF_PLACED_NETLIST ?= $(ECO_PLACED_NETLIST)
+HANDOFF_CHAINS ?= $(ECO_START_BUILD)/place/scan_chains.rpt
+endif

@@ -62,6 +62,16 @@ VIEWS_DIR := $(FINAL_DIR)/views
 VIEW_CORNERS := slow typ fast
 VIEWS := $(VIEWS_DIR)/$(LAYOUT_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LAYOUT_TOP)_$(corner).lib)
 
+# ECO LAYOUT
+# A variant whose make settings name ECO_START_PATCH is laid out as an ECO on a start layout
+# (eco/eco.mk): finishing then reads the ECO's routed database in place of the clock balance
+# stage's, and the clock balance stage's bad input runs on the start's routed database.
+ECO_DIR := $(BUILD_DIR)/eco
+ECO_ROUTE_DB := $(ECO_DIR)/route/$(LAYOUT_TOP)_route.odb
+ECO_START_BUILD := $(ECO_DIR)/start/build
+FINISH_INPUT_DB := $(if $(ECO_START_PATCH),$(ECO_ROUTE_DB),$(BALANCE_DB))
+BALANCE_FAILS_BUILD_DIR := $(if $(ECO_START_PATCH),$(ECO_START_BUILD),$(BUILD_DIR))
+
 .PHONY: floorplan scan pdn place cts route groute groute-sram-pins-fails balance finish gds views layout sram-clocks clock-balance-fails floorplan-check \
   floorplan-check-fails floorplan-reference-fails floorplan-slot-fails picture FORCE
 
@@ -153,9 +163,9 @@ $(BALANCE_DB): $(BUILD_DIR)/balance/inputs.sha256
 	@cat $(@D)/balance.rpt
 
 # The stage must fail when its result misses the target, here one of 1 ps at both corners.
-clock-balance-fails: $(ROUTE_DB)
+clock-balance-fails: $(if $(ECO_START_PATCH),eco-start,$(ROUTE_DB))
 	@mkdir -p $(BUILD_DIR)/balance_fails
-	@if BALANCE_DIR=$(BUILD_DIR)/balance_fails BALANCE_GAP_NS=0.001 BALANCE_ROUNDS=1 \
+	@if BUILD_DIR=$(BALANCE_FAILS_BUILD_DIR) BALANCE_DIR=$(BUILD_DIR)/balance_fails BALANCE_GAP_NS=0.001 BALANCE_ROUNDS=1 \
 	    $(PNR_RUN) $(FLOW_DIR)/clock_balance.tcl > $(BUILD_DIR)/balance_fails/balance.log 2>&1; then \
 	  echo "the clock balance stage passed hclk against a target of 1 ps"; exit 1; \
 	else \
@@ -163,10 +173,10 @@ clock-balance-fails: $(ROUTE_DB)
 	fi
 
 # FILL AND FINAL VIEWS
-$(FINAL_DIR)/inputs.sha256: $(BALANCE_DB) FORCE
-	$(call stamp,$(BALANCE_DB) $(LAYOUT_SDC) $(FLOW_DIR)/finish.tcl $(call script_settings,$(FLOW_DIR)/finish.tcl))
+$(FINAL_DIR)/inputs.sha256: $(FINISH_INPUT_DB) FORCE
+	$(call stamp,$(FINISH_INPUT_DB) $(LAYOUT_SDC) $(FLOW_DIR)/finish.tcl $(call script_settings,$(FLOW_DIR)/finish.tcl))
 
-$(FINAL_DB): export FINISH_DB = $(BALANCE_DB)
+$(FINAL_DB): export FINISH_DB = $(FINISH_INPUT_DB)
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha256
 	$(call run_stage,finish,finish)
 
@@ -214,13 +224,17 @@ $(FINAL_DIR)/sram_clocks_%.rpt: $(FINAL_DB) $(FLOW_DIR)/sram_clocks.tcl
 # variant's make settings give the reference, the limits and any options of its own, such as
 # the slot of a die fixed by the chip.
 CHECK_STAGE ?= place
+# An ECO's routed layout is checked in its own folder, against the start's floorplan.
+CHECK_ECO := $(and $(ECO_START_PATCH),$(filter route,$(CHECK_STAGE)))
+CHECK_LAYOUT_DIR := $(if $(CHECK_ECO),$(ECO_DIR),$(BUILD_DIR))
+CHECK_FLOORPLAN_DIR := $(if $(CHECK_ECO),$(ECO_START_BUILD),$(BUILD_DIR))
 FLOORPLAN_LIMITS ?= signoff/$(LAYOUT_TOP).limits.toml
 FLOORPLAN_CHECK_SETTINGS = $(call stage_settings,floorplan scan grid)
-floorplan-check: $(BUILD_DIR)/$(CHECK_STAGE)/$(LAYOUT_TOP)_$(CHECK_STAGE).odb
+floorplan-check: $(CHECK_LAYOUT_DIR)/$(CHECK_STAGE)/$(LAYOUT_TOP)_$(CHECK_STAGE).odb
 	$(PYTHON) scripts/check_floorplan.py --settings $(FLOORPLAN_CHECK_SETTINGS) --period-ns $(CORE_PERIOD_NS) \
 	  --limits $(FLOORPLAN_LIMITS) $(FLOORPLAN_CHECK_OPTIONS) \
-	  --floorplan $(BUILD_DIR)/scan/$(LAYOUT_TOP)_scan.def --reference $(FLOORPLAN_REFERENCE) \
-	  --placed $(BUILD_DIR)/$(CHECK_STAGE)/$(LAYOUT_TOP)_$(CHECK_STAGE).def
+	  --floorplan $(CHECK_FLOORPLAN_DIR)/scan/$(LAYOUT_TOP)_scan.def --reference $(FLOORPLAN_REFERENCE) \
+	  --placed $(CHECK_LAYOUT_DIR)/$(CHECK_STAGE)/$(LAYOUT_TOP)_$(CHECK_STAGE).def
 
 # The checker must reject a layout with one port on the wrong side.
 floorplan-check-fails:
@@ -233,11 +247,11 @@ floorplan-check-fails:
 	fi
 
 # It must also reject a layout whose reference has smp_valid 10 um further north.
-floorplan-reference-fails: $(BUILD_DIR)/$(CHECK_STAGE)/$(LAYOUT_TOP)_$(CHECK_STAGE).odb
+floorplan-reference-fails: $(CHECK_LAYOUT_DIR)/$(CHECK_STAGE)/$(LAYOUT_TOP)_$(CHECK_STAGE).odb
 	@awk '$$1 == "pin" && $$2 == "smp_valid" { $$5 = sprintf("%.3f", $$5 + 10) } { print }' \
 	  $(FLOORPLAN_REFERENCE) > $(BUILD_DIR)/floorplan_reference_moved.txt
 	@if $(PYTHON) scripts/check_floorplan.py --only reference --reference $(BUILD_DIR)/floorplan_reference_moved.txt \
-	    --placed $(BUILD_DIR)/$(CHECK_STAGE)/$(LAYOUT_TOP)_$(CHECK_STAGE).def \
+	    --placed $(CHECK_LAYOUT_DIR)/$(CHECK_STAGE)/$(LAYOUT_TOP)_$(CHECK_STAGE).def \
 	    > $(BUILD_DIR)/floorplan-reference-fails.log 2>&1; then \
 	  echo "check_floorplan passed a port away from its reference place"; exit 1; \
 	else \

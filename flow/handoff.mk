@@ -138,6 +138,11 @@ $(HANDOFF_CHECK_DIR)/sdc_%.log: $(HANDOFF_DIR)/$(LAYOUT_TOP)_%.sdc $(HANDOFF_NET
 
 # TIMING MODEL AGAINST FLAT TIMING
 # At each grade (model_160_slow), since the models are written once with the flow's settings.
+# Every setup, hold and clock to output arc of the model must be pessimistic or within MODEL_LIMIT_NS of flat
+# timing, as the integration notes promise; the comparison is kept beside the target as .new when it fails.
+MODEL_LIMIT_NS := 0.005
+# The bad input sets the first setup arc of this comparison's model 0.006 ns below flat timing.
+MODEL_CASE = $(lastword $(HANDOFF_GRADES))_slow
 MODEL_PORTS := smp_valid smp_i[0] smp_first frm_tready trk_tready ahb_hsel ahb_hwdata[0] hresetn \
   smp_ready frm_tvalid frm_tdata[0] trk_tvalid trk_tdata[0] ahb_hrdata[0]
 model_corner = $(word 2,$(subst _, ,$(1)))
@@ -157,7 +162,7 @@ $(HANDOFF_CHECK_DIR)/model_%.tsv: $(HANDOFF_DIR)/$(LAYOUT_TOP)_func_%.sdc \
 	  $(PNR_RUN) $(FLOW_DIR)/model_compare.tcl > $(HANDOFF_CHECK_DIR)/model_$*.model.log 2>&1 || \
 	  { tail -5 $(HANDOFF_CHECK_DIR)/model_$*.model.log; exit 1; }
 	@$(PYTHON) scripts/handoff_tables.py model --flat $(HANDOFF_CHECK_DIR)/model_$*.flat.tsv \
-	  --model $(HANDOFF_CHECK_DIR)/model_$*.model.tsv > $@.new
+	  --model $(HANDOFF_CHECK_DIR)/model_$*.model.tsv --limit-ns $(MODEL_LIMIT_NS) > $@.new
 	@mv $@.new $@
 
 # POWER REPORTS
@@ -190,8 +195,19 @@ SWAP_TO := $(if $(filter 140,$(SWAP_FROM)),160,140)
 CASE_SDC := $(HANDOFF_DIR)/$(LAYOUT_TOP)_func_140_slow.sdc
 CASE_CHECK_ENV = VIEW_CORNER=slow CHECK_NETLIST=$(HANDOFF_DIR)/$(LAYOUT_TOP)_physical.v \
   CHECK_SPEF=$(HANDOFF_DIR)/$(LAYOUT_TOP)_slow.spef
-handoff-check-fails: $(HANDOFF_LEF) $(CASE_SDC) $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/$(LAYOUT_TOP)_slow.spef handoff-equivalence-fails
+handoff-check-fails: $(HANDOFF_LEF) $(CASE_SDC) $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/$(LAYOUT_TOP)_slow.spef handoff-equivalence-fails \
+    $(HANDOFF_CHECK_DIR)/model_$(MODEL_CASE).tsv
 	@mkdir -p $(HANDOFF_CASE_DIR)
+	@awk 'BEGIN { FS = OFS = "\t" } NR == FNR { if ($$3 == "setup" && !($$1 in flat)) flat[$$1] = $$4; next } \
+	  !done && $$3 == "setup" && ($$1 in flat) { $$4 = sprintf("%.4f", flat[$$1] - 0.006); done = 1 } { print }' \
+	  $(HANDOFF_CHECK_DIR)/model_$(MODEL_CASE).flat.tsv $(HANDOFF_CHECK_DIR)/model_$(MODEL_CASE).model.tsv \
+	  > $(HANDOFF_CASE_DIR)/model_optimistic.tsv
+	@if $(PYTHON) scripts/handoff_tables.py model --flat $(HANDOFF_CHECK_DIR)/model_$(MODEL_CASE).flat.tsv \
+	    --model $(HANDOFF_CASE_DIR)/model_optimistic.tsv --limit-ns $(MODEL_LIMIT_NS) \
+	    > $(HANDOFF_CASE_DIR)/model_optimistic.log 2>&1; then \
+	  echo "the model comparison passed a setup arc 0.006 ns below flat timing"; exit 1; \
+	fi
+	@grep -m1 "^FAIL model: .* setup" $(HANDOFF_CASE_DIR)/model_optimistic.log
 	$(PYTHON) scripts/check_lef.py --lef $(HANDOFF_LEF) --drop-supplies $(HANDOFF_CASE_DIR)/no_supply_pins.lef
 	@if $(PYTHON) scripts/check_lef.py --lef $(HANDOFF_CASE_DIR)/no_supply_pins.lef --def $(FINAL_DIR)/$(LAYOUT_TOP).def \
 	    --tech $(TECH_LEF) --settings $(PORT_SETTINGS) > $(HANDOFF_CASE_DIR)/no_supply_pins.log 2>&1; then \
@@ -223,17 +239,22 @@ handoff-check-fails: $(HANDOFF_LEF) $(CASE_SDC) $(HANDOFF_NETLISTS) $(HANDOFF_DI
 
 # EQUIVALENCE OF THE LOGIC NETLIST
 # Two steps at a pinned thread count. The RTL is proved against the netlist after scan stitching, as make test
-# does, and that netlist against the hand-off netlist register by register. One proof from the RTL to the final
+# does (for an ECO layout, the start's netlist after placement with the patch), and that netlist against the
+# hand-off netlist register by register. One proof from the RTL to the final
 # netlist leaves lane 1's stage-3 cones to the checker's open search, whose time went with the thread count
 # and the machine's load, from under two minutes to over an hour (runs/equivalence_3_1.rst).
 HANDOFF_EQ_THREADS := 4
 HANDOFF_EQ_WALL_S := 1800
 HANDOFF_EQ_DIR := $(HANDOFF_CHECK_DIR)/equivalence_netlists
-PLACED_NETLIST := $(BUILD_DIR)/place/$(LAYOUT_TOP)_place.v
+# An ECO layout (eco/eco.mk) names its own netlist after placement and the start's chains.
+HANDOFF_PLACED_NETLIST ?= $(BUILD_DIR)/place/$(LAYOUT_TOP)_place.v
+HANDOFF_CHAINS ?= $(BUILD_DIR)/place/scan_chains.rpt
+PLACED_NETLIST := $(HANDOFF_PLACED_NETLIST)
+PLACED_NETLIST_DEP := $(if $(ECO_START_PATCH),$(PLACED_NETLIST),$(PLACE_DB))
 
 handoff-equivalence: $(HANDOFF_CHECK_DIR)/equivalence.log
 
-$(HANDOFF_CHECK_DIR)/equivalence.log: $(HANDOFF_DIR)/$(LAYOUT_TOP).v $(PLACE_DB) $(EQ_JOB) $(EQ_NETLISTS_JOB)
+$(HANDOFF_CHECK_DIR)/equivalence.log: $(HANDOFF_DIR)/$(LAYOUT_TOP).v $(PLACED_NETLIST_DEP) $(EQ_JOB) $(EQ_NETLISTS_JOB)
 	@mkdir -p $(@D)
 	@rm -f $@
 	@start=$$(date +%s); \
@@ -249,7 +270,7 @@ $(HANDOFF_CHECK_DIR)/equivalence.log: $(HANDOFF_DIR)/$(LAYOUT_TOP).v $(PLACE_DB)
 
 # The second step must reject a hand-off netlist in which one NAND gate is turned into an AND gate.
 .PHONY: handoff-equivalence-fails
-handoff-equivalence-fails: $(HANDOFF_DIR)/$(LAYOUT_TOP).v $(PLACE_DB)
+handoff-equivalence-fails: $(HANDOFF_DIR)/$(LAYOUT_TOP).v $(PLACED_NETLIST_DEP)
 	@mkdir -p $(HANDOFF_CASE_DIR)
 	$(PYTHON) tests/equivalence/invert_gate.py $< $(HANDOFF_CASE_DIR)/inverted_gate.v
 	@status=0; $(EQ_NETLISTS_JOB) $(PLACED_NETLIST) $(HANDOFF_CASE_DIR)/inverted_gate.v $(SYNTH_DIR) \
@@ -266,7 +287,7 @@ handoff-equivalence-fails: $(HANDOFF_DIR)/$(LAYOUT_TOP).v $(PLACE_DB)
 # and the class table sums up the comparisons of both grades at every corner.
 handoff-tables: $(HANDOFF_CHECKS) $(HANDOFF_LEF)
 	$(PYTHON) scripts/handoff_tables.py update doc/integration.rst --lef $(HANDOFF_LEF) \
-	  --settings $(PORT_SETTINGS) --chains $(BUILD_DIR)/place/scan_chains.rpt \
+	  --settings $(PORT_SETTINGS) --chains $(HANDOFF_CHAINS) \
 	  --clocks $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/clocks_140_$(corner).tsv) \
 	  --model $(HANDOFF_CHECK_DIR)/model_140_slow.tsv \
 	  --model-corners $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/model_$(grade)_$(corner).tsv)) \

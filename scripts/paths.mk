@@ -191,6 +191,29 @@ clock-tree:
 	+@$(MAKE) --no-print-directory clock-picture
 	@sed -n '/^ARRIVALS/,/^$$/p' $(CLOCK_TREE_DIR)/clock_tree.rpt
 
+# CLOCK PLAN
+# The clk plan of release 3.1 at the slow and fast corners, the hclk mean beside clk's, and the hclk
+# spread bounded at the start layout's listed figure. A variant's make settings may set its own.
+CLOCK_PLAN_LIMITS ?= clk/slow/spread=0.30 clk/fast/spread=0.15 clk/slow/earliest_to_latest=0.55 clk/slow/mean=2.209 \
+  hclk-clk/slow/mean=0.05 hclk-clk/fast/mean=0.05 hclk/slow/spread=0.096
+.PHONY: clock-plan clock-plan-fails
+clock-plan: clock-tree
+	@status=0; $(PYTHON) scripts/clock_tree.py --tables $(CLOCK_TREE_DIR) --corners $(CLOCK_TREE_CORNERS) --plan-only \
+	  --limit $(CLOCK_PLAN_LIMITS) > $(CLOCK_TREE_DIR)/clock_plan.rpt 2>&1 || status=$$?; \
+	  cat $(CLOCK_TREE_DIR)/clock_plan.rpt; exit $$status
+
+# The check must reject the layout's tables with the latest clk register at the fast corner 0.2 ns later.
+clock-plan-fails: clock-tree
+	@rm -rf $(CLOCK_TREE_DIR)/plan_fails && mkdir -p $(CLOCK_TREE_DIR)/plan_fails
+	@cp $(CLOCK_TREE_DIR)/sinks_*.tsv $(CLOCK_TREE_DIR)/cells_*.tsv $(CLOCK_TREE_DIR)/plan_fails/
+	@$(PYTHON) scripts/clock_plan_case.py --sinks $(CLOCK_TREE_DIR)/plan_fails/sinks_fast.tsv --later-ns 0.2
+	@if $(PYTHON) scripts/clock_tree.py --tables $(CLOCK_TREE_DIR)/plan_fails --corners $(CLOCK_TREE_CORNERS) --plan-only \
+	    --limit $(CLOCK_PLAN_LIMITS) > $(CLOCK_TREE_DIR)/plan_fails/plan.log 2>&1; then \
+	  echo "the clock plan check passed a clk register 0.2 ns late"; exit 1; \
+	else \
+	  grep "^clk.fast.spread.*FAIL" $(CLOCK_TREE_DIR)/plan_fails/plan.log; \
+	fi
+
 # The title names the layout by the first eight digits of the final DEF's SHA-256.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 CLOCK_PICTURE ?= $(CLOCK_TREE_DIR)/clk_slow.png

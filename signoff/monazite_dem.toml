@@ -1,6 +1,6 @@
 # The 140 MHz grade. The 160 MHz grade (signoff/monazite_dem_160.toml) judges the same layout.
 include = ["signoff/monazite_dem.limits.toml", "signoff/monazite_dem_project.toml",
-  "signoff/monazite_dem_release_files.toml", "signoff/$feed.toml"]
+  "signoff/monazite_dem_release_files.toml", "signoff/monazite_dem.frozen.toml", "signoff/$feed.toml"]
 design = "design.json"
 
 [vars]

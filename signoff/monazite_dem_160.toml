@@ -1,7 +1,7 @@
 # The 160 MHz grade: the same layout as the 140 MHz grade (signoff/monazite_dem.toml), judged with the core
 # clock at 6.25 ns. Its design file differs from design.json in the core clock's period alone (make design-grades).
 include = ["signoff/monazite_dem_160.limits.toml", "signoff/monazite_dem_project.toml",
-  "signoff/monazite_dem_release_files.toml", "signoff/$feed.toml"]
+  "signoff/monazite_dem_release_files.toml", "signoff/monazite_dem.frozen.toml", "signoff/$feed.toml"]
 design = "design_160.json"
 
 [vars]

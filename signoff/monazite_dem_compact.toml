@@ -1,13 +1,14 @@
 # The compact derivative: the release's synthesized netlist laid out in the second chip's slot (make layout
 # VARIANT=compact, in build/compact), judged at 160 MHz only with the 160 MHz grade's design file.
-include = ["signoff/monazite_dem_compact.limits.toml", "signoff/monazite_dem_project.toml", "signoff/$feed.toml"]
+include = ["signoff/monazite_dem_compact.limits.toml", "signoff/monazite_dem_project.toml",
+  "signoff/monazite_dem_compact.frozen.toml", "signoff/$feed.toml"]
 design = "design_160.json"
 
 [vars]
 feed = "ir_sources_compact"        # IR feeds at the chip's TopMetal2 crossings; ir_sources_compact_ends: strap ends only
 
 [files]
-synth = "build/synth/monazite_dem.v"
+synth = "build/compact/eco/synth/monazite_dem.v"
 def = "build/compact/final/monazite_dem.def"
 gds = "build/compact/final/monazite_dem.gds"
 
