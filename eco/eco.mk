@@ -104,10 +104,14 @@ endif
 # committed (ECO_FROZEN) and must equal the one written here.
 ECO_START_SYNTH = $(ECO_START_BUILD)/synth/$(LAYOUT_TOP).v
 ECO_START_PLACED = $(ECO_START_BUILD)/place/$(LAYOUT_TOP)_place.v
-ECO_PATCH_RUN = $(PYTHON) eco/netlist_patch.py --new $(ECO_NETLIST) --liberty $(ECO_LIBERTY) --prefix $(ECO_PREFIX)
+# A variant may name ECO_RECTIFY, a register output with which the patch first tries to gate old nets
+# (eco/netlist_patch.py --rectify) before it copies cones.
+ECO_RECTIFY ?=
+ECO_PATCH_RUN = $(PYTHON) eco/netlist_patch.py --new $(ECO_NETLIST) --liberty $(ECO_LIBERTY) --prefix $(ECO_PREFIX) \
+  $(if $(ECO_RECTIFY),--rectify '$(ECO_RECTIFY)')
 $(ECO_PATCH_DIR)/inputs.sha256: eco-start $(ECO_NETLIST) FORCE
 	$(call stamp,$(ECO_NETLIST) $(ECO_START_NETLIST) $(ECO_START_DEF) eco/netlist_patch.py $(ECO_LIBERTY) \
-	  $(if $(ECO_START_PATCH),$(ECO_START_SYNTH) $(ECO_START_PLACED)),$(ECO_PREFIX))
+	  $(if $(ECO_START_PATCH),$(ECO_START_SYNTH) $(ECO_START_PLACED)),$(ECO_PREFIX) $(ECO_RECTIFY))
 
 $(ECO_PATCH_TCL): $(ECO_PATCH_DIR)/inputs.sha256
 	@echo "netlist patch: $(LAYOUT_TOP)"

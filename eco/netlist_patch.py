@@ -296,6 +296,101 @@ def signature(words):
     return words.tobytes()
 
 
+# RECTIFICATION
+# A change that only gates existing logic with one signal is patched where the gating enters: each
+# point is an old net X for which the new netlist holds a net equal to X AND the signal and the old
+# netlist none. All such points are gated first, then each is dropped again where every sink still
+# equals the new netlist without it. The patch is one AND gate for each point that stays, with all
+# of the point's loads moved to its output. Sinks are compared by random simulation, as for the copy.
+def rectify(old, new, old_model, new_model, cells, args):
+    key = args.rectify
+    if key not in old_model.variables:
+        raise SystemExit(f"no register output {key} to rectify with")
+    signal = old_model.variables[key]
+    gate = old_model.values[signal]
+    old_signatures = set()
+    for words in old_model.values.values():
+        old_signatures.add(signature(words))
+        old_signatures.add(signature(~words))
+    gated = defaultdict(list)
+    for net, words in old_model.values.items():
+        if net in ("1'b0", "1'b1") or net == signal:
+            continue
+        gated[signature(words & gate)].append(net)
+    points = set()
+    for net, words in new_model.values.items():
+        if signature(words) in old_signatures or (words & ~gate).any():
+            continue
+        for candidate in gated.get(signature(words), []):
+            if signature(old_model.values[candidate]) != signature(words):
+                points.add(candidate)
+
+    def sequential_names(netlist, model):
+        return {name.split("$")[0]: name for name, (master, _) in netlist.instances.items()
+                if model.is_sequential(master)}
+    old_seq = sequential_names(old, old_model)
+    new_seq = sequential_names(new, new_model)
+    sinks = []
+    for name_key, new_name in sorted(new_seq.items()):
+        old_name = old_seq[name_key]
+        for pin in sink_pins(new_model, new_name):
+            target = signature(new_model.value(new.resolve(new.instances[new_name][1][pin])))
+            sinks.append((old_name, pin, old.resolve(old.instances[old_name][1].get(pin, "1'b0")), target))
+    for port, direction in sorted(new.ports.items()):
+        if direction == "output" and port in old.ports and not any(fnmatch(port, p) for p in args.inserted):
+            sinks.append(("port", port, old.resolve(port), signature(new_model.value(new.resolve(port)))))
+
+    def fanout(nets):
+        reached = set()
+        work = list(nets)
+        while work:
+            net = work.pop()
+            for instance, _ in old_model.loads.get(net, []):
+                master, pins = old.instances[instance]
+                if old_model.is_sequential(master):
+                    continue
+                for p, n in pins.items():
+                    n = old.resolve(n)
+                    if cells[master]["pins"][p][0] == "output" and n not in reached:
+                        reached.add(n)
+                        work.append(n)
+        return reached
+
+    def misses(chosen):
+        trial = Model(old, cells, old_model.held, old_model.seed)
+        trial.values = dict(old_model.values)
+        for net in fanout(chosen) | set(chosen):
+            trial.values.pop(net, None)
+        for net in chosen:
+            trial.values[net] = old_model.values[net] & gate
+        return [(name, pin) for name, pin, net, target in sinks if signature(trial.value(net)) != target]
+
+    points = sorted(points)
+    print(f"rectify: {len(points)} candidate points gated by {key}")
+    if not points or misses(points):
+        print("rectify: no set of points makes every sink equal; the cones are copied")
+        return None
+    for point in list(points):
+        if not misses([p for p in points if p != point]):
+            points.remove(point)
+    changed = []
+    for name, pin, net, target in sinks:
+        if signature(old_model.value(net)) != target:
+            changed.append((name, pin, None, net, True))
+    added, created_nets, rewired = [], [], []
+    for k, point in enumerate(points, 1):
+        if point in old.ports or old_model.driver.get(point, ("port",))[0] == "port":
+            print(f"rectify: point {point} is a port; the cones are copied")
+            return None
+        out = f"{args.prefix}net{k}"
+        created_nets.append(out)
+        added.append((f"{args.prefix}cell{k}", "sg13g2_and2_1", {"A": point, "B": signal, "X": out}))
+        for instance, pin in old_model.loads.get(point, []):
+            rewired.append((instance, pin, point, out))
+    print(f"rectify: {len(points)} points gated: {', '.join(points)}")
+    return added, created_nets, rewired, changed
+
+
 # PATCHED NETLIST
 def write_verilog(old, cells, added, created_nets, rewired, removed, path):
     """The old netlist's text with the removed cells left out, the rewired cells written again, the new
@@ -383,6 +478,9 @@ def main():
     parser.add_argument("--frozen", help="sign-off [frozen] table with the removed cells as exceptions")
     parser.add_argument("--start", default="build/final/monazite_dem.def", help="[frozen] start layout")
     parser.add_argument("--verilog", help="the old netlist with the patch applied, as Verilog")
+    parser.add_argument("--rectify", metavar="REGISTER/PIN",
+                        help="first try a patch that gates old nets with this register's output (AND), "
+                             "and copy cones only if no such patch makes every sink equal")
     args = parser.parse_args()
 
     cells = {}
@@ -436,203 +534,209 @@ def main():
             if signature(new_model.value(new_net)) != signature(old_model.value(old_net)):
                 raise SystemExit(f"output port {port} changes; ports are not patched")
 
-    # COPY
-    # A new net maps to an old net of equal function, else its cell is copied. Nets that a copied
-    # net reaches may differ where random vectors don't go (a flag under a five-ones count, say),
-    # so they are copied too, with every sink they reach, until the set stops growing.
-    sink_of = defaultdict(list)
-    for key, instance in new_seq.items():
-        for pin in sink_pins(new_model, instance):
-            sink_of[new.resolve(new.instances[instance][1][pin])].append((key, pin))
+    rectified = rectify(old, new, old_model, new_model, cells, args) if args.rectify else None
+    if rectified is not None:
+        added, created_nets, rewired, changed = rectified
+        removed = []
+        dead_nets = set()
+    else:
+        # COPY
+        # A new net maps to an old net of equal function, else its cell is copied. Nets that a copied
+        # net reaches may differ where random vectors don't go (a flag under a five-ones count, say),
+        # so they are copied too, with every sink they reach, until the set stops growing.
+        sink_of = defaultdict(list)
+        for key, instance in new_seq.items():
+            for pin in sink_pins(new_model, instance):
+                sink_of[new.resolve(new.instances[instance][1][pin])].append((key, pin))
 
-    def reach(nets):
-        reached = set()
-        work = list(nets)
+        def reach(nets):
+            reached = set()
+            work = list(nets)
+            while work:
+                net = work.pop()
+                if net in reached:
+                    continue
+                reached.add(net)
+                for instance, pin in new_model.loads.get(net, []):
+                    master = new.instances[instance][0]
+                    if new_model.is_sequential(master):
+                        continue
+                    for p, n in new.instances[instance][1].items():
+                        if cells[master]["pins"][p][0] == "output":
+                            work.append(new.resolve(n))
+            return reached
+
+        # Old nets that a copy reads are picked by load, so that a net and its buffered copies share
+        # the new loads.
+        old_loads = defaultdict(int)
+        for name, (master, pins) in old.instances.items():
+            cell = cells.get(master)
+            for p, n in pins.items():
+                if cell and p in cell["pins"] and cell["pins"][p][0] == "input":
+                    old_loads[old.resolve(n)] += 1
+
+        tainted = set()
+        while True:
+            extra_loads = defaultdict(int)
+
+            def delayed(net):
+                driver = old_model.driver.get(net)
+                return driver is not None and driver[0] != "port" and "dlygate" in old.instances[driver[0]][0]
+
+            def pick(candidates):
+                best = min(candidates, key=lambda n: (delayed(n), old_loads[n] + extra_loads[n], n))
+                extra_loads[best] += 1
+                return best
+
+            added = []                              # (instance, master, {pin: net})
+            created_nets = []
+            mapped = {}
+            counter = [0]
+
+            def new_name(kind):
+                counter[0] += 1
+                return f"{args.prefix}{kind}{counter[0]}"
+
+            def old_net_for(net):
+                net = new.resolve(net)
+                if net in mapped:
+                    return mapped[net]
+                if net in ("1'b0", "1'b1"):
+                    return None
+                driver = new_model.driver[net]
+                if driver[0] == "port":
+                    mapped[net] = old.resolve(driver[1])
+                    return mapped[net]
+                master = new.instances[driver[0]][0]
+                if new_model.is_sequential(master):
+                    key = variable_key(driver[0], driver[1])
+                    if key not in old_model.variables:
+                        raise SystemExit(f"no old net for {key}")
+                    mapped[net] = old_model.variables[key]
+                    return mapped[net]
+                if net in tainted:
+                    return None
+                candidates = by_signature.get(signature(new_model.value(net)))
+                if candidates:
+                    mapped[net] = pick(candidates)
+                    return mapped[net]
+                candidates = by_complement.get(signature(new_model.value(net)))
+                if candidates:
+                    # Only the complement exists: an inverter is cheaper than copying the cone.
+                    source = pick(candidates)
+                    out = new_name("net")
+                    created_nets.append(out)
+                    added.append((new_name("cell"), "sg13g2_inv_1", {"A": source, "Y": out}))
+                    mapped[net] = out
+                    return out
+                return None
+
+            def constant(net):
+                if net not in mapped:
+                    out = new_name("net")
+                    created_nets.append(out)
+                    high = net == "1'b1"
+                    added.append((new_name("tie"), "sg13g2_tiehi" if high else "sg13g2_tielo",
+                                  {"L_HI" if high else "L_LO": out}))
+                    mapped[net] = out
+                return mapped[net]
+
+            def copy(net):
+                net = new.resolve(net)
+                if net in ("1'b0", "1'b1"):
+                    return constant(net)
+                reuse = old_net_for(net)
+                if reuse is not None:
+                    return reuse
+                stack = [net]
+                while stack:
+                    current = stack[-1]
+                    if current in mapped or old_net_for(current) is not None:
+                        stack.pop()
+                        continue
+                    instance, pin = new_model.driver[current]
+                    master, pins = new.instances[instance]
+                    inputs = {p: new.resolve(n) for p, n in pins.items() if cells[master]["pins"][p][0] == "input"}
+                    pending = [n for n in inputs.values() if n not in ("1'b0", "1'b1") and n not in mapped
+                               and old_net_for(n) is None]
+                    if pending:
+                        stack.extend(pending)
+                        continue
+                    connections = {p: constant(n) if n in ("1'b0", "1'b1") else mapped[n] for p, n in inputs.items()}
+                    out = new_name("net")
+                    created_nets.append(out)
+                    connections[pin] = out
+                    added.append((new_name("cell"), master, connections))
+                    mapped[current] = out
+                    stack.pop()
+                return mapped[net]
+
+            rewired = []
+            for old_name, pin, new_net, old_net, differs in changed:
+                target = copy(new_net)
+                if target != old_net:
+                    rewired.append((old_name, pin, old_net, target))
+            copied = {net for net, target in mapped.items() if target.startswith(args.prefix)}
+            grown = reach(copied) | tainted
+            patched = {(old_name, pin) for old_name, pin, _, _, _ in changed}
+            more = []
+            for net in sorted(grown):
+                for key, pin in sink_of.get(net, []):
+                    old_name = old_seq[key]
+                    if (old_name, pin) not in patched:
+                        patched.add((old_name, pin))
+                        more.append((old_name, pin, net, old.resolve(old.instances[old_name][1].get(pin, "1'b0")), False))
+            if grown == tainted and not more:
+                break
+            tainted = grown
+            changed.extend(more)
+
+        # SWEEP
+        # Old combinational cells left without loads are removed, repeatedly.
+        loads = defaultdict(set)
+        for name, (master, pins) in old.instances.items():
+            cell = cells.get(master)
+            for p, n in pins.items():
+                if cell is None or p not in cell["pins"] or cell["pins"][p][0] == "input":
+                    loads[old.resolve(n)].add((name, p))
+        for old_name, pin, old_net, target in rewired:
+            loads[old_net].discard((old_name, pin))
+        for instance, master, connections in added:
+            for p, n in connections.items():
+                if cells[master]["pins"][p][0] == "input":
+                    loads[n].add((instance, p))
+        output_ports = {p for p, d in old.ports.items() if d == "output"}
+        removed = []
+        work = [n for _, _, n, _ in rewired]
         while work:
             net = work.pop()
-            if net in reached:
+            if loads[net] or net in output_ports:
                 continue
-            reached.add(net)
-            for instance, pin in new_model.loads.get(net, []):
-                master = new.instances[instance][0]
-                if new_model.is_sequential(master):
-                    continue
-                for p, n in new.instances[instance][1].items():
-                    if cells[master]["pins"][p][0] == "output":
-                        work.append(new.resolve(n))
-        return reached
-
-    # Old nets that a copy reads are picked by load, so that a net and its buffered copies share
-    # the new loads.
-    old_loads = defaultdict(int)
-    for name, (master, pins) in old.instances.items():
-        cell = cells.get(master)
-        for p, n in pins.items():
-            if cell and p in cell["pins"] and cell["pins"][p][0] == "input":
-                old_loads[old.resolve(n)] += 1
-
-    tainted = set()
-    while True:
-        extra_loads = defaultdict(int)
-
-        def delayed(net):
             driver = old_model.driver.get(net)
-            return driver is not None and driver[0] != "port" and "dlygate" in old.instances[driver[0]][0]
+            if not driver or driver[0] == "port":
+                continue
+            instance = driver[0]
+            master, pins = old.instances[instance]
+            if old_model.is_sequential(master) or instance in removed:
+                continue
+            outputs = [old.resolve(n) for p, n in pins.items() if cells[master]["pins"][p][0] == "output"]
+            if any(loads[n] or n in output_ports for n in outputs):
+                continue
+            removed.append(instance)
+            for p, n in pins.items():
+                if cells[master]["pins"][p][0] == "input":
+                    n = old.resolve(n)
+                    loads[n].discard((instance, p))
+                    work.append(n)
 
-        def pick(candidates):
-            best = min(candidates, key=lambda n: (delayed(n), old_loads[n] + extra_loads[n], n))
-            extra_loads[best] += 1
-            return best
-
-        added = []                              # (instance, master, {pin: net})
-        created_nets = []
-        mapped = {}
-        counter = [0]
-
-        def new_name(kind):
-            counter[0] += 1
-            return f"{args.prefix}{kind}{counter[0]}"
-
-        def old_net_for(net):
-            net = new.resolve(net)
-            if net in mapped:
-                return mapped[net]
-            if net in ("1'b0", "1'b1"):
-                return None
-            driver = new_model.driver[net]
-            if driver[0] == "port":
-                mapped[net] = old.resolve(driver[1])
-                return mapped[net]
-            master = new.instances[driver[0]][0]
-            if new_model.is_sequential(master):
-                key = variable_key(driver[0], driver[1])
-                if key not in old_model.variables:
-                    raise SystemExit(f"no old net for {key}")
-                mapped[net] = old_model.variables[key]
-                return mapped[net]
-            if net in tainted:
-                return None
-            candidates = by_signature.get(signature(new_model.value(net)))
-            if candidates:
-                mapped[net] = pick(candidates)
-                return mapped[net]
-            candidates = by_complement.get(signature(new_model.value(net)))
-            if candidates:
-                # Only the complement exists: an inverter is cheaper than copying the cone.
-                source = pick(candidates)
-                out = new_name("net")
-                created_nets.append(out)
-                added.append((new_name("cell"), "sg13g2_inv_1", {"A": source, "Y": out}))
-                mapped[net] = out
-                return out
-            return None
-
-        def constant(net):
-            if net not in mapped:
-                out = new_name("net")
-                created_nets.append(out)
-                high = net == "1'b1"
-                added.append((new_name("tie"), "sg13g2_tiehi" if high else "sg13g2_tielo",
-                              {"L_HI" if high else "L_LO": out}))
-                mapped[net] = out
-            return mapped[net]
-
-        def copy(net):
-            net = new.resolve(net)
-            if net in ("1'b0", "1'b1"):
-                return constant(net)
-            reuse = old_net_for(net)
-            if reuse is not None:
-                return reuse
-            stack = [net]
-            while stack:
-                current = stack[-1]
-                if current in mapped or old_net_for(current) is not None:
-                    stack.pop()
-                    continue
-                instance, pin = new_model.driver[current]
-                master, pins = new.instances[instance]
-                inputs = {p: new.resolve(n) for p, n in pins.items() if cells[master]["pins"][p][0] == "input"}
-                pending = [n for n in inputs.values() if n not in ("1'b0", "1'b1") and n not in mapped
-                           and old_net_for(n) is None]
-                if pending:
-                    stack.extend(pending)
-                    continue
-                connections = {p: constant(n) if n in ("1'b0", "1'b1") else mapped[n] for p, n in inputs.items()}
-                out = new_name("net")
-                created_nets.append(out)
-                connections[pin] = out
-                added.append((new_name("cell"), master, connections))
-                mapped[current] = out
-                stack.pop()
-            return mapped[net]
-
-        rewired = []
-        for old_name, pin, new_net, old_net, differs in changed:
-            target = copy(new_net)
-            if target != old_net:
-                rewired.append((old_name, pin, old_net, target))
-        copied = {net for net, target in mapped.items() if target.startswith(args.prefix)}
-        grown = reach(copied) | tainted
-        patched = {(old_name, pin) for old_name, pin, _, _, _ in changed}
-        more = []
-        for net in sorted(grown):
-            for key, pin in sink_of.get(net, []):
-                old_name = old_seq[key]
-                if (old_name, pin) not in patched:
-                    patched.add((old_name, pin))
-                    more.append((old_name, pin, net, old.resolve(old.instances[old_name][1].get(pin, "1'b0")), False))
-        if grown == tainted and not more:
-            break
-        tainted = grown
-        changed.extend(more)
-
-    # SWEEP
-    # Old combinational cells left without loads are removed, repeatedly.
-    loads = defaultdict(set)
-    for name, (master, pins) in old.instances.items():
-        cell = cells.get(master)
-        for p, n in pins.items():
-            if cell is None or p not in cell["pins"] or cell["pins"][p][0] == "input":
-                loads[old.resolve(n)].add((name, p))
-    for old_name, pin, old_net, target in rewired:
-        loads[old_net].discard((old_name, pin))
-    for instance, master, connections in added:
-        for p, n in connections.items():
-            if cells[master]["pins"][p][0] == "input":
-                loads[n].add((instance, p))
-    output_ports = {p for p, d in old.ports.items() if d == "output"}
-    removed = []
-    work = [n for _, _, n, _ in rewired]
-    while work:
-        net = work.pop()
-        if loads[net] or net in output_ports:
-            continue
-        driver = old_model.driver.get(net)
-        if not driver or driver[0] == "port":
-            continue
-        instance = driver[0]
-        master, pins = old.instances[instance]
-        if old_model.is_sequential(master) or instance in removed:
-            continue
-        outputs = [old.resolve(n) for p, n in pins.items() if cells[master]["pins"][p][0] == "output"]
-        if any(loads[n] or n in output_ports for n in outputs):
-            continue
-        removed.append(instance)
-        for p, n in pins.items():
-            if cells[master]["pins"][p][0] == "input":
+        # Nets of removed cells that nothing drives or loads any more are removed with them.
+        dead_nets = set()
+        for instance in removed:
+            master, pins = old.instances[instance]
+            for p, n in pins.items():
                 n = old.resolve(n)
-                loads[n].discard((instance, p))
-                work.append(n)
-
-    # Nets of removed cells that nothing drives or loads any more are removed with them.
-    dead_nets = set()
-    for instance in removed:
-        master, pins = old.instances[instance]
-        for p, n in pins.items():
-            n = old.resolve(n)
-            if cells[master]["pins"][p][0] == "output" and not loads[n]:
-                dead_nets.add(n)
+                if cells[master]["pins"][p][0] == "output" and not loads[n]:
+                    dead_nets.add(n)
 
     # PATCH
     def odb(name):
@@ -671,8 +775,11 @@ def main():
             out.write("[frozen]\n")
             out.write(f'start = "{args.start}"\n')
             out.write('keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]\n')
-            out.write('reason = "the removed cells are the old cones of the changed registers, '
-                      'which the patch replaced; no start cell moved"\n')
+            if removed:
+                out.write('reason = "the removed cells are the old cones of the changed registers, '
+                          'which the patch replaced; no start cell moved"\n')
+            else:
+                out.write('reason = "the patch adds cells and removes none; no start cell moved"\n')
             out.write("except = [\n")
             for instance in sorted(removed):
                 out.write(f'    "{instance}",\n')

@@ -22,10 +22,13 @@ CLOCK_TREE_LABEL ?= compact derivative
 # Laid out as an ECO on the derivative's layout at commit be3d5e9 (eco/eco.mk), whose start is built
 # with the release's start patch and must have that layout's final DEF.
 ECO_START_PATCH := eco/start_3_1.patch
+# The mend gates the loader's slot candidates with CTRL.run, which u_regs.cfg_set_q[60] holds, so the
+# patch gates the old candidates with it where that makes every register equal to the new netlist.
+ECO_RECTIFY := u_regs.cfg_set_q[60]/Q
 ECO_START_DEF_SHA256 := 8d517d641581d8cf43690ee046aaac9565725b68db4b99299a77724800898b28
 ECO_FROZEN := signoff/monazite_dem_compact.frozen.toml
 # The clock plan of the derivative at be3d5e9: the release's clk spreads, the mean of release 3.1
-# and the hclk spread of that layout (0.1136 ns), which the ECO leaves as it was.
+# and the hclk spread of that layout (0.1133 ns), which the ECO leaves as it was.
 CLOCK_PLAN_LIMITS := clk/slow/spread=0.30 clk/fast/spread=0.15 clk/slow/earliest_to_latest=0.55 clk/slow/mean=2.160 \
   hclk-clk/slow/mean=0.05 hclk-clk/fast/mean=0.05 hclk/slow/spread=0.114
 
