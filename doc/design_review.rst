@@ -615,9 +615,11 @@ not passed, or the finding is kept as a known limit.
        targets are met with thin margin.
      - moderate
      - Kept as margin; the trim works on estimates.
-     - ``make clock-tree``
-     - passed: 0.225 ns slow (limit 0.30), 0.101 ns fast (0.15), earliest to
-       latest 0.441 ns (0.55), mean 2.160 ns (2.209)
+     - ``make clock-plan`` (own checks), which fails a miss and failed on
+       release 3.2's layout (0.1506 ns fast)
+     - passed on release 3.3, the ECO on release 3.1's layout (final DEF
+       877cb305...): 0.225 ns slow (limit 0.30), 0.101 ns fast (0.15),
+       earliest to latest 0.441 ns (0.55), mean 2.160 ns (2.209)
    * - C-11
      - Clock power: fewer but slower-edged tree buffers can draw more, and the
        147 to 231 resized drivers are not protected from later repairs.
@@ -650,11 +652,11 @@ not passed, or the finding is kept as a known limit.
      - the tree stage's FLW-50 and FLW-51 lines; ``make paths-forecast``
        (SRAM hold cells against 377 on 316); ``make sram-hold``; sign-off
        hold at the fast corner
-     - passed on the main line, whose taps stay the candidate's: 392 hold
-       cells on 333 SRAM inputs (``make paths-forecast`` on the layout of
-       9dcf0c5), sign-off hold +0.041 ns in both modes at the fast corner
-       (release run of 9dcf0c5, both configurations). The plan's tap rule was
-       not kept, and the suggested fix was not built
+     - passed on release 3.3, whose tree is release 3.1's: 392 hold cells on
+       333 SRAM inputs (``make sram-clocks`` on the ECO layout, final DEF
+       877cb305...), sign-off hold +0.041 ns in both modes at the fast
+       corner (release run of release 3.3, both configurations). The plan's
+       tap rule was not kept, and the suggested fix was not built
    * - C-13
      - With the trim band at 0.07 ns and the unit gates moved, the trial's
        ``clk`` registers spread 0.166 ns at the fast corner (limit 0.15 ns)
@@ -677,10 +679,10 @@ not passed, or the finding is kept as a known limit.
        fails when a leaf is still outside the band after the last pass.
      - ``make clock-tree``, ``clk`` rows at the slow and fast corners; the
        tree stage's FLW-58 line
-     - passed on the main line, which keeps the candidate's tree: 0.225 ns
-       slow and 0.101 ns fast (``make clock-tree`` on the layout of 9dcf0c5).
-       The finding held on every later trial with gate moves (0.157 to 0.184
-       ns fast), so the moves were not kept
+     - passed on release 3.3, which keeps release 3.1's tree: 0.225 ns slow
+       and 0.101 ns fast (``make clock-plan`` on the ECO layout, final DEF
+       877cb305...). The finding held on every later trial with gate moves
+       (0.157 to 0.184 ns fast), so the moves were not kept
    * - C-14
      - The trim places an early leaf's delay buffer at the leaf driver's
        place, which the gate move has put at the branch point. On the trial

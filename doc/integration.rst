@@ -13,35 +13,39 @@ are for the chip team that places it. The ports, stream formats and registers
 are specified in the interface notes, and the floorplan is derived in the
 floorplan notes.
 
-These notes describe release 3.2: release 2.0's RTL with the sample loader
+These notes describe release 3.3: release 2.0's RTL with the sample loader
 mended, so that one configuration set decides each sample 0 (interface notes,
-Sample input), laid out anew at 6.25 ns with release 3.1's clock plan and the
-``hclk`` balance chain sized again after routing (run record Release 3.2).
-Both speed grades give SIGNOFF PASS on its layout. Its clock tree draws more
-than release 3.0's at full load, which stays a listed miss, as do the
-``hclk`` spread, the ``clk`` spread at the fast corner and the hold cells at
-the SRAM inputs (Releases, Release 3.2). Releases 3.1 (commit e5bda94) and 3.0
-(commit 8c29704) stay signed off, and their notes are those of their commits.
-Unless a figure names another run, it comes from the release 3.2 hand-off
-build, in which ``make handoff handoff-check-fails`` ran with four threads on
-a clean clone of the release commit b296d96 in 18 min 35 s, beside the release
-run. Its final DEF is that of the release (SHA-256 62cdb9ee...). The tables
-that these notes call generated are written by ``make handoff-tables`` from
-the files of that build, and are refreshed the same way after a new layout.
+Sample input), put into release 3.1's routed layout as an ECO (run record
+Release 3.3). Both speed grades give SIGNOFF PASS on its layout. Its clock
+tree, which is release 3.1's, draws more than release 3.0's at full load,
+which stays a listed miss, as do the ``hclk`` spread and the hold cells at the
+SRAM inputs (Releases, Release 3.3). Releases 3.2 (commit b296d96), 3.1
+(commit e5bda94) and 3.0 (commit 8c29704) stay signed off, and their notes
+are those of their commits. Unless a figure names another run, it comes from
+the release 3.3 hand-off build, in which ``make handoff handoff-check-fails``
+ran with four threads on a clean clone of the release commit 3e90ac1 in
+24 min 8 s, beside the release run. Its final DEF is that of the release
+(SHA-256 877cb305...). The tables that these notes call generated are
+written by ``make handoff-tables`` from the files of that build, and are
+refreshed the same way after a new layout.
 
-Release 3.2 is a new layout, not an ECO. Synthesis and every layout stage work
-against 6.25 ns, which gives 46,811 cells after synthesis. The outline, pins,
-macros, power grid and gates are those of release 2.0. The clock tree is
-built anew to release 3.1's plan, with the SRAM clock taps kept off the
-clock gates' outputs, as in the compact derivative.
+Release 3.3 is an ECO, not a new layout. The start is release 3.1's layout,
+built from the checkout with ``eco/start_3_1.patch`` and required to have its
+final DEF (SHA-256 1d21fce8...). The netlist patch gates four nets of the
+old slot choice with ``CTRL.run``: four AND gates, placed with every start
+cell fixed, take over 14 of their loads, and only the 9 touched nets are
+routed again. The outline, pins, macros, power grid, gates, clock tree and the
+placement of every other cell are release 3.1's. The netlist after synthesis
+is release 3.1's with the same four gates: 46,368 cells besides the eight
+SRAMs (release 3.1: 46,364).
 
 Hand-off views
 --------------
 
 On the main line, ``make handoff`` builds every view from the routed layout of
-release 3.2 into ``build/handoff/``. Release 3.1's views come from a clean
-checkout of e5bda94 and release 3.0's from 8c29704, each with ``make
-handoff``. The views of an earlier release come from
+release 3.3 into ``build/handoff/``. Release 3.2's views come from a clean
+checkout of b296d96, release 3.1's from e5bda94 and release 3.0's from
+8c29704, each with ``make handoff``. The views of an earlier release come from
 a clean checkout of its release commit: release 2.0 from 3dfcf3c with ``make
 handoff``, and release 1.1 from a19bd4a with ``make handoff RELEASE=1.1``,
 which builds them into ``build/eco/handoff/``. Release 2.0's hand-off holds
@@ -268,6 +272,8 @@ TopMetal2 every 200 um      0.076% (0.91 mV)    0.063% (0.76 mV)    whole run of
 TopMetal2 every 200 um      0.066% (0.79 mV)    0.055% (0.67 mV)    release run of the 140 MHz configuration on release 3.0
 TopMetal2 every 200 um      0.073% (0.88 mV)    0.060% (0.72 mV)    release run of the 160 MHz configuration on release 3.2
 TopMetal2 every 200 um      0.064% (0.77 mV)    0.053% (0.63 mV)    release run of the 140 MHz configuration on release 3.2
+TopMetal2 every 200 um      0.097% (1.17 mV)    0.074% (0.89 mV)    release run of the 160 MHz configuration on release 3.3
+TopMetal2 every 200 um      0.085% (1.02 mV)    0.065% (0.78 mV)    release run of the 140 MHz configuration on release 3.3
 ==========================  ==================  ==================  ==========================================================
 
 The first row holds every strap at the supply along its whole length, which
@@ -277,7 +283,8 @@ beginning 389cc503), which passed. It is the grade that draws the more
 power. The 140 MHz row comes from the release run of release 3.0 on the same
 DEF. The strap ends alone were not measured on release 3.0's layout. Release
 3.2's rows come from its release run (final DEF SHA-256 beginning 62cdb9ee),
-and its strap ends alone were not measured either.
+and release 3.3's from its own (877cb305); the strap ends alone were not
+measured on either.
 Release 2.0's rows come from the layout of commit 1f31667, whose final DEF is
 identical to that of the release 2.0 hand-off build (SHA-256 beginning
 611de259). Its sign-off run passed the IR check and failed only the record
@@ -290,9 +297,9 @@ TopMetal1. In release 3.0 the worst ``VDD`` cell is again near the west edge,
 a scan enable buffer at (36.51, 778.85) um, and the worst ``VSS`` cell is a
 clock buffer at (894.96, 563.61) um. In release 3.2 they are a repair buffer
 at (436.83, 499.13) um and a clock buffer at (909.48, 555.28) um. In the
-sign-off's power run release 3.2 draws 63.59 mW at 160 MHz and 55.70 mW at
-140 MHz, release 3.0 62.76 and 54.97 mW, against 53.95 mW for release 2.0 and
-65.94 mW for release 1.1 at 140 MHz. Fed at the strap ends
+sign-off's power run release 3.3 draws 64.15 mW at 160 MHz and 56.19 mW
+at 140 MHz, release 3.2 63.59 and 55.70 mW, release 3.0 62.76 and 54.97 mW,
+against 53.95 mW for release 2.0 and 65.94 mW for release 1.1 at 140 MHz. Fed at the strap ends
 only, release 2.0's drop stayed under a tenth of the limit. The partial run
 on release 2.0's layout was::
 
@@ -366,68 +373,68 @@ The table is generated from the clock report of the SDC step.
    * - ``clk``
      - slow
      - 10,493
-     - 1.884
-     - 2.077
-     - 2.278
-     - 0.185
-     - 0.396 to 0.585
+     - 1.943
+     - 2.160
+     - 2.384
+     - 0.225
+     - 0.536 to 0.681
    * - ``clk``
      - typ
      - 10,493
-     - 1.166
-     - 1.316
-     - 1.471
-     - 0.174
-     - 0.255 to 0.370
+     - 1.248
+     - 1.404
+     - 1.536
+     - 0.149
+     - 0.336 to 0.432
    * - ``clk``
      - fast
      - 10,493
-     - 0.757
-     - 0.871
-     - 0.994
-     - 0.151
-     - 0.171 to 0.244
+     - 0.850
+     - 0.959
+     - 1.046
+     - 0.101
+     - 0.221 to 0.290
    * - ``hclk``
      - slow
      - 267
-     - 1.909
-     - 2.077
-     - 2.226
-     - 0.111
+     - 2.010
+     - 2.179
+     - 2.322
+     - 0.096
      - none
    * - ``hclk``
      - typ
      - 267
-     - 1.199
-     - 1.304
-     - 1.399
-     - 0.071
+     - 1.265
+     - 1.372
+     - 1.461
+     - 0.060
      - none
    * - ``hclk``
      - fast
      - 267
-     - 0.806
-     - 0.877
-     - 0.942
-     - 0.049
+     - 0.859
+     - 0.932
+     - 0.994
+     - 0.043
      - none
 
 .. generated clocks end
 
-The tree is built to release 3.1's clock plan (run record Clock tree of
-release 3.1): every SRAM's early clock hangs on a tap buffer, off the clock
-gates' outputs, and a leaf trim brings each leaf net's registers within a
-band of their clock's target. At the slow corner the ``clk`` registers'
-midway arrivals span 0.185 ns around a mean of 2.077 ns (release 3.1:
-0.225 ns around 2.160 ns; release 3.0: 0.711 ns around 2.209 ns), and
-0.151 ns at the fast corner (release 3.1: 0.101 ns), 1 ps above the plan's
-0.15 ns. With the derates, the earliest early and latest late arrival at the
-slow corner lie 0.393 ns apart (1.885 to 2.277 ns). The port budgets count from the mean, and the block meets them with
+The tree is release 3.1's, built to its clock plan (run record Clock tree of
+release 3.1): every SRAM's early clock hangs on a small tap buffer, and a
+leaf trim brings each leaf net's registers within a band of their clock's
+target. At the slow corner the ``clk`` registers' midway arrivals span
+0.225 ns around a mean of 2.160 ns, as in release 3.1 (release 3.0:
+0.711 ns around 2.209 ns), and 0.101 ns at the fast corner (the plan:
+0.15 ns). With the derates, the earliest early and latest late arrival at
+the slow corner lie 0.441 ns apart (1.943 to 2.384 ns). ``make clock-plan``, one of the own checks, fails when a
+figure of the plan is missed. The port budgets count from the mean, and the block meets them with
 each register's own arrival (see Port budgets and constraints), so a chip that
 balances its registers against the mean keeps to the budgets. Where the chip
 bounds the block's insertion delay itself, it must take the earliest and
-latest arrivals above, not the mean alone. ``hclk`` spreads 0.111 ns at the
-slow corner (release 3.1: 0.096 ns; release 3.0: 0.074 ns), above the plan's
+latest arrivals above, not the mean alone. ``hclk`` spreads 0.096 ns at the
+slow corner, as in release 3.1 (release 3.0: 0.074 ns), above the plan's
 0.03 ns.
 
 - ``clk`` and ``hclk`` are asynchronous in function. Every crossing inside the
@@ -440,16 +447,16 @@ slow corner (release 3.1: 0.096 ns; release 3.0: 0.074 ns), above the plan's
   13 buffers at the ``hclk`` root (``hclk_balance*``, marked ``dont_touch``)
   brings the ``hclk`` registers' mean near that of ``clk``. The tree stage
   sizes it on its estimates, and a stage after routing sizes it again on the
-  extracted routes, so that ``hclk``'s mean equals ``clk``'s at the slow
-  corner and is 0.006 ns after it at the fast corner. Shift paths
+  extracted routes, so that ``hclk``'s mean is 0.019 ns after ``clk``'s at
+  the slow corner and 0.027 ns before it at the fast corner. Shift paths
   between the domains keep their hold through hold repair in the shift mode.
 
 Port budgets and constraints
 ----------------------------
 
 Port budgets count from the mean clock arrival at the block's registers
-(interface notes, Port budgets). In release 3.2 the ``clk`` registers spread
-0.185 ns around that mean at the slow corner (see Clocks).
+(interface notes, Port budgets). In release 3.3 the ``clk`` registers spread
+0.225 ns around that mean at the slow corner (see Clocks).
 Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF.
 
 ============================  ==============  ===============
@@ -499,170 +506,170 @@ uncertainty.
      - 140 MHz
      - slow
      - ``clk``
-     - 1.9733
-     - 2.1810
-     - ``u_frame.g_bank_slot[1].g_bank[0].g_word[33].levels_q[2]$_DFF_P_/CLK``
+     - 2.0519
+     - 2.2679
+     - ``u_frame.g_slot[0].u_live.history_q[5]$_DFF_PP0_/CLK``
    * - func
      - 140 MHz
      - slow
      - ``hclk``
-     - 1.9825
-     - 2.1912
-     - ``u_regs.u_sync_cnt_req.stage0_q$_DFF_PN0_/CLK``
+     - 2.0692
+     - 2.2870
+     - ``u_regs.fabric_settle_q[2]$_DFFE_PN0P_/CLK``
    * - func
      - 140 MHz
      - typ
      - ``clk``
-     - 1.2502
-     - 1.3818
-     - ``u_trk_out.g_entry[21].entry_q[28]$_DFF_P_/CLK``
+     - 1.3335
+     - 1.4739
+     - ``u_trk_out.m_tdata[18]$_DFF_PP0_/CLK``
    * - func
      - 140 MHz
      - typ
      - ``hclk``
-     - 1.2394
-     - 1.3698
-     - ``u_regs.u_sync_cnt_req.stage0_q$_DFF_PN0_/CLK``
+     - 1.3078
+     - 1.4454
+     - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
    * - func
      - 140 MHz
      - fast
      - ``clk``
-     - 0.8276
-     - 0.9147
-     - ``g_lane[0].u_lane.sw_entry[6]$_DFF_P_/CLK``
+     - 0.9111
+     - 1.0071
+     - ``u_seed.u_angle.y0_q[10]$_DFF_P_/CLK``
    * - func
      - 140 MHz
      - fast
      - ``hclk``
-     - 0.8369
-     - 0.9249
-     - ``u_regs.cfg_hold_q[8]$_DFF_P_/CLK``
+     - 0.8859
+     - 0.9791
+     - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
    * - func
      - 160 MHz
      - slow
      - ``clk``
-     - 1.9733
-     - 2.1810
-     - ``u_frame.g_bank_slot[1].g_bank[0].g_word[33].levels_q[2]$_DFF_P_/CLK``
+     - 2.0519
+     - 2.2679
+     - ``u_frame.g_slot[0].u_live.history_q[5]$_DFF_PP0_/CLK``
    * - func
      - 160 MHz
      - slow
      - ``hclk``
-     - 1.9825
-     - 2.1912
-     - ``u_regs.u_sync_cnt_req.stage0_q$_DFF_PN0_/CLK``
+     - 2.0692
+     - 2.2870
+     - ``u_regs.fabric_settle_q[2]$_DFFE_PN0P_/CLK``
    * - func
      - 160 MHz
      - typ
      - ``clk``
-     - 1.2502
-     - 1.3818
-     - ``u_trk_out.g_entry[21].entry_q[28]$_DFF_P_/CLK``
+     - 1.3335
+     - 1.4739
+     - ``u_trk_out.m_tdata[18]$_DFF_PP0_/CLK``
    * - func
      - 160 MHz
      - typ
      - ``hclk``
-     - 1.2394
-     - 1.3698
-     - ``u_regs.u_sync_cnt_req.stage0_q$_DFF_PN0_/CLK``
+     - 1.3078
+     - 1.4454
+     - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
    * - func
      - 160 MHz
      - fast
      - ``clk``
-     - 0.8276
-     - 0.9147
-     - ``g_lane[0].u_lane.sw_entry[6]$_DFF_P_/CLK``
+     - 0.9111
+     - 1.0071
+     - ``u_seed.u_angle.y0_q[10]$_DFF_P_/CLK``
    * - func
      - 160 MHz
      - fast
      - ``hclk``
-     - 0.8369
-     - 0.9249
-     - ``u_regs.cfg_hold_q[8]$_DFF_P_/CLK``
+     - 0.8859
+     - 0.9791
+     - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
    * - shift
      - 140 MHz
      - slow
      - ``clk``
-     - 1.9733
-     - 2.1810
-     - ``u_frame.g_bank_slot[1].g_bank[0].g_word[33].levels_q[2]$_DFF_P_/CLK``
+     - 2.0519
+     - 2.2679
+     - ``u_frame.g_slot[0].u_live.history_q[5]$_DFF_PP0_/CLK``
    * - shift
      - 140 MHz
      - slow
      - ``hclk``
-     - 1.9825
-     - 2.1912
-     - ``u_regs.u_sync_cnt_req.stage0_q$_DFF_PN0_/CLK``
+     - 2.0692
+     - 2.2870
+     - ``u_regs.fabric_settle_q[2]$_DFFE_PN0P_/CLK``
    * - shift
      - 140 MHz
      - typ
      - ``clk``
-     - 1.2502
-     - 1.3818
-     - ``u_trk_out.g_entry[21].entry_q[28]$_DFF_P_/CLK``
+     - 1.3335
+     - 1.4739
+     - ``u_trk_out.m_tdata[18]$_DFF_PP0_/CLK``
    * - shift
      - 140 MHz
      - typ
      - ``hclk``
-     - 1.2394
-     - 1.3698
-     - ``u_regs.u_sync_cnt_req.stage0_q$_DFF_PN0_/CLK``
+     - 1.3078
+     - 1.4454
+     - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
    * - shift
      - 140 MHz
      - fast
      - ``clk``
-     - 0.8276
-     - 0.9147
-     - ``g_lane[0].u_lane.sw_entry[6]$_DFF_P_/CLK``
+     - 0.9111
+     - 1.0071
+     - ``u_seed.u_angle.y0_q[10]$_DFF_P_/CLK``
    * - shift
      - 140 MHz
      - fast
      - ``hclk``
-     - 0.8369
-     - 0.9249
-     - ``u_regs.cfg_hold_q[8]$_DFF_P_/CLK``
+     - 0.8859
+     - 0.9791
+     - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
    * - shift
      - 160 MHz
      - slow
      - ``clk``
-     - 1.9733
-     - 2.1810
-     - ``u_frame.g_bank_slot[1].g_bank[0].g_word[33].levels_q[2]$_DFF_P_/CLK``
+     - 2.0519
+     - 2.2679
+     - ``u_frame.g_slot[0].u_live.history_q[5]$_DFF_PP0_/CLK``
    * - shift
      - 160 MHz
      - slow
      - ``hclk``
-     - 1.9825
-     - 2.1912
-     - ``u_regs.u_sync_cnt_req.stage0_q$_DFF_PN0_/CLK``
+     - 2.0692
+     - 2.2870
+     - ``u_regs.fabric_settle_q[2]$_DFFE_PN0P_/CLK``
    * - shift
      - 160 MHz
      - typ
      - ``clk``
-     - 1.2502
-     - 1.3818
-     - ``u_trk_out.g_entry[21].entry_q[28]$_DFF_P_/CLK``
+     - 1.3335
+     - 1.4739
+     - ``u_trk_out.m_tdata[18]$_DFF_PP0_/CLK``
    * - shift
      - 160 MHz
      - typ
      - ``hclk``
-     - 1.2394
-     - 1.3698
-     - ``u_regs.u_sync_cnt_req.stage0_q$_DFF_PN0_/CLK``
+     - 1.3078
+     - 1.4454
+     - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
    * - shift
      - 160 MHz
      - fast
      - ``clk``
-     - 0.8276
-     - 0.9147
-     - ``g_lane[0].u_lane.sw_entry[6]$_DFF_P_/CLK``
+     - 0.9111
+     - 1.0071
+     - ``u_seed.u_angle.y0_q[10]$_DFF_P_/CLK``
    * - shift
      - 160 MHz
      - fast
      - ``hclk``
-     - 0.8369
-     - 0.9249
-     - ``u_regs.cfg_hold_q[8]$_DFF_P_/CLK``
+     - 0.8859
+     - 0.9791
+     - ``u_regs.u_sync_core_ready.stage0_q$_DFF_PN0_/CLK``
 
 .. generated references end
 
@@ -697,146 +704,146 @@ models.
    * - func
      - 140 MHz
      - slow
-     - 1.092
-     - 1.092
-     - 1.092
-     - 0.180
-     - 0.159
-     - 0.159
+     - 1.234
+     - 1.234
+     - 1.232
      - 0.209
-     - 0.209
+     - 0.147
+     - 0.147
+     - 0.218
+     - 0.218
      - pass
    * - func
      - 140 MHz
      - typ
-     - 2.393
-     - 2.393
-     - 2.393
-     - 0.099
-     - 0.084
-     - 0.085
-     - 0.132
-     - 0.132
+     - 2.311
+     - 2.311
+     - 2.311
+     - 0.111
+     - 0.065
+     - 0.066
+     - 0.140
+     - 0.140
      - pass
    * - func
      - 140 MHz
      - fast
-     - 2.711
-     - 2.711
-     - 2.712
-     - 0.046
-     - 0.031
-     - 0.031
-     - 0.088
-     - 0.088
+     - 2.668
+     - 2.668
+     - 2.668
+     - 0.043
+     - 0.026
+     - 0.026
+     - 0.096
+     - 0.096
      - pass
    * - func
      - 160 MHz
      - slow
-     - 0.227
-     - 0.227
-     - 0.226
-     - 0.180
-     - 0.159
-     - 0.159
+     - 0.369
+     - 0.369
+     - 0.367
      - 0.209
-     - 0.209
+     - 0.147
+     - 0.147
+     - 0.218
+     - 0.218
      - pass
    * - func
      - 160 MHz
      - typ
-     - 1.528
-     - 1.528
-     - 1.528
-     - 0.099
-     - 0.084
-     - 0.085
-     - 0.132
-     - 0.132
+     - 1.446
+     - 1.446
+     - 1.446
+     - 0.111
+     - 0.065
+     - 0.066
+     - 0.140
+     - 0.140
      - pass
    * - func
      - 160 MHz
      - fast
-     - 1.846
-     - 1.846
-     - 1.846
-     - 0.046
-     - 0.031
-     - 0.031
-     - 0.088
-     - 0.088
+     - 1.803
+     - 1.803
+     - 1.803
+     - 0.043
+     - 0.026
+     - 0.026
+     - 0.096
+     - 0.096
      - pass
    * - shift
      - 140 MHz
      - slow
-     - 17.860
-     - 17.860
-     - 17.859
-     - 0.180
-     - 0.159
-     - 0.159
+     - 17.798
+     - 17.798
+     - 17.798
      - 0.209
-     - 0.209
+     - 0.147
+     - 0.147
+     - 0.218
+     - 0.218
      - pass
    * - shift
      - 140 MHz
      - typ
-     - 18.216
-     - 18.216
-     - 18.217
-     - 0.099
-     - 0.084
-     - 0.085
-     - 0.132
-     - 0.132
+     - 18.203
+     - 18.203
+     - 18.203
+     - 0.111
+     - 0.065
+     - 0.065
+     - 0.140
+     - 0.140
      - pass
    * - shift
      - 140 MHz
      - fast
-     - 18.408
-     - 18.408
-     - 18.408
-     - 0.046
-     - 0.031
-     - 0.031
-     - 0.088
-     - 0.088
+     - 18.419
+     - 18.419
+     - 18.420
+     - 0.043
+     - 0.026
+     - 0.026
+     - 0.096
+     - 0.096
      - pass
    * - shift
      - 160 MHz
      - slow
-     - 17.860
-     - 17.860
-     - 17.859
-     - 0.180
-     - 0.159
-     - 0.159
+     - 17.798
+     - 17.798
+     - 17.798
      - 0.209
-     - 0.209
+     - 0.147
+     - 0.147
+     - 0.218
+     - 0.218
      - pass
    * - shift
      - 160 MHz
      - typ
-     - 18.216
-     - 18.216
-     - 18.217
-     - 0.099
-     - 0.084
-     - 0.085
-     - 0.132
-     - 0.132
+     - 18.203
+     - 18.203
+     - 18.203
+     - 0.111
+     - 0.065
+     - 0.065
+     - 0.140
+     - 0.140
      - pass
    * - shift
      - 160 MHz
      - fast
-     - 18.408
-     - 18.408
-     - 18.408
-     - 0.046
-     - 0.031
-     - 0.031
-     - 0.088
-     - 0.088
+     - 18.419
+     - 18.419
+     - 18.420
+     - 0.043
+     - 0.026
+     - 0.026
+     - 0.096
+     - 0.096
      - pass
 
 .. generated sdc end
@@ -883,8 +890,8 @@ typ     3.778 ns              3.752 ns
 fast    2.525 ns              2.499 ns
 ======  ====================  ====================
 
-In the release 3.2 hand-off build the models, written at 6.25 ns, give
-6.024, 3.802 and 2.533 ns. Both grades' periods lie above the minimum period
+In the release 3.3 hand-off build the models, written at 6.25 ns, give
+5.883, 3.691 and 2.464 ns. Both grades' periods lie above the minimum period
 at every corner, so one set of models serves both grades.
 
 The model holds, for each corner: setup and hold arcs of every timed input
@@ -924,195 +931,195 @@ the two comparisons gave the same table.
    * - ``smp_valid``
      - ``clk``
      - setup
-     - -0.687
-     - -0.682
-     - -0.005
+     - -0.623
+     - -0.619
+     - -0.004
    * - ``smp_valid``
      - ``clk``
      - hold
-     - 1.611
-     - 1.605
-     - +0.007
-   * - ``smp_i[0]``
-     - ``clk``
-     - setup
-     - -1.246
-     - -1.240
-     - -0.006
-   * - ``smp_i[0]``
-     - ``clk``
-     - hold
-     - 1.604
-     - 1.597
-     - +0.007
-   * - ``smp_first``
-     - ``clk``
-     - setup
-     - -0.818
-     - -0.813
-     - -0.005
-   * - ``smp_first``
-     - ``clk``
-     - hold
-     - 1.537
-     - 1.532
+     - 1.620
+     - 1.614
      - +0.006
+   * - ``smp_i[0]``
+     - ``clk``
+     - setup
+     - -1.053
+     - -1.048
+     - -0.005
+   * - ``smp_i[0]``
+     - ``clk``
+     - hold
+     - 1.450
+     - 1.444
+     - +0.006
+   * - ``smp_first``
+     - ``clk``
+     - setup
+     - -0.738
+     - -0.734
+     - -0.004
+   * - ``smp_first``
+     - ``clk``
+     - hold
+     - 1.653
+     - 1.648
+     - +0.005
    * - ``frm_tready``
      - ``clk``
      - setup
-     - 0.054
-     - 0.060
-     - -0.006
+     - -0.259
+     - -0.256
+     - -0.003
    * - ``frm_tready``
      - ``clk``
      - hold
-     - 1.319
-     - 1.313
-     - +0.007
-   * - ``trk_tready``
-     - ``clk``
-     - setup
-     - 0.392
-     - 0.389
+     - 1.515
+     - 1.511
      - +0.004
    * - ``trk_tready``
      - ``clk``
+     - setup
+     - 0.322
+     - 0.321
+     - +0.000
+   * - ``trk_tready``
+     - ``clk``
      - hold
-     - 1.355
-     - 1.356
-     - -0.001
+     - 1.682
+     - 1.682
+     - +0.001
    * - ``ahb_hsel``
      - ``hclk``
      - setup
-     - -0.820
-     - -0.823
-     - +0.004
+     - -0.863
+     - -0.866
+     - +0.003
    * - ``ahb_hsel``
      - ``hclk``
      - hold
-     - 1.460
-     - 1.460
+     - 1.586
+     - 1.586
      - +0.000
    * - ``ahb_hwdata[0]``
      - ``hclk``
      - setup
-     - -0.717
-     - -0.719
-     - +0.001
+     - -0.798
+     - -0.798
+     - +0.000
    * - ``ahb_hwdata[0]``
      - ``hclk``
      - hold
-     - 1.516
-     - 1.517
-     - -0.001
+     - 1.548
+     - 1.548
+     - -0.000
    * - ``hresetn``
      - ``hclk``
      - setup
-     - 0.169
-     - 0.167
-     - +0.003
+     - 0.277
+     - 0.275
+     - +0.002
    * - ``hresetn``
      - ``hclk``
      - hold
-     - 1.565
-     - 1.567
+     - 1.653
+     - 1.654
      - -0.002
    * - ``smp_ready``
      - ``clk``
      - clock to output, max
-     - 3.079
-     - 3.071
-     - +0.008
+     - 3.188
+     - 3.182
+     - +0.006
    * - ``smp_ready``
      - ``clk``
      - clock to output, min
-     - 2.742
-     - 2.736
-     - +0.006
+     - 2.846
+     - 2.843
+     - +0.003
    * - ``frm_tvalid``
      - ``clk``
      - clock to output, max
-     - 3.553
-     - 3.546
-     - +0.007
-   * - ``frm_tvalid``
-     - ``clk``
-     - clock to output, min
-     - 3.113
-     - 3.107
-     - +0.006
-   * - ``frm_tdata[0]``
-     - ``clk``
-     - clock to output, max
-     - 3.100
-     - 3.092
+     - 3.475
+     - 3.467
      - +0.009
+   * - ``frm_tvalid``
+     - ``clk``
+     - clock to output, min
+     - 3.057
+     - 3.052
+     - +0.005
+   * - ``frm_tdata[0]``
+     - ``clk``
+     - clock to output, max
+     - 3.263
+     - 3.255
+     - +0.008
    * - ``frm_tdata[0]``
      - ``clk``
      - clock to output, min
-     - 2.757
-     - 2.751
-     - +0.006
+     - 2.895
+     - 2.890
+     - +0.004
    * - ``trk_tvalid``
      - ``clk``
      - clock to output, max
-     - 3.555
-     - 3.547
-     - +0.008
+     - 3.501
+     - 3.494
+     - +0.006
    * - ``trk_tvalid``
      - ``clk``
      - clock to output, min
-     - 3.126
-     - 3.120
-     - +0.006
+     - 3.086
+     - 3.083
+     - +0.003
    * - ``trk_tdata[0]``
      - ``clk``
      - clock to output, max
-     - 2.887
-     - 2.879
+     - 3.083
+     - 3.075
      - +0.008
    * - ``trk_tdata[0]``
      - ``clk``
      - clock to output, min
-     - 2.602
-     - 2.595
-     - +0.006
+     - 2.759
+     - 2.754
+     - +0.005
    * - ``ahb_hrdata[0]``
      - ``hclk``
      - clock to output, max
-     - 2.712
-     - 2.712
+     - 2.788
+     - 2.787
      - +0.000
    * - ``ahb_hrdata[0]``
      - ``hclk``
      - clock to output, min
-     - 2.443
-     - 2.443
+     - 2.513
+     - 2.513
      - +0.000
    * - ``clk``
      - ``clk``
      - insertion, earliest
-     - 1.496
-     - 1.417
-     - +0.078
+     - 1.482
+     - 1.405
+     - +0.077
    * - ``clk``
      - ``clk``
      - insertion, latest
-     - 2.178
-     - 2.277
-     - -0.099
-   * - ``hclk``
-     - ``hclk``
-     - insertion, earliest
-     - 2.009
-     - 1.909
-     - +0.100
-   * - ``hclk``
-     - ``hclk``
-     - insertion, latest
-     - 2.121
-     - 2.226
+     - 2.279
+     - 2.384
      - -0.105
+   * - ``hclk``
+     - ``hclk``
+     - insertion, earliest
+     - 2.116
+     - 2.010
+     - +0.106
+   * - ``hclk``
+     - ``hclk``
+     - insertion, latest
+     - 2.213
+     - 2.323
+     - -0.110
 
 .. generated model end
 
@@ -1140,22 +1147,22 @@ pessimistic difference (a negative optimism is pessimism).
      - slow
      - ``clk``
      - setup
-     - +0.006
-     - -0.004
-     - optimistic
+     - +0.005
+     - -0.000
+     - within 0.005 ns
    * - 140
      - slow
      - ``clk``
      - hold
-     - +0.001
-     - -0.007
-     - within 0.005 ns
+     - -0.001
+     - -0.006
+     - pessimistic
    * - 140
      - slow
      - ``hclk``
      - setup
-     - -0.001
-     - -0.004
+     - -0.000
+     - -0.003
      - pessimistic
    * - 140
      - slow
@@ -1168,16 +1175,16 @@ pessimistic difference (a negative optimism is pessimism).
      - slow
      - ``clk``
      - clock to output max
-     - -0.007
+     - -0.006
      - -0.009
      - pessimistic
    * - 140
      - slow
      - ``clk``
      - clock to output min
-     - +0.006
-     - +0.006
-     - optimistic
+     - +0.005
+     - +0.003
+     - within 0.005 ns
    * - 140
      - slow
      - ``hclk``
@@ -1197,27 +1204,27 @@ pessimistic difference (a negative optimism is pessimism).
      - ``clk``
      - setup
      - +0.005
-     - -0.003
+     - -0.000
      - within 0.005 ns
    * - 140
      - typ
      - ``clk``
      - hold
-     - +0.000
-     - -0.006
+     - -0.001
+     - -0.005
      - pessimistic
    * - 140
      - typ
      - ``hclk``
      - setup
-     - -0.001
+     - -0.000
      - -0.003
      - pessimistic
    * - 140
      - typ
      - ``hclk``
      - hold
-     - +0.002
+     - +0.001
      - -0.000
      - within 0.005 ns
    * - 140
@@ -1231,7 +1238,7 @@ pessimistic difference (a negative optimism is pessimism).
      - typ
      - ``clk``
      - clock to output min
-     - +0.005
+     - +0.004
      - +0.004
      - within 0.005 ns
    * - 140
@@ -1252,15 +1259,15 @@ pessimistic difference (a negative optimism is pessimism).
      - fast
      - ``clk``
      - setup
-     - +0.005
-     - -0.002
+     - +0.004
+     - +0.000
      - within 0.005 ns
    * - 140
      - fast
      - ``clk``
      - hold
-     - -0.000
-     - -0.005
+     - -0.001
+     - -0.004
      - pessimistic
    * - 140
      - fast
@@ -1280,15 +1287,15 @@ pessimistic difference (a negative optimism is pessimism).
      - fast
      - ``clk``
      - clock to output max
+     - -0.004
      - -0.005
-     - -0.006
      - pessimistic
    * - 140
      - fast
      - ``clk``
      - clock to output min
-     - +0.004
-     - +0.004
+     - +0.003
+     - +0.003
      - within 0.005 ns
    * - 140
      - fast
@@ -1308,22 +1315,22 @@ pessimistic difference (a negative optimism is pessimism).
      - slow
      - ``clk``
      - setup
-     - +0.006
-     - -0.004
-     - optimistic
+     - +0.005
+     - -0.000
+     - within 0.005 ns
    * - 160
      - slow
      - ``clk``
      - hold
-     - +0.001
-     - -0.007
-     - within 0.005 ns
+     - -0.001
+     - -0.006
+     - pessimistic
    * - 160
      - slow
      - ``hclk``
      - setup
-     - -0.001
-     - -0.004
+     - -0.000
+     - -0.003
      - pessimistic
    * - 160
      - slow
@@ -1336,16 +1343,16 @@ pessimistic difference (a negative optimism is pessimism).
      - slow
      - ``clk``
      - clock to output max
-     - -0.007
+     - -0.006
      - -0.009
      - pessimistic
    * - 160
      - slow
      - ``clk``
      - clock to output min
-     - +0.006
-     - +0.006
-     - optimistic
+     - +0.005
+     - +0.003
+     - within 0.005 ns
    * - 160
      - slow
      - ``hclk``
@@ -1365,27 +1372,27 @@ pessimistic difference (a negative optimism is pessimism).
      - ``clk``
      - setup
      - +0.005
-     - -0.003
+     - -0.000
      - within 0.005 ns
    * - 160
      - typ
      - ``clk``
      - hold
-     - +0.000
-     - -0.006
+     - -0.001
+     - -0.005
      - pessimistic
    * - 160
      - typ
      - ``hclk``
      - setup
-     - -0.001
+     - -0.000
      - -0.003
      - pessimistic
    * - 160
      - typ
      - ``hclk``
      - hold
-     - +0.002
+     - +0.001
      - -0.000
      - within 0.005 ns
    * - 160
@@ -1399,7 +1406,7 @@ pessimistic difference (a negative optimism is pessimism).
      - typ
      - ``clk``
      - clock to output min
-     - +0.005
+     - +0.004
      - +0.004
      - within 0.005 ns
    * - 160
@@ -1420,15 +1427,15 @@ pessimistic difference (a negative optimism is pessimism).
      - fast
      - ``clk``
      - setup
-     - +0.005
-     - -0.002
+     - +0.004
+     - +0.000
      - within 0.005 ns
    * - 160
      - fast
      - ``clk``
      - hold
-     - -0.000
-     - -0.005
+     - -0.001
+     - -0.004
      - pessimistic
    * - 160
      - fast
@@ -1448,15 +1455,15 @@ pessimistic difference (a negative optimism is pessimism).
      - fast
      - ``clk``
      - clock to output max
+     - -0.004
      - -0.005
-     - -0.006
      - pessimistic
    * - 160
      - fast
      - ``clk``
      - clock to output min
-     - +0.004
-     - +0.004
+     - +0.003
+     - +0.003
      - within 0.005 ns
    * - 160
      - fast
@@ -1475,13 +1482,13 @@ pessimistic difference (a negative optimism is pessimism).
 
 .. generated model classes end
 
-In the release 3.2 hand-off build two arc classes read optimistic by more
-than 0.005 ns, both of ``clk`` at the slow corner in both grades: the model
-asks up to 0.006 ns less setup at the ``clk`` inputs and gives earliest
-outputs up to 0.006 ns later than flat timing. Every other class lies within
-0.005 ns of flat timing or is pessimistic. A chip that times the block with
-the model at the slow corner should keep 0.006 ns of margin on those arcs.
-In release 3.1's build every arc lay within 0.005 ns or was pessimistic. In
+In the release 3.3 hand-off build every ``clk`` and ``hclk`` arc lies within
+0.005 ns of flat timing or is pessimistic, at every corner of both grades, as
+in release 3.1's. The hand-off now fails otherwise: each comparison is held
+to 0.005 ns of optimism on its setup, hold and clock to output arcs, and a
+model with one setup arc 0.006 ns below flat timing fails it (``make
+handoff-check-fails``). On release 3.2's layout it failed on seven arcs at
+0.006 ns at the slow corner of both grades. In
 release 3.0's build, at the slow corner, the model asked up to 0.013 ns less
 setup at the ``clk`` inputs and gave earliest outputs up to 0.018 ns later
 than flat timing. Its notes read the input hold arcs as optimistic, but by
@@ -1497,20 +1504,21 @@ Netlists
 
 Both netlists are flat and written from the routed database.
 
-- ``monazite_dem_physical.v`` holds every placed cell: 120,852 fill cells
-  (``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``), 1,269 tie cells and one
-  antenna diode. Its instances are exactly those of the parasitics, so it is
+- ``monazite_dem_physical.v`` holds every placed cell: 119,938 fill cells
+  (``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``), 1,271 tie cells and three
+  antenna diodes. Its instances are exactly those of the parasitics, so it is
   the netlist to time with the SPEF.
 - ``monazite_dem.v`` leaves out the cell masters ``sg13g2_fill_1``,
   ``sg13g2_fill_2``, ``sg13g2_fill_4``, ``sg13g2_fill_8``, ``sg13g2_antennanp``,
   ``sg13g2_tiehi`` and ``sg13g2_tielo``. The tie cells carry logic constants, so
-  each of their 1,269 nets becomes an assign: 395 to ``1'b1`` and 874 to
-  ``1'b0``. Of these nets 1,264 hold the SRAMs' tie-offs, two the reset pins
-  of a flop without a reset and of the lockup latch, and three the buffers
+  each of their 1,271 nets becomes an assign: 397 to ``1'b1`` and 874 to
+  ``1'b0``. Of these nets 1,264 hold the SRAMs' tie-offs, three the reset pins
+  of two flops without a reset and of the lockup latch, and four the buffers
   and inverters that pass constants on to other cells. ``make
   handoff-equivalence``, part of ``make handoff``, proves it in two steps at
-  four threads: the RTL against the netlist after scan stitching, with
-  ``scan_en`` held at 0 and ``scan_out`` left out (15 s in the release 3.2
+  four threads: the RTL against the netlist after scan stitching, which for
+  the ECO is release 3.1's with the netlist patch (``build/eco/place``), with
+  ``scan_en`` held at 0 and ``scan_out`` left out (119 s in the release 3.3
   hand-off build), and that netlist against this one register by register,
   with every port compared (1 s). The manifest quotes both verdicts. A copy
   of this netlist with one NAND gate turned into an AND gate fails the
@@ -1519,8 +1527,8 @@ Both netlists are flat and written from the routed database.
   four threads on the stage-3 cones of one lane (run record Hand-off
   equivalence of release 3.1).
 
-The SPEF names the tie cells and the diode, so timing the logic netlist with
-it gives a warning for each of those 1,270 instances.
+The SPEF names the tie cells and the diodes, so timing the logic netlist with
+it gives a warning for each of those 1,274 instances.
 
 Resets
 ------
@@ -1586,67 +1594,67 @@ generated from the stitching step's chain report.
      - 1345
      - 0
      - clk
-     - ``u_rst_sync.u_sync.stage1_q$_DFF_PN0_``
-     - ``g_lane[1].u_lane.s2_rot_i_q[3]$_DFF_P_``
+     - ``u_smem3.rd_data[31]$_DFF_P_``
+     - ``u_bbuf1.write_data_q[8]$_DFF_P_``
      - ``scan_out[0]``
    * - 1
      - ``scan_in[1]``
      - 1345
      - 0
      - clk
-     - ``g_lane[1].u_lane.s2_rot_i_q[6]$_DFF_P_``
-     - ``u_trk_out.g_entry[4].entry_q[20]$_DFF_P_``
+     - ``u_bbuf0.write_data_q[8]$_DFF_P_``
+     - ``u_frame.g_bank_slot[1].g_bank[1].g_word[50].levels_q[2]$_DFF_P_``
      - ``scan_out[1]``
    * - 2
      - ``scan_in[2]``
      - 1345
      - 0
      - clk
-     - ``u_trk_out.g_entry[5].entry_q[20]$_DFF_P_``
-     - ``u_frame.g_bank_slot[1].g_bank[0].g_word[49].levels_q[3]$_DFF_P_``
+     - ``u_frame.g_bank_slot[1].g_bank[1].g_word[50].levels_q[1]$_DFF_P_``
+     - ``u_trk_out.g_entry[33].entry_q[23]$_DFF_P_``
      - ``scan_out[2]``
    * - 3
      - ``scan_in[3]``
      - 1345
      - 0
      - clk
-     - ``u_frame.g_bank_slot[1].g_bank[0].g_word[49].levels_q[1]$_DFF_P_``
-     - ``u_loader.ld_i[0]$_DFF_P_``
+     - ``u_trk_out.g_entry[32].entry_q[23]$_DFF_P_``
+     - ``u_sched.start_tag[6]$_DFF_P_``
      - ``scan_out[3]``
    * - 4
      - ``scan_in[4]``
      - 1345
      - 0
      - clk
-     - ``u_loader.wr_data[2]$_DFF_P_``
-     - ``u_trk_out.g_entry[59].entry_q[16]$_DFF_P_``
+     - ``u_sched.start_tag[15]$_DFF_P_``
+     - ``u_frame.g_slot[0].u_live.track_from_q[5]$_DFF_PP0_``
      - ``scan_out[4]``
    * - 5
      - ``scan_in[5]``
      - 1345
      - 0
      - clk
-     - ``u_trk_out.g_entry[58].entry_q[16]$_DFF_P_``
-     - ``u_frm_out.g_entry[5].entry_q[1]$_DFF_P_``
+     - ``u_frame.g_slot[0].u_live.track_from_q[4]$_DFF_PP0_``
+     - ``u_frame.g_decoder[0].u_decoder.crc_q[3]$_DFFE_PP1P_``
      - ``scan_out[5]``
    * - 6
      - ``scan_in[6]``
      - 1345
      - 0
      - clk
-     - ``u_frm_out.g_entry[0].entry_q[20]$_DFF_P_``
-     - ``u_trace1.tr_pipe_q[1]$_DFF_PP0_``
+     - ``u_frame.g_decoder[0].u_decoder.crc_q[14]$_DFFE_PP1P_``
+     - ``u_trk_out.g_entry[29].entry_q[6]$_DFF_P_``
      - ``scan_out[6]``
    * - 7
      - ``scan_in[7]``
      - 1345
      - 1
      - hclk, clk
-     - ``u_regs.cfg_hold_q[2]$_DFF_P_``
-     - ``u_trace1.tr_pipe_q[0]$_DFF_PP0_``
+     - ``u_regs.u_sync_cnt_req.stage0_q$_DFF_PN0_``
+     - ``u_trk_out.g_entry[29].entry_q[7]$_DFF_P_``
      - ``scan_out[7]``
 
-8 chains hold 10,760 scan flops and 1 lockup latch. The lockup latch ``scan_lockup_7_0`` sits in chain 7 after ``u_regs.read_data_q[11]$_DFF_PN0_``, where the chain passes from hclk to clk.
+8 chains hold 10,760 scan flops and 1 lockup latch. The lockup latch ``scan_lockup_7_0`` sits in chain 7 after ``u_regs.read_data_q[8]$_DFF_PN0_``, where the chain passes from hclk to clk.
 
 .. generated chains end
 
@@ -1698,16 +1706,15 @@ that its input hold time (up to about 1.1 ns at the slow corner) is met and the
 read path gets the same time back. The leads in the clock table above are
 measured on the routed tree against the mean of all ``clk`` registers. Against
 the registers that launch each SRAM's inputs, ``make sram-clocks`` measured a
-lead of 0.47 to 0.64 ns at the slow corner on release 3.2's layout, and only
-0.21 to 0.26 ns at the fast corner. Each SRAM's clock comes from a tap buffer
-on its branch, fed from the output of the first buffer after the branch's
-gate or from a later net, never from the gate itself (release 3.1's clock
-plan, with the taps off the gates). Without delay, the survivor
+lead of 0.58 to 0.73 ns at the slow corner on release 3.3's layout, and only
+0.24 to 0.31 ns at the fast corner. Each SRAM's clock comes from a small tap
+buffer on its branch (release 3.1's clock plan). Without delay, the survivor
 memories' and burst buffers' write data miss hold at the fast corner, and
-hold repair keeps 0.08 ns in hand at every macro input, so 423 of the 472
-timed SRAM inputs carry 480 hold cells (``make paths-forecast``). Release
-3.1's layout had leads of 0.58 to 0.73 and 0.24 to 0.31 ns and 392 hold cells
-on 333 inputs, release 3.0's leads of 0.74 to 0.91 and 0.31 to 0.37 ns and
+hold repair keeps 0.08 ns in hand at every macro input, so 333 of the 472
+timed SRAM inputs carry 392 hold cells (``make sram-clocks``), as in release
+3.1. Release 3.2's layout, with the taps off the clock gates, had leads of
+0.47 to 0.64 and 0.21 to 0.26 ns and 480 hold cells on 423 inputs, release
+3.0's leads of 0.74 to 0.91 and 0.31 to 0.37 ns and
 377 hold cells on 316 inputs, because its burst buffers' branch arrived 0.5 ns late (run record
 Clock tree of release 3.1), release 2.0's 510 cells on 360 inputs, and
 release 1.1's one hold cell on each of 281 inputs.
@@ -1726,9 +1733,11 @@ Compact derivative
 ------------------
 
 A second chip places the block in a slot of exactly 1,950.00 x 1,300.00 um at
-160 MHz. The compact derivative lays out release 3.2's synthesized netlist in
-that slot with the same scripts and settings of its own (``make layout
-VARIANT=compact``, floorplan notes, Compact derivative). Its ports keep the
+160 MHz. The compact derivative lays out the same netlist in that slot with
+the same scripts and settings of its own (``make layout VARIANT=compact``,
+floorplan notes, Compact derivative): like the release, it is an ECO with
+the loader's mend on its own layout of release 3.1's netlist, that of commit
+be3d5e9 (final DEF SHA-256 8d517d64...). Its ports keep the
 release's sides and order, and its function, registers, streams, constraints
 and scan are the release's. It is judged at 160 MHz only, with the 160 MHz
 grade's constraints and the locked limits of ``monazite_dem_compact``. ``make
@@ -1768,9 +1777,8 @@ from x = 109.82 to 1,929.22 um and its 19 VSS straps from x = 59.42 to
 one pitch in from each strap end, at y = 210.71, 410.71, 610.71, 810.71,
 1,010.71 and 1,085.83 um: 114 points on each net
 (``signoff/ir_sources_compact.toml``, written by ``make ir-sources
-VARIANT=compact``). The sign-off's static drop with these feeds is 0.266%
-(3.19 mV) on the derivative's layout of release 3.2's netlist (run record
-Release 3.2, Compact derivative).
+VARIANT=compact``). The sign-off's static drop with these feeds is 0.283% (3.39 mV) on
+the derivative's ECO layout (run record Release 3.3, Compact derivative).
 
 Known limits
 ------------
@@ -1778,22 +1786,22 @@ Known limits
 These stand in the review table (Design review) or in the status of the
 project, and none of them is closed by the hand-off:
 
-- The block has about 46,800 cells after synthesis against the 32,000 of the
+- The block has about 46,400 cells after synthesis against the 32,000 of the
   plan, and two trellis states, which decode worse than four at 6 to 8 dB
   (S-4).
-- The SRAMs lead their registers at the fast corner by only 0.21 to 0.26 ns,
-  so 423 SRAM inputs carry 480 hold cells in release 3.2, against 392 cells
-  on 333 inputs in release 3.1, 377 cells on 316 inputs in release 3.0 and
-  510 cells on 360 inputs in release 2.0.
+- The SRAMs lead their registers at the fast corner by only 0.24 to 0.31 ns,
+  so 333 SRAM inputs carry 392 hold cells in release 3.3, as in release 3.1,
+  against 480 cells on 423 inputs in release 3.2, 377 cells on 316 inputs in
+  release 3.0 and 510 cells on 360 inputs in release 2.0.
   No clock tree setting tried removes them (DR-5, C-1).
 - Power comes from testbench activity at the typical corner, and the SRAMs'
   share rests on the kit's power models, so every figure is an estimate.
-  At four slots ``make power`` gives 59.596 mW of standard cells and
-  19.115 mW of SRAMs at 160 MHz, and 52.182 and 16.728 mW at 140 MHz. With
-  one slot the standard cells draw 17.017 and 14.921 mW, and idle 2.103 and
-  1.870 mW. The sign-off's power run, over its own workload window and with
-  the SRAMs included, gives 63.59 mW at 160 MHz and 55.70 mW at 140 MHz
-  (release run of 3.2).
+  At four slots ``make power`` gives 60.218 mW of standard cells and
+  19.115 mW of SRAMs at 160 MHz, and 52.725 and 16.728 mW at 140 MHz. With
+  one slot the standard cells draw 17.329 and 15.193 mW, and idle 2.261 and
+  2.006 mW. The sign-off's power run,
+  over its own workload window and with the SRAMs included, gives 64.15 mW
+  at 160 MHz and 56.19 mW at 140 MHz (release run of 3.3).
 - A pair error that turns a stuffed 0 into a sixth 1 stops the live decoder at
   a false flag, and no retry mask can repair it (S-3).
 - Scan capture and test patterns are not checked.

@@ -1,35 +1,108 @@
 Releases
 ========
 
-monazite-dem has six signed-off releases. Releases 1.0, 1.1 and 2.0 were
-signed off at 140 MHz, and releases 3.0, 3.1 and 3.2 at 140 MHz and 160 MHz
-on one layout each. Release 3.2 is the current release: it mends the sample
-loader, so that a set that clears ``CTRL.run`` stops the next sample 0 from
-the edge that captures it, which every earlier release misses by one burst.
-Its clock tree draws more than release 3.0's at full load, a listed miss, so
-release 3.0 stays signed off at its own commit. Each release rebuilds from a
-clean checkout of its commit, and its run records give the reports behind
-the figures below.
+monazite-dem has seven signed-off releases. Releases 1.0, 1.1 and 2.0 were
+signed off at 140 MHz, and releases 3.0, 3.1, 3.2 and 3.3 at 140 MHz and
+160 MHz on one layout each. Release 3.3 is the current release: it carries
+release 3.2's mend of the sample loader, so that a set that clears
+``CTRL.run`` stops the next sample 0 from the edge that captures it, which
+releases 3.1 and earlier miss by one burst, as an ECO on release 3.1's
+layout. Release 3.2 carried the same mend on a new layout that missed
+figures release 3.1 had met. The clock tree of releases 3.1 and 3.3 draws
+more than release 3.0's at full load, a listed miss, so release 3.0 stays
+signed off at its own commit. Each release rebuilds from a clean checkout of
+its commit, and its run records give the reports behind the figures below.
 
 Compact derivative
 ------------------
 
-The compact derivative lays out the release's synthesized netlist in a second
-chip's slot of 1,950.00 x 1,300.00 um at 160 MHz (``VARIANT=compact``). It is
-not a release. At commit b296d96 it lays out release 3.2's netlist, with the
-loader's mend (final DEF SHA-256 a594f15c...), and gives ``SIGNOFF PASS
-monazite_dem_compact: 30 passed`` with the release bars (setup +0.377 ns,
-hold +0.069 ns, ``power_mw`` 62.99 mW, IR drop 0.266%); it passes its own
-checks at 6.25 ns and its hand-off checks (run record Release 3.2, Compact
-derivative). Its earlier layout of release 3.1's netlist
-(commit be3d5e9, final DEF 8d517d64...) is in the run records Compact
-derivative, closure and Compact derivative, sign-off. It rebuilds from the
-main line with::
+The compact derivative lays out the release's netlist in a second chip's
+slot of 1,950.00 x 1,300.00 um at 160 MHz (``VARIANT=compact``). It is not a
+release. At commit 3e90ac1 it is an ECO with the loader's mend, the same
+four gates as the release's, on its layout of release 3.1's netlist at
+commit be3d5e9 (final DEF 8d517d64...; run records Compact derivative,
+closure and Compact derivative, sign-off). Its final DEF is SHA-256
+b5285c3e..., and on a clean clone of that commit it gives ``SIGNOFF PASS
+monazite_dem_compact: 31 passed`` with the release bars (setup +0.319 ns,
+hold +0.071 ns, ``power_mw`` 62.65 mW, IR drop 0.283%), passes its own
+checks at 6.25 ns and its hand-off checks, with be3d5e9's clock tree
+(13.374 mW) and hold cells (490 on 435 SRAM inputs) (run record Release 3.3, Compact
+derivative). At commit b296d96 it was a new layout of release 3.2's netlist
+(final DEF a594f15c...). It rebuilds from the main line with::
 
     make layout VARIANT=compact
     make signoff-run VARIANT=compact   # whole sign-off, release bars
     make -j 4 own-checks VARIANT=compact
     make handoff VARIANT=compact       # views in build/compact/handoff
+
+Release 3.3
+-----------
+
+=====================  ====================================================
+Release commit         3e90ac1
+Layout                 final DEF SHA-256 877cb305..., final netlist
+                       81c072a0...; an ECO on release 3.1's layout (final
+                       DEF 1d21fce8...), which the flow rebuilds from the
+                       checkout with ``eco/start_3_1.patch``
+Change from 3.1        the sample loader's slot candidates take
+                       ``CTRL.run`` (release 3.2's mend); the patch gates
+                       four nets of release 3.1's netlist with ``run``:
+                       four AND gates, 14 pins rewired, no cell removed,
+                       9 nets routed again. Placement, clock tree and every
+                       other route are release 3.1's
+Change from 3.2        release 3.2's layout is replaced; the own checks
+                       now judge the ``clk`` plan (``make clock-plan``) and
+                       the hand-off the timing model's 0.005 ns, and both
+                       fail on release 3.2's layout
+Sign-off runs          ``make signoff`` on a clean clone of 3e90ac1, four
+                       threads: both configurations with the release bars
+                       on one final DEF (SHA-256 877cb305...), in 51 min 28 s
+Verdicts               ``SIGNOFF PASS monazite_dem: 31 passed`` and
+                       ``SIGNOFF PASS monazite_dem_160: 31 passed``, with
+                       the ``[frozen]`` check against release 3.1's DEF
+Figures                setup +0.375 ns at 6.25 ns and +1.240 ns at
+                       7.142 ns, hold +0.041 ns, ``power_mw`` 64.15 and
+                       56.19 mW, static IR drop 0.097% and 0.085%,
+                       clock-pin slew 87.7 ps
+Own checks             at 7.142 ns and at 6.25 ns, in the same run: every
+                       check passed and every bad input failed as required,
+                       the clock plan and the start digest among them
+Hand-off               ``make handoff handoff-check-fails`` on a clean clone
+                       of 3e90ac1 in 24 min 8 s, beside the release run:
+                       every check passed, with both equivalence steps
+                       (119 s and 1 s) and every model arc within 0.005 ns
+                       of flat timing or pessimistic. The integration notes'
+                       tables come from this build
+Listed misses          clock tree power (C-11, C-15), ``hclk`` spread
+                       (C-2), hold cells at the SRAM inputs (DR-5), cells
+                       after synthesis (46,368 against release 3.1's
+                       46,364)
+Run records            Release 3.3
+=====================  ====================================================
+
+Release 3.3 rebuilds from a clean checkout of its commit::
+
+    git worktree add ../monazite-dem-3.3 3e90ac1 && cd ../monazite-dem-3.3
+    make signoff    # start layout, ECO, both release sign-off runs, own checks at both periods
+    make handoff    # views in build/handoff, with the equivalence proof
+
+Against release 3.1, the figures that the ECO moves: cells after synthesis
+46,368 (46,364); ``power_mw`` 56.19 and 64.15 mW (56.19 and 64.14 mW);
+setup +1.240 and +0.375 ns (+1.241 and +0.375 ns); four slots at typical
+52.725 mW of standard cells at 140 MHz (52.724 mW). The ``clk`` plan
+(0.225 / 0.101 ns, 0.441 ns, mean 2.160 ns), ``hclk`` (0.096 ns), the clock
+tree (12.574 mW at 140 MHz), idle power (2.006 mW) and the hold cells (928
+in all, 392 on 333 SRAM inputs) are release 3.1's.
+
+Open items of release 3.3, besides the block's known limits:
+
+- Clock tree power above release 3.0's at both grades (C-11, C-15).
+- ``hclk`` spread 0.096 ns against 0.03 ns (C-2).
+- 392 hold cells on 333 SRAM inputs (DR-5).
+- 46,368 cells after synthesis, four more than release 3.1's: the patch
+  adds four AND gates and removes none.
+- DRC density, test patterns (ATPG) and a stuck-at coverage figure are not
+  produced. Mutant 91 survives.
 
 Release 3.2
 -----------

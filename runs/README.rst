@@ -326,6 +326,38 @@ give cause and fix for the runs that decided something.
      - 0
      - 0
      - 1.15896e6 (record)
+   * - release 3.3, ECO on release 3.1's layout, first patch (copied cones,
+       212 cells), partial record runs and the 140 MHz release run (SIGNOFF
+       PASS, +1.241 ns); the other runs were stopped
+     - 2e7cf4e
+     - GDS, sign-off
+     - +0.376 (record, 6.25 ns)
+     - 0
+     - +0.041
+     - not global-routed (ECO)
+     - 0
+     - 1.16837e6 (record)
+   * - release 3.3, ECO on release 3.1's layout, four gates, ``make
+       signoff`` on the release commit with the release bars, SIGNOFF PASS at
+       140 MHz (+1.240 ns) and 160 MHz (figures at 6.25 ns)
+     - 3e90ac1
+     - GDS, sign-off
+     - +0.375
+     - 0
+     - +0.041
+     - not global-routed (ECO)
+     - 0
+     - 1.16811e6 (record)
+   * - compact derivative, the same ECO on its be3d5e9 layout, whole sign-off
+       run with the release bars
+     - 3e90ac1
+     - GDS, sign-off
+     - +0.319 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - not global-routed (ECO)
+     - 0
+     - 1.16507e6 (record)
 
 Records
 -------
@@ -416,3 +448,8 @@ Records
   stopped tree stage and the SRAM taps moved off the gates, the records, the
   release run of 3.2, its own checks and hand-off, and the compact derivative
   laid out again with the mended netlist.
+- ``release_3_3.rst``: release 3.2's regression against release 3.1, the
+  clock plan and timing model checks that now fail it, the mend as an ECO on
+  release 3.1's layout (copied cones, then four gates), the records, the
+  release run of 3.3, its own checks and hand-off, and the compact
+  derivative's ECO on its be3d5e9 layout.
